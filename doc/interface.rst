@@ -264,7 +264,7 @@ Address Name              Type  Reset   Content
 ======= ================= ===== ======= ============================================
 0x000   ID                RO    0x544D0100 design identifier
 0x004   STATUS            RO    0       bit 0: initialisation after core reset done
-0x008   FLUSH_DELAY       RW    256     bits 11:0, cycles a held header waits before a flush
+0x008   FLUSH_DELAY       RW    256     bits 11:0, flush delay in cycles (see below)
 0x00C   FREE_SEGMENTS     RO    4096    bits 12:0, segments free in the pool
 0x010   STALE_RELEASES    RO    0       bits 15:0, releases of a segment whose count was zero
 0x014   SCRATCH           RW    0       bits 31:0, no function
@@ -273,8 +273,11 @@ Address Name              Type  Reset   Content
 0x040   ENQUEUES0         RO    0       bits 31:0, enqueue reports of port 0; 0x044 to 0x04C follow
 ======= ================= ===== ======= ============================================
 
-Counters wrap. A new ``FLUSH_DELAY`` applies to headers held after the write
-has been acknowledged. ``FREE_SEGMENTS`` counts the bitmap's free segments,
+Counters wrap. A queue whose oldest held header waits for its payload is
+flushed between three quarters of ``FLUSH_DELAY`` and ``FLUSH_DELAY`` cycles
+(rounded up to a multiple of four) after that header became the oldest held
+one, unless another rule flushes it earlier. A new ``FLUSH_DELAY`` applies to
+headers held after the write has been acknowledged. ``FREE_SEGMENTS`` counts the bitmap's free segments,
 so segments in the partitions' supply FIFOs and in queues count as used.
 
 5. Meetings on one resource

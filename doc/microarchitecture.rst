@@ -76,10 +76,12 @@ and every consumer gets its own registered copy (the partitions through their
 A signal launched by a divided clock changes only at that clock's edges. A
 ``clk_core`` register that samples it with enable ``half_phase`` (or
 ``qtr_phase``) takes it once per divided period. A signal that a ``clk_core``
-register launches for a divided-clock register must be stable for the whole
-divided period, so it is loaded only in the cycle after a divided edge (enable
-``!half_phase`` for ``clk_half``). Such a path is timed in one ``clk_core``
-period, and no multicycle path is set on it.
+register launches for a divided-clock register must not change at the
+divided edge itself, so it is loaded only at the end of cycles with the phase
+signal low (enable ``!half_phase`` for ``clk_half``, ``!qtr_phase`` for
+``clk_qtr``). The divided edge then takes the value loaded at the
+``clk_core`` edge before it. Such a path is timed in one ``clk_core`` period,
+and no multicycle path is set on it.
 
 3. Partition lanes
 ==================
@@ -198,8 +200,11 @@ and tables while ``init_active`` is high, using ``init_index`` as the row.
 
 ``tm_refcnt`` takes each port's descriptor lane (segment, next segment,
 crossing, payload present) and owner releases directly, and returns
-``increment_done[p]``: one pulse per descriptor, in the order of that port's
-descriptors, once its increments have been written. Releases come from
+``increment_done[p]`` to that port's ``tm_schedif``: one pulse per
+descriptor, in the order of that port's descriptors, once its increments
+have been written, and at most four cycles after the descriptor without
+contention. ``tm_schedif`` sends a queued enqueue report only after its
+pulse. Releases come from
 ``tm_release``. A count that reaches zero is passed to ``tm_segalloc`` as
 ``free_valid`` with ``free_segment``. Descriptor increments and owner
 releases take priority over releases from the read engine, and

@@ -134,10 +134,12 @@ that position has passed its payload's last byte. Positions are compared
 modulo 512, which is safe because a port's 128 packets occupy at most 256
 segments of one queue.
 
-A held queue is flushed once its oldest held header has waited for the flush
-delay (``FLUSH_DELAY``, 256 cycles after reset), when three of its headers are
-held, or when fewer than 16 header slots of its port are free. One flush
-serves every held header of its queue.
+A held queue is flushed once its oldest held header has waited for about
+the flush delay (``FLUSH_DELAY``, 256 cycles after reset, counted in steps
+of a quarter of it), when three of its headers have been held since its last
+flush request, or when fewer than 16 header slots of its port are free in
+the top's list. One flush serves every held header of its queue. A header
+held back only by output back-pressure causes no flush.
 
 6. Memories
 ===========

@@ -1,0 +1,516 @@
+.. ---------------------------------------------------------------------------
+.. queues.rst : queue and header path of the top
+.. ---------------------------------------------------------------------------
+
+=====================================
+Tubingen-TM queue and header path
+=====================================
+
+1. Design
+=========
+
+Each port of the top has its own queue and header path, built from four
+units that ``tm_top`` instantiates once per port (``u_hdrstore0`` to
+``u_hdrstore3`` and so on).
+
+=============== ========== ===================================================================
+Unit            Clock      Function
+=============== ========== ===================================================================
+tm_hdrstore     clk_core   two header SRAMs, writes from the header lane, reads for tm_hdrout
+tm_qmgr         clk_core   descriptor SRAM, 16 queues, header hold, flush requests, free slots
+tm_hdrout       clk_core   reads the four beats of a released header and drives ``hdr<p>_*``
+tm_schedif      both       enqueue report queue and dequeue requests, scheduler port on clk_qtr
+=============== ========== ===================================================================
+
+A packet enters as four header beats on the header lane, which
+``tm_hdrstore`` writes into the slot that the partition took from the free
+slots of ``tm_qmgr``. Its descriptor follows on the descriptor lane.
+``tm_qmgr`` writes the descriptor into the row of its slot, links it behind
+the tail of its queue and places an enqueue report in ``tm_schedif``, which
+sends the report once ``tm_refcnt`` has applied the packet's increments. A
+dequeue from the scheduler moves the oldest packet of its queue into the
+held part of the queue. The header leaves through ``tm_hdrout`` when the
+accepted position of its queue reaches the last byte of its payload, and its
+slot then returns to the free list.
+
+Every flip-flop has a synchronous reset from ``core_rst_n`` or none. The
+``clk_qtr`` registers of ``tm_schedif`` take the same reset, because both
+divider gates are open while the core reset is asserted.
+
+2. Ports
+========
+
+2.1 tm_hdrstore
+---------------
+
+The header store has the following ports.
+
+======================= ===== ====== ==========================================================
+Signal                  Width Dir    Meaning
+======================= ===== ====== ==========================================================
+clk                     1     in     ``clk_core_tree``
+rst_n                   1     in     ``core_rst_n``
+hl_valid                1     in     header beat, from the boundary register
+hl_slot                 7     in     header slot
+hl_beat                 2     in     beat 0 to 3
+hl_data                 128   in     beat data
+read_valid              1     in     read of one beat, from tm_hdrout
+read_slot               7     in     slot to read
+read_beat               2     in     beat to read
+read_data_even          128   out    output of the SRAM of beats 0 and 2
+read_data_odd           128   out    output of the SRAM of beats 1 and 3
+======================= ===== ====== ==========================================================
+
+2.2 tm_qmgr
+-----------
+
+The queue manager has the following ports. The lane ports connect to the
+boundary registers of the partition's north edge.
+
+======================= ===== ====== ==========================================================
+Signal                  Width Dir    Meaning
+======================= ===== ====== ==========================================================
+clk                     1     in     ``clk_core_tree``
+rst_n                   1     in     ``core_rst_n``
+half_phase              1     in     own copy from tm_clkgen
+init_active             1     in     from tm_rstgen
+init_index              7     in     from tm_rstgen
+cfg_flush_delay         12    in     from tm_regs
+dl_valid                1     in     descriptor lane, from the boundary register
+dl_queue                4     in     queue of the packet
+dl_slot                 7     in     header slot of the packet
+dl_descriptor           64    in     ``descriptor_t``
+report_valid            1     out    report entry, to tm_schedif
+report_queue            4     out    queue of the packet
+report_length           12    out    packet length in bytes
+dequeue_valid           1     in     dequeue request, from tm_schedif
+dequeue_queue           4     in     queue to dequeue from
+accepted_valid          1     in     accepted chunk, from tm_merge on clk_half
+accepted_queue          4     in     queue of the chunk
+accepted_position       20    in     position of the highest byte written
+fl_valid                1     out    flush request, to the partition
+fl_queue                4     out    queue to flush
+fd_valid                1     in     flush answered, from the partition
+fd_queue                4     in     queue of the answer
+slot_valid              1     out    free slot pushed into the partition's slot FIFO
+slot_index              7     out    the slot
+slot_ready              1     in     slot FIFO can take one more slot
+release_valid           1     out    header released, to tm_hdrout
+release_ready           1     in     tm_hdrout can take a header
+release_slot            7     out    slot of the header
+release_queue           4     out    queue
+release_error           1     out    error flag of the descriptor
+release_length          12    out    packet length in bytes
+release_segment         12    out    segment of the first payload byte
+release_next_segment    12    out    segment of the rest of the payload
+release_offset          11    out    offset of the first payload byte
+free_valid              1     in     slot read out, from tm_hdrout
+free_slot               7     in     the slot
+event_packet_error      1     out    descriptor with the error flag, to tm_regs
+event_empty_dequeue     1     out    dequeue of an empty queue dropped, to tm_regs
+======================= ===== ====== ==========================================================
+
+2.3 tm_hdrout
+-------------
+
+The header output unit has the following ports. ``hdr_*`` are the port's
+``hdr<p>_*`` outputs.
+
+======================= ===== ====== ==========================================================
+Signal                  Width Dir    Meaning
+======================= ===== ====== ==========================================================
+clk                     1     in     ``clk_core_tree``
+rst_n                   1     in     ``core_rst_n``, also gates ``hdr_valid``
+release_valid           1     in     header released, from tm_qmgr
+release_ready           1     out    a header can be taken
+release_slot            7     in     and the six sideband fields below
+release_queue           4     in
+release_error           1     in
+release_length          12    in
+release_segment         12    in
+release_next_segment    12    in
+release_offset          11    in
+read_valid              1     out    beat read, to tm_hdrstore
+read_slot               7     out
+read_beat               2     out
+read_data_even          128   in     from tm_hdrstore
+read_data_odd           128   in     from tm_hdrstore
+free_valid              1     out    slot read out, to tm_qmgr
+free_slot               7     out
+hdr_valid               1     out    ``hdr<p>_valid``
+hdr_ready               1     in     ``hdr<p>_ready``
+hdr_data                128   out    and the other ``hdr<p>_*`` outputs
+hdr_sop                 1     out
+hdr_eop                 1     out
+hdr_queue               4     out
+hdr_error               1     out
+hdr_length              12    out
+hdr_segment             12    out
+hdr_next_segment        12    out
+hdr_offset              11    out
+======================= ===== ====== ==========================================================
+
+2.4 tm_schedif
+--------------
+
+The scheduler interface has the following ports. ``sch_*`` are the port's
+``sch_enq<p>_*`` and ``sch_deq<p>_*`` pins.
+
+======================= ===== ====== ==========================================================
+Signal                  Width Dir    Meaning
+======================= ===== ====== ==========================================================
+clk_core                1     in     ``clk_core_tree``
+clk_qtr                 1     in     ``clk_qtr``
+rst_n                   1     in     ``core_rst_n``, also gates both port outputs
+qtr_phase               1     in     own copy from tm_clkgen
+init_active             1     in     from tm_rstgen
+report_valid            1     in     report entry, from tm_qmgr
+report_queue            4     in
+report_length           12    in
+increment_done          1     in     ``increment_done[p]`` from tm_refcnt
+dequeue_valid           1     out    dequeue request, to tm_qmgr
+dequeue_queue           4     out
+sch_enq_valid           1     out    ``sch_enq<p>_valid``
+sch_enq_queue           4     out    ``sch_enq<p>_queue``
+sch_enq_length          12    out    ``sch_enq<p>_length``
+sch_deq_valid           1     in     ``sch_deq<p>_valid``
+sch_deq_queue           4     in     ``sch_deq<p>_queue``
+sch_deq_ready           1     out    ``sch_deq<p>_ready``
+event_enqueue           1     out    report sent, to tm_regs
+======================= ===== ====== ==========================================================
+
+3. Header store
+===============
+
+Every header is striped by beat parity over the two ``tm_sram_1p256x128``.
+Beats 0 and 2 are written to the even SRAM and beats 1 and 3 to the odd one,
+at row ``2 x slot + beat / 2``. A header lane beat that meets a read of its
+own SRAM is held for one cycle in a write skid and written in the next
+cycle, so a write and a read never use the same SRAM.
+
+One skid entry is enough. Lane beats alternate between the SRAMs, and so do
+the reads of ``tm_hdrout``, which reads beats 0 to 3 of every header in order.
+A beat enters the skid only when the read of the same cycle has its parity,
+so the next read has the other parity and the next lane beat has the other
+parity as well. The skid therefore drains in the cycle after it was loaded,
+and never shares an SRAM with the read or the lane beat of that cycle. The
+rule requires that neither side abandons a header in the middle, which holds
+because both restart at beat 0 only after a core reset.
+
+A read is issued in one cycle, and its beat is on the SRAM output from the
+next cycle until the next read of that SRAM. A write does not change the
+read output.
+
+4. Queue manager
+================
+
+4.1 Queue state
+---------------
+
+The descriptors are held in one ``tm_sram_2p128x64`` at the row of their
+header slot. A queue is a list through the ``link`` field of the
+descriptors. The packets not yet dequeued run from ``head`` to ``tail``, and
+the held headers, dequeued but not yet sent, run from ``first`` to
+``last_held`` in front of them. Each queue keeps the following state in
+flip-flops.
+
+================= ===== =========================================================
+Field             Bits  Meaning
+================= ===== =========================================================
+head              7     oldest packet not yet dequeued
+tail              7     newest packet
+queued            1     at least one packet not yet dequeued
+first             7     oldest held header
+last_held         7     newest held header
+held_any          1     at least one held header
+accepted          20    position accepted at the memory write port
+accepted_seen     1     a chunk of the queue was accepted since reset
+recheck           1     the oldest held header is to be examined
+blocked           1     the oldest held header was found waiting for its payload
+fresh             2     headers held since the last flush request, up to 3
+age               3     age of the oldest held header, in quarter flush delays
+flushing          1     flush request outstanding
+================= ===== =========================================================
+
+The free slots form a list through the same ``link`` field, with its own
+head, tail and count (0 to 128). The list is laid out in slot order while
+``init_active`` is high, by writing ``link = row + 1`` into row
+``init_index``.
+
+4.2 Descriptor SRAM ports
+-------------------------
+
+The write port is shared in the following order of priority.
+
+============================== ==================================================================
+Source                         Write
+============================== ==================================================================
+initialisation                 ``link`` of row ``init_index``
+descriptor lane                the whole descriptor at its slot, in the cycle of ``dl_valid``
+tail link                      ``link`` of the old tail, in the cycle after ``dl_valid``
+returned slot                  ``link`` of the free list's tail, waits while the port is busy
+============================== ==================================================================
+
+The read port is shared in the following order of priority.
+
+============================== ==================================================================
+Source                         Read
+============================== ==================================================================
+release engine                 descriptor of the oldest held header of the chosen queue
+dequeue                        descriptor of the head, for its ``link``
+slot supply                    ``link`` of the free list's head
+============================== ==================================================================
+
+A dequeue does not read in the cycle of a tail link write, because the head
+it reads may be the row whose link is being written in that cycle, and the
+SRAM would return the old link.
+
+4.3 Enqueue
+-----------
+
+In the cycle of ``dl_valid`` the descriptor is written, the queue state is
+updated and the report entry is passed to ``tm_schedif``. The link into the
+old tail is written in the next cycle, when the list is not empty. An
+enqueue and a dequeue of one queue in one cycle follow the interface
+specification (the dequeue sees the queue as it was before), so a dequeue of
+the last packet in the cycle of an enqueue makes the new packet the head.
+``event_packet_error`` follows every descriptor with the error flag.
+
+4.4 Dequeue
+-----------
+
+A dequeue request from ``tm_schedif`` waits in a register until the read
+port is free, which takes at most two cycles. A dequeue of a queue with no
+packet is dropped and raises ``event_empty_dequeue``. Otherwise the head is
+read, appended to the held headers of the queue, and replaced in the next
+cycle by its ``link``. When the held list was empty, the queue is marked for
+the release engine.
+
+4.5 Header hold and release
+---------------------------
+
+``accepted_valid``, ``accepted_queue`` and ``accepted_position`` are launched
+on ``clk_half`` and taken in the ``clk_core`` cycle that ends on the next
+``clk_half`` edge (``half_phase`` high). An accepted chunk replaces the
+accepted position of its queue and marks the queue for the release engine.
+
+The release engine serves one queue at a time, chosen round robin among the
+marked queues with held headers. It starts only when ``tm_hdrout`` can take
+a header, and it runs the stages below.
+
+====== ========== ================================================================
+Cycle  Stage      Action
+====== ========== ================================================================
+0      start      read the descriptor of ``first``, clear the mark
+1      read       register the descriptor fields
+2      check      compare the last payload byte with the accepted position
+3      send       hand slot and sideband to tm_hdrout, advance ``first``
+====== ========== ================================================================
+
+The last payload byte of a packet is ``{sequence + crossing, offset +
+length - 65}``, where the offset sum is taken modulo 2,048. A header without
+payload is always releasable. A header with payload is releasable when the
+queue has had an accepted chunk since reset and the accepted position is at
+or beyond the last byte. Positions are compared modulo the 9-bit sequence
+wrap as the Tubingen-TM microarchitecture, section 3.3, defines. A queue
+that still holds headers after a release is offered again in the same
+cycle, so one queue alone can release a header every four cycles.
+
+Headers of one queue leave in dequeue order, because only ``first`` is
+examined. A header that waits for its payload holds only its own queue.
+
+The ``link`` of a released header is used only when a later header of the
+queue is also held. That packet was linked long before its dequeue, so the
+link read in the start stage is current.
+
+4.6 Flush requests
+------------------
+
+A queue is examined for a flush once every 16 cycles. It sends ``fl_valid``
+with ``fl_queue`` when all of the following hold:
+
+* the release engine found its oldest held header waiting for its payload
+* ``fresh`` is not zero
+* no flush of the queue is outstanding
+* ``age`` has reached 4, or ``fresh`` has reached 3, or fewer than 16 slots
+  are on the free list
+
+``age`` counts ticks of ``ceil(cfg_flush_delay / 4)`` cycles from the time
+the oldest held header became the oldest, so the fourth tick comes between
+three quarters of the flush delay and the whole flush delay after it. A
+flush request covers every header held at that time, because their payload
+passed ingress before they were reported. It clears ``fresh`` and ``age``.
+A release takes one header off a ``fresh`` count above one and restarts the
+age. ``fd_valid`` ends the outstanding request of its queue.
+
+Note that the slot count of the third rule excludes the slots that wait in
+the partition's slot FIFO.
+
+4.7 Slot supply
+---------------
+
+One free slot is pushed with ``slot_valid`` and ``slot_index`` at most once
+every three cycles, and only in a cycle after a cycle with ``slot_ready``
+high. The spacing gives ``slot_ready`` two cycles to account for the
+previous push, one in the partition and one in the boundary register. A
+push can wait for the read port, and the spacing of three cycles lets the
+supply catch up with one packet every four cycles. The supply runs during
+the initialisation, so the partition's FIFO is full when ingress opens.
+
+A slot returns to the tail of the free list when ``tm_hdrout`` has issued
+the read of its beat 3. The beats still on their way to the output sit in
+the SRAM outputs, which a later write does not change.
+
+5. Header output
+================
+
+``tm_hdrout`` holds the header being read and one waiting header.
+``release_ready`` is high while the waiting place is free, so it stays high
+until ``tm_qmgr`` hands over the next header and the release engine never
+waits in its send stage.
+
+Beats are read in order, one per cycle, while fewer than two beats are
+ahead of the output register. A beat stays on its SRAM output until the next
+read of that SRAM, two reads later, so the SRAM outputs act as the buffer
+and no further beat storage is needed. The output register takes the next
+beat when it is empty or when ``hdr_ready`` is high, and loads the sideband
+with beat 0. ``hdr_valid`` is the output register's valid gated by
+``core_rst_n``, so it is low from the assertion of a core reset.
+
+6. Scheduler interface
+======================
+
+Report entries from ``tm_qmgr`` enter an 8-entry queue in ``clk_core``.
+Every ``increment_done`` pulse makes the oldest waiting entry ready. The
+pulses are counted, so a pulse may arrive in the same cycle as its entry.
+
+The launch register feeds the ``clk_qtr`` output register and changes only
+at ``clk_core`` edges that are not ``clk_qtr`` edges (``qtr_phase`` low), so
+it is stable across every ``clk_qtr`` edge and each value is timed in one
+``clk_core`` period. A report seen at a ``clk_qtr`` edge is replaced or
+cleared in the next cycle, and ``event_enqueue`` follows it.
+
+``sch_deq_ready`` comes from a ``clk_qtr`` register that is low during reset
+and initialisation, and it is gated by ``core_rst_n``. The register follows
+a copy of ``init_active`` that, like the launch register, changes only when
+``qtr_phase`` is low. A request taken at a
+``clk_qtr`` edge is held in a ``clk_qtr`` register and sampled into
+``clk_core`` at the end of the cycle with ``qtr_phase`` high, one ``clk_qtr``
+period later. ``sch_enq_valid`` is gated by ``core_rst_n`` in the same way as
+``sch_deq_ready``.
+
+7. Latency and rates
+====================
+
+7.1 Enqueue report
+------------------
+
+The enqueue report must leave within 16 ``clk_core`` cycles of the packet's
+last ingress beat. The stages below count ``clk_core`` edges from the edge
+that takes that beat (edge 0). The partition's stages and ``tm_refcnt``
+belong to other units and are given here for the budget.
+
+============================================== ========== ====== =========
+Stage                                          Unit       Cycles Last edge
+============================================== ========== ====== =========
+framing, descriptor build, lane register       tm_port    4      4
+boundary register                              tm_top     1      5
+descriptor write, queue update, report entry   tm_qmgr    1      6
+tail link, count increments                    tm_refcnt  2      8
+launch register                                tm_schedif 1      9
+next ``clk_qtr`` edge, output register         tm_schedif 1 to 4 10 to 13
+============================================== ========== ====== =========
+
+``tm_refcnt`` must raise ``increment_done`` in cycle 8 at the latest, which
+is the fourth cycle with ``dl_valid`` seen by ``tm_qmgr`` counted as the
+first. The launch register then loads at edge 9. When edge 9 is a
+``clk_qtr`` edge the launch register loads at edge 10 instead, and the
+output register at edge 13. The report therefore leaves by edge 13, with a
+margin of 3 cycles.
+
+7.2 Dequeue to header
+---------------------
+
+Without contention the first header beat is on ``hdr<p>_data`` 13 cycles
+after the ``clk_qtr`` edge that takes the dequeue, when the payload has
+already been accepted.
+
+=========================================== ====== ==========
+Stage                                       Cycles Unit
+=========================================== ====== ==========
+``clk_qtr`` register to ``clk_core`` sample 4      tm_schedif
+request register, dequeue read              1      tm_qmgr
+queue mark, registered pick                 2      tm_qmgr
+start, read, check, send                    4      tm_qmgr
+beat 0 read, output register                2      tm_hdrout
+=========================================== ====== ==========
+
+7.3 Rates
+---------
+
+Each port takes one descriptor every four cycles and one dequeue per
+``clk_qtr`` cycle, sends one report per ``clk_qtr`` cycle, and sends one
+header beat per cycle, so a 64-byte header leaves every four cycles.
+
+8. Requirements on other units
+==============================
+
+The units around the queue path must keep the following rules.
+
+* ``tm_refcnt`` sends exactly one ``increment_done`` pulse per descriptor,
+  in descriptor order, and not before the cycle of its ``dl_valid``. At most
+  eight reports can wait in ``tm_schedif``, which holds when every pulse
+  comes within 16 cycles of its descriptor.
+* ``tm_merge`` reports the chunks of one queue in position order, at most
+  one per ``clk_half`` cycle and port.
+* The partition sends at most one descriptor every four cycles, after the
+  four header beats of its packet, and answers every flush request once.
+* ``slot_ready``, as ``tm_qmgr`` sees it, reflects a push two cycles after
+  the cycle of ``slot_valid``.
+
+9. Size
+=======
+
+A first synthesis of each unit with Yosys and ABC on the ASAP7 RVT cells at
+SS gave the figures below for one port. They are estimates, since the flow's
+own synthesis settings and buffering were not used.
+
+=============== ======= =============== ===========
+Unit            Cells   Flip-flops      Area (um2)
+=============== ======= =============== ===========
+tm_hdrstore     864     138             97
+tm_qmgr         6,154   1,128           780
+tm_hdrout       1,402   317             189
+tm_schedif      802     190             111
+one port        9,222   1,773           1,177
+=============== ======= =============== ===========
+
+The per-queue state of ``tm_qmgr`` (69 bits for each of 16 queues) makes up
+most of it, with its write enables and the 16-way read multiplexers.
+
+10. Verification
+================
+
+The four units were simulated together with Verilator in a unit-level bench
+that is not part of the repository, against models of the partition,
+``tm_merge``, ``tm_refcnt`` and the scheduler. The bench checks every header
+beat and sideband field, the order of headers within a queue, that no header
+leaves before its payload has been accepted, the order and length of the
+reports, that no report leaves before its ``increment_done``, the slot supply
+(no slot given twice, no FIFO overflow), one outstanding flush per queue, the
+empty-dequeue events, the skid rule of the header store, and that every
+packet is reported, dequeued and sent. It ran 65 runs over six workloads and
+ten seeds, and all passed. The table below gives the main figures.
+
+======================================================= ===========================
+Run                                                     Result
+======================================================= ===========================
+back-to-back 64-byte packets, 16 queues                 1,000 beats per 1,000 cycles
+back-to-back 64-byte packets, one queue                 1,000 beats per 1,000 cycles
+``dl_valid`` to report, pulse after 2 to 3 cycles       8 cycles (edge 13)
+core resets in traffic, with empty dequeues             pass
+======================================================= ===========================
+
+The flush rules and the rule of fewer than 16 free slots were each seen to
+trigger. The top-level testbench, gate-level simulation and timing analysis
+have not been run on these units.

@@ -1,0 +1,188 @@
+// ----------------------------------------------------------------------------
+// tm_hdrout.sv : header output pipeline of one port
+// ----------------------------------------------------------------------------
+
+module tm_hdrout
+  import tm_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // Released headers from tm_qmgr
+  input  logic                    release_valid,
+  output logic                    release_ready,
+  input  logic [SLOT_BITS-1:0]    release_slot,
+  input  logic [QUEUE_BITS-1:0]   release_queue,
+  input  logic                    release_error,
+  input  logic [LENGTH_BITS-1:0]  release_length,
+  input  logic [SEGMENT_BITS-1:0] release_segment,
+  input  logic [SEGMENT_BITS-1:0] release_next_segment,
+  input  logic [OFFSET_BITS-1:0]  release_offset,
+
+  // Read port of tm_hdrstore
+  output logic                    read_valid,
+  output logic [SLOT_BITS-1:0]    read_slot,
+  output logic [1:0]              read_beat,
+  input  logic [127:0]            read_data_even,
+  input  logic [127:0]            read_data_odd,
+
+  // Slots whose header has been read out
+  output logic                    free_valid,
+  output logic [SLOT_BITS-1:0]    free_slot,
+
+  // Header output
+  output logic                    hdr_valid,
+  input  logic                    hdr_ready,
+  output logic [127:0]            hdr_data,
+  output logic                    hdr_sop,
+  output logic                    hdr_eop,
+  output logic [QUEUE_BITS-1:0]   hdr_queue,
+  output logic                    hdr_error,
+  output logic [LENGTH_BITS-1:0]  hdr_length,
+  output logic [SEGMENT_BITS-1:0] hdr_segment,
+  output logic [SEGMENT_BITS-1:0] hdr_next_segment,
+  output logic [OFFSET_BITS-1:0]  hdr_offset
+);
+
+  typedef struct packed {
+    logic [SLOT_BITS-1:0]    slot;
+    logic [QUEUE_BITS-1:0]   queue_number;
+    logic                    error;
+    logic [LENGTH_BITS-1:0]  length;
+    logic [SEGMENT_BITS-1:0] segment;
+    logic [SEGMENT_BITS-1:0] next_segment;
+    logic [OFFSET_BITS-1:0]  offset;
+  } header_t;
+
+  header_t    incoming;
+  header_t    current;
+  header_t    waiting;
+  logic       current_valid;
+  logic       waiting_valid;
+
+  logic [1:0] issue_beat;
+  logic [1:0] load_beat;
+  logic [1:0] outstanding;
+  logic       output_valid;
+
+  logic       take;
+  logic       issue;
+  logic       last_issue;
+  logic       current_free;
+  logic       load;
+
+  assign incoming = '{
+    slot:         release_slot,
+    queue_number: release_queue,
+    error:        release_error,
+    length:       release_length,
+    segment:      release_segment,
+    next_segment: release_next_segment,
+    offset:       release_offset
+  };
+
+  // ==========================================================================
+  // Command buffer
+  // ==========================================================================
+
+  // release_ready depends on the waiting entry alone, so once it is high it
+  // stays high until tm_qmgr hands over the next header.
+  assign release_ready = !waiting_valid;
+  assign take          = release_valid && release_ready;
+  assign current_free  = !current_valid || last_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      waiting_valid <= 1'b0;
+    end else if (current_free) begin
+      current_valid <= waiting_valid || take;
+      waiting_valid <= 1'b0;
+    end else begin
+      waiting_valid <= waiting_valid || take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (current_free) begin
+      current <= waiting_valid ? waiting : incoming;
+    end
+
+    if (take && !current_free) begin
+      waiting <= incoming;
+    end
+  end
+
+  // ==========================================================================
+  // Header store reads
+  // ==========================================================================
+
+  // A beat stays on its SRAM output until the next read of that SRAM, two
+  // reads later, so at most two beats may be read ahead of the output
+  // register and no further buffer is needed.
+  assign issue      = current_valid && (outstanding != 2'd2);
+  assign last_issue = issue && (issue_beat == 2'd3);
+  assign load       = (outstanding != 2'd0) && (!output_valid || hdr_ready);
+
+  assign read_valid = issue;
+  assign read_slot  = current.slot;
+  assign read_beat  = issue_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_beat  <= 2'd0;
+      load_beat   <= 2'd0;
+      outstanding <= 2'd0;
+      free_valid  <= 1'b0;
+    end else begin
+      issue_beat  <= issue_beat + 2'(issue);
+      load_beat   <= load_beat + 2'(load);
+      outstanding <= outstanding + 2'(issue) - 2'(load);
+      free_valid  <= last_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_issue) begin
+      free_slot <= current.slot;
+    end
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      hdr_sop      <= 1'b0;
+      hdr_eop      <= 1'b0;
+    end else if (load) begin
+      output_valid <= 1'b1;
+      hdr_sop      <= (load_beat == 2'd0);
+      hdr_eop      <= (load_beat == 2'd3);
+    end else if (hdr_ready) begin
+      output_valid <= 1'b0;
+    end
+  end
+
+  // Beat 0 is loaded before beat 2 is read, so the command still holds this
+  // header's sideband when its first beat is loaded.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      hdr_data <= load_beat[0] ? read_data_odd : read_data_even;
+    end
+
+    if (load && load_beat == 2'd0) begin
+      hdr_queue        <= current.queue_number;
+      hdr_error        <= current.error;
+      hdr_length       <= current.length;
+      hdr_segment      <= current.segment;
+      hdr_next_segment <= current.next_segment;
+      hdr_offset       <= current.offset;
+    end
+  end
+
+  assign hdr_valid = output_valid && rst_n;
+
+endmodule
