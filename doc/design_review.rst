@@ -50,7 +50,12 @@ which nothing was run.
      - serious
      - Drains start in their closing cycle, the blocked queue drains next,
        flushes yield to closes, ``ready`` counts the FIFO's free entries,
-       and the FIFO depth comes from the reference model's worst case.
+       and the FIFO depth (16) comes from the worst case of the 80-byte
+       burst. The 193-byte burst closes two chunks per packet and needs 256
+       chunk-lane cycles for 208 ingress cycles, so it lowers ``ready`` for
+       about 28 cycles whatever the FIFO depth short of about 38 entries.
+       The memory write port has no more bandwidth to give, so this stall
+       is accepted and specified.
      - reference model bursts, bench run ``burst``
    * - R4
      - A closed chunk that still waited to drain held no header back, so a

@@ -106,6 +106,10 @@ header and the rest is its payload.
 from the moment ``rst_core_n`` is asserted. It stays low until the
 initialisation after reset has ended. It also falls when the port has no free
 header slot or no free segment at hand, or when its payload buffer is full.
+The payload buffer fills only when chunks close faster than the chunk lane
+writes them (one chunk per eight cycles per port). Packets that each close
+two chunks in a row do so, for example 193-byte packets to 16 queues that
+each hold 127 bytes, which lower ``ready`` for about 28 cycles.
 
 3.2 Header output
 -----------------

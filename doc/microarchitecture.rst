@@ -18,11 +18,11 @@ write merge and the register block. Sizes are fixed in ``tm_pkg``.
 =================== ======== ============ =====================================================
 Unit                Level    Clock        Function
 =================== ======== ============ =====================================================
-port_ingress        tm_port  clk_core     input register, framing, header lane, payload FIFO, descriptor build
+port_ingress        tm_port  clk_core     input register, framing, header lane, payload FIFO
 port_realign        tm_port  clk_core     rotation of payload beats into 16-byte rows with byte masks
-port_pack           tm_port  clk_core     queue table, packing buffer writes, chunk close
-port_drain          tm_port  clk_core     chunk reads, 256-bit beats on the chunk lane
-port_desc           tm_port  clk_core     segment and slot FIFOs, owner releases
+port_pack           tm_port  clk_core     packing buffer and its write permission
+port_drain          tm_port  clk_core     close list, drain order, flushes, chunk lane
+port_desc           tm_port  clk_core     queue table, descriptor build, supply FIFOs, owner releases
 tm_clkgen           tm_top   clk_core     divider gates, phase signals
 tm_rstgen           tm_top   both         reset synchronisers, initialisation sequence
 tm_merge            tm_top   clk_half     chunk capture, line assembly, memory write port
@@ -163,16 +163,20 @@ always has four beats, with zero strobes where it writes nothing.
 
 ``seg_valid`` and ``seg_segment`` push a free segment into the partition's
 segment FIFO, ``slot_valid`` and ``slot_index`` a free header slot into its
-slot FIFO. ``seg_ready`` and ``slot_ready`` are registered and say that the
-FIFO can take one more entry in the next cycle. A segment in the FIFO already
-has count one.
+slot FIFO. A push is taken in every cycle in which ``seg_valid`` or
+``slot_valid`` is high. ``seg_ready`` and ``slot_ready`` are registered, and
+the top may push in the cycle after it has seen them high, so each FIFO keeps
+room for two entries in hand while its ready is high. A segment in the FIFO
+already has count one.
 
 3.6 Flush
 ---------
 
 ``fl_valid`` with ``fl_queue`` asks the partition to write every payload byte
-of that queue that it has accepted at ingress and not yet written. The request
-goes through the payload path behind the beats accepted before it. The
+of the queue's packets whose descriptors were sent before the request. The
+request goes through the payload path behind those packets' beats, and a
+packet of the queue that is still arriving at ingress delays it until that
+packet has ended. The
 partition then writes the open part of the queue's current chunk (if any) as
 one chunk transfer and answers with ``fd_valid`` and ``fd_queue`` once that
 transfer has been handed to the chunk lane, or at once when nothing was open.

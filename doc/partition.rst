@@ -1,0 +1,372 @@
+.. ---------------------------------------------------------------------------
+.. partition.rst : design of the port partition tm_port
+.. ---------------------------------------------------------------------------
+
+=====================================
+Tubingen-TM port partition
+=====================================
+
+1. Design
+=========
+
+``tm_port`` takes the packets of one ingress port on ``clk_core``. The first
+four beats of every packet go to the top on the header lane. The payload
+passes through a payload FIFO, is rotated into 16-byte rows aligned to the
+fill position of its queue and is written into a packing buffer that holds
+one 128-byte chunk per queue. Full chunks are read out of the buffer and sent
+to the top on the chunk lane. A descriptor for every packet goes to the top
+on the descriptor lane two cycles after its last beat.
+
+The byte positions of a packet are reserved in the queue table when its last
+beat is taken, in ingress order. The payload may still wait in the payload
+FIFO at that time, so the write side never consults the queue table. It
+receives the start position of each packet as a token in the payload FIFO
+instead.
+
+The units are listed below in the order of the data flow.
+
+=============== ===========================================================
+Unit            Content
+=============== ===========================================================
+port_ingress    input register (also the header lane register), framing,
+                ``ing_ready``, payload FIFO with start and flush tokens
+port_desc       queue table, descriptor build, descriptor lane, segment and
+                header slot supply FIFOs
+port_realign    packet write state, rotation, 16-byte residue
+port_pack       packing buffer (two ``tm_sram_2p128x64``), write permission
+port_drain      close list, flush jobs, chunk reads, chunk lane, flush answers
+=============== ===========================================================
+
+2. Pipeline
+===========
+
+Edge 0 is the ``clk_core`` edge at which a beat is taken at ingress. The
+stages below hold for a beat that meets no back-pressure.
+
+================================ ======= ==========================================
+Stage                            Edge    Register
+================================ ======= ==========================================
+Input and header lane            0       ``hl_data``, beat index, last, queue
+Payload FIFO                     1       FIFO head (an empty FIFO loads its head)
+Descriptor stage                 1       end position and segment limit of the packet
+Descriptor lane, queue table     2       ``dl_*``, table entry of the queue
+Packing buffer row write         2       SRAM write, rotation from the FIFO head
+Row 0 read of a closing chunk    2       SRAM read in the closing cycle (low phase)
+First chunk lane beat            4 or 5  ``cl_*``, 5 when the closing cycle is a high phase
+================================ ======= ==========================================
+
+``dl_valid`` is therefore registered two cycles after the last beat is taken,
+against a budget of four. For a runt the count starts at its last pad beat,
+because the descriptor follows the last header beat.
+
+3. Ingress
+==========
+
+3.1 Framing
+-----------
+
+The framing state holds the beat index of the next beat (0 to 127), the
+queue and the error flag of the packet. Beats are classified when taken.
+
+============================== =================================================
+Beat                           Action
+============================== =================================================
+``sop`` outside a packet       starts a packet, queue from ``ing_queue``
+no ``sop`` outside a packet    discarded (also every beat after reset)
+``eop`` on beat 0 to 2         runt: padded to beat 3 with zero beats, error
+``eop`` on beat 3, empty > 0   runt: unused bytes zeroed, length 64, error
+``eop`` on beat 3 or later     end of packet, length from beat index and empty
+beat 127 without ``eop``       cut: end of packet at 2,048 bytes, error
+beats after a cut              discarded up to and including ``eop``
+``sop`` inside a packet        ignored
+============================== =================================================
+
+Unused bytes of every last beat are zeroed at the input register, so padded
+bytes of a runt read as zero on the header lane. The input register is the
+header lane register, and ``hl_slot`` is entry 0 of the slot FIFO, which is
+popped when the packet ends.
+
+3.2 Ready
+---------
+
+``ing_ready`` is a register ANDed with ``rst_n``, so it is low from the moment
+the reset is asserted (R18). The register is set when all of the following
+hold:
+
+* the queue table has received its initial segments (32 pops after reset);
+* the slot FIFO and the segment FIFO each hold at least two entries;
+* no pad beats remain after this edge (R14);
+* FIFO count + write at this edge + ``ing_ready`` + 1 is at most 16.
+
+The last rule counts the beat that may be taken at this edge and the beat
+that the new value admits. A runt's ``eop`` clears the register at the edge
+that takes it, so runts are taken at most one per four cycles. A flush token
+is inserted only while the FIFO holds at most 14 entries and the input
+register writes nothing into the FIFO, which keeps the credit exact.
+
+At most one payload packet ends every five cycles and a move pops one
+segment, so two segments in hand cover the pop of a packet already taken and
+the one that the new ``ready`` may admit. The same holds for header slots,
+with one pop per packet.
+
+4. Queue table
+==============
+
+The queue table holds one entry per queue in flip-flops (832 in all).
+
+=============== ===== =======================================================
+Field           Bits  Meaning
+=============== ===== =======================================================
+segment         12    current segment, count one for the queue
+next_segment    12    prefetched segment, count one for the queue
+sequence        9     number of ``segment`` within the queue, modulo 512
+offset          11    fill position, first free byte of ``segment``
+count           8     packets with payload in ``segment``
+=============== ===== =======================================================
+
+After reset the first 32 segments from the supply fill ``segment`` and
+``next_segment`` of every queue, and ``sequence``, ``offset`` and ``count``
+are zero. A packet of payload ``P = length - 64`` bytes ends at
+``end = offset + P``. Nothing changes for ``P = 0``. Otherwise the entry
+is updated as follows.
+
+======================== ============= ============== ======== ============
+Case                     segment       offset         count    sequence
+======================== ============= ============== ======== ============
+``end < 2048``, count    unchanged     ``end``        +1       unchanged
+below 253
+``end = 2048`` (full)    next_segment  0              0        +1
+count was 253 (254th)    next_segment  0              0        +1
+``end > 2048`` (cross)   next_segment  ``end - 2048`` 1        +1
+======================== ============= ============== ======== ============
+
+Every move pops the segment FIFO into ``next_segment`` and sends the owner
+release of the old segment with the descriptor of the packet that caused it,
+which is the last packet with payload there. A crossing packet counts as the
+first packet of its new segment (R5), so no segment carries more than the
+owner and 254 packets. The descriptor carries ``segment``, ``next_segment``,
+``offset`` and ``sequence`` as they were before the update, the crossing
+flag, and the error flag.
+
+5. Payload FIFO
+===============
+
+The payload FIFO holds 16 entries (``PAYLOAD_DEPTH``): a head register and a
+circular buffer of 15. Each entry has 128 data bits, a token flag, a flush
+flag, a last flag and the byte count of a last beat. There are three kinds of
+entry.
+
+=============== ====================== ==================================================
+Entry           Written                Content
+=============== ====================== ==================================================
+payload beat    beats 4 and later      data, last flag, byte count
+start token     beat 3 of a packet     queue, segment, next_segment, sequence, offset,
+                with payload           and a flag for a count of 253
+flush token     a free write slot      queue, segment, sequence, offset
+=============== ====================== ==================================================
+
+Both tokens read the queue table. At beat 3 of a packet every earlier packet
+of the same queue has updated the table, because packet ends are at least four
+cycles apart and the update follows two edges after the end. A flush token is
+written only for a settled queue, which has no packet between the framing
+state and the table.
+
+6. Realignment and packing
+==========================
+
+6.1 Rotation
+------------
+
+A start token loads the write state of the packet: queue, segment,
+next_segment, sequence, and a 12-bit position that runs on past 2,048 into
+``next_segment``. Every beat but the last has 16 bytes, so the rotation
+``position mod 16`` holds for the whole packet. Each beat is shifted left by
+the rotation. Bytes that land in the current row are merged with the residue
+of the previous beat and written with a byte mask. Bytes that spill over
+become the new residue. A residue left after the last beat is written in one
+more cycle. The write side needs a start token, the beats and at most one
+residue row per packet, against four header beats and the beats at ingress,
+so it keeps up with one beat per cycle.
+
+6.2 Packing buffer
+------------------
+
+The packing buffer consists of two ``tm_sram_2p128x64``.
+
+=========== ================= ====================================
+SRAM        Bytes of a row    Address
+=========== ================= ====================================
+``u_low``   0 to 7            ``{queue, row}``, row 0 to 7
+``u_high``  8 to 15           ``{queue, row}``, row 0 to 7
+=========== ================= ====================================
+
+Slot ``q`` (rows ``8q`` to ``8q + 7``) holds the open chunk of queue ``q``,
+row ``r`` holding chunk bytes ``16r`` to ``16r + 15``. A chunk closes when
+its byte 127 is written. When the 254th packet of a segment ends inside a
+chunk, that partial chunk is closed at the packet's last row write.
+
+6.3 Write permission
+--------------------
+
+A closed chunk drains in place. A row of a slot whose chunk is closed may be
+written only after the drain has read it. The writer waits otherwise, and the
+payload FIFO fills behind it. A close of a slot also waits until the previous
+chunk of that slot has been read completely, so a slot holds at most one
+closed chunk.
+
+7. Drain
+========
+
+7.1 Order
+---------
+
+The read port serves one job at a time, each job reading all 8 rows of one
+slot. A new job starts in a cycle with ``half_phase`` low, when the previous
+job has read its last row and its last row pair leaves for the lane. Jobs are
+chosen in this order:
+
+#. a chunk that closes in this cycle (row 0 is read while row 7 is written);
+#. the closed chunk of the slot that blocks the writer, which is the queue at
+   the head of the payload FIFO;
+#. the oldest closed chunk in the close list;
+#. the oldest flush job or partial close.
+
+Flushes therefore take the read port only when no closed chunk waits. A
+partial close also jumps ahead when it blocks the writer. The chunk lane
+carries transfers in job order. A close waits for the previous job of its
+slot, and a flush job of a queue runs only when no close waits, so the
+transfers of a queue reach the lane in position order.
+
+7.2 Chunk lane
+--------------
+
+Even rows are read in cycles with ``half_phase`` low and odd rows in the cycle
+after. The even row is held in a 128-bit register and the odd row comes
+straight from the SRAM output, so ``cl_data`` is loaded at the end of a low
+phase with ``{odd row, even row}``. ``cl_ready`` is sampled with ``cl_valid``
+at the end of every high phase, and a new beat is loaded only when the old
+one was taken or ``cl_valid`` was low. Until then no read is issued, and the
+SRAM output keeps the odd row. A job takes 8 cycles when ``cl_ready`` stays
+high, which matches 16 bytes per cycle at ingress.
+
+``cl_address`` is ``{segment, chunk}``. The strobes of a transfer cover the
+chunk bytes from the first byte that no flush has written up to the last byte
+of the job (127 for a full chunk). ``cl_position`` is ``{sequence, chunk,
+last byte}``. A transfer always has four beats.
+
+8. Flush
+========
+
+A flush request sets a waiting bit of its queue in ``port_ingress``. Once the
+queue is settled, a flush token with the table position of the queue is
+inserted behind the entries already in the payload FIFO. When the token
+reaches the writer, every byte of every packet of that queue whose descriptor
+was sent before the request has been written into the packing buffer.
+
+Each queue has a flushed mark, the number of bytes of its open chunk that a
+flush has already written. The token is handled as follows.
+
+=============================================== ===============================================
+Condition at the token                          Action
+=============================================== ===============================================
+``offset mod 128 = 0``                          nothing open, ``fd_valid`` at once
+``offset mod 128`` at most the flushed mark     nothing new, ``fd_valid`` at once
+otherwise                                       flush job for bytes from the mark to
+                                                ``offset - 1``
+=============================================== ===============================================
+
+The flushed mark is set to the end of the flush when its job starts and
+cleared when a close job of the queue starts. A full or partial close of a
+chunk whose flush job is still waiting cancels that job and answers the flush
+at once, and the close then strobes from the unchanged mark, so it writes the
+bytes of the flush as well. ``fd_valid`` of a flush job follows the load of
+its fourth beat onto the chunk lane. Answers wait in a bit per queue and leave
+one per cycle.
+
+9. Buffer depths
+================
+
+9.1 Payload FIFO
+----------------
+
+The payload FIFO has 16 entries, the minimum that the plan allows. The writer
+blocks only when a row that it needs has not been read. The read port then
+needs at most 8 cycles to finish the current job, after which the blocking
+chunk is read one row per cycle ahead of the writer.
+
+The burst of closes is the worst case. Each of ``N`` queues holds 127 bytes,
+and one 80-byte packet arrives for each, every 5 cycles. Each packet writes two
+FIFO entries (start token and one beat) and closes one chunk, and the chunk
+lane drains one chunk per 8 cycles. When the last packet arrives,
+``5 (N - 1) / 8`` packets have left the FIFO, so the FIFO holds
+
+``2 (N - 5 (N - 1) / 8) = 2 (3N + 5) / 8`` entries,
+
+which is 13.25 for ``N = 16``, within the 16 entries without a drop of
+``ing_ready``.
+
+With 193-byte packets each packet closes two chunks (16 lane cycles) for 13
+ingress cycles. The chunk lane, not the FIFO, limits this burst. It needs 256
+lane cycles for 208 ingress cycles, and holding its backlog of about 48 cycles
+would take about 38 entries, so ``ing_ready`` falls for about 28 cycles
+during the burst. In sustained traffic the lane needs one chunk per 128
+payload bytes and keeps up.
+
+9.2 Other buffers
+-----------------
+
+The other buffers are sized as follows.
+
+=================== ======= ==============================================================
+Buffer              Entries Reason
+=================== ======= ==============================================================
+close list          4       a close waits only while another job holds the read port,
+                            and with a full list the writer waits and the payload
+                            FIFO takes the delay
+flush jobs          2       flushes are rare, and a third flush token waits at the writer
+segment FIFO        4       two in hand for ``ready`` plus two for the two-cycle
+                            supply loop
+slot FIFO           4       as the segment FIFO, one pop per packet
+=================== ======= ==============================================================
+
+``seg_ready`` and ``slot_ready`` are set when count + push in this cycle +
+ready + 1 is at most 4. A push (``seg_valid`` or ``slot_valid``) is taken in
+every cycle in which it is high, so the top may push in the cycle after it saw
+ready high.
+
+10. Reset
+=========
+
+``rst_n`` is the top's synchronised core reset and acts as a synchronous reset
+on every control flip-flop. Datapath registers (payload, residue, lane data)
+have no reset. After reset the FIFOs are empty, every queue has offset,
+count and sequence zero, and no chunk is open. The partition raises
+``ing_ready`` once the top has supplied 32 segments for the queue table and
+two more of each supply, so it relies on the top to supply only after its own
+initialisation. Beats up to the next ``sop`` are discarded (R12).
+
+11. Size
+========
+
+The flip-flops are distributed as below.
+
+=========================== ==========
+Group                       Flip-flops
+=========================== ==========
+Payload FIFO                2,160
+Queue table                 832
+Chunk lane registers        331
+Input and header lane       147
+Row hold register           128
+Realignment state           203
+Close list and flush jobs   195
+Flushed marks, pending      128
+Descriptor stage and lane   120
+Supply FIFOs                84
+Other control               about 130
+=========================== ==========
+
+A Yosys synthesis mapped to the ASAP7 RVT cells at SS gives 21,145 cells and
+4,450 flip-flops, without the buffers and sizing of the flow. These figures are
+estimates. The flip-flop count exceeds the plan's first estimate of 3,400,
+mainly because the payload FIFO and the queue table alone need about 3,000.

@@ -1,0 +1,492 @@
+// ----------------------------------------------------------------------------
+// port_drain.sv : chunk reads, drain order and chunk lane
+// ----------------------------------------------------------------------------
+
+module port_drain
+  import tm_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       half_phase,
+
+  // Closes from the write side
+  input  logic                       close_push,
+  input  logic                       partial_push,
+  input  logic [QUEUE_BITS-1:0]      write_slot,
+  input  logic [SEGMENT_BITS-1:0]    write_segment,
+  input  logic [3:0]                 write_chunk,
+  input  logic [SEQUENCE_BITS-1:0]   write_sequence,
+  input  logic [6:0]                 write_last_byte,
+  input  logic                       blocked_valid,
+  input  logic [QUEUE_BITS-1:0]      blocked_slot,
+
+  // Flush requests from the write side
+  input  logic                       flush_push,
+  input  logic [QUEUE_BITS-1:0]      flush_queue,
+  input  logic [SEGMENT_BITS-1:0]    flush_segment,
+  input  logic [SEQUENCE_BITS-1:0]   flush_sequence,
+  input  logic [OFFSET_BITS-1:0]     flush_offset,
+  output logic                       flush_room,
+  output logic                       close_room,
+
+  // Drain state for write permission
+  output logic [QUEUES_PER_PORT-1:0] pending,
+  output logic                       read_reading,
+  output logic [QUEUE_BITS-1:0]      read_queue,
+  output logic [3:0]                 read_row,
+
+  // Packing buffer read port
+  output logic                       read_enable,
+  output logic [6:0]                 read_address,
+  input  logic [127:0]               read_data,
+
+  // Chunk lane
+  output logic                       cl_valid,
+  input  logic                       cl_ready,
+  output logic [1:0]                 cl_beat,
+  output logic [255:0]               cl_data,
+  output logic [31:0]                cl_strobe,
+  output logic [15:0]                cl_address,
+  output logic [QUEUE_BITS-1:0]      cl_queue,
+  output logic [POSITION_BITS-1:0]   cl_position,
+
+  // Flush answers
+  output logic                       fd_valid,
+  output logic [QUEUE_BITS-1:0]      fd_queue
+);
+
+  localparam int CLOSE_DEPTH = 4;
+  localparam int CLOSE_BITS  = $clog2(CLOSE_DEPTH + 1);
+  localparam int ENTRY_BITS  = $clog2(CLOSE_DEPTH);
+  localparam int FLUSH_JOBS  = 2;
+
+  // ==========================================================================
+  // Closed chunks
+  // ==========================================================================
+
+  // Closed chunks waiting for the read port, oldest in entry 0. A slot
+  // cannot close again before its previous chunk is read out, so a queue
+  // appears at most once.
+  logic [QUEUE_BITS-1:0]      close_queue    [CLOSE_DEPTH];
+  logic [SEGMENT_BITS-1:0]    close_segment  [CLOSE_DEPTH];
+  logic [3:0]                 close_chunk    [CLOSE_DEPTH];
+  logic [SEQUENCE_BITS-1:0]   close_sequence [CLOSE_DEPTH];
+  logic [CLOSE_BITS-1:0]      close_count;
+
+  // Flush jobs and partial closes, oldest in entry 0
+  logic [FLUSH_JOBS-1:0]      job_valid;
+  logic [FLUSH_JOBS-1:0]      job_partial;
+  logic [QUEUE_BITS-1:0]      job_queue     [FLUSH_JOBS];
+  logic [SEGMENT_BITS-1:0]    job_segment   [FLUSH_JOBS];
+  logic [3:0]                 job_chunk     [FLUSH_JOBS];
+  logic [SEQUENCE_BITS-1:0]   job_sequence  [FLUSH_JOBS];
+  logic [6:0]                 job_last_byte [FLUSH_JOBS];
+
+  // Bytes of each slot's open chunk already written by a flush
+  logic [6:0]                 flushed [QUEUES_PER_PORT];
+
+  assign flush_room = !job_valid[FLUSH_JOBS-1];
+  assign close_room = close_count != CLOSE_BITS'(CLOSE_DEPTH);
+
+  // ==========================================================================
+  // Read pipeline state
+  // ==========================================================================
+
+  logic                       read_active;
+  logic                       read_flush;
+  logic                       read_close;
+  logic [SEGMENT_BITS-1:0]    read_segment;
+  logic [3:0]                 read_chunk;
+  logic [SEQUENCE_BITS-1:0]   read_sequence;
+  logic [6:0]                 read_first_byte;
+  logic [6:0]                 read_last_byte;
+  logic [127:0]               hold;
+  logic                       pair_pending;
+  logic                       taken;
+
+  logic                       job_done;
+  logic                       can_load;
+  logic                       load;
+  logic                       free_pair;
+  logic                       even_read;
+  logic                       odd_read;
+
+  // Even rows are read in cycles with half_phase low and odd rows in the
+  // cycle after, so a pair is complete when the lane registers load.
+  assign job_done  = !read_active || read_row == 4'd8;
+  assign can_load  = !cl_valid || taken;
+  assign load      = !half_phase && pair_pending && can_load;
+  assign free_pair = !pair_pending || load;
+  assign even_read = !half_phase && read_active && !read_row[0] && !read_row[3] && free_pair;
+  assign odd_read  = half_phase && read_active && read_row[0];
+
+  // A close job guards the rows of its slot that it has not read yet
+  assign read_reading = read_active && read_close && !read_row[3];
+
+  // ==========================================================================
+  // Job selection
+  // ==========================================================================
+
+  // The writer's blocked slot is registered, which is harmless because a
+  // blocked write waits at least until the next job starts.
+  logic                       blocked_hold_valid;
+  logic [QUEUE_BITS-1:0]      blocked_hold_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked_hold_valid <= 1'b0;
+    end else begin
+      blocked_hold_valid <= blocked_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    blocked_hold_slot <= blocked_slot;
+  end
+
+  logic                       pick_now;
+  logic                       pick_close;
+  logic                       pick_job;
+  logic [QUEUE_BITS-1:0]      pick_queue;
+  logic                       pick_index;
+  logic [ENTRY_BITS-1:0]      pick_entry;
+  logic [CLOSE_DEPTH-1:0]     blocked_close;
+  logic                       start;
+  logic                       start_now;
+  logic                       start_close;
+  logic                       start_job;
+  logic [FLUSH_JOBS-1:0]      blocked_job;
+  logic [SEGMENT_BITS-1:0]    start_segment;
+  logic [3:0]                 start_chunk;
+  logic [SEQUENCE_BITS-1:0]   start_sequence;
+  logic [6:0]                 start_last_byte;
+  logic                       start_flush;
+
+  always_comb begin
+    for (int j = 0; j < CLOSE_DEPTH; j++) begin
+      blocked_close[j] = blocked_hold_valid && CLOSE_BITS'(j) < close_count
+                         && close_queue[j] == blocked_hold_slot;
+    end
+    for (int i = 0; i < FLUSH_JOBS; i++) begin
+      blocked_job[i] = blocked_hold_valid && job_valid[i] && job_partial[i]
+                       && job_queue[i] == blocked_hold_slot;
+    end
+  end
+
+  // A chunk closing now goes first, then the blocked slot, then closes in
+  // close order, then flushes. The writer only blocks while it closes nothing.
+  always_comb begin
+    pick_now   = 1'b0;
+    pick_close = 1'b0;
+    pick_job   = 1'b0;
+    pick_queue = '0;
+    pick_index = 1'b0;
+    pick_entry = '0;
+    for (int j = CLOSE_DEPTH - 1; j >= 0; j--) begin
+      if (blocked_close[j]) begin
+        pick_entry = ENTRY_BITS'(j);
+      end
+    end
+    if (close_push) begin
+      pick_now   = 1'b1;
+      pick_queue = write_slot;
+    end else if (blocked_close != '0) begin
+      pick_close = 1'b1;
+      pick_queue = blocked_hold_slot;
+    end else if (blocked_job != '0) begin
+      pick_job   = 1'b1;
+      pick_index = !blocked_job[0];
+      pick_queue = job_queue[pick_index];
+    end else if (close_count != '0) begin
+      pick_close = 1'b1;
+      pick_queue = close_queue[0];
+    end else if (job_valid[0]) begin
+      pick_job   = 1'b1;
+      pick_queue = job_queue[0];
+    end
+  end
+
+  assign start       = !half_phase && job_done && free_pair && (pick_now || pick_close || pick_job);
+  assign start_now   = start && pick_now;
+  assign start_close = start && pick_close;
+  assign start_job   = start && pick_job;
+
+  always_comb begin
+    if (pick_now) begin
+      start_segment   = write_segment;
+      start_chunk     = write_chunk;
+      start_sequence  = write_sequence;
+      start_last_byte = 7'h7f;
+      start_flush     = 1'b0;
+    end else if (pick_close) begin
+      start_segment   = close_segment[pick_entry];
+      start_chunk     = close_chunk[pick_entry];
+      start_sequence  = close_sequence[pick_entry];
+      start_last_byte = 7'h7f;
+      start_flush     = 1'b0;
+    end else begin
+      start_segment   = job_segment[pick_index];
+      start_chunk     = job_chunk[pick_index];
+      start_sequence  = job_sequence[pick_index];
+      start_last_byte = job_last_byte[pick_index];
+      start_flush     = !job_partial[pick_index];
+    end
+  end
+
+  // ==========================================================================
+  // Close list
+  // ==========================================================================
+
+  logic [CLOSE_BITS-1:0] close_remaining;
+  logic                  close_add;
+
+  assign close_remaining = close_count - CLOSE_BITS'(start_close);
+  assign close_add       = close_push && !start_now;
+
+  // Entries behind the picked one move up by one
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < CLOSE_DEPTH; j++) begin
+      if (close_add && CLOSE_BITS'(j) == close_remaining) begin
+        close_queue[j]    <= write_slot;
+        close_segment[j]  <= write_segment;
+        close_chunk[j]    <= write_chunk;
+        close_sequence[j] <= write_sequence;
+      end else if (start_close && ENTRY_BITS'(j) >= pick_entry && j < CLOSE_DEPTH - 1) begin
+        close_queue[j]    <= close_queue[j + 1];
+        close_segment[j]  <= close_segment[j + 1];
+        close_chunk[j]    <= close_chunk[j + 1];
+        close_sequence[j] <= close_sequence[j + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_count <= '0;
+      pending     <= '0;
+    end else begin
+      close_count <= close_remaining + CLOSE_BITS'(close_add);
+      for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+        if ((close_push || partial_push) && write_slot == QUEUE_BITS'(q)) begin
+          pending[q] <= 1'b1;
+        end else if (odd_read && read_row == 4'd7 && read_close && read_queue == QUEUE_BITS'(q)) begin
+          pending[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Flush jobs
+  // ==========================================================================
+
+  // A close of a chunk with a flush still waiting takes the flush's bytes
+  // along, and the flush is answered at once.
+  logic                  flush_open;
+  logic [FLUSH_JOBS-1:0] cancel;
+  logic [FLUSH_JOBS-1:0] remove;
+  logic                  push_job;
+
+  assign flush_open = flush_offset[6:0] != 7'd0 && flush_offset[6:0] > flushed[flush_queue];
+  assign push_job   = partial_push || (flush_push && flush_open);
+
+  always_comb begin
+    for (int i = 0; i < FLUSH_JOBS; i++) begin
+      cancel[i] = (close_push || partial_push) && job_valid[i] && !job_partial[i]
+                  && job_queue[i] == write_slot
+                  && !(start_job && pick_index == 1'(i));
+      remove[i] = cancel[i] || (start_job && pick_index == 1'(i));
+    end
+  end
+
+  logic [FLUSH_JOBS-1:0]    keep;
+  logic                     shift;
+  logic [FLUSH_JOBS-1:0]    job_valid_next;
+  logic                     push_index;
+
+  assign keep  = job_valid & ~remove;
+  assign shift = !keep[0];
+
+  always_comb begin
+    job_valid_next[0] = keep[0] || keep[1];
+    job_valid_next[1] = keep[0] && keep[1];
+    push_index        = job_valid_next[0];
+    if (push_job) begin
+      job_valid_next[push_index] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid <= '0;
+    end else begin
+      job_valid <= job_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      job_partial[0]   <= job_partial[1];
+      job_queue[0]     <= job_queue[1];
+      job_segment[0]   <= job_segment[1];
+      job_chunk[0]     <= job_chunk[1];
+      job_sequence[0]  <= job_sequence[1];
+      job_last_byte[0] <= job_last_byte[1];
+    end
+    if (push_job && partial_push) begin
+      job_partial[push_index]   <= 1'b1;
+      job_queue[push_index]     <= write_slot;
+      job_segment[push_index]   <= write_segment;
+      job_chunk[push_index]     <= write_chunk;
+      job_sequence[push_index]  <= write_sequence;
+      job_last_byte[push_index] <= write_last_byte;
+    end else if (push_job) begin
+      job_partial[push_index]   <= 1'b0;
+      job_queue[push_index]     <= flush_queue;
+      job_segment[push_index]   <= flush_segment;
+      job_chunk[push_index]     <= flush_offset[10:7];
+      job_sequence[push_index]  <= flush_sequence;
+      job_last_byte[push_index] <= flush_offset[6:0] - 7'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Reads
+  // ==========================================================================
+
+  assign read_enable  = start || even_read || odd_read;
+  assign read_address = start ? {pick_queue, 3'd0} : {read_queue, read_row[2:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_active  <= 1'b0;
+      read_row     <= 4'd0;
+      pair_pending <= 1'b0;
+      taken        <= 1'b0;
+    end else begin
+      if (start) begin
+        read_active <= 1'b1;
+        read_row    <= 4'd1;
+      end else begin
+        if (load && read_row == 4'd8) begin
+          read_active <= 1'b0;
+        end
+        if (even_read || odd_read) begin
+          read_row <= read_row + 4'd1;
+        end
+      end
+
+      if (odd_read) begin
+        pair_pending <= 1'b1;
+      end else if (load) begin
+        pair_pending <= 1'b0;
+      end
+
+      // The top takes a beat at a clk_half edge, which ends a high phase
+      if (half_phase) begin
+        taken <= cl_valid && cl_ready;
+      end
+    end
+  end
+
+  // Strobes start after the bytes that earlier flushes wrote
+  always_ff @(posedge clk) begin
+    if (start) begin
+      read_queue      <= pick_queue;
+      read_segment    <= start_segment;
+      read_chunk      <= start_chunk;
+      read_sequence   <= start_sequence;
+      read_first_byte <= flushed[pick_queue];
+      read_last_byte  <= start_last_byte;
+      read_flush      <= start_flush;
+      read_close      <= !start_flush;
+    end
+    if (odd_read) begin
+      hold <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+        flushed[q] <= 7'd0;
+      end
+    end else if (start) begin
+      flushed[pick_queue] <= start_flush ? start_last_byte + 7'd1 : 7'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Chunk lane
+  // ==========================================================================
+
+  logic [1:0]  beat;
+  logic [31:0] strobe;
+
+  assign beat = 2'(read_row[3:1] - 3'd1);
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      strobe[i] = {beat, 5'(i)} >= read_first_byte && {beat, 5'(i)} <= read_last_byte;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cl_valid <= 1'b0;
+    end else if (!half_phase && can_load) begin
+      cl_valid <= pair_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      cl_beat     <= beat;
+      cl_data     <= {read_data, hold};
+      cl_strobe   <= strobe;
+      cl_address  <= {read_segment, read_chunk};
+      cl_queue    <= read_queue;
+      cl_position <= {read_sequence, read_chunk, read_last_byte};
+    end
+  end
+
+  // ==========================================================================
+  // Flush answers
+  // ==========================================================================
+
+  logic [QUEUES_PER_PORT-1:0] answer_wait;
+  logic                       answer_found;
+  logic [QUEUE_BITS-1:0]      answer_queue;
+
+  always_comb begin
+    answer_found = 1'b0;
+    answer_queue = '0;
+    for (int q = QUEUES_PER_PORT - 1; q >= 0; q--) begin
+      if (answer_wait[q]) begin
+        answer_found = 1'b1;
+        answer_queue = QUEUE_BITS'(q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_wait <= '0;
+      fd_valid    <= 1'b0;
+      fd_queue    <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+        if ((flush_push && !flush_open && flush_queue == QUEUE_BITS'(q))
+            || (cancel != '0 && write_slot == QUEUE_BITS'(q))
+            || (load && read_row == 4'd8 && read_flush && read_queue == QUEUE_BITS'(q))) begin
+          answer_wait[q] <= 1'b1;
+        end else if (answer_found && answer_queue == QUEUE_BITS'(q)) begin
+          answer_wait[q] <= 1'b0;
+        end
+      end
+      fd_valid <= answer_found;
+      fd_queue <= answer_queue;
+    end
+  end
+
+endmodule

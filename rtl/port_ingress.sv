@@ -1,0 +1,399 @@
+// ----------------------------------------------------------------------------
+// port_ingress.sv : ingress framing, header lane and payload FIFO
+// ----------------------------------------------------------------------------
+
+module port_ingress
+  import tm_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // Ingress
+  input  logic                     ing_valid,
+  output logic                     ing_ready,
+  input  logic [127:0]             ing_data,
+  input  logic                     ing_sop,
+  input  logic                     ing_eop,
+  input  logic [3:0]               ing_empty,
+  input  logic [QUEUE_BITS-1:0]    ing_queue,
+  input  logic                     ing_error,
+
+  // Header lane
+  output logic                     hl_valid,
+  output logic [1:0]               hl_beat,
+  output logic [127:0]             hl_data,
+
+  // Packet end
+  output logic                     end_valid,
+  output logic [QUEUE_BITS-1:0]    end_queue,
+  output logic [10:0]              end_length_minus_one,
+  output logic                     end_error,
+
+  // Queue table lookup
+  output logic [QUEUE_BITS-1:0]    lookup_queue,
+  input  logic [SEGMENT_BITS-1:0]  lookup_segment,
+  input  logic [SEGMENT_BITS-1:0]  lookup_next_segment,
+  input  logic [SEQUENCE_BITS-1:0] lookup_sequence,
+  input  logic [OFFSET_BITS-1:0]   lookup_offset,
+  input  logic                     lookup_limit,
+
+  // Descriptor stage and supplies
+  input  logic                     supply_ok,
+  input  logic                     busy_valid,
+  input  logic [QUEUE_BITS-1:0]    busy_queue,
+
+  // Flush requests
+  input  logic                     fl_valid,
+  input  logic [QUEUE_BITS-1:0]    fl_queue,
+
+  // Payload FIFO head
+  output logic                     payload_valid,
+  output logic                     payload_token,
+  output logic                     payload_flush,
+  output logic                     payload_last,
+  output logic [3:0]               payload_bytes_minus_one,
+  output logic [127:0]             payload_data,
+  output logic [QUEUE_BITS-1:0]    token_queue,
+  output logic [SEGMENT_BITS-1:0]  token_segment,
+  output logic [SEGMENT_BITS-1:0]  token_next_segment,
+  output logic [SEQUENCE_BITS-1:0] token_sequence,
+  output logic [OFFSET_BITS-1:0]   token_offset,
+  output logic                     token_limit,
+  input  logic                     payload_pop
+);
+
+  localparam int PAYLOAD_DEPTH = 16;
+  localparam int ARRAY_DEPTH   = PAYLOAD_DEPTH - 1;
+  localparam int POINTER_BITS  = $clog2(ARRAY_DEPTH);
+  localparam int COUNT_BITS    = $clog2(PAYLOAD_DEPTH + 1);
+  localparam int CREDIT_BITS   = COUNT_BITS + 1;
+
+  // ==========================================================================
+  // Framing
+  // ==========================================================================
+
+  logic                  ready_q;
+  logic                  in_packet;
+  logic                  dropping;
+  logic [6:0]            next_beat;
+  logic [QUEUE_BITS-1:0] packet_queue;
+  logic                  packet_error;
+  logic [1:0]            pad_count;
+
+  logic                  in_valid;
+  logic                  in_header;
+  logic [127:0]          in_data;
+  logic [6:0]            in_beat;
+  logic                  in_last;
+  logic [3:0]            in_bytes_minus_one;
+  logic [QUEUE_BITS-1:0] in_queue;
+  logic                  in_error;
+
+  logic                  accept;
+  logic                  starting;
+  logic                  framed;
+  logic [6:0]            beat;
+  logic [QUEUE_BITS-1:0] queue;
+  logic                  short_runt;
+  logic                  runt;
+  logic                  cut;
+  logic                  beat_last;
+  logic                  beat_error;
+  logic [3:0]            beat_bytes_minus_one;
+  logic [127:0]          beat_data;
+  logic                  pad_active;
+  logic [1:0]            pad_count_next;
+  logic                  ready_next;
+
+  // Gate ready with the reset itself, because the register would stay high
+  // until the first edge after an assertion between edges.
+  assign ing_ready = ready_q & rst_n;
+  assign accept    = ing_valid & ing_ready;
+
+  // A sop inside a packet or while dropping a cut tail is ignored
+  assign starting   = !in_packet && !dropping && ing_sop;
+  assign framed     = accept && (in_packet || starting);
+  assign beat       = in_packet ? next_beat : 7'd0;
+  assign queue      = in_packet ? packet_queue : ing_queue;
+  assign short_runt = ing_eop && beat < 7'd3;
+  assign runt       = short_runt || (ing_eop && beat == 7'd3 && ing_empty != 4'd0);
+  assign cut        = !ing_eop && beat == 7'd127;
+  assign beat_last  = (ing_eop && beat >= 7'd3) || cut;
+  assign beat_error = (in_packet && packet_error) || (ing_eop && ing_error) || runt || cut;
+
+  // Header beats always count 16 bytes, so a runt reports 64
+  assign beat_bytes_minus_one = (ing_eop && beat >= 7'd4) ? ~ing_empty : 4'd15;
+
+  // Unused bytes of a last beat read as zero
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      if (ing_eop && 4'(i) > ~ing_empty) begin
+        beat_data[8*i +: 8] = 8'd0;
+      end else begin
+        beat_data[8*i +: 8] = ing_data[8*i +: 8];
+      end
+    end
+  end
+
+  // Pad beats
+  assign pad_active = pad_count != 2'd0;
+
+  always_comb begin
+    if (framed && short_runt) begin
+      pad_count_next = 2'd3 - beat[1:0];
+    end else if (pad_active) begin
+      pad_count_next = pad_count - 2'd1;
+    end else begin
+      pad_count_next = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet    <= 1'b0;
+      dropping     <= 1'b0;
+      next_beat    <= 7'd0;
+      packet_queue <= '0;
+      packet_error <= 1'b0;
+      pad_count    <= 2'd0;
+    end else begin
+      pad_count <= pad_count_next;
+
+      if (framed) begin
+        in_packet    <= !beat_last && !short_runt;
+        dropping     <= cut;
+        next_beat    <= beat + 7'd1;
+        packet_queue <= queue;
+        packet_error <= beat_error;
+      end else if (pad_active) begin
+        next_beat <= next_beat + 7'd1;
+      end else if (accept && dropping && ing_eop) begin
+        dropping <= 1'b0;
+      end
+    end
+  end
+
+  // Input register, also the header lane register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid  <= 1'b0;
+      in_header <= 1'b0;
+    end else begin
+      in_valid  <= framed || pad_active;
+      in_header <= (framed && beat < 7'd4) || pad_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (framed) begin
+      in_data            <= beat_data;
+      in_beat            <= beat;
+      in_last            <= beat_last;
+      in_bytes_minus_one <= beat_bytes_minus_one;
+      in_queue           <= queue;
+      in_error           <= beat_error;
+    end else if (pad_active) begin
+      in_data            <= '0;
+      in_beat            <= next_beat;
+      in_last            <= pad_count == 2'd1;
+      in_bytes_minus_one <= 4'd15;
+      in_queue           <= packet_queue;
+      in_error           <= 1'b1;
+    end
+  end
+
+  assign hl_valid = in_header;
+  assign hl_beat  = in_beat[1:0];
+  assign hl_data  = in_data;
+
+  assign end_valid            = in_valid && in_last;
+  assign end_queue            = in_queue;
+  assign end_length_minus_one = {in_beat, in_bytes_minus_one};
+  assign end_error            = in_error;
+
+  // ==========================================================================
+  // Flush requests
+  // ==========================================================================
+
+  logic [QUEUES_PER_PORT-1:0] flush_wait;
+  logic [QUEUES_PER_PORT-1:0] flush_ready;
+  logic                       flush_found;
+  logic [QUEUE_BITS-1:0]      flush_choice;
+
+  // A queue is settled when no packet of it is between framing and the table
+  always_comb begin
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      flush_ready[q] = flush_wait[q]
+                       && !(in_packet && packet_queue == QUEUE_BITS'(q))
+                       && !(in_valid && in_queue == QUEUE_BITS'(q))
+                       && !(busy_valid && busy_queue == QUEUE_BITS'(q));
+    end
+  end
+
+  always_comb begin
+    flush_found  = 1'b0;
+    flush_choice = '0;
+    for (int q = QUEUES_PER_PORT - 1; q >= 0; q--) begin
+      if (flush_ready[q]) begin
+        flush_found  = 1'b1;
+        flush_choice = QUEUE_BITS'(q);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Payload FIFO
+  // ==========================================================================
+
+  // The head entry is a register of its own, so the writer sees no read
+  // multiplexer. The other PAYLOAD_DEPTH - 1 entries form a circular buffer.
+  logic [127:0]            array_data [ARRAY_DEPTH];
+  logic [ARRAY_DEPTH-1:0]  array_token;
+  logic [ARRAY_DEPTH-1:0]  array_flush;
+  logic [ARRAY_DEPTH-1:0]  array_last;
+  logic [3:0]              array_bytes_minus_one [ARRAY_DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   array_count;
+  logic [COUNT_BITS-1:0]   fifo_count;
+
+  logic                    head_valid;
+  logic                    head_token;
+  logic                    head_flush;
+  logic                    head_last;
+  logic [3:0]              head_bytes_minus_one;
+  logic [127:0]            head_data;
+
+  logic                    write_beat;
+  logic                    write_start;
+  logic                    write_flush;
+  logic                    write_any;
+  logic [127:0]            write_data;
+  logic [127:0]            token_data;
+  logic                    array_empty;
+  logic                    write_head;
+  logic                    write_array;
+  logic                    refill;
+  logic [CREDIT_BITS-1:0]  credit_used;
+
+  assign fifo_count = array_count + COUNT_BITS'(head_valid);
+
+  assign write_beat  = in_valid && in_beat >= 7'd4;
+  assign write_start = in_valid && in_beat == 7'd3 && !in_last;
+
+  // A flush token takes a free write slot and leaves room for two beats
+  assign write_flush = !write_beat && !write_start && flush_found
+                       && fifo_count <= COUNT_BITS'(PAYLOAD_DEPTH - 2);
+  assign write_any   = write_beat || write_start || write_flush;
+
+  assign lookup_queue = write_start ? in_queue : flush_choice;
+
+  assign token_data = {79'd0,
+                       lookup_limit,
+                       lookup_offset,
+                       lookup_sequence,
+                       lookup_next_segment,
+                       lookup_segment,
+                       lookup_queue};
+
+  assign write_data = write_beat ? in_data : token_data;
+
+  // Steering between head and array
+  assign array_empty = array_count == '0;
+  assign write_head  = write_any && array_empty && (!head_valid || payload_pop);
+  assign write_array = write_any && !write_head;
+  assign refill      = payload_pop && !array_empty;
+
+  always_ff @(posedge clk) begin
+    if (write_array) begin
+      array_data[write_pointer]            <= write_data;
+      array_token[write_pointer]           <= !write_beat;
+      array_flush[write_pointer]           <= write_flush;
+      array_last[write_pointer]            <= in_last;
+      array_bytes_minus_one[write_pointer] <= in_bytes_minus_one;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      head_data            <= array_data[read_pointer];
+      head_token           <= array_token[read_pointer];
+      head_flush           <= array_flush[read_pointer];
+      head_last            <= array_last[read_pointer];
+      head_bytes_minus_one <= array_bytes_minus_one[read_pointer];
+    end else if (write_head) begin
+      head_data            <= write_data;
+      head_token           <= !write_beat;
+      head_flush           <= write_flush;
+      head_last            <= in_last;
+      head_bytes_minus_one <= in_bytes_minus_one;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      array_count   <= '0;
+      head_valid    <= 1'b0;
+      flush_wait    <= '0;
+    end else begin
+      if (write_array) begin
+        write_pointer <= write_pointer == POINTER_BITS'(ARRAY_DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      end
+      if (refill) begin
+        read_pointer <= read_pointer == POINTER_BITS'(ARRAY_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      end
+      array_count <= array_count + COUNT_BITS'(write_array) - COUNT_BITS'(refill);
+
+      if (write_head || refill) begin
+        head_valid <= 1'b1;
+      end else if (payload_pop) begin
+        head_valid <= 1'b0;
+      end
+
+      for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+        if (fl_valid && fl_queue == QUEUE_BITS'(q)) begin
+          flush_wait[q] <= 1'b1;
+        end else if (write_flush && flush_choice == QUEUE_BITS'(q)) begin
+          flush_wait[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign payload_valid           = head_valid;
+  assign payload_token           = head_token;
+  assign payload_flush           = head_flush;
+  assign payload_last            = head_last;
+  assign payload_bytes_minus_one = head_bytes_minus_one;
+  assign payload_data            = head_data;
+
+  assign token_queue        = head_data[3:0];
+  assign token_segment      = head_data[15:4];
+  assign token_next_segment = head_data[27:16];
+  assign token_sequence     = head_data[36:28];
+  assign token_offset       = head_data[47:37];
+  assign token_limit        = head_data[48];
+
+  // ==========================================================================
+  // Ready
+  // ==========================================================================
+
+  // Credit counts the FIFO, the write at this edge, a beat that this edge
+  // may accept and the beat that the new ready would admit.
+  assign credit_used = CREDIT_BITS'(fifo_count) + CREDIT_BITS'(write_any) + CREDIT_BITS'(ready_q) + 1'b1;
+
+  assign ready_next = supply_ok
+                      && pad_count_next == 2'd0
+                      && credit_used <= CREDIT_BITS'(PAYLOAD_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+endmodule
