@@ -22,6 +22,8 @@
     "rtl/tm_qmgr.sv",
     "rtl/tm_hdrout.sv",
     "rtl/tm_schedif.sv",
+    "rtl/tm_refcnt_bank.sv",
+    "rtl/tm_refcnt_queue.sv",
     "rtl/tm_refcnt.sv",
     "rtl/tm_segalloc.sv",
     "rtl/tm_release.sv",
