@@ -81,6 +81,10 @@
     {
       "name": "fakeregfile_64x64",
       "model": "rtl/models/fakeregfile_64x64.v"
+    },
+    {
+      "name": "tm_port",
+      "model": "rtl/tm_port.sv"
     }
   ],
   "platform": "asap7",

@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# tm_port_shift.sdc : tm_port scan shift mode for sign-off
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+
+set_clock_uncertainty -setup 300 [get_clocks clk_core]
+set_clock_uncertainty -hold  8   [get_clocks clk_core]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Every scan flip-flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# The scan outputs are enabled.
+set_case_analysis 1 [get_ports test_mode]
+
+# ============================================================================
+# On-chip variation
+# ============================================================================
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAMs have a typical view only, so they carry 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+set core [at_mean_arrival clk_core]
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+set_input_delay  {*}$core -max 2000 [get_ports scan_in*]
+set_input_delay  {*}$core -min 0    [get_ports scan_in*]
+set_output_delay {*}$core -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0    [get_ports scan_out*]
+
+# ============================================================================
+# Functional ports at the test rate
+# ============================================================================
+
+# Registers still drive the functional outputs while they shift, so every
+# port keeps its functional budget.
+set lanes_in  [get_ports {seg_valid seg_segment* slot_valid slot_index* fl_* half_phase}]
+set lanes_out [get_ports {hl_* dl_* seg_ready slot_ready fd_*}]
+set chunk_out [get_ports -filter "direction == output" cl_*]
+
+set_input_delay  {*}$core -max 450 [get_ports -filter "direction == input" ing_*]
+set_input_delay  {*}$core -max 500 $lanes_in
+set_input_delay  {*}$core -max 550 [get_ports cl_ready]
+set_input_delay  {*}$core -max 300 [get_ports rst_n]
+set_input_delay  {*}$core -min 0   [get_ports -filter "direction == input" {ing_* cl_ready rst_n}]
+set_input_delay  {*}$core -min 0   $lanes_in
+
+set_output_delay {*}$core -max 450 [get_ports -filter "direction == output" ing_*]
+set_output_delay {*}$core -max 500 $lanes_out
+set_output_delay {*}$core -max 550 $chunk_out
+set_output_delay {*}$core -min 0   [get_ports -filter "direction == output" ing_*]
+set_output_delay {*}$core -min 0   $lanes_out
+set_output_delay {*}$core -min 0   $chunk_out
