@@ -138,7 +138,10 @@ to 255. Since a port holds at most 128 packets and each occupies at most two
 segments, the live positions of a queue span fewer than 256 sequence numbers.
 
 The last byte of a packet's payload lies at ``{sequence, offset + payload - 1}``,
-or at ``{sequence + 1, offset + payload - 2049}`` when it crosses.
+or at ``{sequence + 1, offset + payload - 2049}`` when it crosses. After reset
+the accepted position of every queue stands one byte before the queue's
+first byte (``{511, 2047}``), so no byte counts as accepted until the
+queue's first chunk has been taken by the memory write port.
 
 3.4 Chunk lane
 --------------
@@ -176,11 +179,17 @@ already has count one.
 of the queue's packets whose descriptors were sent before the request. The
 request goes through the payload path behind those packets' beats, and a
 packet of the queue that is still arriving at ingress delays it until that
-packet has ended. The
-partition then writes the open part of the queue's current chunk (if any) as
-one chunk transfer and answers with ``fd_valid`` and ``fd_queue`` once that
-transfer has been handed to the chunk lane, or at once when nothing was open.
-The top sends at most one flush request per queue until its answer.
+packet has ended. The request rides in the payload FIFO with the beats and
+costs no cycle of the packing stage. The partition then writes the open part
+of the queue's current chunk (if any) as one chunk transfer and answers with
+``fd_valid`` and ``fd_queue`` once that transfer has been handed to the chunk
+lane, or at once when nothing was open. A close of the same chunk takes over
+a flush that still waits for the read port, and the flush is then answered
+when the close is handed to the chunk lane, so a close never waits behind a
+flush of its own queue. The top sends at most one flush request per queue
+until its answer. A flush serves every header held when it was requested,
+and the queue becomes eligible for another flush only through headers
+dequeued after that request.
 
 4. Top internal signals
 =======================
@@ -207,7 +216,12 @@ crossing, payload present) and owner releases directly, and returns
 ``increment_done[p]`` to that port's ``tm_schedif``: one pulse per
 descriptor, in the order of that port's descriptors, once its increments
 have been written, and at most four cycles after the descriptor without
-contention. ``tm_schedif`` sends a queued enqueue report only after its
+contention. Every operation (increment, release, owner release and the
+allocation's count of one) passes the same read-modify-write pipeline of its
+bank. The count used by an operation is forwarded from the write stage when
+the operation ahead wrote the same segment, and from the count written at
+the previous edge when the operation two ahead did, because the SRAM read
+misses both writes. ``tm_schedif`` sends a queued enqueue report only after its
 pulse. Releases come from
 ``tm_release``. A count that reaches zero is passed to ``tm_segalloc`` as
 ``free_valid`` with ``free_segment``. Descriptor increments and owner
