@@ -32,7 +32,7 @@ port_ingress    input register (also the header lane register), framing,
                 ``ing_ready``, payload FIFO with start and flush tokens
 port_desc       queue table, descriptor build, descriptor lane, segment and
                 header slot supply FIFOs
-port_realign    packet write state, rotation, 16-byte residue
+port_realign    packet write state, rotation, 16-byte residue, write stage
 port_pack       packing buffer (two ``tm_sram_2p128x64``), write permission
 port_drain      close list, flush jobs, chunk reads, chunk lane, flush answers
 =============== ===========================================================
@@ -50,14 +50,18 @@ Input and header lane            0       ``hl_data``, beat index, last, queue
 Payload FIFO                     1       FIFO head (an empty FIFO loads its head)
 Descriptor stage                 1       end position and segment limit of the packet
 Descriptor lane, queue table     2       ``dl_*``, table entry of the queue
-Packing buffer row write         2       SRAM write, rotation from the FIFO head
-Row 0 read of a closing chunk    2       SRAM read in the closing cycle (low phase)
-First chunk lane beat            4 or 5  ``cl_*``, 5 when the closing cycle is a high phase
+Write stage                      2       rotated row, byte mask, close flags
+Packing buffer row write         3       SRAM write from the write stage
+Row 0 read of a closing chunk    3       SRAM read in the closing cycle (low phase)
+First chunk lane beat            5 or 6  ``cl_*``, 6 when the closing cycle is a high phase
 ================================ ======= ==========================================
 
 ``dl_valid`` is therefore registered two cycles after the last beat is taken,
 against a budget of four. For a runt the count starts at its last pad beat,
-because the descriptor follows the last header beat.
+because the descriptor follows the last header beat. A runt of one beat
+thus takes five cycles from its only ingress beat to ``dl_valid``. This is
+not shortened, because a packet that ends just before the runt would then
+put two descriptors within four cycles on the descriptor lane.
 
 3. Ingress
 ==========
@@ -90,8 +94,9 @@ popped when the packet ends.
 ---------
 
 ``ing_ready`` is a register ANDed with ``rst_n``, so it is low from the moment
-the reset is asserted (R18). The register is set when all of the following
-hold:
+the reset is asserted (R18). The framing takes beats with the register alone,
+since every register is reset while ``rst_n`` is low. The register is set
+when all of the following hold:
 
 * the queue table has received its initial segments (32 pops after reset);
 * the slot FIFO and the segment FIFO each hold at least two entries;
@@ -148,13 +153,18 @@ owner and 254 packets. The descriptor carries ``segment``, ``next_segment``,
 ``offset`` and ``sequence`` as they were before the update, the crossing
 flag, and the error flag.
 
+The end position is formed from a copy of the offset of the queue being
+framed, which is read one cycle before the packet end. Packet ends are at
+least four cycles apart and the table follows an end by two, so the copy
+is current when the end arrives.
+
 5. Payload FIFO
 ===============
 
 The payload FIFO holds 16 entries (``PAYLOAD_DEPTH``): a head register and a
-circular buffer of 15. Each entry has 128 data bits, a token flag, a flush
-flag, a last flag and the byte count of a last beat. There are three kinds of
-entry.
+circular buffer of 15. Each entry has 128 data bits, a token flag, a last
+flag and the byte count of a last beat. A token keeps its fields and the
+flush flag in data bits 0 to 49. There are three kinds of entry.
 
 =============== ====================== ==================================================
 Entry           Written                Content
@@ -169,7 +179,17 @@ Both tokens read the queue table. At beat 3 of a packet every earlier packet
 of the same queue has updated the table, because packet ends are at least four
 cycles apart and the update follows two edges after the end. A flush token is
 written only for a settled queue, which has no packet between the framing
-state and the table.
+state and the table. The choice of the queue is registered, and the token is
+written in the next cycle. A queue settled in one cycle is still settled in
+the next, since a packet that starts then reaches the table two cycles after
+its end at the earliest.
+
+A write goes to the head only while the head and the circular buffer are
+both empty. Every other write goes to the circular buffer, so its write
+enables do not depend on the pop of the head. When the head is popped in
+the same cycle and the buffer is empty, the write is also loaded into the
+head and the read pointer moves past it. The head then holds the same
+entries as before, without a cycle of delay.
 
 6. Realignment and packing
 ==========================
@@ -188,7 +208,17 @@ more cycle. The write side needs a start token, the beats and at most one
 residue row per packet, against four header beats and the beats at ingress,
 so it keeps up with one beat per cycle.
 
-6.2 Packing buffer
+6.2 Write stage
+---------------
+
+Every row write, residue write and flush passes through a register stage
+before the packing buffer. The SRAM write pins, the write permission and the
+drain start therefore begin at flip-flops. A flush keeps its offset in the
+chunk and last byte fields of the stage. The stage takes a new entry in every
+cycle in which it is empty or its own entry leaves, and the payload FIFO pops
+only then.
+
+6.3 Packing buffer
 ------------------
 
 The packing buffer consists of two ``tm_sram_2p128x64``.
@@ -205,14 +235,15 @@ row ``r`` holding chunk bytes ``16r`` to ``16r + 15``. A chunk closes when
 its byte 127 is written. When the 254th packet of a segment ends inside a
 chunk, that partial chunk is closed at the packet's last row write.
 
-6.3 Write permission
+6.4 Write permission
 --------------------
 
 A closed chunk drains in place. A row of a slot whose chunk is closed may be
 written only after the drain has read it. The writer waits otherwise, and the
 payload FIFO fills behind it. A close of a slot also waits until the previous
 chunk of that slot has been read completely, so a slot holds at most one
-closed chunk.
+closed chunk. The pending bit of the slot in the write stage is looked up one
+cycle ahead, for the entry that the stage holds or takes next.
 
 7. Drain
 ========
@@ -237,6 +268,17 @@ carries transfers in job order. A close waits for the previous job of its
 slot, and a flush job of a queue runs only when no close waits, so the
 transfers of a queue reach the lane in position order.
 
+A job leaves the close list or the flush job list in the cycle after its
+start. No job can start in that cycle, so the lists are updated without
+waiting for the start decision. No flush job starts in a cycle with a partial
+close push, so a cancel never meets the start of the same job. The flushed
+mark of a started job is written in the cycle after the start and forwarded
+to a flush token of the same queue in that cycle.
+
+``half_phase`` is registered at the input and inverted, because it alternates
+in every cycle from the last cycle of the core reset on. The copy is reset to
+one, as the input is during reset.
+
 7.2 Chunk lane
 --------------
 
@@ -251,7 +293,8 @@ high, which matches 16 bytes per cycle at ingress.
 
 ``cl_address`` is ``{segment, chunk}``. The strobes of a transfer cover the
 chunk bytes from the first byte that no flush has written up to the last byte
-of the job (127 for a full chunk). ``cl_position`` is ``{sequence, chunk,
+of the job (127 for a full chunk). The first byte is taken from the flushed
+mark in the cycle after the start, ahead of the first load. ``cl_position`` is ``{sequence, chunk,
 last byte}``. A transfer always has four beats.
 
 8. Flush
@@ -345,7 +388,31 @@ count and sequence zero, and no chunk is open. The partition raises
 two more of each supply, so it relies on the top to supply only after its own
 initialisation. Beats up to the next ``sop`` are discarded (R12).
 
-11. Size
+11. Timing
+==========
+
+Every path of the partition is built for one ``clk_core`` period of 1.0 ns
+at SS with the setup uncertainty, the 5% OCV derate and the 10% SRAM derate,
+and leaves room for the wires and clock tree of the flow. The following rules
+keep the logic depth within that budget.
+
+* The SRAM write pins come straight from the write stage. The read address
+  selects between the running job and the next pick by a registered flag.
+* The pop of the payload FIFO head selects last. It reaches the head register
+  and the FIFO count and pointer, and never the write enables of the circular
+  buffer.
+* The drain start depends on the write stage and on registered drain state
+  only. List updates after a start are made one cycle later.
+* Table lookups on the queue of a packet or flush are made one cycle ahead
+  of their use.
+
+``ing_ready`` is the one combinational path through the partition, from
+``rst_n`` to the port. It serves only the asynchronous assertion of the reset
+(R18), because the register is already low when the reset is released. The
+constraints must bound this path instead of timing it against a
+``clk_core`` edge.
+
+12. Size
 ========
 
 The flip-flops are distributed as below.
@@ -353,20 +420,21 @@ The flip-flops are distributed as below.
 =========================== ==========
 Group                       Flip-flops
 =========================== ==========
-Payload FIFO                2,160
+Payload FIFO                2,144
 Queue table                 832
+Realignment and write stage 390
 Chunk lane registers        331
-Input and header lane       147
+Close list and flush jobs   200
+Input and header lane       148
+Flushed marks, pending      129
 Row hold register           128
-Realignment state           203
-Close list and flush jobs   195
-Flushed marks, pending      128
-Descriptor stage and lane   120
+Descriptor stage and lane   119
 Supply FIFOs                84
-Other control               about 130
+Other control               about 140
 =========================== ==========
 
-A Yosys synthesis mapped to the ASAP7 RVT cells at SS gives 21,145 cells and
-4,450 flip-flops, without the buffers and sizing of the flow. These figures are
-estimates. The flip-flop count exceeds the plan's first estimate of 3,400,
-mainly because the payload FIFO and the queue table alone need about 3,000.
+A Yosys synthesis mapped to the ASAP7 RVT cells at SS gives about 21,300 cells
+and 4,646 flip-flops, without the buffers and sizing of the flow. These
+figures are estimates. The flip-flop count exceeds the plan's first estimate
+of 3,400, mainly because the payload FIFO and the queue table alone need
+about 3,000.

@@ -9,6 +9,7 @@ module port_desc
   input  logic                     rst_n,
 
   // Packet end
+  input  logic [QUEUE_BITS-1:0]    frame_queue,
   input  logic                     end_valid,
   input  logic [QUEUE_BITS-1:0]    end_queue,
   input  logic [10:0]              end_length_minus_one,
@@ -151,9 +152,17 @@ module port_desc
   logic                    stage_limit;
 
   logic [11:0]             end_position;
+  logic [OFFSET_BITS-1:0]  frame_offset;
+
+  // The offset of the framed queue is read a cycle ahead of the packet end.
+  // Ends are at least four cycles apart and the table follows an end by two,
+  // so the copy is current when the end arrives.
+  always_ff @(posedge clk) begin
+    frame_offset <= table_offset[frame_queue];
+  end
 
   // End position, one past the last payload byte
-  assign end_position = {1'b0, table_offset[end_queue]} + {1'b0, end_length_minus_one} - 12'd63;
+  assign end_position = {1'b0, frame_offset} + {1'b0, end_length_minus_one} - 12'd63;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,7 +263,6 @@ module port_desc
     if (stage_valid) begin
       dl_queue            <= stage_queue;
       dl_slot             <= stage_slot;
-      dl_release_segment  <= segment;
       dl_sequence         <= sequence_number;
       dl_crossing         <= crossing;
       dl_error            <= stage_error;
@@ -264,6 +272,8 @@ module port_desc
       dl_segment          <= segment;
     end
   end
+
+  assign dl_release_segment = dl_segment;
 
   // The link field is filled in by the top
   assign dl_descriptor = {dl_sequence,

@@ -30,7 +30,7 @@ module port_drain
   output logic                       close_room,
 
   // Drain state for write permission
-  output logic [QUEUES_PER_PORT-1:0] pending,
+  output logic [QUEUES_PER_PORT-1:0] pending_next,
   output logic                       read_reading,
   output logic [QUEUE_BITS-1:0]      read_queue,
   output logic [3:0]                 read_row,
@@ -82,11 +82,31 @@ module port_drain
   logic [SEQUENCE_BITS-1:0]   job_sequence  [FLUSH_JOBS];
   logic [6:0]                 job_last_byte [FLUSH_JOBS];
 
+  // Slots whose closed chunk is not read out yet
+  logic [QUEUES_PER_PORT-1:0] pending;
+
   // Bytes of each slot's open chunk already written by a flush
   logic [6:0]                 flushed [QUEUES_PER_PORT];
 
   assign flush_room = !job_valid[FLUSH_JOBS-1];
   assign close_room = close_count != CLOSE_BITS'(CLOSE_DEPTH);
+
+  // ==========================================================================
+  // Phase
+  // ==========================================================================
+
+  // The phase input is registered and inverted, because it alternates in
+  // every cycle from the last cycle of the core reset on. The copy is one
+  // in reset, as the input is.
+  logic phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b1;
+    end else begin
+      phase <= !half_phase;
+    end
+  end
 
   // ==========================================================================
   // Read pipeline state
@@ -115,10 +135,12 @@ module port_drain
   // cycle after, so a pair is complete when the lane registers load.
   assign job_done  = !read_active || read_row == 4'd8;
   assign can_load  = !cl_valid || taken;
-  assign load      = !half_phase && pair_pending && can_load;
+  assign load      = !phase && pair_pending && can_load;
   assign free_pair = !pair_pending || load;
-  assign even_read = !half_phase && read_active && !read_row[0] && !read_row[3] && free_pair;
-  assign odd_read  = half_phase && read_active && read_row[0];
+  assign even_read = !phase && read_active && !read_row[0] && !read_row[3] && free_pair;
+  assign odd_read  = phase && read_active && read_row[0];
+
+  assign read_close = !read_flush;
 
   // A close job guards the rows of its slot that it has not read yet
   assign read_reading = read_active && read_close && !read_row[3];
@@ -206,8 +228,13 @@ module port_drain
     end
   end
 
-  assign start       = !half_phase && job_done && free_pair && (pick_now || pick_close || pick_job);
-  assign start_now   = start && pick_now;
+  logic                       start_ready;
+
+  assign start_ready = !phase && job_done && free_pair;
+  // The list holds a job in entry 1 only with one in entry 0. A blocked job
+  // never meets a partial push, since the blocked slot is still pending.
+  assign start       = start_ready && (close_push || close_count != '0 || (job_valid[0] && !partial_push));
+  assign start_now   = start_ready && close_push;
   assign start_close = start && pick_close;
   assign start_job   = start && pick_job;
 
@@ -239,11 +266,27 @@ module port_drain
 
   logic [CLOSE_BITS-1:0] close_remaining;
   logic                  close_add;
+  logic                  close_taken;
+  logic [ENTRY_BITS-1:0] taken_entry;
 
-  assign close_remaining = close_count - CLOSE_BITS'(start_close);
+  // A started close leaves the list in the next cycle, in which no job
+  // can start, so the list update waits for no start decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_taken <= 1'b0;
+    end else begin
+      close_taken <= start_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_entry <= pick_entry;
+  end
+
+  assign close_remaining = close_count - CLOSE_BITS'(close_taken);
   assign close_add       = close_push && !start_now;
 
-  // Entries behind the picked one move up by one
+  // Entries behind the taken one move up by one
   always_ff @(posedge clk) begin
     for (int j = 0; j < CLOSE_DEPTH; j++) begin
       if (close_add && CLOSE_BITS'(j) == close_remaining) begin
@@ -251,11 +294,23 @@ module port_drain
         close_segment[j]  <= write_segment;
         close_chunk[j]    <= write_chunk;
         close_sequence[j] <= write_sequence;
-      end else if (start_close && ENTRY_BITS'(j) >= pick_entry && j < CLOSE_DEPTH - 1) begin
+      end else if (close_taken && ENTRY_BITS'(j) >= taken_entry && j < CLOSE_DEPTH - 1) begin
         close_queue[j]    <= close_queue[j + 1];
         close_segment[j]  <= close_segment[j + 1];
         close_chunk[j]    <= close_chunk[j + 1];
         close_sequence[j] <= close_sequence[j + 1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      if ((close_push || partial_push) && write_slot == QUEUE_BITS'(q)) begin
+        pending_next[q] = 1'b1;
+      end else if (odd_read && read_row == 4'd7 && read_close && read_queue == QUEUE_BITS'(q)) begin
+        pending_next[q] = 1'b0;
+      end else begin
+        pending_next[q] = pending[q];
       end
     end
   end
@@ -266,13 +321,7 @@ module port_drain
       pending     <= '0;
     end else begin
       close_count <= close_remaining + CLOSE_BITS'(close_add);
-      for (int q = 0; q < QUEUES_PER_PORT; q++) begin
-        if ((close_push || partial_push) && write_slot == QUEUE_BITS'(q)) begin
-          pending[q] <= 1'b1;
-        end else if (odd_read && read_row == 4'd7 && read_close && read_queue == QUEUE_BITS'(q)) begin
-          pending[q] <= 1'b0;
-        end
-      end
+      pending     <= pending_next;
     end
   end
 
@@ -283,19 +332,45 @@ module port_drain
   // A close of a chunk with a flush still waiting takes the flush's bytes
   // along, and the flush is answered at once.
   logic                  flush_open;
+  logic [6:0]            flush_mark;
+  logic [6:0]            started_mark;
+  logic                  started;
+
+  // The mark of a started job is written a cycle late and forwarded
+  // to a flush of the same queue in that cycle.
+  assign started_mark = read_flush ? read_last_byte + 7'd1 : 7'd0;
+  assign flush_mark   = (started && read_queue == flush_queue) ? started_mark : flushed[flush_queue];
+
   logic [FLUSH_JOBS-1:0] cancel;
   logic [FLUSH_JOBS-1:0] remove;
   logic                  push_job;
 
-  assign flush_open = flush_offset[6:0] != 7'd0 && flush_offset[6:0] > flushed[flush_queue];
+  assign flush_open = flush_offset[6:0] != 7'd0 && flush_offset[6:0] > flush_mark;
   assign push_job   = partial_push || (flush_push && flush_open);
+
+  // A started job leaves the list in the next cycle. No job starts in a
+  // cycle with a close or partial push, so cancels never meet a start.
+  logic                  job_taken;
+  logic                  taken_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_taken <= 1'b0;
+    end else begin
+      job_taken <= start_job;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_index <= pick_index;
+  end
 
   always_comb begin
     for (int i = 0; i < FLUSH_JOBS; i++) begin
       cancel[i] = (close_push || partial_push) && job_valid[i] && !job_partial[i]
                   && job_queue[i] == write_slot
-                  && !(start_job && pick_index == 1'(i));
-      remove[i] = cancel[i] || (start_job && pick_index == 1'(i));
+                  && !(job_taken && taken_index == 1'(i));
+      remove[i] = cancel[i] || (job_taken && taken_index == 1'(i));
     end
   end
 
@@ -324,6 +399,8 @@ module port_drain
     end
   end
 
+  // Entry data is written on every flush push, because an entry that is not
+  // marked valid is never read. Only the valid bits wait for the mark test.
   always_ff @(posedge clk) begin
     if (shift) begin
       job_partial[0]   <= job_partial[1];
@@ -333,14 +410,14 @@ module port_drain
       job_sequence[0]  <= job_sequence[1];
       job_last_byte[0] <= job_last_byte[1];
     end
-    if (push_job && partial_push) begin
+    if (partial_push) begin
       job_partial[push_index]   <= 1'b1;
       job_queue[push_index]     <= write_slot;
       job_segment[push_index]   <= write_segment;
       job_chunk[push_index]     <= write_chunk;
       job_sequence[push_index]  <= write_sequence;
       job_last_byte[push_index] <= write_last_byte;
-    end else if (push_job) begin
+    end else if (flush_push) begin
       job_partial[push_index]   <= 1'b0;
       job_queue[push_index]     <= flush_queue;
       job_segment[push_index]   <= flush_segment;
@@ -355,7 +432,8 @@ module port_drain
   // ==========================================================================
 
   assign read_enable  = start || even_read || odd_read;
-  assign read_address = start ? {pick_queue, 3'd0} : {read_queue, read_row[2:0]};
+  // Only a start reads while the last job is done
+  assign read_address = job_done ? {pick_queue, 3'd0} : {read_queue, read_row[2:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -383,36 +461,44 @@ module port_drain
       end
 
       // The top takes a beat at a clk_half edge, which ends a high phase
-      if (half_phase) begin
+      if (phase) begin
         taken <= cl_valid && cl_ready;
       end
     end
   end
 
-  // Strobes start after the bytes that earlier flushes wrote
+  // Strobes start after the bytes that earlier flushes wrote. The first
+  // byte is taken in the cycle after the start, ahead of the first load.
   always_ff @(posedge clk) begin
     if (start) begin
       read_queue      <= pick_queue;
       read_segment    <= start_segment;
       read_chunk      <= start_chunk;
       read_sequence   <= start_sequence;
-      read_first_byte <= flushed[pick_queue];
       read_last_byte  <= start_last_byte;
       read_flush      <= start_flush;
-      read_close      <= !start_flush;
+    end
+    if (started) begin
+      read_first_byte <= flushed[read_queue];
     end
     if (odd_read) begin
       hold <= read_data;
     end
   end
 
+  // Two jobs never start in consecutive cycles, so the late mark write is
+  // done before the next start reads it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      started <= 1'b0;
       for (int q = 0; q < QUEUES_PER_PORT; q++) begin
         flushed[q] <= 7'd0;
       end
-    end else if (start) begin
-      flushed[pick_queue] <= start_flush ? start_last_byte + 7'd1 : 7'd0;
+    end else begin
+      started <= start;
+      if (started) begin
+        flushed[read_queue] <= started_mark;
+      end
     end
   end
 
@@ -434,7 +520,7 @@ module port_drain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cl_valid <= 1'b0;
-    end else if (!half_phase && can_load) begin
+    end else if (!phase && can_load) begin
       cl_valid <= pair_pending;
     end
   end

@@ -24,6 +24,7 @@ module port_ingress
   output logic [127:0]             hl_data,
 
   // Packet end
+  output logic [QUEUE_BITS-1:0]    frame_queue,
   output logic                     end_valid,
   output logic [QUEUE_BITS-1:0]    end_queue,
   output logic [10:0]              end_length_minus_one,
@@ -82,6 +83,7 @@ module port_ingress
 
   logic                  in_valid;
   logic                  in_header;
+  logic                  in_start;
   logic [127:0]          in_data;
   logic [6:0]            in_beat;
   logic                  in_last;
@@ -106,9 +108,10 @@ module port_ingress
   logic                  ready_next;
 
   // Gate ready with the reset itself, because the register would stay high
-  // until the first edge after an assertion between edges.
+  // until the first edge after an assertion between edges. The internal
+  // accept leaves the reset out, since every register is reset anyway.
   assign ing_ready = ready_q & rst_n;
-  assign accept    = ing_valid & ing_ready;
+  assign accept    = ing_valid & ready_q;
 
   // A sop inside a packet or while dropping a cut tail is ignored
   assign starting   = !in_packet && !dropping && ing_sop;
@@ -178,9 +181,11 @@ module port_ingress
     if (!rst_n) begin
       in_valid  <= 1'b0;
       in_header <= 1'b0;
+      in_start  <= 1'b0;
     end else begin
       in_valid  <= framed || pad_active;
       in_header <= (framed && beat < 7'd4) || pad_active;
+      in_start  <= framed && beat == 7'd3 && !beat_last;
     end
   end
 
@@ -206,6 +211,7 @@ module port_ingress
   assign hl_beat  = in_beat[1:0];
   assign hl_data  = in_data;
 
+  assign frame_queue          = packet_queue;
   assign end_valid            = in_valid && in_last;
   assign end_queue            = in_queue;
   assign end_length_minus_one = {in_beat, in_bytes_minus_one};
@@ -219,11 +225,15 @@ module port_ingress
   logic [QUEUES_PER_PORT-1:0] flush_ready;
   logic                       flush_found;
   logic [QUEUE_BITS-1:0]      flush_choice;
+  logic                       flush_pick_valid;
+  logic [QUEUE_BITS-1:0]      flush_pick_queue;
+  logic                       write_flush;
 
   // A queue is settled when no packet of it is between framing and the table
   always_comb begin
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
       flush_ready[q] = flush_wait[q]
+                       && !(write_flush && flush_pick_queue == QUEUE_BITS'(q))
                        && !(in_packet && packet_queue == QUEUE_BITS'(q))
                        && !(in_valid && in_queue == QUEUE_BITS'(q))
                        && !(busy_valid && busy_queue == QUEUE_BITS'(q));
@@ -241,6 +251,21 @@ module port_ingress
     end
   end
 
+  // The choice is registered ahead of the table lookup. A queue settled in
+  // one cycle stays settled in the next, because a packet that starts then
+  // reaches the table two cycles after its end at the earliest.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pick_valid <= 1'b0;
+    end else begin
+      flush_pick_valid <= flush_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_pick_queue <= flush_choice;
+  end
+
   // ==========================================================================
   // Payload FIFO
   // ==========================================================================
@@ -249,7 +274,6 @@ module port_ingress
   // multiplexer. The other PAYLOAD_DEPTH - 1 entries form a circular buffer.
   logic [127:0]            array_data [ARRAY_DEPTH];
   logic [ARRAY_DEPTH-1:0]  array_token;
-  logic [ARRAY_DEPTH-1:0]  array_flush;
   logic [ARRAY_DEPTH-1:0]  array_last;
   logic [3:0]              array_bytes_minus_one [ARRAY_DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
@@ -259,14 +283,12 @@ module port_ingress
 
   logic                    head_valid;
   logic                    head_token;
-  logic                    head_flush;
   logic                    head_last;
   logic [3:0]              head_bytes_minus_one;
   logic [127:0]            head_data;
 
   logic                    write_beat;
   logic                    write_start;
-  logic                    write_flush;
   logic                    write_any;
   logic [127:0]            write_data;
   logic [127:0]            token_data;
@@ -278,17 +300,19 @@ module port_ingress
 
   assign fifo_count = array_count + COUNT_BITS'(head_valid);
 
-  assign write_beat  = in_valid && in_beat >= 7'd4;
-  assign write_start = in_valid && in_beat == 7'd3 && !in_last;
+  assign write_beat  = in_valid && !in_header;
+  assign write_start = in_start;
 
   // A flush token takes a free write slot and leaves room for two beats
-  assign write_flush = !write_beat && !write_start && flush_found
+  assign write_flush = !write_beat && !write_start && flush_pick_valid
                        && fifo_count <= COUNT_BITS'(PAYLOAD_DEPTH - 2);
   assign write_any   = write_beat || write_start || write_flush;
 
-  assign lookup_queue = write_start ? in_queue : flush_choice;
+  assign lookup_queue = write_start ? in_queue : flush_pick_queue;
 
-  assign token_data = {79'd0,
+  // Tokens use the low 50 data bits, the flush flag included
+  assign token_data = {78'd0,
+                       write_flush,
                        lookup_limit,
                        lookup_offset,
                        lookup_sequence,
@@ -298,33 +322,52 @@ module port_ingress
 
   assign write_data = write_beat ? in_data : token_data;
 
-  // Steering between head and array
+  // Steering between head and array. The array takes every write that the
+  // empty head does not take, so its write enables do not wait for the pop.
+  // A write that also passes straight to a head being popped is skipped in
+  // the array by moving the read pointer past it.
   assign array_empty = array_count == '0;
   assign write_head  = write_any && array_empty && (!head_valid || payload_pop);
-  assign write_array = write_any && !write_head;
-  assign refill      = payload_pop && !array_empty;
+  assign write_array = write_any && !(array_empty && !head_valid);
+  assign refill      = !array_empty && (payload_pop || !head_valid);
+
+  // The pop arrives late, so both counts are formed ahead of it
+  logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [POINTER_BITS-1:0] pointer_if_pop;
+  logic [POINTER_BITS-1:0] pointer_if_hold;
+  logic [COUNT_BITS-1:0]   count_if_pop;
+  logic [COUNT_BITS-1:0]   count_if_hold;
+
+  assign read_pointer_next = read_pointer == POINTER_BITS'(ARRAY_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+  assign pointer_if_pop    = (!array_empty || write_array) ? read_pointer_next : read_pointer;
+  assign pointer_if_hold   = (!array_empty && !head_valid) ? read_pointer_next : read_pointer;
+  assign count_if_pop      = array_empty ? '0 : array_count + COUNT_BITS'(write_array) - 1'b1;
+  assign count_if_hold     = array_count + COUNT_BITS'(write_array) - COUNT_BITS'(!array_empty && !head_valid);
 
   always_ff @(posedge clk) begin
     if (write_array) begin
       array_data[write_pointer]            <= write_data;
       array_token[write_pointer]           <= !write_beat;
-      array_flush[write_pointer]           <= write_flush;
       array_last[write_pointer]            <= in_last;
       array_bytes_minus_one[write_pointer] <= in_bytes_minus_one;
     end
   end
 
+  // The head loads whenever it is popped or empty, from the array or else
+  // from the write. Its contents do not matter while head_valid is low.
+  logic head_load;
+
+  assign head_load = payload_pop || !head_valid;
+
   always_ff @(posedge clk) begin
-    if (refill) begin
+    if (head_load && !array_empty) begin
       head_data            <= array_data[read_pointer];
       head_token           <= array_token[read_pointer];
-      head_flush           <= array_flush[read_pointer];
       head_last            <= array_last[read_pointer];
       head_bytes_minus_one <= array_bytes_minus_one[read_pointer];
-    end else if (write_head) begin
+    end else if (head_load) begin
       head_data            <= write_data;
       head_token           <= !write_beat;
-      head_flush           <= write_flush;
       head_last            <= in_last;
       head_bytes_minus_one <= in_bytes_minus_one;
     end
@@ -341,10 +384,8 @@ module port_ingress
       if (write_array) begin
         write_pointer <= write_pointer == POINTER_BITS'(ARRAY_DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
-      if (refill) begin
-        read_pointer <= read_pointer == POINTER_BITS'(ARRAY_DEPTH - 1) ? '0 : read_pointer + 1'b1;
-      end
-      array_count <= array_count + COUNT_BITS'(write_array) - COUNT_BITS'(refill);
+      read_pointer <= payload_pop ? pointer_if_pop : pointer_if_hold;
+      array_count <= payload_pop ? count_if_pop : count_if_hold;
 
       if (write_head || refill) begin
         head_valid <= 1'b1;
@@ -355,7 +396,7 @@ module port_ingress
       for (int q = 0; q < QUEUES_PER_PORT; q++) begin
         if (fl_valid && fl_queue == QUEUE_BITS'(q)) begin
           flush_wait[q] <= 1'b1;
-        end else if (write_flush && flush_choice == QUEUE_BITS'(q)) begin
+        end else if (write_flush && flush_pick_queue == QUEUE_BITS'(q)) begin
           flush_wait[q] <= 1'b0;
         end
       end
@@ -364,7 +405,7 @@ module port_ingress
 
   assign payload_valid           = head_valid;
   assign payload_token           = head_token;
-  assign payload_flush           = head_flush;
+  assign payload_flush           = head_data[49];
   assign payload_last            = head_last;
   assign payload_bytes_minus_one = head_bytes_minus_one;
   assign payload_data            = head_data;

@@ -6,6 +6,7 @@ module port_pack
   import tm_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       rst_n,
 
   // Row write and flush request
   input  logic                       write_valid,
@@ -17,9 +18,10 @@ module port_pack
   input  logic                       write_partial,
   input  logic                       flush_valid,
   output logic                       stall,
+  input  logic [QUEUE_BITS-1:0]      next_slot,
 
   // Drain state
-  input  logic [QUEUES_PER_PORT-1:0] pending,
+  input  logic [QUEUES_PER_PORT-1:0] pending_next,
   input  logic                       read_reading,
   input  logic [QUEUE_BITS-1:0]      read_queue,
   input  logic [3:0]                 read_row,
@@ -48,15 +50,32 @@ module port_pack
   logic slot_pending;
   logic row_read;
   logic writable;
+  logic close_ok;
+  logic partial_ok;
   logic write_ok;
 
-  assign slot_pending = pending[write_slot];
+  // The pending bit of the slot in the write stage is looked up a cycle
+  // ahead, for the row that the stage holds or takes next.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_pending <= 1'b0;
+    end else if (stall) begin
+      slot_pending <= pending_next[write_slot];
+    end else begin
+      slot_pending <= pending_next[next_slot];
+    end
+  end
+
   assign row_read     = read_reading && read_queue == write_slot && read_row > {1'b0, write_row};
   assign writable     = !slot_pending || row_read;
+  assign close_ok     = !slot_pending && close_room;
+  assign partial_ok   = !slot_pending && flush_room;
 
   always_comb begin
-    if (write_close || write_partial) begin
-      write_ok = !slot_pending && (write_partial ? flush_room : close_room);
+    if (write_close) begin
+      write_ok = close_ok;
+    end else if (write_partial) begin
+      write_ok = partial_ok;
     end else begin
       write_ok = writable;
     end
@@ -64,8 +83,9 @@ module port_pack
 
   assign stall = (write_valid && !write_ok) || (flush_valid && !flush_room);
 
-  assign close_push    = write_valid && write_ok && write_close;
-  assign partial_push  = write_valid && write_ok && write_partial;
+  // Closes go straight to the drain without the row comparison
+  assign close_push    = write_valid && write_close && close_ok;
+  assign partial_push  = write_valid && write_partial && !write_close && partial_ok;
   assign flush_push    = flush_valid && flush_room;
   assign blocked_valid = write_valid && !write_ok;
   assign blocked_slot  = write_slot;

@@ -25,6 +25,7 @@ module port_realign
   input  logic                     stall,
 
   // Row write
+  output logic [QUEUE_BITS-1:0]    next_slot,
   output logic                     write_valid,
   output logic [QUEUE_BITS-1:0]    write_slot,
   output logic [2:0]               write_row,
@@ -67,13 +68,17 @@ module port_realign
   logic                     do_beat;
   logic                     do_flush;
   logic                     do_residue;
+  logic                     advance;
 
   assign do_residue = residue_pending;
   assign do_start   = !residue_pending && payload_valid && payload_token && !payload_flush;
   assign do_flush   = !residue_pending && payload_valid && payload_token && payload_flush;
   assign do_beat    = !residue_pending && payload_valid && !payload_token;
 
-  assign payload_pop = do_start || ((do_beat || do_flush) && !stall);
+  // The write stage takes a new row or flush unless its own one is held
+  assign advance = !stall;
+
+  assign payload_pop = do_start || ((do_beat || do_flush) && advance);
 
   // ==========================================================================
   // Rotation
@@ -118,26 +123,48 @@ module port_realign
   assign beat_partial  = limit && !end_minus_one[11] && end_minus_one[6:0] != 7'h7f;
 
   // ==========================================================================
-  // Outputs
+  // Write stage
   // ==========================================================================
 
-  assign write_valid     = do_residue || do_beat;
-  assign write_slot      = queue;
-  assign write_row       = position[6:4];
-  assign write_data      = do_residue ? residue : beat_row_data;
-  assign write_mask      = do_residue ? residue_mask : beat_row_mask;
-  assign write_close     = do_beat && position[6:4] == 3'd7 && reach >= 5'd15;
-  assign write_partial   = do_residue ? residue_partial : (payload_last && beat_partial && !spill);
-  assign write_last_byte = do_residue ? residue_last_byte : end_minus_one[6:0];
-  assign write_segment   = position[11] ? next_segment : segment;
-  assign write_chunk     = position[10:7];
-  assign write_sequence  = sequence_number + SEQUENCE_BITS'(position[11]);
+  // Rows and flushes are registered ahead of the packing buffer, so the
+  // write permission and the drain start begin at flip-flops. A flush
+  // keeps its offset in the chunk and last byte fields.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      flush_valid <= 1'b0;
+    end else if (advance) begin
+      write_valid <= do_residue || do_beat;
+      flush_valid <= do_flush;
+    end
+  end
 
-  assign flush_valid    = do_flush;
-  assign flush_queue    = token_queue;
-  assign flush_segment  = token_segment;
-  assign flush_sequence = token_sequence;
-  assign flush_offset   = token_offset;
+  always_ff @(posedge clk) begin
+    if (advance && (do_residue || do_beat)) begin
+      write_slot      <= queue;
+      write_row       <= position[6:4];
+      write_data      <= do_residue ? residue : beat_row_data;
+      write_mask      <= do_residue ? residue_mask : beat_row_mask;
+      write_close     <= do_beat && position[6:4] == 3'd7 && reach >= 5'd15;
+      write_partial   <= do_residue ? residue_partial : (payload_last && beat_partial && !spill);
+      write_last_byte <= do_residue ? residue_last_byte : end_minus_one[6:0];
+      write_segment   <= position[11] ? next_segment : segment;
+      write_chunk     <= position[10:7];
+      write_sequence  <= sequence_number + SEQUENCE_BITS'(position[11]);
+    end else if (advance && do_flush) begin
+      write_slot      <= token_queue;
+      write_segment   <= token_segment;
+      write_sequence  <= token_sequence;
+      write_chunk     <= token_offset[10:7];
+      write_last_byte <= token_offset[6:0];
+    end
+  end
+
+  assign next_slot      = queue;
+  assign flush_queue    = write_slot;
+  assign flush_segment  = write_segment;
+  assign flush_sequence = write_sequence;
+  assign flush_offset   = {write_chunk, write_last_byte};
 
   // ==========================================================================
   // State update
@@ -149,10 +176,10 @@ module port_realign
       residue_mask    <= '0;
     end else if (do_start) begin
       residue_mask <= '0;
-    end else if (do_beat && !stall) begin
+    end else if (do_beat && advance) begin
       residue_pending <= payload_last && spill;
       residue_mask    <= shifted_mask[31:16];
-    end else if (do_residue && !stall) begin
+    end else if (do_residue && advance) begin
       residue_pending <= 1'b0;
       residue_mask    <= '0;
     end
@@ -166,7 +193,7 @@ module port_realign
       sequence_number <= token_sequence;
       position        <= {1'b0, token_offset};
       limit           <= token_limit;
-    end else if (do_beat && !stall) begin
+    end else if (do_beat && advance) begin
       position          <= position + 12'd16;
       residue           <= shifted_data[255:128];
       residue_partial   <= beat_partial;

@@ -67,6 +67,7 @@ module tm_port
   // Interconnect
   // ==========================================================================
 
+  logic [QUEUE_BITS-1:0]      frame_queue;
   logic                       end_valid;
   logic [QUEUE_BITS-1:0]      end_queue;
   logic [10:0]                end_length_minus_one;
@@ -98,6 +99,7 @@ module tm_port
   logic                       payload_pop;
 
   logic                       stall;
+  logic [QUEUE_BITS-1:0]      next_slot;
   logic                       write_valid;
   logic [QUEUE_BITS-1:0]      write_slot;
   logic [2:0]                 write_row;
@@ -116,7 +118,7 @@ module tm_port
   logic [SEQUENCE_BITS-1:0]   flush_sequence;
   logic [OFFSET_BITS-1:0]     flush_offset;
 
-  logic [QUEUES_PER_PORT-1:0] pending;
+  logic [QUEUES_PER_PORT-1:0] pending_next;
   logic                       read_reading;
   logic [QUEUE_BITS-1:0]      read_queue;
   logic [3:0]                 read_row;
@@ -152,6 +154,7 @@ module tm_port
     .hl_valid                (hl_valid),
     .hl_beat                 (hl_beat),
     .hl_data                 (hl_data),
+    .frame_queue             (frame_queue),
     .end_valid               (end_valid),
     .end_queue               (end_queue),
     .end_length_minus_one    (end_length_minus_one),
@@ -185,6 +188,7 @@ module tm_port
   port_desc u_desc (
     .clk                  (clk_core),
     .rst_n                (rst_n),
+    .frame_queue          (frame_queue),
     .end_valid            (end_valid),
     .end_queue            (end_queue),
     .end_length_minus_one (end_length_minus_one),
@@ -230,6 +234,7 @@ module tm_port
     .token_limit             (token_limit),
     .payload_pop             (payload_pop),
     .stall                   (stall),
+    .next_slot               (next_slot),
     .write_valid             (write_valid),
     .write_slot              (write_slot),
     .write_row               (write_row),
@@ -250,6 +255,7 @@ module tm_port
 
   port_pack u_pack (
     .clk           (clk_core),
+    .rst_n         (rst_n),
     .write_valid   (write_valid),
     .write_slot    (write_slot),
     .write_row     (write_row),
@@ -259,7 +265,8 @@ module tm_port
     .write_partial (write_partial),
     .flush_valid   (flush_valid),
     .stall         (stall),
-    .pending       (pending),
+    .next_slot     (next_slot),
+    .pending_next  (pending_next),
     .read_reading  (read_reading),
     .read_queue    (read_queue),
     .read_row      (read_row),
@@ -295,7 +302,7 @@ module tm_port
     .flush_offset    (flush_offset),
     .flush_room      (flush_room),
     .close_room      (close_room),
-    .pending         (pending),
+    .pending_next    (pending_next),
     .read_reading    (read_reading),
     .read_queue      (read_queue),
     .read_row        (read_row),
