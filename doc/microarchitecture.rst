@@ -214,9 +214,11 @@ and tables while ``init_active`` is high, using ``init_index`` as the row.
 ``tm_refcnt`` takes each port's descriptor lane (segment, next segment,
 crossing, payload present) and owner releases directly, and returns
 ``increment_done[p]`` to that port's ``tm_schedif``: one pulse per
-descriptor, in the order of that port's descriptors, once its increments
-have been written, and at most four cycles after the descriptor without
-contention. Every operation (increment, release, owner release and the
+descriptor, in the order of that port's descriptors, raised while the
+descriptor's last increment is in the read stage of its bank (one cycle
+before its write), and at most four cycles after the descriptor without
+contention. Any later operation on that segment enters the bank behind the
+increment, so a release can never meet a count that lacks it. Every operation (increment, release, owner release and the
 allocation's count of one) passes the same read-modify-write pipeline of its
 bank. The count used by an operation is forwarded from the write stage when
 the operation ahead wrote the same segment, and from the count written at
