@@ -271,6 +271,7 @@ module tm_top
 
   // Counts, allocation and releases
   logic [BANKS-1:0]                     bank_release_valid;
+  logic [BANKS-1:0]                     bank_release_more;
   logic [BANKS-1:0][SEGMENT_BITS-1:0]   bank_release_segment;
   logic [BANKS-1:0]                     bank_release_pop;
   logic                                 alloc_valid;
@@ -1009,6 +1010,7 @@ module tm_top
     .dl_release_segment  (dl_release_segment),
     .increment_done      (increment_done),
     .release_valid       (bank_release_valid),
+    .release_more        (bank_release_more),
     .release_segment     (bank_release_segment),
     .release_pop         (bank_release_pop),
     .alloc_valid         (alloc_valid),
@@ -1045,6 +1047,7 @@ module tm_top
     .rel_segment1    (rel_segment1),
     .rel_ready       (rel_ready),
     .release_valid   (bank_release_valid),
+    .release_more    (bank_release_more),
     .release_segment (bank_release_segment),
     .release_pop     (bank_release_pop)
   );
