@@ -209,28 +209,41 @@ read output.
 
 The descriptors are held in one ``tm_sram_2p128x64`` at the row of their
 header slot. A queue is a list through the ``link`` field of the
-descriptors. The packets not yet dequeued run from ``head`` to ``tail``, and
-the held headers, dequeued but not yet sent, run from ``first`` to
-``last_held`` in front of them. Each queue keeps the following state in
-flip-flops.
+descriptors, from ``first`` to ``tail``. Its front part holds the held
+headers, dequeued but not yet sent, from ``first`` to ``last_held``, and the
+packets not yet dequeued follow them. The head, the oldest packet not yet
+dequeued, is not stored. It is ``first`` while no header is held, and the
+``link`` of ``last_held`` otherwise. Each queue keeps the following state in
+flip-flops, 50 bits in all.
 
 ================= ===== =========================================================
 Field             Bits  Meaning
 ================= ===== =========================================================
-head              7     oldest packet not yet dequeued
 tail              7     newest packet
-queued            1     at least one packet not yet dequeued
-first             7     oldest held header
+first             7     oldest packet of the list, held or not
 last_held         7     newest held header
+queued            1     at least one packet not yet dequeued
 held_any          1     at least one held header
 accepted          20    position accepted at the memory write port
-accepted_seen     1     a chunk of the queue was accepted since reset
-recheck           1     the oldest held header is to be examined
 blocked           1     the oldest held header was found waiting for its payload
 fresh             2     headers held since the last flush request, up to 3
 age               3     age of the oldest held header, in quarter flush delays
 flushing          1     flush request outstanding
 ================= ===== =========================================================
+
+The initialisation sets ``accepted`` of every queue to ``{511, 2047}``, the
+byte before position zero, so no header with payload is released before
+the first chunk of its queue has been accepted.
+
+The queue state is read through two shared read paths, each an AND-OR
+multiplexer with a one-hot select, listed below.
+
+===== ====================================================== ===========================================
+Path  Queue                                                  Fields
+===== ====================================================== ===========================================
+A     ``link_queue`` in the link cycle, else the dequeue's   tail, first, last_held, queued, held_any
+B     ``engine_queue`` of the release engine                 first, last_held, accepted
+===== ====================================================== ===========================================
 
 The free slots form a list through the same ``link`` field, with its own
 head, tail and count (0 to 128). The list is laid out in slot order while
@@ -247,7 +260,7 @@ Source                         Write
 ============================== ==================================================================
 initialisation                 ``link`` of row ``init_index``
 descriptor lane                the whole descriptor at its slot, in the cycle of ``dl_valid``
-tail link                      ``link`` of the old tail, in the cycle after ``dl_valid``
+tail link                      ``link`` of the old tail, in the link cycle after ``dl_valid``
 returned slot                  ``link`` of the free list's tail, waits while the port is busy
 ============================== ==================================================================
 
@@ -256,35 +269,45 @@ The read port is shared in the following order of priority.
 ============================== ==================================================================
 Source                         Read
 ============================== ==================================================================
-release engine                 descriptor of the oldest held header of the chosen queue
-dequeue                        descriptor of the head, for its ``link``
+release engine                 descriptor of ``first`` of the chosen queue
+dequeue                        descriptor of ``last_held``, for its ``link``, when a header is held
 slot supply                    ``link`` of the free list's head
 ============================== ==================================================================
 
-A dequeue does not read in the cycle of a tail link write, because the head
-it reads may be the row whose link is being written in that cycle, and the
-SRAM would return the old link.
+A dequeue does not read in the link cycle, because ``last_held`` may be the
+row whose link is being written, and the SRAM would return the old link.
 
 4.3 Enqueue
 -----------
 
-In the cycle of ``dl_valid`` the descriptor is written, the queue state is
-updated and the report entry is passed to ``tm_schedif``. The link into the
-old tail is written in the next cycle, when the list is not empty. An
-enqueue and a dequeue of one queue in one cycle follow the interface
-specification (the dequeue sees the queue as it was before), so a dequeue of
-the last packet in the cycle of an enqueue makes the new packet the head.
-``event_packet_error`` follows every descriptor with the error flag.
+In the cycle of ``dl_valid`` the descriptor is written and the report entry
+is passed to ``tm_schedif``. The queue state follows in the next cycle, the
+link cycle, which owns path A. When the list is not empty, the link into
+the old tail is written. ``tail`` takes the new slot, ``queued`` is set, and
+a packet that finds the list empty, or emptied by a release in the same
+cycle, also becomes ``first``. In that last case the link is still written
+into the released row, which is harmless because the row joins the free
+list only after ``tm_hdrout`` has read the header. ``event_packet_error``
+follows every descriptor with the error flag.
+
+A dequeue never runs in the link cycle, so a dequeue taken in the cycle of
+``dl_valid`` sees the queue as it was before, and every later one sees the
+new packet, as the interface specification requires.
 
 4.4 Dequeue
 -----------
 
-A dequeue request from ``tm_schedif`` waits in a register until the read
-port is free, which takes at most two cycles. A dequeue of a queue with no
-packet is dropped and raises ``event_empty_dequeue``. Otherwise the head is
-read, appended to the held headers of the queue, and replaced in the next
-cycle by its ``link``. When the held list was empty, the queue is marked for
-the release engine.
+A dequeue request from ``tm_schedif`` waits in a register while the link
+cycle or a start of the release engine holds the ports. At most three
+cycles of any four are held, so a request always goes before the next one
+arrives. A dequeue of a queue with no packet is dropped and raises
+``event_empty_dequeue``.
+
+Otherwise the head is appended to the held headers in the next cycle, the
+follow cycle. The head is ``first`` when nothing was held, and else the
+``link`` of ``last_held``, which the dequeue has read from the SRAM.
+``last_held`` takes the head, ``held_any`` is set, and ``queued`` is cleared
+when the head was the tail.
 
 4.5 Header hold and release
 ---------------------------
@@ -292,16 +315,18 @@ the release engine.
 ``accepted_valid``, ``accepted_queue`` and ``accepted_position`` are launched
 on ``clk_half`` and taken in the ``clk_core`` cycle that ends on the next
 ``clk_half`` edge (``half_phase`` high). An accepted chunk replaces the
-accepted position of its queue and marks the queue for the release engine.
+accepted position of its queue and clears ``blocked``.
 
-The release engine serves one queue at a time, chosen round robin among the
-marked queues with held headers. It starts only when ``tm_hdrout`` can take
-a header, and it runs the stages below.
+A queue is a candidate of the release engine while it holds headers and is
+not blocked. While the engine is idle, ``engine_queue`` takes the round-robin
+pick among the candidates in every cycle, starting above the queue served
+last, and the engine starts in the next cycle when that queue is still a
+candidate. It runs the stages below.
 
 ====== ========== ================================================================
 Cycle  Stage      Action
 ====== ========== ================================================================
-0      start      read the descriptor of ``first``, clear the mark
+0      start      read the descriptor of ``first``
 1      read       register the descriptor fields
 2      check      compare the last payload byte with the accepted position
 3      send       hand slot and sideband to tm_hdrout, advance ``first``
@@ -310,18 +335,23 @@ Cycle  Stage      Action
 The last payload byte of a packet is ``{sequence + crossing, offset +
 length - 65}``, where the offset sum is taken modulo 2,048. A header without
 payload is always releasable. A header with payload is releasable when the
-queue has had an accepted chunk since reset and the accepted position is at
-or beyond the last byte. Positions are compared modulo the 9-bit sequence
-wrap as the Tubingen-TM microarchitecture, section 3.3, defines. A queue
-that still holds headers after a release is offered again in the same
-cycle, so one queue alone can release a header every four cycles.
+accepted position is at or beyond the last byte. Positions are compared
+modulo the 9-bit sequence wrap as the Tubingen-TM microarchitecture, section
+3.3, defines. A failed check sets ``blocked``, unless a chunk of the queue
+is accepted in the same cycle, because the check did not see it.
+
+The send stage waits until ``tm_hdrout`` takes the header. The header is
+the last held one when its slot equals ``last_held`` and no dequeue of the
+queue is in its follow cycle. ``first`` then takes the ``link`` of the
+released header, which is the next held header or, when none is held, the
+head. A packet linked behind the header after its descriptor was read
+would leave a stale ``link`` in the engine, so every link write into the
+header's row during the flight is copied into the engine, and one in the
+send cycle itself is forwarded.
 
 Headers of one queue leave in dequeue order, because only ``first`` is
-examined. A header that waits for its payload holds only its own queue.
-
-The ``link`` of a released header is used only when a later header of the
-queue is also held. That packet was linked long before its dequeue, so the
-link read in the start stage is current.
+examined. A header that waits for its payload holds only its own queue. One
+queue alone can release a header every four cycles.
 
 4.6 Flush requests
 ------------------
@@ -364,10 +394,11 @@ the SRAM outputs, which a later write does not change.
 5. Header output
 ================
 
-``tm_hdrout`` holds the header being read and one waiting header.
-``release_ready`` is high while the waiting place is free, so it stays high
-until ``tm_qmgr`` hands over the next header and the release engine never
-waits in its send stage.
+``tm_hdrout`` holds one header, the one being read. ``release_ready`` is high
+while that place is free or issues the read of its beat 3, so the next
+header is taken without a gap. It depends on registers alone, not on
+``hdr_ready``. A header waiting for the place stays in the send stage of the
+release engine.
 
 Beats are read in order, one per cycle, while fewer than two beats are
 ahead of the output register. A beat stays on its SRAM output until the next
@@ -431,7 +462,7 @@ margin of 3 cycles.
 7.2 Dequeue to header
 ---------------------
 
-Without contention the first header beat is on ``hdr<p>_data`` 13 cycles
+Without contention the first header beat is on ``hdr<p>_data`` 14 cycles
 after the ``clk_qtr`` edge that takes the dequeue, when the payload has
 already been accepted.
 
@@ -440,7 +471,8 @@ Stage                                       Cycles Unit
 =========================================== ====== ==========
 ``clk_qtr`` register to ``clk_core`` sample 4      tm_schedif
 request register, dequeue read              1      tm_qmgr
-queue mark, registered pick                 2      tm_qmgr
+follow cycle                                1      tm_qmgr
+candidate, registered pick                  2      tm_qmgr
 start, read, check, send                    4      tm_qmgr
 beat 0 read, output register                2      tm_hdrout
 =========================================== ====== ==========
@@ -471,22 +503,26 @@ The units around the queue path must keep the following rules.
 9. Size
 =======
 
-A first synthesis of each unit with Yosys and ABC on the ASAP7 RVT cells at
-SS gave the figures below for one port. They are estimates, since the flow's
-own synthesis settings and buffering were not used.
+Each unit was mapped alone with Yosys and ABC on the ASAP7 RVT cells at SS,
+with the settings of the top-level mapping (no ``xp`` cells, ``abc -D
+1000``). The figures below are for one port and are estimates, since the
+flow's own synthesis and buffering were not used.
 
-=============== ======= =============== ===========
-Unit            Cells   Flip-flops      Area (um2)
-=============== ======= =============== ===========
-tm_hdrstore     864     138             97
-tm_qmgr         6,154   1,128           780
-tm_hdrout       1,402   317             189
-tm_schedif      802     190             111
-one port        9,222   1,773           1,177
-=============== ======= =============== ===========
+=============== ======= =============== ============================
+Unit            Cells   Flip-flops      Before the state was cut
+=============== ======= =============== ============================
+tm_hdrstore     735     138             735 cells, 138 flip-flops
+tm_qmgr         4,487   984             5,724 cells, 1,128 flip-flops
+tm_hdrout       1,049   257             1,294 cells, 317 flip-flops
+tm_schedif      753     190             753 cells, 190 flip-flops
+one port        7,024   1,569           8,506 cells, 1,773 flip-flops
+=============== ======= =============== ============================
 
-The per-queue state of ``tm_qmgr`` (69 bits for each of 16 queues) makes up
-most of it, with its write enables and the 16-way read multiplexers.
+The 800 bits of per-queue state make up most of ``tm_qmgr``. Without a load
+enable cell in the library, every such flip-flop also costs a multiplexer
+of about two cells, so the state accounts for about 2,400 cells, of which
+the accepted positions take about 1,000. A removed field saves about three
+cells per bit, and a removed read path about ten cells per bit.
 
 10. Verification
 ================
@@ -502,15 +538,18 @@ empty-dequeue events, the skid rule of the header store, and that every
 packet is reported, dequeued and sent. It ran 65 runs over six workloads and
 ten seeds, and all passed. The table below gives the main figures.
 
-======================================================= ===========================
+======================================================= ============================
 Run                                                     Result
-======================================================= ===========================
+======================================================= ============================
 back-to-back 64-byte packets, 16 queues                 1,000 beats per 1,000 cycles
-back-to-back 64-byte packets, one queue                 1,000 beats per 1,000 cycles
 ``dl_valid`` to report, pulse after 2 to 3 cycles       8 cycles (edge 13)
+dequeue to first header beat, 64-byte packets           14 cycles from the clk_qtr edge
 core resets in traffic, with empty dequeues             pass
-======================================================= ===========================
+======================================================= ============================
 
-The flush rules and the rule of fewer than 16 free slots were each seen to
-trigger. The top-level testbench, gate-level simulation and timing analysis
-have not been run on these units.
+The three flush rules were each seen to trigger, and so were the hazards of
+sections 4.3 to 4.5: a link write into the row of the header in the release
+engine, both at its start and in flight, a release during the follow cycle
+of its queue, and an enqueue meeting the dequeue of the last packet. With
+the link forwarding of section 4.5 removed, the bench fails. Gate-level
+simulation and timing analysis have not been run on these units.

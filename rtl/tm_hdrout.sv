@@ -56,9 +56,7 @@ module tm_hdrout
 
   header_t    incoming;
   header_t    current;
-  header_t    waiting;
   logic       current_valid;
-  logic       waiting_valid;
 
   logic [1:0] issue_beat;
   logic [1:0] load_beat;
@@ -82,34 +80,27 @@ module tm_hdrout
   };
 
   // ==========================================================================
-  // Command buffer
+  // Command register
   // ==========================================================================
 
-  // release_ready depends on the waiting entry alone, so once it is high it
-  // stays high until tm_qmgr hands over the next header.
-  assign release_ready = !waiting_valid;
-  assign take          = release_valid && release_ready;
+  // The next header is taken in the cycle that issues the last read of the
+  // current one. issue depends on registers alone, so release_ready does not
+  // wait for hdr_ready, and tm_qmgr holds the next header in its send stage.
   assign current_free  = !current_valid || last_issue;
+  assign release_ready = current_free;
+  assign take          = release_valid && current_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      waiting_valid <= 1'b0;
     end else if (current_free) begin
-      current_valid <= waiting_valid || take;
-      waiting_valid <= 1'b0;
-    end else begin
-      waiting_valid <= waiting_valid || take;
+      current_valid <= take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (current_free) begin
-      current <= waiting_valid ? waiting : incoming;
-    end
-
-    if (take && !current_free) begin
-      waiting <= incoming;
+    if (take) begin
+      current <= incoming;
     end
   end
 

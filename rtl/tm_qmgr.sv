@@ -93,21 +93,15 @@ module tm_qmgr
     return !sequence_step[SEQUENCE_BITS-1];
   endfunction
 
-  function automatic logic [QUEUE_BITS:0] round_robin(input logic [QUEUES-1:0]     requests,
-                                                      input logic [QUEUE_BITS-1:0] start);
-    logic [2*QUEUES-1:0]   doubled;
-    logic [QUEUE_BITS-1:0] step;
-    logic                  found;
-    doubled = {requests, requests} >> start;
-    step    = '0;
-    found   = 1'b0;
+  function automatic logic [QUEUE_BITS-1:0] lowest(input logic [QUEUES-1:0] requests);
+    logic [QUEUE_BITS-1:0] index;
+    index = '0;
     for (int i = QUEUES - 1; i >= 0; i--) begin
-      if (doubled[i]) begin
-        step  = QUEUE_BITS'(i);
-        found = 1'b1;
+      if (requests[i]) begin
+        index = QUEUE_BITS'(i);
       end
     end
-    return {found, start + step};
+    return index;
   endfunction
 
   // ==========================================================================
@@ -115,7 +109,6 @@ module tm_qmgr
   // ==========================================================================
 
   // Queue lists
-  logic [SLOT_BITS-1:0]     head       [QUEUES];
   logic [SLOT_BITS-1:0]     tail       [QUEUES];
   logic [SLOT_BITS-1:0]     first      [QUEUES];
   logic [SLOT_BITS-1:0]     last_held  [QUEUES];
@@ -124,18 +117,30 @@ module tm_qmgr
 
   // Hold and flush
   logic [POSITION_BITS-1:0] accepted   [QUEUES];
-  logic [QUEUES-1:0]        accepted_seen;
-  logic [QUEUES-1:0]        recheck;
   logic [QUEUES-1:0]        blocked;
   logic [QUEUES-1:0]        flushing;
   logic [1:0]               fresh      [QUEUES];
   logic [2:0]               age        [QUEUES];
+
+  // Shared reads of the queue state
+  logic [QUEUE_BITS-1:0]    queue_a;
+  logic [QUEUES-1:0]        select_a;
+  logic [QUEUES-1:0]        select_b;
+  logic [SLOT_BITS-1:0]     tail_a;
+  logic [SLOT_BITS-1:0]     first_a;
+  logic [SLOT_BITS-1:0]     last_held_a;
+  logic                     queued_a;
+  logic                     held_a;
+  logic [SLOT_BITS-1:0]     first_b;
+  logic [SLOT_BITS-1:0]     last_held_b;
+  logic [POSITION_BITS-1:0] accepted_b;
 
   // Descriptor SRAM
   logic                     desc_write_enable;
   logic [SLOT_BITS-1:0]     desc_write_address;
   logic [63:0]              desc_write_data;
   logic [63:0]              desc_write_mask;
+  logic [SLOT_BITS-1:0]     write_link;
   logic                     desc_read_enable;
   logic [SLOT_BITS-1:0]     desc_read_address;
   logic [63:0]              desc_read_data;
@@ -145,27 +150,30 @@ module tm_qmgr
 
   // Enqueue
   logic                     link_pending;
-  logic [SLOT_BITS-1:0]     link_row;
+  logic [QUEUE_BITS-1:0]    link_queue;
   logic [SLOT_BITS-1:0]     link_slot;
+  logic                     link_write;
 
   // Dequeue
   logic                     dequeue_pending;
   logic [QUEUE_BITS-1:0]    dequeue_target;
   logic                     dequeue_go;
   logic                     dequeue_take;
-  logic                     dequeue_last;
-  logic                     head_update;
-  logic [QUEUE_BITS-1:0]    head_queue;
+  logic                     follow_valid;
+  logic [QUEUE_BITS-1:0]    follow_queue;
+  logic                     follow_sram;
+  logic [SLOT_BITS-1:0]     follow_first;
+  logic [SLOT_BITS-1:0]     follow_tail;
+  logic [SLOT_BITS-1:0]     follow_head;
+  logic                     follow_last;
 
   // Release engine
   engine_state_t            engine_state;
   logic [QUEUES-1:0]        candidates;
-  logic                     engine_last;
-  logic                     staying;
-  logic [QUEUE_BITS:0]      choice;
-  logic                     pick_valid;
-  logic [QUEUE_BITS-1:0]    pick_queue;
+  logic [QUEUES-1:0]        above_start;
+  logic [QUEUE_BITS-1:0]    choice;
   logic [QUEUE_BITS-1:0]    next_start;
+  logic                     engine_idle;
   logic                     engine_start;
   logic [QUEUE_BITS-1:0]    engine_queue;
   logic [SLOT_BITS-1:0]     engine_slot;
@@ -177,10 +185,20 @@ module tm_qmgr
   logic                     engine_crossing;
   logic [SEGMENT_BITS-1:0]  engine_segment;
   logic [SEGMENT_BITS-1:0]  engine_next_segment;
+  logic                     link_snooped;
+  logic [SLOT_BITS-1:0]     snoop_row;
+  logic                     snoop_hit;
+  logic [SLOT_BITS-1:0]     next_link;
+  logic                     engine_last;
   logic [POSITION_BITS-1:0] last_byte;
   logic                     has_payload;
   logic                     releasable;
+  logic                     check_fail;
   logic                     commit;
+
+  // Accepted positions
+  logic [QUEUES-1:0]        accepted_select;
+  logic [POSITION_BITS-1:0] accepted_data;
 
   // Flush scan
   logic [10:0]              tick_count;
@@ -205,6 +223,36 @@ module tm_qmgr
   logic                     supply;
 
   // ==========================================================================
+  // Queue state reads
+  // ==========================================================================
+
+  // Path A serves the enqueue in its link cycle and the dequeue otherwise.
+  // Path B serves the release engine, first its pick and then its queue.
+  assign queue_a  = link_pending ? link_queue : dequeue_target;
+  assign select_a = QUEUES'(1) << queue_a;
+  assign select_b = QUEUES'(1) << engine_queue;
+
+  always_comb begin
+    tail_a      = '0;
+    first_a     = '0;
+    last_held_a = '0;
+    first_b     = '0;
+    last_held_b = '0;
+    accepted_b  = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      tail_a      = tail_a      | (tail[q]      & {SLOT_BITS{select_a[q]}});
+      first_a     = first_a     | (first[q]     & {SLOT_BITS{select_a[q]}});
+      last_held_a = last_held_a | (last_held[q] & {SLOT_BITS{select_a[q]}});
+      first_b     = first_b     | (first[q]     & {SLOT_BITS{select_b[q]}});
+      last_held_b = last_held_b | (last_held[q] & {SLOT_BITS{select_b[q]}});
+      accepted_b  = accepted_b  | (accepted[q]  & {POSITION_BITS{select_b[q]}});
+    end
+  end
+
+  assign queued_a = |(queued & select_a);
+  assign held_a   = |(held_any & select_a);
+
+  // ==========================================================================
   // Descriptor SRAM
   // ==========================================================================
 
@@ -218,33 +266,34 @@ module tm_qmgr
 
   always_comb begin
     desc_write_enable  = 1'b1;
-    desc_write_address = append_slot;
-    desc_write_data    = 64'(append_slot) << DESC_LINK_LSB;
+    desc_write_address = free_tail;
     desc_write_mask    = LINK_MASK;
+    write_link         = append_slot;
     if (init_active) begin
       desc_write_address = init_index;
-      desc_write_data    = 64'(init_index + 1'b1) << DESC_LINK_LSB;
+      write_link         = init_index + 1'b1;
     end else if (dl_valid) begin
       desc_write_address = dl_slot;
-      desc_write_data    = dl_descriptor;
       desc_write_mask    = '1;
-    end else if (link_pending) begin
-      desc_write_address = link_row;
-      desc_write_data    = 64'(link_slot) << DESC_LINK_LSB;
-    end else if (append_link) begin
-      desc_write_address = free_tail;
-    end else begin
+      write_link         = dl_descriptor[DESC_LINK_LSB +: SLOT_BITS];
+    end else if (link_write) begin
+      desc_write_address = tail_a;
+      write_link         = link_slot;
+    end else if (!append_link) begin
       desc_write_enable  = 1'b0;
     end
+    desc_write_data = dl_descriptor;
+    desc_write_data[DESC_LINK_LSB +: SLOT_BITS] = write_link;
   end
 
   // Read port, by priority: release engine, dequeue, slot supply
-  assign desc_read_enable  = engine_start || dequeue_go || supply;
+  assign desc_read_enable = engine_start || (dequeue_take && held_a) || supply;
+
   always_comb begin
     if (engine_start) begin
-      desc_read_address = first[pick_queue];
+      desc_read_address = first_b;
     end else if (dequeue_go) begin
-      desc_read_address = head[dequeue_target];
+      desc_read_address = last_held_a;
     end else begin
       desc_read_address = free_head;
     end
@@ -267,22 +316,27 @@ module tm_qmgr
   // Enqueue
   // ==========================================================================
 
+  // The descriptor is written and reported in the cycle of dl_valid. The queue
+  // state follows in the next cycle (the link cycle), together with the link
+  // into the old tail.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_pending       <= 1'b0;
       event_packet_error <= 1'b0;
     end else begin
-      link_pending       <= dl_valid && (queued[dl_queue] || held_any[dl_queue]);
+      link_pending       <= dl_valid;
       event_packet_error <= dl_valid && incoming_error;
     end
   end
 
   always_ff @(posedge clk) begin
     if (dl_valid) begin
-      link_row  <= tail[dl_queue];
-      link_slot <= dl_slot;
+      link_queue <= dl_queue;
+      link_slot  <= dl_slot;
     end
   end
+
+  assign link_write = link_pending && (queued_a || held_a);
 
   assign report_valid  = dl_valid;
   assign report_queue  = dl_queue;
@@ -292,16 +346,15 @@ module tm_qmgr
   // Dequeue
   // ==========================================================================
 
-  // A dequeue waits while the engine reads, and in the cycle of a link write,
-  // because the head it reads may be the row whose link is being written.
-  assign dequeue_go   = dequeue_pending && !engine_start && !link_pending;
-  assign dequeue_take = dequeue_go && queued[dequeue_target];
-  assign dequeue_last = head[dequeue_target] == tail[dequeue_target];
+  // A dequeue waits while the engine reads and in the link cycle, which owns
+  // path A and may write the link that the dequeue would read.
+  assign dequeue_go   = dequeue_pending && !link_pending && !engine_start;
+  assign dequeue_take = dequeue_go && queued_a;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dequeue_pending     <= 1'b0;
-      head_update         <= 1'b0;
+      follow_valid        <= 1'b0;
       event_empty_dequeue <= 1'b0;
     end else begin
       if (dequeue_valid) begin
@@ -309,8 +362,8 @@ module tm_qmgr
       end else if (dequeue_go) begin
         dequeue_pending <= 1'b0;
       end
-      head_update         <= dequeue_take && !dequeue_last;
-      event_empty_dequeue <= dequeue_go && !queued[dequeue_target];
+      follow_valid        <= dequeue_take;
+      event_empty_dequeue <= dequeue_go && !queued_a;
     end
   end
 
@@ -318,10 +371,18 @@ module tm_qmgr
     if (dequeue_valid) begin
       dequeue_target <= dequeue_queue;
     end
-    if (dequeue_go) begin
-      head_queue <= dequeue_target;
+    if (dequeue_take) begin
+      follow_queue <= dequeue_target;
+      follow_sram  <= held_a;
+      follow_first <= first_a;
+      follow_tail  <= tail_a;
     end
   end
+
+  // The head is first while nothing is held, else the link of last_held,
+  // which the dequeue has read from the SRAM.
+  assign follow_head = follow_sram ? stored.link : follow_first;
+  assign follow_last = follow_head == follow_tail;
 
   // ==========================================================================
   // Release engine
@@ -329,43 +390,30 @@ module tm_qmgr
 
   // One queue at a time: read its oldest held descriptor, compare the last
   // payload byte with the accepted position, and hand the header to
-  // tm_hdrout. The pick is registered, so it is checked again at the start.
-  // A queue with more held headers is offered again in its commit cycle, so
-  // that one queue alone can still release a header every four cycles.
-  assign candidates  = recheck & held_any;
-  assign engine_last = engine_slot == last_held[engine_queue];
-  assign staying     = commit && !engine_last;
-  assign choice      = round_robin(candidates | (QUEUES'(staying) << engine_queue), next_start);
+  // tm_hdrout. engine_queue holds the round-robin pick while the engine is
+  // idle, so path B needs no address of its own.
+  assign candidates  = held_any & ~blocked;
+  assign above_start = candidates & ({QUEUES{1'b1}} << next_start);
+  assign choice      = (above_start != '0) ? lowest(above_start) : lowest(candidates);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pick_valid <= 1'b0;
-      next_start <= '0;
-    end else begin
-      pick_valid <= choice[QUEUE_BITS];
-      if (engine_start) begin
-        next_start <= pick_queue + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pick_queue <= choice[QUEUE_BITS-1:0];
-  end
-
-  assign engine_start = (engine_state == ENGINE_IDLE) && pick_valid && candidates[pick_queue] &&
-                        release_ready;
+  assign engine_idle  = engine_state == ENGINE_IDLE;
+  assign engine_start = engine_idle && ((candidates & select_b) != '0);
 
   assign has_payload = engine_length_minus_one >= 11'd64;
   assign last_byte   = {engine_sequence + SEQUENCE_BITS'(engine_crossing),
                         engine_offset + engine_length_minus_one - OFFSET_BITS'(64)};
-  assign releasable  = !has_payload ||
-                       (accepted_seen[engine_queue] && at_or_beyond(accepted[engine_queue], last_byte));
+  assign releasable  = !has_payload || at_or_beyond(accepted_b, last_byte);
+  assign check_fail  = (engine_state == ENGINE_CHECK) && !releasable;
   assign commit      = (engine_state == ENGINE_SEND) && release_ready;
+
+  // A dequeue of this queue in its follow cycle appends a header that
+  // last_held does not show yet.
+  assign engine_last = engine_slot == last_held_b && !(follow_valid && follow_queue == engine_queue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
+      next_start   <= '0;
     end else begin
       case (engine_state)
         ENGINE_IDLE:  if (engine_start) engine_state <= ENGINE_READ;
@@ -373,23 +421,52 @@ module tm_qmgr
         ENGINE_CHECK: engine_state <= releasable ? ENGINE_SEND : ENGINE_IDLE;
         ENGINE_SEND:  if (commit) engine_state <= ENGINE_IDLE;
       endcase
+      if (engine_start) begin
+        next_start <= engine_queue + 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    if ((engine_idle && !engine_start) || check_fail || commit) begin
+      engine_queue <= choice;
+    end
     if (engine_start) begin
-      engine_queue <= pick_queue;
-      engine_slot  <= first[pick_queue];
+      engine_slot <= first_b;
     end
     if (engine_state == ENGINE_READ) begin
       engine_sequence         <= stored.sequence_number;
       engine_offset           <= stored.offset;
       engine_length_minus_one <= stored.length_minus_one;
-      engine_link             <= stored.link;
       engine_error            <= stored.error;
       engine_crossing         <= stored.crossing;
       engine_segment          <= stored.segment;
       engine_next_segment     <= stored.next_segment;
+    end
+  end
+
+  // The link of the header in flight is taken from the link write when the
+  // next packet is linked behind it after the SRAM read. When the list goes
+  // on past the last held header, that link becomes the new first.
+  assign snoop_row = engine_idle ? first_b : engine_slot;
+  assign snoop_hit = link_write && tail_a == snoop_row;
+  assign next_link = snoop_hit ? link_slot : engine_link;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_snooped <= 1'b0;
+    end else if (engine_start) begin
+      link_snooped <= snoop_hit;
+    end else if (snoop_hit) begin
+      link_snooped <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snoop_hit) begin
+      engine_link <= link_slot;
+    end else if (engine_state == ENGINE_READ && !link_snooped) begin
+      engine_link <= stored.link;
     end
   end
 
@@ -406,104 +483,83 @@ module tm_qmgr
   // Per-queue state
   // ==========================================================================
 
+  // The initialisation sets every accepted position to the byte before
+  // position zero, which no payload byte reaches before its first chunk.
+  assign accepted_data = accepted_position | {POSITION_BITS{init_active}};
+
+  always_comb begin
+    if (init_active) begin
+      accepted_select = QUEUES'(1) << init_index[QUEUE_BITS-1:0];
+    end else begin
+      accepted_select = {QUEUES{half_phase && accepted_valid}} & (QUEUES'(1) << accepted_queue);
+    end
+  end
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     logic       enqueue_hit;
-    logic       dequeue_hit;
+    logic       follow_hit;
     logic       commit_hit;
     logic       accepted_hit;
     logic       flush_hit;
     logic       still_held;
     logic       held_next;
+    logic       enqueue_first;
     logic [1:0] fresh_less;
 
-    assign enqueue_hit  = dl_valid && dl_queue == QUEUE_BITS'(q);
-    assign dequeue_hit  = dequeue_take && dequeue_target == QUEUE_BITS'(q);
-    assign commit_hit   = commit && engine_queue == QUEUE_BITS'(q);
-    assign accepted_hit = half_phase && accepted_valid && accepted_queue == QUEUE_BITS'(q);
-    assign flush_hit    = flush_issue && scan == QUEUE_BITS'(q);
-    assign still_held   = held_any[q] && !(commit_hit && engine_last);
-    assign held_next    = still_held || dequeue_hit;
+    assign enqueue_hit   = link_pending && select_a[q];
+    assign follow_hit    = follow_valid && follow_queue == QUEUE_BITS'(q);
+    assign commit_hit    = commit && select_b[q];
+    assign accepted_hit  = accepted_select[q] && !init_active;
+    assign flush_hit     = flush_issue && scan == QUEUE_BITS'(q);
+    assign still_held    = held_any[q] && !(commit_hit && engine_last);
+    assign held_next     = still_held || follow_hit;
+    assign enqueue_first = enqueue_hit && !queued[q] && !still_held;
 
-    // Packets not yet dequeued
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        queued[q] <= 1'b0;
-      end else if (enqueue_hit) begin
-        queued[q] <= 1'b1;
-      end else if (dequeue_hit && dequeue_last) begin
-        queued[q] <= 1'b0;
-      end
-    end
-
-    // An enqueue meeting the dequeue of the last packet makes the new packet
-    // the head, since the dequeue sees the queue as it was before.
-    always_ff @(posedge clk) begin
-      if (enqueue_hit) begin
-        tail[q] <= dl_slot;
-      end
-      if (enqueue_hit && (!queued[q] || (dequeue_hit && dequeue_last))) begin
-        head[q] <= dl_slot;
-      end else if (head_update && head_queue == QUEUE_BITS'(q)) begin
-        head[q] <= stored.link;
-      end
-    end
-
-    // Held headers run from first to last_held along the links
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
+        queued[q]   <= 1'b0;
         held_any[q] <= 1'b0;
       end else begin
+        if (enqueue_hit) begin
+          queued[q] <= 1'b1;
+        end else if (follow_hit && follow_last) begin
+          queued[q] <= 1'b0;
+        end
         held_any[q] <= held_next;
       end
     end
 
-    // The link of a released header is used only when a later header of the
-    // queue is held too, and that packet was linked long before its dequeue.
+    // A packet that meets an empty list, or the release of its last header,
+    // becomes first.
     always_ff @(posedge clk) begin
-      if (dequeue_hit) begin
-        last_held[q] <= head[q];
+      if (enqueue_hit) begin
+        tail[q] <= link_slot;
       end
-      if (dequeue_hit && !still_held) begin
-        first[q] <= head[q];
+      if (enqueue_first) begin
+        first[q] <= link_slot;
       end else if (commit_hit) begin
-        first[q] <= engine_link;
+        first[q] <= next_link;
+      end
+      if (follow_hit) begin
+        last_held[q] <= follow_head;
+      end
+      if (accepted_select[q]) begin
+        accepted[q] <= accepted_data;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        recheck[q] <= 1'b0;
-      end else if (accepted_hit || (dequeue_hit && !still_held) || (commit_hit && !engine_last)) begin
-        recheck[q] <= 1'b1;
-      end else if (engine_start && pick_queue == QUEUE_BITS'(q)) begin
-        recheck[q] <= 1'b0;
-      end
-    end
-
-    // Set when the oldest held header was found waiting for its payload
+    // Set when the oldest held header was found waiting for its payload. A
+    // chunk accepted in the cycle of that check has not been compared, so it
+    // wins.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         blocked[q] <= 1'b0;
-      end else if (engine_state == ENGINE_CHECK && engine_queue == QUEUE_BITS'(q)) begin
-        blocked[q] <= !releasable;
+      end else if (accepted_hit) begin
+        blocked[q] <= 1'b0;
+      end else if (check_fail && select_b[q]) begin
+        blocked[q] <= 1'b1;
       end else if (!held_next) begin
         blocked[q] <= 1'b0;
-      end
-    end
-
-    // Until the first accepted chunk after reset nothing of the queue has
-    // been written.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        accepted_seen[q] <= 1'b0;
-      end else if (accepted_hit) begin
-        accepted_seen[q] <= 1'b1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (accepted_hit) begin
-        accepted[q] <= accepted_position;
       end
     end
 
@@ -522,7 +578,7 @@ module tm_qmgr
         fresh[q] <= '0;
         age[q]   <= '0;
       end else begin
-        fresh[q] <= fresh_less + 2'(dequeue_hit && fresh_less != 2'(FLUSH_HELD));
+        fresh[q] <= fresh_less + 2'(follow_hit && fresh_less != 2'(FLUSH_HELD));
         if (commit_hit || fresh[q] == '0) begin
           age[q] <= '0;
         end else if (tick && age[q] != 3'(FLUSH_TICKS)) begin
