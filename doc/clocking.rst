@@ -330,8 +330,8 @@ push, so pushes into one partition must be at least three cycles apart.
 ``tm_qmgr`` pushes a slot at most every four cycles and ``tm_segalloc`` a
 segment at most every three.
 
-The partitions own scan chains 0 to 15, partition ``p`` chains ``4p`` to
-``4p + 3``. Chains 16 to 31 are stitched into the top by the flow, so their
+The partitions own scan chains 0 to 19, partition ``p`` chains ``5p`` to
+``5p + 4``. Chains 20 to 39 are stitched into the top by the flow, so their
 ``scan_in`` bits are unread in the RTL and their ``scan_out`` bits are tied
 low.
 

@@ -100,8 +100,8 @@ sign-off port budget check still passes (section 7).
 3.3 Scan ports
 --------------
 
-Chain 16 holds the ``clk_reg`` flip-flops, so ``scan_in[16]`` and
-``scan_out[16]`` are timed against ``clk_reg`` and every other scan port
+Chain 20 holds the ``clk_reg`` flip-flops, so ``scan_in[20]`` and
+``scan_out[20]`` are timed against ``clk_reg`` and every other scan port
 against ``clk_core``. In the functional mode and in the flow the scan ports
 carry a delay of 0, because their setup is judged at 10 ns in shift. Scan
 outputs are constant in the functional mode.

@@ -87,8 +87,9 @@ which nothing was run.
      - Four scan chains of at most 1,000 flip-flops cannot hold the top's
        8,000 ``clk_core`` flip-flops.
      - serious
-     - Chain counts follow the synthesised flip-flop count, with 15 chains
-       for the top's ``clk_core`` flip-flops.
+     - Chain counts follow the synthesised flip-flop count: five chains per
+       partition (4,638 flip-flops) and 19 for the top's ``clk_core``
+       flip-flops (about 15,000 at the first synthesis).
      - scan shift simulation, CI scan check
    * - R8
      - Port budgets counted from the ideal clock make outputs late and call

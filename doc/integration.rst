@@ -51,6 +51,6 @@ no release. Releases may be sent in any order and on either lane.
 4. Scan
 =======
 
-The tile has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]``,
+The tile has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``,
 shifted at 100 MHz with ``test_mode`` and ``scan_en`` high. The scan outputs
 are held low while ``test_mode`` is low.
