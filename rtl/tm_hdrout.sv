@@ -69,15 +69,13 @@ module tm_hdrout
   logic       current_free;
   logic       load;
 
-  assign incoming = '{
-    slot:         release_slot,
-    queue_number: release_queue,
-    error:        release_error,
-    length:       release_length,
-    segment:      release_segment,
-    next_segment: release_next_segment,
-    offset:       release_offset
-  };
+  assign incoming = {release_slot,
+                     release_queue,
+                     release_error,
+                     release_length,
+                     release_segment,
+                     release_next_segment,
+                     release_offset};
 
   // ==========================================================================
   // Command register

@@ -418,7 +418,13 @@ module tm_qmgr
       case (engine_state)
         ENGINE_IDLE:  if (engine_start) engine_state <= ENGINE_READ;
         ENGINE_READ:  engine_state <= ENGINE_CHECK;
-        ENGINE_CHECK: engine_state <= releasable ? ENGINE_SEND : ENGINE_IDLE;
+        ENGINE_CHECK: begin
+          if (releasable) begin
+            engine_state <= ENGINE_SEND;
+          end else begin
+            engine_state <= ENGINE_IDLE;
+          end
+        end
         ENGINE_SEND:  if (commit) engine_state <= ENGINE_IDLE;
       endcase
       if (engine_start) begin

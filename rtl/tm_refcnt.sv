@@ -39,6 +39,8 @@ module tm_refcnt
 
   logic [PORTS-1:0]                   port_request;
   logic [PORTS-1:0][SEGMENT_BITS-1:0] port_segment;
+  logic [PORTS-1:0][1:0]              port_bank;
+  logic [PORTS-1:0][SEGMENT_BITS-3:0] port_index;
   logic [PORTS-1:0]                   port_release;
   logic [PORTS-1:0]                   port_grant;
   logic [PORTS-1:0]                   port_backlog;
@@ -59,6 +61,9 @@ module tm_refcnt
       .grant              (port_grant[port]),
       .backlog            (port_backlog[port])
     );
+
+    assign port_bank[port]  = port_segment[port][1:0];
+    assign port_index[port] = port_segment[port][SEGMENT_BITS-1:2];
   end
 
   // --------------------------------------------------------------------------
@@ -86,7 +91,7 @@ module tm_refcnt
       owner_release_here[bank]  = 1'b0;
       owner_releases_here[bank] = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
-        if (port_request[port] & (port_segment[port][1:0] == bank[1:0])) begin
+        if (port_request[port] & (port_bank[port] == bank[1:0])) begin
           increment_here[bank]      = increment_here[bank] | ~port_release[port];
           owner_releases_here[bank] = owner_releases_here[bank] | (owner_release_here[bank] & port_release[port]);
           owner_release_here[bank]  = owner_release_here[bank] | port_release[port];
@@ -158,7 +163,7 @@ module tm_refcnt
 
     always_comb begin
       for (int port = 0; port < PORTS; port++) begin
-        requests[port] = port_request[port] & (port_segment[port][1:0] == bank[1:0])
+        requests[port] = port_request[port] & (port_bank[port] == bank[1:0])
                        & (release_turn ? port_release[port] : ~port_release[port]);
       end
     end
@@ -183,7 +188,7 @@ module tm_refcnt
           if (requests[candidate]) begin
             grants            = '0;
             grants[candidate] = 1'b1;
-            issue_index       = port_segment[candidate][SEGMENT_BITS-1:2];
+            issue_index       = port_index[candidate];
             issue_release     = port_release[candidate];
           end
         end

@@ -131,9 +131,9 @@ module tm_segalloc
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:    state <= start ? SEARCH : IDLE;
+        IDLE:    if (start) state <= SEARCH;
         SEARCH:  state <= TAKE;
-        TAKE:    state <= take ? IDLE : TAKE;
+        TAKE:    if (take) state <= IDLE;
         default: state <= IDLE;
       endcase
     end

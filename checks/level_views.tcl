@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# level_views.tcl : netlist and estimated parasitics of one database
+# ----------------------------------------------------------------------------
+
+set kit $::env(FLOW_HOME)/platforms/asap7
+source $kit/liberty_suppressions.tcl
+
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*]] 0]
+  }
+}
+foreach macro $::env(MACROS) {
+  read_liberty $kit/lib/NLDM/$macro.lib
+}
+foreach library $::env(BLOCK_LIBS) {
+  read_liberty $library
+}
+
+read_db $::env(INPUT)
+source $kit/setRC.tcl
+
+# Physical cells carry no function and are left out of the netlist
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)
+
+# Placement-based parasitics stand in until the level is routed and extracted
+estimate_parasitics -placement -spef_file $::env(SPEF)
