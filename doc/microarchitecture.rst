@@ -177,19 +177,23 @@ already has count one.
 
 ``fl_valid`` with ``fl_queue`` asks the partition to write every payload byte
 of the queue's packets whose descriptors were sent before the request. The
-request goes through the payload path behind those packets' beats, and a
-packet of the queue that is still arriving at ingress delays it until that
-packet has ended. The request rides in the payload FIFO with the beats and
-costs no cycle of the packing stage. The partition then writes the open part
-of the queue's current chunk (if any) as one chunk transfer and answers with
-``fd_valid`` and ``fd_queue`` once that transfer has been handed to the chunk
-lane, or at once when nothing was open. A close of the same chunk takes over
-a flush that still waits for the read port, and the flush is then answered
-when the close is handed to the chunk lane, so a close never waits behind a
-flush of its own queue. The top sends at most one flush request per queue
-until its answer. A flush serves every header held when it was requested,
-and the queue becomes eligible for another flush only through headers
-dequeued after that request.
+request goes through the payload path behind those packets' beats. It enters
+the payload FIFO only while the FIFO is empty and the packing stage is idle,
+and therefore costs no cycle of the packing stage. A packet of the queue that
+arrives after the request does not delay it. The flush write takes the read
+port only while no closed chunk waits and the payload FIFO is empty. Flushes
+thus never cost ingress throughput, but under load they can wait for many
+packets, which adds header latency.
+
+The partition writes the open part of the queue's current chunk (if any) as
+one chunk transfer and answers with ``fd_valid`` and ``fd_queue`` once that
+transfer has been handed to the chunk lane, or at once when nothing was
+open. A close of the same chunk takes over a flush that still waits for the
+read port, and the flush is then answered when the close is handed to the
+chunk lane, so a close never waits behind a flush of its own queue. The top
+sends at most one flush request per queue until its answer. A flush serves
+every header held when it was requested, and the queue becomes eligible for
+another flush only through headers dequeued after that request.
 
 4. Top internal signals
 =======================

@@ -106,8 +106,8 @@ when all of the following hold:
 The last rule counts the beat that may be taken at this edge and the beat
 that the new value admits. A runt's ``eop`` clears the register at the edge
 that takes it, so runts are taken at most one per four cycles. A flush token
-is inserted only while the FIFO holds at most 14 entries and the input
-register writes nothing into the FIFO, which keeps the credit exact.
+enters only an empty FIFO and is counted once it is there, which keeps the
+credit exact.
 
 At most one payload packet ends every five cycles and a move pops one
 segment, so two segments in hand cover the pop of a packet already taken and
@@ -172,17 +172,27 @@ Entry           Written                Content
 payload beat    beats 4 and later      data, last flag, byte count
 start token     beat 3 of a packet     queue, segment, next_segment, sequence, offset,
                 with payload           and a flag for a count of 253
-flush token     a free write slot      queue, segment, sequence, offset
+flush token     an empty FIFO          queue, segment, sequence, offset
 =============== ====================== ==================================================
 
 Both tokens read the queue table. At beat 3 of a packet every earlier packet
 of the same queue has updated the table, because packet ends are at least four
-cycles apart and the update follows two edges after the end. A flush token is
-written only for a settled queue, which has no packet between the framing
-state and the table. The choice of the queue is registered, and the token is
-written in the next cycle. A queue settled in one cycle is still settled in
-the next, since a packet that starts then reaches the table two cycles after
-its end at the earliest.
+cycles apart and the update follows two edges after the end. A flush token
+may read the table of its queue at any time after the request. Every packet
+that the request covers updated the table before its descriptor was sent,
+and a packet of the queue that is still arriving is not covered. The choice
+of the queue is registered, and the token is written in a later cycle.
+
+A flush token is written only when all of the following hold, so that it
+passes the write stage in a cycle that no payload entry could use and costs
+ingress nothing:
+
+* the FIFO is empty and the input register writes nothing into it;
+* the writer holds no residue and its write stage is empty;
+* the flush job list holds no flush job and has a free entry.
+
+Nothing can be pushed to the job list between these conditions and the
+token, so the flush never waits for room in the write stage.
 
 A write goes to the head only while the head and the circular buffer are
 both empty. Every other write goes to the circular buffer, so its write
@@ -204,9 +214,11 @@ next_segment, sequence, and a 12-bit position that runs on past 2,048 into
 the rotation. Bytes that land in the current row are merged with the residue
 of the previous beat and written with a byte mask. Bytes that spill over
 become the new residue. A residue left after the last beat is written in one
-more cycle. The write side needs a start token, the beats and at most one
-residue row per packet, against four header beats and the beats at ingress,
-so it keeps up with one beat per cycle.
+more cycle, in which the start token of the next packet is taken as well,
+because the residue leaves from the old packet state at that edge. The write
+side needs one cycle for the start token, one for each beat and one for a
+residue that no start token shares, against four header beats and the beats
+at ingress, so it keeps up with one beat per cycle.
 
 6.2 Write stage
 ---------------
@@ -262,11 +274,14 @@ chosen in this order:
 #. the oldest closed chunk in the close list;
 #. the oldest flush job or partial close.
 
-Flushes therefore take the read port only when no closed chunk waits. A
-partial close also jumps ahead when it blocks the writer. The chunk lane
-carries transfers in job order. A close waits for the previous job of its
-slot, and a flush job of a queue runs only when no close waits, so the
-transfers of a queue reach the lane in position order.
+A flush job in entry 0 starts only while the payload FIFO is empty, or when
+the list is full so that a partial close can enter. Flushes therefore take the
+read port only when no closed chunk waits and the writer has no backlog. A
+close that arrives during a flush job then waits about 8 cycles, which the
+empty FIFO absorbs. A partial close also jumps ahead when it blocks the
+writer. The chunk lane carries transfers in job order. A close waits for the
+previous job of its slot, and a flush job of a queue runs only when no close
+waits, so the transfers of a queue reach the lane in position order.
 
 A job leaves the close list or the flush job list in the cycle after its
 start. No job can start in that cycle, so the lists are updated without
@@ -300,11 +315,14 @@ last byte}``. A transfer always has four beats.
 8. Flush
 ========
 
-A flush request sets a waiting bit of its queue in ``port_ingress``. Once the
-queue is settled, a flush token with the table position of the queue is
-inserted behind the entries already in the payload FIFO. When the token
+A flush request sets a waiting bit of its queue in ``port_ingress``. The
+request waits there until a flush token can enter as section 5 describes,
+and the token then carries the table position of the queue. When the token
 reaches the writer, every byte of every packet of that queue whose descriptor
-was sent before the request has been written into the packing buffer.
+was sent before the request has been written into the packing buffer. A
+packet of the same queue that arrives in the meantime does not delay the
+token. Under sustained load a request can wait for many packets, which costs
+header latency and never ingress throughput.
 
 Each queue has a flushed mark, the number of bytes of its open chunk that a
 flush has already written. The token is handled as follows.
@@ -366,16 +384,18 @@ Buffer              Entries Reason
 close list          4       a close waits only while another job holds the read port,
                             and with a full list the writer waits and the payload
                             FIFO takes the delay
-flush jobs          2       flushes are rare, and a third flush token waits at the writer
+flush jobs          2       one flush job and one partial close, further flush requests
+                            wait at ingress
 segment FIFO        4       two in hand for ``ready`` plus two for the two-cycle
                             supply loop
-slot FIFO           4       as the segment FIFO, one pop per packet
+slot FIFO           6       one pop per packet, and the supply loop of five cycles can
+                            wait for the descriptor read port of the top
 =================== ======= ==============================================================
 
 ``seg_ready`` and ``slot_ready`` are set when count + push in this cycle +
-ready + 1 is at most 4. A push (``seg_valid`` or ``slot_valid``) is taken in
-every cycle in which it is high, so the top may push in the cycle after it saw
-ready high.
+ready + 1 is at most the depth of the FIFO. A push (``seg_valid`` or
+``slot_valid``) is taken in every cycle in which it is high, so the top may
+push in the cycle after it saw ready high.
 
 10. Reset
 =========
@@ -401,8 +421,9 @@ keep the logic depth within that budget.
 * The pop of the payload FIFO head selects last. It reaches the head register
   and the FIFO count and pointer, and never the write enables of the circular
   buffer.
-* The drain start depends on the write stage and on registered drain state
-  only. List updates after a start are made one cycle later.
+* The drain start depends on the write stage, on registered drain state and
+  on the valid flag of the FIFO head only. List updates after a start are
+  made one cycle later.
 * Table lookups on the queue of a packet or flush are made one cycle ahead
   of their use.
 
@@ -429,12 +450,12 @@ Input and header lane       148
 Flushed marks, pending      129
 Row hold register           128
 Descriptor stage and lane   119
-Supply FIFOs                84
+Supply FIFOs                98
 Other control               about 140
 =========================== ==========
 
 A Yosys synthesis mapped to the ASAP7 RVT cells at SS gives about 21,300 cells
-and 4,646 flip-flops, without the buffers and sizing of the flow. These
+and 4,660 flip-flops, without the buffers and sizing of the flow. These
 figures are estimates. The flip-flop count exceeds the plan's first estimate
 of 3,400, mainly because the payload FIFO and the queue table alone need
 about 3,000.

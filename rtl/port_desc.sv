@@ -25,8 +25,6 @@ module port_desc
 
   // Status
   output logic                     supply_ok,
-  output logic                     busy_valid,
-  output logic [QUEUE_BITS-1:0]    busy_queue,
   output logic [SLOT_BITS-1:0]     hl_slot,
 
   // Descriptor lane
@@ -47,7 +45,8 @@ module port_desc
 );
 
   localparam int SUPPLY_DEPTH = 4;
-  localparam int SUPPLY_BITS  = $clog2(SUPPLY_DEPTH + 1);
+  localparam int SLOT_DEPTH   = 6;
+  localparam int SUPPLY_BITS  = $clog2(SLOT_DEPTH + 1);
   localparam int FILL_BITS    = $clog2(2 * QUEUES_PER_PORT + 1);
 
   // ==========================================================================
@@ -58,7 +57,7 @@ module port_desc
   logic [SEGMENT_BITS-1:0] segment_entry [SUPPLY_DEPTH];
   logic [SUPPLY_BITS-1:0]  segment_count;
   logic                    segment_pop;
-  logic [SLOT_BITS-1:0]    slot_entry [SUPPLY_DEPTH];
+  logic [SLOT_BITS-1:0]    slot_entry [SLOT_DEPTH];
   logic [SUPPLY_BITS-1:0]  slot_count;
   logic                    slot_pop;
   logic                    seg_ready_q;
@@ -71,10 +70,17 @@ module port_desc
       end else if (segment_pop && i < SUPPLY_DEPTH - 1) begin
         segment_entry[i] <= segment_entry[i + 1];
       end
+    end
+  end
 
+  // The slot FIFO is two entries deeper than the segment FIFO. Slots are
+  // popped once per packet, and the supply loop through the top takes five
+  // cycles and can wait there for the descriptor read port.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOT_DEPTH; i++) begin
       if (slot_valid && SUPPLY_BITS'(i) == slot_count - SUPPLY_BITS'(slot_pop)) begin
         slot_entry[i] <= slot_index;
-      end else if (slot_pop && i < SUPPLY_DEPTH - 1) begin
+      end else if (slot_pop && i < SLOT_DEPTH - 1) begin
         slot_entry[i] <= slot_entry[i + 1];
       end
     end
@@ -91,7 +97,7 @@ module port_desc
       segment_count <= segment_count + SUPPLY_BITS'(seg_valid) - SUPPLY_BITS'(segment_pop);
       slot_count    <= slot_count + SUPPLY_BITS'(slot_valid) - SUPPLY_BITS'(slot_pop);
       seg_ready_q   <= 32'(segment_count) + 32'(seg_valid) + 32'(seg_ready_q) + 1 <= SUPPLY_DEPTH;
-      slot_ready_q  <= 32'(slot_count) + 32'(slot_valid) + 32'(slot_ready_q) + 1 <= SUPPLY_DEPTH;
+      slot_ready_q  <= 32'(slot_count) + 32'(slot_valid) + 32'(slot_ready_q) + 1 <= SLOT_DEPTH;
     end
   end
 
@@ -183,9 +189,6 @@ module port_desc
       stage_limit            <= table_count[end_queue] == 8'(MAX_PACKETS_IN_SEGMENT - 1);
     end
   end
-
-  assign busy_valid = stage_valid;
-  assign busy_queue = stage_queue;
 
   logic [SEGMENT_BITS-1:0]  segment;
   logic [SEGMENT_BITS-1:0]  next_segment;

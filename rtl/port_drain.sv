@@ -27,7 +27,9 @@ module port_drain
   input  logic [SEQUENCE_BITS-1:0]   flush_sequence,
   input  logic [OFFSET_BITS-1:0]     flush_offset,
   output logic                       flush_room,
+  output logic                       flush_space,
   output logic                       close_room,
+  input  logic                       payload_valid,
 
   // Drain state for write permission
   output logic [QUEUES_PER_PORT-1:0] pending_next,
@@ -229,11 +231,17 @@ module port_drain
   end
 
   logic                       start_ready;
+  logic                       job_ready;
+
+  // A flush job waits until the payload FIFO is empty, because the closes
+  // that it holds up would otherwise stall a writer that has a backlog. A
+  // full list lets it go, so that a partial close can still enter.
+  assign job_ready   = blocked_job != '0 || job_partial[0] || !payload_valid || job_valid[1];
 
   assign start_ready = !phase && job_done && free_pair;
   // The list holds a job in entry 1 only with one in entry 0. A blocked job
   // never meets a partial push, since the blocked slot is still pending.
-  assign start       = start_ready && (close_push || close_count != '0 || (job_valid[0] && !partial_push));
+  assign start       = start_ready && (close_push || close_count != '0 || (job_valid[0] && !partial_push && job_ready));
   assign start_now   = start_ready && close_push;
   assign start_close = start && pick_close;
   assign start_job   = start && pick_job;
@@ -347,6 +355,12 @@ module port_drain
 
   assign flush_open = flush_offset[6:0] != 7'd0 && flush_offset[6:0] > flush_mark;
   assign push_job   = partial_push || (flush_push && flush_open);
+
+  // The list holds at most one flush job. A flush token is let in only
+  // while the write stage is empty, so nothing else is pushed before it and
+  // the flush never waits for room. The other entry stays free for a
+  // partial close.
+  assign flush_space = !job_valid[1] && !(job_valid[0] && !job_partial[0]);
 
   // A started job leaves the list in the next cycle. No job starts in a
   // cycle with a close or partial push, so cancels never meet a start.

@@ -38,14 +38,14 @@ module port_ingress
   input  logic [OFFSET_BITS-1:0]   lookup_offset,
   input  logic                     lookup_limit,
 
-  // Descriptor stage and supplies
+  // Supplies
   input  logic                     supply_ok,
-  input  logic                     busy_valid,
-  input  logic [QUEUE_BITS-1:0]    busy_queue,
 
   // Flush requests
   input  logic                     fl_valid,
   input  logic [QUEUE_BITS-1:0]    fl_queue,
+  input  logic                     writer_idle,
+  input  logic                     flush_space,
 
   // Payload FIFO head
   output logic                     payload_valid,
@@ -229,14 +229,12 @@ module port_ingress
   logic [QUEUE_BITS-1:0]      flush_pick_queue;
   logic                       write_flush;
 
-  // A queue is settled when no packet of it is between framing and the table
+  // A request may take the table position of its queue at any time. Every
+  // packet that it covers updated the table before the request was sent,
+  // and a packet of the queue still arriving is not covered.
   always_comb begin
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
-      flush_ready[q] = flush_wait[q]
-                       && !(write_flush && flush_pick_queue == QUEUE_BITS'(q))
-                       && !(in_packet && packet_queue == QUEUE_BITS'(q))
-                       && !(in_valid && in_queue == QUEUE_BITS'(q))
-                       && !(busy_valid && busy_queue == QUEUE_BITS'(q));
+      flush_ready[q] = flush_wait[q] && !(write_flush && flush_pick_queue == QUEUE_BITS'(q));
     end
   end
 
@@ -251,9 +249,7 @@ module port_ingress
     end
   end
 
-  // The choice is registered ahead of the table lookup. A queue settled in
-  // one cycle stays settled in the next, because a packet that starts then
-  // reaches the table two cycles after its end at the earliest.
+  // The choice is registered ahead of the table lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_pick_valid <= 1'b0;
@@ -303,9 +299,11 @@ module port_ingress
   assign write_beat  = in_valid && !in_header;
   assign write_start = in_start;
 
-  // A flush token takes a free write slot and leaves room for two beats
-  assign write_flush = !write_beat && !write_start && flush_pick_valid
-                       && fifo_count <= COUNT_BITS'(PAYLOAD_DEPTH - 2);
+  // A flush token enters only an empty FIFO in front of an idle writer, and
+  // only when the drain can take its job. It then passes the write stage in
+  // a cycle that no payload entry could use and costs ingress nothing.
+  assign write_flush = flush_pick_valid && !write_beat && !write_start
+                       && array_empty && !head_valid && writer_idle && flush_space;
   assign write_any   = write_beat || write_start || write_flush;
 
   assign lookup_queue = write_start ? in_queue : flush_pick_queue;
@@ -325,10 +323,11 @@ module port_ingress
   // Steering between head and array. The array takes every write that the
   // empty head does not take, so its write enables do not wait for the pop.
   // A write that also passes straight to a head being popped is skipped in
-  // the array by moving the read pointer past it.
+  // the array by moving the read pointer past it. A flush token always goes
+  // to the empty head.
   assign array_empty = array_count == '0;
   assign write_head  = write_any && array_empty && (!head_valid || payload_pop);
-  assign write_array = write_any && !(array_empty && !head_valid);
+  assign write_array = (write_beat || write_start) && !(array_empty && !head_valid);
   assign refill      = !array_empty && (payload_pop || !head_valid);
 
   // The pop arrives late, so both counts are formed ahead of it
@@ -422,8 +421,10 @@ module port_ingress
   // ==========================================================================
 
   // Credit counts the FIFO, the write at this edge, a beat that this edge
-  // may accept and the beat that the new ready would admit.
-  assign credit_used = CREDIT_BITS'(fifo_count) + CREDIT_BITS'(write_any) + CREDIT_BITS'(ready_q) + 1'b1;
+  // may accept and the beat that the new ready would admit. A flush token
+  // is left out, because it only enters an empty FIFO.
+  assign credit_used = CREDIT_BITS'(fifo_count) + CREDIT_BITS'(write_beat || write_start)
+                       + CREDIT_BITS'(ready_q) + 1'b1;
 
   assign ready_next = supply_ok
                       && pad_count_next == 2'd0

@@ -23,6 +23,7 @@ module port_realign
   input  logic                     token_limit,
   output logic                     payload_pop,
   input  logic                     stall,
+  output logic                     writer_idle,
 
   // Row write
   output logic [QUEUE_BITS-1:0]    next_slot,
@@ -70,15 +71,27 @@ module port_realign
   logic                     do_residue;
   logic                     advance;
 
+  // A start token is taken together with the residue of the packet before,
+  // which leaves from the old packet state at the same edge.
   assign do_residue = residue_pending;
-  assign do_start   = !residue_pending && payload_valid && payload_token && !payload_flush;
+  assign do_start   = (!residue_pending || advance) && payload_valid && payload_token && !payload_flush;
   assign do_flush   = !residue_pending && payload_valid && payload_token && payload_flush;
   assign do_beat    = !residue_pending && payload_valid && !payload_token;
 
   // The write stage takes a new row or flush unless its own one is held
   assign advance = !stall;
 
-  assign payload_pop = do_start || ((do_beat || do_flush) && advance);
+  // The stall arrives late, so the pop is split ahead of it
+  logic pop_always;
+  logic pop_on_advance;
+
+  assign pop_always     = !residue_pending && payload_valid && payload_token && !payload_flush;
+  assign pop_on_advance = payload_valid && (residue_pending ? payload_token && !payload_flush
+                                                            : !payload_token || payload_flush);
+  assign payload_pop    = pop_always || (pop_on_advance && advance);
+
+  // Nothing is written and nothing waits to be written
+  assign writer_idle = !residue_pending && !write_valid && !flush_valid;
 
   // ==========================================================================
   // Rotation
@@ -174,12 +187,10 @@ module port_realign
     if (!rst_n) begin
       residue_pending <= 1'b0;
       residue_mask    <= '0;
-    end else if (do_start) begin
-      residue_mask <= '0;
     end else if (do_beat && advance) begin
       residue_pending <= payload_last && spill;
       residue_mask    <= shifted_mask[31:16];
-    end else if (do_residue && advance) begin
+    end else if (do_start || (do_residue && advance)) begin
       residue_pending <= 1'b0;
       residue_mask    <= '0;
     end

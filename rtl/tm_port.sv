@@ -81,8 +81,8 @@ module tm_port
   logic                       lookup_limit;
 
   logic                       supply_ok;
-  logic                       busy_valid;
-  logic [QUEUE_BITS-1:0]      busy_queue;
+  logic                       writer_idle;
+  logic                       flush_space;
 
   logic                       payload_valid;
   logic                       payload_token;
@@ -166,10 +166,10 @@ module tm_port
     .lookup_offset           (lookup_offset),
     .lookup_limit            (lookup_limit),
     .supply_ok               (supply_ok),
-    .busy_valid              (busy_valid),
-    .busy_queue              (busy_queue),
     .fl_valid                (fl_valid),
     .fl_queue                (fl_queue),
+    .writer_idle             (writer_idle),
+    .flush_space             (flush_space),
     .payload_valid           (payload_valid),
     .payload_token           (payload_token),
     .payload_flush           (payload_flush),
@@ -200,8 +200,6 @@ module tm_port
     .lookup_offset        (lookup_offset),
     .lookup_limit         (lookup_limit),
     .supply_ok            (supply_ok),
-    .busy_valid           (busy_valid),
-    .busy_queue           (busy_queue),
     .hl_slot              (hl_slot),
     .dl_valid             (dl_valid),
     .dl_queue             (dl_queue),
@@ -234,6 +232,7 @@ module tm_port
     .token_limit             (token_limit),
     .payload_pop             (payload_pop),
     .stall                   (stall),
+    .writer_idle             (writer_idle),
     .next_slot               (next_slot),
     .write_valid             (write_valid),
     .write_slot              (write_slot),
@@ -301,7 +300,9 @@ module tm_port
     .flush_sequence  (flush_sequence),
     .flush_offset    (flush_offset),
     .flush_room      (flush_room),
+    .flush_space     (flush_space),
     .close_room      (close_room),
+    .payload_valid   (payload_valid),
     .pending_next    (pending_next),
     .read_reading    (read_reading),
     .read_queue      (read_queue),
