@@ -280,7 +280,9 @@ Address Name              Type  Reset   Content
 Counters wrap. A queue whose oldest held header waits for its payload is
 flushed between three quarters of ``FLUSH_DELAY`` and ``FLUSH_DELAY`` cycles
 (rounded up to a multiple of four) after that header became the oldest held
-one, unless another rule flushes it earlier. A new ``FLUSH_DELAY`` applies to
+one, unless another rule flushes it earlier. The flush write itself waits
+until the port's payload path is idle, so under sustained ingress a held
+header can wait thousands of cycles. A new ``FLUSH_DELAY`` applies to
 headers held after the write has been acknowledged. ``FREE_SEGMENTS`` counts the bitmap's free segments,
 so segments in the partitions' supply FIFOs and in queues count as used.
 
