@@ -74,7 +74,7 @@ module tm_refcnt_bank
     write_address = update_index[SEGMENT_BITS-3:3];
     write_data    = {8{new_count}};
     write_mask    = '0;
-    write_mask[update_index[2:0]*8 +: 8] = 8'hFF;
+    write_mask[{update_index[2:0], 3'b000} +: 8] = 8'hFF;
     if (init_active) begin
       write_address = init_index;
       write_data    = '0;
@@ -119,7 +119,7 @@ module tm_refcnt_bank
   logic [7:0] read_count;
 
   always_comb begin
-    read_count = read_data[read_index[2:0]*8 +: 8];
+    read_count = read_data[{read_index[2:0], 3'b000} +: 8];
     if (read_forward) begin
       read_count = last_count;
     end
