@@ -45,6 +45,7 @@
       "rtl/tm_segalloc.sv",
       "rtl/tm_release.sv",
       "rtl/tm_top.sv",
+      "tb/tm_top_tb_timing.sv",
       "tb/tm_top_tb.sv"
     ],
     "inc": [],

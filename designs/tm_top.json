@@ -57,13 +57,23 @@
   "bench": {
     "top": "tm_top_tb",
     "files": [
+      "tb/tm_top_tb_timing.sv",
       "tb/tm_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=minpkt",
+      "+test=latency",
+      "+test=closes",
+      "+test=refcount",
+      "+test=exhaust",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=core_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,210 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst : top-level testbench and its runs
+.. ---------------------------------------------------------------------------
+
+=====================================
+Tubingen-TM verification
+=====================================
+
+1. Testbench
+============
+
+``tm_top_tb`` is a self-checking testbench of the tile top ``tm_top``, which
+it instantiates as ``dut`` with every port connected. It plays every
+neighbour of the tile: four packet sources, four header sinks, the memory that
+takes the write port, the memory read engine, the scheduler and the register
+master. It is written from the interface specification (Tubingen-TM tile
+interface) and judges the tile only at its ports, so the same bench also
+serves the port partition, whose four copies sit inside the top.
+
+The bench generates all stimulus and reads no file. A run is chosen with
+``+test=NAME``, and ``+period_ns`` sets the ``clk_core`` period (1.0 ns).
+``clk_reg`` runs at 10.03 ns and starts 3.37 ns after ``clk_core``, so the
+register handshake meets every phase relation between the two clocks in one
+run. Every run starts with both resets asserted between clock edges, releases
+them, waits for the initialisation, reads ``ID``, ``STATUS`` and
+``FREE_SEGMENTS``, and sends one 80-byte packet to each of the 64 queues. It
+ends by draining all traffic and comparing every register with the bench's own
+count.
+
+Inputs change 5% of a period after a ``clk_core`` edge, and outputs are judged
+5% of a period before the next edge, so no result depends on the order of
+events within one edge. The bench finds the ``clk_half`` and ``clk_qtr`` edges
+from the phase outputs, as a ``clk_core`` neighbour would. It drives
+``mw_ready`` and the release lanes only after ``clk_half`` edges and the
+dequeue lane only after ``clk_qtr`` edges, and it takes transfers of those
+interfaces only at those edges.
+
+2. Reference model
+==================
+
+The bench predicts every result that the interface specification fixes. The
+models and the rules they check are listed below.
+
+================== ==============================================================================
+Model              Rule checked
+================== ==============================================================================
+Packet table       every accepted packet is reported, dequeued and sent as a header exactly once
+Queue fill         payload offset of every header: payloads packed without gaps, a new segment
+                   when full or at 254 packets, a crossing packet first in the next segment
+Enqueue reports    per queue in arrival order, with the stored length (64 for a runt, 2,048 for
+                   a cut packet)
+Headers            per queue in dequeue order, four beats with ``sop`` and ``eop`` in place, data
+                   equal to the first 64 bytes with zero padding, constant sideband, length and
+                   error flag
+Segment map        each queue sequence number maps to one segment, and a segment serves one
+                   queue position at a time
+Shadow memory      4,096 segments of 2,048 bytes with a generation stamp per byte
+Release accounting packets and releases per segment, to know when a segment may have been freed
+Register image     every register value, and for counters the range that traffic allows
+================== ==============================================================================
+
+The shadow memory applies every accepted ``mw_`` write byte by byte. A byte
+that is written a second time is an error, unless every packet in its segment
+has been released, the queue has left the segment, and the write starts a new
+use at byte 0. Writes of one segment must rise in byte order. When a header
+leaves, every payload byte it points to must have been written at an earlier
+edge, hold the packet's data and belong to no other packet. A segment that is
+used again, and every segment at the end of a run, must hold no written byte
+that no header has claimed. This also catches a segment freed early, because
+its next owner then overwrites live bytes.
+
+3. Runs
+=======
+
+The runs are the plusargs entries of the design description, in this order.
+The workload comes first and gives the power activity.
+
+============ ================================================================ ================================================================= ==================
+Run          Drives                                                           Checks in addition to the model                                   Review findings
+============ ================================================================ ================================================================= ==================
+workload     one beat per cycle on every port, 80-byte, 2,048-byte and mixed  sustained acceptance on every port, header latency                R2, R11
+             packets over all queues, a dequeue for every report, a release
+             for every segment of every header
+minpkt       back-to-back 64-byte packets, then 100 packets in one queue per  one 64-byte packet per 4 cycles, header drain rate                R1, R11
+             port, dequeued alone
+latency      single packets of 16 sizes on an idle tile, held headers with    report within 16 cycles, held header timing                       R16
+             FLUSH_DELAY 256, 40 and 700, three held headers in one queue
+closes       16 queues at 127 bytes closed by 80-byte and by 193-byte         stalls of the close burst, a count of 255 without a free,         R3, R4, R5
+             packets, a crossing packet and 254 packets of 65 bytes with      a flush that meets a close
+             releases held, a close sent 4 to 27 cycles after a dequeue
+             with 0 or 12 bytes left over
+refcount     one queue per port with releases 2 to 8 cycles after the         increment and release in one cycle, two releases of one           R5, R6
+             header, both lanes on one segment, 65-byte packets into one      segment in one transfer, ``STALE_RELEASES``
+             queue with 1,500 cycles of releases sent at once, a release
+             that meets a stale release in one transfer
+exhaust      no dequeue until ingress stops, then no release until all        header slots and the segment pool run out and recover,            R6
+             4,096 segments are in use                                        ``FREE_SEGMENTS`` reads 0
+errors       runts, cut packets, marked packets, beats without ``sop``,       padding, cut at 2,048, ``PACKET_ERRORS``, runts one per 4 cycles  R14
+             gaps within packets, back-to-back 16-byte runts
+backpressure ``hdr_ready`` and ``mw_ready`` low for stretches and at random,  no loss and no reordering under back-pressure                     R4
+             random dequeues
+registers    every register and unused address, writes to read-only           register map, write masks, address decode, register reset alone   R18
+             registers, writes during traffic, ``rst_reg_n`` alone while      with an access in the first cycle after it
+             idle, while a read waits, while an acknowledge is high and while
+             a write waits
+core_reset   three core resets in traffic on every interface, asserted and    readies and valids low from the assertion, every access in the    R6, R10, R12, R17,
+             released at different phases of ``clk_core``, with a register    first cycle after initialisation, phase outputs after the release R18
+             request raised during the reset
+============ ================================================================ ================================================================= ==================
+
+Every run also checks the phase outputs, the launch edges of all outputs and
+``scan_out``, as section 5 describes. The exhaust run takes about 147,000
+cycles, and the other runs 7,000 to 36,000 cycles each. All ten take about
+14 s on one core.
+
+4. Figures
+==========
+
+The bench prints its results as ``FIGURE name value`` lines, which the
+tile's limits read as ``bench_name``. The figures are listed below. The
+bounds of ``ingress_beats_per_kcycle``, ``minpkt_per_kcycle`` and
+``enq_latency_cycles`` are goals of the tile's limits, and the bench checks the
+other bounds itself.
+
+============================= ========= ========================================================================= ==============
+Figure                        Run       Meaning                                                                   Bound
+============================= ========= ========================================================================= ==============
+ingress_beats_per_kcycle      workload  lowest over the ports of beats accepted per 1,000 cycles with a beat      at least 1,000
+                                        offered in every cycle, from 200 cycles after the traffic starts
+header_latency_mean_80        workload  mean cycles from the dequeue to the first header beat, 80-byte phase
+header_latency_max_80         workload  largest of the same
+header_latency_mean_2048      workload  as above, 2,048-byte phase
+header_latency_max_2048       workload  as above, 2,048-byte phase
+header_latency_mean_mixed     workload  as above, mixed phase
+header_latency_max_mixed      workload  as above, mixed phase
+partial_writes_per_kcycle     workload  ``mw_`` writes with a partial strobe per 1,000 cycles, that is flushes
+writes_per_kcycle             workload  all ``mw_`` writes per 1,000 cycles
+minpkt_per_kcycle             minpkt    lowest over the ports of 64-byte packets accepted per 1,000 cycles with   at least 250
+                                        one offered every 4 cycles
+header_drain_beats_per_kcycle minpkt    lowest over the ports of header beats per 1,000 cycles while one
+                                        backlogged queue is dequeued alone
+enq_latency_cycles            latency   largest number of ``clk_core`` cycles from the edge that takes a packet's at most 16
+                                        last beat to the ``clk_qtr`` edge that launches its report
+held_header_latency_cycles    latency   cycles from the dequeue to the header of a held packet, FLUSH_DELAY 256
+close_burst_80_stall_cycles   closes    largest number of cycles a port holds a beat during the burst of closes
+close_burst_193_stall_cycles  closes    as above, with 193-byte packets
+packets_held_without_dequeue  exhaust   lowest over the ports of packets taken before ingress stops without
+                                        dequeues
+exhaustion_cycles             exhaust   cycles until ingress stops with no release
+runts_per_kcycle              errors    lowest over the ports of 16-byte runts accepted per 1,000 cycles          at most 250
+phase_release_edges           every run ``clk_core`` edges from the reset release to the first divided clock      2 or 3
+                                        edge, counting both
+init_cycles                   every run cycles from the reset release to the first ``ing0_ready``                 at least 128
+============================= ========= ========================================================================= ==============
+
+The core reset run also prints ``phase_release_edges_reset1`` to
+``_reset3`` for its three release timings. The workload prints a ``NOTE`` line
+for each phase that names the packet with the longest header wait, with its
+port, queue and edges.
+
+5. Checks at the ports
+======================
+
+The timing rules that the interface specification states at the ports are
+checked on every value change, not only at sampled edges. The checks are
+listed below.
+
+====================================== ============================================================================
+Outputs                                Rule
+====================================== ============================================================================
+``ing<p>_ready``, ``hdr<p>_*``         change only at a ``clk_core`` edge, or when ``rst_core_n`` is asserted
+``mw_*``, ``rel_ready``                change only at a ``clk_core`` edge at which ``mw_phase`` toggles
+``sch_enq<p>_*``, ``sch_deq<p>_ready`` change only at a ``clk_core`` edge at which ``sch_phase`` toggles
+``mw_phase``, ``rel_phase``            toggle together, once every 2 ``clk_core`` edges from the first divided edge
+``sch_phase``                          toggles once every 4 ``clk_core`` edges, always with ``mw_phase``
+all three phase outputs                low at the reset release, first toggle on one edge, 2 or 3 edges after it
+``reg_ack``, ``reg_rdata``             change only at a ``clk_reg`` edge, or when ``rst_reg_n`` is asserted
+``scan_out``                           low while ``test_mode`` is low
+====================================== ============================================================================
+
+While ``rst_core_n`` is asserted every ready and every output valid must be
+low, from the first sample after the assertion. No ready may rise within
+128 cycles of the release. ``reg_ack`` must be low while ``rst_reg_n`` is
+asserted and may rise only for a request of the bench.
+
+6. Limits of the checks
+=======================
+
+Some outcomes are fixed only as a range or depend on timing inside the tile.
+The bench handles them as follows.
+
+* Counter registers read during traffic must lie between the bench's count
+  when the request is raised and its count when the acknowledge arrives.
+  Reads on an idle tile must match exactly.
+* ``FREE_SEGMENTS`` is not predicted as a number. It must read the same on an
+  idle tile at the end of a run as after the queues were primed, and 0 when the
+  pool is exhausted. This assumes that the supply FIFOs and prefetched segments
+  are refilled on an idle tile.
+* A lone held header on an idle tile must leave between three quarters of
+  FLUSH_DELAY and FLUSH_DELAY rounded up to a multiple of four, plus 160
+  cycles for the flush write and the header path, after its dequeue.
+* Three held headers of one queue are flushed without waiting for
+  FLUSH_DELAY (Tubingen-TM architecture plan, section 5). With FLUSH_DELAY at
+  3,000 they must leave within 600 cycles.
+* A stale release after a core reset uses a segment that was first written
+  after at least the number of segments handed out by the initialisation, plus
+  64. The bench assumes that the initialisation does not hand such a segment
+  out again, because a release of a segment with count one is not stale.
+* The bench cannot see a reference count. Counts are judged through the
+  memory writes, ``STALE_RELEASES`` and ``FREE_SEGMENTS``.
