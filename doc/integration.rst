@@ -32,12 +32,14 @@ be reset together with ``rst_core_n``. The tile cannot tell a stale release
 from a valid one, and after a core reset every segment is free again, so a
 release or a dequeue that refers to traffic from before the reset would
 corrupt the new traffic if it were counted as valid. Such requests that
-still arrive are dropped and counted, as the interface specification says,
-but only when the counts they meet are zero.
+still arrive are dropped and counted only when the counts they meet are
+zero, and a stale release of a segment handed out since the reset frees it
+while it is in use.
 
-After the core reset is released, an initialisation of about 140 cycles
-runs. The tile's readies stay low until it has ended, and ``STATUS`` bit 0
-then reads one.
+After the core reset is released, an initialisation of 136 cycles runs and
+``STATUS`` bit 0 then reads one. Ingress ``ready`` first rises about 540
+cycles after the release, once the segment supplies of the partitions are
+filled.
 
 3. Read engine
 ==============

@@ -40,7 +40,9 @@ Every rising edge of ``clk_half`` and ``clk_qtr`` is a rising edge of
 ``clk_core`` rate. The first ``clk_core`` rising edge at which the tile's
 synchronised core reset is released is a rising edge of both divided clocks,
 and from then on ``clk_half`` passes every second and ``clk_qtr`` every fourth
-``clk_core`` edge.
+``clk_core`` edge. Counting the first ``clk_core`` edge that samples
+``rst_core_n`` high as edge 1, that first divided edge is edge 3, and the
+phase outputs first toggle there.
 
 Phase outputs make the divided clocks visible to neighbours that run on
 ``clk_core``. Each is low after reset and toggles at every rising edge of its
@@ -280,7 +282,11 @@ Address Name              Type  Reset   Content
 Counters wrap. A queue whose oldest held header waits for its payload is
 flushed between three quarters of ``FLUSH_DELAY`` and ``FLUSH_DELAY`` cycles
 (rounded up to a multiple of four) after that header became the oldest held
-one, unless another rule flushes it earlier. The flush write itself waits
+one. It is flushed earlier when three headers have been held in it since its
+last flush request, or when fewer than 16 header slots of its port are free
+in the top (slots waiting in the partition's supply FIFO do not count). A
+header held back only by output back-pressure causes no flush. The flush
+write itself waits
 until the port's payload path is idle, so under sustained ingress a held
 header can wait thousands of cycles. A new ``FLUSH_DELAY`` applies to
 headers held after the write has been acknowledged. ``FREE_SEGMENTS`` counts the bitmap's free segments,
@@ -316,15 +322,19 @@ A core reset (``rst_core_n`` low) while traffic runs:
   low from the reset on.
 * Every packet, queue, header and segment is lost. After the release the
   segment pool is full again, every count is zero and every queue is empty.
-* The initialisation runs for about 140 ``clk_core`` cycles after the release.
-  No port accepts a transfer until it has ended, and ``STATUS`` bit 0 then
-  reads one.
+* The initialisation runs for 136 ``clk_core`` cycles after the release,
+  and ``STATUS`` bit 0 then reads one. The allocator then fills the
+  partitions' segment supplies, one segment every three cycles, and ingress
+  ``ready`` first rises about 540 cycles after the release. No port accepts a
+  transfer before the initialisation has ended.
 * A packet cut by the reset is not resumed: ingress discards beats up to the
   next ``sop``.
 * The scheduler and the memory read engine must be reset with the tile, since
   the tile cannot tell a stale release from a valid one. A release that still
-  arrives finds a zero count and is dropped and counted, and a dequeue finds
-  an empty queue and is dropped and counted.
+  arrives is dropped and counted only where it finds a zero count. A segment
+  that the allocator has handed out since the reset has a count of one, and a
+  stale release of it would free a segment in use. A dequeue that still
+  arrives finds an empty queue and is dropped and counted.
 * A register request that is pending is carried out after the initialisation.
 
 A register reset (``rst_reg_n`` low) alone:
