@@ -73,8 +73,9 @@ module tm_refcnt_bank
     write_enable  = init_active | update_valid;
     write_address = update_index[SEGMENT_BITS-3:3];
     write_data    = {8{new_count}};
-    write_mask    = '0;
-    write_mask[{update_index[2:0], 3'b000} +: 8] = 8'hFF;
+    // Built as a shift because Yosys writes an indexed part-select write back
+    // as a select with a negative base, which Verilator reads as all zeros.
+    write_mask    = 64'hFF << {update_index[2:0], 3'b000};
     if (init_active) begin
       write_address = init_index;
       write_data    = '0;
