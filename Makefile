@@ -1,0 +1,158 @@
+# ----------------------------------------------------------------------------
+# Makefile : Tubingen-TM builds, flow stages and checks
+# ----------------------------------------------------------------------------
+
+include flow/settings.mk
+
+PROJECT := $(CURDIR)
+BUILD   := $(PROJECT)/build
+
+.PHONY: all ci model pictures tm_port tm_top FORCE
+.DELETE_ON_ERROR:
+
+all: tm_top
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+tm_port_RTL    = $(shell $(PYTHON) flow/scripts/rtl_files.py designs/tm_top.json tm_port)
+tm_port_SDC    = $(PROJECT)/constraints/tm_port_flow.sdc
+tm_port_MACROS = fakeregfile_128x64
+tm_port_BLOCKS =
+tm_port_LAYERS = M2-M5
+tm_port_SCAN_EXCLUDE =
+tm_port_SCAN_CHAINS  = clk_core:0-4
+
+tm_top_RTL     = $(shell $(PYTHON) flow/scripts/rtl_files.py designs/tm_top.json tm_top)
+tm_top_SDC     = $(PROJECT)/constraints/tm_top_flow.sdc
+tm_top_MACROS  = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+tm_top_BLOCKS  = $(BUILD)/tm_port/abstract
+tm_top_VIEWS   = $(BUILD)/tm_port/abstract/tm_port.lef $(BUILD)/tm_port/abstract/tm_port_SS.lib
+tm_top_LAYERS  = M2-M7
+tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
+
+# The partitions tie the link field of dl_descriptor low, and the top still
+# captures those bits, so their flip-flops have no timed input.
+tm_top_UNTIMED       = dl_descriptor\[4[6-9]\]* dl_descriptor\[5[0-2]\]* \
+                       dl_descriptor\[11[0-6]\]* dl_descriptor\[17[4-9]\]* dl_descriptor\[180\]* \
+                       dl_descriptor\[23[89]\]* dl_descriptor\[24[0-4]\]*
+tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
+
+ABSTRACT_CORNERS = SS TT FF
+
+# ----------------------------------------------------------------------------
+# Synthesis in OpenROAD-flow-scripts
+# ----------------------------------------------------------------------------
+# $(1) level
+define synthesis
+$(BUILD)/$(1)/stamps/synth.hash: FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ $$($(1)_RTL) $$($(1)_SDC) flow/$(1)/config.mk flow/settings.mk \
+	  -- "$(SYNTH_DONT_USE)" "$(SYNTH_VT)" "$($(1)_MACROS)"
+
+$(BUILD)/$(1)/synth/1_synth.v: $(BUILD)/$(1)/stamps/synth.hash
+	rm -rf $(BUILD)/$(1)/orfs
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory do-yosys-canonicalize do-yosys \
+	  DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_VT="$(SYNTH_VT)" MACROS="$($(1)_MACROS)" \
+	  RTL_FILES="$$($(1)_RTL)" FLOW_SDC="$$($(1)_SDC)" NUM_CORES=$(THREADS)
+	mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $$(@D)/synth_stat.txt
+
+$(1)-synth: $(BUILD)/$(1)/synth/1_synth.v
+endef
+
+# ----------------------------------------------------------------------------
+# Own stages in OpenROAD
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) stage, $(3) input, $(4) output, $(5) script, $(6) further
+# input files, $(7) further settings
+define stage
+$(BUILD)/$(1)/stamps/$(2).hash: FORCE $($(1)_VIEWS)
+	@$(PYTHON) flow/scripts/stamp.py $$@ $(5) $(6) flow/scripts/open.tcl $$($(1)_SDC) flow/settings.mk \
+	  $($(1)_VIEWS) -- "$($(1)_MACROS)" "$($(1)_LAYERS)" "$($(1)_SCAN_EXCLUDE)" "$($(1)_SCAN_CHAINS)" $(7)
+
+$(4): $(3) $(BUILD)/$(1)/stamps/$(2).hash
+	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $$(@D)
+	LEVEL=$(1) STAGE=$(2) INPUT=$(3) OUTPUT=$$@ SDC=$$($(1)_SDC) MACROS="$($(1)_MACROS)" \
+	  BLOCKS="$($(1)_BLOCKS)" LAYERS=$($(1)_LAYERS) REPORTS=$(BUILD)/$(1)/reports \
+	  SCAN_EXCLUDE="$($(1)_SCAN_EXCLUDE)" SCAN_CHAINS="$($(1)_SCAN_CHAINS)" UNTIMED="$($(1)_UNTIMED)" \
+	  DONT_USE="$(SYNTH_DONT_USE)" CORNER=SS FLOW_HOME=$(FLOW_HOME) PROJECT=$(PROJECT) \
+	  $(if $(filter %.py,$(5)),$(OPENROAD) -python -exit $(5),$(OPENROAD) -exit -no_init -threads $(THREADS) $(5)) \
+	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
+
+$(1)-$(2): $(4)
+endef
+
+# $(1) level
+define level
+$(eval $(call synthesis,$(1)))
+$(eval $(call stage,$(1),floorplan,$(BUILD)/$(1)/synth/1_synth.v,$(BUILD)/$(1)/pnr/2_1_floorplan.odb,flow/$(1)/floorplan.tcl))
+$(eval $(call stage,$(1),macros,$(BUILD)/$(1)/pnr/2_1_floorplan.odb,$(BUILD)/$(1)/pnr/2_2_macros.odb,flow/$(1)/macros.tcl,flow/scripts/placing.tcl))
+$(eval $(call stage,$(1),pdn,$(BUILD)/$(1)/pnr/2_2_macros.odb,$(BUILD)/$(1)/pnr/2_3_pdn.odb,flow/$(1)/pdn.tcl))
+$(eval $(call stage,$(1),taps,$(BUILD)/$(1)/pnr/2_3_pdn.odb,$(BUILD)/$(1)/pnr/2_4_taps.odb,flow/scripts/taps.tcl))
+$(eval $(call stage,$(1),scan,$(BUILD)/$(1)/pnr/2_4_taps.odb,$(BUILD)/$(1)/pnr/2_5_scan.odb,flow/scripts/scan_swap.py))
+$(eval $(call stage,$(1),gpl,$(BUILD)/$(1)/pnr/2_5_scan.odb,$(BUILD)/$(1)/pnr/3_1_gpl.odb,flow/scripts/global_place.tcl,flow/scripts/scan_stitch.tcl flow/scripts/placing.tcl,"$($(1)_UNTIMED)"))
+$(eval $(call stage,$(1),dpl,$(BUILD)/$(1)/pnr/3_1_gpl.odb,$(BUILD)/$(1)/pnr/3_2_place.odb,flow/scripts/detail_place.tcl,flow/scripts/placing.tcl))
+$(eval $(call stage,$(1),report,$(BUILD)/$(1)/pnr/3_2_place.odb,$(BUILD)/$(1)/reports/timing.rpt,flow/scripts/report.tcl))
+$(1): $(1)-report
+endef
+
+$(eval $(call level,tm_port))
+$(eval $(call level,tm_top))
+
+# ----------------------------------------------------------------------------
+# Partition abstract
+# ----------------------------------------------------------------------------
+# Each corner is written in its own session, because with several corners
+# loaded every view gets the slow clock-to-output.
+$(BUILD)/tm_port/stamps/abstract.hash: FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ flow/scripts/abstract.tcl flow/scripts/open.tcl $(tm_port_SDC) \
+	  -- "$(ABSTRACT_CORNERS)"
+
+$(BUILD)/tm_port/abstract/tm_port.lef: $(BUILD)/tm_port/pnr/3_2_place.odb $(BUILD)/tm_port/stamps/abstract.hash
+	mkdir -p $(@D) $(BUILD)/tm_port/logs
+	grep -v set_driving_cell $(tm_port_SDC) > $(@D)/tm_port_abstract.sdc
+	for corner in $(ABSTRACT_CORNERS); do \
+	  LEVEL=tm_port INPUT=$< OUTPUT=$(@D) SDC=$(@D)/tm_port_abstract.sdc MACROS="$(tm_port_MACROS)" \
+	    BLOCKS= LAYERS=$(tm_port_LAYERS) DONT_USE="$(SYNTH_DONT_USE)" CORNER=$$corner \
+	    FLOW_HOME=$(FLOW_HOME) PROJECT=$(PROJECT) \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/abstract.tcl \
+	    > $(BUILD)/tm_port/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+tm_port-abstract: $(BUILD)/tm_port/abstract/tm_port.lef
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+doc/tm_port_placed.png: $(BUILD)/tm_port/pnr/3_2_place.odb flow/scripts/picture.py
+	INPUT=$< OUTPUT=$@ WIDTH=1000 $(OPENROAD) -python -exit flow/scripts/picture.py
+
+doc/tm_top_placed.png: $(BUILD)/tm_top/pnr/3_2_place.odb $(BUILD)/tm_port/pnr/3_2_place.odb \
+  flow/scripts/picture.py
+	INPUT=$< PARTITION=$(word 2,$^) OUTPUT=$@ WIDTH=1200 $(OPENROAD) -python -exit flow/scripts/picture.py
+
+pictures: doc/tm_port_placed.png doc/tm_top_placed.png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+-include model/model.mk
+include checks/checks.mk
+
+# The test command: function at both levels, the partition through
+# detailed placement with its floorplan and early sign-off checks, and the
+# top's synthesis with its early sign-off checks. The mutants are drawn over
+# the whole RTL at the top, which holds every partition module too.
+ci:
+	signoff run signoff/tm_port.toml --only lock,design,bench --out $(BUILD)/ci/tm_port
+	signoff run signoff/tm_top.toml --only lock,design,bench --out $(BUILD)/ci/tm_top
+	$(MAKE) checks-four-state
+	$(PYTHON) -m pytest -q -p no:cacheprovider flow/checks tests
+	$(MAKE) tm_port-dpl tm_top-synth
+	$(OPENROAD) -python -exit flow/checks/check_floorplan.py --level tm_port \
+	  --odb $(BUILD)/tm_port/pnr/3_2_place.odb
+	signoff run signoff/tm_port.toml --early $(BUILD)/tm_port/pnr/3_2_place.odb --out $(BUILD)/ci/tm_port_early
+	signoff run signoff/tm_top.toml --early $(BUILD)/tm_top/synth/1_synth.v --out $(BUILD)/ci/tm_top_early
+	signoff run signoff/tm_top.toml --only mutants -j 4 --out $(BUILD)/ci/tm_top_mutants

@@ -1,0 +1,37 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst : table of implementation runs
+.. ---------------------------------------------------------------------------
+
+===================
+Implementation runs
+===================
+
+1. Table
+========
+
+Every run below was made with ``make`` from this repository at the slow corner
+(SS, 0.63 V, 100 C) with the flow's OCV derates and placement parasitics.
+Setup figures are worst and total negative slack over all paths, and the
+functional figure leaves out paths from or to ``test_mode``, ``scan_en`` and
+the scan ports. Hold is read with ideal clocks. Overflow is the global
+router's total after placement. No run has been routed, so no DRC count
+exists yet. Area is the standard cell area including taps.
+
+The following table lists the runs in order.
+
+===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
+Run   Level   RTL          Stage        WNS (ps)   TNS (ns)   Functional   Hold      Overflow   DRC     Area (um2)
+===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
+S1    port    scratch      placed       +3.8       0          --           -1.7      0          --      308
+A     port    first        placed       -175.3     -37.2      -15.6        +5.9      0          --      3,808
+B     port    first        placed       -172.2     -2.5       -5.7         +40.6     0          --      3,857
+C     port    5 chains     placed       -208.4     -132.0     -60.8        +40.6     0          --      3,857
+D     port    5 chains     placed       -217.8     -9.5       -59.3        +31.2     0          --      3,819
+E     port    5 chains     placed       -485.3     -759.0     +7.2         +20.1     0          --      3,827
+F     port    latest       placed       -487.4     -894.2     +11.2        +31.2     0          --      3,829
+===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
+
+Run S1 placed a scratch partition (two SRAMs and 392 flip-flops) to build the
+flow before the RTL existed. The records beside this table give the causes
+and fixes: the partition grid over the SRAMs, the SRAM keep-outs, the first
+synthesis and the first placements of the partition.
