@@ -226,6 +226,20 @@ def clock_root(inst):
     return None
 
 
+# Port and hold buffers sit on the chains after placement, so a chain is
+# followed through any buffer or inverter that a net drives.
+def repeated(net):
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        master = iterm.getInst().getMaster().getName()
+        if master.startswith(("BUF", "INV", "HB")):
+            output = iterm.getInst().findITerm("Y")
+            if output is not None and output.getNet() is not net:
+                return output.getNet()
+    return None
+
+
 def chains_of(block):
     chains = {}
     for bterm in block.getBTerms():
@@ -238,7 +252,8 @@ def chains_of(block):
             loads = [iterm.getInst() for iterm in net.getITerms()
                      if iterm.getMTerm().getName() == "SI" and iterm.getInst() not in members]
             if not loads:
-                break
+                net = repeated(net)
+                continue
             members.append(loads[0])
             output = loads[0].findITerm("QN") or loads[0].findITerm("Q")
             net = output.getNet() if output is not None else None
