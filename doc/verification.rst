@@ -85,9 +85,9 @@ minpkt       back-to-back 64-byte packets, then 100 packets in one queue per  on
              port, dequeued alone
 latency      single packets of 16 sizes on an idle tile, held headers with    report within 16 cycles, held header timing                       R16
              FLUSH_DELAY 256, 40 and 700, three held headers in one queue
-closes       16 queues at 127 bytes closed by 80-byte and by 193-byte         stalls of the close burst, a count of 255 without a free,         R3, R4, R5
-             packets, a crossing packet and 254 packets of 65 bytes with      a flush that meets a close
-             releases held, a close sent 4 to 27 cycles after a dequeue
+closes       16 queues at 127 bytes closed by 80-byte and by 193-byte         no stall in the 80-byte burst, at most 42 stall cycles in the     R3, R4, R5
+             packets, a crossing packet and 254 packets of 65 bytes with      193-byte burst, a count of 255 without a free, a flush that
+             releases held, a close sent 4 to 27 cycles after a dequeue       meets a close
              with 0 or 12 bytes left over
 refcount     one queue per port with releases 2 to 8 cycles after the         increment and release in one cycle, two releases of one           R5, R6
              header, both lanes on one segment, 65-byte packets into one      segment in one transfer, ``STALE_RELEASES``
@@ -96,7 +96,8 @@ refcount     one queue per port with releases 2 to 8 cycles after the         in
 exhaust      no dequeue until ingress stops, then no release until all        header slots and the segment pool run out and recover,            R6
              4,096 segments are in use                                        ``FREE_SEGMENTS`` reads 0
 errors       runts, cut packets, marked packets, beats without ``sop``,       padding, cut at 2,048, ``PACKET_ERRORS``, runts one per 4 cycles  R14
-             gaps within packets, back-to-back 16-byte runts
+             gaps within packets, back-to-back 16-byte runts, runts of every
+             length from 1 to 63 bytes on every port
 backpressure ``hdr_ready`` and ``mw_ready`` low for stretches and at random,  no loss and no reordering under back-pressure                     R4
              random dequeues
 registers    every register and unused address, writes to read-only           register map, write masks, address decode, register reset alone   R18
@@ -104,14 +105,15 @@ registers    every register and unused address, writes to read-only           re
              idle, while a read waits, while an acknowledge is high and while
              a write waits
 core_reset   three core resets in traffic on every interface, asserted and    readies and valids low from the assertion, every access in the    R6, R10, R12, R17,
-             released at different phases of ``clk_core``, with a register    first cycle after initialisation, phase outputs after the release R18
-             request raised during the reset
+             released at different phases of ``clk_core``, with a register    first cycle after initialisation, phase outputs after the         R18
+             request raised during the reset, and a fourth reset on an idle   release, a 16-byte flush right after a reset that followed a
+             tile right after a 100-byte flush into queue 0 of every port     100-byte flush of the same queue
 ============ ================================================================ ================================================================= ==================
 
 Every run also checks the phase outputs, the launch edges of all outputs and
 ``scan_out``, as section 5 describes. The exhaust run takes about 147,000
-cycles, and the other runs 7,000 to 36,000 cycles each. All ten take about
-14 s on one core.
+cycles, and the other runs 7,000 to 38,000 cycles each. All ten take about
+13 s summed over the runs on the RTL.
 
 4. Figures
 ==========
@@ -142,8 +144,8 @@ header_drain_beats_per_kcycle minpkt    lowest over the ports of header beats pe
 enq_latency_cycles            latency   largest number of ``clk_core`` cycles from the edge that takes a packet's at most 16
                                         last beat to the ``clk_qtr`` edge that launches its report
 held_header_latency_cycles    latency   cycles from the dequeue to the header of a held packet, FLUSH_DELAY 256
-close_burst_80_stall_cycles   closes    largest number of cycles a port holds a beat during the burst of closes
-close_burst_193_stall_cycles  closes    as above, with 193-byte packets
+close_burst_80_stall_cycles   closes    largest number of cycles a port holds a beat during the burst of closes   0
+close_burst_193_stall_cycles  closes    as above, with 193-byte packets                                           at most 42
 packets_held_without_dequeue  exhaust   lowest over the ports of packets taken before ingress stops without
                                         dequeues
 exhaustion_cycles             exhaust   cycles until ingress stops with no release
@@ -199,6 +201,11 @@ The bench handles them as follows.
 * A lone held header on an idle tile must leave between three quarters of
   FLUSH_DELAY and FLUSH_DELAY rounded up to a multiple of four, plus 160
   cycles for the flush write and the header path, after its dequeue.
+* The interface specification gives about 28 cycles of low ``ready`` for the
+  burst of 193-byte packets. The bench allows 42, half as much again, because
+  that figure is approximate and the bench counts every cycle in which a beat
+  is held, whatever the cause. Packets that close one chunk each must cause
+  no stall.
 * Three held headers of one queue are flushed without waiting for
   FLUSH_DELAY (Tubingen-TM architecture plan, section 5). With FLUSH_DELAY at
   3,000 they must leave within 600 cycles.

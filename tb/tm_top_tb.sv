@@ -2630,10 +2630,17 @@ module tm_top_tb;
     release_latency = 4;
     release_spread  = 4;
 
+    // Close bursts
     close_burst(80, stalls);
     figure("close_burst_80_stall_cycles", stalls);
+    if (stalls != 0) begin
+      fail($sformatf("80-byte close burst stalled ingress for %0d cycles, expected none", stalls));
+    end
     close_burst(193, stalls);
     figure("close_burst_193_stall_cycles", stalls);
+    if (stalls > 42) begin
+      fail($sformatf("193-byte close burst stalled ingress for %0d cycles, expected at most 42", stalls));
+    end
 
     // Segment count of 255
     register_write(REG_FLUSH_DELAY, 16);
@@ -2858,6 +2865,14 @@ module tm_top_tb;
     generators(0);
     drain(6000);
 
+    // Runts of every length
+    for (int length = 1; length < 64; length++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(send_packet(p, length % QUEUES_PER_PORT, length, length % 3 == 0));
+      end
+    end
+    drain(6000);
+
     // Packets around the cut
     for (int p = 0; p < PORTS; p++) begin
       void'(send_packet(p, 1, 2048, 0));
@@ -3080,6 +3095,22 @@ module tm_top_tb;
     for (int i = 0; i < 3; i++) begin
       core_reset_case(assert_at[i], hold[i], release_at[i], i != 1);
     end
+
+    // Reset right after a flush
+    // Priming after the reset starts with a 16-byte flush of queue 0, which
+    // the 100-byte flush of that queue just before the reset must not hide.
+    reset_offers_enabled = 0;
+    scheduler_mode       = SCHEDULE_PROMPT;
+    release_mode         = RELEASE_PROMPT;
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send_packet(p, 0, 164, 0));
+    end
+    drain(6000);
+    core_reset_assert(0.37);
+    wait_cycles(10);
+    core_reset_release(0.62);
+    wait_init();
+    prime_queues();
     generators(1);
     set_traffic(SIZE_MIX, 64, 2048, QUEUE_RANDOM, 0, 15);
     wait_cycles(1000);
