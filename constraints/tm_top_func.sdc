@@ -150,15 +150,17 @@ for {set chain 0} {$chain < 40} {incr chain} {
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay  {*}$core -max 0 $core_scan_in
-set_input_delay  {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+# In func the scan inputs are not selected and the scan outputs are held low
+# by test_mode, so these budgets only keep the ports timed like the others.
+set_input_delay  {*}$core -max 500 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
 
-set_input_delay  {*}$register -max 0 [get_ports {scan_in[20]}]
-set_input_delay  {*}$register -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$register -max 0 [get_ports {scan_out[20]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[20]}]
+set_input_delay  {*}$register -max 500 [get_ports {scan_in[20]}]
+set_input_delay  {*}$register -min 0   [get_ports {scan_in[20]}]
+set_output_delay {*}$register -max 500 [get_ports {scan_out[20]}]
+set_output_delay {*}$register -min 0   [get_ports {scan_out[20]}]
 
 # ============================================================================
 # Asynchronous crossings

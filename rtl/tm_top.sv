@@ -520,6 +520,10 @@ module tm_top
   // Boundary registers
   // ==========================================================================
 
+  // The partition sends the link field as zero and the queue manager writes
+  // its own, so the field is not registered.
+  localparam logic [63:0] LINK_FIELD = 64'({SLOT_BITS{1'b1}}) << DESC_LINK_LSB;
+
   for (genvar port = 0; port < PORTS; port++) begin : g_boundary
     always_ff @(posedge clk_core_tree) begin
       if (!core_rst_n) begin
@@ -545,7 +549,7 @@ module tm_top
       hl_data[port]            <= port_hl_data[port];
       dl_queue[port]           <= port_dl_queue[port];
       dl_slot[port]            <= port_dl_slot[port];
-      dl_descriptor[port]      <= port_dl_descriptor[port];
+      dl_descriptor[port]      <= port_dl_descriptor[port] & ~LINK_FIELD;
       dl_release_segment[port] <= port_dl_release_segment[port];
       fd_queue[port]           <= port_fd_queue[port];
     end

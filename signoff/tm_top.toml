@@ -57,8 +57,8 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 # Register port handshake
 [[crossing]]

@@ -28,10 +28,10 @@ typical view only, so every timing figure through them is an estimate.
 | Mutants | 26 of 30 all, 14 of 20 control | 23 of 30, 15 of 20 (missed) | `signoff --only mutants` |
 | Partition setup at SS, placed, functional paths | 0 ps | +11.2 ps | flow run F (partition) |
 | Partition setup at SS, placed, all paths of the flow SDC | 0 ps | -487 ps (`scan_en` timed at 1 GHz in the flow SDC) | flow run F (partition) |
-| Top setup at SS, placed | 0 ps | TOPWNS | TOPRUN |
+| Top setup at SS, placed | 0 ps | -1,592 ps (reset gates of divided-clock outputs); -380 ps in the count unit | flow run T1 (top) |
 | Partition utilisation | 54% | 54.2% | flow run F |
 | Channels between partitions | at most 12 um | 10 um | top floorplan |
-| SLVT share | at most 25% | 0.1% partition, TOPSLVT top | flow runs |
+| SLVT share | at most 25% | 0.1% partition, 0.2% top | flow runs |
 | Partition cells | 21,000 planned (42,000 in the limits) | 27,821 placed, 25,671 logic at synthesis | first synthesis record |
 | Top's own cells | 18,000 planned, synthesis at most 54,000 | about 64,000 logic cells at synthesis (over) | first synthesis record |
 | Insertion delay, skew, IR drop, DRC, LVS | see the specification | not yet measured: no clock tree or routing | |
@@ -53,6 +53,10 @@ Open, each with its figure in `signoff/pending` or above:
 * The flow SDC times `scan_en` and `test_mode` at 1 GHz, so the flow's
   worst slack of the partition is a test path. The sign-off SDCs time these
   paths in the shift mode at 10 ns.
+* The top misses setup after placement: the reset gates of the outputs on
+  divided clocks are timed as divided-clock transfers (-1,592 ps), and the
+  count unit's queue-to-bank arbitration is 25 cells deep (-380 ps). The
+  record of run T1 gives the fixes.
 * No clock tree, routing, GDS or sign-off run of the layout exists yet, so
   the design is not signed off.
 
