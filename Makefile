@@ -31,11 +31,6 @@ tm_top_VIEWS   = $(BUILD)/tm_port/abstract/tm_port.lef $(BUILD)/tm_port/abstract
 tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
-# The partitions tie the link field of dl_descriptor low, and the top still
-# captures those bits, so their flip-flops have no timed input.
-tm_top_UNTIMED       = dl_descriptor\[4[6-9]\]* dl_descriptor\[5[0-2]\]* \
-                       dl_descriptor\[11[0-6]\]* dl_descriptor\[17[4-9]\]* dl_descriptor\[180\]* \
-                       dl_descriptor\[23[89]\]* dl_descriptor\[24[0-4]\]*
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
 
 ABSTRACT_CORNERS = SS TT FF

@@ -29,7 +29,7 @@ C     port    5 chains     placed       -208.4     -132.0     -60.8        +40.6
 D     port    5 chains     placed       -217.8     -9.5       -59.3        +31.2     0          --      3,819
 E     port    5 chains     placed       -485.3     -759.0     +7.2         +20.1     0          --      3,827
 F     port    latest       placed       -487.4     -894.2     +11.2        +31.2     0          --      3,829
-T1    top     latest       placed       -1,592.0   -1,372.3   -1,592.0     +14.2     0          --      12,119
+T1    top     first        placed       -1,592.0   -1,372.3   -1,592.0     +14.2     0          --      12,119
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 Run S1 placed a scratch partition (two SRAMs and 392 flip-flops) to build the

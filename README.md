@@ -12,12 +12,18 @@ to the scheduler, and frees memory segments by reference count.
 
 ![placed tile](doc/tm_top_placed.png)
 
+The placed tile of flow run T1, with the four partitions of flow run F on the
+south edge, coloured by unit.
+
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured so far, with the run that gave it. Figures come from commit
-`FIGCOMMIT` and the runs named in `runs/runs.rst`; the SRAM macros have a
-typical view only, so every timing figure through them is an estimate.
+measured so far, with the run that gave it. The bench figures come from
+commit `7aa427a` and the mutant figures from commit `eca21b4`. The placement runs F (partition) and T1 (top),
+listed in `runs/runs.rst`, used the RTL of commit `2e61f96`; the commits
+after it changed the count bank's byte select, the top's link-field register
+and the testbench, which are not placed yet. The SRAM macros have a typical
+view only, so every timing figure through them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,7 +31,7 @@ typical view only, so every timing figure through them is an estimate.
 | 64-byte packets | at least 250 per 1,000 cycles | 250 | bench `minpkt` |
 | Enqueue report latency | at most 16 cycles | 11 | bench `latency` |
 | Bench runs | all pass | 10 of 10 (14 of 14 items) | `signoff --only design,bench` |
-| Mutants | 26 of 30 all, 14 of 20 control | 23 of 30, 15 of 20 (missed) | `signoff --only mutants` |
+| Mutants | 26 of 30 all, 14 of 20 control | 25 of 30 (missed), 17 of 20 | `signoff --only mutants` |
 | Partition setup at SS, placed, functional paths | 0 ps | +11.2 ps | flow run F (partition) |
 | Partition setup at SS, placed, all paths of the flow SDC | 0 ps | -487 ps (`scan_en` timed at 1 GHz in the flow SDC) | flow run F (partition) |
 | Top setup at SS, placed | 0 ps | -1,592 ps (reset gates of divided-clock outputs); -380 ps in the count unit | flow run T1 (top) |
@@ -48,7 +54,7 @@ its functional paths met, the own checks, and CI.
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 998 against 1,000 beats per 1,000 cycles.
-* The mutant bar for all logic is missed (23 of 30 against 26).
+* The mutant bar for all logic is missed (25 of 30 against 26).
 * The top's own logic is over the size bar at synthesis.
 * The flow SDC times `scan_en` and `test_mode` at 1 GHz, so the flow's
   worst slack of the partition is a test path. The sign-off SDCs time these
