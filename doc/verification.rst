@@ -207,7 +207,7 @@ The bench handles them as follows.
   is held, whatever the cause. Packets that close one chunk each must cause
   no stall.
 * Three held headers of one queue are flushed without waiting for
-  FLUSH_DELAY (Tubingen-TM architecture plan, section 5). With FLUSH_DELAY at
+  FLUSH_DELAY (Tubingen-TM tile interface, section 4). With FLUSH_DELAY at
   3,000 they must leave within 600 cycles.
 * A stale release after a core reset uses a segment that was first written
   after at least the number of segments handed out by the initialisation, plus
@@ -215,3 +215,6 @@ The bench handles them as follows.
   out again, because a release of a segment with count one is not stale.
 * The bench cannot see a reference count. Counts are judged through the
   memory writes, ``STALE_RELEASES`` and ``FREE_SEGMENTS``.
+* No run takes a queue through the 512-segment wrap of its sequence number,
+  which needs about a million bytes in one queue. The ordering across the wrap
+  is checked only by the segment-lifecycle model.
