@@ -53,10 +53,10 @@ Instance                    Orientation  Pin edge    Position (um)
 Rows are cut back 10 um from every macro side and two rows (0.54 um) above
 and below it, and a hard placement blockage covers the strip in front of each
 pin edge, so that global placement stays out of it too. Both SRAMs are flush
-with the core edge, so the cut removes rows on the pin edge only. The 10 um strip leaves room for the pin escape of about 200 pins
-per SRAM and for the hold buffers that the SRAM inputs need (50 ps each). No
-row shorter than 14 um is left beside a macro, so every row gets its taps
-(every 25 um).
+with the core edge, so the cut removes rows on the pin edge only. The 10 um
+strip leaves room for the pin escape of about 200 pins per SRAM and for the
+hold buffers that the SRAM inputs need (50 ps each). No row shorter than
+14 um is left beside a macro, so every row gets its taps (every 25 um).
 
 3. Partition pins
 =================
@@ -71,10 +71,10 @@ fractions of the die width.
 ========== ============= ====================================================
 Edge       Range         Pins
 ========== ============= ====================================================
-North      0.01 to 0.26  chunk data read from the west SRAM
+North      1 um to 0.26  chunk data read from the west SRAM
 North      0.26 to 0.74  chunk control, header lane, ``clk_core``, reset,
                          test and scan, descriptor lane, supplies, flushes
-North      0.74 to 0.99  chunk data read from the east SRAM
+North      0.74 to 1 um  chunk data read from the east SRAM
 South      0.09 to 0.91  ``ing_data[63:0]``, ingress control, ``ing_data[127:64]``
 ========== ============= ====================================================
 
@@ -161,6 +161,11 @@ blockage. The gaps between neighbouring columns' SRAMs (38 um less
 the cut rows) carry soft placement blockages, so that the placer does not fill
 them and routing does not overflow at their mouths.
 
+The clock generator is not fenced. Its three clock gates were placed within
+60 um of the clock pin, directly north of the partitions. The header output
+pipelines, scheduler lanes and register block are placed freely too (a fence
+along the east edge made global placement diverge).
+
 7. Top pins
 ===========
 
@@ -240,3 +245,45 @@ which is why M7 has the same pitch as M6.
 
 These figures are estimates from the planned power. The signed-off drop comes
 from the extracted layout and the workload's power.
+
+10. Placement density
+=====================
+
+Global placement spreads the cells to the fill of the free rows plus ten
+points, which leaves room for the repair buffers without packing the middle
+of a level. The free area is the core less the macros and the placement
+blockages.
+
+The following table gives the target of each level at its latest placement.
+
+========== ================ ===============
+Level      Free area fill   Target density
+========== ================ ===============
+tm_port    55.9%            0.66
+tm_top     16.7%            0.27
+========== ================ ===============
+
+11. Layout pictures
+===================
+
+The layout pictures of the two placed levels colour each standard cell by its
+unit. Macros are grey outlines, signal pins white, and cells of no unit (port
+and repair buffers, taps) dark grey. The top picture shows the placed
+partition in each of its four copies.
+
+The following table gives the colours.
+
+============ ========================== ===========================
+Colour       Partition                  Top
+============ ========================== ===========================
+Red          ``port_ingress``           ``tm_merge``
+Orange       ``port_realign``           ``tm_hdrstore``
+Yellow       ``port_pack``              ``tm_refcnt``
+Green        ``port_drain``             ``tm_qmgr``
+Blue         ``port_desc``              ``tm_hdrout``
+Purple                                  ``tm_schedif``
+Pink                                    ``tm_segalloc``
+Cyan                                    ``tm_release``
+Khaki                                   ``tm_regs``
+White                                   ``tm_clkgen``, ``tm_rstgen``
+============ ========================== ===========================

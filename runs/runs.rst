@@ -30,10 +30,14 @@ D     port    5 chains     placed       -217.8     -9.5       -59.3        +31.2
 E     port    5 chains     placed       -485.3     -759.0     +7.2         +20.1     0          --      3,827
 F     port    latest       placed       -487.4     -894.2     +11.2        +31.2     0          --      3,829
 T1    top     first        placed       -1,592.0   -1,372.3   -1,592.0     +14.2     0          --      12,119
+T2    top     second       global, fail --         --         --           --        --         --      --
+T3    top     second       global, fail --         --         --           --        --         --      --
+T4    top     second       placed       -1,575.1   -1,703.2   -1,575.1     +14.6     0          --      12,091
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 Run S1 placed a scratch partition (two SRAMs and 392 flip-flops) to build the
 flow before the RTL existed. The records beside this table give the causes
 and fixes: the partition grid over the SRAMs, the SRAM keep-outs, the first
-synthesis, the first placements of the partition and the first placement of
-the top.
+synthesis, the first placements of the partition, the first placement of the
+top and the fences for the top's edge units (runs T2 and T3, whose global
+placement diverged).

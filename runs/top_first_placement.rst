@@ -28,8 +28,9 @@ The global placement stage first stopped on 28 untimed endpoints::
 These are the top's copies of the link field (bits 46 to 52) of each
 partition's ``dl_descriptor``, which the partition ties low. The partition's
 timing model has no arc to a constant output, and ``signoff run --early`` on
-the top reports the same 28 endpoints. They are listed by name for the top
-(``tm_top_UNTIMED``), and the flow then ran through.
+the top reports the same 28 endpoints. For this run they were listed by name
+as known untimed endpoints of the top, and the flow then ran through. The top
+has since stopped registering the link field, and the list is gone.
 
 The placed top misses in four groups. The following table gives the worst
 path of each.

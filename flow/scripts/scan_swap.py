@@ -35,13 +35,17 @@ def main():
         flops.append((inst, match.group(1), match.group(2)))
 
     # The twin has the same D, CLK and QN, so the old cell is replaced pin for
-    # pin under its own name. SI stays open until the chains are stitched.
+    # pin under its own name and in its own placement group. SI stays open
+    # until the chains are stitched.
     for inst, drive, vt in flops:
         name = inst.getName()
         master = db.findMaster(f"SDFHx{drive}_ASAP7_75t_{vt}")
         nets = {pin: inst.findITerm(pin).getNet() for pin in ("D", "CLK", "QN")}
+        group = inst.getGroup()
         odb.dbInst.destroy(inst)
         twin = odb.dbInst.create(block, master, name)
+        if group is not None:
+            group.addInst(twin)
         for pin, net in nets.items():
             if net is not None:
                 twin.findITerm(pin).connect(net)

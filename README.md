@@ -12,14 +12,14 @@ to the scheduler, and frees memory segments by reference count.
 
 ![placed tile](doc/tm_top_placed.png)
 
-The placed tile of flow run T1, with the four partitions of flow run F on the
+The placed tile of flow run T4, with the four partitions of flow run F on the
 south edge, coloured by unit.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
 measured so far, with the run that gave it. The bench figures come from
-commit `7aa427a` and the mutant figures from commit `eca21b4`. The placement runs F (partition) and T1 (top),
+commit `7aa427a` and the mutant figures from commit `eca21b4`. The placement runs F (partition) and T4 (top),
 listed in `runs/runs.rst`, used the RTL of commit `2e61f96`; the commits
 after it changed the count bank's byte select, the top's link-field register
 and the testbench, which are not placed yet. The SRAM macros have a typical
@@ -34,7 +34,7 @@ view only, so every timing figure through them is an estimate.
 | Mutants | 26 of 30 all, 14 of 20 control | 25 of 30 (missed), 17 of 20 | `signoff --only mutants` |
 | Partition setup at SS, placed, functional paths | 0 ps | +11.2 ps | flow run F (partition) |
 | Partition setup at SS, placed, all paths of the flow SDC | 0 ps | -487 ps (`scan_en` timed at 1 GHz in the flow SDC) | flow run F (partition) |
-| Top setup at SS, placed | 0 ps | -1,592 ps (reset gates of divided-clock outputs); -380 ps in the count unit | flow run T1 (top) |
+| Top setup at SS, placed | 0 ps | -1,575 ps (reset gates of divided-clock outputs); about -310 ps in the count unit | flow run T4 (top) |
 | Partition utilisation | 54% | 54.2% | flow run F |
 | Channels between partitions | at most 12 um | 10 um | top floorplan |
 | SLVT share | at most 25% | 0.1% partition, 0.2% top | flow runs |
@@ -60,7 +60,7 @@ Open, each with its figure in `signoff/pending` or above:
   worst slack of the partition is a test path. The sign-off SDCs time these
   paths in the shift mode at 10 ns.
 * The top misses setup after placement: the reset gates of the outputs on
-  divided clocks are timed as divided-clock transfers (-1,592 ps), and the
+  divided clocks are timed as divided-clock transfers (-1,575 ps), and the
   count unit's queue-to-bank arbitration is 25 cells deep (-380 ps). The
   record of run T1 gives the fixes.
 * No clock tree, routing, GDS or sign-off run of the layout exists yet, so
