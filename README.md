@@ -19,9 +19,9 @@ south edge, coloured by unit.
 
 The table gives each target of the specification against the figure
 measured so far, with the run that gave it. The bench figures come from
-commit `7aa427a` and the mutant figures from commit `eca21b4`. The placement runs F (partition) and T4 (top),
-listed in `runs/runs.rst`, used the RTL of commit `2e61f96`; the commits
-after it changed the count bank's byte select, the top's link-field register
+commit `7aa427a` and the mutant figures from commit `eca21b4`. Placement run F (partition) used the RTL of commit `2e61f96`, and run T4
+(top) was made before commit `7aa427a`; the commits after `2e61f96`
+changed the count bank's byte select, the top's link-field register
 and the testbench, which are not placed yet. The SRAM macros have a typical
 view only, so every timing figure through them is an estimate.
 
@@ -61,8 +61,8 @@ Open, each with its figure in `signoff/pending` or above:
   paths in the shift mode at 10 ns.
 * The top misses setup after placement: the reset gates of the outputs on
   divided clocks are timed as divided-clock transfers (-1,575 ps), and the
-  count unit's queue-to-bank arbitration is 25 cells deep (-380 ps). The
-  record of run T1 gives the fixes.
+  count unit's queue-to-bank arbitration is about 25 cells deep (about
+  -310 ps). The records of runs T1 and T4 give the fixes.
 * No clock tree, routing, GDS or sign-off run of the layout exists yet, so
   the design is not signed off.
 
