@@ -110,7 +110,7 @@ Port                        Width     Dir   Meaning
 =========================== ========= ===== ================================================
 clk_core                    1         in    core clock branch
 clk_half                    1         in    divided clock of the release interface
-core_rst_n                  1         in    core reset, asserted low, gates ``rel_ready``
+core_rst_n                  1         in    core reset, asserted low, clears the ``rel_ready`` gate
 init_active                 1         in    ``rel_ready`` stays low while high
 half_phase                  1         in    this ``clk_core`` cycle ends on a ``clk_half`` edge
 rel_valid0, rel_valid1      1         in    release on lane 0 and lane 1
@@ -182,8 +182,12 @@ one free and one stale event leave per cycle. The read engine delivers at
 most one release per cycle on average, so the token costs no throughput.
 
 Each port offers one operation per cycle, in entry order, with the
-increments of an entry before its owner release. A grant only clears the
-pending bit of the granted operation.
+increments of an entry before its owner release. The operations pass from
+the descriptor queue into a request register with one spare entry, and the
+arbitration sees only these registers, so no path runs from a queue head
+through the arbitration and back. The queue pushes an operation whenever the
+spare is empty. A grant reloads the request register from the spare or from
+the queue.
 
 5. Descriptor queues
 ====================
@@ -197,18 +201,22 @@ entry, because the increment applies first and the owner still holds the
 count above zero. A crossing descriptor that carries the owner release of
 the segment it leaves therefore needs one operation.
 
-Requests come from the head while it has pending operations, and otherwise
-from the next entry. A head without pending operations retires in the
-following cycle and the next entry moves up, so a waiting port loses no
-cycle. ``increment_done`` pulses in the cycle after the head retires, while
-its last increment is in the read stage. Any later operation on that segment
-enters the same bank pipeline behind the increment and sees the new count,
-and the write follows in the next cycle, before the enqueue report can leave
-the tile. A descriptor on the ``tm_refcnt`` inputs in cycle 0 is granted in
-cycle 1 without contention and acknowledged in cycle 3. An allocation or a
-token release in the same bank, or a grant to another port, adds one cycle
-each. A descriptor without increments is acknowledged in cycle 3 as well,
-behind every earlier descriptor of its port.
+Operations leave the head while it has pending ones, and otherwise the
+next entry. A head without pending operations retires in the following
+cycle and the next entry moves up, so a waiting port loses no cycle. The
+acknowledge of a descriptor travels with its last operation through the
+request register, or alone when the descriptor has none, and
+``increment_done`` pulses while that operation is in the request stage of
+its bank. Any later operation on that segment enters the same bank pipeline
+behind the increment and sees the new count, and the write follows before
+the enqueue report can leave the tile. A descriptor on the ``tm_refcnt``
+inputs in cycle 0 has its first operation granted in cycle 2 without
+contention and is acknowledged in cycle 3. An allocation or a token release
+in the same bank, or a grant to another port, adds one cycle each. A
+descriptor without increments is acknowledged in cycle 3 as well, behind
+every earlier descriptor of its port. The backlog flag that keeps the
+release token from the read engine is registered, so the arbitration sees
+it one cycle late.
 
 The depth follows from the rates below.
 
@@ -243,8 +251,9 @@ queues brought to the end of their segments together.
 =============================
 
 The lanes are registered on ``clk_half`` when ``rel_ready`` is high.
-``rel_ready`` is a ``clk_half`` register gated by ``core_rst_n``, so it falls
-with the asynchronous assertion of the core reset. It is low through the
+``rel_ready`` is a ``clk_half`` register gated by a ``clk_half`` copy of
+``core_rst_n``, so it falls with the asynchronous assertion of the core reset
+and the gate is timed from a ``clk_half`` register. It is low through the
 reset and the initialisation. The captured lanes are pushed into the bank
 queues at the end of the ``half_phase`` cycle, that is at the next
 ``clk_half`` edge, once per ``clk_half`` period. Both lanes may go to one

@@ -153,8 +153,10 @@ which nothing was run.
        into the first edge after a reset that is asserted between edges.
      - minor
      - Every ready, acknowledge and output valid is also gated by the
-       asynchronously asserted reset of the logic behind it.
-     - bench run ``reset``
+       asynchronously asserted reset of the logic behind it. On ``clk_half``
+       and ``clk_qtr`` outputs the gate is a copy of that reset in the
+       output's own clock, so no ``clk_core`` register reaches the output.
+     - bench run ``reset``, sign-off timing of the divided-clock outputs
    * - S1
      - The header hold compared a packet's end with the accepted position as
        segment and offset. Segments come from the pool in any order, so a

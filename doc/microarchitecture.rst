@@ -212,6 +212,16 @@ cycles after the core reset is released), ``init_index[6:0]`` (counts 0
 upwards during ``init_active``) and ``init_done``. Units initialise their SRAMs
 and tables while ``init_active`` is high, using ``init_index`` as the row.
 
+The valid and ready outputs on ``clk_half`` and ``clk_qtr`` (``mw_valid``,
+``rel_ready``, ``sch_enq<p>_valid`` and ``sch_deq<p>_ready``) are gated by a
+copy of the core reset in their own clock domain. Each copy is a
+``tm_reset_sync`` in the unit that drives the output, clocked by the divided
+clock and cleared by ``core_rst_n``. It falls with the asynchronous assertion
+of ``rst_core_n`` and rises two divided-clock edges after ``core_rst_n``, long
+before the initialisation ends. The gate is therefore timed from a register of
+the output's own clock, and no ``clk_core`` register reaches a divided-clock
+output.
+
 4.2 Reference counts
 --------------------
 
@@ -219,7 +229,7 @@ and tables while ``init_active`` is high, using ``init_index`` as the row.
 crossing, payload present) and owner releases directly, and returns
 ``increment_done[p]`` to that port's ``tm_schedif``: one pulse per
 descriptor, in the order of that port's descriptors, raised while the
-descriptor's last increment is in the read stage of its bank (one cycle
+descriptor's last operation is in the request stage of its bank (two cycles
 before its write), and at most four cycles after the descriptor without
 contention. Any later operation on that segment enters the bank behind the
 increment, so a release can never meet a count that lacks it. Every operation (increment, release, owner release and the
@@ -233,6 +243,20 @@ pulse. Releases come from
 ``free_valid`` with ``free_segment``. Descriptor increments and owner
 releases take priority over releases from the read engine, and
 ``rel_ready`` falls while the release queues are full.
+
+Each port's descriptor queue hands its operations to a request register
+with one spare entry, and the bank arbitration sees only these registers.
+The queue pushes an operation whenever the spare is empty, and the request
+register is reloaded from the spare or from the queue when its operation is
+granted. No path therefore runs from the queue head through the
+arbitration and back, and a port still issues one operation per cycle. A
+descriptor on the ``tm_refcnt`` inputs in cycle 0 has its first operation
+granted in cycle 2 without contention, and the bank pipeline behind the
+grant keeps its stages and forwarding. The acknowledge of a descriptor rides
+on its last operation through the request register, or passes it alone
+when the descriptor has no operation. The queue's backlog flag, which keeps
+the release token from the read engine, is registered and so seen one cycle
+late.
 
 4.3 Accepted chunks
 -------------------

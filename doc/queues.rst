@@ -161,7 +161,7 @@ Signal                  Width Dir    Meaning
 ======================= ===== ====== ==========================================================
 clk_core                1     in     ``clk_core_tree``
 clk_qtr                 1     in     ``clk_qtr``
-rst_n                   1     in     ``core_rst_n``, also gates both port outputs
+rst_n                   1     in     ``core_rst_n``, clears the gate of both port outputs
 qtr_phase               1     in     own copy from tm_clkgen
 init_active             1     in     from tm_rstgen
 report_valid            1     in     report entry, from tm_qmgr
@@ -401,11 +401,13 @@ header is taken without a gap. It depends on registers alone, not on
 release engine.
 
 Beats are read in order, one per cycle, while fewer than two beats are
-ahead of the output register. A beat stays on its SRAM output until the next
-read of that SRAM, two reads later, so the SRAM outputs act as the buffer
-and no further beat storage is needed. The output register takes the next
-beat when it is empty or when ``hdr_ready`` is high, and loads the sideband
-with beat 0. ``hdr_valid`` is the output register's valid gated by
+ahead of the output buffer. A beat stays on its SRAM output until the next
+read of that SRAM, two reads later, so the SRAM outputs hold it until the
+buffer has room. The output buffer has two entries used in turn. A beat is
+loaded only into a free entry, decided from registers, so ``hdr_ready``
+reaches just the read pointer and the two valid flags, and the port still
+moves one beat per cycle. The sideband is taken with beat 0 and copied to
+the later beats. ``hdr_valid`` is the valid of the entry on show gated by
 ``core_rst_n``, so it is low from the assertion of a core reset.
 
 6. Scheduler interface
@@ -422,7 +424,9 @@ it is stable across every ``clk_qtr`` edge and each value is timed in one
 cleared in the next cycle, and ``event_enqueue`` follows it.
 
 ``sch_deq_ready`` comes from a ``clk_qtr`` register that is low during reset
-and initialisation, and it is gated by ``core_rst_n``. The register follows
+and initialisation, and it is gated by a ``clk_qtr`` copy of ``core_rst_n``,
+which falls with the asynchronous assertion of the core reset and rises two
+``clk_qtr`` edges after its release. The register follows
 a copy of ``init_active`` that, like the launch register, changes only when
 ``qtr_phase`` is low. A request taken at a
 ``clk_qtr`` edge is held in a ``clk_qtr`` register and sampled into

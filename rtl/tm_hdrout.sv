@@ -54,6 +54,15 @@ module tm_hdrout
     logic [OFFSET_BITS-1:0]  offset;
   } header_t;
 
+  typedef struct packed {
+    logic [QUEUE_BITS-1:0]   queue_number;
+    logic                    error;
+    logic [LENGTH_BITS-1:0]  length;
+    logic [SEGMENT_BITS-1:0] segment;
+    logic [SEGMENT_BITS-1:0] next_segment;
+    logic [OFFSET_BITS-1:0]  offset;
+  } sideband_t;
+
   header_t    incoming;
   header_t    current;
   logic       current_valid;
@@ -61,7 +70,17 @@ module tm_hdrout
   logic [1:0] issue_beat;
   logic [1:0] load_beat;
   logic [1:0] outstanding;
-  logic       output_valid;
+
+  logic [1:0]   entry_valid;
+  logic [1:0]   entry_sop;
+  logic [1:0]   entry_eop;
+  logic [127:0] entry_data [2];
+  sideband_t    entry_sideband [2];
+  sideband_t    load_sideband;
+  sideband_t    shown_sideband;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic         pop;
 
   logic       take;
   logic       issue;
@@ -108,10 +127,10 @@ module tm_hdrout
 
   // A beat stays on its SRAM output until the next read of that SRAM, two
   // reads later, so at most two beats may be read ahead of the output
-  // register and no further buffer is needed.
+  // buffer and no further storage is needed.
   assign issue      = current_valid && (outstanding != 2'd2);
   assign last_issue = issue && (issue_beat == 2'd3);
-  assign load       = (outstanding != 2'd0) && (!output_valid || hdr_ready);
+  assign load       = (outstanding != 2'd0) && !entry_valid[write_pointer];
 
   assign read_valid = issue;
   assign read_slot  = current.slot;
@@ -138,40 +157,66 @@ module tm_hdrout
   end
 
   // ==========================================================================
-  // Output register
+  // Output buffer
   // ==========================================================================
+
+  // Two entries used in turn. A beat is loaded only into a free entry, so
+  // hdr_ready reaches just the pointer and valid registers at the edge, and
+  // the port still moves one beat per cycle.
+  assign pop = entry_valid[read_pointer] && hdr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_valid <= 1'b0;
-      hdr_sop      <= 1'b0;
-      hdr_eop      <= 1'b0;
-    end else if (load) begin
-      output_valid <= 1'b1;
-      hdr_sop      <= (load_beat == 2'd0);
-      hdr_eop      <= (load_beat == 2'd3);
-    end else if (hdr_ready) begin
-      output_valid <= 1'b0;
+      entry_valid   <= 2'b00;
+      entry_sop     <= 2'b00;
+      entry_eop     <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (load && write_pointer == 1'(entry)) begin
+          entry_valid[entry] <= 1'b1;
+          entry_sop[entry]   <= (load_beat == 2'd0);
+          entry_eop[entry]   <= (load_beat == 2'd3);
+        end else if (pop && read_pointer == 1'(entry)) begin
+          entry_valid[entry] <= 1'b0;
+        end
+      end
+      write_pointer <= write_pointer ^ load;
+      read_pointer  <= read_pointer ^ pop;
     end
   end
 
   // Beat 0 is loaded before beat 2 is read, so the command still holds this
-  // header's sideband when its first beat is loaded.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      hdr_data <= load_beat[0] ? read_data_odd : read_data_even;
-    end
+  // header's sideband when its first beat is loaded. Later beats copy it from
+  // the other entry, which holds the beat before.
+  assign load_sideband = (load_beat == 2'd0) ? sideband_t'({current.queue_number,
+                                                           current.error,
+                                                           current.length,
+                                                           current.segment,
+                                                           current.next_segment,
+                                                           current.offset})
+                                             : entry_sideband[!write_pointer];
 
-    if (load && load_beat == 2'd0) begin
-      hdr_queue        <= current.queue_number;
-      hdr_error        <= current.error;
-      hdr_length       <= current.length;
-      hdr_segment      <= current.segment;
-      hdr_next_segment <= current.next_segment;
-      hdr_offset       <= current.offset;
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (load && write_pointer == 1'(entry)) begin
+        entry_data[entry]     <= load_beat[0] ? read_data_odd : read_data_even;
+        entry_sideband[entry] <= load_sideband;
+      end
     end
   end
 
-  assign hdr_valid = output_valid && rst_n;
+  assign hdr_valid        = entry_valid[read_pointer] && rst_n;
+  assign hdr_sop          = entry_sop[read_pointer];
+  assign hdr_eop          = entry_eop[read_pointer];
+  assign hdr_data         = entry_data[read_pointer];
+  assign shown_sideband   = entry_sideband[read_pointer];
+  assign hdr_queue        = shown_sideband.queue_number;
+  assign hdr_error        = shown_sideband.error;
+  assign hdr_length       = shown_sideband.length;
+  assign hdr_segment      = shown_sideband.segment;
+  assign hdr_next_segment = shown_sideband.next_segment;
+  assign hdr_offset       = shown_sideband.offset;
 
 endmodule

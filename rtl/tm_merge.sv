@@ -69,6 +69,7 @@ module tm_merge
   logic                   output_clock;
   logic                   spare_clock;
   logic                   accept;
+  logic                   half_rst_n;
 
   // ==========================================================================
   // Line assembly
@@ -215,7 +216,15 @@ module tm_merge
     spare_line <= new_line;
   end
 
-  assign mw_valid  = output_valid && core_rst_n;
+  // A clk_half copy of the core reset gates the valid, so that it falls with
+  // the asynchronous assertion and the gate times from a clk_half register.
+  tm_reset_sync u_half_reset (
+    .clk       (clk_half),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (half_rst_n)
+  );
+
+  assign mw_valid  = output_valid && half_rst_n;
   assign mw_addr   = output_line.address;
   assign mw_data   = output_line.data;
   assign mw_strobe = output_line.strobe;

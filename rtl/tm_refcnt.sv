@@ -37,9 +37,8 @@ module tm_refcnt
   // Descriptor lane queues
   // --------------------------------------------------------------------------
 
-  logic [PORTS-1:0]                   port_request;
+  logic [4*PORTS-1:0]                 port_request;
   logic [PORTS-1:0][SEGMENT_BITS-1:0] port_segment;
-  logic [PORTS-1:0][1:0]              port_bank;
   logic [PORTS-1:0][SEGMENT_BITS-3:0] port_index;
   logic [PORTS-1:0]                   port_release;
   logic [PORTS-1:0]                   port_grant;
@@ -55,14 +54,13 @@ module tm_refcnt
       .dl_release_valid   (dl_release_valid[port]),
       .dl_release_segment (dl_release_segment[port]),
       .increment_done     (increment_done[port]),
-      .request            (port_request[port]),
+      .request            (port_request[4*port +: 4]),
       .request_segment    (port_segment[port]),
       .request_release    (port_release[port]),
       .grant              (port_grant[port]),
       .backlog            (port_backlog[port])
     );
 
-    assign port_bank[port]  = port_segment[port][1:0];
     assign port_index[port] = port_segment[port][SEGMENT_BITS-1:2];
   end
 
@@ -91,7 +89,7 @@ module tm_refcnt
       owner_release_here[bank]  = 1'b0;
       owner_releases_here[bank] = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
-        if (port_request[port] & (port_bank[port] == bank[1:0])) begin
+        if (port_request[4*port + bank]) begin
           increment_here[bank]      = increment_here[bank] | ~port_release[port];
           owner_releases_here[bank] = owner_releases_here[bank] | (owner_release_here[bank] & port_release[port]);
           owner_release_here[bank]  = owner_release_here[bank] | port_release[port];
@@ -163,7 +161,7 @@ module tm_refcnt
 
     always_comb begin
       for (int port = 0; port < PORTS; port++) begin
-        requests[port] = port_request[port] & (port_bank[port] == bank[1:0])
+        requests[port] = port_request[4*port + bank]
                        & (release_turn ? port_release[port] : ~port_release[port]);
       end
     end

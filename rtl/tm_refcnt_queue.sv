@@ -16,7 +16,7 @@ module tm_refcnt_queue
   output logic                         increment_done,
 
   // Request to the banks
-  output logic                         request,
+  output logic [3:0]                   request,
   output logic [SEGMENT_BITS-1:0]      request_segment,
   output logic                         request_release,
   input  logic                         grant,
@@ -30,6 +30,14 @@ module tm_refcnt_queue
     logic [SEGMENT_BITS-1:0] next_segment;
     logic [SEGMENT_BITS-1:0] segment;
   } entry_t;
+
+  typedef struct packed {
+    logic                    operation;
+    logic                    release_operation;
+    logic                    done;
+    logic [3:0]              bank;
+    logic [SEGMENT_BITS-1:0] segment;
+  } request_t;
 
   localparam int DEPTH        = 6;
   localparam int POINTER_BITS = $clog2(DEPTH - 2);
@@ -75,38 +83,52 @@ module tm_refcnt_queue
   // Head and next entries
   // --------------------------------------------------------------------------
 
-  // The next entry requests while the head retires, so a waiting port loses
-  // no cycle, and the grant only clears pending bits.
+  // The next entry offers while the head retires, so a waiting port loses
+  // no cycle. A descriptor also owes its acknowledge, which rides on its last
+  // operation, or goes alone when it has none.
   entry_t     head;
   logic       head_valid;
   entry_t     next;
   logic       next_valid;
   logic       head_busy;
-  logic       head_retire;
   logic [2:0] active_pending;
+  logic       active_acknowledge;
+  logic       spare_valid;
+  logic [2:0] selected;
+  logic       offer;
+  logic       push;
+  logic       acknowledged;
   logic [2:0] issued;
+  request_t   offered;
 
-  assign head_busy      = head_valid & (head.pending != 3'b000);
-  assign head_retire    = head_valid & ~head_busy;
-  assign active_pending = head_busy ? head.pending : next.pending & {3{next_valid}};
+  assign head_busy          = head_valid & ((head.pending != 3'b000) | head.from_descriptor);
+  assign active_pending     = head_busy ? head.pending : next.pending & {3{next_valid}};
+  assign active_acknowledge = head_busy ? head.from_descriptor : next.from_descriptor & next_valid;
+  assign offer              = (active_pending != 3'b000) | active_acknowledge;
+  assign push               = offer & ~spare_valid;
 
   // One operation per cycle, in entry order, increments first
   always_comb begin
-    issued          = '0;
-    request         = (active_pending != 3'b000);
-    request_release = 1'b0;
-    request_segment = head_busy ? head.release_segment : next.release_segment;
+    selected                  = '0;
+    offered.operation         = (active_pending != 3'b000);
+    offered.release_operation = 1'b0;
+    offered.segment           = head_busy ? head.release_segment : next.release_segment;
     if (active_pending[0]) begin
-      request_segment = head_busy ? head.segment : next.segment;
-      issued[0]       = grant;
+      offered.segment           = head_busy ? head.segment : next.segment;
+      selected[0]               = 1'b1;
     end else if (active_pending[1]) begin
-      request_segment = head_busy ? head.next_segment : next.next_segment;
-      issued[1]       = grant;
+      offered.segment           = head_busy ? head.next_segment : next.next_segment;
+      selected[1]               = 1'b1;
     end else begin
-      request_release = 1'b1;
-      issued[2]       = grant;
+      offered.release_operation = active_pending[2];
+      selected[2]               = active_pending[2];
     end
+    offered.done = active_acknowledge & ((active_pending & ~selected) == 3'b000);
+    offered.bank = {3'b000, offered.operation} << offered.segment[1:0];
   end
+
+  assign issued       = selected & {3{push}};
+  assign acknowledged = offered.done & push;
 
   // --------------------------------------------------------------------------
   // Waiting entries
@@ -122,7 +144,6 @@ module tm_refcnt_queue
   logic                    store_incoming;
 
   assign next_open      = ~next_valid | ~head_busy;
-  assign backlog        = (next_valid & head_busy) | (waiting_count != '0);
   assign take_waiting   = next_open & (waiting_count != '0);
   assign take_incoming  = next_open & (waiting_count == '0) & incoming_valid;
   assign store_incoming = incoming_valid & ~take_incoming;
@@ -167,10 +188,12 @@ module tm_refcnt_queue
     end
 
     if (head_busy) begin
-      head.pending <= head.pending & ~issued;
+      head.pending         <= head.pending & ~issued;
+      head.from_descriptor <= head.from_descriptor & ~acknowledged;
     end else begin
-      head         <= next;
-      head.pending <= next.pending & ~issued;
+      head                 <= next;
+      head.pending         <= next.pending & ~issued;
+      head.from_descriptor <= next.from_descriptor & ~acknowledged;
     end
 
     if (take_waiting) begin
@@ -181,17 +204,69 @@ module tm_refcnt_queue
   end
 
   // --------------------------------------------------------------------------
+  // Request register and spare
+  // --------------------------------------------------------------------------
+
+  // The banks see only the request register, and the queue sees only the
+  // spare flag, so no path runs from the head through the bank arbitration
+  // and back. The spare takes an operation pushed while the request waits,
+  // which keeps one operation per cycle.
+  request_t main_request;
+  logic     main_valid;
+  request_t spare;
+  logic     main_free;
+
+  assign main_free = ~main_valid | ~main_request.operation | grant;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      main_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (main_free) begin
+        main_valid <= spare_valid | push;
+      end
+      spare_valid <= spare_valid ? ~main_free : push & ~main_free;
+    end
+
+    if (main_free) begin
+      main_request <= spare_valid ? spare : offered;
+    end
+    if (push & ~main_free) begin
+      spare <= offered;
+    end
+  end
+
+  assign request         = {4{main_valid}} & main_request.bank;
+  assign request_segment = main_request.segment;
+  assign request_release = main_request.release_operation;
+
+  // --------------------------------------------------------------------------
+  // Backlog flag
+  // --------------------------------------------------------------------------
+
+  // Registered to keep the queue off the token path. The token choice sees
+  // the flag one cycle late, which only delays the read engine's turn.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      backlog <= 1'b0;
+    end else begin
+      backlog <= (next_valid & head_busy) | (waiting_count != '0) | spare_valid;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Increment acknowledge
   // --------------------------------------------------------------------------
 
-  // The pulse comes while the last increment is in the read stage. Any later
-  // operation on that segment enters the bank behind it and sees the new
-  // count.
+  // The pulse comes while the last operation of the descriptor is in the
+  // request stage of its bank. Any later operation on that segment enters
+  // the bank behind it and sees the new count.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       increment_done <= 1'b0;
     end else begin
-      increment_done <= head_retire & head.from_descriptor;
+      increment_done <= main_valid & main_request.done & main_free;
     end
   end
 

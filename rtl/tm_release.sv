@@ -37,10 +37,19 @@ module tm_release
   logic                    lane_valid1;
   logic [SEGMENT_BITS-1:0] lane_segment0;
   logic [SEGMENT_BITS-1:0] lane_segment1;
+  logic                    half_rst_n;
 
-  // The core reset gates the registered ready so that it falls with the
-  // asynchronous assertion and not at the next clk_half edge.
-  assign rel_ready = ready_half & core_rst_n;
+  // A clk_half copy of the core reset gates the registered ready, so that it
+  // falls with the asynchronous assertion and not at the next clk_half edge,
+  // and the gate times from a clk_half register. The copy is released two
+  // clk_half edges after core_rst_n, while the initialisation holds ready low.
+  tm_reset_sync u_half_reset (
+    .clk       (clk_half),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (half_rst_n)
+  );
+
+  assign rel_ready = ready_half & half_rst_n;
 
   always_ff @(posedge clk_half) begin
     if (!core_rst_n) begin

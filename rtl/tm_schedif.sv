@@ -54,6 +54,7 @@ module tm_schedif
   logic                    deq_ready_qtr;
   logic                    deq_valid_qtr;
   logic [QUEUE_BITS-1:0]   deq_queue_qtr;
+  logic                    qtr_rst_n;
 
   // ==========================================================================
   // Report queue, clk_core
@@ -141,8 +142,17 @@ module tm_schedif
     deq_queue_qtr  <= sch_deq_queue;
   end
 
-  assign sch_enq_valid = enq_valid_qtr && rst_n;
-  assign sch_deq_ready = deq_ready_qtr && rst_n;
+  // The port gate takes a clk_qtr copy of the core reset, so it falls with the
+  // asynchronous assertion but times from a clk_qtr register. The copy is
+  // released two clk_qtr edges after rst_n, while both registers are still low.
+  tm_reset_sync u_qtr_reset (
+    .clk       (clk_qtr),
+    .rst_in_n  (rst_n),
+    .rst_out_n (qtr_rst_n)
+  );
+
+  assign sch_enq_valid = enq_valid_qtr && qtr_rst_n;
+  assign sch_deq_ready = deq_ready_qtr && qtr_rst_n;
 
   // ==========================================================================
   // Dequeue requests into clk_core
