@@ -7,7 +7,7 @@ include flow/settings.mk
 PROJECT := $(CURDIR)
 BUILD   := $(PROJECT)/build
 
-.PHONY: all ci model pictures tm_port tm_top FORCE
+.PHONY: all ci model pictures signoff tm_port tm_top FORCE
 .DELETE_ON_ERROR:
 
 all: tm_top
@@ -34,6 +34,24 @@ tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
 
 ABSTRACT_CORNERS = SS TT FF
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+# Repair after the tree sees the slow and the fast corner together
+# The hold margin covers the few ps by which flat timing reads hold inside a
+# partition worse than the partition alone.
+ROUTE_ENV    = CORNERS="SS FF" CLOCK_LAYERS=M4-M5 HOLD_MARGIN=5
+
+KIT       = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS  = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS   = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+tm_port_LEFS = $(foreach macro,$(tm_port_MACROS),$(KIT)/lef/$(macro).lef)
+tm_port_GDS  =
+tm_top_LEFS  = $(foreach macro,$(tm_top_MACROS),$(KIT)/lef/$(macro).lef) $(BUILD)/tm_port/abstract/tm_port.lef
+tm_top_GDS   = $(BUILD)/tm_port/final/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis in OpenROAD-flow-scripts
@@ -65,11 +83,11 @@ endef
 define stage
 $(BUILD)/$(1)/stamps/$(2).hash: FORCE $($(1)_VIEWS)
 	@$(PYTHON) flow/scripts/stamp.py $$@ $(5) $(6) flow/scripts/open.tcl $$($(1)_SDC) flow/settings.mk \
-	  $($(1)_VIEWS) -- "$($(1)_MACROS)" "$($(1)_LAYERS)" "$($(1)_SCAN_EXCLUDE)" "$($(1)_SCAN_CHAINS)" $(7)
+	  $($(1)_VIEWS) -- "$($(1)_MACROS)" "$($(1)_LAYERS)" "$($(1)_SCAN_EXCLUDE)" "$($(1)_SCAN_CHAINS)" $(7) "$(8)"
 
 $(4): $(3) $(BUILD)/$(1)/stamps/$(2).hash
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $$(@D)
-	LEVEL=$(1) STAGE=$(2) INPUT=$(3) OUTPUT=$$@ SDC=$$($(1)_SDC) MACROS="$($(1)_MACROS)" \
+	$(8) LEVEL=$(1) STAGE=$(2) INPUT=$(3) OUTPUT=$$@ SDC=$$($(1)_SDC) MACROS="$($(1)_MACROS)" \
 	  BLOCKS="$($(1)_BLOCKS)" LAYERS=$($(1)_LAYERS) REPORTS=$(BUILD)/$(1)/reports \
 	  SCAN_EXCLUDE="$($(1)_SCAN_EXCLUDE)" SCAN_CHAINS="$($(1)_SCAN_CHAINS)" UNTIMED="$($(1)_UNTIMED)" \
 	  DONT_USE="$(SYNTH_DONT_USE)" CORNER=SS FLOW_HOME=$(FLOW_HOME) PROJECT=$(PROJECT) \
@@ -89,7 +107,20 @@ $(eval $(call stage,$(1),taps,$(BUILD)/$(1)/pnr/2_3_pdn.odb,$(BUILD)/$(1)/pnr/2_
 $(eval $(call stage,$(1),scan,$(BUILD)/$(1)/pnr/2_4_taps.odb,$(BUILD)/$(1)/pnr/2_5_scan.odb,flow/scripts/scan_swap.py))
 $(eval $(call stage,$(1),gpl,$(BUILD)/$(1)/pnr/2_5_scan.odb,$(BUILD)/$(1)/pnr/3_1_gpl.odb,flow/scripts/global_place.tcl,flow/scripts/scan_stitch.tcl flow/scripts/placing.tcl,"$($(1)_UNTIMED)"))
 $(eval $(call stage,$(1),dpl,$(BUILD)/$(1)/pnr/3_1_gpl.odb,$(BUILD)/$(1)/pnr/3_2_place.odb,flow/scripts/detail_place.tcl,flow/scripts/placing.tcl))
-$(eval $(call stage,$(1),report,$(BUILD)/$(1)/pnr/3_2_place.odb,$(BUILD)/$(1)/reports/timing.rpt,flow/scripts/report.tcl))
+$(eval $(call stage,$(1),report,$(BUILD)/$(1)/pnr/3_2_place.odb,$(BUILD)/$(1)/reports/timing.rpt,flow/scripts/report.tcl,flow/scripts/reporting.tcl))
+$(eval $(call stage,$(1),cts,$(BUILD)/$(1)/pnr/3_2_place.odb,$(BUILD)/$(1)/pnr/4_cts.odb,flow/scripts/clock_tree.tcl,flow/$(1)/clock_tree.tcl flow/scripts/placing.tcl flow/scripts/reporting.tcl,,$(ROUTE_ENV)))
+$(eval $(call stage,$(1),grt,$(BUILD)/$(1)/pnr/4_cts.odb,$(BUILD)/$(1)/pnr/5_1_grt.odb,flow/scripts/global_route.tcl,flow/scripts/reporting.tcl,,$(ROUTE_ENV) CLOCK_TREE_BUILT=1))
+$(eval $(call stage,$(1),drt,$(BUILD)/$(1)/pnr/5_1_grt.odb,$(BUILD)/$(1)/pnr/5_2_route.odb,flow/scripts/detail_route.tcl,,,$(ROUTE_ENV) CLOCK_TREE_BUILT=1))
+$(eval $(call stage,$(1),final,$(BUILD)/$(1)/pnr/5_2_route.odb,$(BUILD)/$(1)/final/6_final.odb,flow/scripts/final.tcl,flow/scripts/reporting.tcl,,$(ROUTE_ENV) CLOCK_TREE_BUILT=1))
+$(BUILD)/$(1)/final/6_final.gds: $(BUILD)/$(1)/final/6_final.odb $($(1)_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD)/$(1)/final/klayout.lyt \
+	  --lef-files $(KIT_LEFS) $($(1)_LEFS) --reference-dir $(BUILD)/$(1)/final
+	cd $(BUILD)/$(1)/final && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) \
+	  -rd in_def=6_final.def -rd in_files="$(KIT_GDS) $($(1)_GDS)" -rd config_file= -rd seal_file= \
+	  -rd out_file=$$@ -rd tech_file=klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1)
+$(1)-gds: $(BUILD)/$(1)/final/6_final.gds
 $(1): $(1)-report
 endef
 
@@ -103,13 +134,19 @@ $(eval $(call level,tm_top))
 # loaded every view gets the slow clock-to-output.
 $(BUILD)/tm_port/stamps/abstract.hash: FORCE
 	@$(PYTHON) flow/scripts/stamp.py $@ flow/scripts/abstract.tcl flow/scripts/open.tcl $(tm_port_SDC) \
-	  -- "$(ABSTRACT_CORNERS)"
+	  -- "$(ABSTRACT_CORNERS)" "$(ABSTRACT_SOURCE)"
 
-$(BUILD)/tm_port/abstract/tm_port.lef: $(BUILD)/tm_port/pnr/3_2_place.odb $(BUILD)/tm_port/stamps/abstract.hash
+# The views come from the routed partition; ABSTRACT_SOURCE=place gives the
+# placed one's for an early top.
+ABSTRACT_SOURCE ?= final
+ABSTRACT_INPUT   = $(if $(filter place,$(ABSTRACT_SOURCE)),$(BUILD)/tm_port/pnr/3_2_place.odb,$(BUILD)/tm_port/final/6_final.odb)
+ABSTRACT_ENV     = $(if $(filter place,$(ABSTRACT_SOURCE)),,CLOCK_TREE_BUILT=1 ROUTED=1)
+
+$(BUILD)/tm_port/abstract/tm_port.lef: $(ABSTRACT_INPUT) $(BUILD)/tm_port/stamps/abstract.hash
 	mkdir -p $(@D) $(BUILD)/tm_port/logs
 	grep -v set_driving_cell $(tm_port_SDC) > $(@D)/tm_port_abstract.sdc
 	for corner in $(ABSTRACT_CORNERS); do \
-	  LEVEL=tm_port INPUT=$< OUTPUT=$(@D) SDC=$(@D)/tm_port_abstract.sdc MACROS="$(tm_port_MACROS)" \
+	  $(ABSTRACT_ENV) LEVEL=tm_port INPUT=$< OUTPUT=$(@D) SDC=$(@D)/tm_port_abstract.sdc MACROS="$(tm_port_MACROS)" \
 	    BLOCKS= LAYERS=$(tm_port_LAYERS) DONT_USE="$(SYNTH_DONT_USE)" CORNER=$$corner \
 	    FLOW_HOME=$(FLOW_HOME) PROJECT=$(PROJECT) \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/abstract.tcl \
@@ -151,3 +188,17 @@ ci:
 	signoff run signoff/tm_port.toml --early $(BUILD)/tm_port/pnr/3_2_place.odb --out $(BUILD)/ci/tm_port_early
 	signoff run signoff/tm_top.toml --early $(BUILD)/tm_top/synth/1_synth.v --out $(BUILD)/ci/tm_top_early
 	signoff run signoff/tm_top.toml --only mutants -j 4 --out $(BUILD)/ci/tm_top_mutants
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the partition's run first because the top's run reads
+# its verdict, then the project's own checks on what signoff wrote.
+SIGNOFF_CORES = 8
+
+signoff: tm_port-gds tm_port-abstract tm_top-gds
+	@status=0; \
+	signoff run signoff/tm_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tm_port || status=1; \
+	signoff run signoff/tm_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tm_top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

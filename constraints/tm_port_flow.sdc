@@ -76,8 +76,11 @@ set_input_delay  {*}$core -min 0   [get_ports rst_n]
 # ============================================================================
 
 # scan_en and test_mode stay free here so that shift paths get their hold
-# repair. Setup of the scan ports is judged at 10 ns in the shift mode.
-set_input_delay  {*}$core -max 500 [get_ports {test_mode scan_en scan_in*}]
+# repair. Setup of the scan ports is judged at 10 ns in the shift mode, so
+# they carry no outside delay at the core rate: a budget of 500 ps left the
+# scan_en tree 487 ps short at 1 GHz and stalled the repair of every other
+# path (run F).
+set_input_delay  {*}$core -max 0   [get_ports {test_mode scan_en scan_in*}]
 set_input_delay  {*}$core -min 0   [get_ports {test_mode scan_en scan_in*}]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -max 0   [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]

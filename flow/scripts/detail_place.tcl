@@ -26,14 +26,6 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
-# The partition's flow constraints give the scan ports core-rate budgets,
-# which no repair meets from test_mode to scan_out and which stall the repair
-# of every other path. Repair runs with them at zero. The report stage reads
-# the constraints again.
-if {$::env(LEVEL) eq "tm_port"} {
-  set_input_delay  -clock clk_core -max 0 [get_ports {test_mode scan_en scan_in*}]
-  set_output_delay -clock clk_core -max 0 [get_ports scan_out*]
-}
 estimate_parasitics -placement
 repair_timing -setup
 global_connect

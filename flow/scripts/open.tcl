@@ -7,21 +7,40 @@ set corner $::env(CORNER)
 source $kit/liberty_suppressions.tcl
 
 # ----------------------------------------------------------------------------
-# Liberty of one corner
+# Liberty of each corner
 # ----------------------------------------------------------------------------
+# CORNER names the corner of a single-corner session. Repair after the clock
+# tree loads the slow and the fast corner together (CORNERS), the slow one
+# first, so that setup and hold are repaired in one session.
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+} else {
+  set corners [list $corner]
+}
+
 # The release dates are the platform's; the kit also holds a later SIMPLE view
 # of the fast corner that the platform does not use.
-foreach vt {L R SL} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                           SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
+proc read_corner_liberty {file view} {
+  if {[llength $::corners] > 1} {
+    read_liberty -corner $view $file
+  } else {
+    read_liberty $file
   }
 }
-foreach macro $::env(MACROS) {
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
-foreach block $::env(BLOCKS) {
-  read_liberty [glob $block/*_$corner.lib]
+foreach view $corners {
+  foreach vt {L R SL} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
+                             SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      read_corner_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${view}_nldm_$release $view
+    }
+  }
+  foreach macro $::env(MACROS) {
+    read_corner_liberty $kit/lib/NLDM/$macro.lib $view
+  }
+  foreach block $::env(BLOCKS) {
+    read_corner_liberty [glob $block/*_$view.lib] $view
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -52,11 +71,22 @@ set_dont_use $::env(DONT_USE)
 # Constraints
 # ----------------------------------------------------------------------------
 # A query that matches nothing is only a warning in OpenSTA; stop on it,
-# because the constraint it carried is then silently lost.
-tee -variable sdc_log [list read_sdc $::env(SDC)]
-if {[regexp -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_log unmatched]} {
-  error "constraint matches nothing: $unmatched"
+# because the constraint it carried is then silently lost. Once the clock
+# tree is built, the port budgets count from the mean clock arrival, so the
+# constraints are read again with the tree in place.
+proc read_constraints {} {
+  if {[info exists ::env(CLOCK_TREE_BUILT)] || [info exists ::clock_tree_built]} {
+    set ::clock_tree_built 1
+  }
+  tee -variable sdc_log [list read_sdc $::env(SDC)]
+  if {[regexp -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_log unmatched]} {
+    error "constraint matches nothing: $unmatched"
+  }
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
 }
+read_constraints
 
 # On-chip variation, and more on the SRAMs, which have a typical view only
 set_timing_derate -early -cell_delay 0.95

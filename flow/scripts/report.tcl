@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(PROJECT)/flow/scripts/open.tcl
+source $::env(PROJECT)/flow/scripts/reporting.tcl
 
 set reports $::env(REPORTS)
 set_routing_layers -signal $::env(LAYERS) -clock $::env(LAYERS)
@@ -34,20 +35,7 @@ proc write_paths {file title paths} {
   puts $file ""
 }
 
-# Test ports are held static in the functional mode, so the functional figure
-# leaves out paths that start or end on them.
-set functional_from [all_registers -clock_pins]
-foreach port [all_inputs] {
-  if {![regexp {^(test_mode|scan_|clk_)} [get_full_name $port]]} {
-    lappend functional_from $port
-  }
-}
-set functional_to [all_registers -data_pins]
-foreach port [all_outputs] {
-  if {![regexp {^scan_} [get_full_name $port]]} {
-    lappend functional_to $port
-  }
-}
+lassign [functional_points] functional_from functional_to
 set depth_file [open $reports/paths.txt w]
 write_paths $depth_file "All paths" \
   [find_timing_paths -path_delay max -group_path_count 30 -sort_by_slack]

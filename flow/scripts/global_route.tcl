@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : global routing, repair and antennas
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT)/flow/scripts/open.tcl
+source $::env(PROJECT)/flow/scripts/reporting.tcl
+
+set reports $::env(REPORTS)
+set_routing_layers -signal $::env(LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(LAYERS) 0.25
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+pin_access
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/grt_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage $reports/grt_timing.txt
+
+write_db $::env(OUTPUT)
