@@ -90,9 +90,10 @@ closes       16 queues at 127 bytes closed by 80-byte and by 193-byte         no
              releases held, a close sent 4 to 27 cycles after a dequeue       meets a close
              with 0 or 12 bytes left over
 refcount     one queue per port with releases 2 to 8 cycles after the         increment and release in one cycle, two releases of one           R5, R6
-             header, both lanes on one segment, 65-byte packets into one      segment in one transfer, ``STALE_RELEASES``
-             queue with 1,500 cycles of releases sent at once, a release
-             that meets a stale release in one transfer
+             header, both lanes on one segment, in each count bank 600        segment in one transfer, no report lost while a release stream
+             cycles of 65-byte packets into one queue whose releases are      holds one bank, ``STALE_RELEASES``
+             then sent at once while every port sends 65-byte packets, a
+             release that meets a stale release in one transfer
 exhaust      no dequeue until ingress stops, then no release until all        header slots and the segment pool run out and recover,            R6
              4,096 segments are in use                                        ``FREE_SEGMENTS`` reads 0
 errors       runts, cut packets, marked packets, beats without ``sop``,       padding, cut at 2,048, ``PACKET_ERRORS``, runts one per 4 cycles  R14

@@ -110,3 +110,9 @@ name = "tm_port"
 lef  = "build/tm_port/abstract/tm_port.lef"
 gds  = "build/tm_port/final/6_final.gds"
 lib  = { slow = "build/tm_port/abstract/tm_port_SS.lib", typical = "build/tm_port/abstract/tm_port_TT.lib", fast = "build/tm_port/abstract/tm_port_FF.lib" }
+
+# Coverage
+[[coverage.exclude]]
+module = "tm_segalloc"
+text   = ["default: state <= IDLE"]
+reason = "the allocation state has three encoded values in two bits, and no transition writes the fourth"

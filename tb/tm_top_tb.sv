@@ -2382,6 +2382,52 @@ module tm_top_tb;
   // Tests
   // ==========================================================================
 
+  // Traffic after the measured window. Queue 2 of every port reaches the
+  // packet limit of its segment, which leaves a partial chunk to close. The
+  // memory port stops just before that packet, so the drain is held by the
+  // chunks of queue 7 and the next packet of queue 2 waits behind the
+  // partial close that has not started. A cut packet and short runts follow.
+  task automatic workload_tail();
+    int need;
+    int other_id [PORTS];
+    int limit_id [PORTS];
+    current_phase = 0;
+    generators(0);
+    drain(8000);
+
+    // Queue 2 to a segment boundary, then to the packet limit
+    for (int p = 0; p < PORTS; p++) begin
+      need = SEGMENT_BYTES - queue_offset[p][2];
+      if (need > SEGMENT_BYTES - 64) begin
+        void'(send_packet(p, 2, 64 + 1000, 0));
+        need = need - 1000;
+      end
+      void'(send_packet(p, 2, 64 + need, 0));
+      for (int i = 1; i < MAX_PACKETS_IN_SEGMENT; i++) begin
+        void'(send_packet(p, 2, 65, 0));
+      end
+      other_id[p] = send_packet(p, 7, 2048, 0);
+      limit_id[p] = send_packet(p, 2, 65, 0);
+      void'(send_packet(p, 2, 300, 0));
+      void'(send_packet(p, 11, 2100, 0));
+      void'(send_packet(p, 12, 1, 0));
+      void'(send_packet(p, 13, 20, 1));
+      void'(send_packet(p, 14, 40, 0));
+    end
+
+    // Memory port stopped around the partial close
+    while (!packets[other_id[0]].complete) begin
+      @(posedge clk_core);
+    end
+    mw_ready_mode    = READY_RANDOM;
+    mw_ready_percent = 0;
+    while (!packets[limit_id[0]].complete) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(40);
+    mw_ready_mode = READY_ALWAYS;
+  endtask
+
   task automatic test_workload();
     int writes_start;
     int partial_start;
@@ -2419,6 +2465,7 @@ module tm_top_tb;
     writes_start = writes_total - writes_start;
     figure("writes_per_kcycle", (longint'(writes_start) * 1000) / (cycle - cycle_start));
 
+    workload_tail();
     final_audit();
     figure("header_latency_mean_80", latency_mean(1));
     figure("header_latency_max_80", header_latency_max[1]);
@@ -2707,6 +2754,8 @@ module tm_top_tb;
     int need;
     int segment;
     int key;
+    int storm_port;
+    int storm_queue;
     release_item_t item;
     release_transfer_t transfer;
     start_run(0.66);
@@ -2732,18 +2781,40 @@ module tm_top_tb;
     set_traffic(SIZE_RANGE, 65, 200, QUEUE_RANGE, 0, 1);
     wait_cycles(2000);
 
-    // Release storm on one bank
-    set_traffic(SIZE_FIXED, 65, 65, QUEUE_RANGE, 4, 4);
-    for (int p = 1; p < PORTS; p++) begin
-      generate_on[p] = 0;
+    // Release storm in each bank, met by increments from every port
+    for (int bank = 0; bank < 4; bank++) begin
+      storm_port  = -1;
+      storm_queue = -1;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+          segment = position_segment[position_key(p, q, queue_sequence[p][q])];
+          if (storm_port < 0 && segment >= 0 && segment % 4 == bank
+              && queue_packets[p][q] < 120 && queue_offset[p][q] < 1800) begin
+            storm_port  = p;
+            storm_queue = q;
+          end
+        end
+      end
+      if (storm_port < 0) begin
+        fail($sformatf("bench found no queue with its segment in count bank %0d for a release storm", bank));
+        continue;
+      end
+
+      generators(0);
+      set_traffic(SIZE_FIXED, 65, 65, QUEUE_RANGE, storm_queue, storm_queue);
+      generate_on[storm_port] = 1;
+      release_mode = RELEASE_HOLD;
+      wait_cycles(600);
+
+      set_traffic(SIZE_FIXED, 65, 65, QUEUE_RANGE, 0, QUEUES_PER_PORT - 1);
+      generators(1);
+      release_mode    = RELEASE_PAIRS;
+      release_latency = 0;
+      release_spread  = 0;
+      wait_cycles(400);
+      generators(0);
+      drain(6000);
     end
-    release_mode = RELEASE_HOLD;
-    wait_cycles(1500);
-    release_mode    = RELEASE_PAIRS;
-    release_latency = 0;
-    release_spread  = 0;
-    wait_cycles(1500);
-    drain(6000);
 
     // Release meeting a stale release
     need = SEGMENT_BYTES - queue_offset[2][9];
@@ -2777,8 +2848,61 @@ module tm_top_tb;
       drain(2000);
       register_expect(REG_STALE_RELEASES, 1);
     end
+
+    // Four lanes meeting on one bank
+    // Queues 5 to 8 cross twice, so that their open segments come from the
+    // free pool rather than from the initialisation, which gives every port
+    // segments of one bank.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 5; q <= 8; q++) begin
+        need = 2 * SEGMENT_BYTES + 128 - queue_offset[p][q];
+        while (need > 0) begin
+          void'(send_packet(p, q, 64 + ((need > SEGMENT_BYTES - 64) ? SEGMENT_BYTES - 64 : need), 0));
+          need = need - (SEGMENT_BYTES - 64);
+        end
+      end
+    end
+    drain(6000);
+    for (int bank = 0; bank < 4; bank++) begin
+      lanes_meeting(bank);
+    end
     register_write(REG_FLUSH_DELAY, 256);
     final_audit();
+  endtask
+
+  // Every port sends 80-byte packets into a segment of one bank, each
+  // followed by a header-only packet, so that the four descriptor lanes ask
+  // the bank for an increment in the same cycle. Held releases of those
+  // segments then reach the bank too, and the lane last in its round robin
+  // still holds its increment when the next descriptor arrives. A bank in
+  // which some port has no known open segment is skipped.
+  task automatic lanes_meeting(int bank);
+    int queue [PORTS];
+    int segment;
+    bit found;
+    for (int p = 0; p < PORTS; p++) begin
+      found = 0;
+      for (int q = 0; q < QUEUES_PER_PORT && !found; q++) begin
+        segment = position_segment[position_key(p, q, queue_sequence[p][q])];
+        if (segment >= 0 && segment % 4 == bank && queue_offset[p][q] > 0 && queue_offset[p][q] <= 1200) begin
+          queue[p] = q;
+          found    = 1;
+        end
+      end
+      if (!found) return;
+    end
+    release_mode = RELEASE_HOLD;
+    for (int i = 0; i < 40; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(send_packet(p, queue[p], 80, 0));
+        void'(send_packet(p, (queue[p] + 1) % QUEUES_PER_PORT, 64, 0));
+      end
+    end
+    wait_cycles(180);
+    release_mode    = RELEASE_PAIRS;
+    release_latency = 0;
+    release_spread  = 0;
+    drain(6000);
   endtask
 
   task automatic test_exhaust();
