@@ -131,29 +131,40 @@ $(eval $(call level,tm_top))
 # Partition abstract
 # ----------------------------------------------------------------------------
 # Each corner is written in its own session, because with several corners
-# loaded every view gets the slow clock-to-output.
-$(BUILD)/tm_port/stamps/abstract.hash: FORCE
-	@$(PYTHON) flow/scripts/stamp.py $@ flow/scripts/abstract.tcl flow/scripts/open.tcl $(tm_port_SDC) \
-	  -- "$(ABSTRACT_CORNERS)" "$(ABSTRACT_SOURCE)"
+# loaded every view gets the slow clock-to-output. The views are written from
+# an SDC without a driving cell, which would count into every arc.
+#
+# Two sets: the top's flow reads the views of the partition after its clock
+# tree (abstract/), so that the top starts while the partition routes, and
+# the top's sign-off reads the views of the routed partition with extracted
+# parasitics (views/).
+# $(1) folder, $(2) database, $(3) settings
+define partition_views
+$(BUILD)/tm_port/stamps/$(1).hash: FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ flow/scripts/abstract.tcl flow/scripts/open.tcl $(tm_port_SDC) \
+	  -- "$(ABSTRACT_CORNERS)" "$(3)"
 
-# The views come from the routed partition; ABSTRACT_SOURCE=place gives the
-# placed one's for an early top.
-ABSTRACT_SOURCE ?= final
-ABSTRACT_INPUT   = $(if $(filter place,$(ABSTRACT_SOURCE)),$(BUILD)/tm_port/pnr/3_2_place.odb,$(BUILD)/tm_port/final/6_final.odb)
-ABSTRACT_ENV     = $(if $(filter place,$(ABSTRACT_SOURCE)),,CLOCK_TREE_BUILT=1 ROUTED=1)
-
-$(BUILD)/tm_port/abstract/tm_port.lef: $(ABSTRACT_INPUT) $(BUILD)/tm_port/stamps/abstract.hash
-	mkdir -p $(@D) $(BUILD)/tm_port/logs
-	grep -v set_driving_cell $(tm_port_SDC) > $(@D)/tm_port_abstract.sdc
+$(BUILD)/tm_port/$(1)/tm_port.lef: $(2) $(BUILD)/tm_port/stamps/$(1).hash
+	mkdir -p $$(@D) $(BUILD)/tm_port/logs
+	grep -v set_driving_cell $(tm_port_SDC) > $$(@D)/tm_port_abstract.sdc
 	for corner in $(ABSTRACT_CORNERS); do \
-	  $(ABSTRACT_ENV) LEVEL=tm_port INPUT=$< OUTPUT=$(@D) SDC=$(@D)/tm_port_abstract.sdc MACROS="$(tm_port_MACROS)" \
-	    BLOCKS= LAYERS=$(tm_port_LAYERS) DONT_USE="$(SYNTH_DONT_USE)" CORNER=$$corner \
+	  $(3) LEVEL=tm_port INPUT=$(2) OUTPUT=$$(@D) SDC=$$(@D)/tm_port_abstract.sdc MACROS="$(tm_port_MACROS)" \
+	    BLOCKS= LAYERS=$(tm_port_LAYERS) DONT_USE="$(SYNTH_DONT_USE)" CORNER=$$$$corner \
 	    FLOW_HOME=$(FLOW_HOME) PROJECT=$(PROJECT) \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/abstract.tcl \
-	    > $(BUILD)/tm_port/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	    > $(BUILD)/tm_port/logs/$(1)_$$$$corner.log 2>&1 || exit 1; \
 	done
 
+$(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/tm_port/$(1)/tm_port_$(corner).lib): \
+  $(BUILD)/tm_port/$(1)/tm_port.lef
+	test -e $$@
+endef
+
+$(eval $(call partition_views,abstract,$(BUILD)/tm_port/pnr/4_cts.odb,CLOCK_TREE_BUILT=1))
+$(eval $(call partition_views,views,$(BUILD)/tm_port/final/6_final.odb,CLOCK_TREE_BUILT=1 ROUTED=1))
+
 tm_port-abstract: $(BUILD)/tm_port/abstract/tm_port.lef
+tm_port-views: $(BUILD)/tm_port/views/tm_port.lef
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -196,9 +207,16 @@ ci:
 # its verdict, then the project's own checks on what signoff wrote.
 SIGNOFF_CORES = 8
 
-signoff: tm_port-gds tm_port-abstract tm_top-gds
+signoff: tm_port-gds tm_port-views tm_top-gds
 	@status=0; \
 	signoff run signoff/tm_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tm_port || status=1; \
 	signoff run signoff/tm_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tm_top || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# Routed levels from their GDS, drawn by KLayout
+doc/%_routed.png: $(BUILD)/%/final/6_final.gds flow/scripts/layout_picture.py
+	INPUT=$< LAYERS=$(KIT)/KLayout/asap7.lyp OUTPUT=$@ WIDTH=1200 \
+	  $(PYTHON_EXE) flow/scripts/layout_picture.py
+
+pictures: doc/tm_port_routed.png doc/tm_top_routed.png

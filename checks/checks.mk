@@ -46,7 +46,7 @@ ifneq ($(CHECKS_SOURCE),signoff)
 	  if [ $$views.spef -nt $$database ]; then continue; fi; \
 	  echo "checks: views of $$database"; \
 	  libraries=; \
-	  if [ $$level = tm_top ]; then libraries=$(BUILD)/tm_port/abstract/tm_port_SS.lib; fi; \
+	  if [ $$level = tm_top ]; then libraries=$(BUILD)/tm_port/views/tm_port_SS.lib; fi; \
 	  INPUT=$$database NETLIST=$$views.v SPEF=$$views.spef FLOW_HOME=$(FLOW_HOME) \
 	    MACROS="$(CHECKS_MACROS)" BLOCK_LIBS="$$libraries" \
 	    $(CHECKS_LIMIT) $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) $(CHECKS)/level_views.tcl \

@@ -219,3 +219,23 @@ The bench handles them as follows.
 * No run takes a queue through the 512-segment wrap of its sequence number,
   which needs about a million bytes in one queue. The ordering across the wrap
   is checked only by the segment-lifecycle model.
+
+7. Mutants
+==========
+
+The mutant check of the tile draws 30 mutants over all modules and 20 in
+control logic. The survivors listed below were judged equivalent in
+operation, with the reason. Survivors that a port can observe but that no
+run reaches yet stand on the pending list of the sign-off configuration.
+
+==================================================== ========================================================================
+Survivor                                             Reason
+==================================================== ========================================================================
+``tm_clkgen`` ``half_phase`` copy resets to zero     the copy takes ``counter[0]`` at the first edge after the release, and
+                                                     every unit that reads it is idle through the 136-cycle initialisation
+``tm_qmgr`` ``append_link`` ignores an empty free    with no free slot the link lands in the row of the last slot handed
+list                                                 out, whose packet is then the tail of its queue, and a tail link is
+                                                     rewritten before any read uses it
+``tm_schedif`` ``dequeue_queue`` loads on the other  ``deq_queue_qtr`` is stable for a whole ``clk_qtr`` period, so the value
+``qtr_phase``                                        held in the cycle of ``dequeue_valid`` is the same
+==================================================== ========================================================================

@@ -107,9 +107,9 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 # Port partition, hardened once and placed four times
 [[macro]]
 name = "tm_port"
-lef  = "build/tm_port/abstract/tm_port.lef"
+lef  = "build/tm_port/views/tm_port.lef"
 gds  = "build/tm_port/final/6_final.gds"
-lib  = { slow = "build/tm_port/abstract/tm_port_SS.lib", typical = "build/tm_port/abstract/tm_port_TT.lib", fast = "build/tm_port/abstract/tm_port_FF.lib" }
+lib  = { slow = "build/tm_port/views/tm_port_SS.lib", typical = "build/tm_port/views/tm_port_TT.lib", fast = "build/tm_port/views/tm_port_FF.lib" }
 
 # Coverage
 [[coverage.exclude]]

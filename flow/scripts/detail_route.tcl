@@ -14,9 +14,7 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-set route_args [list -output_drc $reports/drt_drc.rpt -drc_report_iter_step 10 -verbose 1 \
-  -bottom_routing_layer [lindex [split $::env(LAYERS) -] 0] \
-  -top_routing_layer [lindex [split $::env(LAYERS) -] 1]]
+set route_args [list -output_drc $reports/drt_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
 # Diodes where the router left antenna faults, routed again each round

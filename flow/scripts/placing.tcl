@@ -143,3 +143,58 @@ proc block_pin_edges {halo} {
       [expr {$x1 / $dbu}] [expr {[$box yMax] / $dbu}]]
   }
 }
+
+# Move a placed macro by less than one track pitch so that its signal pins
+# lie on the routing tracks: M4 pins on the horizontal M4 tracks, M5 pins on
+# the vertical M5 tracks. Pins between tracks leave the router only off-track
+# access, which it could not route cleanly at the SRAMs' 0.144 um pin pitch.
+proc snap_to_tracks {inst} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set core  [$block getCoreArea]
+  lassign [$inst getLocation] x y
+  set shift(x) 0
+  set shift(y) 0
+  foreach {name axis} {M4 y M5 x} {
+    set grid [$block findTrackGrid [$tech findLayer $name]]
+    if {$axis eq "y"} {
+      lassign [$grid getGridPatternY 0] origin count step
+    } else {
+      lassign [$grid getGridPatternX 0] origin count step
+    }
+    set pitch($axis) $step
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      if {[[$shape getTechLayer] getName] ne $name} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {$axis eq "y"} {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      set offset [expr {($centre - $origin) % $step}]
+      set shift($axis) [expr {$offset <= $step / 2 ? -$offset : $step - $offset}]
+      break
+    }
+  }
+
+  # Stay inside the core: take the shift the other way round where needed
+  set box [$inst getBBox]
+  if {[$box xMin] + $shift(x) < [$core xMin] || [$box xMax] + $shift(x) > [$core xMax]} {
+    set shift(x) [expr {$shift(x) < 0 ? $shift(x) + $pitch(x) : $shift(x) - $pitch(x)}]
+  }
+  if {[$box yMin] + $shift(y) < [$core yMin] || [$box yMax] + $shift(y) > [$core yMax]} {
+    set shift(y) [expr {$shift(y) < 0 ? $shift(y) + $pitch(y) : $shift(y) - $pitch(y)}]
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift(x)}] [expr {$y + $shift(y)}]
+  $inst setPlacementStatus $status
+  puts "snap_to_tracks: [$inst getName] moved by $shift(x) $shift(y) dbu"
+}

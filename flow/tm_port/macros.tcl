@@ -93,6 +93,9 @@ set sram_y [expr {$core_ly + round(($core_uy - $core_ly - $sram_height) / 2 / $r
 
 place_macro -macro_name [$west getName] -location [list $core_lx $sram_y] -orientation MY -exact
 place_macro -macro_name [$east getName] -location [list [expr {$core_ux - $sram_width}] $sram_y] -orientation R0 -exact
+snap_to_tracks $west
+snap_to_tracks $east
+check_macros
 
 # The rows are cut back 10 um from the pin edges, for the pin escape and the
 # hold buffers. The outer edges are flush with the core, so a symmetric cut

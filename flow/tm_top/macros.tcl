@@ -98,6 +98,11 @@ set bitmap_x [expr {($core_lx + $core_ux - $file_width) / 2}]
 set bitmap_y [expr {$lower_y + round(($file_height - $bitmap_height) / 2 / $row_height) * $row_height}]
 place_macro -macro_name [$bitmap getName] -location [list $bitmap_x $bitmap_y] -orientation R0 -exact
 
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    snap_to_tracks $inst
+  }
+}
 check_macros
 
 # ----------------------------------------------------------------------------
