@@ -115,6 +115,20 @@ init_done       clk_core_tree    ``!init_active``
 ready, valid and acknowledge outputs of the core domain, so that none of them
 stays high into the first edge after a core reset is asserted.
 
+Further ``tm_reset_sync`` copies of ``core_rst_n``, each cleared by it and
+released two edges of its own clock later, sit where a reset reaches far or
+gates an output of another clock. The following table lists them.
+
+=========================== ================ ==============================================
+Instance                    Clock            Drives
+=========================== ================ ==============================================
+``g_port_reset[p].u_reset`` clk_core_tree    ``rst_n`` of partition ``p``
+``g_hdr_slice[p]``        clk_core_tree    gate of ``hdr<p>_valid``
+``u_merge`` copy            clk_half         gate of ``mw_valid``
+``u_release`` copy          clk_half         gate of ``rel_ready``
+``u_schedif<p>`` copy       clk_qtr          gates of ``sch_enq<p>_valid`` and ``sch_deq<p>_ready``
+=========================== ================ ==============================================
+
 ``init_active`` is set by the core reset and stays high for ``INIT_CYCLES``
 (136) cycles after the release, counted from edge 0. ``init_index`` counts 0
 upwards from the first cycle after the release and wraps after 127, so rows 0

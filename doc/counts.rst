@@ -183,11 +183,11 @@ most one release per cycle on average, so the token costs no throughput.
 
 Each port offers one operation per cycle, in entry order, with the
 increments of an entry before its owner release. The operations pass from
-the descriptor queue into a request register with one spare entry, and the
-arbitration sees only these registers, so no path runs from a queue head
-through the arbitration and back. The queue pushes an operation whenever the
-spare is empty. A grant reloads the request register from the spare or from
-the queue.
+the descriptor queue into a request buffer of two entries used in turn, and
+the arbitration sees only the entry at the read pointer, so no path runs from
+a queue head through the arbitration and back. The queue pushes an operation
+whenever the entry at the write pointer is free. A grant clears that entry's
+valid flag and advances the read pointer, and reaches no data register.
 
 5. Descriptor queues
 ====================
@@ -205,7 +205,7 @@ Operations leave the head while it has pending ones, and otherwise the
 next entry. A head without pending operations retires in the following
 cycle and the next entry moves up, so a waiting port loses no cycle. The
 acknowledge of a descriptor travels with its last operation through the
-request register, or alone when the descriptor has none, and
+request buffer, or alone when the descriptor has none, and
 ``increment_done`` pulses while that operation is in the request stage of
 its bank. Any later operation on that segment enters the same bank pipeline
 behind the increment and sees the new count, and the write follows before

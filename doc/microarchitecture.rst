@@ -206,7 +206,7 @@ always-enabled gate), ``clk_half``, ``clk_qtr``, ``half_phase``,
 ``qtr_phase``, ``mw_phase``, ``rel_phase`` and ``sch_phase``.
 
 ``tm_rstgen`` drives ``core_rst_n`` (on ``clk_core_tree``, used as a
-synchronous reset by every core-domain flip-flop, the partitions included),
+synchronous reset by every core-domain flip-flop of the top),
 ``reg_rst_n`` (on ``clk_reg``), ``init_active`` (high for ``INIT_CYCLES``
 cycles after the core reset is released), ``init_index[6:0]`` (counts 0
 upwards during ``init_active``) and ``init_done``. Units initialise their SRAMs
@@ -221,6 +221,26 @@ of ``rst_core_n`` and rises two divided-clock edges after ``core_rst_n``, long
 before the initialisation ends. The gate is therefore timed from a register of
 the output's own clock, and no ``clk_core`` register reaches a divided-clock
 output.
+
+Each partition takes its own copy of the core reset as ``rst_n``, a
+``tm_reset_sync`` on ``clk_core_tree`` in ``tm_top`` that is cleared by
+``core_rst_n`` and placed beside its partition. Inside the partition the
+reset gates ``ing<p>_ready``, so that path starts next to the partition
+instead of at the reset generator. The copy falls with the asynchronous
+assertion of ``rst_core_n`` and is released two ``clk_core`` edges after
+``core_rst_n``. This later release is harmless for the following reasons.
+
+* The partition's own registers, its outputs to the top included, stay at
+  their reset values, which are the values the top expects from an idle
+  partition.
+* The top sends nothing that the partition must take before the
+  initialisation ends. Segment supplies wait for ``init_active`` to fall, and
+  both supplies wait for the partition's registered ``seg_ready`` and
+  ``slot_ready``, which are low while the partition is in reset. Flushes and
+  chunk lane handshakes need traffic, and ``ing<p>_ready`` stays low until
+  the supplies have arrived (about 540 cycles).
+* ``half_phase`` is sampled into a register in every cycle, so the
+  partition's phase is correct from its first cycle out of reset.
 
 4.2 Reference counts
 --------------------
@@ -244,16 +264,17 @@ pulse. Releases come from
 releases take priority over releases from the read engine, and
 ``rel_ready`` falls while the release queues are full.
 
-Each port's descriptor queue hands its operations to a request register
-with one spare entry, and the bank arbitration sees only these registers.
-The queue pushes an operation whenever the spare is empty, and the request
-register is reloaded from the spare or from the queue when its operation is
-granted. No path therefore runs from the queue head through the
-arbitration and back, and a port still issues one operation per cycle. A
+Each port's descriptor queue hands its operations to a request buffer of
+two entries used in turn, and the bank arbitration sees only the entry at
+the read pointer. The queue pushes an operation into the entry at the write
+pointer whenever that entry is free, decided from the valid flags. A grant
+only clears the valid flag and advances the read pointer, so no path runs
+from one port's request through the arbitration into a data register, and a
+port still issues one operation per cycle. A
 descriptor on the ``tm_refcnt`` inputs in cycle 0 has its first operation
 granted in cycle 2 without contention, and the bank pipeline behind the
 grant keeps its stages and forwarding. The acknowledge of a descriptor rides
-on its last operation through the request register, or passes it alone
+on its last operation through the request buffer, or passes it alone
 when the descriptor has no operation. The queue's backlog flag, which keeps
 the release token from the read engine, is registered and so seen one cycle
 late.

@@ -400,9 +400,11 @@ push in the cycle after it saw ready high.
 10. Reset
 =========
 
-``rst_n`` is the top's synchronised core reset and acts as a synchronous reset
-on every control flip-flop. Datapath registers (payload, residue, lane data)
-have no reset. After reset the FIFOs are empty, every queue has offset,
+``rst_n`` is the partition's own copy of the top's synchronised core reset,
+asserted with it and released two ``clk_core`` edges after it. It acts as a
+synchronous reset on every control flip-flop. Datapath registers (payload,
+residue, lane data) have no reset. After reset the FIFOs are empty, every
+queue has offset,
 count and sequence zero, and no chunk is open. The partition raises
 ``ing_ready`` once the top has supplied 32 segments for the queue table and
 two more of each supply, so it relies on the top to supply only after its own

@@ -113,8 +113,8 @@ event_empty_dequeue     1     out    dequeue of an empty queue dropped, to tm_re
 2.3 tm_hdrout
 -------------
 
-The header output unit has the following ports. ``hdr_*`` are the port's
-``hdr<p>_*`` outputs.
+The header output unit has the following ports. ``hdr_*`` feed the port's
+register slice at the tile edge (section 5), which drives ``hdr<p>_*``.
 
 ======================= ===== ====== ==========================================================
 Signal                  Width Dir    Meaning
@@ -137,9 +137,9 @@ read_data_even          128   in     from tm_hdrstore
 read_data_odd           128   in     from tm_hdrstore
 free_valid              1     out    slot read out, to tm_qmgr
 free_slot               7     out
-hdr_valid               1     out    ``hdr<p>_valid``
-hdr_ready               1     in     ``hdr<p>_ready``
-hdr_data                128   out    and the other ``hdr<p>_*`` outputs
+hdr_valid               1     out    beat offered to the edge slice
+hdr_ready               1     in     the edge slice's skid register is free
+hdr_data                128   out    and the other beat fields
 hdr_sop                 1     out
 hdr_eop                 1     out
 hdr_queue               4     out
@@ -408,7 +408,21 @@ loaded only into a free entry, decided from registers, so ``hdr_ready``
 reaches just the read pointer and the two valid flags, and the port still
 moves one beat per cycle. The sideband is taken with beat 0 and copied to
 the later beats. ``hdr_valid`` is the valid of the entry on show gated by
-``core_rst_n``, so it is low from the assertion of a core reset.
+``core_rst_n``.
+
+The unit sits beside its header SRAMs, far from the east edge, so each port
+has a register slice in ``tm_top`` (``g_hdr_slice``) that is placed at the
+pins. Every ``hdr<p>_*`` output comes from the slice's output register, and
+``hdr<p>_ready`` reaches only that register's load enable and the slice's two
+flags. The slice's ready towards ``tm_hdrout`` is its skid flag, a register.
+A beat taken at an edge at which the port stalls waits in the skid register
+and goes to the output register at the next edge at which the port takes a
+beat, so the port moves one beat per cycle under back-pressure and no beat
+is lost or repeated. The slice adds one cycle to every header. The slice's
+flags are reset by ``core_rst_n``, and ``hdr<p>_valid`` is the output valid
+gated by a ``tm_reset_sync`` copy of ``core_rst_n`` in the slice, so it is
+low from the assertion of a core reset and the gate times from a register
+beside the pin.
 
 6. Scheduler interface
 ======================
@@ -466,7 +480,7 @@ margin of 3 cycles.
 7.2 Dequeue to header
 ---------------------
 
-Without contention the first header beat is on ``hdr<p>_data`` 14 cycles
+Without contention the first header beat is on ``hdr<p>_data`` 15 cycles
 after the ``clk_qtr`` edge that takes the dequeue, when the payload has
 already been accepted.
 
@@ -479,6 +493,7 @@ follow cycle                                1      tm_qmgr
 candidate, registered pick                  2      tm_qmgr
 start, read, check, send                    4      tm_qmgr
 beat 0 read, output register                2      tm_hdrout
+edge slice                                  1      tm_top
 =========================================== ====== ==========
 
 7.3 Rates
@@ -547,9 +562,12 @@ Run                                                     Result
 ======================================================= ============================
 back-to-back 64-byte packets, 16 queues                 1,000 beats per 1,000 cycles
 ``dl_valid`` to report, pulse after 2 to 3 cycles       8 cycles (edge 13)
-dequeue to first header beat, 64-byte packets           14 cycles from the clk_qtr edge
+dequeue to first header beat, 64-byte packets           14 cycles from the clk_qtr edge (*)
 core resets in traffic, with empty dequeues             pass
 ======================================================= ============================
+
+(*) Measured before the boundary slice of the header interface, which adds
+one cycle.
 
 The three flush rules were each seen to trigger, and so were the hazards of
 sections 4.3 to 4.5: a link write into the row of the header in the release

@@ -93,7 +93,7 @@ module tm_refcnt_queue
   logic       head_busy;
   logic [2:0] active_pending;
   logic       active_acknowledge;
-  logic       spare_valid;
+  logic       request_full;
   logic [2:0] selected;
   logic       offer;
   logic       push;
@@ -105,7 +105,7 @@ module tm_refcnt_queue
   assign active_pending     = head_busy ? head.pending : next.pending & {3{next_valid}};
   assign active_acknowledge = head_busy ? head.from_descriptor : next.from_descriptor & next_valid;
   assign offer              = (active_pending != 3'b000) | active_acknowledge;
-  assign push               = offer & ~spare_valid;
+  assign push               = offer & ~request_full;
 
   // One operation per cycle, in entry order, increments first
   always_comb begin
@@ -204,42 +204,57 @@ module tm_refcnt_queue
   end
 
   // --------------------------------------------------------------------------
-  // Request register and spare
+  // Request buffer
   // --------------------------------------------------------------------------
 
-  // The banks see only the request register, and the queue sees only the
-  // spare flag, so no path runs from the head through the bank arbitration
-  // and back. The spare takes an operation pushed while the request waits,
-  // which keeps one operation per cycle.
-  request_t main_request;
-  logic     main_valid;
-  request_t spare;
-  logic     main_free;
+  // Two entries used in turn. The banks see only the entry at the read
+  // pointer, and an operation is pushed only into a free entry, so a grant
+  // reaches just the pointer and valid registers and never a data register.
+  // A push into the second entry while the first waits keeps one operation
+  // per cycle.
+  request_t   request_entry [2];
+  logic [1:0] request_valid;
+  logic       request_write_pointer;
+  logic       request_read_pointer;
+  request_t   shown;
+  logic       shown_valid;
+  logic       retire;
 
-  assign main_free = ~main_valid | ~main_request.operation | grant;
+  assign request_full = request_valid[request_write_pointer];
+
+  assign shown       = request_entry[request_read_pointer];
+  assign shown_valid = request_valid[request_read_pointer];
+  assign retire      = shown_valid & (~shown.operation | grant);
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      main_valid  <= 1'b0;
-      spare_valid <= 1'b0;
+      request_valid         <= 2'b00;
+      request_write_pointer <= 1'b0;
+      request_read_pointer  <= 1'b0;
     end else begin
-      if (main_free) begin
-        main_valid <= spare_valid | push;
+      for (int entry = 0; entry < 2; entry++) begin
+        if (push && request_write_pointer == 1'(entry)) begin
+          request_valid[entry] <= 1'b1;
+        end else if (retire && request_read_pointer == 1'(entry)) begin
+          request_valid[entry] <= 1'b0;
+        end
       end
-      spare_valid <= spare_valid ? ~main_free : push & ~main_free;
-    end
-
-    if (main_free) begin
-      main_request <= spare_valid ? spare : offered;
-    end
-    if (push & ~main_free) begin
-      spare <= offered;
+      request_write_pointer <= request_write_pointer ^ push;
+      request_read_pointer  <= request_read_pointer ^ retire;
     end
   end
 
-  assign request         = {4{main_valid}} & main_request.bank;
-  assign request_segment = main_request.segment;
-  assign request_release = main_request.release_operation;
+  always_ff @(posedge clk_core) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (push && request_write_pointer == 1'(entry)) begin
+        request_entry[entry] <= offered;
+      end
+    end
+  end
+
+  assign request         = {4{shown_valid}} & shown.bank;
+  assign request_segment = shown.segment;
+  assign request_release = shown.release_operation;
 
   // --------------------------------------------------------------------------
   // Backlog flag
@@ -251,7 +266,7 @@ module tm_refcnt_queue
     if (!core_rst_n) begin
       backlog <= 1'b0;
     end else begin
-      backlog <= (next_valid & head_busy) | (waiting_count != '0) | spare_valid;
+      backlog <= (next_valid & head_busy) | (waiting_count != '0) | request_full;
     end
   end
 
@@ -266,7 +281,7 @@ module tm_refcnt_queue
     if (!core_rst_n) begin
       increment_done <= 1'b0;
     end else begin
-      increment_done <= main_valid & main_request.done & main_free;
+      increment_done <= retire & shown.done;
     end
   end
 

@@ -180,6 +180,7 @@ module tm_top
   logic [HALF_COPIES-1:0]               half_phase;
   logic [QTR_COPIES-1:0]                qtr_phase;
   logic                                 core_rst_n;
+  logic [PORTS-1:0]                     port_rst_n;
   logic                                 reg_rst_n;
   logic                                 init_active;
   logic [6:0]                           init_index;
@@ -262,6 +263,19 @@ module tm_top
   logic [PORTS-1:0]                     slot_free_valid;
   logic [PORTS-1:0][SLOT_BITS-1:0]      slot_free_index;
 
+  // Header beats ahead of the edge slices
+  logic [PORTS-1:0]                     beat_valid;
+  logic [PORTS-1:0]                     beat_ready;
+  logic [PORTS-1:0][127:0]              beat_data;
+  logic [PORTS-1:0]                     beat_sop;
+  logic [PORTS-1:0]                     beat_eop;
+  logic [PORTS-1:0][QUEUE_BITS-1:0]     beat_queue;
+  logic [PORTS-1:0]                     beat_error;
+  logic [PORTS-1:0][LENGTH_BITS-1:0]    beat_length;
+  logic [PORTS-1:0][SEGMENT_BITS-1:0]   beat_segment;
+  logic [PORTS-1:0][SEGMENT_BITS-1:0]   beat_next_segment;
+  logic [PORTS-1:0][OFFSET_BITS-1:0]    beat_offset;
+
   // Header store reads
   logic [PORTS-1:0]                     read_valid;
   logic [PORTS-1:0][SLOT_BITS-1:0]      read_slot;
@@ -321,13 +335,24 @@ module tm_top
     .init_done     (init_done)
   );
 
+  // Each partition takes its own copy of the core reset, placed beside it,
+  // because the reset gates ing_ready inside the partition. The copy is
+  // released two edges after core_rst_n, while the top is still initialising.
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_reset
+    tm_reset_sync u_reset (
+      .clk       (clk_core_tree),
+      .rst_in_n  (core_rst_n),
+      .rst_out_n (port_rst_n[port])
+    );
+  end
+
   // ==========================================================================
   // Port partitions, west to east
   // ==========================================================================
 
   tm_port u_port0 (
     .clk_core           (clk_core_tree),
-    .rst_n              (core_rst_n),
+    .rst_n              (port_rst_n[0]),
     .half_phase         (partition_half_phase[0]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
@@ -373,7 +398,7 @@ module tm_top
 
   tm_port u_port1 (
     .clk_core           (clk_core_tree),
-    .rst_n              (core_rst_n),
+    .rst_n              (port_rst_n[1]),
     .half_phase         (partition_half_phase[1]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
@@ -419,7 +444,7 @@ module tm_top
 
   tm_port u_port2 (
     .clk_core           (clk_core_tree),
-    .rst_n              (core_rst_n),
+    .rst_n              (port_rst_n[2]),
     .half_phase         (partition_half_phase[2]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
@@ -465,7 +490,7 @@ module tm_top
 
   tm_port u_port3 (
     .clk_core           (clk_core_tree),
-    .rst_n              (core_rst_n),
+    .rst_n              (port_rst_n[3]),
     .half_phase         (partition_half_phase[3]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
@@ -635,17 +660,17 @@ module tm_top
     .read_data_odd        (read_data_odd[0]),
     .free_valid           (slot_free_valid[0]),
     .free_slot            (slot_free_index[0]),
-    .hdr_valid            (hdr0_valid),
-    .hdr_ready            (hdr0_ready),
-    .hdr_data             (hdr0_data),
-    .hdr_sop              (hdr0_sop),
-    .hdr_eop              (hdr0_eop),
-    .hdr_queue            (hdr0_queue),
-    .hdr_error            (hdr0_error),
-    .hdr_length           (hdr0_length),
-    .hdr_segment          (hdr0_segment),
-    .hdr_next_segment     (hdr0_next_segment),
-    .hdr_offset           (hdr0_offset)
+    .hdr_valid            (beat_valid[0]),
+    .hdr_ready            (beat_ready[0]),
+    .hdr_data             (beat_data[0]),
+    .hdr_sop              (beat_sop[0]),
+    .hdr_eop              (beat_eop[0]),
+    .hdr_queue            (beat_queue[0]),
+    .hdr_error            (beat_error[0]),
+    .hdr_length           (beat_length[0]),
+    .hdr_segment          (beat_segment[0]),
+    .hdr_next_segment     (beat_next_segment[0]),
+    .hdr_offset           (beat_offset[0])
   );
 
   tm_schedif u_schedif0 (
@@ -745,17 +770,17 @@ module tm_top
     .read_data_odd        (read_data_odd[1]),
     .free_valid           (slot_free_valid[1]),
     .free_slot            (slot_free_index[1]),
-    .hdr_valid            (hdr1_valid),
-    .hdr_ready            (hdr1_ready),
-    .hdr_data             (hdr1_data),
-    .hdr_sop              (hdr1_sop),
-    .hdr_eop              (hdr1_eop),
-    .hdr_queue            (hdr1_queue),
-    .hdr_error            (hdr1_error),
-    .hdr_length           (hdr1_length),
-    .hdr_segment          (hdr1_segment),
-    .hdr_next_segment     (hdr1_next_segment),
-    .hdr_offset           (hdr1_offset)
+    .hdr_valid            (beat_valid[1]),
+    .hdr_ready            (beat_ready[1]),
+    .hdr_data             (beat_data[1]),
+    .hdr_sop              (beat_sop[1]),
+    .hdr_eop              (beat_eop[1]),
+    .hdr_queue            (beat_queue[1]),
+    .hdr_error            (beat_error[1]),
+    .hdr_length           (beat_length[1]),
+    .hdr_segment          (beat_segment[1]),
+    .hdr_next_segment     (beat_next_segment[1]),
+    .hdr_offset           (beat_offset[1])
   );
 
   tm_schedif u_schedif1 (
@@ -855,17 +880,17 @@ module tm_top
     .read_data_odd        (read_data_odd[2]),
     .free_valid           (slot_free_valid[2]),
     .free_slot            (slot_free_index[2]),
-    .hdr_valid            (hdr2_valid),
-    .hdr_ready            (hdr2_ready),
-    .hdr_data             (hdr2_data),
-    .hdr_sop              (hdr2_sop),
-    .hdr_eop              (hdr2_eop),
-    .hdr_queue            (hdr2_queue),
-    .hdr_error            (hdr2_error),
-    .hdr_length           (hdr2_length),
-    .hdr_segment          (hdr2_segment),
-    .hdr_next_segment     (hdr2_next_segment),
-    .hdr_offset           (hdr2_offset)
+    .hdr_valid            (beat_valid[2]),
+    .hdr_ready            (beat_ready[2]),
+    .hdr_data             (beat_data[2]),
+    .hdr_sop              (beat_sop[2]),
+    .hdr_eop              (beat_eop[2]),
+    .hdr_queue            (beat_queue[2]),
+    .hdr_error            (beat_error[2]),
+    .hdr_length           (beat_length[2]),
+    .hdr_segment          (beat_segment[2]),
+    .hdr_next_segment     (beat_next_segment[2]),
+    .hdr_offset           (beat_offset[2])
   );
 
   tm_schedif u_schedif2 (
@@ -965,17 +990,17 @@ module tm_top
     .read_data_odd        (read_data_odd[3]),
     .free_valid           (slot_free_valid[3]),
     .free_slot            (slot_free_index[3]),
-    .hdr_valid            (hdr3_valid),
-    .hdr_ready            (hdr3_ready),
-    .hdr_data             (hdr3_data),
-    .hdr_sop              (hdr3_sop),
-    .hdr_eop              (hdr3_eop),
-    .hdr_queue            (hdr3_queue),
-    .hdr_error            (hdr3_error),
-    .hdr_length           (hdr3_length),
-    .hdr_segment          (hdr3_segment),
-    .hdr_next_segment     (hdr3_next_segment),
-    .hdr_offset           (hdr3_offset)
+    .hdr_valid            (beat_valid[3]),
+    .hdr_ready            (beat_ready[3]),
+    .hdr_data             (beat_data[3]),
+    .hdr_sop              (beat_sop[3]),
+    .hdr_eop              (beat_eop[3]),
+    .hdr_queue            (beat_queue[3]),
+    .hdr_error            (beat_error[3]),
+    .hdr_length           (beat_length[3]),
+    .hdr_segment          (beat_segment[3]),
+    .hdr_next_segment     (beat_next_segment[3]),
+    .hdr_offset           (beat_offset[3])
   );
 
   tm_schedif u_schedif3 (
@@ -998,6 +1023,130 @@ module tm_top
     .sch_deq_ready  (sch_deq3_ready),
     .event_enqueue  (event_enqueue[3])
   );
+
+  // ==========================================================================
+  // Header output slices
+  // ==========================================================================
+
+  // Each header port leaves through a register slice placed at the east
+  // edge. The ready towards tm_hdrout is the slice's skid flag, and a beat
+  // taken at an edge at which the port stalls waits in the skid register.
+  // hdr<p>_ready enables only the output register and the two flags.
+  typedef struct packed {
+    logic [127:0]            data;
+    logic                    sop;
+    logic                    eop;
+    logic [QUEUE_BITS-1:0]   queue_number;
+    logic                    error;
+    logic [LENGTH_BITS-1:0]  length;
+    logic [SEGMENT_BITS-1:0] segment;
+    logic [SEGMENT_BITS-1:0] next_segment;
+    logic [OFFSET_BITS-1:0]  offset;
+  } header_beat_t;
+
+  logic [PORTS-1:0]         hdr_ready;
+  logic [PORTS-1:0]         hdr_valid;
+  header_beat_t [PORTS-1:0] hdr_beat;
+
+  assign hdr_ready = {hdr3_ready, hdr2_ready, hdr1_ready, hdr0_ready};
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_hdr_slice
+    header_beat_t incoming;
+    header_beat_t skid;
+    logic         shown_valid;
+    logic         skid_free;
+    logic         take;
+    logic         advance;
+    logic         output_rst_n;
+
+    assign incoming = {beat_data[port],
+                       beat_sop[port],
+                       beat_eop[port],
+                       beat_queue[port],
+                       beat_error[port],
+                       beat_length[port],
+                       beat_segment[port],
+                       beat_next_segment[port],
+                       beat_offset[port]};
+
+    assign take    = beat_valid[port] && skid_free;
+    assign advance = !shown_valid || hdr_ready[port];
+
+    always_ff @(posedge clk_core_tree) begin
+      if (!core_rst_n) begin
+        shown_valid <= 1'b0;
+        skid_free   <= 1'b1;
+      end else if (advance) begin
+        shown_valid <= !skid_free || take;
+        skid_free   <= 1'b1;
+      end else if (take) begin
+        skid_free   <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk_core_tree) begin
+      if (take) begin
+        skid <= incoming;
+      end
+      if (advance) begin
+        hdr_beat[port] <= skid_free ? incoming : skid;
+      end
+    end
+
+    assign beat_ready[port] = skid_free;
+
+    // A copy of the core reset beside the pins gates the valid, so that it
+    // falls with the asynchronous assertion and the gate times locally.
+    tm_reset_sync u_output_reset (
+      .clk       (clk_core_tree),
+      .rst_in_n  (core_rst_n),
+      .rst_out_n (output_rst_n)
+    );
+
+    assign hdr_valid[port] = shown_valid && output_rst_n;
+  end
+
+  assign {hdr3_valid, hdr2_valid, hdr1_valid, hdr0_valid} = hdr_valid;
+
+  assign hdr0_data         = hdr_beat[0].data;
+  assign hdr0_sop          = hdr_beat[0].sop;
+  assign hdr0_eop          = hdr_beat[0].eop;
+  assign hdr0_queue        = hdr_beat[0].queue_number;
+  assign hdr0_error        = hdr_beat[0].error;
+  assign hdr0_length       = hdr_beat[0].length;
+  assign hdr0_segment      = hdr_beat[0].segment;
+  assign hdr0_next_segment = hdr_beat[0].next_segment;
+  assign hdr0_offset       = hdr_beat[0].offset;
+
+  assign hdr1_data         = hdr_beat[1].data;
+  assign hdr1_sop          = hdr_beat[1].sop;
+  assign hdr1_eop          = hdr_beat[1].eop;
+  assign hdr1_queue        = hdr_beat[1].queue_number;
+  assign hdr1_error        = hdr_beat[1].error;
+  assign hdr1_length       = hdr_beat[1].length;
+  assign hdr1_segment      = hdr_beat[1].segment;
+  assign hdr1_next_segment = hdr_beat[1].next_segment;
+  assign hdr1_offset       = hdr_beat[1].offset;
+
+  assign hdr2_data         = hdr_beat[2].data;
+  assign hdr2_sop          = hdr_beat[2].sop;
+  assign hdr2_eop          = hdr_beat[2].eop;
+  assign hdr2_queue        = hdr_beat[2].queue_number;
+  assign hdr2_error        = hdr_beat[2].error;
+  assign hdr2_length       = hdr_beat[2].length;
+  assign hdr2_segment      = hdr_beat[2].segment;
+  assign hdr2_next_segment = hdr_beat[2].next_segment;
+  assign hdr2_offset       = hdr_beat[2].offset;
+
+  assign hdr3_data         = hdr_beat[3].data;
+  assign hdr3_sop          = hdr_beat[3].sop;
+  assign hdr3_eop          = hdr_beat[3].eop;
+  assign hdr3_queue        = hdr_beat[3].queue_number;
+  assign hdr3_error        = hdr_beat[3].error;
+  assign hdr3_length       = hdr_beat[3].length;
+  assign hdr3_segment      = hdr_beat[3].segment;
+  assign hdr3_next_segment = hdr_beat[3].next_segment;
+  assign hdr3_offset       = hdr_beat[3].offset;
 
   // ==========================================================================
   // Reference counts, allocation and releases
