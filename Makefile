@@ -189,8 +189,8 @@ include checks/checks.mk
 # top's synthesis with its early sign-off checks. The mutants are drawn over
 # the whole RTL at the top, which holds every partition module too.
 ci:
-	signoff run signoff/tm_port.toml --only lock,design,bench --out $(BUILD)/ci/tm_port
-	signoff run signoff/tm_top.toml --only lock,design,bench --out $(BUILD)/ci/tm_top
+	signoff run signoff/tm_port.toml --only lock,design,bench,coverage --out $(BUILD)/ci/tm_port
+	signoff run signoff/tm_top.toml --only lock,design,bench,coverage --out $(BUILD)/ci/tm_top
 	$(MAKE) checks-four-state
 	$(PYTHON) -m pytest -q -p no:cacheprovider flow/checks tests
 	$(MAKE) tm_port-dpl tm_top-synth

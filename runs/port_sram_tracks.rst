@@ -55,7 +55,9 @@ Figure                          row grid       on the tracks
 =============================== ============== ==============
 SRAM origin y (um)              16.200         16.176
 Pin centre off the M4 track     24 nm          0
-Violations after 10 passes      1,682          see run H
+Violations after 2 passes       3,135          2,283 (run H)
 =============================== ============== ==============
 
-The run was stopped after pass 11, so it gave no routed database.
+The run was stopped after pass 11, so it gave no routed database. Run H
+cleared every violation at the SRAMs, and its remaining ones are those of the
+next record (the width of the partition's pins).

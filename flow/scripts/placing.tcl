@@ -19,12 +19,14 @@ proc spread_pins {names edge from to} {
       east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
       west  { set location [list 0.0 $along] }
     }
+    # M4 and M5 take only listed widths and rectangles, so a pin is one wire
+    # wide and a wire joins it end to end.
     if {$edge in {north south}} {
       set layer M5
-      set size {0.048 0.384}
+      set size {0.024 0.384}
     } else {
       set layer M4
-      set size {0.384 0.048}
+      set size {0.384 0.024}
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
       -force_to_die_boundary

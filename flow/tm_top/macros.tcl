@@ -141,14 +141,14 @@ for {set port 0} {$port < 4} {incr port} {
     set mterm [$part_master findMTerm [string map [list "ing${port}_" ing_] $name]]
     set box [[lindex [$mterm getMPins] 0] getBBox]
     set x [expr {$column($port) + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    place_pin -pin_name $name -layer M5 -location [list $x 0.0] -pin_size {0.048 0.384} \
+    place_pin -pin_name $name -layer M5 -location [list $x 0.0] -pin_size {0.024 0.384} \
       -force_to_die_boundary
   }
 }
 
 # Clock in the middle channel, under the clock generator
 set middle [expr {($core_lx + $core_ux) / 2}]
-place_pin -pin_name clk_core -layer M5 -location [list $middle 0.0] -pin_size {0.048 0.384} \
+place_pin -pin_name clk_core -layer M5 -location [list $middle 0.0] -pin_size {0.024 0.384} \
   -force_to_die_boundary
 
 # Memory write in the middle 200 um of the north edge, releases beside it

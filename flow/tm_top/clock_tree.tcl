@@ -1,0 +1,510 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl : tm_top clock trunks, gated trees and balancing
+# ----------------------------------------------------------------------------
+
+set block      [ord::get_db_block]
+set dbu        [expr {double([$block getDbUnitsPerMicron])}]
+set trunk_cell BUFx12_ASAP7_75t_L
+set delay_cell BUFx8_ASAP7_75t_L
+
+# The tree builder leaves alone a net whose driver is one of its own buffer
+# types, so the buffers at the roots of its trees are BUFx10.
+set tap_cell   BUFx10_ASAP7_75t_L
+
+# ============================================================================
+# Queries
+# ============================================================================
+
+proc clock_gate {pattern} {
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    if {[string match $pattern [get_full_name $cell]]} {
+      return $cell
+    }
+  }
+  error "clock_tree: no clock gate matches $pattern"
+}
+
+proc output_net {cell} {
+  return [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+proc input_pin {cell} {
+  return [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+proc loads_of {net} {
+  if {$net eq ""} {
+    return {}
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+
+proc is_buffer {cell} {
+  return [string match BUF* [get_property $cell ref_name]]
+}
+
+# Centre of a pin in microns
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc cell_location {cell} {
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Clock pins below a net, through buffers but not through clock gates. The
+# builder's dummy loads drive nothing and are left out.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach pin [loads_of $net] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_buffer $cell]} {
+      lappend sinks {*}[tree_sinks [output_net $cell]]
+    } elseif {[llength [output_net $cell]]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Buffers below a net that drive clock pins directly
+proc tree_leaves {net} {
+  set leaves {}
+  foreach pin [loads_of $net] {
+    set cell [get_cells -of_objects $pin]
+    if {![is_buffer $cell]} {
+      continue
+    }
+    set below [output_net $cell]
+    foreach load [loads_of $below] {
+      if {![is_buffer [get_cells -of_objects $load]]} {
+        lappend leaves $cell
+        break
+      }
+    }
+    lappend leaves {*}[tree_leaves $below]
+  }
+  return $leaves
+}
+
+# ============================================================================
+# Partition insertion delay
+# ============================================================================
+
+# The partition views carry the latency from clk_core to the partition's
+# registers as clock tree paths when they are written from a built tree.
+# Views of a placed partition have none, and the partition's own clock tree
+# report stands in for them. The centre of the early and late figures is
+# used.
+proc partition_insertion {} {
+  foreach block $::env(BLOCKS) {
+    set view [glob $block/*_SS.lib]
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    array set latency {min 0.0 max 0.0}
+    foreach {match kind value} [regexp -all -inline $pattern $text] {
+      set latency($kind) [expr {max($latency($kind), $value)}]
+    }
+    set early $latency(min)
+    set late  $latency(max)
+    if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
+      set early [expr {$early * 1000.0}]
+      set late  [expr {$late * 1000.0}]
+    }
+    if {$late > 0.0} {
+      return [list [expr {($early + $late) / 2.0}] "view [file tail $view]"]
+    }
+    set report [file dirname $block]/reports/cts_latency.rpt
+    if {[file exists $report]} {
+      set file [open $report]
+      set text [read $file]
+      close $file
+      if {[regexp {([0-9.]+)\s+([0-9.]+)\s+latency} $text -> early late]} {
+        return [list [expr {($early + $late) / 2.0}] "report $report"]
+      }
+    }
+  }
+  error "clock_tree: no partition insertion delay in its views or reports"
+}
+
+lassign [partition_insertion] partition_delay partition_source
+puts [format "clock_tree: partition insertion %.1f ps from the %s" $partition_delay $partition_source]
+
+# ============================================================================
+# Clock generator at the clock port
+# ============================================================================
+
+# Placement repair buffers the port net, which costs about 40 ps ahead of
+# every tree. The chain is found from the port and removed by name, because
+# remove_buffers without names strips every buffer in the design.
+proc port_buffers {net} {
+  set found {}
+  foreach pin [loads_of $net] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_buffer $cell]} {
+      lappend found [get_full_name $cell]
+      lappend found {*}[port_buffers [output_net $cell]]
+    }
+  }
+  return $found
+}
+set port_chain [port_buffers [get_nets clk_core]]
+if {[llength $port_chain]} {
+  remove_buffers {*}$port_chain
+}
+puts "clock_tree: [llength $port_chain] buffers removed from the clk_core port net"
+
+set core_gate [clock_gate *u_clkgen*u_gate_core*]
+set half_gate [clock_gate *u_clkgen*u_gate_half*]
+set qtr_gate  [clock_gate *u_clkgen*u_gate_qtr*]
+
+set partition_pins [get_pins u_port*/clk_core]
+set partition_top 0.0
+foreach pin $partition_pins {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set partition_top [expr {max($partition_top, [$box yMax] / $dbu)}]
+}
+set port_box [[$block findBTerm clk_core] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+
+# The three gates stand side by side where the port wire leaves the middle
+# channel, so the trunk from the port reaches each of them over the same wire.
+set tap_y [expr {$partition_top + 2.0}]
+set offset -2.0
+foreach gate [list $half_gate $core_gate $qtr_gate] {
+  set inst [sta::sta_to_db_inst $gate]
+  $inst setLocation [expr {round(($port_x + $offset) * $dbu)}] [expr {round($tap_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set offset [expr {$offset + 2.0}]
+}
+
+# ============================================================================
+# SRAM clock pins off the tree
+# ============================================================================
+
+# The tree builder puts macros on a tree of their own, which clocks them well
+# before the flip-flops. Their pins are taken off now and get a buffer beside
+# a leaf of their clock's tree once it stands.
+set sram_pins {}
+foreach macro $::env(MACROS) {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $macro" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [get_full_name $net] eq [get_full_name [output_net $core_gate]]} {
+        lappend sram_pins $pin
+        [sta::sta_to_db_pin $pin] disconnect
+      }
+    }
+  }
+}
+puts "clock_tree: [llength $sram_pins] SRAM clock pins held off the tree"
+
+# The moves and the pins taken off leave the parasitics stale
+estimate_parasitics -placement
+
+# ============================================================================
+# clk_core trunk to the partitions
+# ============================================================================
+
+# Two levels of repeaters from the pins' centre to the midpoint of each pair
+# of partitions, then one wire to each partition pin, so every pin sees the
+# same wire length and the same buffers.
+set core_net [output_net $core_gate]
+set pin_x {}
+foreach pin [lsort -command {apply {{a b} {
+  expr {[lindex [pin_location $a] 0] < [lindex [pin_location $b] 0] ? -1 : 1}}}} $partition_pins] {
+  lappend pin_x [lindex [pin_location $pin] 0]
+  lappend ordered $pin
+}
+set trunk_y  [expr {$partition_top + 3.0}]
+set centre_x [expr {([lindex $pin_x 0] + [lindex $pin_x 3]) / 2.0}]
+set west_x   [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
+set east_x   [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2.0}]
+
+set partition_root [insert_buffer -buffer_cell $trunk_cell -net $core_net -load_pins $partition_pins \
+  -location [list $centre_x $trunk_y] -buffer_name clk_partition_root -net_name clk_partition]
+set partition_net [output_net $partition_root]
+foreach side {west east} pins [list [lrange $ordered 0 1] [lrange $ordered 2 3]] {
+  set x [set ${side}_x]
+  set pair [insert_buffer -buffer_cell $trunk_cell -net $partition_net -load_pins $pins \
+    -location [list $x $trunk_y] -buffer_name clk_partition_$side -net_name clk_partition_$side]
+  insert_buffer -buffer_cell $trunk_cell -net $partition_net -load_pins [input_pin $pair] \
+    -location [list [expr {($centre_x + $x) / 2.0}] $trunk_y] \
+    -buffer_name clk_partition_${side}_repeater -net_name clk_partition_${side}_repeater
+}
+
+# ============================================================================
+# Roots of the gated trees
+# ============================================================================
+
+# Every tree that the builder makes starts at a buffer of its own beside its
+# gate, so each can be delayed alone when the trees are balanced.
+set core_loads {}
+foreach pin [loads_of $core_net] {
+  if {[get_full_name $pin] ne [get_full_name [input_pin $partition_root]]} {
+    lappend core_loads $pin
+  }
+}
+set core_root [insert_buffer -buffer_cell $tap_cell -net $core_net -load_pins $core_loads \
+  -location [cell_location $core_gate] -buffer_name clk_core_root -net_name clk_core_top]
+
+# clk_half feeds the merge unit's gates as well as its own flip-flops
+set half_net [output_net $half_gate]
+set gate_pins {}
+set half_loads {}
+foreach pin [loads_of $half_net] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend gate_pins $pin
+  } else {
+    lappend half_loads $pin
+  }
+}
+set half_root [insert_buffer -buffer_cell $tap_cell -net $half_net -load_pins $half_loads \
+  -location [cell_location $half_gate] -buffer_name clk_half_root -net_name clk_half_top]
+set gates_root [insert_buffer -buffer_cell $tap_cell -net $half_net -load_pins $gate_pins \
+  -location [cell_location $half_gate] -buffer_name clk_half_gates_root -net_name clk_half_gates]
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+# The qtr gate and the merge unit's gates get a tap buffer beside them too,
+# because an ICGx1 cannot drive the wire to the middle of its tree.
+set taps [list $core_root $half_root $gates_root]
+proc tap_behind {gate} {
+  set tap [insert_buffer -buffer_cell $::tap_cell -net [output_net $gate] \
+    -location [cell_location $gate] -buffer_name clk_tap -net_name clk_tap]
+  lappend ::taps $tap
+  return $tap
+}
+
+# Balancing groups: name, clock, root net, offset added to the arrivals
+set groups {}
+lappend groups [list partitions clk_core $partition_net $partition_delay]
+lappend groups [list core clk_core [output_net $core_root] 0.0]
+lappend groups [list half clk_half [output_net $half_root] 0.0]
+lappend groups [list qtr clk_qtr [output_net [tap_behind $qtr_gate]] 0.0]
+foreach pin $gate_pins {
+  set gate [get_cells -of_objects $pin]
+  lappend groups [list [get_full_name $gate] clk_half [output_net [tap_behind $gate]] 0.0]
+}
+
+# The builder takes database names
+proc db_name {net} {
+  return [[sta::sta_to_db_net $net] getName]
+}
+set tree_nets [list [db_name [output_net $gates_root]] [db_name [get_nets clk_reg]]]
+foreach group $groups {
+  if {[lindex $group 0] ne "partitions"} {
+    lappend tree_nets [db_name [lindex $group 2]]
+  }
+}
+
+# The builder moves the driver of each tree to the tree's root, which would
+# pull the gates and the tap buffers away from the clock port and leave long
+# wires on the gates' weak outputs. They are held in place while it runs.
+set held {}
+foreach cell [concat [list $core_gate $half_gate $qtr_gate] $taps [get_cells -of_objects $gate_pins]] {
+  set inst [sta::sta_to_db_inst $cell]
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -root_buf $trunk_cell \
+  -buf_list [list BUFx8_ASAP7_75t_L $trunk_cell] \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Sinks at leaf depth
+# ============================================================================
+
+# The builder hangs some clusters straight on an upper buffer beside its
+# other branches, which clocks them 40 to 60 ps early. Such sinks get a leaf
+# buffer of their own at their centre when they are over 30 ps ahead of
+# their tree's mean.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc level_sinks {net tree_mean} {
+  set sinks {}
+  set below {}
+  foreach pin [loads_of $net] {
+    set cell [get_cells -of_objects $pin]
+    set out [output_net $cell]
+    if {$out eq ""} {
+      continue
+    } elseif {[is_buffer $cell]} {
+      lappend below $out
+    } else {
+      lappend sinks $pin
+    }
+  }
+  set added 0
+  if {[llength $below] && [llength $sinks] && $tree_mean - [mean_arrival $sinks] > 30.0} {
+    set x 0.0
+    set y 0.0
+    foreach pin $sinks {
+      lassign [pin_location $pin] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set count [llength $sinks]
+    insert_buffer -buffer_cell $::delay_cell -net $net -load_pins $sinks \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+      -buffer_name clk_level -net_name clk_level
+    incr added
+  }
+  foreach child $below {
+    incr added [level_sinks $child $tree_mean]
+  }
+  return $added
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set levelled 0
+foreach group $groups {
+  if {[lindex $group 0] ne "partitions"} {
+    set root [lindex $group 2]
+    incr levelled [level_sinks $root [mean_arrival [tree_sinks $root]]]
+  }
+}
+puts "clock_tree: $levelled sink clusters moved to leaf depth"
+
+# ============================================================================
+# SRAM clock pins on the core tree
+# ============================================================================
+
+# Each SRAM gets a buffer beside its clock pins, driven from the net one
+# level above the nearest leaf of the core tree, so it starts early and is
+# delayed to the flip-flops' arrival with the other groups.
+set leaves [tree_leaves [output_net $core_root]]
+set followers {}
+array set by_sram {}
+foreach pin $sram_pins {
+  lappend by_sram([get_full_name [get_cells -of_objects $pin]]) $pin
+}
+foreach sram [lsort [array names by_sram]] {
+  set pins $by_sram($sram)
+  set here [pin_location [lindex $pins 0]]
+  set nearest ""
+  foreach leaf $leaves {
+    set gap [distance $here [cell_location $leaf]]
+    if {$nearest eq "" || $gap < $best} {
+      set nearest $leaf
+      set best $gap
+    }
+  }
+  set parent [get_nets -of_objects [input_pin $nearest]]
+  set upper [get_cells -of_objects [get_pins -of_objects $parent -filter "direction == output"]]
+  if {[is_buffer $upper] && [get_full_name $upper] ne [get_full_name $core_root]} {
+    set parent [get_nets -of_objects [input_pin $upper]]
+  }
+  set db_parent [sta::sta_to_db_net $parent]
+  foreach pin $pins {
+    [sta::sta_to_db_pin $pin] connect $db_parent
+  }
+
+  # The pins are on the macro's left edge, so the buffer stands just outside it
+  lassign $here x y
+  set buffer [insert_buffer -buffer_cell $trunk_cell -net $parent -load_pins $pins \
+    -location [list [expr {$x - 3.0}] $y] -buffer_name clk_sram -net_name clk_sram]
+  lappend groups [list $sram clk_core [output_net $buffer] 0.0]
+  lappend followers $sram
+}
+
+# ============================================================================
+# Balancing
+# ============================================================================
+
+# Each group is brought to the latest mean arrival at the slow corner, as
+# found before any delay is added, by delay buffers at its root, one a round.
+# The partitions count with the insertion delay inside them.
+set_propagated_clock [all_clocks]
+proc group_mean {group} {
+  lassign $group name clock root offset
+  set total 0.0
+  set count 0
+  foreach pin [tree_sinks $root] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count + $offset}]
+}
+
+proc measure_groups {} {
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  foreach group $::groups {
+    set ::mean([lindex $group 0]) [group_mean $group]
+  }
+}
+
+# The SRAM groups follow the others and do not set the target
+measure_groups
+set target 0.0
+foreach group $groups {
+  if {[lindex $group 0] ni $followers} {
+    set target [expr {max($target, $mean([lindex $group 0]))}]
+  }
+}
+puts [format "clock_tree: balancing target %.1f ps" $target]
+
+# A delay buffer adds about 23 ps at the root of a tree, so a tree far from
+# the target takes several in one round. An SRAM gets one a round, because
+# the first one takes over the macro pins and adds far more.
+set delay_step 23.0
+for {set round 0} {$round < 20} {incr round} {
+  set delayed 0
+  foreach group $groups {
+    lassign $group name clock root
+    set gap [expr {$target - $mean($name)}]
+    if {$gap > 10.0} {
+      set driver [get_cells -of_objects [get_pins -of_objects $root -filter "direction == output"]]
+      set count [expr {max(1, round($gap / $delay_step))}]
+      if {$name in $followers} {
+        set count 1
+      }
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $delay_cell -net $root -location [cell_location $driver] \
+          -buffer_name clk_delay -net_name clk_delay
+      }
+      incr delayed
+    }
+  }
+  if {!$delayed} {
+    break
+  }
+  measure_groups
+  puts "clock_tree: round $round, $delayed groups delayed"
+}
+
+foreach group $groups {
+  puts [format "clock_tree: %-50s %-9s %7.1f ps" [lindex $group 0] [lindex $group 1] $mean([lindex $group 0])]
+}
+
+set_propagated_clock [all_clocks]
