@@ -507,4 +507,69 @@ foreach group $groups {
   puts [format "clock_tree: %-50s %-9s %7.1f ps" [lindex $group 0] [lindex $group 1] $mean([lindex $group 0])]
 }
 
+# ============================================================================
+# Early leaves of clk_half
+# ============================================================================
+
+# Some leaves of the merge unit's trees hang one level higher than their
+# neighbours and clock their flip-flops 40 to 80 ps ahead of the clock's
+# mean. Each leaf more than 20 ps early gets delay buffers between its
+# driver and its sinks, since delay at a tree's root would move the whole
+# tree.
+proc leaf_sinks {leaf} {
+  set sinks {}
+  foreach pin [loads_of [output_net $leaf]] {
+    set cell [get_cells -of_objects $pin]
+    if {![is_buffer $cell] && [llength [output_net $cell]]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc half_leaves {} {
+  set leaves {}
+  foreach group $::groups {
+    if {[lindex $group 1] eq "clk_half"} {
+      lappend leaves {*}[tree_leaves [lindex $group 2]]
+    }
+  }
+  return $leaves
+}
+
+proc lift_early_leaves {limit} {
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set sinks {}
+  foreach group $::groups {
+    if {[lindex $group 1] eq "clk_half"} {
+      lappend sinks {*}[tree_sinks [lindex $group 2]]
+    }
+  }
+  set clock_mean [mean_arrival $sinks]
+  set lifted 0
+  foreach leaf [half_leaves] {
+    set sinks [leaf_sinks $leaf]
+    if {![llength $sinks]} {
+      continue
+    }
+    set gap [expr {$clock_mean - [mean_arrival $sinks]}]
+    if {$gap > $limit} {
+      set count [expr {max(1, round($gap / $::delay_step))}]
+      for {set step 0} {$step < $count} {incr step} {
+        set net [get_nets -of_objects [lindex $sinks 0]]
+        insert_buffer -buffer_cell $::delay_cell -net $net -load_pins $sinks \
+          -location [cell_location $leaf] -buffer_name clk_leaf_delay -net_name clk_leaf_delay
+      }
+      incr lifted
+    }
+  }
+  puts [format "clock_tree: clk_half mean %.1f ps, %d early leaves delayed" $clock_mean $lifted]
+  return $lifted
+}
+
+if {[lift_early_leaves 20.0]} {
+  lift_early_leaves 20.0
+}
+
 set_propagated_clock [all_clocks]
