@@ -117,9 +117,10 @@ $(BUILD)/$(1)/final/6_final.gds: $(BUILD)/$(1)/final/6_final.odb $($(1)_GDS)
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD)/$(1)/final/klayout.lyt \
 	  --lef-files $(KIT_LEFS) $($(1)_LEFS) --reference-dir $(BUILD)/$(1)/final
 	cd $(BUILD)/$(1)/final && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) \
-	  -rd in_def=6_final.def -rd in_files="$(KIT_GDS) $($(1)_GDS)" -rd config_file= -rd seal_file= \
+	  -rd in_def=6_final.def -rd in_files="$(KIT_GDS) $($(1)_GDS)" -rd config_file= -rd seal_file= -rd layer_map= \
 	  -rd out_file=$$@ -rd tech_file=klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py \
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1)
+	test -s $$@ || (echo "no GDS written, see $(BUILD)/$(1)/logs/gds.log"; exit 1)
 $(1)-gds: $(BUILD)/$(1)/final/6_final.gds
 $(1): $(1)-report
 endef

@@ -13,7 +13,7 @@ set level   $::env(LEVEL)
 # Fill
 # ----------------------------------------------------------------------------
 set fillers {}
-foreach vt {L R} {
+foreach vt {L R SL} {
   foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fillers ${name}_ASAP7_75t_$vt
   }
