@@ -33,11 +33,29 @@ T1    top     first        placed       -1,592.0   -1,372.3   -1,592.0     +14.2
 T2    top     second       global, fail --         --         --           --        --         --      --
 T3    top     second       global, fail --         --         --           --        --         --      --
 T4    top     second       placed       -1,575.1   -1,703.2   -1,575.1     +14.6     0          --      12,091
+G     port    latest       routing,     +2.5       0          +2.5         +30.9     0          1,682   3,829
+                           stopped
+H     port    latest       routing,     +4.5       0          +6.7         +21.1     0          2,283   3,831
+                           stopped
+I     port    latest       routed       -2.3       -0.002     -2.3         +0.6      0          0       3,831
+T5    top     c1a1be4      placed       -776.6     -1,298.2   -230.6       +15.0     0          --      12,823
+T6    top     c1a1be4      global, stop --         --         --           --        --         --      --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
+
+From run G on, hold is the fast corner's: the stages after placement load SS
+and FF together. Placed figures still use ideal clocks. Run I's figures are
+the flow's own routed report (RCX extraction). Area stays the placed cell
+area. The DRC column of runs G and H gives the router's count when the run
+was stopped.
 
 Run S1 placed a scratch partition (two SRAMs and 392 flip-flops) to build the
 flow before the RTL existed. The records beside this table give the causes
 and fixes: the partition grid over the SRAMs, the SRAM keep-outs, the first
 synthesis, the first placements of the partition, the first placement of the
 top and the fences for the top's edge units (runs T2 and T3, whose global
-placement diverged).
+placement diverged). Run G stopped in detailed routing at the packing SRAMs,
+whose pins lay between the M4 tracks (``port_sram_tracks.rst``), and run H
+at the partition's pins, which were two wires wide (``pin_width.rst``). Run I
+is the first routed partition (``port_route.rst``). Run T5 placed the top
+with the first round of timing fixes against views of the placed partition,
+and run T6 was stopped in global placement once the pin width was found.

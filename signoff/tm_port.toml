@@ -89,6 +89,12 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Descriptor lane
+[[allow]]
+what   = "constant_output"
+names  = ["dl_descriptor[46]", "dl_descriptor[47]", "dl_descriptor[48]", "dl_descriptor[49]", "dl_descriptor[50]", "dl_descriptor[51]", "dl_descriptor[52]"]
+reason = "the link field of the descriptor is written by the top's queue manager; the partition drives it low and the top does not register it"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

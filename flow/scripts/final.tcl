@@ -40,6 +40,11 @@ write_verilog $final/6_final.v -remove_cells $physical
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
+# Via resistances of the platform's RC settings, which the technology LEF
+# leaves out, so that extraction reads the slews that sign-off reads
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $final/6_final.spef
