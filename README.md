@@ -10,61 +10,71 @@ stores the headers in its own SRAMs, writes the chunks to external memory on
 a 1,024-bit port, links a descriptor per packet into one of 64 queues, talks
 to the scheduler, and frees memory segments by reference count.
 
-![placed tile](doc/tm_top_placed.png)
+![routed partition](doc/tm_port_routed.png)
 
-The placed tile of flow run T4, with the four partitions of flow run F on the
-south edge, coloured by unit.
+The routed partition of flow run I (M2 blue, M3 green, M4 orange, M5 red),
+with its two packing SRAMs at the west and east edges.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured so far, with the run that gave it. The bench figures come from
-commit `7aa427a` and the mutant figures from commit `eca21b4`. Placement run F (partition) used the RTL of commit `2e61f96`, and run T4
-(top) was made before commit `7aa427a`; the commits after `2e61f96`
-changed the count bank's byte select, the top's link-field register
-and the testbench, which are not placed yet. The SRAM macros have a typical
-view only, so every timing figure through them is an estimate.
+measured so far, with the run that gave it. Function figures come from
+commit `f17e479` (bench, coverage) and the mutant figures of the top from
+the same RTL. The partition's layout figures come from flow run I and its
+sign-off run on commit `3b3c260` (partition RTL unchanged since the first
+session). The top's figures come from flow run T7 on RTL `f17e479`. The SRAM
+macros have a typical view only, so every timing figure through them is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Ingress, one beat per cycle | at least 1,000 beats per 1,000 cycles | 998 (missed) | bench `workload` |
+| Ingress, one beat per cycle | at least 1,000 beats per 1,000 cycles | 999 (missed) | bench `workload` |
 | 64-byte packets | at least 250 per 1,000 cycles | 250 | bench `minpkt` |
 | Enqueue report latency | at most 16 cycles | 11 | bench `latency` |
 | Bench runs | all pass | 10 of 10 (14 of 14 items) | `signoff --only design,bench` |
-| Mutants | 26 of 30 all, 14 of 20 control | 25 of 30 (missed), 17 of 20 | `signoff --only mutants` |
-| Partition setup at SS, placed, functional paths | 0 ps | +11.2 ps | flow run F (partition) |
-| Partition setup at SS, placed, all paths of the flow SDC | 0 ps | -487 ps (`scan_en` timed at 1 GHz in the flow SDC) | flow run F (partition) |
-| Top setup at SS, placed | 0 ps | -1,575 ps (reset gates of divided-clock outputs); about -310 ps in the count unit | flow run T4 (top) |
-| Partition utilisation | 54% | 54.2% | flow run F |
-| Channels between partitions | at most 12 um | 10 um | top floorplan |
-| SLVT share | at most 25% | 0.1% partition, 0.2% top | flow runs |
-| Partition cells | 21,000 planned (42,000 in the limits) | 27,821 placed, 25,671 logic at synthesis | first synthesis record |
+| Coverage, lines and branches | 90% | top 99.2% and 97.0%, partition 100% and 99.5% | `signoff --only coverage` |
+| Mutants, top | 26 of 30 all, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants` |
+| Mutants, partition | 26 of 30 all, 14 of 20 control | 24 of 30 (missed), 15 of 20 | partition sign-off, run I |
+| Partition setup, signed off, all modes and corners | 0 ps | -2.3 ps (`rst_n` to `ing_ready`, func SS); every other item passes | partition sign-off, run I |
+| Partition hold, signed off | 0 ps | +3.5 ps (worst over SS and FF) | partition sign-off, run I |
+| Partition DRC and LVS | clean | DRC 3 of 3 and LVS 7 of 7 items pass; router 0 violations | partition sign-off, run I |
+| Partition slew | library limit 320 ps | 30 scan-enable pins up to 353 ps (missed) | partition sign-off, run I |
+| Partition clock insertion and skew | at most 590 ps in the tile, 100 ps skew | 183 to 224 ps, 41 ps skew (SS, routed) | run I |
+| Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% (2.4 mV) | partition sign-off, run I |
+| Partition power (workload activity, typical) | none | 27.1 mW | partition sign-off, run I |
+| Top setup at SS, placed | 0 ps | -277 ps (count unit's port-to-bank round trip) | flow run T7 |
+| Top clock tree at SS (placed, test placement) | 590 ps, 100 ps skew | clk_core 489 to 585 ps, skew 97 ps; clk_half skew 84 ps; crossings 57 ps | clock tree script on an earlier top |
+| Partition utilisation | 54% | 54.2% | flow run I |
+| SLVT share | at most 25% | 0.0% partition, 0.2% top | flow runs I, T7 |
+| Partition cells | 21,000 planned (42,000 in the limits) | 27,818 placed, 25,671 logic at synthesis | first synthesis record |
 | Top's own cells | 18,000 planned, synthesis at most 54,000 | about 64,000 logic cells at synthesis (over) | first synthesis record |
-| Insertion delay, skew, IR drop, DRC, LVS | see the specification | not yet measured: no clock tree or routing | |
 
 ## Status
 
-Closed: the specification and interface, the review table (R1 to R18 and
-two cases of a second reading), the reference model and two Murphi models,
-the complete RTL of both levels, the self-checking testbench (every run
-passes in Verilator and on the RTL as Yosys reads it), the constraints of
-both levels and modes, synthesis of both levels, the partition placed with
-its functional paths met, the own checks, and CI.
+Not signed off. The partition has been taken through every stage to GDS and
+signed off once with five open items; the top has been placed with its final
+RTL and is being taken through its clock tree and routing.
+
+Closed: the specification and interface, the review table, the reference
+and Murphi models, the RTL of both levels, the self-checking testbench with
+90% coverage at both levels, the top's mutant bar, the constraints of both
+levels and modes, the partition routed clean with its GDS, and its sign-off
+checks of LVS, equivalence, crossings, clocks, gate-level simulation, IR drop
+and power.
 
 Open, each with its figure in `signoff/pending` or above:
 
-* Ingress throughput is 998 against 1,000 beats per 1,000 cycles.
-* The mutant bar for all logic is missed (25 of 30 against 26).
-* The top's own logic is over the size bar at synthesis.
-* The flow SDC times `scan_en` and `test_mode` at 1 GHz, so the flow's
-  worst slack of the partition is a test path. The sign-off SDCs time these
-  paths in the shift mode at 10 ns.
-* The top misses setup after placement: the reset gates of the outputs on
-  divided clocks are timed as divided-clock transfers (-1,575 ps), and the
-  count unit's queue-to-bank arbitration is about 25 cells deep (about
-  -310 ps). The records of runs T1 and T4 give the fixes.
-* No clock tree, routing, GDS or sign-off run of the layout exists yet, so
-  the design is not signed off.
+* Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
+* Partition mutants: 24 of 30 against 26.
+* Partition slew on two scan-enable nets and 2.3 ps on `rst_n` to
+  `ing_ready` (runs/port_eco.rst gives the cause and the next fix).
+* The top misses setup after placement by 277 ps: every one of its worst
+  paths is the count unit's round trip from a port's request register to
+  the bank arbitration and back, of which about 600 ps is wire across the
+  die. The top's own logic is over the size bar at synthesis.
+* The top's clock tree, routing, GDS and sign-off run, the flat timing and
+  clock reports across the hierarchy, and the scan shift simulation on the
+  routed netlists.
 
 ## Layout of the repository
 
@@ -74,7 +84,7 @@ Open, each with its figure in `signoff/pending` or above:
 | `tb/` | the self-checking testbench `tm_top_tb` |
 | `model/` | Python reference model and the two Murphi protocol models |
 | `constraints/` | SDC per level and mode (`func`, `shift`, and one flow SDC) |
-| `flow/` | synthesis settings and the own floorplan, pin, macro, grid, scan and placement stages |
+| `flow/` | synthesis settings and the own stages from floorplan to GDS |
 | `signoff/` | sign-off configuration per level, the specification's limits, open items (`signoff/pending`) |
 | `checks/` | the project's own checks that the sign-off tool does not make |
 | `doc/` | specification, interface, microarchitecture, unit documents, review table, integration notes |
@@ -93,8 +103,8 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of design and bench at both levels, the partition through placement, early sign-off of both levels, the floorplan and scan checks |
-| `make tm_port-dpl`, `make tm_top-dpl` | a level through detailed placement |
+| `make ci` | the test command: design, bench and coverage at both levels, the four-state check, the partition through placement, early sign-off of both levels, the floorplan and scan checks, the top's mutants |
+| `make tm_port-gds`, `make tm_top-gds` | a level through routing to GDS |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | every level from a clean checkout, then `signoff` and the own checks |
 
