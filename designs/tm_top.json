@@ -23,6 +23,7 @@
     "rtl/tm_hdrout.sv",
     "rtl/tm_schedif.sv",
     "rtl/tm_refcnt_bank.sv",
+    "rtl/tm_refcnt_fifo.sv",
     "rtl/tm_refcnt_queue.sv",
     "rtl/tm_refcnt.sv",
     "rtl/tm_segalloc.sv",

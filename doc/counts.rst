@@ -76,7 +76,8 @@ event_stale_release         1         out   one pulse per dropped release
 
 The descriptor lane inputs come from the boundary register of the top, the
 same stage that feeds ``tm_qmgr``. ``release_pop`` is combinational from the
-bank arbitration, and every other output comes from a register.
+bank arbitration, and ``increment_done`` from the credit return registers of
+the banks (section 6). Every other output comes from a register.
 
 2.2 tm_segalloc
 ---------------
@@ -181,15 +182,50 @@ for the next cycle unless it still has a release left after this one
 one free and one stale event leave per cycle. The read engine delivers at
 most one release per cycle on average, so the token costs no throughput.
 
-Each port offers one operation per cycle, in entry order, with the
-increments of an entry before its owner release. The operations pass from
-the descriptor queue into a request buffer of two entries used in turn, and
-the arbitration sees only the entry at the read pointer, so no path runs from
-a queue head through the arbitration and back. The queue pushes an operation
-whenever the entry at the write pointer is free. A grant clears that entry's
-valid flag and advances the read pointer, and reaches no data register.
+Each bank arbitrates among the heads of its own input FIFOs, one per port
+(section 5), so the choice uses only registers beside the bank. A grant
+pops the FIFO head and reaches no register at the port.
 
-5. Descriptor queues
+5. Port to bank hop
+===================
+
+Each port offers one operation per cycle, in entry order, with the
+increments of an entry before its owner release. An offered operation is
+sent when the port holds a credit for its bank. It is then loaded into the
+port's send register, which drives a one-hot bank valid, the count index
+(segment bits 11:2) and the release flag to all four banks. The FIFO of
+that port at the addressed bank writes it at the next edge. When the bank
+grants the FIFO head, it registers a credit return for that port, and the
+port adds the credit back at the following edge.
+
+Every path between a port and a bank starts at a register and ends at a
+register without turning back, so each of the long wires between a port's
+partition and a bank's column is timed in a cycle of its own. The send
+register feeds the FIFO write through at most two gates. The credit return
+feeds the port's credit counters and the acknowledge select (section 6).
+
+A credit is held for four cycles: the send, the send register, the FIFO
+head, and the credit return. The sizes below follow from this loop and from
+the rates in section 6.
+
+=============================================== ==========================================
+Item                                            Size
+=============================================== ==========================================
+FIFO per port and bank                          4 entries of 11 bits
+credits per port and bank                       4, one per FIFO entry
+credit counters                                 four 3-bit counters per port
+acknowledge thresholds                          4 per port, 7 bits each
+=============================================== ==========================================
+
+With four credits a port can send to one bank in every cycle, so the
+credits never limit a port that is served without contention, and the
+descriptor queue drains as fast as with a direct grant. Under contention
+the round robin serves each port at least once in four cycles, and the
+FIFO at the bank holds the operations that would otherwise wait in the
+descriptor queue. A FIFO never overflows, because the port sends only
+against a credit, and the FIFO needs no full flag.
+
+6. Descriptor queues
 ====================
 
 Each port has a queue of six entries: a head, a next entry and four waiting
@@ -203,20 +239,49 @@ the segment it leaves therefore needs one operation.
 
 Operations leave the head while it has pending ones, and otherwise the
 next entry. A head without pending operations retires in the following
-cycle and the next entry moves up, so a waiting port loses no cycle. The
-acknowledge of a descriptor travels with its last operation through the
-request buffer, or alone when the descriptor has none, and
-``increment_done`` pulses while that operation is in the request stage of
-its bank. Any later operation on that segment enters the same bank pipeline
-behind the increment and sees the new count, and the write follows before
-the enqueue report can leave the tile. A descriptor on the ``tm_refcnt``
-inputs in cycle 0 has its first operation granted in cycle 2 without
-contention and is acknowledged in cycle 3. An allocation or a token release
-in the same bank, or a grant to another port, adds one cycle each. A
-descriptor without increments is acknowledged in cycle 3 as well, behind
-every earlier descriptor of its port. The backlog flag that keeps the
-release token from the read engine is registered, so the arbitration sees
-it one cycle late.
+cycle and the next entry moves up, so a waiting port loses no cycle.
+
+The operations of one descriptor can go to different banks and leave their
+FIFOs in any order, so the acknowledge is taken from counts. The port counts
+the operations it sends and the credits that return. When a descriptor's
+last operation is sent, or the descriptor is reached and has none, the port
+stores a threshold equal to the number of operations sent so far, this one
+included. ``increment_done`` pulses in the cycle in which the returned
+credits reach the oldest threshold, that is while the last of those
+operations is in the request stage of its bank. Every increment of the
+descriptor, and every operation that the port sent earlier, is then inside
+its bank pipeline. Any later operation on that segment enters the same
+pipeline behind the increment and sees the new count, and the write follows
+before the enqueue report can leave the tile. Four thresholds are held per
+port, and a descriptor's last operation waits in the queue while all four
+are in use. The compares against zero to four returned credits are made from
+registers, so a credit return passes only a population count, a 5:1 select
+and a gate before it leaves as ``increment_done``. The pulse is not
+registered, because a register would delay every enqueue report by one more
+cycle. The path from the credit return register through ``tm_schedif``
+crosses one long wire and ends at the launch register.
+
+The latency below counts cycles from a descriptor on the ``tm_refcnt``
+inputs in cycle 0, without contention.
+
+=============================================== ======
+Event                                           Cycle
+=============================================== ======
+entry in the next register, operation sent      1
+send register drives the bank FIFO              2
+FIFO head granted                               3
+operation in the request stage, credit return   4
+``increment_done``                              4
+=============================================== ======
+
+An allocation or a token release in the same bank, or a grant to another
+port, adds one cycle each. The pulse comes one cycle later than with a grant
+returned to the port in the cycle of its request. A descriptor without
+increments is acknowledged in cycle 2 when its port has no operation
+outstanding, and otherwise with the last earlier operation. The backlog flag
+that keeps the release token from the read engine is set while the queue
+holds a waiting entry or cannot send for lack of a credit or a threshold. It
+is registered, so the arbitration sees it one cycle late.
 
 The depth follows from the rates below.
 
@@ -247,7 +312,7 @@ It does not cover all queues of the four ports changing segment within a
 few packets while all their segments lie in one bank. That case needs 64
 queues brought to the end of their segments together.
 
-6. Release capture and queues
+7. Release capture and queues
 =============================
 
 The lanes are registered on ``clk_half`` when ``rel_ready`` is high.
@@ -268,7 +333,7 @@ overflow even when its bank serves nothing. With all releases in one bank
 served at one per cycle, a queue holds one or two entries and ``rel_ready``
 stays high.
 
-7. Segment allocation
+8. Segment allocation
 =====================
 
 An allocation takes three cycles. The allocator reads the bitmap row given
@@ -293,7 +358,7 @@ initialisation the supply FIFOs are filled at the same rate. ``seg_ready``
 is read one cycle before the push, and pushes are at least three cycles
 apart.
 
-8. Initialisation and reset
+9. Initialisation and reset
 ===========================
 
 While ``init_active`` is high every count bank writes zero to row
@@ -308,8 +373,8 @@ with the tile, since a release of a segment that has been allocated again
 after the reset cannot be told from a valid one. A release that arrives for
 a free segment finds a zero count and is dropped and counted.
 
-9. Timing and size
-==================
+10. Timing and size
+===================
 
 The units were synthesised alone with Yosys and the ORFS ABC speed script
 on the ASAP7 RVT SS libraries, and timed with OpenSTA at 1.0 ns with 30 ps
@@ -344,3 +409,21 @@ tm_release      2,108        387          308 um2
 
 The four descriptor queues hold about 1,000 of the flip-flops and 5,000 of
 the cells of ``tm_refcnt``.
+
+These figures were taken without the port to bank hop of section 5 and
+have not been repeated with the ASAP7 libraries. A generic Yosys mapping of
+``tm_refcnt`` alone, with and without the hop, gives the figures below.
+
+=============================================== ================ ================
+Mapping                                         Without the hop  With the hop
+=============================================== ================ ================
+flip-flops                                      1,462            2,454
+generic cells, flip-flops included              5,540            8,845
+longest path, two-input gates                   22               25
+=============================================== ================ ================
+
+The hop replaces the request buffers with sixteen bank FIFOs (832
+flip-flops), the send registers, credit counters and acknowledge thresholds
+of the ports (304) and the credit return registers (16). The longest path
+stays inside a descriptor queue, from the head entry through the send
+decision to the credit counters.

@@ -247,37 +247,46 @@ assertion of ``rst_core_n`` and is released two ``clk_core`` edges after
 
 ``tm_refcnt`` takes each port's descriptor lane (segment, next segment,
 crossing, payload present) and owner releases directly, and returns
-``increment_done[p]`` to that port's ``tm_schedif``: one pulse per
-descriptor, in the order of that port's descriptors, raised while the
+``increment_done[p]`` to that port's ``tm_schedif``. The unit gives one
+pulse per descriptor, in the order of that port's descriptors, while the
 descriptor's last operation is in the request stage of its bank (two cycles
-before its write), and at most four cycles after the descriptor without
-contention. Any later operation on that segment enters the bank behind the
-increment, so a release can never meet a count that lacks it. Every operation (increment, release, owner release and the
-allocation's count of one) passes the same read-modify-write pipeline of its
-bank. The count used by an operation is forwarded from the write stage when
-the operation ahead wrote the same segment, and from the count written at
-the previous edge when the operation two ahead did, because the SRAM read
-misses both writes. ``tm_schedif`` sends a queued enqueue report only after its
-pulse. Releases come from
-``tm_release``. A count that reaches zero is passed to ``tm_segalloc`` as
-``free_valid`` with ``free_segment``. Descriptor increments and owner
-releases take priority over releases from the read engine, and
-``rel_ready`` falls while the release queues are full.
+before its write), and four cycles after the descriptor without contention.
+Any later operation on that segment enters the bank behind the increment,
+so a release can never meet a count that lacks it. Every operation
+(increment, release, owner release and the allocation's count of one) passes
+the same read-modify-write pipeline of its bank. The count used by an
+operation is forwarded from the write stage when the operation ahead wrote
+the same segment, and from the count written at the previous edge when the
+operation two ahead did, because the SRAM read misses both writes.
+``tm_schedif`` sends a queued enqueue report only after its pulse. Releases
+come from ``tm_release``. A count that reaches zero is passed to
+``tm_segalloc`` as ``free_valid`` with ``free_segment``. Descriptor
+increments and owner releases take priority over releases from the read
+engine, and ``rel_ready`` falls while the release queues are full.
 
-Each port's descriptor queue hands its operations to a request buffer of
-two entries used in turn, and the bank arbitration sees only the entry at
-the read pointer. The queue pushes an operation into the entry at the write
-pointer whenever that entry is free, decided from the valid flags. A grant
-only clears the valid flag and advances the read pointer, so no path runs
-from one port's request through the arbitration into a data register, and a
-port still issues one operation per cycle. A
-descriptor on the ``tm_refcnt`` inputs in cycle 0 has its first operation
-granted in cycle 2 without contention, and the bank pipeline behind the
-grant keeps its stages and forwarding. The acknowledge of a descriptor rides
-on its last operation through the request buffer, or passes it alone
-when the descriptor has no operation. The queue's backlog flag, which keeps
-the release token from the read engine, is registered and so seen one cycle
-late.
+The descriptor queues stand beside their partitions and the four banks one
+per column, so every transfer between them is registered at its source and
+no path goes from a port to a bank and back in one cycle. Each port sends
+one operation per cycle from a send register into a FIFO of four entries
+that it owns at the addressed bank, and holds four credits per bank. A
+credit is spent on the send and comes back from a register at the bank one
+cycle after the bank takes the entry, four cycles later in all, so the
+credits never stall a port that is served without contention. Each bank
+arbitrates among its four FIFO heads with the rules and the round robin
+of the reference count document (Reference counts, allocation and
+releases, section 4), and the bank pipeline behind the arbitration keeps
+its stages and forwarding.
+
+The operations of one descriptor may go to different banks and complete in
+any order. The port therefore stores, with each descriptor's last
+operation, the number of operations sent up to it, and pulses
+``increment_done`` when that many credits have come back. The pulse is
+combinational from the credit return registers through a population count
+and a select, so it keeps the request-stage timing. A descriptor on the
+``tm_refcnt`` inputs in cycle 0 is sent in cycle 1, granted at its bank in
+cycle 3 and acknowledged in cycle 4, one cycle later than with a grant
+returned to the port. The queue's backlog flag, which keeps the release
+token from the read engine, is registered and so seen one cycle late.
 
 4.3 Accepted chunks
 -------------------

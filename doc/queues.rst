@@ -465,17 +465,17 @@ Stage                                          Unit       Cycles Last edge
 framing, descriptor build, lane register       tm_port    4      4
 boundary register                              tm_top     1      5
 descriptor write, queue update, report entry   tm_qmgr    1      6
-tail link, count increments                    tm_refcnt  2      8
-launch register                                tm_schedif 1      9
-next ``clk_qtr`` edge, output register         tm_schedif 1 to 4 10 to 13
+tail link, count increments                    tm_refcnt  3      9
+launch register                                tm_schedif 1      10
+next ``clk_qtr`` edge, output register         tm_schedif 1 to 4 11 to 14
 ============================================== ========== ====== =========
 
-``tm_refcnt`` must raise ``increment_done`` in cycle 8 at the latest, which
-is the fourth cycle with ``dl_valid`` seen by ``tm_qmgr`` counted as the
-first. The launch register then loads at edge 9. When edge 9 is a
-``clk_qtr`` edge the launch register loads at edge 10 instead, and the
-output register at edge 13. The report therefore leaves by edge 13, with a
-margin of 3 cycles.
+``tm_refcnt`` must raise ``increment_done`` in cycle 9 at the latest, which
+is the fifth cycle with ``dl_valid`` seen by ``tm_qmgr`` counted as the
+first. The launch register then loads at edge 10. When edge 10 is a
+``clk_qtr`` edge the launch register loads at edge 11 instead, and the
+output register at edge 14. The report therefore leaves by edge 14, with a
+margin of 2 cycles.
 
 7.2 Dequeue to header
 ---------------------
@@ -561,13 +561,14 @@ ten seeds, and all passed. The table below gives the main figures.
 Run                                                     Result
 ======================================================= ============================
 back-to-back 64-byte packets, 16 queues                 1,000 beats per 1,000 cycles
-``dl_valid`` to report, pulse after 2 to 3 cycles       8 cycles (edge 13)
+``dl_valid`` to report, pulse after 2 to 3 cycles (*)   8 cycles (edge 13)
 dequeue to first header beat, 64-byte packets           14 cycles from the clk_qtr edge (*)
 core resets in traffic, with empty dequeues             pass
 ======================================================= ============================
 
 (*) Measured before the boundary slice of the header interface, which adds
-one cycle.
+one cycle to the header, and before the count unit's port-to-bank hop, which
+adds one cycle to the enqueue report.
 
 The three flush rules were each seen to trigger, and so were the hazards of
 sections 4.3 to 4.5: a link write into the row of the header in the release

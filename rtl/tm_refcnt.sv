@@ -37,13 +37,11 @@ module tm_refcnt
   // Descriptor lane queues
   // --------------------------------------------------------------------------
 
-  logic [4*PORTS-1:0]                 port_request;
-  logic [PORTS-1:0][SEGMENT_BITS-1:0] port_segment;
-  logic [PORTS-1:0][SEGMENT_BITS-3:0] port_index;
-  logic [PORTS-1:0]                   port_release;
-  logic [PORTS-1:0]                   port_grant;
+  logic [PORTS-1:0][3:0]              port_send_valid;
+  logic [PORTS-1:0][SEGMENT_BITS-3:0] port_send_index;
+  logic [PORTS-1:0]                   port_send_release;
+  logic [PORTS-1:0][3:0]              port_credit_return;
   logic [PORTS-1:0]                   port_backlog;
-  logic [3:0][PORTS-1:0]              bank_grant;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     tm_refcnt_queue u_queue (
@@ -54,14 +52,50 @@ module tm_refcnt
       .dl_release_valid   (dl_release_valid[port]),
       .dl_release_segment (dl_release_segment[port]),
       .increment_done     (increment_done[port]),
-      .request            (port_request[4*port +: 4]),
-      .request_segment    (port_segment[port]),
-      .request_release    (port_release[port]),
-      .grant              (port_grant[port]),
+      .send_valid         (port_send_valid[port]),
+      .send_index         (port_send_index[port]),
+      .send_release       (port_send_release[port]),
+      .credit_return      (port_credit_return[port]),
       .backlog            (port_backlog[port])
     );
+  end
 
-    assign port_index[port] = port_segment[port][SEGMENT_BITS-1:2];
+  // --------------------------------------------------------------------------
+  // Bank input FIFOs
+  // --------------------------------------------------------------------------
+
+  // Every hop between a port and a bank starts at a register, so no path
+  // crosses the die and comes back in one cycle.
+  logic [4*PORTS-1:0]                      head_valid;
+  logic [3:0][PORTS-1:0][SEGMENT_BITS-3:0] head_index;
+  logic [4*PORTS-1:0]                      head_release;
+  logic [3:0][PORTS-1:0]                   bank_grant;
+  logic [3:0][PORTS-1:0]                   credit_return;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_input
+    for (genvar port = 0; port < PORTS; port++) begin : g_fifo
+      tm_refcnt_fifo #(
+        .WIDTH (SEGMENT_BITS - 1)
+      ) u_fifo (
+        .clk_core   (clk_core),
+        .core_rst_n (core_rst_n),
+        .push       (port_send_valid[port][bank]),
+        .push_data  ({port_send_release[port], port_send_index[port]}),
+        .head_valid (head_valid[PORTS*bank + port]),
+        .head_data  ({head_release[PORTS*bank + port], head_index[bank][port]}),
+        .pop        (bank_grant[bank][port])
+      );
+
+      assign port_credit_return[port][bank] = credit_return[bank][port];
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        credit_return[bank] <= '0;
+      end else begin
+        credit_return[bank] <= bank_grant[bank];
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -89,10 +123,10 @@ module tm_refcnt
       owner_release_here[bank]  = 1'b0;
       owner_releases_here[bank] = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
-        if (port_request[4*port + bank]) begin
-          increment_here[bank]      = increment_here[bank] | ~port_release[port];
-          owner_releases_here[bank] = owner_releases_here[bank] | (owner_release_here[bank] & port_release[port]);
-          owner_release_here[bank]  = owner_release_here[bank] | port_release[port];
+        if (head_valid[PORTS*bank + port]) begin
+          increment_here[bank]      = increment_here[bank] | ~head_release[PORTS*bank + port];
+          owner_releases_here[bank] = owner_releases_here[bank] | (owner_release_here[bank] & head_release[PORTS*bank + port]);
+          owner_release_here[bank]  = owner_release_here[bank] | head_release[PORTS*bank + port];
         end
       end
 
@@ -161,8 +195,8 @@ module tm_refcnt
 
     always_comb begin
       for (int port = 0; port < PORTS; port++) begin
-        requests[port] = port_request[4*port + bank]
-                       & (release_turn ? port_release[port] : ~port_release[port]);
+        requests[port] = head_valid[PORTS*bank + port]
+                       & (release_turn ? head_release[PORTS*bank + port] : ~head_release[PORTS*bank + port]);
       end
     end
 
@@ -186,8 +220,8 @@ module tm_refcnt
           if (requests[candidate]) begin
             grants            = '0;
             grants[candidate] = 1'b1;
-            issue_index       = port_index[candidate];
-            issue_release     = port_release[candidate];
+            issue_index       = head_index[bank][candidate];
+            issue_release     = head_release[PORTS*bank + candidate];
           end
         end
         if (requests != '0) begin
@@ -226,13 +260,6 @@ module tm_refcnt
       .stale_valid   (bank_stale[bank]),
       .event_index   (bank_event_index[bank])
     );
-  end
-
-  always_comb begin
-    port_grant = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      port_grant = port_grant | bank_grant[bank];
-    end
   end
 
   // --------------------------------------------------------------------------

@@ -15,11 +15,11 @@ module tm_refcnt_queue
   input  logic [SEGMENT_BITS-1:0]      dl_release_segment,
   output logic                         increment_done,
 
-  // Request to the banks
-  output logic [3:0]                   request,
-  output logic [SEGMENT_BITS-1:0]      request_segment,
-  output logic                         request_release,
-  input  logic                         grant,
+  // Send register to the bank FIFOs, credits back
+  output logic [3:0]                   send_valid,
+  output logic [SEGMENT_BITS-3:0]      send_index,
+  output logic                         send_release,
+  input  logic [3:0]                   credit_return,
   output logic                         backlog
 );
 
@@ -41,6 +41,9 @@ module tm_refcnt_queue
 
   localparam int DEPTH        = 6;
   localparam int POINTER_BITS = $clog2(DEPTH - 2);
+  localparam int CREDITS      = 4;
+  localparam int ACK_DEPTH    = 4;
+  localparam int COUNT_BITS   = 7;
 
   // --------------------------------------------------------------------------
   // Entry from the lane
@@ -84,8 +87,8 @@ module tm_refcnt_queue
   // --------------------------------------------------------------------------
 
   // The next entry offers while the head retires, so a waiting port loses
-  // no cycle. A descriptor also owes its acknowledge, which rides on its last
-  // operation, or goes alone when it has none.
+  // no cycle. A descriptor also owes its acknowledge, which is stored with
+  // its last operation, or alone when it has none.
   entry_t     head;
   logic       head_valid;
   entry_t     next;
@@ -93,7 +96,7 @@ module tm_refcnt_queue
   logic       head_busy;
   logic [2:0] active_pending;
   logic       active_acknowledge;
-  logic       request_full;
+  logic       send_allowed;
   logic [2:0] selected;
   logic       offer;
   logic       push;
@@ -105,7 +108,7 @@ module tm_refcnt_queue
   assign active_pending     = head_busy ? head.pending : next.pending & {3{next_valid}};
   assign active_acknowledge = head_busy ? head.from_descriptor : next.from_descriptor & next_valid;
   assign offer              = (active_pending != 3'b000) | active_acknowledge;
-  assign push               = offer & ~request_full;
+  assign push               = offer & send_allowed;
 
   // One operation per cycle, in entry order, increments first
   always_comb begin
@@ -204,57 +207,47 @@ module tm_refcnt_queue
   end
 
   // --------------------------------------------------------------------------
-  // Request buffer
+  // Send register and credits
   // --------------------------------------------------------------------------
 
-  // Two entries used in turn. The banks see only the entry at the read
-  // pointer, and an operation is pushed only into a free entry, so a grant
-  // reaches just the pointer and valid registers and never a data register.
-  // A push into the second entry while the first waits keeps one operation
-  // per cycle.
-  request_t   request_entry [2];
-  logic [1:0] request_valid;
-  logic       request_write_pointer;
-  logic       request_read_pointer;
-  request_t   shown;
-  logic       shown_valid;
-  logic       retire;
+  // Each bank holds a FIFO of CREDITS entries for this port. A credit comes
+  // back one cycle after the bank takes the entry, so the port can keep one
+  // bank busy in every cycle without waiting for a credit.
+  logic [3:0][2:0]  credit;
+  logic [3:0]       credit_left;
+  logic [3:0]       sent;
+  logic             acknowledge_full;
 
-  assign request_full = request_valid[request_write_pointer];
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      credit_left[bank] = (credit[bank] != 3'd0);
+    end
+  end
 
-  assign shown       = request_entry[request_read_pointer];
-  assign shown_valid = request_valid[request_read_pointer];
-  assign retire      = shown_valid & (~shown.operation | grant);
+  assign send_allowed = (~offered.operation | ((credit_left & offered.bank) != 4'b0000))
+                      & (~offered.done | ~acknowledge_full);
+  assign sent         = offered.bank & {4{push}};
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      request_valid         <= 2'b00;
-      request_write_pointer <= 1'b0;
-      request_read_pointer  <= 1'b0;
-    end else begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (push && request_write_pointer == 1'(entry)) begin
-          request_valid[entry] <= 1'b1;
-        end else if (retire && request_read_pointer == 1'(entry)) begin
-          request_valid[entry] <= 1'b0;
-        end
+      send_valid <= '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        credit[bank] <= 3'(CREDITS);
       end
-      request_write_pointer <= request_write_pointer ^ push;
-      request_read_pointer  <= request_read_pointer ^ retire;
+    end else begin
+      send_valid <= sent;
+      for (int bank = 0; bank < 4; bank++) begin
+        credit[bank] <= credit[bank] - 3'(sent[bank]) + 3'(credit_return[bank]);
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (push && request_write_pointer == 1'(entry)) begin
-        request_entry[entry] <= offered;
-      end
+    if (push) begin
+      send_index   <= offered.segment[SEGMENT_BITS-1:2];
+      send_release <= offered.release_operation;
     end
   end
-
-  assign request         = {4{shown_valid}} & shown.bank;
-  assign request_segment = shown.segment;
-  assign request_release = shown.release_operation;
 
   // --------------------------------------------------------------------------
   // Backlog flag
@@ -266,7 +259,7 @@ module tm_refcnt_queue
     if (!core_rst_n) begin
       backlog <= 1'b0;
     end else begin
-      backlog <= (next_valid & head_busy) | (waiting_count != '0) | request_full;
+      backlog <= (next_valid & head_busy) | (waiting_count != '0) | (offer & ~send_allowed);
     end
   end
 
@@ -274,14 +267,63 @@ module tm_refcnt_queue
   // Increment acknowledge
   // --------------------------------------------------------------------------
 
-  // The pulse comes while the last operation of the descriptor is in the
-  // request stage of its bank. Any later operation on that segment enters
-  // the bank behind it and sees the new count.
+  // Operations of one descriptor can leave their banks in any order, so each
+  // descriptor waits for a count of taken operations. Its threshold is the
+  // number of operations sent up to and including its last one, and the
+  // pulse comes once that many credits have returned.
+  logic [COUNT_BITS-1:0]           sent_count;
+  logic [COUNT_BITS-1:0]           taken_count;
+  logic [COUNT_BITS-1:0]           threshold [ACK_DEPTH];
+  logic [1:0]                      threshold_write;
+  logic [1:0]                      threshold_read;
+  logic [2:0]                      threshold_count;
+  logic [COUNT_BITS-1:0]           head_threshold;
+  logic [4:0]                      reached;
+  logic [2:0]                      returned;
+  logic                            acknowledge;
+  logic                            store_threshold;
+
+  assign acknowledge_full = (threshold_count == 3'(ACK_DEPTH));
+  assign store_threshold  = push & offered.done;
+  assign head_threshold   = threshold[threshold_read];
+
+  // The tests against 0 to 4 returns use registers only, so a credit return
+  // from a bank register passes just a count, a select and a gate on its way
+  // to increment_done. The pulse is combinational to keep it in the cycle
+  // in which the last operation is in the request stage of its bank.
+  always_comb begin
+    logic [COUNT_BITS-1:0] difference;
+
+    for (int returns = 0; returns <= 4; returns++) begin
+      difference       = taken_count + COUNT_BITS'(returns) - head_threshold;
+      reached[returns] = ~difference[COUNT_BITS-1];
+    end
+    returned = 3'(credit_return[0]) + 3'(credit_return[1])
+             + 3'(credit_return[2]) + 3'(credit_return[3]);
+  end
+
+  assign acknowledge    = (threshold_count != 3'd0) & reached[returned];
+  assign increment_done = acknowledge;
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      increment_done <= 1'b0;
+      sent_count      <= '0;
+      taken_count     <= '0;
+      threshold_write <= '0;
+      threshold_read  <= '0;
+      threshold_count <= '0;
     end else begin
-      increment_done <= retire & shown.done;
+      sent_count      <= sent_count + COUNT_BITS'(push & offered.operation);
+      taken_count     <= taken_count + COUNT_BITS'(returned);
+      threshold_write <= threshold_write + 2'(store_threshold);
+      threshold_read  <= threshold_read + 2'(acknowledge);
+      threshold_count <= threshold_count + 3'(store_threshold) - 3'(acknowledge);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (store_threshold) begin
+      threshold[threshold_write] <= sent_count + COUNT_BITS'(offered.operation);
     end
   end
 
