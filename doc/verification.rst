@@ -78,9 +78,13 @@ The workload comes first and gives the power activity.
 ============ ================================================================ ================================================================= ==================
 Run          Drives                                                           Checks in addition to the model                                   Review findings
 ============ ================================================================ ================================================================= ==================
-workload     one beat per cycle on every port, 80-byte, 2,048-byte and mixed  sustained acceptance on every port, header latency                R2, R11
-             packets over all queues, a dequeue for every report, a release
-             for every segment of every header
+workload     one beat per cycle on every port, 80-byte, 2,048-byte and mixed  sustained acceptance on every port, header latency, a full job    R2, R11
+             packets over all queues, a dequeue for every report, a release   list and a full close list, no flush while no header waits, one
+             for every segment of every header. Then three queues per port    write per flush
+             to the 254-packet limit with header-only packets and runts in
+             between, their partial closes while the memory port is
+             stopped, every queue flushed alone, four flushes at once, and
+             a closed chunk in every queue while the memory port is stopped
 minpkt       back-to-back 64-byte packets, then 100 packets in one queue per  one 64-byte packet per 4 cycles, header drain rate                R1, R11
              port, dequeued alone
 latency      single packets of 16 sizes on an idle tile, held headers with    report within 16 cycles, held header timing                       R16
@@ -207,6 +211,11 @@ The bench handles them as follows.
   that figure is approximate and the bench counts every cycle in which a beat
   is held, whatever the cause. Packets that close one chunk each must cause
   no stall.
+* A queue is flushed only for a header that waits for its payload, and
+  every write other than a flush or a partial close ends on byte 127 of its
+  chunk. With no header dequeued on an idle tile, no write may end earlier.
+  A flush of a queue with open bytes on an otherwise idle port must give
+  exactly one such write.
 * Three held headers of one queue are flushed without waiting for
   FLUSH_DELAY (Tubingen-TM tile interface, section 4). With FLUSH_DELAY at
   3,000 they must leave within 600 cycles.
@@ -223,10 +232,11 @@ The bench handles them as follows.
 7. Mutants
 ==========
 
-The mutant check of the tile draws 30 mutants over all modules and 20 in
-control logic. The survivors listed below were judged equivalent in
-operation, with the reason. Survivors that a port can observe but that no
-run reaches yet stand on the pending list of the sign-off configuration.
+The mutant checks of the tile and of the port partition each draw 30
+mutants over all modules and 20 in control logic. The survivors listed below
+were judged equivalent in operation, with the reason. Survivors that a port
+can observe but that no run reaches yet stand on the pending list of the
+sign-off configuration.
 
 ==================================================== ========================================================================
 Survivor                                             Reason
@@ -238,4 +248,14 @@ list                                                 out, whose packet is then t
                                                      rewritten before any read uses it
 ``tm_schedif`` ``dequeue_queue`` loads on the other  ``deq_queue_qtr`` is stable for a whole ``clk_qtr`` period, so the value
 ``qtr_phase``                                        held in the cycle of ``dequeue_valid`` is the same
+``port_realign`` pops a start token behind a         the token is taken again in the next cycle with the same packet state.
+residue one cycle late                               This needs a payload backlog, where the writer still needs at most
+                                                     k + 2 cycles for a payload of k beats against k + 4 at ingress, so
+                                                     only the cycle of a later chunk write moves
+``port_realign`` ``writer_idle`` ignores a flush in  a second flush token, always of another queue, enters one cycle early
+the write stage                                      and waits in the second job entry, which a full job list already
+                                                     allows. Only the timing of the flush writes changes
+``port_pack`` ``blocked_valid`` follows every row    the drain then prefers a closed chunk or partial close of the slot
+write                                                written last. This changes only the order of writes between queues,
+                                                     which the interface leaves free
 ==================================================== ========================================================================

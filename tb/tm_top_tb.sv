@@ -541,6 +541,7 @@ module tm_top_tb;
   int     enq_latency_max      [PHASES];
   int     writes_total;
   int     writes_partial;
+  int     writes_short;
   int     headers_beats_taken  [PORTS];
   bit     header_rate_on;
   int     header_first_edge    [PORTS];
@@ -1651,6 +1652,9 @@ module tm_top_tb;
     if (mw_strobe != '1) begin
       writes_partial++;
     end
+    if (mw_strobe != '0 && !mw_strobe[CHUNK_BYTES-1]) begin
+      writes_short++;
+    end
     for (int i = 0; i < CHUNK_BYTES; i++) begin
       if (mw_strobe[i]) begin
         if (lowest < 0) begin
@@ -2382,50 +2386,170 @@ module tm_top_tb;
   // Tests
   // ==========================================================================
 
-  // Traffic after the measured window. Queue 2 of every port reaches the
-  // packet limit of its segment, which leaves a partial chunk to close. The
-  // memory port stops just before that packet, so the drain is held by the
-  // chunks of queue 7 and the next packet of queue 2 waits behind the
-  // partial close that has not started. A cut packet and short runts follow.
+  // Traffic after the measured window. Queues 2, 5 and 6 of every port
+  // reach the packet limit of their segments together, each leaving a
+  // partial chunk to close. The memory port is stopped while closes of
+  // queues 8 to 11 hold the read port, so the third partial close finds
+  // the job list full and the next packets of those queues wait behind
+  // partial closes that have not started. A cut packet and short runts
+  // follow.
   task automatic workload_tail();
+    int limit_queues [3] = '{2, 5, 6};
     int need;
-    int other_id [PORTS];
+    int queue;
     int limit_id [PORTS];
     current_phase = 0;
     generators(0);
     drain(8000);
 
-    // Queue 2 to a segment boundary, then to the packet limit
+    // Each limit queue to a segment boundary
     for (int p = 0; p < PORTS; p++) begin
-      need = SEGMENT_BYTES - queue_offset[p][2];
-      if (need > SEGMENT_BYTES - 64) begin
-        void'(send_packet(p, 2, 64 + 1000, 0));
-        need = need - 1000;
+      foreach (limit_queues[k]) begin
+        queue = limit_queues[k];
+        need  = SEGMENT_BYTES - queue_offset[p][queue];
+        if (need > SEGMENT_BYTES - 64) begin
+          void'(send_packet(p, queue, 64 + 1000, 0));
+          need = need - 1000;
+        end
+        void'(send_packet(p, queue, 64 + need, 0));
       end
-      void'(send_packet(p, 2, 64 + need, 0));
+    end
+
+    // One packet short of the limit. Header-only packets and runts of
+    // queue 2 have no payload and must not count.
+    for (int p = 0; p < PORTS; p++) begin
       for (int i = 1; i < MAX_PACKETS_IN_SEGMENT; i++) begin
-        void'(send_packet(p, 2, 65, 0));
+        foreach (limit_queues[k]) begin
+          void'(send_packet(p, limit_queues[k], 65, 0));
+        end
+        if (i % 32 == 0) begin
+          void'(send_packet(p, 2, 64, 0));
+        end
+        if (i % 64 == 16) begin
+          void'(send_packet(p, 2, 1 + i / 8, 0));
+        end
       end
-      other_id[p] = send_packet(p, 7, 2048, 0);
-      limit_id[p] = send_packet(p, 2, 65, 0);
-      void'(send_packet(p, 2, 300, 0));
+    end
+    drain(12000);
+
+    // Read port held by full closes while the memory port is stopped
+    mw_ready_mode    = READY_RANDOM;
+    mw_ready_percent = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 8; q < 12; q++) begin
+        void'(send_packet(p, q, 64 + CHUNK_BYTES - chunk_fill(p, q), 0));
+      end
+      foreach (limit_queues[k]) begin
+        limit_id[p] = send_packet(p, limit_queues[k], 65, 0);
+      end
+      foreach (limit_queues[k]) begin
+        void'(send_packet(p, limit_queues[k], 300, 0));
+      end
+      void'(send_packet(p, 7, 2048, 0));
       void'(send_packet(p, 11, 2100, 0));
       void'(send_packet(p, 12, 1, 0));
       void'(send_packet(p, 13, 20, 1));
       void'(send_packet(p, 14, 40, 0));
     end
+    for (int p = 0; p < PORTS; p++) begin
+      while (!packets[limit_id[p]].complete) begin
+        @(posedge clk_core);
+      end
+    end
+    wait_cycles(60);
+    mw_ready_mode = READY_ALWAYS;
+  endtask
 
-    // Memory port stopped around the partial close
-    while (!packets[other_id[0]].complete) begin
+  // Every queue is flushed alone, then four queues at once. No write ends
+  // short of a chunk while no header waits, and each flush writes one
+  // transfer.
+  task automatic workload_flushes();
+    int meeting_queues [4] = '{1, 4, 9, 14};
+    int ids [PORTS][QUEUES_PER_PORT];
+    int need;
+    int short_before;
+    drain(8000);
+    register_write(REG_FLUSH_DELAY, 32);
+    scheduler_mode = SCHEDULE_HOLD;
+
+    // Open bytes in every queue. No header waits, so nothing is flushed.
+    short_before = writes_short;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+        need = (127 - chunk_fill(p, q) + CHUNK_BYTES) % CHUNK_BYTES;
+        if (need == 0) need = CHUNK_BYTES;
+        ids[p][q] = send_packet(p, q, 64 + need, 0);
+      end
+    end
+    while (!ports_ready_only()) begin
       @(posedge clk_core);
     end
-    mw_ready_mode    = READY_RANDOM;
-    mw_ready_percent = 0;
-    while (!packets[limit_id[0]].complete) begin
+    wait_cycles(300);
+    if (writes_short != short_before) begin
+      fail($sformatf("%0d chunk writes end before byte 127 while no header waits for its payload",
+                     writes_short - short_before));
+    end
+
+    // One queue at a time
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      short_before = writes_short;
+      for (int p = 0; p < PORTS; p++) begin
+        dequeue_explicit[p].push_back(q);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        wait_delivered(ids[p][q], 600);
+      end
+      wait_cycles(40);
+      if (writes_short - short_before != PORTS) begin
+        fail($sformatf("flushes of queue %0d on every port wrote %0d chunks ending before byte 127, expected %0d",
+                       q, writes_short - short_before, PORTS));
+      end
+    end
+
+    // Four flushes meeting on every port
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (meeting_queues[k]) begin
+        ids[p][k] = send_packet(p, meeting_queues[k], 84, 0);
+      end
+    end
+    while (!ports_ready_only()) begin
       @(posedge clk_core);
     end
     wait_cycles(40);
+    short_before = writes_short;
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (meeting_queues[k]) begin
+        dequeue_explicit[p].push_back(meeting_queues[k]);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (meeting_queues[k]) begin
+        wait_delivered(ids[p][k], 800);
+      end
+    end
+    wait_cycles(40);
+    if (writes_short - short_before != 4 * PORTS) begin
+      fail($sformatf("four meeting flushes on every port wrote %0d chunks ending before byte 127, expected %0d",
+                     writes_short - short_before, 4 * PORTS));
+    end
+  endtask
+
+  // Every queue closes a chunk while the memory port is stopped. Each
+  // packet ends on the last byte of its chunk and writes nothing into the
+  // slot after the close, so the close list fills and the writer waits for
+  // room instead of for a row of its own slot.
+  task automatic workload_close_backlog();
+    scheduler_mode   = SCHEDULE_PROMPT;
+    mw_ready_mode    = READY_RANDOM;
+    mw_ready_percent = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+        void'(send_packet(p, q, 64 + CHUNK_BYTES - chunk_fill(p, q), 0));
+      end
+    end
+    wait_cycles(400);
     mw_ready_mode = READY_ALWAYS;
+    drain(8000);
   endtask
 
   task automatic test_workload();
@@ -2466,6 +2590,8 @@ module tm_top_tb;
     figure("writes_per_kcycle", (longint'(writes_start) * 1000) / (cycle - cycle_start));
 
     workload_tail();
+    workload_flushes();
+    workload_close_backlog();
     final_audit();
     figure("header_latency_mean_80", latency_mean(1));
     figure("header_latency_max_80", header_latency_max[1]);
