@@ -29,6 +29,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
 
+# Placement repair otherwise leaves nets of 60 to 90 loads on M2 in the scan
+# enable tree, whose wire resistance alone took the far loads to 353 ps
+# against the library's 320 ps (run I).
+set_max_fanout 24 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 set core [at_mean_arrival clk_core]

@@ -19,7 +19,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 source $::env(PROJECT)/flow/$::env(LEVEL)/clock_tree.tcl
 
-# Port budgets count from the mean clock arrival once the tree stands
+# Port budgets count from the mean clock arrival once the tree stands. The
+# constraints create the clocks again, so they are propagated once more.
+set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 # With two corners loaded, min and max mix the corners, so each is read alone
