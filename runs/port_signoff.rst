@@ -1,0 +1,79 @@
+.. ---------------------------------------------------------------------------
+.. port_signoff.rst : sign-off runs of the routed partition
+.. ---------------------------------------------------------------------------
+
+=======================================
+Sign-off runs of the routed partition
+=======================================
+
+1. Runs
+=======
+
+``signoff run signoff/tm_port.toml`` was run twice on the layout of flow run
+I (RTL of the partition unchanged since the first session). The first run
+(commit ``3b3c260``) failed five checks. The second (commit ``37e2d9c``, with
+``--record``, whose figures stand in ``runs/signoff.csv``) followed the
+constant-output listing of the descriptor's link field and the testbench's
+new flush and close-list stimulus.
+
+2. Verdicts
+===========
+
+The following table gives each check that did not pass in the first run.
+
+=========== ================================ ================================
+Check       First run                        Second run
+=========== ================================ ================================
+structure   fail, link field not listed      pass
+mutants     fail, 24 of 30 over all logic    pass, 29 of 30 and 18 of 20
+electrical  fail, 30 scan-enable pins slew   open (listed), unchanged
+slack       fail, -2.3 ps                    open (listed), unchanged
+record      error, no recorded run           written, 23 figures
+=========== ================================ ================================
+
+The verdict lines of the second run::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 24 s
+  PASS  grid         7 of 7 items passed, 28 s
+  PASS  size         2 of 2 items passed, 53 s
+  PASS  structure    7 of 7 items passed, 55 s
+  PASS  design       14 of 14 items passed, 86 s
+  PASS  crossings    2 of 2 items passed, 131 s
+  PASS  lvs          7 of 7 items passed, 155 s
+  PASS  equiv        6 of 6 items passed, 255 s
+  PASS  parasitics   3 of 3 items passed, 276 s
+  OPEN  electrical   7 of 13 items passed, 277 s
+  OPEN  slack        35 of 36 items passed, 278 s
+  PASS  corners      11 of 11 items passed, 278 s
+  PASS  routing      5 of 5 items passed, 446 s
+  PASS  macros       7 of 7 items passed, 446 s
+  PASS  bench        4 of 4 items passed, 756 s
+  PASS  gatesim      2 of 2 items passed, 843 s
+  PASS  power        3 of 3 items passed, 987 s
+  PASS  ir           2 of 2 items passed, 1071 s
+  PASS  coverage     3 of 3 items passed, 1071 s
+  PASS  exceptions   3 of 3 items passed, 1093 s
+  PASS  constrained  19 of 19 items passed, 1094 s
+  PASS  clocks       10 of 10 items passed, 1096 s
+  PASS  sdc          20 of 20 items passed, 1098 s
+  PASS  rtl          6 of 6 items passed, 1193 s
+  PASS  drc          3 of 3 items passed, 1472 s
+  PASS  mutants      2 of 2 items passed, 1534 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       23 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN tm_port (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, a
+
+3. Open items
+=============
+
+The slew misses come from wire resistance on two scan-enable nets of 87
+and 60 loads on M2 (``port_eco.rst``), and the flow's constraints now limit
+fanout to 24 for the next run. The setup miss of 2.3 ps is the path from
+``rst_n`` to ``ing_ready``, which the partition's 300 ps budget for
+``rst_n`` leaves tight. Neither has been run again yet.

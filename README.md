@@ -18,11 +18,11 @@ with its two packing SRAMs at the west and east edges.
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured so far, with the run that gave it. Function figures come from
-commit `f17e479` (bench, coverage) and the mutant figures of the top from
-the same RTL. The partition's layout figures come from flow run I and its
-sign-off run on commit `3b3c260` (partition RTL unchanged since the first
-session). The top's figures come from flow run T7 on RTL `f17e479`. The SRAM
+measured so far, with the run that gave it. The bench figures come from
+commit `37e2d9c` (RTL `ffc6067`), coverage and the top's mutants from RTL
+`f17e479`. The partition's layout figures come from flow run I (partition
+RTL unchanged since the first session) and its second sign-off run on commit
+`37e2d9c`, recorded in `runs/signoff.csv`. The top's figures come from flow run T7 on RTL `f17e479`. The SRAM
 macros have a typical view only, so every timing figure through them is an
 estimate.
 
@@ -30,11 +30,12 @@ estimate.
 |---|---|---|---|
 | Ingress, one beat per cycle | at least 1,000 beats per 1,000 cycles | 999 (missed) | bench `workload` |
 | 64-byte packets | at least 250 per 1,000 cycles | 250 | bench `minpkt` |
-| Enqueue report latency | at most 16 cycles | 11 | bench `latency` |
+| Enqueue report latency | at most 16 cycles | 12 | bench `latency` |
 | Bench runs | all pass | 10 of 10 (14 of 14 items) | `signoff --only design,bench` |
 | Coverage, lines and branches | 90% | top 99.2% and 97.0%, partition 100% and 99.5% | `signoff --only coverage` |
 | Mutants, top | 26 of 30 all, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants` |
-| Mutants, partition | 26 of 30 all, 14 of 20 control | 24 of 30 (missed), 15 of 20 | partition sign-off, run I |
+| Mutants, partition | 26 of 30 all, 14 of 20 control | 29 of 30, 18 of 20 | partition sign-off, run I, second run |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 25 checks pass, slack and electrical open | partition sign-off, run I, second run |
 | Partition setup, signed off, all modes and corners | 0 ps | -2.3 ps (`rst_n` to `ing_ready`, func SS); every other item passes | partition sign-off, run I |
 | Partition hold, signed off | 0 ps | +3.5 ps (worst over SS and FF) | partition sign-off, run I |
 | Partition DRC and LVS | clean | DRC 3 of 3 and LVS 7 of 7 items pass; router 0 violations | partition sign-off, run I |
@@ -51,9 +52,11 @@ estimate.
 
 ## Status
 
-Not signed off. The partition has been taken through every stage to GDS and
-signed off once with five open items; the top has been placed with its final
-RTL and is being taken through its clock tree and routing.
+Not signed off. The partition has been taken through every stage to GDS,
+and its sign-off run is open on two listed items. The top has been placed
+and given its designed clock tree on RTL `f17e479`, and is being routed.
+RTL `ffc6067` removes the top's remaining timing miss by design and has not
+been laid out yet.
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels, the self-checking testbench with
@@ -65,7 +68,6 @@ and power.
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* Partition mutants: 24 of 30 against 26.
 * Partition slew on two scan-enable nets and 2.3 ps on `rst_n` to
   `ing_ready` (runs/port_eco.rst gives the cause and the next fix).
 * The top misses setup after placement by 277 ps: every one of its worst
