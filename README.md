@@ -19,8 +19,8 @@ with its two packing SRAMs at the west and east edges.
 
 The table gives each target of the specification against the figure
 measured so far, with the run that gave it. The bench figures come from
-commit `37e2d9c` (RTL `ffc6067`) and so do the top's mutants; coverage
-comes from RTL `f17e479`. The partition's layout figures come from flow run I (partition
+commit `37e2d9c` (RTL `ffc6067`), and so do the top's mutants and the
+coverage. The partition's layout figures come from flow run I (partition
 RTL unchanged since the first session) and its second sign-off run on commit
 `37e2d9c`, recorded in `runs/signoff.csv`. The top's figures come from flow run T7 on RTL `f17e479`. The SRAM
 macros have a typical view only, so every timing figure through them is an
@@ -32,7 +32,7 @@ estimate.
 | 64-byte packets | at least 250 per 1,000 cycles | 250 | bench `minpkt` |
 | Enqueue report latency | at most 16 cycles | 12 | bench `latency` |
 | Bench runs | all pass | 10 of 10 (14 of 14 items) | `signoff --only design,bench` |
-| Coverage, lines and branches | 90% | top 99.2% and 97.0%, partition 100% and 99.5% | `signoff --only coverage` |
+| Coverage, lines and branches | 90% | top 99.0% and 96.9%, partition 99.2% and 99.0% | `signoff --only coverage`, commit `38731f3` |
 | Mutants, top | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit `37e2d9c` |
 | Mutants, partition | 26 of 30 all, 14 of 20 control | 29 of 30, 18 of 20 | partition sign-off, run I, second run |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 25 checks pass, slack and electrical open | partition sign-off, run I, second run |
@@ -77,6 +77,13 @@ Open, each with its figure in `signoff/pending` or above:
 * The top's clock tree, routing, GDS and sign-off run, the flat timing and
   clock reports across the hierarchy, and the scan shift simulation on the
   routed netlists.
+
+## RTL freeze
+
+The RTL is frozen at commit `ffc6067` (`rtl/` and `designs/`). Its last
+changes were those that the placed top of run T7 asked for. A later RTL change
+needs a reason from a report, a review or a failing test, given in its
+commit.
 
 ## Layout of the repository
 
