@@ -40,7 +40,8 @@ H     port    latest       routing,     +4.5       0          +6.7         +21.1
 I     port    latest       routed       -2.3       -0.002     -2.3         +0.6      0          0       3,831
 T5    top     c1a1be4      placed       -776.6     -1,298.2   -230.6       +15.0     0          --      12,823
 T6    top     c1a1be4      global, stop --         --         --           --        --         --      --
-T7    top     f17e479      placed       -706.3     -1,686.1   -277.1       +14.2     0          --      13,879
+T7    top     f17e479      global, fail -706.3     -1,686.1   -277.1       +14.2     0          --      13,879
+T8    top     ffc6067      placed       -290.6     -2.2       -26.6        +14.2     0          --      14,431
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -61,4 +62,6 @@ is the first routed partition (``port_route.rst``). Run T5 placed the top
 with the first round of timing fixes against views of the placed partition,
 and run T6 was stopped in global placement once the pin width was found.
 Run T7 placed the top with the second round of fixes and took it on
-through the designed clock tree (``top_second_pass.rst``).
+through the designed clock tree into global routing, which stopped
+(``top_second_pass.rst``); its row gives the placed figures. Run T8 placed
+the top with the pipelined count unit.

@@ -49,10 +49,30 @@ Its worst 40 functional paths all run from a port's request register in
 The four count banks stand one per column on a 540 um die, so no
 single-cycle round trip from a port to a bank and back can close at 1 GHz,
 whatever its depth. Commit ``ffc6067`` replaces the round trip by a
-one-way hop into per-port FIFOs at each bank with credits (run T8).
+one-way hop into per-port FIFOs at each bank with credits. Run T8 placed it
+against the same partition views.
 
-3. Clock tree of run T7
-=======================
+====================================== =============
+Figure (run T8)                        Value
+====================================== =============
+Functional WNS (ps)                    -26.6
+Functional paths failing               hdr0 slice to its pins
+All paths WNS (ps), ``scan_en`` first  -290.6
+Standard cells                         95,979
+Flip-flops                             18,825
+Cell area (um2)                        14,431
+SLVT share                             0.4%
+Global route overflow (estimate)       0
+====================================== =============
+
+The count unit left the list of failing paths. The worst functional paths
+of run T8 run from the flip-flops of port 0's header slice to their pins,
+7 to 8 cells deep, 27 ps short of the 450 ps budget outside. The placer
+put the slice between its pins on the east edge and the header unit in the
+west column.
+
+3. Clock tree and global routing of run T7
+==========================================
 
 The designed tree took 26 minutes with its repair. Its own log gives the
 balancing target at SS as 544.6 ps, the partitions at 553.5 ps (199.7 ps of
@@ -62,6 +82,20 @@ it inside the partition, from its views), the top's core sinks at 549.1 ps,
 regenerated clocks propagated, so its repair (3,406 hold buffers) and its
 timing report saw ideal generated clocks. The fix is in the stage script;
 global routing of run T7 reads the constraints with the tree built.
+
+Global routing of run T7 did not finish. The router ran all 50 extra
+iterations to remove overflow, about 1.5 minutes each, dropped the
+double-spacing rule of one clock root net, and then stopped::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_core_top27962
+  [ERROR GRT-0183] Net clknet_0_clk_qtr: heap underflow during 3D maze routing.
+
+The global routing stage now takes the tree's non-default rules off before
+it routes. Where the overflow lies was not read, since the router wrote no
+congestion report before it stopped; the placed estimate (report stage,
+layer adjustment 0.25) had shown none. The 3,406 hold buffers of the clock
+tree stage, inserted against ideal generated clocks, came after that
+estimate.
 
 4. Not checked
 ==============
