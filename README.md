@@ -12,8 +12,12 @@ to the scheduler, and frees memory segments by reference count.
 
 ![routed partition](doc/tm_port_routed.png)
 
+![placed tile](doc/tm_top_placed.png)
+
 The routed partition of flow run I (M2 blue, M3 green, M4 orange, M5 red),
-with its two packing SRAMs at the west and east edges.
+with its two packing SRAMs at the west and east edges, and the placed tile
+of flow run T8 with the four partitions of run I on the south edge,
+coloured by unit.
 
 ## Targets and results
 
@@ -22,7 +26,7 @@ measured so far, with the run that gave it. The bench figures come from
 commit `37e2d9c` (RTL `ffc6067`), and so do the top's mutants and the
 coverage. The partition's layout figures come from flow run I (partition
 RTL unchanged since the first session) and its second sign-off run on commit
-`37e2d9c`, recorded in `runs/signoff.csv`. The top's figures come from flow run T7 on RTL `f17e479`. The SRAM
+`37e2d9c`, recorded in `runs/signoff.csv`. The top's placed figures come from flow run T8 on RTL `ffc6067` and its clock tree from run T7 on RTL `f17e479`. The SRAM
 macros have a typical view only, so every timing figure through them is an
 estimate.
 
@@ -43,20 +47,21 @@ estimate.
 | Partition clock insertion and skew | at most 590 ps in the tile, 100 ps skew | 183 to 224 ps, 41 ps skew (SS, routed) | run I |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% (2.4 mV) | partition sign-off, run I |
 | Partition power (workload activity, typical) | none | 27.1 mW | partition sign-off, run I |
-| Top setup at SS, placed | 0 ps | -277 ps (count unit's port-to-bank round trip) | flow run T7 |
+| Top setup at SS, placed, within 5% of the period | at least -50 ps | -26.6 ps functional (port 0's header slice to its pins); -277 ps before the count unit was pipelined | flow runs T8, T7 |
+| Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree at SS (placed, test placement) | 590 ps, 100 ps skew | clk_core 489 to 585 ps, skew 97 ps; clk_half skew 84 ps; crossings 57 ps | clock tree script on an earlier top |
 | Partition utilisation | 54% | 54.2% | flow run I |
-| SLVT share | at most 25% | 0.0% partition, 0.2% top | flow runs I, T7 |
+| SLVT share | at most 25% | 0.0% partition, 0.4% top | flow runs I, T8 |
 | Partition cells | 21,000 planned (42,000 in the limits) | 27,818 placed, 25,671 logic at synthesis | first synthesis record |
 | Top's own cells | 18,000 planned, synthesis at most 54,000 | about 64,000 logic cells at synthesis (over) | first synthesis record |
 
 ## Status
 
 Not signed off. The partition has been taken through every stage to GDS,
-and its sign-off run is open on two listed items. The top has been placed
-and given its designed clock tree on RTL `f17e479`, and is being routed.
-RTL `ffc6067` removes the top's remaining timing miss by design and has not
-been laid out yet.
+and its sign-off run is open on two listed items. The top is placed within
+the 5% bar on the frozen RTL (run T8, -26.6 ps), and its first full pass
+(run T7, on the RTL before) reached the designed clock tree and stopped in
+global routing.
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels, the self-checking testbench with
@@ -70,13 +75,15 @@ Open, each with its figure in `signoff/pending` or above:
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
 * Partition slew on two scan-enable nets and 2.3 ps on `rst_n` to
   `ing_ready` (runs/port_eco.rst gives the cause and the next fix).
-* The top misses setup after placement by 277 ps: every one of its worst
-  paths is the count unit's round trip from a port's request register to
-  the bank arbitration and back, of which about 600 ps is wire across the
-  die. The top's own logic is over the size bar at synthesis.
-* The top's clock tree, routing, GDS and sign-off run, the flat timing and
-  clock reports across the hierarchy, and the scan shift simulation on the
-  routed netlists.
+* The top's routing: run T7 stopped in global routing after 50 overflow
+  iterations on a clock net's non-default rule (GRT-0183), now taken off
+  before routing; the frozen RTL (run T8) has not yet been taken past
+  placement. No GDS, sign-off run, flat timing, flat clock report or scan
+  shift simulation of the top exists yet.
+* The top's clock tree on the test placement meets 590 ps and 100 ps skew
+  with placement parasitics; the 50 ps working target at the core-to-half
+  crossings is missed (57 ps).
+* The top's own logic is over the size bar at synthesis.
 
 ## RTL freeze
 
