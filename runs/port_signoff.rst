@@ -77,3 +77,13 @@ and 60 loads on M2 (``port_eco.rst``), and the flow's constraints now limit
 fanout to 24 for the next run. The setup miss of 2.3 ps is the path from
 ``rst_n`` to ``ing_ready``, which the partition's 300 ps budget for
 ``rst_n`` leaves tight. Neither has been run again yet.
+
+4. Own checks on the routed partition
+=====================================
+
+On sign-off's netlist of the routed partition (``layout/final.v`` of the
+second run), the project's scan shift simulation passed: five chains of 931,
+931, 931, 931 and 928 flip-flops shift a pattern through all 4,652 scan
+flip-flops in 4,780 cycles (four chains invert, as ``SDFHx1`` has only
+``QN``). The SLVT share is 30 of 28,802 cells (0.1%). The flat timing and
+clock reports need the top's routed netlist and were not run.
