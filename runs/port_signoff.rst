@@ -87,3 +87,19 @@ second run), the project's scan shift simulation passed: five chains of 931,
 flip-flops in 4,780 cycles (four chains invert, as ``SDFHx1`` has only
 ``QN``). The SLVT share is 30 of 28,802 cells (0.1%). The flat timing and
 clock reports need the top's routed netlist and were not run.
+
+5. Run J
+========
+
+Flow run J built the partition again from commit ``7e8d16d``, with a fanout
+limit of 24 in the flow constraints and the clocks propagated after the
+tree. Its sign-off run (commit ``19f9599`` with the two partition rows taken
+off the pending list, ``--record``) passed every check that applies::
+
+  SIGNOFF PASS tm_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup slack +9.8 ps and hold slack +2.7 ps over both modes and
+all corners, worst slew 287 ps, clock latency 204 ps, clock skew 14 ps,
+clock slew 27 ps, IR drop 0.34%, power 26.5 mW at typical, mutants 28 of 30
+and 18 of 20, 25,748 logic cells, cell area 3,898 um2. They stand in
+``runs/signoff.csv``.

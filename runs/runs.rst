@@ -42,6 +42,7 @@ T5    top     c1a1be4      placed       -776.6     -1,298.2   -230.6       +15.0
 T6    top     c1a1be4      global, stop --         --         --           --        --         --      --
 T7    top     f17e479      global, fail -706.3     -1,686.1   -277.1       +14.2     0          --      13,879
 T8    top     ffc6067      placed       -290.6     -2.2       -26.6        +14.2     0          --      14,431
+J     port    latest       routed       +9.8       0          +9.8         +2.9      0          0       3,898
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -58,7 +59,9 @@ top and the fences for the top's edge units (runs T2 and T3, whose global
 placement diverged). Run G stopped in detailed routing at the packing SRAMs,
 whose pins lay between the M4 tracks (``port_sram_tracks.rst``), and run H
 at the partition's pins, which were two wires wide (``pin_width.rst``). Run I
-is the first routed partition (``port_route.rst``). Run T5 placed the top
+is the first routed partition (``port_route.rst``), and run J routed it again
+with a fanout limit of 24 in the flow constraints and the clocks propagated
+after the tree (``port_signoff.rst``). Run T5 placed the top
 with the first round of timing fixes against views of the placed partition,
 and run T6 was stopped in global placement once the pin width was found.
 Run T7 placed the top with the second round of fixes and took it on

@@ -14,7 +14,7 @@ to the scheduler, and frees memory segments by reference count.
 
 ![placed tile](doc/tm_top_placed.png)
 
-The routed partition of flow run I (M2 blue, M3 green, M4 orange, M5 red),
+The routed partition of flow run J (M2 blue, M3 green, M4 orange, M5 red),
 with its two packing SRAMs at the west and east edges, and the placed tile
 of flow run T8 with the four partitions of run I on the south edge,
 coloured by unit.
@@ -24,9 +24,9 @@ coloured by unit.
 The table gives each target of the specification against the figure
 measured so far, with the run that gave it. The bench figures come from
 commit `37e2d9c` (RTL `ffc6067`), and so do the top's mutants and the
-coverage. The partition's layout figures come from flow run I (partition
-RTL unchanged since the first session) and its second sign-off run on commit
-`37e2d9c`, recorded in `runs/signoff.csv`. The top's placed figures come from flow run T8 on RTL `ffc6067` and its clock tree from run T7 on RTL `f17e479`. The SRAM
+coverage. The partition's layout figures come from flow run J (commit
+`7e8d16d`; partition RTL unchanged since the first session) and its sign-off
+run on commit `19f9599`, recorded in `runs/signoff.csv`. The top's placed figures come from flow run T8 on RTL `ffc6067` and its clock tree from run T7 on RTL `f17e479`. The SRAM
 macros have a typical view only, so every timing figure through them is an
 estimate.
 
@@ -38,15 +38,14 @@ estimate.
 | Bench runs | all pass | 10 of 10 (14 of 14 items) | `signoff --only design,bench` |
 | Coverage, lines and branches | 90% | top 99.0% and 96.9%, partition 99.2% and 99.0% | `signoff --only coverage`, commit `38731f3` |
 | Mutants, top | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit `37e2d9c` |
-| Mutants, partition | 26 of 30 all, 14 of 20 control | 29 of 30, 18 of 20 | partition sign-off, run I, second run |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 25 checks pass, slack and electrical open | partition sign-off, run I, second run |
-| Partition setup, signed off, all modes and corners | 0 ps | -2.3 ps (`rst_n` to `ing_ready`, func SS); every other item passes | partition sign-off, run I |
-| Partition hold, signed off | 0 ps | +3.5 ps (worst over SS and FF) | partition sign-off, run I |
-| Partition DRC and LVS | clean | DRC 3 of 3 and LVS 7 of 7 items pass; router 0 violations | partition sign-off, run I |
-| Partition slew | library limit 320 ps | 30 scan-enable pins up to 353 ps (missed) | partition sign-off, run I |
-| Partition clock insertion and skew | at most 590 ps in the tile, 100 ps skew | 183 to 224 ps, 41 ps skew (SS, routed) | run I |
-| Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% (2.4 mV) | partition sign-off, run I |
-| Partition power (workload activity, typical) | none | 27.1 mW | partition sign-off, run I |
+| Mutants, partition | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | partition sign-off, run J |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks | partition sign-off, run J |
+| Partition setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup +9.8 ps, hold +2.7 ps | partition sign-off, run J |
+| Partition DRC and LVS | clean | DRC and LVS pass; router 0 violations | partition sign-off, run J |
+| Partition slew | library limit 320 ps | worst 287 ps | partition sign-off, run J |
+| Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204 ps, 14 ps skew | partition sign-off, run J |
+| Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
+| Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -26.6 ps functional (port 0's header slice to its pins); -277 ps before the count unit was pipelined | flow runs T8, T7 |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree at SS (placed, test placement) | 590 ps, 100 ps skew | clk_core 489 to 585 ps, skew 97 ps; clk_half skew 84 ps; crossings 57 ps | clock tree script on an earlier top |
@@ -57,8 +56,8 @@ estimate.
 
 ## Status
 
-Not signed off. The partition has been taken through every stage to GDS,
-and its sign-off run is open on two listed items. The top is placed within
+The tile is not signed off. The partition (`tm_port`) is signed off: flow
+run J took it to GDS and its sign-off run gave `SIGNOFF PASS`. The top is placed within
 the 5% bar on the frozen RTL (run T8, -26.6 ps), and its first full pass
 (run T7, on the RTL before) reached the designed clock tree and stopped in
 global routing.
@@ -66,15 +65,13 @@ global routing.
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels, the self-checking testbench with
 90% coverage at both levels, the top's mutant bar, the constraints of both
-levels and modes, the partition routed clean with its GDS, and its sign-off
-checks of LVS, equivalence, crossings, clocks, gate-level simulation, IR drop
-and power.
+levels and modes, the partition signed off with its GDS, the top placed
+within 5% of the period, the RTL freeze, and CI (30 minutes in a fresh
+clone of commit `19f9599`).
 
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* Partition slew on two scan-enable nets and 2.3 ps on `rst_n` to
-  `ing_ready` (runs/port_eco.rst gives the cause and the next fix).
 * The top's routing: run T7 stopped in global routing after 50 overflow
   iterations on a clock net's non-default rule (GRT-0183), now taken off
   before routing; the frozen RTL (run T8) has not yet been taken past
