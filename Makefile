@@ -26,8 +26,8 @@ tm_port_SCAN_CHAINS  = clk_core:0-4
 tm_top_RTL     = $(shell $(PYTHON) flow/scripts/rtl_files.py designs/tm_top.json tm_top)
 tm_top_SDC     = $(PROJECT)/constraints/tm_top_flow.sdc
 tm_top_MACROS  = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
-tm_top_BLOCKS  = $(BUILD)/tm_port/abstract
-tm_top_VIEWS   = $(BUILD)/tm_port/abstract/tm_port.lef $(BUILD)/tm_port/abstract/tm_port_SS.lib
+tm_top_BLOCKS  = $(BUILD)/tm_port/views
+tm_top_VIEWS   = $(BUILD)/tm_port/views/tm_port.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/tm_port/views/tm_port_$(corner).lib)
 tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
@@ -50,7 +50,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 tm_port_LEFS = $(foreach macro,$(tm_port_MACROS),$(KIT)/lef/$(macro).lef)
 tm_port_GDS  =
-tm_top_LEFS  = $(foreach macro,$(tm_top_MACROS),$(KIT)/lef/$(macro).lef) $(BUILD)/tm_port/abstract/tm_port.lef
+tm_top_LEFS  = $(foreach macro,$(tm_top_MACROS),$(KIT)/lef/$(macro).lef) $(BUILD)/tm_port/views/tm_port.lef
 tm_top_GDS   = $(BUILD)/tm_port/final/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -105,7 +105,7 @@ $(eval $(call stage,$(1),macros,$(BUILD)/$(1)/pnr/2_1_floorplan.odb,$(BUILD)/$(1
 $(eval $(call stage,$(1),pdn,$(BUILD)/$(1)/pnr/2_2_macros.odb,$(BUILD)/$(1)/pnr/2_3_pdn.odb,flow/$(1)/pdn.tcl))
 $(eval $(call stage,$(1),taps,$(BUILD)/$(1)/pnr/2_3_pdn.odb,$(BUILD)/$(1)/pnr/2_4_taps.odb,flow/scripts/taps.tcl))
 $(eval $(call stage,$(1),scan,$(BUILD)/$(1)/pnr/2_4_taps.odb,$(BUILD)/$(1)/pnr/2_5_scan.odb,flow/scripts/scan_swap.py))
-$(eval $(call stage,$(1),gpl,$(BUILD)/$(1)/pnr/2_5_scan.odb,$(BUILD)/$(1)/pnr/3_1_gpl.odb,flow/scripts/global_place.tcl,flow/scripts/scan_stitch.tcl flow/scripts/placing.tcl,"$($(1)_UNTIMED)"))
+$(eval $(call stage,$(1),gpl,$(BUILD)/$(1)/pnr/2_5_scan.odb,$(BUILD)/$(1)/pnr/3_1_gpl.odb,flow/scripts/global_place.tcl,flow/scripts/scan_stitch.tcl flow/scripts/placing.tcl $(wildcard flow/$(1)/global_place.tcl),"$($(1)_UNTIMED)"))
 $(eval $(call stage,$(1),dpl,$(BUILD)/$(1)/pnr/3_1_gpl.odb,$(BUILD)/$(1)/pnr/3_2_place.odb,flow/scripts/detail_place.tcl,flow/scripts/placing.tcl))
 $(eval $(call stage,$(1),report,$(BUILD)/$(1)/pnr/3_2_place.odb,$(BUILD)/$(1)/reports/timing.rpt,flow/scripts/report.tcl,flow/scripts/reporting.tcl))
 $(eval $(call stage,$(1),cts,$(BUILD)/$(1)/pnr/3_2_place.odb,$(BUILD)/$(1)/pnr/4_cts.odb,flow/scripts/clock_tree.tcl,flow/$(1)/clock_tree.tcl flow/scripts/placing.tcl flow/scripts/reporting.tcl,,$(ROUTE_ENV)))
@@ -135,10 +135,10 @@ $(eval $(call level,tm_top))
 # loaded every view gets the slow clock-to-output. The views are written from
 # an SDC without a driving cell, which would count into every arc.
 #
-# Two sets: the top's flow reads the views of the partition after its clock
-# tree (abstract/), so that the top starts while the partition routes, and
-# the top's sign-off reads the views of the routed partition with extracted
-# parasitics (views/).
+# The top reads the views of the routed partition with extracted parasitics,
+# in its flow and at sign-off. Views of the partition after its clock tree
+# gave a clock latency above the routed partition's, and a top balanced to
+# them would miss hold on the final views.
 # $(1) folder, $(2) database, $(3) settings
 define partition_views
 $(BUILD)/tm_port/stamps/$(1).hash: FORCE
@@ -161,10 +161,8 @@ $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/tm_port/$(1)/tm_port_$(corner).lib
 	test -e $$@
 endef
 
-$(eval $(call partition_views,abstract,$(BUILD)/tm_port/pnr/4_cts.odb,CLOCK_TREE_BUILT=1))
 $(eval $(call partition_views,views,$(BUILD)/tm_port/final/6_final.odb,CLOCK_TREE_BUILT=1 ROUTED=1))
 
-tm_port-abstract: $(BUILD)/tm_port/abstract/tm_port.lef
 tm_port-views: $(BUILD)/tm_port/views/tm_port.lef
 
 # ----------------------------------------------------------------------------

@@ -35,6 +35,12 @@ puts [format "global placement: cells fill %.1f%% of the free area, target densi
 
 global_placement -timing_driven -routability_driven -density $density
 
+# A level may move groups of cells before the chains are stitched by location
+set level_step $::env(PROJECT)/flow/$::env(LEVEL)/global_place.tcl
+if {[file exists $level_step]} {
+  source $level_step
+}
+
 # Chains by location, then supplies for the repair buffers that the
 # timing-driven passes kept and for the chain output gates
 source $::env(PROJECT)/flow/scripts/scan_stitch.tcl

@@ -12,14 +12,6 @@ set_global_routing_layer_adjustment $::env(LAYERS) 0.25
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-# The tree builder gives its root nets a double-spacing rule. On the top the
-# router dropped it for congestion and then stopped with a heap underflow on
-# another clock net (GRT-0183, run T7), so the rule is taken off first.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
 pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 

@@ -573,3 +573,20 @@ if {[lift_early_leaves 20.0]} {
 }
 
 set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Non-default rules
+# ============================================================================
+
+# The tree builder gives its root nets a double-spacing rule. In run T7 the
+# global router dropped it for congestion on one root net and then stopped
+# with a heap underflow on another clock net (GRT-0183), so the top's trees
+# are routed with the default rule.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "clock_tree: non-default rule taken off $cleared nets"

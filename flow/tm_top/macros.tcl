@@ -163,14 +163,29 @@ foreach pattern {rel_valid0 rel_segment0* rel_valid1 rel_segment1* rel_ready rel
 }
 spread_pins $releases north [expr {$middle + 102.0}] [expr {$middle + 122.0}]
 
-# Header outputs and scheduler lanes on the east edge, port 0 to the south
-set east {}
+# East edge, north of the partitions only, so that no route to it runs down
+# the partition's side. The scheduler lanes (clk_qtr, 1.6 ns in and 2.0 ns
+# out) take its south part. The header outputs (450 ps outside) take its
+# north end, three M4 tracks apart, port 0 northmost, beside the free rows
+# north of the east column's SRAMs where their slices stand
+# (flow/tm_top/global_place.tcl).
+set lanes {}
 for {set port 0} {$port < 4} {incr port} {
-  lappend east {*}[port_names "hdr${port}_*"] {*}[port_names "sch_enq${port}_*"] \
-    {*}[port_names "sch_deq${port}_*"]
+  lappend lanes {*}[port_names "sch_enq${port}_*"] {*}[port_names "sch_deq${port}_*"]
 }
-lappend east sch_phase
-spread_pins $east east [expr {$core_ly + 2.0}] [expr {$core_uy - 2.0}]
+lappend lanes sch_phase
+set headers_out {}
+for {set port 3} {$port >= 0} {incr port -1} {
+  lappend headers_out {*}[port_names "hdr${port}_*"]
+}
+set east_lo    [expr {$core_ly + $part_height + 10.0}]
+set east_hi    [expr {$core_uy - 2.0}]
+set headers_lo [expr {$east_hi - 0.144 * [llength $headers_out]}]
+if {$headers_lo < $east_lo + 0.144 * [llength $lanes]} {
+  error "east edge pins do not fit north of the partitions"
+}
+spread_pins $lanes east $east_lo [expr {$headers_lo - 1.0}]
+spread_pins $headers_out east $headers_lo $east_hi
 
 # Register port, second clock, resets and test on the west edge
 set west {}
