@@ -166,12 +166,24 @@ The clock generator is not fenced. Its three clock gates were placed within
 pipelines, scheduler lanes and register block are placed freely too (a fence
 along the east edge made global placement diverge).
 
+The header slices (``g_hdr_slice``) are the exception. Global placement
+put port 0's slice halfway between its header unit in the west column and
+its pins (run T8), and its paths to the pins, with seven or eight
+repeaters, missed by up to 26.6 ps. A step after global placement
+(``flow/tm_top/global_place.tcl``) removes the repeater chains behind the
+header outputs and moves each port's slice (its registers, the gates in
+front of their data pins and the gates that its ready input feeds) into the
+free rows north of the east column's SRAMs, port 0 at the east end. The
+chains are stitched after the move, and detailed placement legalises it.
+
 7. Top pins
 ===========
 
 Each ingress pin of the tile stands directly under the partition pin that it
 feeds. The other pins are spread evenly over their ranges in bit order, on M5
-on the north and south edges and on M4 on the east and west edges.
+on the north and south edges and on M4 on the east and west edges. No pin
+stands beside a partition on the east edge, so that no route to it runs down
+the partition's side.
 
 The following table gives the tile's pin groups.
 
@@ -182,7 +194,10 @@ South      under each partition               ``ing<p>_*``
 South      middle of channel 1 to 2           ``clk_core``
 North      middle 200 um                      ``mw_*``
 North      102 to 122 um east of the middle   ``rel_*``
-East       core height, port 0 to the south   ``hdr<p>_*``, ``sch_*``
+East       north of the partitions, south     ``sch_*``
+           part
+East       north end, three M4 tracks apart,  ``hdr<p>_*``
+           port 0 northmost
 West       core height                        ``reg_*``, ``clk_reg``, resets,
                                               ``test_mode``, ``scan_*``
 ========== ================================== =================================

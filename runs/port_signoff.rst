@@ -103,3 +103,20 @@ all corners, worst slew 287 ps, clock latency 204 ps, clock skew 14 ps,
 clock slew 27 ps, IR drop 0.34%, power 26.5 mW at typical, mutants 28 of 30
 and 18 of 20, 25,748 logic cells, cell area 3,898 um2. They stand in
 ``runs/signoff.csv``.
+
+6. Run J rebuilt
+================
+
+Commit ``c3463dd`` gave the global placement script a hook for a level's
+own step (the top moves its header slices there) and gave the global
+routing script back the text that routed run J, which changed the content
+stamps of the partition's stages from global placement on. The partition
+was rebuilt from its scan database in a fresh clone at 8 threads. Every
+database from global placement to detailed routing, the final DEF and
+netlist, the LEF and the three Liberty views came out byte for byte equal
+to run J's; the SPEF and the GDS differ only in their date stamps. The
+sign-off run on that commit (6 jobs) gave::
+
+  SIGNOFF PASS tm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with the same figures as run J (setup +9.8 ps, hold +2.7 ps).
