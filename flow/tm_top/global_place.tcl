@@ -132,21 +132,11 @@ if {$band_hi - $band_lo < 20.0} {
   error [format "header slice: band north of the SRAMs is only %.1f um tall" [expr {$band_hi - $band_lo}]]
 }
 
-# The timing-driven passes left repeater chains on the paths from the slice
-# registers to their pins, sized for the distance that the move takes away.
-# Their buffers are removed (the inverters carry polarity and stay).
-set chain_buffers {}
-for {set port 0} {$port < 4} {incr port} {
-  foreach inst [slice_cells $port] {
-    if {[is_repeater $inst] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend chain_buffers [$inst getName]
-    }
-  }
-}
-if {[llength $chain_buffers]} {
-  remove_buffers {*}$chain_buffers
-}
-puts "header slice: [llength $chain_buffers] buffers removed from the paths to the pins"
+# The repeater chains that the timing-driven passes left on the paths from
+# the slice registers to their pins move with the slice, and timing repair
+# may remove them later. They are not removed here: remove_buffers, run in
+# the session of global placement with a list of 1,223 chain buffers,
+# removed all 22,878 buffers of the block (run U).
 
 set pitch_x 1.62
 set pitch_y 0.54
