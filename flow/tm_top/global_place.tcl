@@ -61,54 +61,101 @@ proc input_net {inst} {
   return "NULL"
 }
 
-# The slice of one port: its named registers, the registers that drive the
-# header outputs with the repeaters between, the gates in front of those
-# registers' data pins, and the gates that the ready input feeds.
+# Gates reached from a net through combinational cells, forward to their
+# loads or backward to their drivers, up to a depth; registers, macros and
+# ports end the walk.
+proc is_gate {inst} {
+  return [expr {![is_register $inst] && ![[$inst getMaster] isBlock]}]
+}
+
+proc walk {nets direction depth} {
+  set found [dict create]
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $found [$inst getName]] || ![is_gate $inst]} {
+          continue
+        }
+        if {$direction eq "forward" && [$iterm isInputSignal]} {
+          dict set found [$inst getName] $inst
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
+          dict set found [$inst getName] $inst
+          foreach in [$inst getITerms] {
+            if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+              lappend next [$in getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# The slice of one port: its named registers and the registers that drive
+# the header outputs, the repeaters between those and the pins, and the
+# slice's own logic: every gate that lies both behind the ready input or a
+# slice register's output and in front of a slice register's data pin. The
+# beat coming in from the header unit stops at the slice's multiplexers, so
+# its own logic stays in the header unit.
 proc slice_cells {port} {
   set block [ord::get_db_block]
-  set cells [dict create]
+  set registers [dict create]
   foreach inst [$block getInsts] {
-    if {[string match "g_hdr_slice\\\[$port\\\].*" [plain_name $inst]]} {
-      dict set cells [$inst getName] $inst
+    if {[string match "g_hdr_slice\\\[$port\\\].*" [plain_name $inst]] && [is_register $inst]} {
+      dict set registers [$inst getName] $inst
     }
   }
+  set chains [dict create]
   foreach bterm [$block getBTerms] {
     if {![string match "hdr${port}_*" [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
       continue
     }
     set inst [driver_of [$bterm getNet]]
     while {$inst ne "" && [is_repeater $inst]} {
-      dict set cells [$inst getName] $inst
+      dict set chains [$inst getName] $inst
       set net [input_net $inst]
       set inst [expr {$net eq "NULL" ? "" : [driver_of $net]}]
     }
     # Outputs that synthesis tied to a constant have no register
     if {$inst ne "" && [is_register $inst]} {
-      dict set cells [$inst getName] $inst
+      dict set registers [$inst getName] $inst
     } else {
       incr ::slice_unregistered
-    }
-  }
-  foreach inst [dict values $cells] {
-    if {![is_register $inst]} {
-      continue
-    }
-    set data [$inst findITerm D]
-    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
-      set gate [driver_of [$data getNet]]
-      if {$gate ne "" && ![is_register $gate] && ![[$gate getMaster] isBlock]} {
-        dict set cells [$gate getName] $gate
-      }
     }
   }
   set ready [$block findBTerm hdr${port}_ready]
   if {$ready eq "NULL"} {
     error "header slice: no pin hdr${port}_ready"
   }
-  foreach iterm [[$ready getNet] getITerms] {
-    set gate [$iterm getInst]
-    if {[$iterm isInputSignal] && ![is_register $gate] && ![[$gate getMaster] isBlock]} {
-      dict set cells [$gate getName] $gate
+  set sources [list [$ready getNet]]
+  set data {}
+  foreach inst [dict values $registers] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend sources [$iterm getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        lappend data [$iterm getNet]
+      }
+    }
+  }
+  set ahead  [walk $data backward 16]
+  set behind [walk $sources forward 16]
+  set cells [dict merge $registers $chains]
+  dict for {name inst} $ahead {
+    if {[dict exists $behind $name]} {
+      dict set cells $name $inst
     }
   }
   return [dict values $cells]
@@ -116,8 +163,8 @@ proc slice_cells {port} {
 
 # The free rows nearest the header pins lie north of the east column's SRAMs.
 # The four slices fill a band there along the east core edge, port 0 at the
-# east end, each cell on a grid of twice the cell area so that legalisation
-# moves them little.
+# east end, each cell on a grid of 1.08 by 0.54 um, about three times the
+# mean cell area, so that legalisation moves them little.
 set macro_top [$slice_core yMin]
 foreach inst [$slice_block getInsts] {
   set box [$inst getBBox]
@@ -138,7 +185,7 @@ if {$band_hi - $band_lo < 20.0} {
 # the session of global placement with a list of 1,223 chain buffers,
 # removed all 22,878 buffers of the block (run U).
 
-set pitch_x 1.62
+set pitch_x 1.08
 set pitch_y 0.54
 set per_column [expr {int(($band_hi - $band_lo) / $pitch_y)}]
 set column 0
