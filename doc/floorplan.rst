@@ -166,18 +166,11 @@ The clock generator is not fenced. Its three clock gates were placed within
 pipelines, scheduler lanes and register block are placed freely too (a fence
 along the east edge made global placement diverge).
 
-The header slices (``g_hdr_slice``) are the exception. Global placement
-put port 0's slice halfway between its header unit in the west column and
-its pins (run T8), and its paths to the pins, with seven or eight
-repeaters, missed by up to 26.6 ps. A step after global placement
-(``flow/tm_top/global_place.tcl``) moves each port's slice into the free
-rows north of the east column's SRAMs, port 0 at the east end: its
-registers, the repeater chains behind the header outputs, and every gate
-that lies both behind the ready input or a slice register and in front of a
-slice register's data pin. The beat from the header unit enters at the
-slice's multiplexers, so the hop from the header unit is one register to
-register wire. The
-chains are stitched after the move, and detailed placement legalises it.
+The header slices (``g_hdr_slice``) are placed freely as well. A step that
+moved them next to their pins after global placement (runs U and U3,
+``runs/top_full_pass.rst``) made the paths through them worse: the
+slice's valid gate and its take enable, which comes from the header unit in
+the west column and fans out to every skid register, then crossed the die.
 
 7. Top pins
 ===========

@@ -1,0 +1,86 @@
+.. ---------------------------------------------------------------------------
+.. top_full_pass.rst : the top on the frozen RTL, from floorplan to sign-off
+.. ---------------------------------------------------------------------------
+
+=========================================
+The top on the frozen RTL, full pass
+=========================================
+
+1. Global routing of run T7 again
+=================================
+
+Run T7 stopped in global routing (``top_second_pass.rst``). Its clock tree
+database was routed again globally in a separate session, with the tree's
+non-default rules taken off first and the same layers (M2 to M7, clocks on
+M4 and M5, adjustment 0.25), at 4 threads. It finished in 2 minutes 46
+seconds without overflow::
+
+  Total         16407380       2863989           17.46%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1849628 um
+
+So the double-spacing rules on the clock root nets caused the overflow and
+the heap underflow. The top's clock tree script now takes them off as its
+last step, and the shared global routing script is again the one that
+routed the partition in run J.
+
+2. Header slices beside their pins
+==================================
+
+Run T8's worst functional paths ran from port 0's header slice to its pins
+(-26.6 ps): the placer had left the slice halfway between the header unit
+in the west column and the pins on the east edge, a quarter of which stood
+beside partition 3. Two changes followed (commit ``c3463dd``):
+
+* The east pins stand north of the partitions only: the scheduler lanes in
+  the south part, the header outputs at the north end, three M4 tracks
+  apart, port 0 northmost.
+* A top step after global placement (``flow/tm_top/global_place.tcl``)
+  moves each port's slice into the free rows north of the east column's
+  SRAMs, so that the hop from the header unit, register to register, takes
+  the long wire and the paths to and from the pins stay short.
+
+Run U placed the top with the first version of that step. It removed the
+repeater chains behind the header outputs with ``remove_buffers`` and a
+list of 1,223 instances, in the session of global placement; OpenROAD
+removed every buffer of the block instead::
+
+  [INFO RSZ-0026] Removed 22878 buffers.
+  header slice: 1223 buffers removed from the paths to the pins
+
+Detailed placement's repair then started from -3,111 ps on 17,440
+endpoints (run T8: -369 ps on 2,929) and stopped at -616 ps. Its worst
+functional paths ran from ``hdr0_ready`` to port 0's slice registers
+(-515 ps): the step had moved only the gate in front of each register's
+data pin, and the slice's first multiplexer level, ten repeaters away,
+stayed in the middle of the die. Run U was stopped after placement.
+
+The step now keeps the chains and moves them with the slice, and it moves
+the slice's whole logic: every gate that lies both behind the ready input
+or a slice register's output and in front of a slice register's data pin
+(commit ``261df41``, run U3). Run U4 places the same netlist with the new
+pins and without the step, as the comparison.
+
+Runs U3 and U4 share the global placement up to the step. Detailed
+placement's repair reached these functional figures (placement parasitics,
+ideal clocks; ``scan_en`` paths, timed at 1 GHz in the flow constraints and
+held constant in both sign-off modes, left out):
+
+======================================= ============= =============
+Worst functional paths (ps)             U3, moved     U4, not moved
+======================================= ============= =============
+Worst                                   -409.7        -29.9
+Header valid of port 0 to its pin       -409.7        met
+Core reset to port 0's skid registers   -118.7        met
+Count bank 3 to the allocator           --            -29.9
+Header slice of port 1 to its pins      --            -22.4
+======================================= ============= =============
+
+In run U3 the gate that joins the slice's valid with its reset copy drives
+the pin and no data pin, so the step left it in the middle of the die
+(-409.7 ps); and the header unit's valid, gated by the core reset, now
+crossed the die before it fanned out to the 170 skid registers of each port
+(-118.7 ps). Both come from the arrangement, not from the step's reach: the
+slice's control inputs come from the west and its outputs leave to the
+east. Run U3 was stopped in its clock tree stage, the step was taken out
+(commit after ``261df41``), and run U4 goes on. Its east pins stand north
+of the partitions as above.
