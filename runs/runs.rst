@@ -43,6 +43,11 @@ T6    top     c1a1be4      global, stop --         --         --           --   
 T7    top     f17e479      global, fail -706.3     -1,686.1   -277.1       +14.2     0          --      13,879
 T8    top     ffc6067      placed       -290.6     -2.2       -26.6        +14.2     0          --      14,431
 J     port    latest       routed       +9.8       0          +9.8         +2.9      0          0       3,898
+U     top     ffc6067      placed,      -621.9     --         -515.3       --        --         --      --
+                           stopped
+U3    top     ffc6067      placed,      -887.5     --         -409.7       --        --         --      --
+                           stopped
+U4    top     ffc6067      placed       -304.4     -786.5     -29.9        +14.2     0          --      14,626
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -67,4 +72,10 @@ and run T6 was stopped in global placement once the pin width was found.
 Run T7 placed the top with the second round of fixes and took it on
 through the designed clock tree into global routing, which stopped
 (``top_second_pass.rst``); its row gives the placed figures. Run T8 placed
-the top with the pipelined count unit.
+the top with the pipelined count unit. Runs U, U3 and U4 placed the frozen
+RTL against the views of the routed partition (run J), with the east pins
+north of the partitions; U and U3 moved the header slices next to their
+pins after global placement, and U4 did not (``top_full_pass.rst``). From
+run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
+flow constraints only, whose buffer tree from global placement is a chain
+of up to 58 buffers.
