@@ -72,11 +72,15 @@ clone of commit `19f9599`).
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* The top's routing: run T7 stopped in global routing after 50 overflow
-  iterations on a clock net's non-default rule (GRT-0183), now taken off
-  before routing; the frozen RTL (run T8) has not yet been taken past
-  placement. No GDS, sign-off run, flat timing, flat clock report or scan
-  shift simulation of the top exists yet.
+* The top's routing: run T7 stopped in global routing on the clock tree's
+  non-default rules; its database routed globally without overflow in under
+  3 minutes once they were taken off, as the top's tree script now does.
+  Run U4 takes the frozen RTL from floorplan on (placed functional WNS
+  -29.9 ps with ideal clocks, 0 overflow in the placed estimate); its
+  routing, GDS, sign-off run, flat timing, flat clock report and the top's
+  scan shift simulation are not done yet. Moving the header slices next to
+  their pins made the top's placed timing worse (runs U and U3,
+  `runs/top_full_pass.rst`).
 * The top's clock tree on the test placement meets 590 ps and 100 ps skew
   with placement parasitics; the 50 ps working target at the core-to-half
   crossings is missed (57 ps).
