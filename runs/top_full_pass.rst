@@ -84,3 +84,42 @@ slice's control inputs come from the west and its outputs leave to the
 east. Run U3 was stopped in its clock tree stage, the step was taken out
 (commit after ``261df41``), and run U4 goes on. Its east pins stand north
 of the partitions as above.
+
+3. Clock tree of run U4
+=======================
+
+The designed tree (``flow/tm_top/clock_tree.tcl``) read the partition's
+insertion delay from the routed partition's slow view (148.7 ps), held the
+26 SRAM clock pins off the tree, moved 43 early sink clusters to leaf depth
+and balanced the groups to a target of 528.2 ps at SS with placement
+parasitics. Its own group means after balancing, before repair::
+
+  partitions   clk_core   537.6 ps   (148.7 ps of it inside the partition)
+  core         clk_core   525.0 ps
+  half         clk_half   546.0 ps
+  qtr          clk_qtr    535.0 ps
+  merge gates  clk_half   522.6 to 542.8 ps
+  SRAMs        clk_core   527.7 to 554.4 ps
+
+It then took the non-default rule off 94 clock nets. Repair after the tree,
+with SS and FF loaded together, propagated clocks and the budgets counted
+from the mean arrival, brought setup to -203.9 ps (``scan_en``; 5,692
+endpoints) and inserted 10,846 hold buffers for 5,925 endpoints, most of
+them scan inputs (``SI``) at FF. The stage's report after legalisation:
+setup -206.3 ps, functional -83.7 ps, hold -22.5 ps.
+
+Two causes of the hold buffers are known and not separated: chains
+stitched by location cross between the ``clk_core`` and ``clk_half``
+branches, and with both corners in one session a divided clock takes the
+slow corner's latency up to its clock gate at the fast corner too, so that
+the flow repairs hold misses that a single-corner analysis (as in
+sign-off) does not see. The sign-off run of the top is the judge.
+
+4. Global routing of run U4
+===========================
+
+Global routing finished in 1 minute 16 seconds without overflow (M2 24.2%,
+M3 25.6%, M4 21.6%, M5 9.3%, M6 11.3%, M7 5.8%; 1.81 m of wire). Repair on
+global-route parasitics then found 10,315 setup endpoints (-533 ps, nearly
+all ``scan_en``; functional paths are a small share) and 2,520 hold
+endpoints (-37.8 ps).

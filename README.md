@@ -16,7 +16,7 @@ to the scheduler, and frees memory segments by reference count.
 
 The routed partition of flow run J (M2 blue, M3 green, M4 orange, M5 red),
 with its two packing SRAMs at the west and east edges, and the placed tile
-of flow run T8 with the four partitions of run I on the south edge,
+of flow run U4 with the four partitions of run J on the south edge,
 coloured by unit.
 
 ## Targets and results
