@@ -24,7 +24,7 @@ CHECKS_SOURCE ?= signoff
 
 ifeq ($(CHECKS_SOURCE),signoff)
 checks_netlist        = $(BUILD)/signoff/$(1)/layout/final.v
-checks_spef           = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter SS,$(2)),slow,fast).spef
+checks_spef           = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 CHECKS_LEVEL_REPORTS  = tm_port=$(BUILD)/signoff/tm_port/report.json tm_top=$(BUILD)/signoff/tm_top/report.json
 CHECKS_TREE_BUILT     = 1
 else

@@ -20,6 +20,11 @@ foreach library $::env(BLOCK_LIBS) {
 read_db $::env(INPUT)
 source $kit/setRC.tcl
 
+# The flow builds and judges its clock trees with clock wires on M5 (19
+# ohm/um); the platform's setting (51 ohm/um) would add about 100 ps to a
+# top-level tree in these estimates.
+set_wire_rc -clock -layer M5
+
 # Physical cells carry no function and are left out of the netlist
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)
 

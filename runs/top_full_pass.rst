@@ -123,3 +123,48 @@ M3 25.6%, M4 21.6%, M5 9.3%, M6 11.3%, M7 5.8%; 1.81 m of wire). Repair on
 global-route parasitics then found 10,315 setup endpoints (-533 ps, nearly
 all ``scan_en``; functional paths are a small share) and 2,520 hold
 endpoints (-37.8 ps).
+
+5. Flat clock report before routing
+===================================
+
+The project's clock report (``checks/clock_report.tcl``) was run flat at SS
+on the top's clock tree database of run U4 (netlist and placement-estimated
+parasitics, clock wires on M5 as in the flow) with the routed partition's
+sign-off netlist and extracted SS parasitics in all four copies. The
+figures are estimates for the top and carry the 5% late derate::
+
+  clock        sinks      min      max     skew    limit  result
+  clk_core     31283    545.3    691.0    145.7      590  fail
+  clk_half      5993    459.4    569.4    110.0      700  fail
+  clk_qtr        101    481.0    525.5     44.6      700  pass
+  clk_reg         81     86.0     95.5      9.4        -  pass
+  clk_core  clk_half     5018       202.4      100  fail
+  clk_core  clk_qtr       120       112.7      100  fail
+  clk_half  clk_core     3587      -173.2      100  fail
+  clk_qtr   clk_core       51      -119.3      100  fail
+
+The latest ``clk_core`` sinks are the partitions' flip-flops. One path::
+
+  clk_core (in)                                  47.8
+  u_clkgen/u_gate_core/u_icg/GCLK               103.2
+  clk_partition_root, nine clk_delay BUFx8      369.6
+  clk_partition_west_repeater, _west            471.9   partition clock pin
+  u_port1/clkbuf_regs_0_clk_core                544.3   72 ps from the pin
+  u_port1/... leaf, flip-flop clock pin         713.9
+
+Inside the partition the clock takes 242 ps from its pin to the
+flip-flops, where the partition's slow Liberty view, which the tree script
+balances to, gives 148.7 ps (its own sign-off, with a driving cell on the
+clock port, gives 204 ps). The balancing therefore put nine delay buffers
+ahead of the partitions that the flat analysis does not want, and the
+partitions' flip-flops come about 145 ps after the top's. The cure is in
+the tree script: balance the partitions to their latency in place (pin to
+flip-flop, about 240 ps here) rather than to the view's clock-tree-path
+figure, which removes about six of the nine delay buffers. It was found
+after run U4's tree was built and is not in run U4.
+
+The checks' estimate now puts clock wires on M5 (``checks/level_views.tcl``),
+as the flow does; with the platform's 51 ohm/um it read the top's own
+sinks up to 724 ps. The checks also read the parasitics under the names
+that sign-off writes (``SS.spef``, ``FF.spef``), where they looked for
+``slow.spef`` and ``fast.spef`` and would have stopped on a missing file.
