@@ -157,7 +157,12 @@ flip-flops, where the partition's slow Liberty view, which the tree script
 balances to, gives 148.7 ps (its own sign-off, with a driving cell on the
 clock port, gives 204 ps). The balancing therefore put nine delay buffers
 ahead of the partitions that the flat analysis does not want, and the
-partitions' flip-flops come about 145 ps after the top's. The cure is in
+partitions' flip-flops come about 145 ps after the top's. The partition's own
+routed netlist and SS parasitics, timed alone in OpenSTA without derates,
+give 163.6 to 203.7 ps from its clock port with an ideal input edge and
+176.2 to 217.6 ps with a 48 ps one (the slew that the top's trunk gives at
+the pin), so the view's figure falls short by 15 to 70 ps before the top's
+wire to the partition's first buffer is counted. The cure is in
 the tree script: balance the partitions to their latency in place (pin to
 flip-flop, about 240 ps here) rather than to the view's clock-tree-path
 figure, which removes about six of the nine delay buffers. It was found
