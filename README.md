@@ -26,9 +26,12 @@ measured so far, with the run that gave it. The bench figures come from
 commit `37e2d9c` (RTL `ffc6067`), and so do the top's mutants and the
 coverage. The partition's layout figures come from flow run J (commit
 `7e8d16d`; partition RTL unchanged since the first session) and its sign-off
-run on commit `19f9599`, recorded in `runs/signoff.csv`. The top's placed figures come from flow run T8 on RTL `ffc6067` and its clock tree from run T7 on RTL `f17e479`. The SRAM
-macros have a typical view only, so every timing figure through them is an
-estimate.
+run on commit `19f9599`, recorded in `runs/signoff.csv`; run J was rebuilt
+byte for byte from commit `c3463dd`, whose sign-off run passed again with
+the same figures. The top's figures come from flow run U4 (RTL `ffc6067`,
+flow of commit `0b79d13`) and the flat clock estimate on it from commit
+`5f9d38e`. The SRAM macros have a typical view only, so every timing figure
+through them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,44 +49,52 @@ estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204 ps, 14 ps skew | partition sign-off, run J |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Top setup at SS, placed, within 5% of the period | at least -50 ps | -26.6 ps functional (port 0's header slice to its pins); -277 ps before the count unit was pipelined | flow runs T8, T7 |
+| Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks | flow run U4 |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
-| Top clock tree at SS (placed, test placement) | 590 ps, 100 ps skew | clk_core 489 to 585 ps, skew 97 ps; clk_half skew 84 ps; crossings 57 ps | clock tree script on an earlier top |
+| Top clock tree at SS, flat across the hierarchy (top estimated after its tree, partitions routed) | 590 ps, 100 ps skew, crossings 100 ps | clk_core 545 to 691 ps, skew 145.7 ps (fail); clk_half skew 110.0 ps (fail); clk_qtr 44.6 ps; core to half 202 ps (fail) | `checks/clock_report.tcl` on run U4 |
 | Partition utilisation | 54% | 54.2% | flow run I |
-| SLVT share | at most 25% | 0.0% partition, 0.4% top | flow runs I, T8 |
+| SLVT share | at most 25% | 0.1% partition, 0.2% top (placed) | partition sign-off run J, flow run U4 |
 | Partition cells | 21,000 planned (42,000 in the limits) | 27,818 placed, 25,671 logic at synthesis | first synthesis record |
 | Top's own cells | 18,000 planned, synthesis at most 54,000 | about 64,000 logic cells at synthesis (over) | first synthesis record |
 
 ## Status
 
 The tile is not signed off. The partition (`tm_port`) is signed off: flow
-run J took it to GDS and its sign-off run gave `SIGNOFF PASS`. The top is placed within
-the 5% bar on the frozen RTL (run T8, -26.6 ps), and its first full pass
-(run T7, on the RTL before) reached the designed clock tree and stopped in
-global routing.
+run J took it to GDS and its sign-off run gave `SIGNOFF PASS`; rebuilt from
+the current flow (commit `c3463dd`), it came out byte for byte the same and
+passed again. The top (`tm_top`, run U4 on the frozen RTL) is placed within
+the 5% bar (-29.9 ps functional), has its designed clock tree, and routes
+globally without overflow. Repair on global-route parasitics had not
+finished at these figures (its hold pass, on 2,520 endpoints, ran for over
+an hour on one thread), so the top has no detailed routing, GDS or sign-off
+run yet.
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels, the self-checking testbench with
 90% coverage at both levels, the top's mutant bar, the constraints of both
-levels and modes, the partition signed off with its GDS, the top placed
-within 5% of the period, the RTL freeze, and CI (30 minutes in a fresh
+levels and modes, the partition signed off with its GDS (and rebuilt
+identically), the top placed within 5% of the period, the top's global
+routing without overflow, the RTL freeze, and CI (30 minutes in a fresh
 clone of commit `19f9599`).
 
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* The top's routing: run T7 stopped in global routing on the clock tree's
-  non-default rules; its database routed globally without overflow in under
-  3 minutes once they were taken off, as the top's tree script now does.
-  Run U4 takes the frozen RTL from floorplan on (placed functional WNS
-  -29.9 ps with ideal clocks, 0 overflow in the placed estimate); its
-  routing, GDS, sign-off run, flat timing, flat clock report and the top's
-  scan shift simulation are not done yet. Moving the header slices next to
-  their pins made the top's placed timing worse (runs U and U3,
-  `runs/top_full_pass.rst`).
-* The top's clock tree on the test placement meets 590 ps and 100 ps skew
-  with placement parasitics; the 50 ps working target at the core-to-half
-  crossings is missed (57 ps).
+* The top's detailed routing, GDS and sign-off run, and with them the
+  flat timing, the flat clock report on the routed layout, the top's scan
+  shift simulation and its IR drop.
+* The top's clock tree: flat across the hierarchy (top estimated after its
+  tree, partitions routed) the partitions' flip-flops come about 145 ps
+  after the top's (clk_core skew 145.7 ps, core-to-half arrivals 202 ps,
+  both over 100 ps). The tree script balances the partitions to the
+  latency in their Liberty view (148.7 ps), while in place their clock
+  takes about 240 ps from pin to flip-flop (`runs/top_full_pass.rst`). The
+  script is not yet changed.
+* Weaknesses seen in run U4: repair after the tree inserted 10,846 hold
+  buffers, mostly on scan inputs at FF, part of which may answer hold
+  misses that only the two-corner session sees; and the `scan_en` tree
+  from global placement is a chain of up to 58 buffers (timed at 1 GHz in
+  the flow constraints only, held constant in both sign-off modes).
 * The top's own logic is over the size bar at synthesis.
 
 ## RTL freeze
