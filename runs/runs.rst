@@ -47,7 +47,8 @@ U     top     ffc6067      placed,      -621.9     --         -515.3       --   
                            stopped
 U3    top     ffc6067      placed,      -887.5     --         -409.7       --        --         --      --
                            stopped
-U4    top     ffc6067      placed       -304.4     -786.5     -29.9        +14.2     0          --      14,626
+U4    top     ffc6067      global,      -304.4     -786.5     -29.9        +14.2     0          --      14,626
+                           repair
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -75,7 +76,11 @@ through the designed clock tree into global routing, which stopped
 the top with the pipelined count unit. Runs U, U3 and U4 placed the frozen
 RTL against the views of the routed partition (run J), with the east pins
 north of the partitions; U and U3 moved the header slices next to their
-pins after global placement, and U4 did not (``top_full_pass.rst``). From
+pins after global placement, and U4 did not (``top_full_pass.rst``). Run U4's row gives its placed
+figures; it went on through its clock tree (setup -206.3 ps, functional
+-83.7 ps, hold -22.5 ps after 10,846 hold buffers) and global routing
+without overflow, and its repair on global-route parasitics had not
+finished at the last record. From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.
