@@ -173,3 +173,11 @@ as the flow does; with the platform's 51 ohm/um it read the top's own
 sinks up to 724 ps. The checks also read the parasitics under the names
 that sign-off writes (``SS.spef``, ``FF.spef``), where they looked for
 ``slow.spef`` and ``fast.spef`` and would have stopped on a missing file.
+
+After its repair (1,387 more hold buffers, over an hour on one thread),
+incremental global routing and antenna repair (0 violations), the global
+routing stage's report read setup -286.8 ps (``scan_en``), functional
+-78.3 ps and hold -30.7 ps, with both corners loaded. By the flow's own
+rule, detailed routing should wait for timing nearly met; with the clock
+tree to be rebalanced first (section 5), run U4's detailed routing was
+started only to learn its run time at the top and was not finished.
