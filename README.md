@@ -49,7 +49,7 @@ through them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204 ps, 14 ps skew | partition sign-off, run J |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks | flow run U4 |
+| Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks, -78.3 ps after repair at global routing | flow run U4 |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree at SS, flat across the hierarchy (top estimated after its tree, partitions routed) | 590 ps, 100 ps skew, crossings 100 ps | clk_core 545 to 691 ps, skew 145.7 ps (fail); clk_half skew 110.0 ps (fail); clk_qtr 44.6 ps; core to half 202 ps (fail) | `checks/clock_report.tcl` on run U4 |
 | Partition utilisation | 54% | 54.2% | flow run I |
