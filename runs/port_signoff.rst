@@ -10,7 +10,7 @@ Sign-off runs of the routed partition
 =======
 
 ``signoff run signoff/tm_port.toml`` was run twice on the layout of flow run
-I (RTL of the partition unchanged since its first synthesis). The first run
+I (RTL of the partition unchanged since commit ``2e61f96``). The first run
 (commit ``3b3c260``) failed five checks. The second (commit ``37e2d9c``, with
 ``--record``, whose figures stand in ``runs/signoff.csv``) followed the
 constant-output listing of the descriptor's link field and the testbench's

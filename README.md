@@ -25,7 +25,7 @@ The table gives each target of the specification against the figure
 measured so far, with the run that gave it. The bench figures come from
 commit `37e2d9c` (RTL `ffc6067`), and so do the top's mutants and the
 coverage. The partition's layout figures come from flow run J (commit
-`7e8d16d`; partition RTL unchanged since its first synthesis) and its sign-off
+`7e8d16d`; partition RTL unchanged since commit `2e61f96`) and its sign-off
 run on commit `19f9599`, recorded in `runs/signoff.csv`; run J was rebuilt
 byte for byte from commit `c3463dd`, whose sign-off run passed again with
 the same figures. The top's figures come from flow run U4 (RTL `ffc6067`,
