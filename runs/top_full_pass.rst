@@ -181,3 +181,20 @@ routing stage's report read setup -286.8 ps (``scan_en``), functional
 rule, detailed routing should wait for timing nearly met; with the clock
 tree to be rebalanced first (section 5), run U4's detailed routing was
 started only to learn its run time at the top and was not finished.
+
+6. Scan shift on run U4's tree netlist
+======================================
+
+The project's scan shift simulation (``checks/scan_shift.py``) was started
+on the top's netlist after its clock tree (run U4) with the routed
+partition's netlist in the four copies. Verilator refused the top's
+netlist before simulating::
+
+  %Error: build/checks/4_cts/tm_top.v:131659:20: Unsupported in C: Instance has the same name as variable: 'clk_delay27515'
+
+``insert_buffer`` appends one number to both the buffer's and the net's
+name, and the tree script gave several kinds of buffer the name of their
+net (``clk_delay``, ``clk_leaf_delay``, ``clk_tap``, ``clk_sram``,
+``clk_level``, the partition trunk). The script's buffer names now end in
+``_buf``; the next tree will show whether the simulation then runs. No
+chain of the top has been flushed yet.

@@ -11,6 +11,11 @@ set delay_cell BUFx8_ASAP7_75t_L
 # types, so the buffers at the roots of its trees are BUFx10.
 set tap_cell   BUFx10_ASAP7_75t_L
 
+# insert_buffer appends one number to the buffer's and the net's names, so
+# a buffer named like its net gives an instance and a wire of one name, which
+# Verilator refuses in the scan shift simulation (run U4). Buffer names end
+# in _buf.
+
 # ============================================================================
 # Queries
 # ============================================================================
@@ -237,10 +242,10 @@ set partition_net [output_net $partition_root]
 foreach side {west east} pins [list [lrange $ordered 0 1] [lrange $ordered 2 3]] {
   set x [set ${side}_x]
   set pair [insert_buffer -buffer_cell $trunk_cell -net $partition_net -load_pins $pins \
-    -location [list $x $trunk_y] -buffer_name clk_partition_$side -net_name clk_partition_$side]
+    -location [list $x $trunk_y] -buffer_name clk_partition_${side}_buf -net_name clk_partition_$side]
   insert_buffer -buffer_cell $trunk_cell -net $partition_net -load_pins [input_pin $pair] \
     -location [list [expr {($centre_x + $x) / 2.0}] $trunk_y] \
-    -buffer_name clk_partition_${side}_repeater -net_name clk_partition_${side}_repeater
+    -buffer_name clk_partition_${side}_repeater_buf -net_name clk_partition_${side}_repeater
 }
 
 # ============================================================================
@@ -283,7 +288,7 @@ set gates_root [insert_buffer -buffer_cell $tap_cell -net $half_net -load_pins $
 set taps [list $core_root $half_root $gates_root]
 proc tap_behind {gate} {
   set tap [insert_buffer -buffer_cell $::tap_cell -net [output_net $gate] \
-    -location [cell_location $gate] -buffer_name clk_tap -net_name clk_tap]
+    -location [cell_location $gate] -buffer_name clk_tap_buf -net_name clk_tap]
   lappend ::taps $tap
   return $tap
 }
@@ -375,7 +380,7 @@ proc level_sinks {net tree_mean} {
     set count [llength $sinks]
     insert_buffer -buffer_cell $::delay_cell -net $net -load_pins $sinks \
       -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-      -buffer_name clk_level -net_name clk_level
+      -buffer_name clk_level_buf -net_name clk_level
     incr added
   }
   foreach child $below {
@@ -432,7 +437,7 @@ foreach sram [lsort [array names by_sram]] {
   # The pins are on the macro's left edge, so the buffer stands just outside it
   lassign $here x y
   set buffer [insert_buffer -buffer_cell $trunk_cell -net $parent -load_pins $pins \
-    -location [list [expr {$x - 3.0}] $y] -buffer_name clk_sram -net_name clk_sram]
+    -location [list [expr {$x - 3.0}] $y] -buffer_name clk_sram_buf -net_name clk_sram]
   lappend groups [list $sram clk_core [output_net $buffer] 0.0]
   lappend followers $sram
 }
@@ -491,7 +496,7 @@ for {set round 0} {$round < 20} {incr round} {
       }
       for {set step 0} {$step < $count} {incr step} {
         insert_buffer -buffer_cell $delay_cell -net $root -location [cell_location $driver] \
-          -buffer_name clk_delay -net_name clk_delay
+          -buffer_name clk_delay_buf -net_name clk_delay
       }
       incr delayed
     }
@@ -559,7 +564,7 @@ proc lift_early_leaves {limit} {
       for {set step 0} {$step < $count} {incr step} {
         set net [get_nets -of_objects [lindex $sinks 0]]
         insert_buffer -buffer_cell $::delay_cell -net $net -load_pins $sinks \
-          -location [cell_location $leaf] -buffer_name clk_leaf_delay -net_name clk_leaf_delay
+          -location [cell_location $leaf] -buffer_name clk_leaf_delay_buf -net_name clk_leaf_delay
       }
       incr lifted
     }

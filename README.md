@@ -82,7 +82,9 @@ Open, each with its figure in `signoff/pending` or above:
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
 * The top's detailed routing, GDS and sign-off run, and with them the
   flat timing, the flat clock report on the routed layout, the top's scan
-  shift simulation and its IR drop.
+  shift simulation and its IR drop. On run U4's tree netlist the scan shift
+  simulation did not compile: the tree script named buffers like their
+  nets, which Verilator refuses; the names are changed for the next tree.
 * The top's clock tree: flat across the hierarchy (top estimated after its
   tree, partitions routed) the partitions' flip-flops come about 145 ps
   after the top's (clk_core skew 145.7 ps, core-to-half arrivals 202 ps,
