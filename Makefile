@@ -43,6 +43,13 @@ ABSTRACT_CORNERS = SS TT FF
 # partition worse than the partition alone.
 ROUTE_ENV    = CORNERS="SS FF" CLOCK_LAYERS=M4-M5 HOLD_MARGIN=5
 
+# The top's divided clocks get the slow corner's latency up to their divider
+# at the fast corner when both are loaded, so the top repairs hold in a
+# session for each corner (flow/scripts/hold_repair.tcl).
+tm_port_ROUTE_ENV =
+tm_top_ROUTE_ENV  = HOLD_CORNERS="FF SS"
+HOLD_SCRIPTS      = flow/scripts/hold_sessions.tcl flow/scripts/hold_repair.tcl
+
 KIT       = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS  = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS   = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -108,8 +115,8 @@ $(eval $(call stage,$(1),scan,$(BUILD)/$(1)/pnr/2_4_taps.odb,$(BUILD)/$(1)/pnr/2
 $(eval $(call stage,$(1),gpl,$(BUILD)/$(1)/pnr/2_5_scan.odb,$(BUILD)/$(1)/pnr/3_1_gpl.odb,flow/scripts/global_place.tcl,flow/scripts/scan_stitch.tcl flow/scripts/placing.tcl $(wildcard flow/$(1)/global_place.tcl),"$($(1)_UNTIMED)"))
 $(eval $(call stage,$(1),dpl,$(BUILD)/$(1)/pnr/3_1_gpl.odb,$(BUILD)/$(1)/pnr/3_2_place.odb,flow/scripts/detail_place.tcl,flow/scripts/placing.tcl))
 $(eval $(call stage,$(1),report,$(BUILD)/$(1)/pnr/3_2_place.odb,$(BUILD)/$(1)/reports/timing.rpt,flow/scripts/report.tcl,flow/scripts/reporting.tcl))
-$(eval $(call stage,$(1),cts,$(BUILD)/$(1)/pnr/3_2_place.odb,$(BUILD)/$(1)/pnr/4_cts.odb,flow/scripts/clock_tree.tcl,flow/$(1)/clock_tree.tcl flow/scripts/placing.tcl flow/scripts/reporting.tcl,,$(ROUTE_ENV)))
-$(eval $(call stage,$(1),grt,$(BUILD)/$(1)/pnr/4_cts.odb,$(BUILD)/$(1)/pnr/5_1_grt.odb,flow/scripts/global_route.tcl,flow/scripts/reporting.tcl,,$(ROUTE_ENV) CLOCK_TREE_BUILT=1))
+$(eval $(call stage,$(1),cts,$(BUILD)/$(1)/pnr/3_2_place.odb,$(BUILD)/$(1)/pnr/4_cts.odb,flow/scripts/clock_tree.tcl,flow/$(1)/clock_tree.tcl flow/scripts/placing.tcl flow/scripts/reporting.tcl $(if $($(1)_ROUTE_ENV),$(HOLD_SCRIPTS)),,$(strip $(ROUTE_ENV) $($(1)_ROUTE_ENV))))
+$(eval $(call stage,$(1),grt,$(BUILD)/$(1)/pnr/4_cts.odb,$(BUILD)/$(1)/pnr/5_1_grt.odb,flow/scripts/global_route.tcl,flow/scripts/reporting.tcl $(if $($(1)_ROUTE_ENV),$(HOLD_SCRIPTS)),,$(strip $(ROUTE_ENV) $($(1)_ROUTE_ENV)) CLOCK_TREE_BUILT=1))
 $(eval $(call stage,$(1),drt,$(BUILD)/$(1)/pnr/5_1_grt.odb,$(BUILD)/$(1)/pnr/5_2_route.odb,flow/scripts/detail_route.tcl,,,$(ROUTE_ENV) CLOCK_TREE_BUILT=1))
 $(eval $(call stage,$(1),final,$(BUILD)/$(1)/pnr/5_2_route.odb,$(BUILD)/$(1)/final/6_final.odb,flow/scripts/final.tcl,flow/scripts/reporting.tcl,,$(ROUTE_ENV) CLOCK_TREE_BUILT=1))
 $(BUILD)/$(1)/final/6_final.gds: $(BUILD)/$(1)/final/6_final.odb $($(1)_GDS)

@@ -35,7 +35,11 @@ foreach view $corners {
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+# With HOLD_CORNERS set, hold is repaired after the database is written,
+# in a session for each corner (hold_sessions.tcl).
+if {![info exists ::env(HOLD_CORNERS)]} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+}
 global_connect
 detailed_placement
 optimize_mirroring
@@ -48,3 +52,8 @@ estimate_parasitics -placement
 report_stage $reports/cts_timing.txt
 
 write_db $::env(OUTPUT)
+
+if {[info exists ::env(HOLD_CORNERS)]} {
+  source $::env(PROJECT)/flow/scripts/hold_sessions.tcl
+  run_hold_sessions placement
+}

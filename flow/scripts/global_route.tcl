@@ -21,7 +21,11 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+# With HOLD_CORNERS set, hold and antennas are repaired after the database
+# is written, in a session for each corner (hold_sessions.tcl).
+if {![info exists ::env(HOLD_CORNERS)]} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
@@ -29,9 +33,11 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $reports/grt_antennas.rpt
+if {![info exists ::env(HOLD_CORNERS)]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  check_antennas -report_file $reports/grt_antennas.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Report
@@ -40,3 +46,8 @@ estimate_parasitics -global_routing
 report_stage $reports/grt_timing.txt
 
 write_db $::env(OUTPUT)
+
+if {[info exists ::env(HOLD_CORNERS)]} {
+  source $::env(PROJECT)/flow/scripts/hold_sessions.tcl
+  run_hold_sessions global
+}

@@ -142,8 +142,20 @@ proc partition_insertion {} {
   error "clock_tree: no partition insertion delay in its views or reports"
 }
 
-lassign [partition_insertion] partition_delay partition_source
-puts [format "clock_tree: partition insertion %.1f ps from the %s" $partition_delay $partition_source]
+lassign [partition_insertion] view_delay view_source
+puts [format "clock_tree: partition insertion %.1f ps in the %s" $view_delay $view_source]
+
+# The view's clock tree path falls short of the partition's latency in
+# place. The routed partition of run J, timed alone at SS in OpenSTA on its
+# extracted parasitics with a 48 ps edge at its clock port (the slew that
+# the top's trunk gives there), clocks its 4,654 flip-flops 192.7 to
+# 207.2 ps after the port, 199.6 ps on average; its view gives 148.7 ps. A
+# top balanced to the view put its partitions' flip-flops after its own in
+# the flat clock report (runs/top_full_pass.rst, section 5). The top is
+# balanced to the measured figure, and the flat clock report after the tree
+# shows whether it holds.
+set partition_delay 199.6
+puts [format "clock_tree: partition insertion %.1f ps as measured in place of the view's" $partition_delay]
 
 # ============================================================================
 # Clock generator at the clock port
