@@ -45,9 +45,11 @@ ROUTE_ENV    = CORNERS="SS FF" CLOCK_LAYERS=M4-M5 HOLD_MARGIN=5
 
 # The top's divided clocks get the slow corner's latency up to their divider
 # at the fast corner when both are loaded, so the top repairs hold in a
-# session for each corner (flow/scripts/hold_repair.tcl).
+# session for each corner (flow/scripts/hold_repair.tcl). Its setup repair
+# after global routing had run 25 minutes on scan_en's paths without
+# finishing (run W), so it is left out there.
 tm_port_ROUTE_ENV =
-tm_top_ROUTE_ENV  = HOLD_CORNERS="FF SS"
+tm_top_ROUTE_ENV  = HOLD_CORNERS="FF SS" GRT_SETUP_REPAIR=0
 HOLD_SCRIPTS      = flow/scripts/hold_sessions.tcl flow/scripts/hold_repair.tcl
 
 KIT       = $(FLOW_HOME)/platforms/asap7

@@ -120,3 +120,17 @@ sign-off run on that commit (6 jobs) gave::
   SIGNOFF PASS tm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 with the same figures as run J (setup +9.8 ps, hold +2.7 ps).
+
+7. Run J rebuilt from its placement
+===================================
+
+The clock tree and global routing scripts gained the top's hold sessions
+(commit 9b48e95; the partition does not set ``HOLD_CORNERS`` and runs the
+same commands as before), which changed the content stamps of the
+partition's stages from its clock tree on. The partition was rebuilt from
+its detailed placement in a fresh clone at 8 threads. The database after
+the tree, the final DEF and netlist, the LEF and the three Liberty views
+came out byte for byte equal to run J's. The databases after global
+routing, detailed routing and the final stage differ in their bytes; the
+files that the top and sign-off read from them (DEF, netlist, views) do
+not. No sign-off run was made on this rebuild.

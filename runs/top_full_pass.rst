@@ -198,3 +198,100 @@ net (``clk_delay``, ``clk_leaf_delay``, ``clk_tap``, ``clk_sram``,
 ``clk_level``, the partition trunk). The script's buffer names now end in
 ``_buf``; the next tree will show whether the simulation then runs. No
 chain of the top has been flushed yet.
+
+7. Detailed routing of run U4, stopped
+======================================
+
+Run U4's detailed routing (8 threads) was started from its global routing
+database to learn the router's time and memory at the top. Its first
+iteration reached 90% after 67 minutes with 20,312 violations and 28.8 GB
+of memory::
+
+  Completing 90% with 20312 violations.
+  elapsed time = 01:07:18, memory = 28767.96 (MB).
+
+It was stopped there, because run W (section 8) needed the memory for its
+own stages; the machine has 47 GB. Two detailed routings of the top do not
+fit side by side.
+
+8. Run W: partitions at their measured latency, hold by corner
+==============================================================
+
+Run W started from run U4's detailed placement with two changes (commit
+9b48e95):
+
+- The tree script counted 199.6 ps inside each partition, the routed
+  partition (run J) timed alone in OpenSTA at SS on its extracted
+  parasitics with a 48 ps edge at its clock port (192.7 to 207.2 ps over
+  its 4,654 flip-flops), in place of the view's 148.7 ps.
+- The top's stages after the tree repair hold in a session of one corner
+  each, FF and then SS (``flow/scripts/hold_repair.tcl``). On run U4's tree
+  the scan path from ``u_merge/g_port[0].g_beat[2].data[7]`` to
+  ``u_merge/g_port[1].g_beat[2].data[7]`` (both ``clk_half``) had its
+  capture edge at 359.1 ps at FF with SS and FF loaded and at 313.2 ps with
+  FF alone: with both corners loaded the path to the divider's clock gate
+  took the slow corner's delays (port 47.8 ps, gate 48.8 ps, against 28.2
+  and 22.6 ps).
+
+The tree balanced the partitions to 540.7 ps (seven delay buffers ahead of
+them, two fewer than in run U4); the other groups' means were those of run
+U4. Repair with both corners loaded brought setup to -244.6 ps
+(``scan_en``); functional paths stood at -83.7 ps. The FF session then
+found 6,176 hold endpoints (worst -71.7 ps) and inserted 10,324 buffers,
+the SS session one more. So most of the top's hold buffers after the tree
+answer real misses at FF, not the two-corner effect. Stage figures (flow
+derates, placement parasitics)::
+
+  corner  setup (ps)  functional (ps)  hold (ps)
+  SS      -251.9      -83.7            +5.6
+  FF      +76.5       +128.9           +0.8
+
+The top's scan shift simulation compiled on this tree's netlist (the
+buffers now carry names of their own).
+
+The flat clock report on run W's tree (top: placement estimates with
+clock wires on M5; partition: run J's sign-off netlist and extracted
+parasitics in each copy) read, at SS without derates::
+
+  clock        sinks      min      max     skew    limit  result
+  clk_core     31283    550.6    647.8     97.2      590  fail
+  clk_half      5993    459.6    569.4    109.8      700  fail
+  clk_qtr        101    483.4    528.3     44.9      700  pass
+  clk_reg         81     86.0     95.5      9.4        -  pass
+  clk_core  clk_half     5018       159.1      100  fail
+  clk_core  clk_qtr       120       110.7      100  fail
+  clk_half  clk_core     3587      -128.6      100  fail
+  clk_qtr   clk_core       51      -117.1      100  fail
+
+Over the related-clock paths, the top's own ``clk_core`` flip-flops came at
+577 to 628 ps (594 ps on average), the partitions' at 633 to 648 ps and
+``clk_half``'s at 486 to 569 ps (511 ps on average). Two causes were read
+off the paths:
+
+- The partitions' flip-flops came 226.3 to 241.6 ps (233.6 ps on average)
+  after the output of the trunk buffer that drives their pins, the same in
+  all four copies; 17.8 ps of that is the top's wire to the pins. Timed
+  alone with a 48 ps edge the partition gives 199.6 ps, so the slew and
+  load at the pin in place add about 16 ps and the estimate fell short.
+- The flow constraints start ``clk_core_tree`` at the always-enabled core
+  gate without the latency from the port through the gate. The tree
+  script's arrivals for the ``clk_core`` groups therefore lacked the
+  91.4 ps that the flat report counts from the port to that gate (40.8 ps
+  to the gate's input and 50.6 ps through it on a falling edge), while the
+  divided clocks count theirs. The ``clk_core`` trees were balanced about
+  90 ps early against ``clk_half`` and ``clk_qtr``.
+
+Run U4's flat figures (section 5) carry a fault of the estimate as well:
+its top netlist named 7,174 parasitic nodes of the tree's delay and level
+nets like instances (``clk_delay``, ``clk_leaf_delay``, ``clk_level``),
+and OpenSTA dropped them (``Warning 1652 ... not found``). Run W's netlist
+has no such names and its report no such warning. The partitions' latency
+from their driving buffer read the same in both (233.6 ps).
+
+The tree script now adds the half gate's output arrival (the half gate
+stands beside the core gate on the same trunk wire) to every ``clk_core``
+group, and counts 226.6 ps inside each partition: 233.6 ps less the 17.8 ps
+wire, with the flow's 5% late derate that the tree script's arrivals
+carry. Run X builds that tree. Balancing all groups to the latest one
+will not by itself bring ``clk_core`` under its 590 ps limit: the top's
+own ``clk_core`` flip-flops already reach 628 ps with the present trunk.

@@ -20,7 +20,12 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0
+# GRT_SETUP_REPAIR=0 leaves setup to the stage before: at the top nearly all
+# of the violating endpoints are scan_en's, which the flow constraints time
+# at the functional clock and sign-off does not.
+if {![info exists ::env(GRT_SETUP_REPAIR)] || $::env(GRT_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin 0
+}
 # With HOLD_CORNERS set, hold and antennas are repaired after the database
 # is written, in a session for each corner (hold_sessions.tcl).
 if {![info exists ::env(HOLD_CORNERS)]} {
