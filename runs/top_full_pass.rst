@@ -246,8 +246,15 @@ derates, placement parasitics)::
   SS      -251.9      -83.7            +5.6
   FF      +76.5       +128.9           +0.8
 
-The top's scan shift simulation compiled on this tree's netlist (the
-buffers now carry names of their own).
+The top's scan shift simulation (``checks/scan_shift.py``) ran on this
+tree's netlist with the routed partition's netlist in the four copies (the
+tree's buffers now carry names of their own)::
+
+  scan_shift: tm_top, 37382 scan flip-flops, 40 chains, 37510 shift cycles
+  scan_shift: PASS, every chain shifts and together they hold all 37382 scan flip-flops
+
+The 40 chains are the partitions' five each (928 to 931 flip-flops), the
+top's ``clk_reg`` chain (79) and its 19 ``clk_core`` chains (983 and 984).
 
 The flat clock report on run W's tree (top: placement estimates with
 clock wires on M5; partition: run J's sign-off netlist and extracted

@@ -146,15 +146,17 @@ lassign [partition_insertion] view_delay view_source
 puts [format "clock_tree: partition insertion %.1f ps in the %s" $view_delay $view_source]
 
 # The view's clock tree path falls short of the partition's latency in
-# place. The routed partition of run J, timed alone at SS in OpenSTA on its
-# extracted parasitics with a 48 ps edge at its clock port (the slew that
-# the top's trunk gives there), clocks its 4,654 flip-flops 192.7 to
-# 207.2 ps after the port, 199.6 ps on average; its view gives 148.7 ps. A
-# top balanced to the view put its partitions' flip-flops after its own in
-# the flat clock report (runs/top_full_pass.rst, section 5). The top is
-# balanced to the measured figure, and the flat clock report after the tree
-# shows whether it holds.
-set partition_delay 199.6
+# place. In the flat clock report of run W's tree (the routed partition of
+# run J with its extracted parasitics in each copy, SS, without derates) the
+# partitions' 4,654 flip-flops each came 226.3 to 241.6 ps after the output
+# of the trunk buffer that drives their pins, 233.6 ps on average; the
+# wire from that buffer to the pins takes 17.8 ps here. The remaining
+# 215.8 ps, with the flow's 5% late derate that this session's arrivals
+# carry, gives 226.6 ps; the view gives 148.7 ps. Run U4 balanced to the
+# view and run W to 199.6 ps (the partition timed alone with a 48 ps edge),
+# and both put the partitions' flip-flops after the top's. The flat clock
+# report after the tree shows whether this holds.
+set partition_delay 226.6
 puts [format "clock_tree: partition insertion %.1f ps as measured in place of the view's" $partition_delay]
 
 # ============================================================================
@@ -470,12 +472,24 @@ proc group_mean {group} {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
   }
+  if {$clock eq "clk_core"} {
+    set offset [expr {$offset + $::core_source}]
+  }
   return [expr {$total / $count + $offset}]
 }
 
+# The clk_core trees hang behind the always-enabled core gate, where the
+# flow constraints start clk_core_tree without the latency from the port
+# through the gate (about 90 ps). The divided clocks count it, so the
+# clk_core groups were balanced that much early: in the flat clock report
+# of run W's tree the top's clk_core flip-flops came about 85 ps after
+# clk_half's. The half gate stands beside the core gate on the same trunk
+# wire, and its output's arrival stands in for the missing latency.
 proc measure_groups {} {
   estimate_parasitics -placement
   sta::find_timing_cmd 1
+  set ::core_source [get_property [get_pins -of_objects $::half_gate -filter "direction == output"] arrival_max_rise]
+  puts [format "clock_tree: clk_core source latency %.1f ps from the half gate" $::core_source]
   foreach group $::groups {
     set ::mean([lindex $group 0]) [group_mean $group]
   }
