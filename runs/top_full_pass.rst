@@ -302,3 +302,73 @@ wire, with the flow's 5% late derate that the tree script's arrivals
 carry. Run X builds that tree. Balancing all groups to the latest one
 will not by itself bring ``clk_core`` under its 590 ps limit: the top's
 own ``clk_core`` flip-flops already reach 628 ps with the present trunk.
+
+9. Run W's global routing
+=========================
+
+Run W's global routing (commit 8e23a54: no setup repair at this stage,
+hold by corner) finished without overflow, as run U4's did::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             2808727        673577           23.98%             0 /  0 /  0
+  M3             3514762        898445           25.56%             0 /  0 /  0
+  M4             2685330        578827           21.56%             0 /  0 /  0
+  M5             2722714        252566            9.28%             0 /  0 /  0
+  M6             2230239        251262           11.27%             0 /  0 /  0
+  M7             2439745        140733            5.77%             0 /  0 /  0
+  Total         16401517       2795410           17.04%             0 /  0 /  0
+
+1.81 m of wire. The FF session found 1,934 hold endpoints on global-route
+parasitics (worst -34.7 ps) and inserted 2,370 buffers; the SS session
+one. Antenna repair found no violation. Stage figures::
+
+  corner  setup (ps)  functional (ps)  hold (ps)
+  SS      -638.5      -78.3            +8.9
+  FF      -273.6      +140.2           -0.0
+
+All of the negative setup at both corners is ``scan_en``'s. A first
+attempt at this stage with setup repair was stopped after 25 minutes in
+that repair, which was working through 9,745 endpoints from -615.6 ps.
+
+10. Run X: the corrected tree
+=============================
+
+Run X built the tree of commit 9486b29 from the same detailed placement.
+The tree script read 96.3 ps from the port to the half gate's output and
+added it to every ``clk_core`` group; the balancing target rose from
+528.2 to 546.2 ps (the top's own ``clk_core`` group), and the partitions
+came to 544.4 ps. Flat clock report (placement estimates for the top, the
+routed partition in each copy, no derates)::
+
+  SS     clock        sinks      min      max     skew    limit  result
+         clk_core     31283    479.5    560.6     81.1      590  pass
+         clk_half      5993    477.7    595.0    117.4      700  fail
+         clk_qtr        101    506.2    551.4     45.2      700  pass
+         clk_reg         81     86.0     95.5      9.4        -  pass
+         worst related-clock difference 82.7 ps (clk_half to clk_core), pass
+
+  FF     clk_core     31283    285.6    341.2     55.6      590  pass
+         clk_half      5993    277.7    368.7     91.1      700  pass
+         clk_qtr        101    300.9    336.6     35.7      700  pass
+         worst related-clock difference 64.0 ps, pass
+
+The late end of ``clk_half`` is the merge unit's spare lines. Their clock
+reaches the leaf through a ``BUFx16f`` named ``wire27437`` (36.4 ps), a
+long-wire buffer that repair put on the tree's net after the tree script
+had balanced it, and then a leaf of 20 flip-flops at 74.1 ps::
+
+  u_merge/u_gate_spare/u_icg/GCLK                  238.1
+  u_merge/u_gate_spare/clk_delay_buf27516/Y        296.0
+  clkbuf_3_3__f_u_merge/spare_clock/Y              483.9
+  wire27437/Y (BUFx16f_ASAP7_75t_SL)               520.2
+  clkbuf_leaf_0_u_merge/spare_clock/Y              594.3
+  u_merge/spare_line[1051]$_DFF_P_/CLK             594.8
+
+That skew shows in hold: the FF session found 8,007 endpoints (worst
+-126.3 ps), inserted 5,401 buffers and stopped at -89.6 ps on the scan
+input of ``u_merge/spare_line[1051]`` (``RSZ-0064``); the SS session
+then repaired 349 endpoints. After the tree: SS setup -239.5 ps
+(``scan_en``), functional -83.7 ps, hold +5.0 ps; FF hold -89.6 ps. The
+next tree should keep repair off the clock nets or balance after it. Run
+X waits for its global routing, since its memory does not fit beside run
+W's detailed routing.
