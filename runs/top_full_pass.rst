@@ -354,8 +354,7 @@ routed partition in each copy, no derates)::
 
 The late end of ``clk_half`` is the merge unit's spare lines. Their clock
 reaches the leaf through a ``BUFx16f`` named ``wire27437`` (36.4 ps), a
-long-wire buffer that repair put on the tree's net after the tree script
-had balanced it, and then a leaf of 20 flip-flops at 74.1 ps::
+long-wire buffer, and then a leaf of 20 flip-flops at 74.1 ps::
 
   u_merge/u_gate_spare/u_icg/GCLK                  238.1
   u_merge/u_gate_spare/clk_delay_buf27516/Y        296.0
@@ -368,7 +367,18 @@ That skew shows in hold: the FF session found 8,007 endpoints (worst
 -126.3 ps), inserted 5,401 buffers and stopped at -89.6 ps on the scan
 input of ``u_merge/spare_line[1051]`` (``RSZ-0064``); the SS session
 then repaired 349 endpoints. After the tree: SS setup -239.5 ps
-(``scan_en``), functional -83.7 ps, hold +5.0 ps; FF hold -89.6 ps. The
-next tree should keep repair off the clock nets or balance after it. Run
-X waits for its global routing, since its memory does not fit beside run
-W's detailed routing.
+(``scan_en``), functional -83.7 ps, hold +5.0 ps; FF hold -89.6 ps.
+
+Per gate, the flat ``clk_half`` arrivals of run X are balanced: the
+group means lie between 517.1 and 536.0 ps. The skew sits inside the two
+largest groups, the spare lines (1,194 flip-flops, 518.3 to 595.0 ps) and
+the output lines (1,193, 516.2 to 581.5 ps), where eight leaves of the
+spare tree (about 160 flip-flops) hang behind the long-wire buffer
+``wire27437`` at 585 to 595 ps. Its number lies among those of the tree
+builder's own buffers, before the tree script's delay buffers, so the tree
+builder put it there while buffering the clock nets; the tree script's
+early-leaf step only delays leaves that are early against the clock's
+mean and leaves late branches as they are. The next tree should cluster
+those two groups' sinks more tightly or lift their early leaves against
+the late end. Run X waits for its global routing, since its memory does
+not fit beside run W's detailed routing.
