@@ -61,42 +61,53 @@ through them is an estimate.
 
 The tile is not signed off. The partition (`tm_port`) is signed off: flow
 run J took it to GDS and its sign-off run gave `SIGNOFF PASS`; rebuilt from
-the current flow (commit `c3463dd`), it came out byte for byte the same and
-passed again. The top (`tm_top`, run U4 on the frozen RTL) is placed within
-the 5% bar (-29.9 ps functional), has its designed clock tree, and routes
-globally without overflow. Repair on global-route parasitics had not
-finished at these figures (its hold pass, on 2,520 endpoints, ran for over
-an hour on one thread), so the top has no detailed routing, GDS or sign-off
-run yet.
+the current flow, it came out with the same DEF, netlist and views. The top
+(`tm_top`, frozen RTL) is placed within the 5% bar (-29.9 ps functional,
+run U4) and, in run W, has its designed clock tree, hold repaired at FF and
+SS in sessions of one corner each, and global routing without overflow;
+its detailed routing was running at these figures, so the top has no GDS
+or sign-off run yet. Run X carries the corrected clock tree (see below)
+through its tree only.
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels, the self-checking testbench with
 90% coverage at both levels, the top's mutant bar, the constraints of both
 levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
-routing without overflow, the RTL freeze, and CI (30 minutes in a fresh
-clone of commit `19f9599`).
+routing without overflow, the scan shift of all 40 chains of the tile on
+the top's netlist after its tree (run W), the RTL freeze, and CI (30
+minutes in a fresh clone of commit `19f9599`).
 
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
 * The top's detailed routing, GDS and sign-off run, and with them the
-  flat timing, the flat clock report on the routed layout, the top's scan
-  shift simulation and its IR drop. On run U4's tree netlist the scan shift
-  simulation did not compile: the tree script named buffers like their
-  nets, which Verilator refuses; the names are changed for the next tree.
-* The top's clock tree: flat across the hierarchy (top estimated after its
-  tree, partitions routed) the partitions' flip-flops come about 145 ps
-  after the top's (clk_core skew 145.7 ps, core-to-half arrivals 202 ps,
-  both over 100 ps). The tree script balances the partitions to the
-  latency in their Liberty view (148.7 ps), while in place their clock
-  takes about 240 ps from pin to flip-flop (`runs/top_full_pass.rst`). The
-  script is not yet changed.
-* Weaknesses seen in run U4: repair after the tree inserted 10,846 hold
-  buffers, mostly on scan inputs at FF, part of which may answer hold
-  misses that only the two-corner session sees; and the `scan_en` tree
-  from global placement is a chain of up to 58 buffers (timed at 1 GHz in
-  the flow constraints only, held constant in both sign-off modes).
+  flat timing, the flat clock report on the routed layout, the scan shift
+  on the routed netlist and the top's IR drop. Detailed routing of the top
+  takes about an hour for its first iteration and 29 GB, so only one fits
+  on this machine at a time.
+* The top's clock tree. Flat across the hierarchy (top estimated after its
+  tree, partitions routed), run W's tree put `clk_core` at 550.6 to
+  647.8 ps (over 590 ps) and related-clock arrivals up to 159.1 ps apart:
+  the flow constraints start `clk_core_tree` at its gate without the
+  latency from the port (about 95 ps), and the partitions take 233.6 ps
+  from their driving buffer in place, against 199.6 ps counted. Run X's
+  tree counts both and reads `clk_core` 479.5 to 560.6 ps (skew 81.1 ps)
+  with every related-clock difference within 82.7 ps, but `clk_half` skew
+  117.4 ps at SS, inside the merge unit's two largest gated groups, and a
+  hold miss of -89.6 ps at FF that repair could not mend there
+  (`runs/top_full_pass.rst`, sections 8 to 10). Run W, the one being
+  routed, has the older tree.
+* The functional setup of the top stands at -78.3 ps after global routing
+  (run W, estimate): count bank 3's threshold read to the scheduler
+  interface's counters, 19 cells deep with weak inverters, and 54 ps of
+  clock skew between the two ends.
+* Weaknesses: the top's hold repair after the tree inserts about 10,000
+  buffers, most for real misses at FF on scan paths between branches of
+  the gated trees; the `scan_en` tree from global placement is a chain of
+  up to 58 buffers, and the flow constraints time `scan_en` at 1 GHz, so
+  the flow's setup figures over all paths are `scan_en`'s (sign-off holds
+  it constant in both modes).
 * The top's own logic is over the size bar at synthesis.
 
 ## RTL freeze
