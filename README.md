@@ -28,9 +28,10 @@ coverage. The partition's layout figures come from flow run J (commit
 `7e8d16d`; partition RTL unchanged since commit `2e61f96`) and its sign-off
 run on commit `19f9599`, recorded in `runs/signoff.csv`; run J was rebuilt
 byte for byte from commit `c3463dd`, whose sign-off run passed again with
-the same figures. The top's figures come from flow run U4 (RTL `ffc6067`,
-flow of commit `0b79d13`) and the flat clock estimate on it from commit
-`5f9d38e`. The SRAM macros have a typical view only, so every timing figure
+the same figures. The top's placed figures come from flow run U4 (RTL `ffc6067`,
+flow of commit `0b79d13`); its later stages from run W (tree of commit
+`9b48e95`, global routing of commit `8e23a54`) and run X (tree of commit
+`9486b29`), with the flat clock reports of commit `9486b29`. The SRAM macros have a typical view only, so every timing figure
 through them is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -49,9 +50,10 @@ through them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204 ps, 14 ps skew | partition sign-off, run J |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks, -78.3 ps after repair at global routing | flow run U4 |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the top's netlist after its tree | scan shift on run W's tree |
+| Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
-| Top clock tree at SS, flat across the hierarchy (top estimated after its tree, partitions routed) | 590 ps, 100 ps skew, crossings 100 ps | clk_core 545 to 691 ps, skew 145.7 ps (fail); clk_half skew 110.0 ps (fail); clk_qtr 44.6 ps; core to half 202 ps (fail) | `checks/clock_report.tcl` on run U4 |
+| Top clock tree, flat across the hierarchy (top estimated after its tree, partitions routed) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X at SS: clk_core 479.5 to 560.6 ps, skew 81.1 ps; clk_half skew 117.4 ps (fail); clk_qtr 45.2 ps; worst crossing 82.7 ps. At FF every figure within its limit. Run W (being routed): clk_core up to 647.8 ps (fail), crossings up to 159.1 ps (fail) | `checks/clock_report.tcl` on runs X and W |
 | Partition utilisation | 54% | 54.2% | flow run I |
 | SLVT share | at most 25% | 0.1% partition, 0.2% top (placed) | partition sign-off run J, flow run U4 |
 | Partition cells | 21,000 planned (42,000 in the limits) | 27,818 placed, 25,671 logic at synthesis | first synthesis record |
