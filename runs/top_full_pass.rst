@@ -380,5 +380,18 @@ builder put it there while buffering the clock nets; the tree script's
 early-leaf step only delays leaves that are early against the clock's
 mean and leaves late branches as they are. The next tree should cluster
 those two groups' sinks more tightly or lift their early leaves against
-the late end. Run X waits for its global routing, since its memory does
-not fit beside run W's detailed routing.
+the late end.
+
+Run X's global routing (commit 8e23a54's stage scripts) ran beside run W's
+detailed routing: 0 overflow (M2 24.6%, M3 26.1%, M4 21.7%), 1.84 m of
+wire. The FF session found 2,415 hold endpoints (worst -43.9 ps) and left
+-3.3 ps after 2,653 buffers; the SS session repaired 24 (18 buffers).
+Stage figures::
+
+  corner  setup (ps)  functional (ps)  hold (ps)
+  SS      -608.9      -76.8            +5.1
+  FF      -240.9      +145.2           -3.3
+
+So the FF miss of -89.6 ps after the tree was mended at this stage. Run X
+is not routed in detail: the machine holds one detailed routing of the top
+at a time, and run W's was under way.
