@@ -49,6 +49,8 @@ U3    top     ffc6067      placed,      -887.5     --         -409.7       --   
                            stopped
 U4    top     ffc6067      global,      -304.4     -786.5     -29.9        +14.2     0          --      14,626
                            repair
+W     top     ffc6067      routed       -538.7     --           -42.7        --        0          0       --
+X     top     ffc6067      global       -608.9     -1,074.7     -76.8        +5.1      0          --      --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -80,7 +82,13 @@ pins after global placement, and U4 did not (``top_full_pass.rst``). Run U4's ro
 figures; it went on through its clock tree (setup -206.3 ps, functional
 -83.7 ps, hold -22.5 ps after 10,846 hold buffers) and global routing
 without overflow, and its repair on global-route parasitics had not
-finished at the last record. From
+finished at the last record. Runs W and X start from run U4's detailed placement. Run W built the
+tree that balances the partitions to 199.6 ps and repairs hold in a session
+for each corner, and was routed to GDS; its row gives the final stage's
+figures on extracted parasitics with SS and FF loaded (its hold column is
+left empty, since that session's fast-corner hold is not sign-off's), and
+the router's final count. Run X built the corrected tree and stopped after
+global routing; its row gives the SS session's figures there. From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -395,3 +395,26 @@ Stage figures::
 So the FF miss of -89.6 ps after the tree was mended at this stage. Run X
 is not routed in detail: the machine holds one detailed routing of the top
 at a time, and run W's was under way.
+
+11. Run W routed, to GDS
+========================
+
+Run W's detailed routing (8 threads) took 2 hours 41 minutes and peaked at
+30.6 GB. The router's violation counts per pass::
+
+  iteration 0   32,489   (M2: 11,766 end-of-line keep-out, 4,260 recheck, 3,951 shorts)
+  iteration 1    4,253
+  iteration 2    2,267
+  iteration 3       70, then 3, 2, 2, 0
+
+Antenna check after routing: 0 net and 0 pin violations, so no repair
+round ran. The final stage placed 285,558 filler and decap cells,
+extracted the top with OpenROAD's extractor and timed it with SS and FF
+loaded together: setup over all paths -538.7 ps (``scan_en``), functional
+-42.7 ps, hold -47.4 ps. The two-corner session gives divided clocks the
+slow corner's latency at FF (section 8), so its hold figure is not
+sign-off's; sign-off times one corner at a time. The GDS was written
+(``make tm_top-gds``) and the routed layout picture
+``doc/tm_top_routed.png`` made from it. Detailed routing of the top is
+the longest stage by far, and almost all of its first-pass violations sit
+on M2; the global-route adjustment is 0.25 on every layer.
