@@ -49,8 +49,8 @@ U3    top     ffc6067      placed,      -887.5     --         -409.7       --   
                            stopped
 U4    top     ffc6067      global,      -304.4     -786.5     -29.9        +14.2     0          --      14,626
                            repair
-W     top     ffc6067      routed       -538.7     --           -42.7        --        0          0       --
-X     top     ffc6067      global       -608.9     -1,074.7     -76.8        +5.1      0          --      --
+W     top     ffc6067      routed       -538.7     --         -42.7        --        0          0       --
+X     top     ffc6067      global       -608.9     -1,074.7   -76.8        +5.1      0          --      --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
