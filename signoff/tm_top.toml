@@ -116,3 +116,9 @@ lib  = { slow = "build/tm_port/views/tm_port_SS.lib", typical = "build/tm_port/v
 module = "tm_segalloc"
 text   = ["default: state <= IDLE"]
 reason = "the allocation state has three encoded values in two bits, and no transition writes the fourth"
+
+# Register port byte offset
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the registers are 32-bit words addressed by reg_addr[11:2]; bits 1:0 of the byte address are ignored (Tubingen-TM tile interface, section 3.6 Register port)"

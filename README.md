@@ -64,12 +64,19 @@ through them is an estimate.
 The tile is not signed off. The partition (`tm_port`) is signed off: flow
 run J took it to GDS and its sign-off run gave `SIGNOFF PASS`; rebuilt from
 the current flow, it came out with the same DEF, netlist and views. The top
-(`tm_top`, frozen RTL) is placed within the 5% bar (-29.9 ps functional,
-run U4) and, in run W, has its designed clock tree, hold repaired at FF and
-SS in sessions of one corner each, and global routing without overflow;
-its detailed routing was running at these figures, so the top has no GDS
-or sign-off run yet. Run X carries the corrected clock tree (see below)
-through its tree only.
+(`tm_top`, frozen RTL) was placed within the 5% bar (-29.9 ps functional,
+run U4), and run W took it through its designed clock tree, hold repair at
+FF and SS in sessions of one corner each, global routing without overflow
+and detailed routing without violations to GDS (picture below). Its first
+sign-off run (on commit `0c31b20`, see `runs/top_full_pass.rst`, section 12)
+misses setup on the scan ports' functional budgets (-83.0 ps), hold by up
+to -59.2 ps, the slew limit on 35 pins and the clock port's buffer. Run X
+carries the corrected clock tree through global routing only.
+
+![routed tile](doc/tm_top_routed.png)
+
+The routed tile of run W (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
+M7 teal), with the four partitions along the south edge.
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels, the self-checking testbench with
