@@ -418,3 +418,58 @@ sign-off's; sign-off times one corner at a time. The GDS was written
 ``doc/tm_top_routed.png`` made from it. Detailed routing of the top is
 the longest stage by far, and almost all of its first-pass violations sit
 on M2; the global-route adjustment is 0.25 on every layer.
+
+12. First sign-off run of the top (run W)
+=========================================
+
+``signoff run signoff/tm_top.toml -j 8`` on commit 0c31b20 with run W's
+layout. Its lines as printed::
+
+  PASS  lock         2 of 2 items passed
+  OPEN  size         1 of 2 items passed
+          fail cells: 81827 cells (at most 54000), buffers and ties aside; 36000 planned
+  PASS  design       14 of 14 items passed
+  PASS  bench        14 of 14 items passed
+  PASS  placement    4 of 4 items passed
+  FAIL  structure    5 of 6 items passed
+          fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": reg_addr[0], reg_addr[1]
+  PASS  crossings    6 of 6 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  coverage     4 of 4 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  macros       19 of 19 items passed
+  PASS  parasitics   3 of 3 items passed
+  FAIL  electrical   6 of 13 items passed
+          fail slew/func/SS: 35 pins over; worst u_merge/_22807_/A2 0.4011 ns (at most 0.32)
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: clk_core
+  OPEN  slack        40 of 48 items passed
+          fail setup/func/SS: -0.082952 ns (at least 0), scan_in[19] to u_port3/scan_in[4]; 362 of 40644 endpoints miss
+          fail output_setup/func/SS: -0.13444 ns (at least 0), u_port3/scan_out[0] to scan_out[15]; 15 of 2034 endpoints miss
+          fail hold/func/SS: -0.059203 ns (at least 0), u_merge/spare_line[53]$_DFF_P_/QN to u_hdrout1/entry_sideband[1][33]$_DFFE_PP_/SI; 241 of 40642 endpoints miss
+          fail hold/func/TT: -0.043668 ns; 312 of 40642 endpoints miss
+          fail hold/func/FF: -0.042846 ns; 683 of 40642 endpoints miss
+  PASS  corners      11 of 11 items passed
+  PASS  gatesim      20 of 20 items passed
+  PASS  power        4 of 4 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  lvs          7 of 7 items passed
+
+(The shift mode's hold lines match the functional ones within 12 ps.)
+Diagnosis, from the reports under the run's timing folder:
+
+- The worst setup paths are the scan ports, which the configuration times
+  in the functional mode against budgets of 0.5 ns: the top's scan inputs
+  run across the die to the partitions' scan inputs, and the partitions'
+  scan outputs to the top's ports. The worst register-to-register paths
+  read -35.3 ps (the core reset's fan-out into the merge unit) and
+  -33.9 ps (port 3 into a merge clock gate).
+- The hold misses are scan inputs between flip-flops of different gated
+  trees (the spare lines' late leaves among them), the skew that run X's
+  tree and the flat clock report show (sections 8 and 10).
+- The slew misses are on the merge unit's spare-line inputs.
+- ``port_buffers``: the tree script removes the buffers that placement
+  puts on the ``clk_core`` port net, so the port meets the core clock gate
+  directly.
+- ``structure``: the register port ignores bits 1:0 of its byte address,
+  as the interface document says (section 3.6); the configuration now
+  lists them under ``[[allow]]``, after this run.
