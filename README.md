@@ -51,6 +51,11 @@ through them is an estimate.
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the top's netlist after its tree | scan shift on run W's tree |
+| Top sign-off | `SIGNOFF PASS` | not signed off: structure and electrical fail, slack and size open (DRC and IR below) | top sign-off on run W, commit `0c31b20` |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup -83.0 ps at SS (scan ports' functional budgets; register paths -35.3 ps); hold -59.2 ps SS, -43.7 ps TT, -42.8 ps FF | top sign-off on run W |
+| Top LVS | clean | pass (metal traced to the cells' pins; the kit has no LVS deck) | top sign-off on run W |
+| Top slew | library limit 320 ps | 35 pins over at SS, worst 401 ps | top sign-off on run W |
+| Top detailed routing | no violations | 0 after four passes, no antenna fault | flow run W |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (top estimated after its tree, partitions routed) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X at SS: clk_core 479.5 to 560.6 ps, skew 81.1 ps; clk_half skew 117.4 ps (fail); clk_qtr 45.2 ps; worst crossing 82.7 ps. At FF every figure within its limit. Run W (being routed): clk_core up to 647.8 ps (fail), crossings up to 159.1 ps (fail) | `checks/clock_report.tcl` on runs X and W |
