@@ -56,6 +56,10 @@ through them is an estimate.
 | Top LVS | clean | pass (metal traced to the cells' pins; the kit has no LVS deck) | top sign-off on run W |
 | Top slew | library limit 320 ps | 35 pins over at SS, worst 401 ps | top sign-off on run W |
 | Top detailed routing | no violations | 0 after four passes, no antenna fault | flow run W |
+| Top IR drop (static) | at most 1.0% | 2.38% VDD, 2.47% VSS, at a descriptor SRAM (fail) | top sign-off on run W |
+| Top clock slew | 60 ps | up to 100.3 ps at TT on 62 clock pins (fail) | top sign-off on run W |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run W at SS: clk_core 507.0 to 656.3 ps, skew 149.3 ps; clk_half skew 118.5 ps; core to half 179.8 ps (all fail); at FF only core to half fails (117.4 ps) | `checks/clock_report.tcl` on run W's sign-off netlist and parasitics |
+| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.3% (348 of 110,745) | `checks/slvt_share.py` on the sign-off netlists |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (top estimated after its tree, partitions routed) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X at SS: clk_core 479.5 to 560.6 ps, skew 81.1 ps; clk_half skew 117.4 ps (fail); clk_qtr 45.2 ps; worst crossing 82.7 ps. At FF every figure within its limit. Run W (being routed): clk_core up to 647.8 ps (fail), crossings up to 159.1 ps (fail) | `checks/clock_report.tcl` on runs X and W |
