@@ -473,3 +473,39 @@ Diagnosis, from the reports under the run's timing folder:
 - ``structure``: the register port ignores bits 1:0 of its byte address,
   as the interface document says (section 3.6); the configuration now
   lists them under ``[[allow]]``, after this run.
+
+13. The project's checks on run W's sign-off files
+==================================================
+
+Run from the sign-off run's netlists and parasitics (``make checks``'s
+parts one by one, while the sign-off run's DRC was still going):
+
+- Scan shift: both levels pass on their routed netlists::
+
+    scan_shift: tm_port, 4652 scan flip-flops, 5 chains, 4780 shift cycles
+    scan_shift: PASS, every chain shifts and together they hold all 4652 scan flip-flops
+    scan_shift: tm_top, 37382 scan flip-flops, 40 chains, 37510 shift cycles
+    scan_shift: PASS, every chain shifts and together they hold all 37382 scan flip-flops
+
+- SLVT share: partition 0.0% (3 of 29,371 cells), top 0.3% (348 of
+  110,745); limit 25%, pass.
+- Four-state simulation of the RTL: every one of the 31 control outputs is
+  known over the last 100 of 400 idle cycles after reset, pass.
+- Flat clock report on the routed top (extracted parasitics, no
+  derates)::
+
+    SS  clk_core     31283    507.0    656.3    149.3      590  fail
+        clk_half      5993    437.7    556.2    118.5      700  fail
+        clk_qtr        101    456.5    493.6     37.2      700  pass
+        clk_reg         81     70.9     80.2      9.3        -  pass
+        clk_core to clk_half 179.8 ps, clk_half to clk_core -153.3 ps (fail)
+    FF  clk_core     31283    304.2    398.0     93.8      590  pass
+        clk_half      5993    255.0    353.9     99.0      700  pass
+        clk_core to clk_half 117.4 ps (fail)
+
+  Run W has the tree before the corrections of section 8, and its
+  partitions' flip-flops come last, as the placement estimate said.
+- Flat timing stopped at once, since it reads the top's sign-off report,
+  which the sign-off run writes only at its end::
+
+    Error: flat_timing.tcl, 47 missing /work/main/build/signoff/tm_top/report.json

@@ -50,7 +50,7 @@ through them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204 ps, 14 ps skew | partition sign-off, run J |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the top's netlist after its tree | scan shift on run W's tree |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run W, run J) | `checks/scan_shift.py` on the sign-off netlists |
 | Top sign-off | `SIGNOFF PASS` | not signed off: structure and electrical fail, slack and size open (DRC and IR below) | top sign-off on run W, commit `0c31b20` |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup -83.0 ps at SS (scan ports' functional budgets; register paths -35.3 ps); hold -59.2 ps SS, -43.7 ps TT, -42.8 ps FF | top sign-off on run W |
 | Top LVS | clean | pass (metal traced to the cells' pins; the kit has no LVS deck) | top sign-off on run W |
@@ -93,7 +93,7 @@ and Murphi models, the RTL of both levels, the self-checking testbench with
 levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
 routing without overflow, the scan shift of all 40 chains of the tile on
-the top's netlist after its tree (run W), the RTL freeze, and CI (30
+the routed netlists (runs W and J), the RTL freeze, and CI (30
 minutes in a fresh clone of commit `19f9599`).
 
 Open, each with its figure in `signoff/pending` or above:
