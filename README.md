@@ -93,40 +93,41 @@ and Murphi models, the RTL of both levels, the self-checking testbench with
 levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
 routing without overflow, the scan shift of all 40 chains of the tile on
-the routed netlists (runs W and J), the RTL freeze, and CI (30
-minutes in a fresh clone of commit `19f9599`).
+the routed netlists (runs W and J), the RTL freeze, and CI (36
+minutes in a fresh clone of commit `0c31b20`, beside the top's detailed
+routing).
 
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* The top's detailed routing, GDS and sign-off run, and with them the
-  flat timing, the flat clock report on the routed layout, the scan shift
-  on the routed netlist and the top's IR drop. Detailed routing of the top
-  takes about an hour for its first iteration and 29 GB, so only one fits
-  on this machine at a time.
-* The top's clock tree. Flat across the hierarchy (top estimated after its
-  tree, partitions routed), run W's tree put `clk_core` at 550.6 to
-  647.8 ps (over 590 ps) and related-clock arrivals up to 159.1 ps apart:
-  the flow constraints start `clk_core_tree` at its gate without the
-  latency from the port (about 95 ps), and the partitions take 233.6 ps
-  from their driving buffer in place, against 199.6 ps counted. Run X's
-  tree counts both and reads `clk_core` 479.5 to 560.6 ps (skew 81.1 ps)
-  with every related-clock difference within 82.7 ps, but `clk_half` skew
-  117.4 ps at SS, inside the merge unit's two largest gated groups, and a
-  hold miss of -89.6 ps at FF that repair could not mend there
-  (`runs/top_full_pass.rst`, sections 8 to 10). Run W, the one being
-  routed, has the older tree.
-* The functional setup of the top stands at -78.3 ps after global routing
-  (run W, estimate): count bank 3's threshold read to the scheduler
-  interface's counters, 19 cells deep with weak inverters, and 54 ps of
-  clock skew between the two ends.
+* The top's sign-off (run W): setup -83.0 ps at SS on the scan ports'
+  functional budgets and -35.3 ps on register paths; hold -59.2 ps (SS),
+  -43.7 ps (TT), -42.8 ps (FF), mostly scan inputs between differently
+  timed gated trees; 35 pins over the slew limit; clock slew up to
+  100.3 ps at TT; the `clk_core` port without a buffer; static IR drop
+  2.38% (VDD) and 2.47% (VSS) at a descriptor SRAM; the top's DRC and the
+  flat timing across the hierarchy were still running at these figures.
+  No ECO stage has run on the routed top yet.
+* The top's clock tree. Flat on the routed run W, `clk_core` reaches
+  656.3 ps (over 590 ps) with 149.3 ps of skew and related-clock arrivals
+  179.8 ps apart. Two causes were found on run W's tree: the flow
+  constraints start `clk_core_tree` at its gate without the latency from
+  the port (about 95 ps), and the partitions take 233.6 ps from their
+  driving buffer in place against 199.6 ps counted. Run X's tree counts
+  both and reads, with placement estimates, `clk_core` 479.5 to 560.6 ps
+  (skew 81.1 ps) and every related-clock difference within 82.7 ps, but
+  `clk_half` skew 117.4 ps at SS inside the merge unit's two largest gated
+  groups (`runs/top_full_pass.rst`, sections 8 to 10). Run X is routed
+  globally (0 overflow, functional -76.8 ps) but not in detail: the top's
+  detailed routing takes 2 h 41 min and 30.6 GB, so one fits at a time.
 * Weaknesses: the top's hold repair after the tree inserts about 10,000
   buffers, most for real misses at FF on scan paths between branches of
   the gated trees; the `scan_en` tree from global placement is a chain of
   up to 58 buffers, and the flow constraints time `scan_en` at 1 GHz, so
   the flow's setup figures over all paths are `scan_en`'s (sign-off holds
   it constant in both modes).
-* The top's own logic is over the size bar at synthesis.
+* The top's own logic is over the size bar: 81,827 cells at sign-off
+  (buffers and ties aside) against 54,000.
 
 ## RTL freeze
 
