@@ -472,7 +472,9 @@ Diagnosis, from the reports under the run's timing folder:
   directly.
 - ``structure``: the register port ignores bits 1:0 of its byte address,
   as the interface document says (section 3.6); the configuration now
-  lists them under ``[[allow]]``, after this run.
+  lists them under ``[[allow]]``, after this run. ``signoff run
+  signoff/tm_top.toml --only structure`` on that configuration:
+  ``PASS  structure    7 of 7 items passed``.
 
 13. The project's checks on run W's sign-off files
 ==================================================
