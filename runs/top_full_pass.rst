@@ -454,7 +454,34 @@ layout. Its lines as printed::
   PASS  mutants      2 of 2 items passed
   PASS  lvs          7 of 7 items passed
 
-(The shift mode's hold lines match the functional ones within 12 ps.)
+  PASS  routing      5 of 5 items passed
+  FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 2.3839 % (at most 1), 16.7 mV at u_qmgr2/u_descriptors/u_macro (294.444, 109.296)
+          fail drop/VSS: 2.4697 % (at most 1), 17.3 mV at u_qmgr2/u_descriptors/u_macro (294.444, 108.912)
+  PASS  exceptions   3 of 3 items passed
+  FAIL  clocks       20 of 22 items passed
+          fail slew/func/TT: 100.25 ps (at most 60), u_merge/output_line[1168]$_DFF_P_/CLK; 62 of 18808 pins over
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          23 of 23 items passed
+  PASS  drc          3 of 3 items passed, 5905 s
+  PASS  levels       1 of 1 items passed
+  OPEN  goals        2 of 3 items passed
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for tm_top: run once with --record, and commit it
+  SIGNOFF FAIL tm_top (not signed off): 22 passed; failed: structure, ir, clocks, electrical, record; open: size, slack, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 1 hour 38 minutes at 8 jobs, DRC alone 98 minutes. The
+shift mode's hold lines match the functional ones within 12 ps. Figures
+of the run: setup func SS -134.4 ps (the scan outputs' budget; 362
+register and port endpoints miss by 5.567 ns in all, 15 outputs by
+1.047 ns), TT +3.9 ps, FF +84.1 ps; shift SS +373.1 ps, TT +579.8 ps, FF
++673.6 ps; hold func SS -59.2 ps (241 endpoints, -5.329 ns), TT -43.7 ps
+(312, -6.318 ns), FF -42.8 ps (683, -8.204 ns), shift SS -59.2 ps
+(-5.537 ns), TT -43.7 ps (-6.367 ns), FF -42.8 ps (-8.603 ns); clock
+latency of the top's own registers 541.8 ps, skew 127.7 ps; DRC 0
+violations; IR drop 2.47%; cell area 15,518.6 um2, core 137,347 um2, die
+147,226 um2. No ``--record`` run has been made for the top, so
+``runs/signoff.csv`` has no row for it and ``record`` fails.
 Diagnosis, from the reports under the run's timing folder:
 
 - The worst setup paths are the scan ports, which the configuration times
