@@ -51,9 +51,9 @@ through them is an estimate.
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run W, run J) | `checks/scan_shift.py` on the sign-off netlists |
-| Top sign-off | `SIGNOFF PASS` | not signed off: structure and electrical fail, slack and size open (DRC and IR below) | top sign-off on run W, commit `0c31b20` |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup -83.0 ps at SS (scan ports' functional budgets; register paths -35.3 ps); hold -59.2 ps SS, -43.7 ps TT, -42.8 ps FF | top sign-off on run W |
-| Top LVS | clean | pass (metal traced to the cells' pins; the kit has no LVS deck) | top sign-off on run W |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 22 checks pass (DRC, LVS, routing, macros, crossings, equivalence, gate simulation, power, mutants, levels among them); structure (since mended), IR, clocks, electrical and record fail; slack, size and goals open | top sign-off on run W, commit `0c31b20` |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -134.4 ps (scan ports' functional budgets; register paths -35.3 ps), TT +3.9 ps, FF +84.1 ps; shift +373.1 ps or better; hold -59.2 ps SS, -43.7 ps TT, -42.8 ps FF | top sign-off on run W |
+| Top DRC and LVS | clean | DRC 0 violations; LVS pass (metal traced to the cells' pins; the kit has no LVS deck) | top sign-off on run W |
 | Top slew | library limit 320 ps | 35 pins over at SS, worst 401 ps | top sign-off on run W |
 | Top detailed routing | no violations | 0 after four passes, no antenna fault | flow run W |
 | Top IR drop (static) | at most 1.0% | 2.38% VDD, 2.47% VSS, at a descriptor SRAM (fail) | top sign-off on run W |
@@ -78,8 +78,10 @@ run U4), and run W took it through its designed clock tree, hold repair at
 FF and SS in sessions of one corner each, global routing without overflow
 and detailed routing without violations to GDS (picture below). Its first
 sign-off run (on commit `0c31b20`, see `runs/top_full_pass.rst`, section 12)
-misses setup on the scan ports' functional budgets (-83.0 ps), hold by up
-to -59.2 ps, the slew limit on 35 pins and the clock port's buffer. Run X
+gave `SIGNOFF FAIL`: DRC, LVS and 20 other checks pass; it misses setup
+on the scan ports' functional budgets (-134.4 ps), hold by up to -59.2 ps,
+the slew limit on 35 pins, the clock slew limit, the clock port's buffer
+and the IR drop limit (2.47%). Run X
 carries the corrected clock tree through global routing only.
 
 ![routed tile](doc/tm_top_routed.png)
@@ -105,9 +107,9 @@ Open, each with its figure in `signoff/pending` or above:
   -43.7 ps (TT), -42.8 ps (FF), mostly scan inputs between differently
   timed gated trees; 35 pins over the slew limit; clock slew up to
   100.3 ps at TT; the `clk_core` port without a buffer; static IR drop
-  2.38% (VDD) and 2.47% (VSS) at a descriptor SRAM; the top's DRC and the
-  flat timing across the hierarchy were still running at these figures.
-  No ECO stage has run on the routed top yet.
+  2.38% (VDD) and 2.47% (VSS) at a descriptor SRAM (2.81% with the
+  partition's, against 2.0% together); no `--record` run of the top yet,
+  so `record` fails. No ECO stage has run on the routed top yet.
 * The top's clock tree. Flat on the routed run W, `clk_core` reaches
   656.3 ps (over 590 ps) with 149.3 ps of skew and related-clock arrivals
   179.8 ps apart. Two causes were found on run W's tree: the flow
