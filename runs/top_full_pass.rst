@@ -538,3 +538,33 @@ parts one by one, while the sign-off run's DRC was still going):
   which the sign-off run writes only at its end::
 
     Error: flat_timing.tcl, 47 missing /work/main/build/signoff/tm_top/report.json
+
+14. Flat timing and IR sum on run W
+===================================
+
+After the sign-off run had written its report, ``make checks-ir`` and
+``make checks-flat-timing`` ran on its files::
+
+  level        drop %
+  tm_port        0.34
+  tm_top         2.47
+  sum            2.81, limit 2.0
+  ir_sum: FAIL, the levels drop 2.81% together, over 2.0%
+
+  mode   corner  setup_ps   setup_tns   hold_ps    hold_tns
+  func   SS     -594.6   -283525.2    -559.7   -583759.7
+  func   FF     -176.0    -33395.9    -354.7   -368016.8
+  shift  SS      373.1         0.0    -559.7   -622817.0
+  shift  FF      673.6         0.0    -354.7   -392595.9
+  level tm_top   setup -134.4, hold -59.2; level tm_port setup +9.8, hold +2.7
+
+The flat worst paths are the top's ports: input ports into the
+partitions' ingress registers for hold (``ing0_data[5]`` to
+``u_port0/u_ingress/hl_data[5]``, -559.7 ps at SS) and the top's header
+registers to their output ports for setup (``hdr1_data[50]``, -594.6 ps).
+Their budgets count from the mean clock arrival, and with the partitions'
+flip-flops in the flat view that mean and these paths differ from the
+level's own timing by several hundred picoseconds; why exactly was not
+worked out in this session. Among register-to-register paths the flat
+report's worst setup is -116.5 ps, from port 3's drain to a merge clock
+gate, across the clock skew that section 13 shows. Both checks fail.

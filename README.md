@@ -60,6 +60,8 @@ through them is an estimate.
 | Top clock slew | 60 ps | up to 100.3 ps at TT on 62 clock pins (fail) | top sign-off on run W |
 | Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run W at SS: clk_core 507.0 to 656.3 ps, skew 149.3 ps; clk_half skew 118.5 ps; core to half 179.8 ps (all fail); at FF only core to half fails (117.4 ps) | `checks/clock_report.tcl` on run W's sign-off netlist and parasitics |
 | SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.3% (348 of 110,745) | `checks/slvt_share.py` on the sign-off netlists |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -594.6 ps SS, -176.0 ps FF; hold -559.7 ps SS, -354.7 ps FF (shift the same); worst on the top's port paths, register paths to -116.5 ps (fail) | `checks/flat_timing.tcl` on run W's sign-off files |
+| IR drop of both levels together | at most 2.0% | 2.81% (fail) | `checks/ir_sum.py` on both sign-off reports |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (top estimated after its tree, partitions routed) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X at SS: clk_core 479.5 to 560.6 ps, skew 81.1 ps; clk_half skew 117.4 ps (fail); clk_qtr 45.2 ps; worst crossing 82.7 ps. At FF every figure within its limit. Run W (being routed): clk_core up to 647.8 ps (fail), crossings up to 159.1 ps (fail) | `checks/clock_report.tcl` on runs X and W |
