@@ -31,7 +31,9 @@ byte for byte from commit `c3463dd`, whose sign-off run passed again with
 the same figures. The top's placed figures come from flow run U4 (RTL `ffc6067`,
 flow of commit `0b79d13`); its later stages from run W (tree of commit
 `9b48e95`, global routing of commit `8e23a54`) and run X (tree of commit
-`9486b29`), with the flat clock reports of commit `9486b29`. The SRAM macros have a typical view only, so every timing figure
+`9486b29`), with the flat clock reports of commit `9486b29`. The top's sign-off run was
+made on commit `0c31b20` with run W's layout, and the project's checks on
+its files on the commits after it, whose checks are unchanged. The SRAM macros have a typical view only, so every timing figure
 through them is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -96,7 +98,8 @@ and Murphi models, the RTL of both levels, the self-checking testbench with
 90% coverage at both levels, the top's mutant bar, the constraints of both
 levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
-routing without overflow, the scan shift of all 40 chains of the tile on
+routing without overflow, the top routed to GDS (run W) with DRC and LVS
+passing at sign-off, the scan shift of all 40 chains of the tile on
 the routed netlists (runs W and J), the RTL freeze, and CI (36
 minutes in a fresh clone of commit `0c31b20`, beside the top's detailed
 routing).
