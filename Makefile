@@ -49,7 +49,8 @@ ROUTE_ENV    = CORNERS="SS FF" CLOCK_LAYERS=M4-M5 HOLD_MARGIN=5
 # after global routing had run 25 minutes on scan_en's paths without
 # finishing (run W), so it is left out there.
 tm_port_ROUTE_ENV =
-tm_top_ROUTE_ENV  = HOLD_CORNERS="FF SS" GRT_SETUP_REPAIR=0
+tm_top_ROUTE_ENV  = HOLD_CORNERS="FF SS" GRT_SETUP_REPAIR=0 GRT_ADJUSTMENTS="M2 0.5 M3 0.35" \
+                    REPAIR_DESIGN_ARGS="-slew_margin 20 -cap_margin 10"
 HOLD_SCRIPTS      = flow/scripts/hold_sessions.tcl flow/scripts/hold_repair.tcl
 
 KIT       = $(FLOW_HOME)/platforms/asap7

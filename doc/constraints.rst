@@ -78,12 +78,14 @@ Prefix       Side      Clock     Input     Output
 ``rel_``     north     clk_half  900 ps    900 ps
 ``sch_``     east      clk_qtr   1600 ps   2000 ps
 ``reg_``     west      clk_reg   4000 ps   4000 ps
-``scan_``    west      see 3.3   2000 ps   2000 ps
+``scan_``    see note  see 3.3   2000 ps   2000 ps
 ============ ========= ========= ========= ==========
 
-In shift every functional port keeps its budget against ``clk_core`` (or
-``clk_reg`` for ``reg_``), because registers still drive the outputs while
-they shift.
+The scan ports of the partitions' chains stand next to their partitions on
+the west, south and east edges, and those of the top's own chains on the
+west edge (the floorplan document, section 7). In shift every functional
+port keeps its budget against ``clk_core`` (or ``clk_reg`` for ``reg_``),
+because registers still drive the outputs while they shift.
 
 3.2 Phase outputs
 -----------------

@@ -181,6 +181,15 @@ on the north and south edges and on M4 on the east and west edges. No pin
 stands beside a partition on the east edge, so that no route to it runs down
 the partition's side.
 
+The scan ports of each partition's five chains stand close to the
+partition, because its chains start and end in the middle of its north edge
+and the functional mode gives these ports 0.5 ns outside. From the west edge
+the wires to the eastern partitions took the rest of the cycle (run W:
+-134 ps at ``scan_out[15]``). The first partition's ports stand on the west
+edge and the last one's on the east edge, in the 10 um just north of the
+partitions, and those of the middle two on the south edge at the west side
+of the channel east of each partition, reached down the channel.
+
 The following table gives the tile's pin groups.
 
 ========== ================================== =================================
@@ -194,8 +203,13 @@ East       north of the partitions, south     ``sch_*``
            part
 East       north end, three M4 tracks apart,  ``hdr<p>_*``
            port 0 northmost
-West       core height                        ``reg_*``, ``clk_reg``, resets,
-                                              ``test_mode``, ``scan_*``
+South      west side of channels 1 to 2 and   ``scan_*[9:5]``, ``scan_*[14:10]``
+           2 to 3
+East       1 to 7 um north of the partitions  ``scan_*[19:15]``
+West       1 to 7 um north of the partitions  ``scan_*[4:0]``
+West       north of those to the core's top   ``reg_*``, ``clk_reg``, resets,
+                                              ``test_mode``, ``scan_en``,
+                                              ``scan_*[39:20]``
 ========== ================================== =================================
 
 8. Top power grid
@@ -203,8 +217,8 @@ West       core height                        ``reg_*``, ``clk_reg``, resets,
 
 The top grid has M1 and M2 rails, M5 and M6 straps, and M7 straps, which are
 the tile's supply pins. A macro grid lays M6 straps across each partition
-and drops onto the partition's M5 pins. The SRAMs are reached from the core
-M5 straps, as in the partition.
+and drops onto the partition's M5 pins. Another lays M5 straps across each
+SRAM's M4 supply bars and joins them to the core M6 straps.
 
 The following table gives the grid.
 
@@ -213,13 +227,15 @@ Layer  Width (um)    Pitch (um)     Direction    Connects to
 ====== ============= ============== ============ ==============================
 M1     0.018         0.54           horizontal   cell rails, M2
 M2     0.018         0.54           horizontal   M1, M5
-M5     0.120         5.40, pair     vertical     M2, SRAM M4 bars, M6
-M6     0.288         10.80, pair    horizontal   M5, M7
-M6     0.288         5.40, pair     horizontal   partition M5 pins, M7
-M7     0.544         10.80, pair    vertical     M6, supply pins
+M5     0.120         5.40, pair     vertical     M2, M6
+M5     0.120         1.35, pair     vertical     SRAM M4 bars, M6
+M6     0.288         5.40, pair     horizontal   M5, M7
+M6     0.288         1.35, pair     horizontal   partition M5 pins, M7
+M7     0.544         5.40, pair     vertical     M6, supply pins
 ====== ============= ============== ============ ==============================
 
-The second M6 row is the macro grid over the partitions. pdngen's default
+The second M5 row is the macro grid over the SRAMs and the second M6 row the
+one over the partitions. The core straps stop at each SRAM's halo. pdngen's default
 via arrays between M6 and M7 stand 34 nm apart, and the design rules want
 45 nm, so those connections use a cut pitch of 78 nm. Signals route on M2 to
 M7.
@@ -246,16 +262,29 @@ SRAM bars to M5                     0.8 mV         2.9 mA, about 40 cuts
 Partition total                     about 1.4 mV   0.2% of 0.70 V
 =================================== ============== ===============
 
-The top carries the current of all four partitions and 17 SRAMs (49 mW). A
-header SRAM (4 mW, 5.7 mA) is the heaviest local load. Three M5 strap pairs
-cross it and are fed by M6 every 10.8 um, which gives about 1.3 mV along M5.
-The M6 straps over it carry about 0.7 mA each between M7 crossings 10.8 um
-apart (1.3 ohm/um), another 2.5 mV. The top's share is then about 4 mV
-(0.55%). At an M7 pitch of 21.6 um the M6 term alone would have been 5 mV,
-which is why M7 has the same pitch as M6.
+The top carries the current of all four partitions and 17 SRAMs. The
+estimate made for the first grid (about 4 mV, 0.55%) did not hold. The drop
+solver feeds each macro's current in along the row through its centre, so
+the drop is set by the few cuts next to that row. On run W's layout, at the
+workload's power (a descriptor SRAM 7.5 mW, a partition 26.5 mW), one M5
+strap pair crossed each descriptor SRAM and carried its 11 mA up through
+three M6 crossings, and sign-off read 16.7 mV (2.38%) on VDD. With the grid
+in the table, the same solver on the placed macros of run W read the
+following drops (macro currents alone, the cells' current left out, all M7
+straps as sources as at sign-off).
 
-These figures are estimates from the planned power. The signed-off drop comes
-from the extracted layout and the workload's power.
+========================================= ============ ============
+Grid                                      Worst macro  Drop (mV)
+========================================= ============ ============
+Run W's grid                              descriptor   17.1
+Core M5 2.70, M6 5.40, partition M6 2.70  partition    7.1
+Same, M7 5.40                             partition    5.8
+Same, partition M6 1.35                   SRAM         5.5
+Table above (SRAM M5 straps 1.35)         bitmap SRAM  3.8
+========================================= ============ ============
+
+The last row is about 0.54% of 0.70 V. The signed-off drop comes from the
+extracted layout and the workload's power of each run.
 
 10. Placement density
 =====================

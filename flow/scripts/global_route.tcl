@@ -8,6 +8,14 @@ source $::env(PROJECT)/flow/scripts/reporting.tcl
 set reports $::env(REPORTS)
 set_routing_layers -signal $::env(LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(LAYERS) 0.25
+# GRT_ADJUSTMENTS gives single layers more: at the top nearly all of the
+# first detailed routing pass's violations were on M2 (run W), so global
+# routing keeps more of M2 and M3 free for pin access.
+if {[info exists ::env(GRT_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Route
@@ -19,7 +27,9 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+# REPAIR_DESIGN_ARGS adds margins: the top's routed merge lines came out up
+# to 81 ps over the 320 ps slew limit at sign-off (run W).
+repair_design {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : ""}]
 # GRT_SETUP_REPAIR=0 leaves setup to the stage before: at the top nearly all
 # of the violating endpoints are scan_en's, which the flow constraints time
 # at the functional clock and sign-off does not.

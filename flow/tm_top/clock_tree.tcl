@@ -578,14 +578,27 @@ proc lift_early_leaves {limit} {
     }
   }
   set clock_mean [mean_arrival $sinks]
-  set lifted 0
+  # The late end counts too: in run X eight leaves of the spare lines' tree
+  # hung behind a long-wire buffer that the builder had added, 60 ps after
+  # the clock's mean, and the clock's skew was 117 ps. Leaves more than
+  # late_window before the latest leaf are lifted towards it as well.
+  set means {}
   foreach leaf [half_leaves] {
     set sinks [leaf_sinks $leaf]
-    if {![llength $sinks]} {
-      continue
+    if {[llength $sinks]} {
+      lappend means $leaf [mean_arrival $sinks]
     }
-    set gap [expr {$clock_mean - [mean_arrival $sinks]}]
-    if {$gap > $limit} {
+  }
+  set late_end 0.0
+  foreach {leaf arrival} $means {
+    set late_end [expr {max($late_end, $arrival)}]
+  }
+  set floor [expr {max($clock_mean - $limit, $late_end - $::late_window)}]
+  set lifted 0
+  foreach {leaf arrival} $means {
+    set sinks [leaf_sinks $leaf]
+    set gap [expr {$floor + $limit - $arrival}]
+    if {$arrival < $floor} {
       set count [expr {max(1, round($gap / $::delay_step))}]
       for {set step 0} {$step < $count} {incr step} {
         set net [get_nets -of_objects [lindex $sinks 0]]
@@ -595,10 +608,12 @@ proc lift_early_leaves {limit} {
       incr lifted
     }
   }
-  puts [format "clock_tree: clk_half mean %.1f ps, %d early leaves delayed" $clock_mean $lifted]
+  puts [format "clock_tree: clk_half mean %.1f ps, latest leaf %.1f ps, %d early leaves delayed" \
+    $clock_mean $late_end $lifted]
   return $lifted
 }
 
+set late_window 70.0
 if {[lift_early_leaves 20.0]} {
   lift_early_leaves 20.0
 }

@@ -187,12 +187,45 @@ if {$headers_lo < $east_lo + 0.144 * [llength $lanes]} {
 spread_pins $lanes east $east_lo [expr {$headers_lo - 1.0}]
 spread_pins $headers_out east $headers_lo $east_hi
 
-# Register port, second clock, resets and test on the west edge
+# Each partition's scan chains leave from the middle of its north edge. In
+# the functional mode their ports have 0.5 ns outside, and from the west
+# edge the wires to the eastern partitions took the rest of the cycle (run
+# W: scan_out[15] at -134 ps at SS, 440 ps of repeaters from u_port3). So
+# the ports of the outer partitions stand on the west and east edges just
+# north of them, and those of the middle two on the south edge at the west
+# side of the channel east of each, reached down the channel.
+proc partition_scan_ports {port} {
+  set names {}
+  for {set chain [expr {5 * $port}]} {$chain < 5 * $port + 5} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $names
+}
+set scan_lo [expr {$core_ly + $part_height + 1.0}]
+set scan_hi [expr {$scan_lo + 6.0}]
+if {$scan_hi > $core_ly + $part_height + 10.0 - 1.0} {
+  error "partition scan ports do not fit under the east edge's lanes"
+}
+spread_pins [partition_scan_ports 0] west $scan_lo $scan_hi
+spread_pins [partition_scan_ports 3] east $scan_lo $scan_hi
+foreach port {1 2} {
+  set channel_lx [expr {$column($port) + $part_width}]
+  if {$port == 1 && $channel_lx + 4.0 > $middle - 1.0} {
+    error "partition scan ports run into the clock pin"
+  }
+  spread_pins [partition_scan_ports $port] south [expr {$channel_lx + 0.5}] [expr {$channel_lx + 3.5}]
+}
+
+# Register port, second clock, resets, test and the top's own scan chains on
+# the west edge, north of the first partition's scan ports
 set west {}
-foreach pattern {reg_* clk_reg rst_reg_n rst_core_n test_mode scan_en scan_in* scan_out*} {
+foreach pattern {reg_* clk_reg rst_reg_n rst_core_n test_mode scan_en} {
   lappend west {*}[port_names $pattern]
 }
-spread_pins $west west [expr {$core_ly + 2.0}] [expr {$core_uy - 2.0}]
+for {set chain 20} {$chain < 40} {incr chain} {
+  lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+spread_pins $west west [expr {$scan_hi + 2.0}] [expr {$core_uy - 2.0}]
 
 check_pins
 
