@@ -210,7 +210,7 @@ spread_pins [partition_scan_ports 0] west $scan_lo $scan_hi
 spread_pins [partition_scan_ports 3] east $scan_lo $scan_hi
 foreach port {1 2} {
   set channel_lx [expr {$column($port) + $part_width}]
-  if {$port == 1 && $channel_lx + 4.0 > $middle - 1.0} {
+  if {$port == 1 && $channel_lx + 3.5 > $middle - 1.0} {
     error "partition scan ports run into the clock pin"
   }
   spread_pins [partition_scan_ports $port] south [expr {$channel_lx + 0.5}] [expr {$channel_lx + 3.5}]
