@@ -568,3 +568,51 @@ level's own timing by several hundred picoseconds; why exactly was not
 worked out in this session. Among register-to-register paths the flat
 report's worst setup is -116.5 ps, from port 3's drain to a merge clock
 gate, across the clock skew that section 13 shows. Both checks fail.
+
+15. Run X2: pins and grid from run W's sign-off
+===============================================
+
+Two of run W's sign-off misses came from the floorplan, and run X2 starts
+again from the floorplan with both changed (commit ae27f4a).
+
+The functional setup miss of -134.4 ps sat on the scan ports of the
+partitions' chains, which stood on the west edge. The path from
+``u_port3/scan_out[0]`` to ``scan_out[15]`` took 301 ps inside the
+partition and 440 ps over six repeaters across the die, against a budget of
+0.5 ns outside. The partitions' scan pins are in the middle of their north
+edges, so their ports now stand beside them: chains 0 to 4 on the west edge
+and 15 to 19 on the east edge just north of the partitions, chains 5 to 14
+on the south edge in the channels east of the second and third partitions.
+
+The drop of 2.47% sat at the descriptor SRAMs. Sign-off's solver feeds each
+macro's current in along the row through its centre. With the old grid one
+M5 strap pair crossed a descriptor SRAM, and the largest currents in the
+solver's output were its three M5-to-M6 crossings there, about 3.0 mA each
+out of the SRAM's 11 mA::
+
+  M5  294.4400  116.5920  M6  294.4400  116.5940  3.004e-03
+  M5  294.4400  105.7940  M6  294.4400  105.7940  2.999e-03
+  M5  294.4400   94.9940  M6  294.4400   94.9940  2.946e-03
+
+The same solver (OpenROAD's analyze_power_grid with the via and layer
+resistances that sign-off uses, every M7 strap a source) was run on run W's
+macro placement with each grid, with the sign-off run's macro powers and no
+cell current:
+
+  grid                                             worst at      drop (mV)
+  run W                                            descriptor    17.1
+  core M5 2.7 um, M6 5.4 um, partition M6 2.7 um   partition      7.1
+  same, M7 5.4 um                                  partition      5.8
+  same, partition M6 1.35 um                       partition      3.8
+  same, core M5 0.216 um wide                      partition      3.8
+  core M5 as run W, SRAM M5 straps 1.35 um         bitmap SRAM    3.8
+
+The last grid keeps the core M5 straps as they were, so the standard cell
+area loses no more routing to the grid, and uses only the via arrays that
+run W's DRC passed. Sign-off's own figure for it comes with run X2's
+layout. Global routing of run X2 also keeps more of M2 and M3 free (0.5 and
+0.35 against 0.25 elsewhere), since nearly all of run W's first detailed
+routing violations were on M2, and repair on global routes gets a slew
+margin of 20%, since run W's merge lines came out up to 81 ps over the slew
+limit. The clock tree lifts the leaves of ``clk_half`` that are more than
+70 ps ahead of its latest leaf, for run X's late spare-line leaves.
