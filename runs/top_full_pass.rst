@@ -597,13 +597,13 @@ out of the SRAM's 11 mA::
 The same solver (OpenROAD's analyze_power_grid with the via and layer
 resistances that sign-off uses, every M7 strap a source) was run on run W's
 macro placement with each grid, with the sign-off run's macro powers and no
-cell current:
+cell current::
 
   grid                                             worst at      drop (mV)
   run W                                            descriptor    17.1
   core M5 2.7 um, M6 5.4 um, partition M6 2.7 um   partition      7.1
   same, M7 5.4 um                                  partition      5.8
-  same, partition M6 1.35 um                       partition      3.8
+  same, partition M6 1.35 um                       bitmap SRAM    5.5
   same, core M5 0.216 um wide                      partition      3.8
   core M5 as run W, SRAM M5 straps 1.35 um         bitmap SRAM    3.8
 
