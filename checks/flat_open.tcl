@@ -40,6 +40,20 @@ puts "flat_open: $::env(TOP) with [llength $copies] copies of $::env(PARTITION),
 # Constraints
 # ============================================================================
 
+# OpenSTA passes no rising edge through a clock gate whose ENA or SE is held
+# at 1, which leaves every register behind it without a launching clock. The
+# SDC picks its port reference registers from the clock arrivals as it is
+# read, so both pins of every gate are set to don't care before it. Warning
+# 1521 then names each pin that a tie cell or the mode holds.
+set gate_pins {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach name {ENA SE} {
+    lappend gate_pins [get_pins [get_full_name $gate]/$name]
+  }
+}
+set_logic_dc $gate_pins
+puts "flat_open: [llength $gate_pins] clock gate pins (ENA, SE) set to don't care"
+
 # A query that matches nothing is only a warning in OpenSTA, and the
 # constraint it carried would be lost.
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
@@ -49,26 +63,6 @@ with_output_to_variable sdc_log {
 puts -nonewline $sdc_log
 if {[regexp -line {^Warning.* not found.*$} $sdc_log unmatched]} {
   error "constraint matches nothing: $unmatched"
-}
-
-# OpenSTA passes no rising edge through a clock gate whose ENA or SE is held
-# at 1, which leaves every register behind it without a launching clock. Such
-# a pin is cut from its constant, so the gate times as a plain clock cell, and
-# a case analysis set and removed again makes the timer drop the old constant.
-set cut {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-  foreach name {ENA SE} {
-    set pin [get_pins [get_full_name $gate]/$name]
-    if {[sta::pin_sim_logic_value $pin] eq "1"} {
-      lappend cut $pin
-    }
-  }
-}
-foreach pin $cut {
-  disconnect_pin [get_nets -of_objects $pin] $pin
-  set_case_analysis 0 $pin
-  unset_case_analysis $pin
-  puts "flat_open: [get_full_name $pin] cut from its constant 1"
 }
 
 set_propagated_clock [all_clocks]
