@@ -207,6 +207,16 @@ foreach gate [list $half_gate $core_gate $qtr_gate] {
   set offset [expr {$offset + 2.0}]
 }
 
+# One buffer beside the gates drives them from the port, because sign-off
+# wants a buffer at every port, and the gates' clock pins at the end of the
+# channel wire saw 99 ps of slew without it (run X, placement estimate).
+set gate_clocks {}
+foreach gate [list $half_gate $core_gate $qtr_gate] {
+  lappend gate_clocks [get_pins [get_full_name $gate]/CLK]
+}
+set port_buffer [insert_buffer -buffer_cell $trunk_cell -net [get_nets clk_core] -load_pins $gate_clocks \
+  -location [list $port_x [expr {$tap_y + 1.5}]] -buffer_name clk_port_buf -net_name clk_port]
+
 # ============================================================================
 # SRAM clock pins off the tree
 # ============================================================================
