@@ -616,3 +616,38 @@ routing violations were on M2, and repair on global routes gets a slew
 margin of 20%, since run W's merge lines came out up to 81 ps over the slew
 limit. The clock tree lifts the leaves of ``clk_half`` that are more than
 70 ps ahead of its latest leaf, for run X's late spare-line leaves.
+
+16. Flat timing: the core clock had no port reference
+=====================================================
+
+Flat timing on run W's sign-off files (section 14) read -594.6 ps of setup
+on the top's ports where the level read -134.4 ps. Term by term, the flat
+output path from ``hdr1_data[50]$_DFFE_PP_`` to ``hdr1_data[50]`` had the
+same launch clock and data arrival as at the level (1,114.6 ps), but its
+required side counted from 0.0 ps where the level took the mean arrival of
+580.6 ps, and -594.6 + 580.6 = -14.0 ps is the level's slack. The top's
+SDC picks each port's reference register with ``at_mean_arrival`` while it
+is read, and the core clock gate's enable is tied high. OpenSTA passes no
+rising edge through a gate whose enable is held at 1, so ``clk_core`` had
+no register to refer to and its budgets fell back to the ideal edge. The
+check cut the tied pins only after reading the SDC.
+
+The check now sets every clock gate's ENA and SE pins to don't care
+(``set_logic_dc``) before the SDC is read, which leaves the netlist and its
+parasitics as they are. Figures on run W's sign-off files, in ps (setup and
+hold)::
+
+  mode, corner   before            after             level
+  func SS        -594.6 / -559.7   -162.3 / -59.2    -134.4 / -59.2
+  func FF        -176.0 / -354.7    +25.1 / -42.8     +84.1 / -42.8
+  shift SS       +373.1 / -559.7   +373.1 / -59.2    +373.1 / -59.2
+
+Hold now matches the level at both corners. The worst flat setup paths are
+the functional scan inputs into the partitions (``scan_in[19]`` to a scan
+input inside ``u_port3``, -162.3 ps), which the level sees at the
+partition's pin (-83.0 ps). About 42 ps of the difference is the reference
+itself: ``sta`` alone has no OpenROAD database, so the sign-off package's
+list of pins to leave out of the mean is empty, and SRAM clock pins and the
+partitions' flip-flops count in it (the chosen reference was an SRAM clock
+pin at 623.0 ps against the level's 580.6 ps). That part is a weakness of
+the check and stays listed. Func TT and shift FF were not rerun.
