@@ -50,7 +50,7 @@ U3    top     ffc6067      placed,      -887.5     --         -409.7       --   
 U4    top     ffc6067      global,      -304.4     -786.5     -29.9        +14.2     0          --      14,626
                            repair
 W     top     ffc6067      routed       -538.7     --         -42.7        --        0          0       --
-X     top     ffc6067      global       -608.9     -1,074.7   -76.8        +5.1      0          --      --
+X     top     ffc6067      routed       -487.7     --         -58.6        --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -87,8 +87,9 @@ tree that balances the partitions to 199.6 ps and repairs hold in a session
 for each corner, and was routed to GDS; its row gives the final stage's
 figures on extracted parasitics with SS and FF loaded (its hold column is
 left empty, since that session's fast-corner hold is not sign-off's), and
-the router's final count. Run X built the corrected tree and stopped after
-global routing; its row gives the SS session's figures there. From
+the router's final count. Run X built the corrected tree and was routed to GDS; its row gives the
+final stage's figures like run W's, and its database was lost before its
+sign-off run ended (``top_full_pass.rst``, section 17). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

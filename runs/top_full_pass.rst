@@ -651,3 +651,27 @@ list of pins to leave out of the mean is empty, and SRAM clock pins and the
 partitions' flip-flops count in it (the chosen reference was an SRAM clock
 pin at 623.0 ps against the level's 580.6 ps). That part is a weakness of
 the check and stays listed. Func TT and shift FF were not rerun.
+
+17. Run X routed, and its database lost
+=======================================
+
+Run X (the tree of commit 9486b29, global routing of section 10) was routed
+in detail at 8 threads in 2 hours 30 minutes, with a peak of 30.9 GB. The
+router's violation counts per pass::
+
+  iteration 0   36,148
+  iteration 1    5,208
+  iteration 2    2,902
+  iteration 3      169, then 1, 0
+
+The antenna check after routing found no violation. The final stage, with
+SS and FF loaded together, read setup -487.7 ps over all paths
+(``scan_en``), -58.6 ps functional and hold -47.9 ps (the two-corner
+session's hold, which is not sign-off's), and the GDS was written.
+
+Its sign-off run had started when the machine was replaced, and the build
+folder, with run X's routed database and GDS and run X2's placement, was
+lost with it. Run X was never signed off, and its layout picture was not
+committed. The figures above come from the stage logs read before the loss.
+Run X2 (section 15) is the next layout of the top, built again from its
+commit.
