@@ -53,6 +53,11 @@ tm_top_ROUTE_ENV  = HOLD_CORNERS="FF SS" GRT_SETUP_REPAIR=0 GRT_ADJUSTMENTS="M2 
                     REPAIR_DESIGN_ARGS="-slew_margin 20 -cap_margin 10"
 HOLD_SCRIPTS      = flow/scripts/hold_sessions.tcl flow/scripts/hold_repair.tcl
 
+# The top's detailed routing took 2.5 hours at 8 threads (runs W and X) and
+# runs alone on the machine, so it gets 14. The router's result depends on
+# the thread count, which is therefore fixed here.
+tm_top_drt_THREADS = 14
+
 KIT       = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS  = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS   = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -93,7 +98,8 @@ endef
 define stage
 $(BUILD)/$(1)/stamps/$(2).hash: FORCE $($(1)_VIEWS)
 	@$(PYTHON) flow/scripts/stamp.py $$@ $(5) $(6) flow/scripts/open.tcl $$($(1)_SDC) flow/settings.mk \
-	  $($(1)_VIEWS) -- "$($(1)_MACROS)" "$($(1)_LAYERS)" "$($(1)_SCAN_EXCLUDE)" "$($(1)_SCAN_CHAINS)" $(7) "$(8)"
+	  $($(1)_VIEWS) -- "$($(1)_MACROS)" "$($(1)_LAYERS)" "$($(1)_SCAN_EXCLUDE)" "$($(1)_SCAN_CHAINS)" $(7) "$(8)" \
+	  $(if $($(1)_$(2)_THREADS),threads=$($(1)_$(2)_THREADS))
 
 $(4): $(3) $(BUILD)/$(1)/stamps/$(2).hash
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $$(@D)
@@ -101,7 +107,7 @@ $(4): $(3) $(BUILD)/$(1)/stamps/$(2).hash
 	  BLOCKS="$($(1)_BLOCKS)" LAYERS=$($(1)_LAYERS) REPORTS=$(BUILD)/$(1)/reports \
 	  SCAN_EXCLUDE="$($(1)_SCAN_EXCLUDE)" SCAN_CHAINS="$($(1)_SCAN_CHAINS)" UNTIMED="$($(1)_UNTIMED)" \
 	  DONT_USE="$(SYNTH_DONT_USE)" CORNER=SS FLOW_HOME=$(FLOW_HOME) PROJECT=$(PROJECT) \
-	  $(if $(filter %.py,$(5)),$(OPENROAD) -python -exit $(5),$(OPENROAD) -exit -no_init -threads $(THREADS) $(5)) \
+	  $(if $(filter %.py,$(5)),$(OPENROAD) -python -exit $(5),$(OPENROAD) -exit -no_init -threads $(or $($(1)_$(2)_THREADS),$(THREADS)) $(5)) \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 
 $(1)-$(2): $(4)

@@ -425,6 +425,113 @@ foreach group $groups {
 puts "clock_tree: $levelled sink clusters moved to leaf depth"
 
 # ============================================================================
+# Slow clock nets
+# ============================================================================
+
+# Sign-off holds clock pins to 60 ps of slew at TT. In run X about 100 pins
+# were over it with placement estimates, on sinks that the builder had hung
+# on upper buffers, behind its long-wire buffers, or in leaves that spanned
+# up to 137 um. Sinks of a net that reach more than slew_limit at SS (about
+# 50 ps at TT) are split into groups of at most group_span um and
+# group_size pins, each behind a buffer at its centre. Balancing below then
+# takes in the added delay.
+set slew_limit 70.0
+set group_span 30.0
+set group_size 16
+
+proc pin_groups {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    lappend xs [list $x $pin]
+    lappend ys [list $y $pin]
+  }
+  set xs [lsort -real -index 0 $xs]
+  set ys [lsort -real -index 0 $ys]
+  set width  [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
+  set height [expr {[lindex $ys end 0] - [lindex $ys 0 0]}]
+  if {max($width, $height) <= $::group_span && [llength $pins] <= $::group_size} {
+    return [list $pins]
+  }
+  set order [expr {$width >= $height ? $xs : $ys}]
+  set half [expr {[llength $order] / 2}]
+  set first {}
+  set second {}
+  foreach entry [lrange $order 0 [expr {$half - 1}]] {
+    lappend first [lindex $entry 1]
+  }
+  foreach entry [lrange $order $half end] {
+    lappend second [lindex $entry 1]
+  }
+  return [concat [pin_groups $first] [pin_groups $second]]
+}
+
+proc slow_nets {net} {
+  set slow {}
+  set sinks {}
+  set worst 0.0
+  foreach pin [loads_of $net] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_buffer $cell]} {
+      lappend slow {*}[slow_nets [output_net $cell]]
+    } elseif {[llength [output_net $cell]]} {
+      lappend sinks $pin
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst > $::slew_limit} {
+    lappend slow [list $net $sinks $worst]
+  }
+  return $slow
+}
+
+proc split_slow_nets {} {
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set nets {}
+  foreach group $::groups {
+    if {[lindex $group 0] ne "partitions"} {
+      lappend nets {*}[slow_nets [lindex $group 2]]
+    }
+  }
+  set added 0
+  set pins 0
+  set single 0
+  foreach entry $nets {
+    lassign $entry net sinks worst
+    set parts [pin_groups $sinks]
+    if {[llength $parts] < 2} {
+      incr single
+      puts [format "clock_tree: %s %.1f ps over %d sinks, not split" [get_full_name $net] $worst [llength $sinks]]
+      continue
+    }
+    foreach part $parts {
+      set x 0.0
+      set y 0.0
+      foreach pin $part {
+        lassign [pin_location $pin] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      set count [llength $part]
+      insert_buffer -buffer_cell $::delay_cell -net $net -load_pins $part \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name clk_slew_buf -net_name clk_slew
+      incr added
+    }
+    incr pins [llength $sinks]
+  }
+  puts [format "clock_tree: %d slow clock nets, %d sinks behind %d new buffers, %d left whole" \
+    [llength $nets] $pins $added $single]
+  return [llength $nets]
+}
+
+if {[split_slow_nets]} {
+  split_slow_nets
+}
+
+# ============================================================================
 # SRAM clock pins on the core tree
 # ============================================================================
 
