@@ -134,3 +134,16 @@ came out byte for byte equal to run J's. The databases after global
 routing, detailed routing and the final stage differ in their bytes; the
 files that the top and sign-off read from them (DEF, netlist, views) do
 not. No sign-off run was made on this rebuild.
+
+8. Run J rebuilt from synthesis
+===============================
+
+The machine's build folder was lost, and the partition was built again
+from synthesis with ``make tm_port-gds tm_port-views`` on commit df9d1d6 at
+8 threads, in 43 minutes from the start of synthesis to the last view. The
+sign-off run on the rebuilt files (6 jobs, 12 minutes) gave::
+
+  SIGNOFF PASS tm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its ``record`` check held all 25 figures within 2% of ``runs/signoff.csv``,
+and setup (+9.8 ps) and hold (+2.7 ps) are run J's.
