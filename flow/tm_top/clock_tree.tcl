@@ -433,8 +433,11 @@ puts "clock_tree: $levelled sink clusters moved to leaf depth"
 # on upper buffers, behind its long-wire buffers, or in leaves that spanned
 # up to 137 um. Sinks of a net that reach more than slew_limit at SS (about
 # 50 ps at TT) are split into groups of at most group_span um and
-# group_size pins, each behind a buffer at its centre. Balancing below then
-# takes in the added delay.
+# group_size pins, each behind a buffer at its centre. A net whose sinks
+# form one group is slow because its driver stands far off or is driven
+# slowly itself (run X2: clk_qtr leaves of 7 to 16 sinks at 73 to 119 ps),
+# so its group gets a buffer too. Balancing below then takes in the added
+# delay.
 set slew_limit 70.0
 set group_span 30.0
 set group_size 16
@@ -497,15 +500,11 @@ proc split_slow_nets {} {
   }
   set added 0
   set pins 0
-  set single 0
   foreach entry $nets {
     lassign $entry net sinks worst
     set parts [pin_groups $sinks]
-    if {[llength $parts] < 2} {
-      incr single
-      puts [format "clock_tree: %s %.1f ps over %d sinks, not split" [get_full_name $net] $worst [llength $sinks]]
-      continue
-    }
+    puts [format "clock_tree: %s %.1f ps over %d sinks, %d groups" \
+      [get_full_name $net] $worst [llength $sinks] [llength $parts]]
     foreach part $parts {
       set x 0.0
       set y 0.0
@@ -522,8 +521,8 @@ proc split_slow_nets {} {
     }
     incr pins [llength $sinks]
   }
-  puts [format "clock_tree: %d slow clock nets, %d sinks behind %d new buffers, %d left whole" \
-    [llength $nets] $pins $added $single]
+  puts [format "clock_tree: %d slow clock nets, %d sinks behind %d new buffers" \
+    [llength $nets] $pins $added]
   return [llength $nets]
 }
 
