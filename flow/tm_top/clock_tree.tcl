@@ -425,6 +425,48 @@ foreach group $groups {
 puts "clock_tree: $levelled sink clusters moved to leaf depth"
 
 # ============================================================================
+# SRAM clock pins on the core tree
+# ============================================================================
+
+# Each SRAM gets a buffer beside its clock pins, driven from the net one
+# level above the nearest leaf of the core tree, so it starts early and is
+# delayed to the flip-flops' arrival with the other groups.
+set leaves [tree_leaves [output_net $core_root]]
+set followers {}
+array set by_sram {}
+foreach pin $sram_pins {
+  lappend by_sram([get_full_name [get_cells -of_objects $pin]]) $pin
+}
+foreach sram [lsort [array names by_sram]] {
+  set pins $by_sram($sram)
+  set here [pin_location [lindex $pins 0]]
+  set nearest ""
+  foreach leaf $leaves {
+    set gap [distance $here [cell_location $leaf]]
+    if {$nearest eq "" || $gap < $best} {
+      set nearest $leaf
+      set best $gap
+    }
+  }
+  set parent [get_nets -of_objects [input_pin $nearest]]
+  set upper [get_cells -of_objects [get_pins -of_objects $parent -filter "direction == output"]]
+  if {[is_buffer $upper] && [get_full_name $upper] ne [get_full_name $core_root]} {
+    set parent [get_nets -of_objects [input_pin $upper]]
+  }
+  set db_parent [sta::sta_to_db_net $parent]
+  foreach pin $pins {
+    [sta::sta_to_db_pin $pin] connect $db_parent
+  }
+
+  # The pins are on the macro's left edge, so the buffer stands just outside it
+  lassign $here x y
+  set buffer [insert_buffer -buffer_cell $trunk_cell -net $parent -load_pins $pins \
+    -location [list [expr {$x - 3.0}] $y] -buffer_name clk_sram_buf -net_name clk_sram]
+  lappend groups [list $sram clk_core [output_net $buffer] 0.0]
+  lappend followers $sram
+}
+
+# ============================================================================
 # Slow clock nets
 # ============================================================================
 
@@ -437,7 +479,8 @@ puts "clock_tree: $levelled sink clusters moved to leaf depth"
 # form one group is slow because its driver stands far off or is driven
 # slowly itself (run X2: clk_qtr leaves of 7 to 16 sinks at 73 to 119 ps),
 # so its group gets a buffer too. Balancing below then takes in the added
-# delay.
+# delay. The step follows the SRAM section: ahead of it, in run X2, the
+# first estimate after that section stopped with EST-0104.
 set slew_limit 70.0
 set group_span 30.0
 set group_size 16
@@ -528,48 +571,6 @@ proc split_slow_nets {} {
 
 if {[split_slow_nets]} {
   split_slow_nets
-}
-
-# ============================================================================
-# SRAM clock pins on the core tree
-# ============================================================================
-
-# Each SRAM gets a buffer beside its clock pins, driven from the net one
-# level above the nearest leaf of the core tree, so it starts early and is
-# delayed to the flip-flops' arrival with the other groups.
-set leaves [tree_leaves [output_net $core_root]]
-set followers {}
-array set by_sram {}
-foreach pin $sram_pins {
-  lappend by_sram([get_full_name [get_cells -of_objects $pin]]) $pin
-}
-foreach sram [lsort [array names by_sram]] {
-  set pins $by_sram($sram)
-  set here [pin_location [lindex $pins 0]]
-  set nearest ""
-  foreach leaf $leaves {
-    set gap [distance $here [cell_location $leaf]]
-    if {$nearest eq "" || $gap < $best} {
-      set nearest $leaf
-      set best $gap
-    }
-  }
-  set parent [get_nets -of_objects [input_pin $nearest]]
-  set upper [get_cells -of_objects [get_pins -of_objects $parent -filter "direction == output"]]
-  if {[is_buffer $upper] && [get_full_name $upper] ne [get_full_name $core_root]} {
-    set parent [get_nets -of_objects [input_pin $upper]]
-  }
-  set db_parent [sta::sta_to_db_net $parent]
-  foreach pin $pins {
-    [sta::sta_to_db_pin $pin] connect $db_parent
-  }
-
-  # The pins are on the macro's left edge, so the buffer stands just outside it
-  lassign $here x y
-  set buffer [insert_buffer -buffer_cell $trunk_cell -net $parent -load_pins $pins \
-    -location [list [expr {$x - 3.0}] $y] -buffer_name clk_sram_buf -net_name clk_sram]
-  lappend groups [list $sram clk_core [output_net $buffer] 0.0]
-  lappend followers $sram
 }
 
 # ============================================================================
