@@ -624,7 +624,12 @@ puts [format "clock_tree: balancing target %.1f ps" $target]
 
 # A delay buffer adds about 23 ps at the root of a tree, so a tree far from
 # the target takes several in one round. An SRAM gets one a round, because
-# the first one takes over the macro pins and adds far more.
+# the first one takes over the macro pins and adds far more. A group is
+# taken at most 5 ps past the target, and one less than 18 ps short is
+# left: run X2's partitions came 21 ps past it, to 586.5 ps, close to the
+# 590 ps latency limit before their own spread. Their root is the trunk, on
+# which a BUFx8 adds more than a step, so they get a trunk buffer, one a
+# round.
 set delay_step 23.0
 for {set round 0} {$round < 20} {incr round} {
   set delayed 0
@@ -633,12 +638,19 @@ for {set round 0} {$round < 20} {incr round} {
     set gap [expr {$target - $mean($name)}]
     if {$gap > 10.0} {
       set driver [get_cells -of_objects [get_pins -of_objects $root -filter "direction == output"]]
-      set count [expr {max(1, round($gap / $delay_step))}]
+      set count [expr {int(($gap + 5.0) / $delay_step)}]
+      set cell $delay_cell
       if {$name in $followers} {
         set count 1
+      } elseif {$name eq "partitions"} {
+        set count [expr {min($count, 1)}]
+        set cell $trunk_cell
+      }
+      if {$count == 0} {
+        continue
       }
       for {set step 0} {$step < $count} {incr step} {
-        insert_buffer -buffer_cell $delay_cell -net $root -location [cell_location $driver] \
+        insert_buffer -buffer_cell $cell -net $root -location [cell_location $driver] \
           -buffer_name clk_delay_buf -net_name clk_delay
       }
       incr delayed
