@@ -22,6 +22,7 @@ tm_port_BLOCKS =
 tm_port_LAYERS = M2-M5
 tm_port_SCAN_EXCLUDE =
 tm_port_SCAN_CHAINS  = clk_core:0-4
+tm_port_ROUTED = $(BUILD)/tm_port/pnr/5_2_route.odb
 
 tm_top_RTL     = $(shell $(PYTHON) flow/scripts/rtl_files.py designs/tm_top.json tm_top)
 tm_top_SDC     = $(PROJECT)/constraints/tm_top_flow.sdc
@@ -32,6 +33,7 @@ tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_3_eco.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
@@ -127,7 +129,7 @@ $(eval $(call stage,$(1),report,$(BUILD)/$(1)/pnr/3_2_place.odb,$(BUILD)/$(1)/re
 $(eval $(call stage,$(1),cts,$(BUILD)/$(1)/pnr/3_2_place.odb,$(BUILD)/$(1)/pnr/4_cts.odb,flow/scripts/clock_tree.tcl,flow/$(1)/clock_tree.tcl flow/scripts/placing.tcl flow/scripts/reporting.tcl $(if $($(1)_ROUTE_ENV),$(HOLD_SCRIPTS)),,$(strip $(ROUTE_ENV) $($(1)_ROUTE_ENV))))
 $(eval $(call stage,$(1),grt,$(BUILD)/$(1)/pnr/4_cts.odb,$(BUILD)/$(1)/pnr/5_1_grt.odb,flow/scripts/global_route.tcl,flow/scripts/reporting.tcl $(if $($(1)_ROUTE_ENV),$(HOLD_SCRIPTS)),,$(strip $(ROUTE_ENV) $($(1)_ROUTE_ENV)) CLOCK_TREE_BUILT=1))
 $(eval $(call stage,$(1),drt,$(BUILD)/$(1)/pnr/5_1_grt.odb,$(BUILD)/$(1)/pnr/5_2_route.odb,flow/scripts/detail_route.tcl,,,$(ROUTE_ENV) CLOCK_TREE_BUILT=1))
-$(eval $(call stage,$(1),final,$(BUILD)/$(1)/pnr/5_2_route.odb,$(BUILD)/$(1)/final/6_final.odb,flow/scripts/final.tcl,flow/scripts/reporting.tcl,,$(ROUTE_ENV) CLOCK_TREE_BUILT=1))
+$(eval $(call stage,$(1),final,$($(1)_ROUTED),$(BUILD)/$(1)/final/6_final.odb,flow/scripts/final.tcl,flow/scripts/reporting.tcl,,$(ROUTE_ENV) CLOCK_TREE_BUILT=1))
 $(BUILD)/$(1)/final/6_final.gds: $(BUILD)/$(1)/final/6_final.odb $($(1)_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD)/$(1)/final/klayout.lyt \
@@ -143,6 +145,16 @@ endef
 
 $(eval $(call level,tm_port))
 $(eval $(call level,tm_top))
+
+# ----------------------------------------------------------------------------
+# Top ECO
+# ----------------------------------------------------------------------------
+# Setup, slew and hold repair on the routed top, then detailed routing of the
+# nets that changed (flow/scripts/eco.tcl). The partition is signed off as
+# routed, so its final stage keeps reading 5_2_route.odb.
+ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
+
+$(eval $(call stage,tm_top,eco,$(BUILD)/tm_top/pnr/5_2_route.odb,$(tm_top_ROUTED),flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV)) CLOCK_TREE_BUILT=1))
 
 # ----------------------------------------------------------------------------
 # Partition abstract

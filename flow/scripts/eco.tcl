@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : repair and routing sessions on the routed database
+# ----------------------------------------------------------------------------
+
+set logs [file dirname $::env(REPORTS)]/logs
+file copy -force $::env(INPUT) $::env(OUTPUT)
+set ::env(INPUT) $::env(OUTPUT)
+set ::env(CLOCK_TREE_BUILT) 1
+
+# One session on the database in place, its summary lines echoed
+proc run_session {name script} {
+  set log $::logs/eco_$name.log
+  puts "eco: $name, log $log"
+  set start [clock seconds]
+  set failed [catch {exec [info nameofexecutable] -exit -no_init -threads [sta::thread_count] \
+                       $::env(PROJECT)/flow/scripts/$script > $log 2>@1} message]
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^eco_(repair|route):} $line]} {
+      puts $line
+    }
+  }
+  close $file
+  puts [format "eco: %s took %.1f min" $name [expr {([clock seconds] - $start) / 60.0}]]
+  if {$failed} {
+    error "eco: $name failed ($message), see $log"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup, slew and capacitance first, then hold. Hold is repaired in a session
+# for each corner, as in hold_repair.tcl: with two corners loaded the divided
+# clocks get the slow corner's latency at the fast one too.
+set repairs [list setup $::env(CORNER)]
+foreach view $::env(HOLD_CORNERS) {
+  lappend repairs hold $view
+}
+
+set ::env(SPEF) [file rootname $::env(OUTPUT)].spef
+foreach {repair view} $repairs {
+  set ::env(REPAIR)  $repair
+  set ::env(CORNERS) $view
+  set ::env(CORNER)  $view
+  run_session extract_${repair}_$view eco_extract.tcl
+  run_session ${repair}_$view eco_repair.tcl
+}
+file delete $::env(SPEF)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The router can stop with DRT-1231 on a pin of a net that was not touched.
+# Those nets lose their wires too, and routing starts again. Every word of
+# the message is passed on, and the routing session takes those that name a
+# pin, a port or a net.
+set ::env(BLOCKED_PINS) ""
+set attempt 1
+while {[catch {run_session route_$attempt eco_route.tcl} message]} {
+  set file [open $logs/eco_route_$attempt.log]
+  set blocked [regexp -all -inline -line {DRT-1231\] (.*)$} [read $file]]
+  close $file
+  if {$attempt == 3 || ![llength $blocked]} {
+    error $message
+  }
+  foreach {line text} $blocked {
+    append ::env(BLOCKED_PINS) " $text"
+  }
+  incr attempt
+}

@@ -1,0 +1,172 @@
+# ----------------------------------------------------------------------------
+# eco_repair.tcl : one corner's repair on the routed database
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT)/flow/scripts/open.tcl
+
+set block  [ord::get_db_block]
+set repair $::env(REPAIR)
+set_routing_layers -signal $::env(LAYERS) -clock $::env(CLOCK_LAYERS)
+set_wire_rc -clock -layer M5
+set_global_routing_layer_adjustment $::env(LAYERS) 0.25
+if {[info exists ::env(GRT_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+if {![grt::have_routes]} {
+  error "eco_repair: no global routes in $::env(INPUT)"
+}
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Estimates from the global routes first, then the extracted nets of
+# eco_extract.tcl over them. Nets that an earlier session changed have no
+# wires and keep their estimates, and the resizer estimates every net that it
+# changes here.
+estimate_parasitics -global_routing
+read_spef $::env(SPEF)
+
+# ----------------------------------------------------------------------------
+# State before repair
+# ----------------------------------------------------------------------------
+# Pins of a net, by identifier
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getId]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins b[$bterm getId]
+  }
+  return [lsort $pins]
+}
+
+# Timing and electrical figures of the summary line
+proc figures {} {
+  return [list [worst_slack -max] [sta::endpoint_violation_count max] \
+            [worst_slack -min] [sta::endpoint_violation_count min] \
+            [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+foreach inst [$block getInsts] {
+  set cell([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  set pins([$net getName]) [net_pins $net]
+}
+set before [figures]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The resizer destroys the wires of every net that it tries a change on, even
+# where it takes the change back. The wires are therefore taken off their
+# nets during repair, and put back on the nets that did not change.
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial]} {
+    set wires([$net getName]) $wire
+    $wire detach
+  }
+}
+global_route -start_incremental
+
+if {$repair eq "setup"} {
+  repair_design {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : ""}]
+  repair_timing -setup
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Legalisation of new and resized cells
+# ----------------------------------------------------------------------------
+# Every other cell is locked, so that no routed pin moves
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cell($name)] && [lindex $cell($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+# Nets of new, resized or moved cells, and nets whose pins changed
+set added   0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![info exists cell($name)]} {
+    incr added
+  } elseif {$cell($name) eq $now} {
+    continue
+  } elseif {[lindex $cell($name) 0] ne [lindex $now 0]} {
+    incr resized
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      set changed([$net getName]) 1
+    }
+  }
+}
+set removed [expr {[array size cell] + $added - [llength [$block getInsts]]}]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![info exists pins($name)] || $pins($name) ne [net_pins $net]} {
+    set changed($name) 1
+  }
+}
+
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS)/eco_congestion_${repair}_$corner.rpt
+
+# ----------------------------------------------------------------------------
+# Wires back
+# ----------------------------------------------------------------------------
+# Changed nets stay without wires, so that later sessions estimate them from
+# their new global routes and the routing session routes them again.
+set unrouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  } elseif {[info exists changed($name)]} {
+    incr unrouted
+  } elseif {[info exists wires($name)]} {
+    $wires($name) attach $net
+    unset wires($name)
+  }
+}
+foreach {name wire} [array get wires] {
+  odb::dbWire_destroy $wire
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+set after [figures]
+puts [format "eco_repair: %s at %s, setup %.1f -> %.1f ps (%d -> %d endpoints),\
+hold %.1f -> %.1f ps (%d -> %d), slew %d -> %d, cap %d -> %d,\
+%d cells added, %d resized, %d removed, %d nets to route" $repair $corner \
+  [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1] \
+  [lindex $before 2] [lindex $after 2] [lindex $before 3] [lindex $after 3] \
+  [lindex $before 4] [lindex $after 4] [lindex $before 5] [lindex $after 5] \
+  $added $resized $removed $unrouted]
+
+write_db $::env(OUTPUT)
