@@ -57,8 +57,9 @@ HOLD_SCRIPTS      = flow/scripts/hold_sessions.tcl flow/scripts/hold_repair.tcl
 
 # The top's detailed routing took 2.5 hours at 8 threads (runs W and X) and
 # runs alone on the machine, so it gets 14. The router's result depends on
-# the thread count, which is therefore fixed here.
+# the thread count, which is therefore fixed here, for the ECO's routing too.
 tm_top_drt_THREADS = 14
+tm_top_eco_THREADS = 14
 
 KIT       = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS  = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
