@@ -51,17 +51,18 @@ file delete $::env(SPEF)
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The router can stop with DRT-1231 on a pin of a net that was not touched.
-# Those nets lose their wires too, and routing starts again. Every word of
-# the message is passed on, and the routing session takes those that name a
-# pin, a port or a net.
+# The router can stop with DRT-1231 on a pin of a net that was not touched,
+# one pin at a time. Those nets lose their wires too, and routing starts
+# again. On the partition it stopped once with 19 new cells and twice with
+# 1,227, each time 7 to 20 minutes in. Every word of the message is passed
+# on, and the routing session takes those that name a pin, a port or a net.
 set ::env(BLOCKED_PINS) ""
 set attempt 1
 while {[catch {run_session route_$attempt eco_route.tcl} message]} {
   set file [open $logs/eco_route_$attempt.log]
   set blocked [regexp -all -inline -line {DRT-1231\] (.*)$} [read $file]]
   close $file
-  if {$attempt == 3 || ![llength $blocked]} {
+  if {$attempt == 5 || ![llength $blocked]} {
     error $message
   }
   foreach {line text} $blocked {

@@ -153,8 +153,20 @@ foreach net [$block getNets] {
     unset wires($name)
   }
 }
+
+# The other wires are destroyed on a net, because odb does not destroy a
+# wire without one (ODB-0062). A net that the repair removed is made again
+# for that.
 foreach {name wire} [array get wires] {
-  odb::dbWire_destroy $wire
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $wire attach $net
+    odb::dbNet_destroy $net
+  } else {
+    $wire attach $net
+    odb::dbWire_destroy $wire
+  }
 }
 
 # ----------------------------------------------------------------------------
