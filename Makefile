@@ -33,7 +33,10 @@ tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_3_eco.odb
+# The ECO stage (tm_top-eco, below) has been tried on copies of the routed
+# partition only, so the top's final stage reads the routed database until
+# the ECO has run on the top.
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_2_route.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
