@@ -158,7 +158,7 @@ $(eval $(call level,tm_top))
 # routed, so its final stage keeps reading 5_2_route.odb.
 ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
 
-$(eval $(call stage,tm_top,eco,$(BUILD)/tm_top/pnr/5_2_route.odb,$(tm_top_ROUTED),flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV)) CLOCK_TREE_BUILT=1))
+$(eval $(call stage,tm_top,eco,$(BUILD)/tm_top/pnr/5_2_route.odb,$(BUILD)/tm_top/pnr/5_3_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV)) CLOCK_TREE_BUILT=1))
 
 # ----------------------------------------------------------------------------
 # Partition abstract
