@@ -16,8 +16,8 @@ to the scheduler, and frees memory segments by reference count.
 
 The routed partition of flow run J (M2 blue, M3 green, M4 orange, M5 red),
 with its two packing SRAMs at the west and east edges, and the placed tile
-of flow run U4 with the four partitions of run J on the south edge,
-coloured by unit.
+of flow run X2 (commit `b52f076`) with the four partitions of run J on the
+south edge, coloured by unit.
 
 ## Targets and results
 
@@ -28,7 +28,8 @@ coverage. The partition's layout figures come from flow run J (commit
 `7e8d16d`; partition RTL unchanged since commit `2e61f96`) and its sign-off
 run on commit `19f9599`, recorded in `runs/signoff.csv`; run J was rebuilt
 byte for byte from commit `c3463dd`, whose sign-off run passed again with
-the same figures. The top's placed figures come from flow run U4 (RTL `ffc6067`,
+the same figures, and built again from synthesis on commit `df9d1d6`, whose
+sign-off run passed with the same figures too. The top's placed figures come from flow run U4 (RTL `ffc6067`,
 flow of commit `0b79d13`); its later stages from run W (tree of commit
 `9b48e95`, global routing of commit `8e23a54`) and run X (tree of commit
 `9486b29`), with the flat clock reports of commit `9486b29`. The top's sign-off run was
@@ -85,8 +86,12 @@ sign-off run (on commit `0c31b20`, see `runs/top_full_pass.rst`, section 12)
 gave `SIGNOFF FAIL`: DRC, LVS and 20 other checks pass; it misses setup
 on the scan ports' functional budgets (-134.4 ps), hold by up to -59.2 ps,
 the slew limit on 35 pins, the clock slew limit, the clock port's buffer
-and the IR drop limit (2.47%). Run X
-carries the corrected clock tree through global routing only.
+and the IR drop limit (2.47%). Run X carried the corrected clock tree
+to GDS with no routing violation, but its database was lost with the
+machine's build folder before its sign-off run ended. Run X2 (commit
+`b52f076`) moves the partitions' scan ports beside them, sizes the top's
+grid for the SRAMs, buffers the clock port, splits slow clock nets and
+balances no clock group past its target; it is being built.
 
 ![routed tile](doc/tm_top_routed.png)
 
