@@ -4,6 +4,19 @@
 
 suppress_msg 1212
 
+# with_output_to_variable catches an error in its body and goes on, which
+# would leave an SDC read only up to its first bad line.
+proc read_logged {body} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $body} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    error $message
+  }
+  return $log
+}
+
 # ============================================================================
 # Liberty of one corner
 # ============================================================================
@@ -57,10 +70,9 @@ puts "flat_open: [llength $gate_pins] clock gate pins (ENA, SE) set to don't car
 # A query that matches nothing is only a warning in OpenSTA, and the
 # constraint it carried would be lost.
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
-with_output_to_variable sdc_log {
+set sdc_log [read_logged {
   read_sdc $::env(SDC)
-}
-puts -nonewline $sdc_log
+}]
 if {[regexp -line {^Warning.* not found.*$} $sdc_log unmatched]} {
   error "constraint matches nothing: $unmatched"
 }

@@ -37,7 +37,7 @@ def test_scan_shift(tmp_path):
 
 # The same small netlist serves both flat sessions: a core clock branch of
 # 60 buffers, and an 80-buffer path from clk_qtr into clk_core.
-def flat_session(script, build):
+def flat_session(script, build, **changes):
     environment = {
         "TOP": "flat_bad", "PARTITION": "none", "MACROS": "",
         "NETLISTS": str(CASES / "flat/flat_bad.v"),
@@ -45,6 +45,7 @@ def flat_session(script, build):
         "SDC": str(CASES / "flat/flat_bad.sdc"), "CORNER": "SS", "MODE": "func",
         "CLOCK_TREE_BUILT": "1", "REPORT_DIR": str(build), "LEVEL_REPORTS": "",
     }
+    environment.update(changes)
     return run(["sta", "-no_init", "-exit", CHECKS / script], build, environment)
 
 
@@ -60,6 +61,24 @@ def test_flat_timing(tmp_path):
     result = flat_session("flat_timing.tcl", tmp_path)
     assert result.returncode == 1
     assert "flat_timing: FAIL, func SS setup -491" in result.stdout
+
+
+# Constraints that the flat session can't apply must stop it
+def test_flat_unmatched_constraint(tmp_path):
+    sdc = tmp_path / "unmatched.sdc"
+    sdc.write_text(f"source {CASES / 'flat/flat_bad.sdc'}\nset_load 10 [get_ports no_such_port]\n")
+    result = flat_session("flat_timing.tcl", tmp_path, SDC=str(sdc))
+    assert result.returncode == 1
+    assert "constraint matches nothing" in result.stdout + result.stderr
+
+
+def test_flat_unparsed_constraint(tmp_path):
+    sdc = tmp_path / "unparsed.sdc"
+    sdc.write_text(f"source {CASES / 'flat/flat_bad.sdc'}\nset_load 10 -no_such_option [get_ports q]\n")
+    result = flat_session("flat_timing.tcl", tmp_path, SDC=str(sdc))
+    assert result.returncode == 1
+    assert "no_such_option" in result.stdout + result.stderr
+    assert "flat_timing:" not in result.stdout
 
 
 def test_slvt_share(tmp_path):
