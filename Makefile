@@ -52,9 +52,9 @@ ROUTE_ENV    = CORNERS="SS FF" CLOCK_LAYERS=M4-M5 HOLD_MARGIN=5
 # at the fast corner when both are loaded, so the top repairs hold in a
 # session for each corner (flow/scripts/hold_repair.tcl). Its setup repair
 # after global routing had run 25 minutes on scan_en's paths without
-# finishing (run W), so it is left out there.
+# finishing (run W), so it repairs functional paths only there.
 tm_port_ROUTE_ENV =
-tm_top_ROUTE_ENV  = HOLD_CORNERS="FF SS" GRT_SETUP_REPAIR=0 GRT_ADJUSTMENTS="M2 0.5 M3 0.35" \
+tm_top_ROUTE_ENV  = HOLD_CORNERS="FF SS" GRT_SETUP_REPAIR=functional GRT_ADJUSTMENTS="M2 0.5 M3 0.35" \
                     REPAIR_DESIGN_ARGS="-slew_margin 20 -cap_margin 10"
 HOLD_SCRIPTS      = flow/scripts/hold_sessions.tcl flow/scripts/hold_repair.tcl
 

@@ -30,10 +30,18 @@ estimate_parasitics -global_routing
 # REPAIR_DESIGN_ARGS adds margins: the top's routed merge lines came out up
 # to 81 ps over the 320 ps slew limit at sign-off (run W).
 repair_design {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : ""}]
-# GRT_SETUP_REPAIR=0 leaves setup to the stage before: at the top nearly all
-# of the violating endpoints are scan_en's, which the flow constraints time
-# at the functional clock and sign-off does not.
-if {![info exists ::env(GRT_SETUP_REPAIR)] || $::env(GRT_SETUP_REPAIR)} {
+# At the top nearly all of the violating endpoints are scan_en's, which the
+# flow constraints time at the functional clock and sign-off holds constant,
+# and repair on them had not finished after 25 minutes (run W).
+# GRT_SETUP_REPAIR=functional leaves scan_en and test_mode out while setup
+# is repaired, and 0 leaves setup to the stage before.
+set setup_repair [expr {[info exists ::env(GRT_SETUP_REPAIR)] ? $::env(GRT_SETUP_REPAIR) : 1}]
+if {$setup_repair eq "functional"} {
+  set test_ports [get_ports {scan_en test_mode}]
+  set_false_path -from $test_ports
+  repair_timing -setup -setup_margin 0
+  reset_path -from $test_ports
+} elseif {$setup_repair} {
   repair_timing -setup -setup_margin 0
 }
 # With HOLD_CORNERS set, hold and antennas are repaired after the database
