@@ -147,3 +147,9 @@ sign-off run on the rebuilt files (6 jobs, 12 minutes) gave::
 
 Its ``record`` check held all 25 figures within 2% of ``runs/signoff.csv``,
 and setup (+9.8 ps) and hold (+2.7 ps) are run J's.
+
+The global routing script then gained the top's functional setup repair
+(commit c14576f; the partition takes the same branch as before), and the
+partition was rebuilt from global routing to its views. The top's stage
+stamps, which hash the views' content, came out unchanged, so the LEF and
+the three Liberty views are byte for byte those of the run above.
