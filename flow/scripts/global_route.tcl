@@ -40,7 +40,7 @@ if {$setup_repair eq "functional"} {
   set test_ports [get_ports {scan_en test_mode}]
   set_false_path -from $test_ports
   repair_timing -setup -setup_margin 0
-  reset_path -from $test_ports
+  unset_path_exceptions -from $test_ports
 } elseif {$setup_repair} {
   repair_timing -setup -setup_margin 0
 }
