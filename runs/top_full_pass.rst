@@ -675,3 +675,65 @@ lost with it. Run X was never signed off, and its layout picture was not
 committed. The figures above come from the stage logs read before the loss.
 Run X2 (section 15) is the next layout of the top, built again from its
 commit.
+
+18. Run X2 built again: the tree's slow nets and its balance
+=============================================================
+
+With the build folder lost, run X2 was built again from synthesis. The
+first tree on it (commit dbeb51e) split the sinks of slow clock nets
+(over 70 ps at SS with placement estimates) into groups behind buffers, but
+left four nets whole, whose sinks formed one group::
+
+  clock_tree: clknet_4_11_0_clk_half_top27297 103.0 ps over 11 sinks, not split
+  clock_tree: clknet_3_2_1_clk_qtr 119.3 ps over 7 sinks, not split
+  clock_tree: clknet_3_0_1_clk_qtr 94.2 ps over 16 sinks, not split
+
+Such a net is slow because its driver stands far off or is itself driven
+slowly, so its group now gets a buffer at its centre as well (commit
+9fd22c6). The next try stopped in the first estimate after the SRAM
+section, ``[ERROR EST-0104] inconsistent parasitics state``, and the split
+was moved behind that section (commit 772ccc1). It then found 9 slow nets
+and put their 125 sinks behind 24 buffers, and a second pass found none.
+
+That tree balanced the groups to a target of 565.3 ps, but left the
+partitions at 586.5 ps and ``clk_qtr`` at 584.3 ps, since delay buffers
+were counted by rounding and a BUFx8 on the partitions' trunk adds more
+than the 23 ps step. Buffers are now counted down, so that no group goes
+more than 5 ps past the target, and the trunk gets one trunk buffer a
+round (commit b52f076). The tree that was kept reads, in ps::
+
+  clock_tree: partitions    clk_core    554.2
+  clock_tree: core          clk_core    565.3
+  clock_tree: half          clk_half    575.5
+  clock_tree: qtr           clk_qtr     560.4
+  clock_tree: clk_half mean 563.4 ps, latest leaf 615.5 ps, 84 early leaves delayed
+
+Flat clock report on the tree, with placement estimates at both levels
+(``make checks-clocks CHECKS_SOURCE=4_cts``)::
+
+  SS  clk_core  31283   498.9   593.2   94.3   590  fail
+      clk_half   5993   497.8   594.8   97.0   700  pass
+      clk_qtr     101   499.5   555.7   56.3   700  pass
+      worst related-clock difference 67.8 ps, pass
+  FF  clk_core  31283   297.5   352.5   55.0   590  pass
+      clk_half   5993   292.1   364.5   72.4   700  pass
+      worst related-clock difference 42.2 ps, pass
+
+Against run X the ``clk_half`` skew fell from 117.4 to 97.0 ps and
+``clk_core`` stays within the skew limit, but its latest flip-flop
+(``u_refcnt/g_port[0].u_queue/threshold[1][3]``) comes 3.2 ps past the
+latency limit; the clock port's buffer added 18.5 ps to every clock.
+
+After the tree and its repair the SS session read setup -303.6 ps over all
+paths and -133.5 ps functional, from a configuration register in
+``u_regs`` to ``u_qmgr3``'s age counters across 74 ps of skew and a
+290 ps repeater chain. The FF hold session found 8,234 endpoints (worst
+-119.0 ps), inserted 5,377 buffers and stopped at -82.9 ps (RSZ-0064);
+the SS session repaired 425 endpoints with 609 buffers.
+
+Global routing gained setup repair on functional paths (commit c14576f):
+scan_en and test_mode are held false while ``repair_timing -setup`` runs.
+Its first try stopped after the repair on ``reset_path``, which OpenROAD
+does not have; ``unset_path_exceptions`` takes its place. In that try the
+repair took functional setup from -135.1 ps (569 endpoints) to +0.7 ps
+with 103 threshold-voltage swaps, 16 upsized cells and 5 buffers.
