@@ -105,9 +105,9 @@ levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
 routing without overflow, the top routed to GDS (run W) with DRC and LVS
 passing at sign-off, the scan shift of all 40 chains of the tile on
-the routed netlists (runs W and J), the RTL freeze, and CI (36
-minutes in a fresh clone of commit `0c31b20`, beside the top's detailed
-routing).
+the routed netlists (runs W and J), the RTL freeze, and CI (26
+minutes in a fresh clone of commit `dbeb51e`, beside the partition's
+flow).
 
 Open, each with its figure in `signoff/pending` or above:
 
@@ -122,16 +122,18 @@ Open, each with its figure in `signoff/pending` or above:
   so `record` fails. No ECO stage has run on the routed top yet.
 * The top's clock tree. Flat on the routed run W, `clk_core` reaches
   656.3 ps (over 590 ps) with 149.3 ps of skew and related-clock arrivals
-  179.8 ps apart. Two causes were found on run W's tree: the flow
-  constraints start `clk_core_tree` at its gate without the latency from
-  the port (about 95 ps), and the partitions take 233.6 ps from their
-  driving buffer in place against 199.6 ps counted. Run X's tree counts
-  both and reads, with placement estimates, `clk_core` 479.5 to 560.6 ps
-  (skew 81.1 ps) and every related-clock difference within 82.7 ps, but
-  `clk_half` skew 117.4 ps at SS inside the merge unit's two largest gated
-  groups (`runs/top_full_pass.rst`, sections 8 to 10). Run X is routed
-  globally (0 overflow, functional -76.8 ps) but not in detail: the top's
-  detailed routing takes 2 h 41 min and 30.6 GB, so one fits at a time.
+  179.8 ps apart (causes and fixes in `runs/top_full_pass.rst`, sections 8
+  to 10). Run X2's tree, with placement estimates at both levels, reads
+  `clk_core` 498.9 to 593.2 ps at SS (skew 94.3 ps, but 3.2 ps over the
+  latency limit at one `u_refcnt` flip-flop), `clk_half` skew 97.0 ps and
+  every related-clock difference within 67.8 ps (section 18); the clock
+  port's buffer adds 18.5 ps to every clock.
+* The ECO stage (`make tm_top-eco`) has run only on copies of the routed
+  partition (`runs/top_eco_stage.rst`); the top's final stage reads the
+  routed database until it has run on the top.
+* The flat timing check takes the partitions' flip-flops into the mean
+  clock arrival that the port budgets count from, which the level leaves
+  out, so its port paths read differently from the level's.
 * Weaknesses: the top's hold repair after the tree inserts about 10,000
   buffers, most for real misses at FF on scan paths between branches of
   the gated trees; the `scan_en` tree from global placement is a chain of
