@@ -737,3 +737,27 @@ Its first try stopped after the repair on ``reset_path``, which OpenROAD
 does not have; ``unset_path_exceptions`` takes its place. In that try the
 repair took functional setup from -135.1 ps (569 endpoints) to +0.7 ps
 with 103 threshold-voltage swaps, 16 upsized cells and 5 buffers.
+
+19. Flat timing: what the port reference holds
+==============================================
+
+Section 16 put about 42 ps of the flat port paths' difference down to the
+reference, with the SRAMs' clock pins in the mean. The flat session was
+tried in OpenROAD with the LEFs read, so that the sign-off package's SDC
+leaves the SRAMs out, on run X2's tree with placement estimates at both
+levels (func, SS). A flat link in OpenROAD keeps no partition instance for
+``read_spef -path``, and ``-hier`` left the nets through the partitions'
+pins without parasitics, so the levels' SPEFs had to be joined into one.
+The figures were the same as OpenSTA's to the tenth of a ps (setup
+-154.6 ps, hold -245.1 ps). The SRAMs are a few dozen of 31,250
+``clk_core`` clock pins and move the mean by well under 1 ps. The offset
+is the partitions' 18,616 flip-flops, which the level leaves out, since
+the partition is a block there: the top's own registers averaged 533.5 ps
+against a flat mean of 510.6 ps. The check therefore stays in OpenSTA, and
+the offset is part of what flat timing compares.
+
+The same work found that ``with_output_to_variable`` catches an error in
+the SDC and goes on, so a bad line ended the read without a word. The
+check now captures the read itself and stops on an error (commit
+cbe82cd); a case with an unknown option passed through the old script and
+stops the new one.
