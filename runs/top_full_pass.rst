@@ -761,3 +761,27 @@ the SDC and goes on, so a bad line ended the read without a word. The
 check now captures the read itself and stops on an error (commit
 cbe82cd); a case with an unknown option passed through the old script and
 stops the new one.
+
+20. Run X2 routed
+=================
+
+Global routing of run X2 found no overflow (20.1% of the resources used,
+1.85 m of wire). Its setup repair on functional paths took them from
+-135.1 to +0.7 ps, and after the incremental routes the SS session read
+-7.2 ps functional (-499.2 ps over all paths, ``scan_en``). The FF hold
+session took hold from -53.9 to -13.9 ps, and the SS session from -8.6 to
++5.1 ps.
+
+Detailed routing ran at 14 threads and took 64 minutes from the start of
+the stage (58.8 minutes in the router's passes), against 2.5 hours at 8
+threads for runs W and X, with a peak of 33.4 GB. The violation counts per
+pass::
+
+  iteration 0   24,394
+  iteration 1    3,611
+  iteration 2    2,122
+  iteration 3      171, then 49, 25, 24, 24, 0
+
+The first pass had a quarter fewer violations than run X's (36,148), with
+M2 and M3 kept freer in global routing. The antenna check after routing
+found no violation, so no repair round ran.
