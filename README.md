@@ -95,8 +95,9 @@ balances no clock group past its target; it is being built.
 
 ![routed tile](doc/tm_top_routed.png)
 
-The routed tile of run W (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
-M7 teal), with the four partitions along the south edge.
+The routed tile of run X2 (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
+M7 teal), with the four partitions along the south edge and the top's M6
+and M7 power straps over most of the die.
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels, the self-checking testbench with
