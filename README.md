@@ -32,9 +32,12 @@ the same figures, and built again from synthesis on commit `df9d1d6`, whose
 sign-off run passed with the same figures too. The top's placed figures come from flow run U4 (RTL `ffc6067`,
 flow of commit `0b79d13`); its later stages from run W (tree of commit
 `9b48e95`, global routing of commit `8e23a54`) and run X (tree of commit
-`9486b29`), with the flat clock reports of commit `9486b29`. The top's sign-off run was
+`9486b29`), with the flat clock reports of commit `9486b29`. The top's first sign-off run was
 made on commit `0c31b20` with run W's layout, and the project's checks on
-its files on the commits after it, whose checks are unchanged. The SRAM macros have a typical view only, so every timing figure
+its files on the commits after it. Run X2 (RTL `ffc6067`, flow of commit
+`d6d4ac3`) is the routed top of the latest figures: its sign-off run without
+DRC and mutants was made on commit `ad03ff5`, and the project's checks on
+its files on the same commit. The SRAM macros have a typical view only, so every timing figure
 through them is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -54,13 +57,13 @@ through them is an estimate.
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run W, run J) | `checks/scan_shift.py` on the sign-off netlists |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 22 checks pass (DRC, LVS, routing, macros, crossings, equivalence, gate simulation, power, mutants, levels among them); structure (since mended), IR, clocks, electrical and record fail; slack, size and goals open | top sign-off on run W, commit `0c31b20` |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -134.4 ps (scan ports' functional budgets; register paths -35.3 ps), TT +3.9 ps, FF +84.1 ps; shift +373.1 ps or better; hold -59.2 ps SS, -43.7 ps TT, -42.8 ps FF | top sign-off on run W |
-| Top DRC and LVS | clean | DRC 0 violations; LVS pass (metal traced to the cells' pins; the kit has no LVS deck) | top sign-off on run W |
-| Top slew | library limit 320 ps | 35 pins over at SS, worst 401 ps | top sign-off on run W |
-| Top detailed routing | no violations | 0 after four passes, no antenna fault | flow run W |
-| Top IR drop (static) | at most 1.0% | 2.38% VDD, 2.47% VSS, at a descriptor SRAM (fail) | top sign-off on run W |
-| Top clock slew | 60 ps | up to 100.3 ps at TT on 62 clock pins (fail) | top sign-off on run W |
+| Top sign-off | `SIGNOFF PASS` | run X2, all checks but DRC and mutants (`--only`): `SIGNOFF` not reached; LVS, equivalence, gate simulation, crossings, IR, power, macros, grid and constraints pass; slack, slew, clock slew and size open (DRC not run on run X2; run W passed it) | top sign-off run on run X2, commit `ad03ff5` |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -15.9 ps (47 endpoints, `hdr0_ready` to the header-out registers), output `hdr0_data[64]` -14.6 ps, shift met; hold -45.9 ps SS, -40.3 ps TT, -39.0 ps FF (scan inputs behind the merge unit's `clk_half` registers) | top sign-off on run X2 |
+| Top DRC and LVS | clean | run X2: LVS pass (metal traced to the cells' pins; the kit has no LVS deck), DRC not run; run W: DRC 0 violations | top sign-off on runs X2 and W |
+| Top slew | library limit 320 ps | 17 pins over at SS, worst 413.6 ps (run W: 35, worst 401 ps) | top sign-off on run X2 |
+| Top detailed routing | no violations | 0 after nine passes, no antenna fault (run W and X likewise) | flow run X2 |
+| Top IR drop (static) | at most 1.0% | 0.69% VDD, 0.68% VSS (run W: 2.47%) | top sign-off on run X2 |
+| Top clock slew | 60 ps | up to 67.1 ps at TT on 21 of 18,808 clock pins (fail; run W: 100.3 ps on 62) | top sign-off on run X2 |
 | Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run W at SS: clk_core 507.0 to 656.3 ps, skew 149.3 ps; clk_half skew 118.5 ps; core to half 179.8 ps (all fail); at FF only core to half fails (117.4 ps) | `checks/clock_report.tcl` on run W's sign-off netlist and parasitics |
 | SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.3% (348 of 110,745) | `checks/slvt_share.py` on the sign-off netlists |
 | Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -594.6 ps SS, -176.0 ps FF; hold -559.7 ps SS, -354.7 ps FF (shift the same); worst on the top's port paths, register paths to -116.5 ps (fail) | `checks/flat_timing.tcl` on run W's sign-off files |
@@ -88,10 +91,16 @@ on the scan ports' functional budgets (-134.4 ps), hold by up to -59.2 ps,
 the slew limit on 35 pins, the clock slew limit, the clock port's buffer
 and the IR drop limit (2.47%). Run X carried the corrected clock tree
 to GDS with no routing violation, but its database was lost with the
-machine's build folder before its sign-off run ended. Run X2 (commit
-`b52f076`) moves the partitions' scan ports beside them, sizes the top's
-grid for the SRAMs, buffers the clock port, splits slow clock nets and
-balances no clock group past its target; it is being built.
+machine's build folder before its sign-off run ended. Run X2 (flow of
+commit `d6d4ac3`) moves the partitions' scan ports beside them, sizes the
+top's grid for the SRAMs, buffers the clock port, splits slow clock nets,
+balances no clock group past its target and repairs functional setup after
+global routing; it was routed to GDS with no violation in 64 minutes at 14
+threads. Its sign-off run without DRC and mutants (commit `ad03ff5`) passes
+LVS, equivalence, gate simulation, crossings, IR drop (0.69%), power and
+the constraint checks, and leaves setup -15.9 ps, hold -45.9 ps, 17 pins
+over the slew limit and 21 clock pins up to 67.1 ps of clock slew open
+(`runs/top_full_pass.rst`, sections 18 to 21).
 
 ![routed tile](doc/tm_top_routed.png)
 
@@ -113,14 +122,13 @@ flow).
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* The top's sign-off (run W): setup -83.0 ps at SS on the scan ports'
-  functional budgets and -35.3 ps on register paths; hold -59.2 ps (SS),
-  -43.7 ps (TT), -42.8 ps (FF), mostly scan inputs between differently
-  timed gated trees; 35 pins over the slew limit; clock slew up to
-  100.3 ps at TT; the `clk_core` port without a buffer; static IR drop
-  2.38% (VDD) and 2.47% (VSS) at a descriptor SRAM (2.81% with the
-  partition's, against 2.0% together); no `--record` run of the top yet,
-  so `record` fails. No ECO stage has run on the routed top yet.
+* The top's sign-off (run X2, without DRC and mutants): setup -15.9 ps in
+  func at SS on `hdr0_ready` to the header-out registers and -14.6 ps on
+  the output `hdr0_data[64]`; hold -45.9 ps (SS), -40.3 ps (TT), -39.0 ps
+  (FF) on scan inputs behind the merge unit's `clk_half` registers; 17 pins
+  over the slew limit at SS (worst 413.6 ps); clock slew up to 67.1 ps at
+  TT on 21 clock pins; no DRC and no `--record` run of run X2 yet. No ECO
+  stage has run on the routed top yet.
 * The top's clock tree. Flat on the routed run W, `clk_core` reaches
   656.3 ps (over 590 ps) with 149.3 ps of skew and related-clock arrivals
   179.8 ps apart (causes and fixes in `runs/top_full_pass.rst`, sections 8
