@@ -785,3 +785,52 @@ pass::
 The first pass had a quarter fewer violations than run X's (36,148), with
 M2 and M3 kept freer in global routing. The antenna check after routing
 found no violation, so no repair round ran.
+
+21. Sign-off run on run X2
+==========================
+
+The sign-off run on run X2 (commit ad03ff5, 8 jobs, 38 minutes) left out
+DRC, which takes most of a top's run, and the bench, coverage and mutants,
+which CI runs on the same RTL. Its verdict::
+
+  SIGNOFF FAIL tm_top (not signed off): 18 passed; failed: ir, levels, goals;
+  open: size, slack, clocks, electrical; not applicable: frozen, antenna,
+  rebuilt, faults; not run: bench, coverage, mutants, drc, record
+
+The ``ir`` check failed only on its pending row: the drop is 0.69% on VDD
+and 0.68% on VSS, under the 1.0% limit, against 2.47% on run W, so the
+row was removed. ``goals`` failed because the bench did not run.
+``levels`` failed because the partition's GDS had been written again
+after its own sign-off run, from the same DEF, so that run did not judge
+this GDS; the partition's run is repeated on it. Routing, LVS,
+equivalence, gate simulation, crossings, grid, power and the constraint
+checks pass. The open items against run W, in ps::
+
+  item                         run W                    run X2
+  setup, func SS               -134.4                   -15.9 (hdr0_ready)
+  output setup, func SS        --                       -14.6 (hdr0_data[64])
+  hold SS / TT / FF            -59.2 / -43.7 / -42.8    -45.9 / -40.3 / -39.0
+  slew pins over 320 ps, SS    35 (worst 401)           17 (worst 413.6)
+  clock slew at TT             62 pins, 100.3           21 pins, 67.1
+  clock port buffer            missing                  pass
+  IR drop                      2.47%                    0.69%
+
+The worst hold paths run from the merge unit's ``clk_half`` registers
+(``accepted_position``) into scan inputs of ``clk_core`` flip-flops in
+the queue managers and count banks, across the two clocks' skew; the FF
+hold session after global routing had stopped at -13.9 ps there.
+
+The project's flat clock report on the sign-off netlists and parasitics::
+
+  SS  clk_core  31283   450.6   545.7    95.1   590  pass
+      clk_half   5993   478.8   580.4   101.6   700  fail (skew)
+      clk_qtr     101   472.1   539.8    67.8   700  pass
+      worst related-clock difference 83.9 ps, pass
+  FF  clk_core  31283   269.9   332.3    62.4   590  pass
+      clk_half   5993   287.4   368.1    80.7   700  pass
+      worst related-clock difference 66.7 ps, pass
+
+Routed, ``clk_core`` came 47 ps under the placement estimate of section 18
+and inside the latency limit; ``clk_half`` misses the skew limit by
+1.6 ps inside the merge unit. The SLVT share is 0.3% at the top (349 of
+116,996 cells) and 0.0% in the partition.
