@@ -802,7 +802,9 @@ and 0.68% on VSS, under the 1.0% limit, against 2.47% on run W, so the
 row was removed. ``goals`` failed because the bench did not run.
 ``levels`` failed because the partition's GDS had been written again
 after its own sign-off run, from the same DEF, so that run did not judge
-this GDS; the partition's run is repeated on it. Routing, LVS,
+this GDS. The partition's run on the current GDS (6 jobs) gave
+``SIGNOFF PASS tm_port: 28 passed`` again, and the top's ``levels`` check
+alone then passed. Routing, LVS,
 equivalence, gate simulation, crossings, grid, power and the constraint
 checks pass. The open items against run W, in ps::
 

@@ -57,7 +57,7 @@ through them is an estimate.
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run W, run J) | `checks/scan_shift.py` on the sign-off netlists |
-| Top sign-off | `SIGNOFF PASS` | run X2, all checks but DRC and mutants (`--only`): `SIGNOFF` not reached; LVS, equivalence, gate simulation, crossings, IR, power, macros, grid and constraints pass; slack, slew, clock slew and size open (DRC not run on run X2; run W passed it) | top sign-off run on run X2, commit `ad03ff5` |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` without DRC, bench, coverage and mutants: 18 checks pass (LVS, routing, equivalence, gate simulation, crossings, grid, power, macros, constraints among them), and `levels` in a run of its own; IR failed only on its stale pending row (0.69%), goals on the bench left out; slack, slew, clock slew and size open | top sign-off run on run X2, commit `ad03ff5` |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -15.9 ps (47 endpoints, `hdr0_ready` to the header-out registers), output `hdr0_data[64]` -14.6 ps, shift met; hold -45.9 ps SS, -40.3 ps TT, -39.0 ps FF (scan inputs behind the merge unit's `clk_half` registers) | top sign-off on run X2 |
 | Top DRC and LVS | clean | run X2: LVS pass (metal traced to the cells' pins; the kit has no LVS deck), DRC not run; run W: DRC 0 violations | top sign-off on runs X2 and W |
 | Top slew | library limit 320 ps | 17 pins over at SS, worst 413.6 ps (run W: 35, worst 401 ps) | top sign-off on run X2 |
