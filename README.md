@@ -56,7 +56,7 @@ through them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204 ps, 14 ps skew | partition sign-off, run J |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run W, run J) | `checks/scan_shift.py` on the sign-off netlists |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X2, run J) | `checks/scan_shift.py` on the sign-off netlists, commit `ad03ff5` |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` without DRC, bench, coverage and mutants: 18 checks pass (LVS, routing, equivalence, gate simulation, crossings, grid, power, macros, constraints among them), and `levels` in a run of its own; IR failed only on its stale pending row (0.69%), goals on the bench left out; slack, slew, clock slew and size open | top sign-off run on run X2, commit `ad03ff5` |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -15.9 ps (47 endpoints, `hdr0_ready` to the header-out registers), output `hdr0_data[64]` -14.6 ps, shift met; hold -45.9 ps SS, -40.3 ps TT, -39.0 ps FF (scan inputs behind the merge unit's `clk_half` registers) | top sign-off on run X2 |
 | Top DRC and LVS | clean | run X2: LVS pass (metal traced to the cells' pins; the kit has no LVS deck), DRC not run; run W: DRC 0 violations | top sign-off on runs X2 and W |
@@ -64,10 +64,10 @@ through them is an estimate.
 | Top detailed routing | no violations | 0 after nine passes, no antenna fault (run W and X likewise) | flow run X2 |
 | Top IR drop (static) | at most 1.0% | 0.69% VDD, 0.68% VSS (run W: 2.47%) | top sign-off on run X2 |
 | Top clock slew | 60 ps | up to 67.1 ps at TT on 21 of 18,808 clock pins (fail; run W: 100.3 ps on 62) | top sign-off on run X2 |
-| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run W at SS: clk_core 507.0 to 656.3 ps, skew 149.3 ps; clk_half skew 118.5 ps; core to half 179.8 ps (all fail); at FF only core to half fails (117.4 ps) | `checks/clock_report.tcl` on run W's sign-off netlist and parasitics |
-| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.3% (348 of 110,745) | `checks/slvt_share.py` on the sign-off netlists |
-| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -594.6 ps SS, -176.0 ps FF; hold -559.7 ps SS, -354.7 ps FF (shift the same); worst on the top's port paths, register paths to -116.5 ps (fail) | `checks/flat_timing.tcl` on run W's sign-off files |
-| IR drop of both levels together | at most 2.0% | 2.81% (fail) | `checks/ir_sum.py` on both sign-off reports |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 450.6 to 545.7 ps, skew 95.1 ps; clk_half skew 101.6 ps (fail); clk_qtr 67.8 ps; worst crossing 83.9 ps. At FF every figure within its limit (worst crossing 66.7 ps) | `checks/clock_report.tcl` on run X2's sign-off netlist and parasitics |
+| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.3% (349 of 116,996) | `checks/slvt_share.py` on the sign-off netlists of run X2 and run J |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -50.0 ps SS (an ingress port's budget), +147.6 ps FF; hold -45.9 ps SS, -39.0 ps FF (both modes); shift setup met (fail) | `checks/flat_timing.tcl` on run X2's sign-off files |
+| IR drop of both levels together | at most 2.0% | 1.04% (partition 0.34%, top 0.70%) | `checks/ir_sum.py` on both sign-off reports of run X2 and run J |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (top estimated after its tree, partitions routed) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X at SS: clk_core 479.5 to 560.6 ps, skew 81.1 ps; clk_half skew 117.4 ps (fail); clk_qtr 45.2 ps; worst crossing 82.7 ps. At FF every figure within its limit. Run W (being routed): clk_core up to 647.8 ps (fail), crossings up to 159.1 ps (fail) | `checks/clock_report.tcl` on runs X and W |
