@@ -836,3 +836,17 @@ Routed, ``clk_core`` came 47 ps under the placement estimate of section 18
 and inside the latency limit; ``clk_half`` misses the skew limit by
 1.6 ps inside the merge unit. The SLVT share is 0.3% at the top (349 of
 116,996 cells) and 0.0% in the partition.
+
+The project's other checks on the same files: the scan shift passes on
+all 40 chains (37,382 flip-flops), the levels' IR drops add up to 1.04%
+against 2.0%, and flat timing reads, in ps::
+
+  mode   corner  setup    hold
+  func   SS      -50.0    -45.9
+  func   FF     +147.6    -39.0
+  shift  SS     +363.1    -45.9
+  shift  FF     +634.4    -39.0
+
+The flat setup miss is ``ing3_sop`` into ``u_port3``'s ingress registers,
+whose budget counts from a flat mean clock arrival that holds the
+partitions' flip-flops (section 19); hold equals the top's own.

@@ -70,7 +70,7 @@ through them is an estimate.
 | IR drop of both levels together | at most 2.0% | 1.04% (partition 0.34%, top 0.70%) | `checks/ir_sum.py` on both sign-off reports of run X2 and run J |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
-| Top clock tree, flat across the hierarchy (top estimated after its tree, partitions routed) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X at SS: clk_core 479.5 to 560.6 ps, skew 81.1 ps; clk_half skew 117.4 ps (fail); clk_qtr 45.2 ps; worst crossing 82.7 ps. At FF every figure within its limit. Run W (being routed): clk_core up to 647.8 ps (fail), crossings up to 159.1 ps (fail) | `checks/clock_report.tcl` on runs X and W |
+| Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
 | Partition utilisation | 54% | 54.2% | flow run I |
 | SLVT share | at most 25% | 0.1% partition, 0.2% top (placed) | partition sign-off run J, flow run U4 |
 | Partition cells | 21,000 planned (42,000 in the limits) | 27,818 placed, 25,671 logic at synthesis | first synthesis record |
@@ -115,7 +115,9 @@ levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
 routing without overflow, the top routed to GDS (run W) with DRC and LVS
 passing at sign-off, the scan shift of all 40 chains of the tile on
-the routed netlists (runs W and J), the RTL freeze, and CI (26
+the routed netlists (runs X2 and J), the top's IR drop (0.69%) and the
+IR drop of both levels together (1.04%), the SLVT share, the RTL freeze,
+and CI (26
 minutes in a fresh clone of commit `dbeb51e`, beside the partition's
 flow).
 
@@ -129,14 +131,13 @@ Open, each with its figure in `signoff/pending` or above:
   over the slew limit at SS (worst 413.6 ps); clock slew up to 67.1 ps at
   TT on 21 clock pins; no DRC and no `--record` run of run X2 yet. No ECO
   stage has run on the routed top yet.
-* The top's clock tree. Flat on the routed run W, `clk_core` reaches
-  656.3 ps (over 590 ps) with 149.3 ps of skew and related-clock arrivals
-  179.8 ps apart (causes and fixes in `runs/top_full_pass.rst`, sections 8
-  to 10). Run X2's tree, with placement estimates at both levels, reads
-  `clk_core` 498.9 to 593.2 ps at SS (skew 94.3 ps, but 3.2 ps over the
-  latency limit at one `u_refcnt` flip-flop), `clk_half` skew 97.0 ps and
-  every related-clock difference within 67.8 ps (section 18); the clock
-  port's buffer adds 18.5 ps to every clock.
+* The top's clock tree. Flat on the routed run X2, `clk_half` has
+  101.6 ps of skew at SS inside the merge unit, 1.6 ps over the limit;
+  `clk_core` (450.6 to 545.7 ps, skew 95.1 ps) and every related-clock
+  difference (83.9 ps at most) are within theirs (`runs/top_full_pass.rst`,
+  section 21).
+* Flat timing on run X2 misses setup by 50.0 ps at SS on an ingress port's
+  budget and hold by 45.9 ps, the top's own hold misses.
 * The ECO stage (`make tm_top-eco`) has run only on copies of the routed
   partition (`runs/top_eco_stage.rst`); the top's final stage reads the
   routed database until it has run on the top.
