@@ -30,10 +30,15 @@ proc run_session {name script} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup, slew and capacitance first, then hold. Hold is repaired in a session
-# for each corner, as in hold_repair.tcl: with two corners loaded the divided
+# Clock slew first (CLOCK_SLEW_CORNER, where sign-off judges it), then
+# setup, slew and capacitance, then hold. Hold is repaired in a session for
+# each corner, as in hold_repair.tcl: with two corners loaded the divided
 # clocks get the slow corner's latency at the fast one too.
-set repairs [list setup $::env(CORNER)]
+set repairs {}
+if {[info exists ::env(CLOCK_SLEW_CORNER)]} {
+  lappend repairs clock_slew $::env(CLOCK_SLEW_CORNER)
+}
+lappend repairs setup $::env(CORNER)
 foreach view $::env(HOLD_CORNERS) {
   lappend repairs hold $view
 }

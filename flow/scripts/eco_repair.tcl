@@ -23,12 +23,18 @@ remove_fillers
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Estimates from the global routes first, then the extracted nets of
-# eco_extract.tcl over them. Nets that an earlier session changed have no
-# wires and keep their estimates, and the resizer estimates every net that it
-# changes here.
-estimate_parasitics -global_routing
+# Estimates from placement first, then the extracted nets of eco_extract.tcl
+# over them. Nets that an earlier session changed have no wires and keep
+# their estimates, and the resizer estimates every net that it changes here.
+# Estimates from the routed top's global routes stopped repair_design with
+# RSZ-0074 (a route that reached one of a net's two pins, on a net that hold
+# repair after global routing had changed).
+estimate_parasitics -placement
 read_spef $::env(SPEF)
+
+# clk_core_tree's latency from the port, which the flow constraints leave out
+source $::env(PROJECT)/flow/scripts/core_latency.tcl
+set_core_tree_latency [expr {$repair eq "setup" ? "late" : "both"}]
 
 # ----------------------------------------------------------------------------
 # State before repair
@@ -75,9 +81,61 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-if {$repair eq "setup"} {
+# Clock slew: the register clock pins of a net that are over the target get
+# a buffer at their centroid, which then drives them over a short wire.
+# Upsizing the driver did not serve: on run X2's routed top, a BUFx24 in
+# place of the BUFx12 took the worst pin at TT from 67.1 only to 63.5 ps,
+# because the wire's resistance sets the slew there.
+proc repair_clock_slew {target} {
+  set dbu  [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set nets {}
+  set worst 0.0
+  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $target} {
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      set net_of($name) $net
+      dict lappend nets $name $pin
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  set count 0
+  dict for {name pins} $nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net_of($name) -load_pins $pins \
+      -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
+      -buffer_name clk_slew_eco_buf -net_name clk_slew_eco
+    incr count [llength $pins]
+  }
+  puts [format "eco_repair: clock slew, worst %.1f ps, %d pins on %d nets behind new buffers" \
+          $worst $count [dict size $nets]]
+  set after 0.0
+  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne ""} {
+      set after [expr {max($after, $slew)}]
+    }
+  }
+  puts [format "eco_repair: clock slew, worst %.1f ps after, on estimated new nets" $after]
+}
+
+if {$repair eq "clock_slew"} {
+  repair_clock_slew $::env(CLOCK_SLEW_TARGET)
+} elseif {$repair eq "setup"} {
   repair_design {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : ""}]
-  repair_timing -setup
+  # As after global routing: scan_en's and test_mode's paths, which sign-off
+  # holds constant, are left out of setup repair (global_route.tcl).
+  set test_ports [get_ports {scan_en test_mode}]
+  set_false_path -from $test_ports
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  unset_path_exceptions -from $test_ports
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 }
