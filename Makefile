@@ -33,10 +33,9 @@ tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
-# The ECO stage (tm_top-eco, below) has been tried on copies of the routed
-# partition only, so the top's final stage reads the routed database until
-# the ECO has run on the top.
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_2_route.odb
+# The top's final stage reads the database of the ECO stage (tm_top-eco,
+# below), which repairs the routed top.
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_3_eco.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
@@ -163,7 +162,9 @@ ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scri
 # X2's worst clock pin there as sign-off did (67.1 ps), and repairs to 56.
 # The setup margin covers the 8 ps by which the flow read run X2's input
 # paths better than sign-off, whose budgets count from another register.
-ECO_ENV = CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 SETUP_MARGIN=10
+# The top's routing session routes every net again (ECO_ROUTE=all, see
+# flow/scripts/eco_route.tcl).
+ECO_ENV = CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 SETUP_MARGIN=10 ECO_ROUTE=all
 
 $(eval $(call stage,tm_top,eco,$(BUILD)/tm_top/pnr/5_2_route.odb,$(BUILD)/tm_top/pnr/5_3_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO_ENV)) CLOCK_TREE_BUILT=1))
 

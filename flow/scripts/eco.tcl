@@ -61,9 +61,14 @@ file delete $::env(SPEF)
 # again. On the partition it stopped once with 19 new cells and twice with
 # 1,227, each time 7 to 20 minutes in. Every word of the message is passed
 # on, and the routing session takes those that name a pin, a port or a net.
+# With ECO_ROUTE=all every net is routed again and the router stops on no
+# pin, so there is one attempt.
 set ::env(BLOCKED_PINS) ""
 set attempt 1
 while {[catch {run_session route_$attempt eco_route.tcl} message]} {
+  if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"} {
+    error $message
+  }
   set file [open $logs/eco_route_$attempt.log]
   set blocked [regexp -all -inline -line {DRT-1231\] (.*)$} [read $file]]
   close $file

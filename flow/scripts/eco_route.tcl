@@ -37,6 +37,20 @@ if {[string trim $::env(BLOCKED_PINS)] ne "" && !$blocked} {
   error "eco_route: no routed net among $::env(BLOCKED_PINS)"
 }
 
+# ECO_ROUTE=all takes every signal net's wires off and keeps the global
+# routes, so that the router finds access to every pin. On run X2's top,
+# with 2,184 new cells, routing only the changed nets stopped with DRT-1231
+# on pins of untouched flip-flops next to new cells twice, the second time
+# 27 minutes in, in the router's second repair pass.
+set route_all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
+if {$route_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL"
