@@ -10,12 +10,11 @@ ECO stage for the routed top, first tries
 ========
 
 ``make tm_top-eco`` reads the routed top (``5_2_route.odb``) and writes
-``5_3_eco.odb`` in sessions of one corner each: setup, slew and capacitance
-repair at SS, then hold repair at FF and at SS, each after an extraction
-like the final stage's, and a routing session last. Unchanged cells are
-locked while new and resized cells are legalised. The top's final stage
-still reads ``5_2_route.odb``, because the stage has not yet run on the
-top.
+``5_3_eco.odb`` in sessions of one corner each: clock slew at TT, setup,
+slew and capacitance repair at SS, then hold repair at FF and at SS, each
+after an extraction like the final stage's, and a routing session last.
+Unchanged cells are locked while new and resized cells are legalised. The
+top's final stage reads ``5_3_eco.odb`` since run X2E (section 4).
 
 Two behaviours of the tools set the stage's shape. Extraction in a session
 that later routes rewrote the router's patches, and a later
@@ -74,3 +73,92 @@ to the end.
   the size of the change. The cause was not found.
 * The hold counts in the summary line count endpoints below 0 ps, not
   below the margin.
+
+4. Run X2E: the ECO on the routed top
+=====================================
+
+Run X2E is the ECO stage of commit cd14655 on run X2's routed top
+(``make tm_top-eco``, 14 threads).
+
+4.1 What the flow had not seen
+------------------------------
+
+Run X2's sign-off missed hold by 45.9 ps at SS on a scan input: the path
+from ``u_merge/accepted_position[78]`` (``clk_half``) into
+``u_refcnt/g_bank[3].u_bank/read_set`` (``clk_core``), a direct wire from
+QN to SI. The flow had read the same path, on sign-off's parasitics, at
++48.7 ps. The flow constraints time the registers behind the
+always-enabled core gate by ``clk_core_tree``, created on the gate's
+output, and that clock's latency starts there: the capture edge came at
+467.7 ps in the flow and at 569.7 ps at sign-off, which times the gate as
+a buffer. The missing latency is the trunk from the port and the gate
+itself, 102.1 ps late and 85.8 ps early at SS (53.6 and 45.6 at FF).
+Sign-off's Liberty copies drop the gate's ``when`` conditions, which is
+how it passes the edge.
+
+The ECO's sessions therefore give ``clk_core_tree`` that source latency,
+measured in each session (``flow/scripts/core_latency.tcl``). With it the
+flow read the path at -53.3 ps at SS and -38.8 ps at FF, within 7.4 ps of
+sign-off's -45.9 and -39.0 (sign-off takes back the common port buffer as
+reconvergence pessimism, the flow does not across two clocks). The
+setup session gives both edges the late value, because OpenSTA took the
+early-to-late difference back as reconvergence pessimism on port paths,
+which read 16.3 ps better than sign-off's for it; its reference register
+differs from sign-off's by another 8.2 ps, which the setup margin of
+10 ps covers.
+
+The flow's own stages after the tree still time ``clk_core_tree`` without
+that latency; a rebuild of the top from its clock tree would need the same
+call in the hold sessions and the setup repair after global routing.
+
+4.2 Clock slew
+--------------
+
+At TT the flow read the clock pins as sign-off did (67.1 ps at
+``u_release/ready_half``). Upsizing the drivers of the six nets to BUFx24
+in a trial session took the worst register pin only to 63.5 ps, since the
+wire sets the slew there. The stage instead puts a BUFx8 at the centroid
+of each net's pins over 56 ps: 34 pins on 6 nets, 58.7 ps after on
+estimated new wires.
+
+4.3 Repair sessions
+-------------------
+
+The sessions' summary lines, in ps; the setup figures include the scan
+enable's paths, which setup repair leaves out::
+
+  clock_slew TT  setup -276.0 -> -276.0  hold -45.6 -> -45.6  6 cells added
+  setup SS       setup -482.0 -> -467.3  hold -51.0 -> -51.0  slew 17 -> 0,
+                 97 added, 193 resized, 1 removed
+  hold FF        hold -43.9 -> +5.0 (962 -> 0 endpoints), 2,174 added
+  hold SS        hold +2.0 -> +5.0, 4 added
+
+Setup repair on the functional paths went from -34.6 to -1.7 ps against
+its 10 ps margin (181 endpoints to 42). The first setup session stopped in
+``repair_design`` with RSZ-0074 (a global route that reached one of a
+net's two pins), on estimates from the routed top's global routes; the
+sessions now estimate from placement under the extracted wires.
+
+4.4 Routing
+-----------
+
+Routing only the 4,166 changed nets stopped with DRT-1231 on pins of
+untouched flip-flops beside new cells: on a scan enable 6 minutes in,
+and, after that net was routed again, on a scan input in the router's
+second repair pass, 27 minutes in. The stage now takes every signal wire
+off and keeps the global routes (``ECO_ROUTE=all``), so that the router
+computes access to every pin, as in the routing stage.
+
+With every net routed again at 14 threads, the routing session took 49.1
+minutes (peak 33.9 GB) and ended with no violation and no antenna fault;
+the router's counts after each pass::
+
+  iteration 0   25,310
+  iteration 1    3,794
+  iteration 2    2,284
+  iteration 3      195, then 39, 29, 23, 22, 22, 0
+
+The final stage on ``5_3_eco.odb`` placed 286,686 fillers and extracted
+123,679 nets; with both corners loaded and without the core latency, its
+report gives functional setup -7.3 ps at SS. Sign-off's figures follow in
+section 5.
