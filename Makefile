@@ -156,15 +156,17 @@ $(eval $(call level,tm_top))
 # nets that changed (flow/scripts/eco.tcl). The partition is signed off as
 # routed, so its final stage keeps reading 5_2_route.odb.
 ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
-              flow/scripts/core_latency.tcl
+              flow/scripts/core_latency.tcl flow/scripts/eco_timing.tcl
 
 # Clock slew is judged at TT by sign-off (at most 60 ps); the flow read run
-# X2's worst clock pin there as sign-off did (67.1 ps), and repairs to 56.
-# The setup margin covers the 8 ps by which the flow read run X2's input
-# paths better than sign-off, whose budgets count from another register.
-# The top's routing session routes every net again (ECO_ROUTE=all, see
-# flow/scripts/eco_route.tcl).
-ECO_ENV = CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 SETUP_MARGIN=10 ECO_ROUTE=all
+# X2's worst clock pin there as sign-off did (67.1 ps), and repairs to 56
+# with copies of the slow nets' drivers. The input margin makes up for the
+# reconvergence pessimism that the flow takes back on input paths
+# (flow/scripts/eco_timing.tcl), and the setup margin for estimated wires.
+# The top's routing session routes every signal net but the clocks again
+# (ECO_ROUTE=all, see flow/scripts/eco_route.tcl).
+ECO_ENV = CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 CLOCK_SLEW_CELL=BUFx12_ASAP7_75t_L \
+          INPUT_MARGIN=17 SETUP_MARGIN=10 ECO_ROUTE=all
 
 $(eval $(call stage,tm_top,eco,$(BUILD)/tm_top/pnr/5_2_route.odb,$(BUILD)/tm_top/pnr/5_3_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO_ENV)) CLOCK_TREE_BUILT=1))
 

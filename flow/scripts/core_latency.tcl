@@ -15,15 +15,15 @@
 # the loaded corner. The gate's arc is derated like every cell by the flow
 # constraints (0.95 early, 1.05 late).
 #
-# OpenSTA takes the difference between the early and the late source latency
-# back as reconvergence pessimism on a path from an input port whose delay
-# counts from a register's clock pin, which sign-off does not: on run X2's
-# path from hdr0_ready the flow read setup 16.3 ps better for it. With
-# "late", both get the late value, which leaves no difference to take back;
-# setup from clk_half into clk_core, whose capture edge then comes late,
-# reads up to that much better than sign-off's instead.
+# On a path from an input port, whose budget counts from a register's clock
+# pin, OpenSTA takes the early-to-late difference of this latency back as
+# reconvergence pessimism, which sign-off does not (16.3 ps on run X2's path
+# from hdr0_ready); eco_timing.tcl allows for that in setup repair. Giving
+# both edges the late value (run X2E's setup session) moved the capture edge
+# late by as much, so it gained nothing there and read setup from clk_half
+# into clk_core too well.
 
-proc set_core_tree_latency {{kind both}} {
+proc set_core_tree_latency {} {
   set clock [get_clocks -quiet clk_core_tree]
   if {![llength $clock]} {
     return
@@ -51,11 +51,6 @@ proc set_core_tree_latency {{kind both}} {
   set early [expr {[get_property $input arrival_min_rise] + 0.95 * $delay_early}]
   if {$late <= 0.0 || $early <= 0.0} {
     error "set_core_tree_latency: no arrival at the core gate"
-  }
-  if {$kind eq "late"} {
-    set early $late
-  } elseif {$kind ne "both"} {
-    error "set_core_tree_latency: kind $kind is neither both nor late"
   }
   set_clock_latency -source -late  $late  $clock
   set_clock_latency -source -early $early $clock

@@ -32,9 +32,15 @@ remove_fillers
 estimate_parasitics -placement
 read_spef $::env(SPEF)
 
-# clk_core_tree's latency from the port, which the flow constraints leave out
+# clk_core_tree's latency from the port, which the flow constraints leave
+# out, and for setup the input budgets that the flow reads too loosely with
+# it (eco_timing.tcl)
 source $::env(PROJECT)/flow/scripts/core_latency.tcl
-set_core_tree_latency [expr {$repair eq "setup" ? "late" : "both"}]
+source $::env(PROJECT)/flow/scripts/eco_timing.tcl
+if {$repair eq "setup" && [info exists ::env(INPUT_MARGIN)]} {
+  tighten_input_budgets $::env(INPUT_MARGIN)
+}
+set_core_tree_latency
 
 # ----------------------------------------------------------------------------
 # State before repair
@@ -81,53 +87,8 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-# Clock slew: the register clock pins of a net that are over the target get
-# a buffer at their centroid, which then drives them over a short wire.
-# Upsizing the driver did not serve: on run X2's routed top, a BUFx24 in
-# place of the BUFx12 took the worst pin at TT from 67.1 only to 63.5 ps,
-# because the wire's resistance sets the slew there.
-proc repair_clock_slew {target} {
-  set dbu  [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set nets {}
-  set worst 0.0
-  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
-    set slew [get_property $pin slew_max_rise]
-    if {$slew ne "" && $slew > $target} {
-      set net [get_nets -of_objects $pin]
-      set name [get_full_name $net]
-      set net_of($name) $net
-      dict lappend nets $name $pin
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  set count 0
-  dict for {name pins} $nets {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    }
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net_of($name) -load_pins $pins \
-      -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
-      -buffer_name clk_slew_eco_buf -net_name clk_slew_eco
-    incr count [llength $pins]
-  }
-  puts [format "eco_repair: clock slew, worst %.1f ps, %d pins on %d nets behind new buffers" \
-          $worst $count [dict size $nets]]
-  set after 0.0
-  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
-    set slew [get_property $pin slew_max_rise]
-    if {$slew ne ""} {
-      set after [expr {max($after, $slew)}]
-    }
-  }
-  puts [format "eco_repair: clock slew, worst %.1f ps after, on estimated new nets" $after]
-}
-
 if {$repair eq "clock_slew"} {
-  repair_clock_slew $::env(CLOCK_SLEW_TARGET)
+  clone_slow_clock_drivers $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_SLEW_CELL)
 } elseif {$repair eq "setup"} {
   repair_design {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : ""}]
   # As after global routing: scan_en's and test_mode's paths, which sign-off

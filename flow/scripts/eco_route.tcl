@@ -41,11 +41,13 @@ if {[string trim $::env(BLOCKED_PINS)] ne "" && !$blocked} {
 # routes, so that the router finds access to every pin. On run X2's top,
 # with 2,184 new cells, routing only the changed nets stopped with DRT-1231
 # on pins of untouched flip-flops next to new cells twice, the second time
-# 27 minutes in, in the router's second repair pass.
+# 27 minutes in, in the router's second repair pass. Clock nets keep their
+# wires: routed again in run X2E, the partitions' clock came up to 20 ps
+# later (flat clk_core skew 95.1 to 114.2 ps at SS).
 set route_all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
 if {$route_all} {
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [set wire [$net getWire]] ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }

@@ -1,0 +1,161 @@
+# ----------------------------------------------------------------------------
+# eco_timing.tcl : input budgets and clock slew repair of the ECO sessions
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Input budgets
+# ----------------------------------------------------------------------------
+# With clk_core_tree's source latency in place (core_latency.tcl), the flow
+# reads setup from an input port 24.5 ps better than sign-off on run X2E's
+# path from hdr0_ready: OpenSTA takes the source latency's early-to-late
+# difference back as reconvergence pessimism between the budget's reference
+# register and the capture register (16.3 ps), which sign-off does not for
+# a port, and the flow's reference register stands 8.2 ps before sign-off's.
+# Run X2E's setup session repaired those paths to +8.3 ps in the flow, and
+# sign-off read -31.9 ps.
+#
+# tighten_input_budgets reads the constraints again with every maximum
+# input delay larger by the margin, and leaves minimum delays as they are.
+# Read again with the tree's latencies in place, the budgets count from a
+# register 8.3 ps later on that path, which leaves the 16.3 ps: on run X2's
+# routed top and sign-off parasitics, a margin of 25 ps took the flow's
+# figure at hdr0_data[123] from +8.6 to -24.7 ps, against -15.9 ps at
+# sign-off, so the top's margin is 17 ps.
+
+proc tighten_input_budgets {margin} {
+  set ::eco_input_margin $margin
+  rename ::set_input_delay ::eco_set_input_delay
+  proc ::set_input_delay {args} {
+    set max 0
+    set min 0
+    set value_at -1
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set word [lindex $args $i]
+      switch -- $word {
+        -clock - -reference_pin { incr i }
+        -max { set max 1 }
+        -min { set min 1 }
+        default {
+          if {$value_at < 0 && [string is double -strict $word]} {
+            set value_at $i
+          }
+        }
+      }
+    }
+    if {$value_at < 0} {
+      error "tighten_input_budgets: no delay in set_input_delay $args"
+    }
+    set value [lindex $args $value_at]
+    if {$max} {
+      lset args $value_at [expr {$value + $::eco_input_margin}]
+      uplevel 1 [list ::eco_set_input_delay {*}$args]
+    } elseif {$min} {
+      uplevel 1 [list ::eco_set_input_delay {*}$args]
+    } else {
+      uplevel 1 [list ::eco_set_input_delay -min {*}$args]
+      lset args $value_at [expr {$value + $::eco_input_margin}]
+      uplevel 1 [list ::eco_set_input_delay -max {*}$args]
+    }
+  }
+  set failed [catch {read_constraints} message]
+  rename ::set_input_delay {}
+  rename ::eco_set_input_delay ::set_input_delay
+  if {$failed} {
+    error $message
+  }
+  puts [format "eco_timing: maximum input delays %.1f ps larger" $margin]
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# The register clock pins of a net that are over the target get a copy of
+# the net's driver at their centroid, fed from the driver's own input, so
+# that they sit on a short wire at the same depth of the tree. Upsizing the
+# driver to BUFx24 took run X2's worst pin at TT only from 67.1 to 63.5 ps,
+# since the wire sets the slew there; a buffer behind the driver (run X2E)
+# brought the pins under the limit but later, and clk_half's skew from
+# 101.6 to 110.7 ps at SS. In a trial session on run X2's routed top the
+# copies took the worst pin to 55.3 ps at TT and their pins 28 ps earlier,
+# but that session's parasitics of the driver's input net leave out the
+# new branch to the copy, so the arrival after routing is not known yet.
+
+# The copy is of the cell given, so that its pins come near their former
+# arrival: a copy of the BUFx12 itself brought them 28 ps early at TT.
+proc clone_slow_clock_drivers {target cell} {
+  set block [ord::get_db_block]
+  set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+  set nets  {}
+  set worst 0.0
+  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $target} {
+      dict lappend nets [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  set count 0
+  set index 0
+  dict for {name iterms} $nets {
+    set net    [[lindex $iterms 0] getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "eco_timing: clock net $name has no buffer as its driver, left as it is"
+      continue
+    }
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {int($x / [llength $iterms])}]
+    set y [expr {int($y / [llength $iterms])}]
+    while {[$block findInst clk_slew_clone_$index] ne "NULL"} {
+      incr index
+    }
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "clone_slow_clock_drivers: no cell $cell"
+    }
+    set clone [odb::dbInst_create $block $master clk_slew_clone_$index]
+    set wire  [odb::dbNet_create $block clk_slew_clone_net_$index]
+    $wire setSigType CLOCK
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach iterm [$clone getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $wire
+      }
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $wire
+    }
+    incr count [llength $iterms]
+  }
+  puts [format "eco_timing: clock slew, worst %.1f ps, %d pins on %d nets moved to copies of their drivers" \
+          $worst $count [dict size $nets]]
+  set after 0.0
+  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne ""} {
+      set after [expr {max($after, $slew)}]
+    }
+  }
+  puts [format "eco_timing: clock slew, worst %.1f ps after, on estimated new nets" $after]
+}
