@@ -52,6 +52,7 @@ U4    top     ffc6067      global,      -304.4     -786.5     -29.9        +14.2
 W     top     ffc6067      routed       -538.7     --         -42.7        --        0          0       --
 X     top     ffc6067      routed       -487.7     --         -58.6        --        0          0       --
 X2    top     ffc6067      routed       -467.5     --         -22.9        --        0          0       --
+X2E   top     ffc6067      ECO, routed  -464.1     --         -7.3         --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -94,7 +95,9 @@ sign-off run ended (``top_full_pass.rst``, section 17). Run X2 took the
 partitions' scan ports beside them, the top's grid sized for the SRAMs,
 the buffered clock port, the split of slow clock nets and functional setup
 repair at global routing to GDS; its row gives the final stage's figures
-like run W's (sections 18 and 20). From
+like run W's (sections 18 and 20). Run X2E is the ECO stage on run X2's
+routed top, routed again to GDS; its row gives the final stage's figures
+like run W's (``top_eco_stage.rst``, sections 4 and 5). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

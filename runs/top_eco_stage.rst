@@ -55,15 +55,17 @@ stopped with an error after the routing session had written the database,
 since the script was edited while it ran. Try B ran the committed scripts
 to the end.
 
-3. Open points
-==============
+3. Open points of the tries
+===========================
 
-* The stage has not run on the top or through ``make``, and no final
-  stage or sign-off run has read its output.
+These were the open points after the tries on the partition; section 4
+gives what the top's run showed of each.
+
+* The stage had not run on the top or through ``make``.
 * The routing session redoes pin access and its passes over the whole
   block, so at the top each attempt may take an hour or more, and its
-  memory there is not known.
-* The setup session has no switch like ``GRT_SETUP_REPAIR=0``, and at the
+  memory there was not known.
+* The setup session had no switch like ``GRT_SETUP_REPAIR=0``, and at the
   top setup repair on global routes ran 25 minutes on ``scan_en`` paths
   without finishing (run W).
 * Setup repair judges changed nets on estimates and the others on
@@ -100,12 +102,15 @@ The ECO's sessions therefore give ``clk_core_tree`` that source latency,
 measured in each session (``flow/scripts/core_latency.tcl``). With it the
 flow read the path at -53.3 ps at SS and -38.8 ps at FF, within 7.4 ps of
 sign-off's -45.9 and -39.0 (sign-off takes back the common port buffer as
-reconvergence pessimism, the flow does not across two clocks). The
-setup session gives both edges the late value, because OpenSTA took the
-early-to-late difference back as reconvergence pessimism on port paths,
-which read 16.3 ps better than sign-off's for it; its reference register
-differs from sign-off's by another 8.2 ps, which the setup margin of
-10 ps covers.
+reconvergence pessimism, the flow does not across two clocks).
+
+Run X2E's setup session gave both edges the late value, because OpenSTA
+took the early-to-late difference back as reconvergence pessimism on port
+paths, which read 16.3 ps better than sign-off's for it, and relied on its
+setup margin of 10 ps for a reference register 8.2 ps apart from
+sign-off's. That was wrong: the late value moved the capture edge late by
+as much, and sign-off read those paths 24.5 ps worse than the flow
+(section 5).
 
 The flow's own stages after the tree still time ``clk_core_tree`` without
 that latency; a rebuild of the top from its clock tree would need the same
@@ -162,3 +167,80 @@ The final stage on ``5_3_eco.odb`` placed 286,686 fillers and extracted
 123,679 nets; with both corners loaded and without the core latency, its
 report gives functional setup -7.3 ps at SS. Sign-off's figures follow in
 section 5.
+
+5. Sign-off run on run X2E
+==========================
+
+The full sign-off run on run X2E (commit 591a134, 8 jobs, 46 minutes,
+``--record``) gave::
+
+  SIGNOFF FAIL tm_top (not signed off): 24 passed; failed: clocks,
+  electrical; open: size, slack, goals; not applicable: frozen, antenna,
+  rebuilt, faults, record
+
+``clocks`` and ``electrical`` failed only on their pending rows, which
+were removed: the clock slew at TT is 54.4 ps at most (limit 60 ps; run
+X2: 67.1 ps on 21 pins), and no pin is over the slew limit (run X2: 17 at
+SS). DRC, LVS, routing, equivalence, gate simulation, crossings, IR drop
+(0.70%), power, levels, mutants, coverage and the bench pass. Timing, in
+ps, against run X2::
+
+  item                     run X2                   run X2E
+  setup, func SS           -15.9 (47 endpoints)     -31.9 (182, TNS -2.738 ns)
+  output setup, func SS    -14.6                    met
+  setup TT, FF, shift      met                      met (func TT +59.7, FF +108.8)
+  hold func SS / TT / FF   -45.9 / -40.3 / -39.0    +9.5 / -0.1 / -10.1
+  hold shift SS / TT / FF  -45.9 / -40.3 / -39.0    -2.2 / -8.3 / -15.7
+
+The setup miss runs from ``hdr0_ready`` at the east edge (x = 542 um) to
+the header-out registers near x = 148 um, through ``wire47116``, a
+BUFx16f that the setup session's ``repair_design`` put on the long wire:
+131 ps there after routing. The flow, with sign-off's parasitics, reads
+that path at -7.4 ps; the remaining 24.5 ps are the flow's looser reading
+of input paths (section 4.1: 16.3 ps of reconvergence pessimism taken
+back, and a reference register 8.2 ps earlier). The hold misses left are
+the merge unit's beat registers' scan inputs (func FF, 15 endpoints) and
+``sch_deq2_queue[3]`` into ``u_schedif2`` in shift (22 endpoints at FF).
+
+The project's checks on the same files: scan shift passes on all 40
+chains; the SLVT share is 0.5% at the top (551 of 119,276 cells); the
+levels' IR drops add up to 1.04%. The flat clock report fails on skew at
+SS, which the ECO made worse::
+
+  SS  clk_core  31283   451.3   565.5   114.2   590  fail (skew)
+      clk_half   5993   479.2   589.9   110.7   700  fail (skew)
+      clk_qtr     101   471.2   539.2    68.0   700  pass
+      worst related-clock difference 86.7 ps, pass
+  FF  every figure within its limit (skew 70.6, 85.1, 42.5 ps;
+      worst related-clock difference 69.1 ps)
+
+The latest ``clk_core`` sink is now in ``u_port0``, 19.8 ps after run
+X2's latest, once the routing session had routed every net again, clocks
+included; the cause inside that path was not traced. The latest
+``clk_half`` sink sits behind one of the new clock-slew buffers. Flat
+timing reads, in ps::
+
+  mode   corner  setup    hold
+  func   SS      -55.5    +9.5
+  func   FF      +94.1   -10.1
+  shift  SS     +361.9    +8.6
+  shift  FF     +630.4   -10.1
+
+The flat setup misses are the ports' budgets: ``ing3_sop`` into
+``u_port3``'s ingress and ``hdr0_ready`` as above.
+
+6. Changes after run X2E
+========================
+
+Commit 45992d5 changes the stage where run X2E showed it wrong, each
+change tried in a session on run X2's routed top but not yet through
+routing and sign-off:
+
+* the setup session reads the constraints again with maximum input delays
+  17 ps larger (``eco_timing.tcl``); with a margin of 25 ps the flow read
+  hdr0_data[123] at -24.7 ps against sign-off's -15.9 ps on run X2, since
+  the read moved the budgets' reference register 8.3 ps later;
+* slow clock pins move to a copy of their net's driver at their centroid
+  instead of a buffer behind it (worst 55.3 ps at TT in the trial, on
+  estimated wires that leave out the branch to the copy);
+* the routing session keeps the clock nets' wires.

@@ -42,8 +42,8 @@ if {[string trim $::env(BLOCKED_PINS)] ne "" && !$blocked} {
 # with 2,184 new cells, routing only the changed nets stopped with DRT-1231
 # on pins of untouched flip-flops next to new cells twice, the second time
 # 27 minutes in, in the router's second repair pass. Clock nets keep their
-# wires: routed again in run X2E, the partitions' clock came up to 20 ps
-# later (flat clk_core skew 95.1 to 114.2 ps at SS).
+# wires: after run X2E had routed them again too, the latest clk_core sink,
+# in a partition, came 19.8 ps later (flat skew 95.1 to 114.2 ps at SS).
 set route_all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
 if {$route_all} {
   foreach net [$block getNets] {

@@ -35,9 +35,10 @@ flow of commit `0b79d13`); its later stages from run W (tree of commit
 `9486b29`), with the flat clock reports of commit `9486b29`. The top's first sign-off run was
 made on commit `0c31b20` with run W's layout, and the project's checks on
 its files on the commits after it. Run X2 (RTL `ffc6067`, flow of commit
-`d6d4ac3`) is the routed top of the latest figures: its sign-off run without
-DRC and mutants was made on commit `ad03ff5`, and the project's checks on
-its files on the same commit. The SRAM macros have a typical view only, so every timing figure
+`d6d4ac3`) is the routed top that the ECO stage of commit `cd14655` repaired
+and routed again as run X2E, the routed top of the latest figures: its full
+sign-off run (`--record`) was made on commit `591a134`, and the project's
+checks on its files on the same commit. The SRAM macros have a typical view only, so every timing figure
 through them is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -57,17 +58,17 @@ through them is an estimate.
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X2, run J) | `checks/scan_shift.py` on the sign-off netlists, commit `ad03ff5` |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` without DRC, bench, coverage and mutants: 18 checks pass (LVS, routing, equivalence, gate simulation, crossings, grid, power, macros, constraints among them), and `levels` in a run of its own; IR failed only on its stale pending row (0.69%), goals on the bench left out; slack, slew, clock slew and size open | top sign-off run on run X2, commit `ad03ff5` |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -15.9 ps (47 endpoints, `hdr0_ready` to the header-out registers), output `hdr0_data[64]` -14.6 ps, shift met; hold -45.9 ps SS, -40.3 ps TT, -39.0 ps FF (scan inputs behind the merge unit's `clk_half` registers) | top sign-off on run X2 |
-| Top DRC and LVS | clean | run X2: LVS pass (metal traced to the cells' pins; the kit has no LVS deck), DRC not run; run W: DRC 0 violations | top sign-off on runs X2 and W |
-| Top slew | library limit 320 ps | 17 pins over at SS, worst 413.6 ps (run W: 35, worst 401 ps) | top sign-off on run X2 |
-| Top detailed routing | no violations | 0 after nine passes, no antenna fault (run W and X likewise) | flow run X2 |
-| Top IR drop (static) | at most 1.0% | 0.69% VDD, 0.68% VSS (run W: 2.47%) | top sign-off on run X2 |
-| Top clock slew | 60 ps | up to 67.1 ps at TT on 21 of 18,808 clock pins (fail; run W: 100.3 ps on 62) | top sign-off on run X2 |
-| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 450.6 to 545.7 ps, skew 95.1 ps; clk_half skew 101.6 ps (fail); clk_qtr 67.8 ps; worst crossing 83.9 ps. At FF every figure within its limit (worst crossing 66.7 ps) | `checks/clock_report.tcl` on run X2's sign-off netlist and parasitics |
-| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.3% (349 of 116,996) | `checks/slvt_share.py` on the sign-off netlists of run X2 and run J |
-| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -50.0 ps SS (an ingress port's budget), +147.6 ps FF; hold -45.9 ps SS, -39.0 ps FF (both modes); shift setup met (fail) | `checks/flat_timing.tcl` on run X2's sign-off files |
-| IR drop of both levels together | at most 2.0% | 1.04% (partition 0.34%, top 0.70%) | `checks/ir_sum.py` on both sign-off reports of run X2 and run J |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, full run with `--record`: 24 checks pass (DRC, LVS, routing, equivalence, gate simulation, crossings, IR, power, levels, bench, coverage, mutants among them); clocks and electrical failed only on their stale pending rows (now removed); slack, size and the ingress goal open | top sign-off run on run X2E, commit `591a134` |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -31.9 ps (182 endpoints, `hdr0_ready` to the header-out registers), met at TT, FF and in shift; hold func +9.5 ps SS, -0.1 ps TT, -10.1 ps FF; shift -2.2 ps SS, -8.3 ps TT, -15.7 ps FF (run X2: setup -15.9 ps, hold -45.9 ps) | top sign-off on run X2E |
+| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X2E |
+| Top slew | library limit 320 ps | no pin over (run X2: 17 pins at SS, worst 413.6 ps) | top sign-off on run X2E |
+| Top detailed routing | no violations | 0 after the ECO's routing of every net (run X2: 0 after nine passes), no antenna fault | flow run X2E |
+| Top IR drop (static) | at most 1.0% | 0.70% (run X2: 0.69%, run W: 2.47%) | top sign-off on run X2E |
+| Top clock slew | 60 ps | 54.4 ps at TT (pass; run X2: 67.1 ps on 21 of 18,808 clock pins) | top sign-off on run X2E |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X2E at SS: clk_core 451.3 to 565.5 ps, skew 114.2 ps (fail); clk_half skew 110.7 ps (fail); clk_qtr 68.0 ps; worst crossing 86.7 ps. At FF every figure within its limit (worst crossing 69.1 ps). Run X2: skews 95.1 and 101.6 ps | `checks/clock_report.tcl` on run X2E's sign-off netlist and parasitics |
+| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.5% (551 of 119,276) | `checks/slvt_share.py` on the sign-off netlists of run X2E and run J |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -55.5 ps SS (the ports' budgets of `ing3_sop` and `hdr0_ready`), +94.1 ps FF; hold func +9.5 ps SS, -10.1 ps FF; shift setup met, hold +8.6 ps SS, -10.1 ps FF (fail) | `checks/flat_timing.tcl` on run X2E's sign-off files |
+| IR drop of both levels together | at most 2.0% | 1.04% (partition 0.34%, top 0.70%) | `checks/ir_sum.py` on both sign-off reports of run X2E and run J |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
@@ -96,15 +97,20 @@ commit `d6d4ac3`) moves the partitions' scan ports beside them, sizes the
 top's grid for the SRAMs, buffers the clock port, splits slow clock nets,
 balances no clock group past its target and repairs functional setup after
 global routing; it was routed to GDS with no violation in 64 minutes at 14
-threads. Its sign-off run without DRC and mutants (commit `ad03ff5`) passes
-LVS, equivalence, gate simulation, crossings, IR drop (0.69%), power and
-the constraint checks, and leaves setup -15.9 ps, hold -45.9 ps, 17 pins
-over the slew limit and 21 clock pins up to 67.1 ps of clock slew open
-(`runs/top_full_pass.rst`, sections 18 to 21).
+threads. The ECO stage (`make tm_top-eco`, commit `cd14655`) then repaired
+run X2's routed top as run X2E: clock slew at TT, setup and slew at SS and
+hold at FF and SS, each on extracted parasitics in a session of one corner,
+with the core clock's latency from the port that the flow constraints had
+left out, and routed every net again in 49 minutes with no violation. Its
+full sign-off run (commit `591a134`) passes DRC, LVS, the slew and clock
+slew limits, IR drop (0.70%), equivalence, gate simulation, crossings and
+the bench; it leaves setup -31.9 ps on `hdr0_ready`'s paths, hold up to
+-15.7 ps on 22 endpoints in shift at FF, the size bar and the ingress goal
+open (`runs/top_eco_stage.rst`, sections 4 and 5).
 
 ![routed tile](doc/tm_top_routed.png)
 
-The routed tile of run X2 (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
+The routed tile of run X2E (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
 M7 teal), with the four partitions along the south edge and the top's M6
 and M7 power straps over most of the die.
 
@@ -113,10 +119,11 @@ and Murphi models, the RTL of both levels, the self-checking testbench with
 90% coverage at both levels, the top's mutant bar, the constraints of both
 levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
-routing without overflow, the top routed to GDS (run W) with DRC and LVS
-passing at sign-off, the scan shift of all 40 chains of the tile on
-the routed netlists (runs X2 and J), the top's IR drop (0.69%) and the
-IR drop of both levels together (1.04%), the SLVT share, the RTL freeze,
+routing without overflow, the top routed to GDS (runs W and X2E) with DRC
+and LVS passing at sign-off, the top's slew and clock slew limits (run
+X2E), the scan shift of all 40 chains of the tile on the routed netlists
+(runs X2E and J), the top's IR drop (0.70%) and the IR drop of both levels
+together (1.04%), the SLVT share, the RTL freeze,
 and CI (26
 minutes in a fresh clone of commit `dbeb51e`, beside the partition's
 flow).
@@ -124,23 +131,28 @@ flow).
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* The top's sign-off (run X2, without DRC and mutants): setup -15.9 ps in
-  func at SS on `hdr0_ready` to the header-out registers and -14.6 ps on
-  the output `hdr0_data[64]`; hold -45.9 ps (SS), -40.3 ps (TT), -39.0 ps
-  (FF) on scan inputs behind the merge unit's `clk_half` registers; 17 pins
-  over the slew limit at SS (worst 413.6 ps); clock slew up to 67.1 ps at
-  TT on 21 clock pins; no DRC and no `--record` run of run X2 yet. No ECO
-  stage has run on the routed top yet.
-* The top's clock tree. Flat on the routed run X2, `clk_half` has
-  101.6 ps of skew at SS inside the merge unit, 1.6 ps over the limit;
-  `clk_core` (450.6 to 545.7 ps, skew 95.1 ps) and every related-clock
-  difference (83.9 ps at most) are within theirs (`runs/top_full_pass.rst`,
-  section 21).
-* Flat timing on run X2 misses setup by 50.0 ps at SS on an ingress port's
-  budget and hold by 45.9 ps, the top's own hold misses.
-* The ECO stage (`make tm_top-eco`) has run only on copies of the routed
-  partition (`runs/top_eco_stage.rst`); the top's final stage reads the
-  routed database until it has run on the top.
+* The top's sign-off (run X2E): setup -31.9 ps in func at SS on
+  `hdr0_ready`, at the east edge, to the header-out registers about
+  400 um west, through a long-wire buffer of the ECO (182 endpoints); the
+  flow read those input paths 24.5 ps better than sign-off (16.3 ps of
+  reconvergence pessimism taken back, and another reference register).
+  Hold -0.1 ps (TT) and -10.1 ps (FF) in func, -2.2, -8.3 and -15.7 ps
+  (SS, TT, FF) in shift, on 1 to 22 endpoints.
+* The top's clock tree. Flat on the routed run X2E, the skew at SS is
+  114.2 ps for `clk_core` (its latest sink, in `u_port0`, 19.8 ps later
+  than run X2's latest, after the ECO routed every net again, clocks
+  included) and 110.7 ps for `clk_half` (its latest sink is behind one of
+  the ECO's clock-slew buffers), against 100 ps; insertion delay and every
+  related-clock difference (86.7 ps at most) are within their limits
+  (`runs/top_eco_stage.rst`, section 5).
+* Flat timing on run X2E misses setup by 55.5 ps at SS on the ports'
+  budgets of `ing3_sop` and `hdr0_ready`, and hold by 10.1 ps at FF.
+* The ECO stage's fixes after run X2E (commit `45992d5`: input budgets
+  17 ps tighter in setup repair, slow clock pins on copies of their
+  drivers, clock wires kept in routing) were tried in sessions on run X2's
+  routed top only, not through routing and sign-off. The flow's own stages
+  after the tree still time the core clock without its latency from the
+  port, which the ECO stage adds (`flow/scripts/core_latency.tcl`).
 * The flat timing check takes the partitions' flip-flops into the mean
   clock arrival that the port budgets count from, which the level leaves
   out, so its port paths read differently from the level's.
