@@ -53,6 +53,7 @@ W     top     ffc6067      routed       -538.7     --         -42.7        --   
 X     top     ffc6067      routed       -487.7     --         -58.6        --        0          0       --
 X2    top     ffc6067      routed       -467.5     --         -22.9        --        0          0       --
 X2E   top     ffc6067      ECO, routed  -464.1     --         -7.3         --        0          0       --
+X2F   top     ffc6067      ECO, stopped --         --         --           --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -97,7 +98,9 @@ the buffered clock port, the split of slow clock nets and functional setup
 repair at global routing to GDS; its row gives the final stage's figures
 like run W's (sections 18 and 20). Run X2E is the ECO stage on run X2's
 routed top, routed again to GDS; its row gives the final stage's figures
-like run W's (``top_eco_stage.rst``, sections 4 and 5). From
+like run W's (``top_eco_stage.rst``, sections 4 and 5). Run X2F ran the
+changed ECO stage on run X2 and was routed without violations, but its
+database was not written (section 7 there). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -244,3 +244,30 @@ routing and sign-off:
   instead of a buffer behind it (worst 55.3 ps at TT in the trial, on
   estimated wires that leave out the branch to the copy);
 * the routing session keeps the clock nets' wires.
+
+7. Run X2F: the changed stage, routed but not written
+=====================================================
+
+Run X2F ran the stage of commit 45992d5 on run X2's routed top
+(``make tm_top-gds``, 14 threads). Its sessions' summary lines, in ps::
+
+  clock_slew TT  34 pins on 6 nets moved to copies of their drivers,
+                 worst 67.1 -> 55.3 on estimated wires; hold -45.6 -> -74.9
+  setup SS       functional setup -60.3 -> -33.6 against the 10 ps margin,
+                 with input budgets 17 ps tighter (184 endpoints, all
+                 hdr0_ready's); slew 17 -> 0; 108 added, 275 resized
+  hold FF        hold -51.8 -> +5.0 (990 -> 0 endpoints), 2,250 added
+  hold SS        hold +1.6 -> +5.0, 4 added
+
+Setup repair, with the input paths read as sign-off reads them, stopped
+about 24 ps short on ``hdr0_ready``'s paths, whose registers sit about
+400 um from their port; repair on the routed top does not reach them.
+
+The routing session routed every signal net but the clocks in 79 minutes
+(peak 36.9 GB, 26,662 -> 0 violations after eleven passes, no antenna
+fault), and then stopped with ``invalid command name "rite_db"``: a
+comment in ``eco_route.tcl`` had been edited while the session ran, and
+OpenROAD reads a script as it goes, so the database was not written and
+``make`` deleted ``5_3_eco.odb``. No final stage or sign-off run read run
+X2F. The same fault had stopped try A on the partition (section 2). A
+stage's scripts are not to be edited while it runs.

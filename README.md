@@ -149,8 +149,12 @@ Open, each with its figure in `signoff/pending` or above:
   budgets of `ing3_sop` and `hdr0_ready`, and hold by 10.1 ps at FF.
 * The ECO stage's fixes after run X2E (commit `45992d5`: input budgets
   17 ps tighter in setup repair, slow clock pins on copies of their
-  drivers, clock wires kept in routing) were tried in sessions on run X2's
-  routed top only, not through routing and sign-off. The flow's own stages
+  drivers, clock wires kept in routing) ran as run X2F, whose routing
+  ended without violations but whose database was not written (a script
+  edited during the run); no sign-off run has judged them. Its setup
+  session stopped about 24 ps short on `hdr0_ready`'s paths, whose
+  registers sit about 400 um from their port (`runs/top_eco_stage.rst`,
+  section 7). The flow's own stages
   after the tree still time the core clock without its latency from the
   port, which the ECO stage adds (`flow/scripts/core_latency.tcl`).
 * The flat timing check takes the partitions' flip-flops into the mean
