@@ -124,9 +124,9 @@ and LVS passing at sign-off, the top's slew and clock slew limits (run
 X2E), the scan shift of all 40 chains of the tile on the routed netlists
 (runs X2E and J), the top's IR drop (0.70%) and the IR drop of both levels
 together (1.04%), the SLVT share, the RTL freeze,
-and CI (26
-minutes in a fresh clone of commit `dbeb51e`, beside the partition's
-flow).
+and CI (16
+minutes in a fresh clone of commit `485c53f` with an empty HOME, beside
+the partition's flow).
 
 Open, each with its figure in `signoff/pending` or above:
 
