@@ -156,7 +156,7 @@ $(eval $(call level,tm_top))
 # nets that changed (flow/scripts/eco.tcl). The partition is signed off as
 # routed, so its final stage keeps reading 5_2_route.odb.
 ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
-              flow/scripts/core_latency.tcl flow/scripts/eco_timing.tcl
+              flow/scripts/core_latency.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_relocate.tcl
 
 # Clock slew is judged at TT by sign-off (at most 60 ps); the flow read run
 # X2's worst clock pin there as sign-off did (67.1 ps), and repairs to 56
@@ -164,9 +164,14 @@ ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scri
 # reconvergence pessimism that the flow takes back on input paths
 # (flow/scripts/eco_timing.tcl), and the setup margin for estimated wires.
 # The top's routing session routes every signal net but the clocks again
-# (ECO_ROUTE=all, see flow/scripts/eco_route.tcl).
-ECO_ENV = CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 CLOCK_SLEW_CELL=BUFx12_ASAP7_75t_L \
-          INPUT_MARGIN=17 SETUP_MARGIN=10 ECO_ROUTE=all
+# (ECO_ROUTE=all, see flow/scripts/eco_route.tcl). The header-out slices of
+# ports 0 and 1 move first to 36 x 30 um boxes at the east edge, with a
+# leaf clock buffer per 20 registers (flow/scripts/eco_relocate.tcl), and
+# the hold sessions count the divided clocks' inputs 30 ps earlier, as the
+# shift mode does from clk_core (flow/scripts/eco_timing.tcl).
+ECO_ENV = RELOCATE_PORTS="0 1" RELOCATE_BOX="36 30" RELOCATE_GROUP=20 \
+          CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 CLOCK_SLEW_CELL=BUFx12_ASAP7_75t_L \
+          INPUT_MARGIN=17 SETUP_MARGIN=10 DIVIDED_HOLD_MARGIN=30 ECO_ROUTE=all
 
 $(eval $(call stage,tm_top,eco,$(BUILD)/tm_top/pnr/5_2_route.odb,$(BUILD)/tm_top/pnr/5_3_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO_ENV)) CLOCK_TREE_BUILT=1))
 

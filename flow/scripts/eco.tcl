@@ -30,11 +30,18 @@ proc run_session {name script} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Clock slew first (CLOCK_SLEW_CORNER, where sign-off judges it), then
-# setup, slew and capacitance, then hold. Hold is repaired in a session for
-# each corner, as in hold_repair.tcl: with two corners loaded the divided
-# clocks get the slow corner's latency at the fast one too.
+# The header-out slices of RELOCATE_BOXES move to the east edge first
+# (eco_relocate.tcl), so that every repair sees them there. Then clock slew
+# (CLOCK_SLEW_CORNER, where sign-off judges it), setup, slew and
+# capacitance, then hold. Hold is repaired in a session for each corner, as
+# in hold_repair.tcl: with two corners loaded the divided clocks get the
+# slow corner's latency at the fast one too. The hold sessions take
+# DIVIDED_HOLD_MARGIN off the minimum input delays of the divided clocks,
+# which the shift mode counts from clk_core (eco_timing.tcl).
 set repairs {}
+if {[info exists ::env(RELOCATE_BOXES)]} {
+  lappend repairs relocate $::env(CORNER)
+}
 if {[info exists ::env(CLOCK_SLEW_CORNER)]} {
   lappend repairs clock_slew $::env(CLOCK_SLEW_CORNER)
 }

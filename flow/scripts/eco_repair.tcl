@@ -39,6 +39,8 @@ source $::env(PROJECT)/flow/scripts/core_latency.tcl
 source $::env(PROJECT)/flow/scripts/eco_timing.tcl
 if {$repair eq "setup" && [info exists ::env(INPUT_MARGIN)]} {
   tighten_input_budgets $::env(INPUT_MARGIN)
+} elseif {$repair eq "hold" && [info exists ::env(DIVIDED_HOLD_MARGIN)]} {
+  tighten_input_budgets 0 $::env(DIVIDED_HOLD_MARGIN) {clk_half clk_qtr}
 }
 set_core_tree_latency
 
@@ -87,7 +89,11 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-if {$repair eq "clock_slew"} {
+set free_cells {}
+if {$repair eq "relocate"} {
+  source $::env(PROJECT)/flow/scripts/eco_relocate.tcl
+  set free_cells [relocate_header_slices $::env(RELOCATE_BOXES) $::env(RELOCATE_GROUP)]
+} elseif {$repair eq "clock_slew"} {
   clone_slow_clock_drivers $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_SLEW_CELL)
 } elseif {$repair eq "setup"} {
   repair_design {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : ""}]
@@ -105,12 +111,16 @@ global_connect
 # ----------------------------------------------------------------------------
 # Legalisation of new and resized cells
 # ----------------------------------------------------------------------------
-# Every other cell is locked, so that no routed pin moves
+# Every other cell is locked, so that no routed pin moves, but for the cells
+# that a relocation moved or left free to move
+foreach inst $free_cells {
+  set free([$inst getName]) 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists cell($name)] && [lindex $cell($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[info exists cell($name)] && [lrange $cell($name) 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && ![info exists free($name)] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

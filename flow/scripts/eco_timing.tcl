@@ -22,17 +22,30 @@
 # figure at hdr0_data[123] from +8.6 to -24.7 ps, against -15.9 ps at
 # sign-off, so the top's margin is 17 ps.
 
-proc tighten_input_budgets {margin} {
+#
+# The shift mode (and the capture of a scan test) times every functional
+# input from clk_core's mean arrival, while the flow constraints time the
+# inputs of the divided clocks from clk_half's and clk_qtr's. At FF the
+# divided trees' registers stand later (run X2E: sch_deq2_queue[3] counted
+# from a clk_core register at 284.4 ps, captured at 333.2 ps behind the
+# quarter gate's delay line), so sign-off read hold -15.7 ps in the shift
+# mode on inputs that the flow's hold sessions had met. With a hold margin,
+# the minimum input delays of the clocks given are smaller by it.
+proc tighten_input_budgets {margin {hold_margin 0} {hold_clocks {}}} {
   set ::eco_input_margin $margin
+  set ::eco_hold_margin  $hold_margin
+  set ::eco_hold_clocks  $hold_clocks
   rename ::set_input_delay ::eco_set_input_delay
   proc ::set_input_delay {args} {
     set max 0
     set min 0
+    set clock ""
     set value_at -1
     for {set i 0} {$i < [llength $args]} {incr i} {
       set word [lindex $args $i]
       switch -- $word {
-        -clock - -reference_pin { incr i }
+        -clock { incr i; set clock [lindex $args $i] }
+        -reference_pin { incr i }
         -max { set max 1 }
         -min { set min 1 }
         default {
@@ -46,12 +59,15 @@ proc tighten_input_budgets {margin} {
       error "tighten_input_budgets: no delay in set_input_delay $args"
     }
     set value [lindex $args $value_at]
+    set early [expr {$clock in $::eco_hold_clocks ? $value - $::eco_hold_margin : $value}]
     if {$max} {
       lset args $value_at [expr {$value + $::eco_input_margin}]
       uplevel 1 [list ::eco_set_input_delay {*}$args]
     } elseif {$min} {
+      lset args $value_at $early
       uplevel 1 [list ::eco_set_input_delay {*}$args]
     } else {
+      lset args $value_at $early
       uplevel 1 [list ::eco_set_input_delay -min {*}$args]
       lset args $value_at [expr {$value + $::eco_input_margin}]
       uplevel 1 [list ::eco_set_input_delay -max {*}$args]
@@ -63,9 +79,9 @@ proc tighten_input_budgets {margin} {
   if {$failed} {
     error $message
   }
-  puts [format "eco_timing: maximum input delays %.1f ps larger" $margin]
+  puts [format "eco_timing: maximum input delays %.1f ps larger, minimum input delays of %s %.1f ps smaller" \
+          $margin [expr {[llength $hold_clocks] ? $hold_clocks : "no clock"}] $hold_margin]
 }
-
 # ----------------------------------------------------------------------------
 # Clock slew
 # ----------------------------------------------------------------------------
