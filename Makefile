@@ -165,11 +165,13 @@ ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scri
 # (flow/scripts/eco_timing.tcl), and the setup margin for estimated wires.
 # The top's routing session routes every signal net but the clocks again
 # (ECO_ROUTE=all, see flow/scripts/eco_route.tcl). The header-out slices of
-# ports 0 and 1 move first to 36 x 30 um boxes at the east edge, with a
-# leaf clock buffer per 20 registers (flow/scripts/eco_relocate.tcl), and
-# the hold sessions count the divided clocks' inputs 30 ps earlier, as the
-# shift mode does from clk_core (flow/scripts/eco_timing.tcl).
-ECO_ENV = RELOCATE_PORTS="0 1" RELOCATE_BOX="36 30" RELOCATE_GROUP=20 \
+# ports 0 and 1 move first to 80 x 16 um boxes (port, lower left x and y,
+# width, height) in the free north-east corner above the east header SRAM's
+# halo, with a leaf clock buffer per 20 registers
+# (flow/scripts/eco_relocate.tcl), and the hold sessions count the divided
+# clocks' inputs 30 ps earlier, as the shift mode does from clk_core
+# (flow/scripts/eco_timing.tcl).
+ECO_ENV = RELOCATE_BOXES="0 456 249 80 16 1 456 233 80 16" RELOCATE_GROUP=20 \
           CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 CLOCK_SLEW_CELL=BUFx12_ASAP7_75t_L \
           INPUT_MARGIN=17 SETUP_MARGIN=10 DIVIDED_HOLD_MARGIN=30 ECO_ROUTE=all
 
