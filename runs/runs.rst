@@ -54,6 +54,8 @@ X     top     ffc6067      routed       -487.7     --         -58.6        --   
 X2    top     ffc6067      routed       -467.5     --         -22.9        --        0          0       --
 X2E   top     ffc6067      ECO, routed  -464.1     --         -7.3         --        0          0       --
 X2F   top     ffc6067      ECO, stopped --         --         --           --        0          0       --
+X2F2  top     ffc6067      ECO, routed  --         --         --           --        0          0       --
+X2G   top     ffc6067      ECO, lost    --         --         --           --        --         --      --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -100,7 +102,11 @@ like run W's (sections 18 and 20). Run X2E is the ECO stage on run X2's
 routed top, routed again to GDS; its row gives the final stage's figures
 like run W's (``top_eco_stage.rst``, sections 4 and 5). Run X2F ran the
 changed ECO stage on run X2 and was routed without violations, but its
-database was not written (section 7 there). From
+database was not written (section 7 there). Run X2F2 ran the same stage again to GDS;
+its final stage's figures were lost with the machine, and its sign-off
+run, which ended in part, read functional setup -38.6 ps (section 8
+there). Run X2G, with the header slices relocated, was lost in its first
+session (section 9 there). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

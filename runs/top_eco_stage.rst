@@ -271,3 +271,100 @@ OpenROAD reads a script as it goes, so the database was not written and
 ``make`` deleted ``5_3_eco.odb``. No final stage or sign-off run read run
 X2F. The same fault had stopped try A on the partition (section 2). A
 stage's scripts are not to be edited while it runs.
+
+8. Run X2F2: the stage of commit 45992d5, routed and partly signed off
+======================================================================
+
+Run X2F2 ran the stage of commit 45992d5 again on run X2's routed top. Its
+repair sessions gave, in ps: clock slew at TT, 6 cells added; setup at SS,
+108 cells added and 275 resized; hold at FF, -51.8 -> +5.0 with 2,250
+cells added; hold at SS, 4 added. The routing session routed every signal
+net but the clocks in 97.0 minutes and ended with no violation; the final
+stage and the GDS were written.
+
+Its sign-off run (8 jobs, ``--record``) was still in DRC when the machine
+was shut down, so it gave no verdict and recorded nothing. The items that
+had ended gave:
+
+* size open (as on run X2E);
+* electrical failed: 23 pins over the slew limit at SS, 25 at TT and 43
+  at FF, the worst the scan enable of the merge unit's beat registers,
+  ``u_merge/g_port[1].g_beat[1].data[249]/SE``, 329.2 ps at SS and
+  347.5 ps at FF (limit 320 ps); run X2E had none;
+* slack open: setup func SS -38.6 ps (183 endpoints, TNS -2.606 ns), from
+  ``hdr0_ready`` to ``hdr0_offset[6]``'s register; hold func TT -0.002 ps
+  (1 endpoint) and FF -8.2 ps (12); hold shift SS -2.6 ps (3), TT -10.0 ps
+  (6) and FF -18.2 ps (13), all from ``sch_deq2_queue[3]`` into
+  ``u_schedif2``'s ``deq_queue_qtr``; the merge unit's scan-input hold
+  misses of run X2E were gone;
+* crossings, parasitics, corners, power, gate simulation and LVS passed.
+
+Run X2F2 is therefore no better than run X2E: setup is worse by 6.7 ps on
+the same paths, and the slew limit is missed. The tighter input budgets
+did not reach ``hdr0_ready``'s paths, whose registers stay 400 um from
+their port.
+
+The shift-mode hold miss is not seen by the flow: sign-off times the scan
+flip-flops' D pins in the shift mode, where ``sch_deq2_queue`` is counted
+from ``clk_core``'s mean arrival, while the flow's shift constraints leave
+the capture unclocked there. In the functional mode at FF the flow read
+the same input at +8.0 ps (its reference register, a ``clk_qtr`` one, at
+301.3 ps, and 6.7 ps of reconvergence pessimism credited), sign-off -8.0
+ps, and in shift sign-off counts from a ``clk_core`` register at 284.4 ps
+against a capture at 333.2 ps: -15.7 to -18.2 ps. Commit 2438b9e lowers the
+divided clocks' minimum input delays by 30 ps in the hold sessions.
+
+9. Relocating the header slices
+===============================
+
+Run X2F2's setup misses are all paths from ``hdr0_ready`` and
+``hdr1_ready``, whose slice registers stand 400 um west of their pins.
+Commit 2438b9e adds a relocation session before the repairs
+(``eco_relocate.tcl``) that moves those registers into 80 x 16 um boxes in
+the north-east corner, which holds 0 to 15% cells, above the east header
+SRAM's halo, with new leaf clock buffers per 20 registers.
+
+Trials in a session on run X2's routed top, with placement estimates:
+
+* a 36 x 30 um box at the edge overlapped the halo of ``u_hdrstore3``'s
+  second bank (x 505.8 to 522.5 um), and the incremental global routing
+  had not ended after 30 minutes;
+* 80 x 16 um boxes, input cones only: global routing 11 minutes;
+* 80 x 16 um boxes with the output cells too (5,815 cells moved, about 800
+  repeaters a port, 379 of them BUFx16f, stacked at the mean of their
+  drivers): global routing not ended after 24 and 34 minutes;
+* in the last, after detailed placement: setup at ``hdr0_ready`` -86.3 ->
+  +126.5 ps, ``hdr1_ready`` +8.5 -> +94.4 ps, ``hdr0_valid`` +193 ps; the
+  new misses were the now unbuffered 400 um wires from the header-out unit
+  to the slice (-709 ps at ``u_hdrout0/entry_valid``), left to the setup
+  session; the moved registers' clock arrived about 33 ps later than the
+  mean (652 against 619 ps).
+
+Run X2G (commit fd2b0c9) ran the stage with the output cells moved; its
+relocation session's incremental global routing had run 34 minutes when
+the machine was shut down, and the run was lost.
+
+The session now removes the plain buffers of both cones instead of moving
+them (their input net takes their loads), and the setup session buffers
+the new wires along their length. ``repair_design`` in the relocation
+session itself stopped with EST-0104 (inconsistent parasitics state) after
+the odb edits, so it stays in the setup session.
+
+A trial of the relocation and setup sessions of this stage (2 threads) on
+a copy of the rebuilt run X2's global-route database (``5_1_grt.odb``; no
+detailed wires, so placement estimates for every net, and no SPEF) gave::
+
+  relocate  port 0: 368 registers, 1,705 input-cone cells, 187 output
+            cells, 714 buffers removed; port 1: 368, 1,704, 187, 582;
+            39 leaf clock buffers added, 18 emptied ones removed;
+            3.4 minutes with its global routing (5,423 nets)
+  setup     repair_design (slew margin 30%): 1,044 slew violations,
+            3,154 buffers on 1,021 nets, 875 resized; repair_timing:
+            512 endpoints, 12 buffers, 108 resized; 2.8 minutes
+
+Read after both (placement estimates, maximum input delays 17 ps larger,
+``scan_en`` and ``test_mode`` false): functional setup +5.4 ps with no
+violating endpoint, the worst a reset fan-out into slice 0's skid
+register; from ``hdr0_ready`` +28.3 ps and from ``hdr1_ready`` +22.3 ps;
+into the header ports' outputs +199.9 ps. The hold sessions and routing
+were not part of the trial.

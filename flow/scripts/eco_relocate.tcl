@@ -12,14 +12,15 @@
 #
 # relocate_header_slices moves the registers of each port given, every cell
 # whose loads are all moved cells (the enable multiplexers and the ready's
-# buffers) and every cell whose inputs all come from moved cells (output
-# inverters and repeaters, but not the port buffers) into the port's box (port, lower left x and y, width and
-# height in um), keeping their order, and gives the moved registers their own leaf
-# clock buffers: a copy of their former leaf driver's cell per group of
-# registers, fed from the input net of the nearest leaf driver of the same
-# clock root, so that they hang at the depth of the tree where they were.
-# It returns the cells in the boxes that were there before, which may move
-# in legalisation.
+# port buffer) and every cell whose inputs all come from moved cells (output
+# inverters, but not the port buffers) into the port's box (port, lower left
+# x and y, width and height in um), keeping their order. The plain buffers
+# among those cells are removed instead, so that the repair after the move
+# buffers the new wires. The moved registers get their own leaf clock
+# buffers: a copy of their former leaf driver's cell per group of registers,
+# fed from the input net of the nearest leaf driver of the same clock root,
+# so that they hang at the depth of the tree where they were. It returns the
+# cells in the boxes that were there before, which may move in legalisation.
 
 # Clock tree cells that pass a clock on
 proc relocate_is_tree_cell {inst} {
@@ -74,6 +75,48 @@ proc relocate_clock_iterm {inst} {
     }
   }
   return ""
+}
+
+# A buffer or hold buffer outside the clock trees, between two nets of no
+# port
+proc relocate_is_plain_buffer {inst} {
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The buffer's loads go to its input net, and the buffer and its output net
+# are destroyed
+proc relocate_remove_buffer {inst} {
+  set input  ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+      set driver $iterm
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    error "relocate_remove_buffer: [$inst getName] lacks an input or output net"
+  }
+  foreach iterm [$output getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 proc relocate_header_slices {boxes group} {
@@ -166,6 +209,24 @@ proc relocate_header_slices {boxes group} {
             }
           }
         }
+      }
+    }
+
+    # The buffers among them go: their input net takes their loads, and the
+    # repair after the move buffers the new wires again. Moved along, the
+    # repeaters of the 400 um wires stacked in the boxes (run X2, port 0 and
+    # 1: about 800 cells each, 379 of them BUFx16f), and the incremental
+    # global routing of the moved nets had not ended after 34 minutes.
+    set removed_buffers 0
+    foreach inst [concat [dict keys $moved] $forward] {
+      if {[relocate_is_plain_buffer $inst]} {
+        relocate_remove_buffer $inst
+        dict unset moved $inst
+        set at [lsearch -exact $forward $inst]
+        if {$at >= 0} {
+          set forward [lreplace $forward $at $at]
+        }
+        incr removed_buffers
       }
     }
 
@@ -273,7 +334,6 @@ proc relocate_header_slices {boxes group} {
       dict lappend columns [expr {int(($x - $box_lx * $dbu) / (20.0 * $dbu))}] [list $y {*}$item]
     }
     set used {}
-    set index 0
     dict for {column items} $columns {
       set items [lsort -integer -index 0 $items]
       for {set first 0} {$first < [llength $items]} {incr first $group} {
@@ -302,27 +362,16 @@ proc relocate_header_slices {boxes group} {
         }
         set parent [relocate_input_net $best]
         dict incr used [$parent getName]
-        while {[$block findInst hdr_slice_clk_$index] ne "NULL"} {
-          incr index
-        }
-        set buffer [odb::dbInst_create $block $master hdr_slice_clk_$index]
-        set net    [odb::dbNet_create $block hdr_slice_clk_net_$index]
-        $net setSigType CLOCK
-        $buffer setLocation $cx $cy
-        $buffer setPlacementStatus PLACED
-        foreach iterm [$buffer getITerms] {
-          if {[$iterm isInputSignal]} {
-            $iterm connect $parent
-          } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $net
-          }
-        }
+        set olds {}
+        set iterms {}
         foreach item $chunk {
           set iterm [lindex $item 2]
-          set old [$iterm getNet]
-          $iterm disconnect
-          $iterm connect $net
-          # A former leaf net left without loads loses its driver
+          lappend olds [$iterm getNet]
+          lappend iterms $iterm
+        }
+        eco_clock_buffer $master hdr_slice_clk $parent $iterms $cx $cy
+        # A former leaf net left without loads loses its driver
+        foreach old [lsort -unique $olds] {
           set loads 0
           foreach other [$old getITerms] {
             if {[$other isInputSignal]} { incr loads }
@@ -340,10 +389,10 @@ proc relocate_header_slices {boxes group} {
       }
     }
     incr total_moved [dict size $moved]
-    puts [format "eco_relocate: header port %d, %d registers, %d cells of their inputs and %d of their outputs from x %.1f um to a %.0f x %.0f um box at (%.1f, %.1f), clock root %s" \
+    puts [format "eco_relocate: header port %d, %d registers, %d cells of their inputs and %d of their outputs from x %.1f um to a %.0f x %.0f um box at (%.1f, %.1f), %d buffers removed, clock root %s" \
             $port [llength $registers] [expr {[dict size $moved] - [llength $registers] - [llength $forward]}] \
             [llength $forward] $before_x \
-            $width $height $box_lx $box_ly $root]
+            $width $height $box_lx $box_ly $removed_buffers $root]
   }
   puts [format "eco_relocate: %d cells moved, %d leaf clock buffers added (%s), %d emptied leaf buffers removed, %d cells in the boxes free to move" \
           $total_moved $total_buffers $master_name $total_removed [llength $displaced]]

@@ -89,14 +89,27 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
+# ECO_DESIGN_ARGS, where given, takes the place of REPAIR_DESIGN_ARGS of the
+# global routing stage: the wires of the ECO's routing session come out
+# longer than the routes that the repair read.
+set design_args {}
+foreach name {ECO_DESIGN_ARGS REPAIR_DESIGN_ARGS} {
+  if {[info exists ::env($name)]} {
+    set design_args $::env($name)
+    break
+  }
+}
 set free_cells {}
 if {$repair eq "relocate"} {
+  # The relocated slices' new wires are buffered by the setup session:
+  # repair_design here, after the cells and nets changed in odb, stopped
+  # with EST-0104 (inconsistent parasitics state).
   source $::env(PROJECT)/flow/scripts/eco_relocate.tcl
   set free_cells [relocate_header_slices $::env(RELOCATE_BOXES) $::env(RELOCATE_GROUP)]
 } elseif {$repair eq "clock_slew"} {
   clone_slow_clock_drivers $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_SLEW_CELL)
 } elseif {$repair eq "setup"} {
-  repair_design {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : ""}]
+  repair_design {*}$design_args
   # As after global routing: scan_en's and test_mode's paths, which sign-off
   # holds constant, are left out of setup repair (global_route.tcl).
   set test_ports [get_ports {scan_en test_mode}]

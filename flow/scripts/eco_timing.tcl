@@ -96,6 +96,35 @@ proc tighten_input_budgets {margin {hold_margin 0} {hold_clocks {}}} {
 # but that session's parasitics of the driver's input net leave out the
 # new branch to the copy, so the arrival after routing is not known yet.
 
+# eco_clock_buffer places a clock buffer of the master given at x and y (dbu),
+# named <prefix>_<n> on a new clock net <prefix>_net_<n>, feeds it from the
+# net given and moves the clock pins (dbITerms) given onto its output. It
+# returns the new buffer.
+proc eco_clock_buffer {master prefix input iterms x y} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+  set net    [odb::dbNet_create $block ${prefix}_net_$index]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $buffer
+}
+
 # The copy is of the cell given, so that its pins come near their former
 # arrival: a copy of the BUFx12 itself brought them 28 ps early at TT.
 proc clone_slow_clock_drivers {target cell} {
@@ -111,7 +140,6 @@ proc clone_slow_clock_drivers {target cell} {
     }
   }
   set count 0
-  set index 0
   dict for {name iterms} $nets {
     set net    [[lindex $iterms 0] getNet]
     set driver {}
@@ -139,29 +167,11 @@ proc clone_slow_clock_drivers {target cell} {
     }
     set x [expr {int($x / [llength $iterms])}]
     set y [expr {int($y / [llength $iterms])}]
-    while {[$block findInst clk_slew_clone_$index] ne "NULL"} {
-      incr index
-    }
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
       error "clone_slow_clock_drivers: no cell $cell"
     }
-    set clone [odb::dbInst_create $block $master clk_slew_clone_$index]
-    set wire  [odb::dbNet_create $block clk_slew_clone_net_$index]
-    $wire setSigType CLOCK
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    foreach iterm [$clone getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $input
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $wire
-      }
-    }
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $wire
-    }
+    eco_clock_buffer $master clk_slew_clone $input $iterms $x $y
     incr count [llength $iterms]
   }
   puts [format "eco_timing: clock slew, worst %.1f ps, %d pins on %d nets moved to copies of their drivers" \
