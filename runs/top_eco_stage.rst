@@ -368,3 +368,32 @@ violating endpoint, the worst a reset fan-out into slice 0's skid
 register; from ``hdr0_ready`` +28.3 ps and from ``hdr1_ready`` +22.3 ps;
 into the header ports' outputs +199.9 ps. The hold sessions and routing
 were not part of the trial.
+
+10. Run X2H: the header slices relocated
+========================================
+
+The machine's build folder was lost before this run, so ``make`` built
+both levels again from synthesis on commit 384a91b. The partition came out
+as run J (its sign-off run, 6 jobs, gave ``SIGNOFF PASS tm_port`` with
+setup +9.8 ps and hold +2.7 ps again), and the top's detailed routing as
+run X2 (the same counts of violations in every pass: 24,394 in the first,
+0 after the ninth). Run X2H is the ECO stage of commit 384a91b on that
+routed top (``make tm_top-gds``, 14 threads). Its sessions' summary lines,
+in ps (setup over all paths, ``scan_en``'s included)::
+
+  relocate SS    port 0: 368 registers, 1,705 input-cone cells and 187
+                 output cells moved, 714 buffers removed; port 1: 368,
+                 1,704, 187 and 582; 39 leaf clock buffers added, 18
+                 removed; 5,423 nets to route; 3.8 min
+  clock_slew TT  34 pins on 6 nets moved to copies of their drivers,
+                 worst 66.6 -> 55.3 on estimated wires; 1.6 min
+  setup SS       repair_design: 1,107 slew violations, 3,177 buffers on
+                 1,087 nets; repair_timing: 319 endpoints, functional
+                 worst +10.3 at the end against the 10 ps margin;
+                 3,180 added, 904 resized; 2.8 min
+  hold FF        hold -51.7 -> +5.0 (1,044 -> 0 endpoints), 2,352 added;
+                 2.3 min
+  hold SS        hold 0.0 -> +5.7, 3 added; 2.0 min
+
+The repair sessions took 17 minutes with their extractions, against more
+than 34 minutes for run X2G's relocation session alone.
