@@ -56,6 +56,8 @@ X2E   top     ffc6067      ECO, routed  -464.1     --         -7.3         --   
 X2F   top     ffc6067      ECO, stopped --         --         --           --        0          0       --
 X2F2  top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 X2G   top     ffc6067      ECO, lost    --         --         --           --        --         --      --
+X2H   top     ffc6067      ECO, routing --         --         --           --        --         8,467   --
+                           stopped
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -106,7 +108,10 @@ database was not written (section 7 there). Run X2F2 ran the same stage again to
 its final stage's figures were lost with the machine, and its sign-off
 run, which ended in part, read functional setup -38.6 ps (section 8
 there). Run X2G, with the header slices relocated, was lost in its first
-session (section 9 there). From
+session (section 9 there). Run X2H ran the relocation with the buffers removed;
+its repair sessions met setup in the flow, but its routing session did not
+converge in the crowded relocation boxes and was stopped at 8,467
+violations (section 10 there). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -397,3 +397,22 @@ in ps (setup over all paths, ``scan_en``'s included)::
 
 The repair sessions took 17 minutes with their extractions, against more
 than 34 minutes for run X2G's relocation session alone.
+
+The routing session (every signal net but the clocks, 14 threads) did not
+converge: 65,437 violations after the first pass, 17,250 after the second,
+then 12,093, 9,452, 9,214, 8,976, 8,629 and 8,467, the later passes 35 to
+50 minutes each. The run was stopped after about five and a half hours of
+routing; no database, final stage or sign-off run came of it. Of the
+8,467 violations in the router's last report (end-of-line keep-out 3,300,
+shorts 3,117, end-of-line spacing 783, metal spacing 760; M2 3,267, M3
+2,209, M4 1,851), 7,609 lie in one 40 x 30 um window at x 440 to 480 um
+and y 240 to 270 um, the west half of the two relocation boxes, where the
+squeeze put the 4,519 moved cells and the setup session's buffers of
+their new wires. The boxes are too dense to route. The trial of section
+9 judged the sessions' run time and timing, but not the congestion of
+their global routes, which would have shown it.
+
+Next: spread the moved cells over the whole free corner (x 440 to 536 um,
+y 232 to 265 um) at a density the router can take, judge the relocation's
+global-route congestion map in a trial before routing, and route only
+then.

@@ -38,7 +38,10 @@ its files on the commits after it. Run X2 (RTL `ffc6067`, flow of commit
 `d6d4ac3`) is the routed top that the ECO stage of commit `cd14655` repaired
 and routed again as run X2E, the routed top of the latest figures: its full
 sign-off run (`--record`) was made on commit `591a134`, and the project's
-checks on its files on the same commit. The SRAM macros have a typical view only, so every timing figure
+checks on its files on the same commit. Both levels were built again
+from synthesis on commit `384a91b` after the machine's build folder was
+lost, and came out as runs J (signed off again) and X2 (the same routing
+passes). The SRAM macros have a typical view only, so every timing figure
 through them is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -147,14 +150,20 @@ Open, each with its figure in `signoff/pending` or above:
   (`runs/top_eco_stage.rst`, section 5).
 * Flat timing on run X2E misses setup by 55.5 ps at SS on the ports'
   budgets of `ing3_sop` and `hdr0_ready`, and hold by 10.1 ps at FF.
-* The ECO stage's fixes after run X2E (commit `45992d5`: input budgets
-  17 ps tighter in setup repair, slow clock pins on copies of their
-  drivers, clock wires kept in routing) ran as run X2F, whose routing
-  ended without violations but whose database was not written (a script
-  edited during the run); no sign-off run has judged them. Its setup
-  session stopped about 24 ps short on `hdr0_ready`'s paths, whose
-  registers sit about 400 um from their port (`runs/top_eco_stage.rst`,
-  section 7). The flow's own stages
+* The ECO stage after run X2E. Run X2F2 (commit `45992d5`: input
+  budgets 17 ps tighter in setup repair, slow clock pins on copies of
+  their drivers, clock wires kept in routing) was routed to GDS, but its
+  sign-off run ended in part: setup -38.6 ps on the same `hdr0_ready`
+  paths and 23 pins over the slew limit at SS (329.2 ps on merge scan
+  enables), so it is no better than run X2E. The stage of commit
+  `384a91b` moves the header-out slices of ports 0 and 1 next to their
+  pins and keeps a 30% slew margin; its run X2H met setup in the flow's
+  repair sessions (+10.3 ps functional), but its routing session did not
+  converge in the crowded relocation boxes (8,467 violations, 7,609 of
+  them in one 40 x 30 um window) and was stopped
+  (`runs/top_eco_stage.rst`, sections 8 to 10). The relocation is
+  therefore in the stage but not yet routable; `make tm_top-gds` on this
+  commit runs it. The flow's own stages
   after the tree still time the core clock without its latency from the
   port, which the ECO stage adds (`flow/scripts/core_latency.tcl`).
 * The flat timing check takes the partitions' flip-flops into the mean
