@@ -165,16 +165,19 @@ ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scri
 # (flow/scripts/eco_timing.tcl), and the setup margin for estimated wires.
 # The top's routing session routes every signal net but the clocks again
 # (ECO_ROUTE=all, see flow/scripts/eco_route.tcl). The header-out slices of
-# ports 0 and 1 move first to 80 x 16 um boxes (port, lower left x and y,
-# width, height) in the free north-east corner above the east header SRAM's
-# halo, with a leaf clock buffer per 20 registers
+# ports 0 and 1 move first to 96 x 16 um boxes (port, lower left x and y,
+# width, height) that fill the free north-east corner above the east header
+# SRAM's halo, spread evenly over their rows (21% of each box's area at the
+# move, 20 to 33% per 5 um bin after the setup session, in a trial on run
+# X2's global routes), with a leaf clock buffer per 20 registers on branch
+# buffers of their own
 # (flow/scripts/eco_relocate.tcl), and the hold sessions count the divided
 # clocks' inputs 30 ps earlier, as the shift mode does from clk_core
 # (flow/scripts/eco_timing.tcl). The ECO's slew and capacitance repair keeps
 # more margin than the global routing stage's: after run X2F2's routing
 # session sign-off read 329.2 ps at SS on scan-enable pins of the merge unit
 # (limit 320 ps), 28% above the 256 ps that a margin of 20% aims at.
-ECO_ENV = RELOCATE_BOXES="0 456 249 80 16 1 456 233 80 16" RELOCATE_GROUP=20 \
+ECO_ENV = RELOCATE_BOXES="0 440 249 96 16 1 440 232 96 17" RELOCATE_GROUP=20 \
           ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" \
           CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 CLOCK_SLEW_CELL=BUFx12_ASAP7_75t_L \
           INPUT_MARGIN=17 SETUP_MARGIN=10 DIVIDED_HOLD_MARGIN=30 ECO_ROUTE=all

@@ -14,9 +14,9 @@
 # whose loads are all moved cells (the enable multiplexers and the ready's
 # port buffer) and every cell whose inputs all come from moved cells (output
 # inverters, but not the port buffers) into the port's box (port, lower left
-# x and y, width and height in um), keeping their order. The plain buffers
-# among those cells are removed instead, so that the repair after the move
-# buffers the new wires. The moved registers get their own leaf clock
+# x and y, width and height in um), spread evenly over its rows in their
+# order (relocate_spread). The plain buffers among those cells are removed
+# instead, so that the repair after the move buffers the new wires. The moved registers get their own leaf clock
 # buffers: a copy of their former leaf driver's cell per group of registers,
 # fed from the input net of the nearest leaf driver of the same clock root,
 # so that they hang at the depth of the tree where they were. It returns the
@@ -119,12 +119,89 @@ proc relocate_remove_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
+proc relocate_area {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# The cells go to the rows of the box (lower left x and y, width and
+# height in um), each row taking an equal share of their width in their
+# order by y, and within a row they stand in their order by x with equal
+# gaps. Run X2H squeezed the cells' former spread into its boxes, which put
+# 4,519 cells into 40 x 30 um and left 7,609 routing violations there.
+# Returns the share of the box's area that the cells take.
+proc relocate_spread {insts box_lx box_ly width height} {
+  set block [ord::get_db_block]
+  set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+  set lx [expr {round($box_lx * $dbu)}]
+  set ux [expr {round(($box_lx + $width) * $dbu)}]
+  set ly [expr {round($box_ly * $dbu)}]
+  set uy [expr {round(($box_ly + $height) * $dbu)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $ly && [$box yMax] <= $uy && [$box xMin] <= $lx && [$box xMax] >= $ux} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  if {![llength $rows]} {
+    error "relocate_spread: no whole row in the box at ($box_lx, $box_ly)"
+  }
+  set rows  [lsort -integer -index 0 $rows]
+  set count [llength $rows]
+  set items {}
+  set total 0
+  set area  0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set w [[$inst getMaster] getWidth]
+    lappend items [list $inst $x $y $w]
+    incr total $w
+    set area [expr {$area + [relocate_area $inst]}]
+  }
+  set share [expr {double($total) / $count}]
+  set sum 0
+  foreach item [lsort -integer -index 2 [lsort -integer -index 1 $items]] {
+    set w [lindex $item 3]
+    set index [expr {min($count - 1, int(($sum + $w / 2.0) / $share))}]
+    lappend in_row($index) $item
+    incr sum $w
+  }
+  foreach index [array names in_row] {
+    lassign [lindex $rows $index] y row
+    set site   [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set orient [$row getOrient]
+    set used 0
+    foreach item $in_row($index) {
+      incr used [lindex $item 3]
+    }
+    if {$used > $ux - $lx} {
+      error [format "relocate_spread: row %d of the box at (%s, %s) needs %.1f um of %.1f" \
+               $index $box_lx $box_ly [expr {$used / $dbu}] $width]
+    }
+    set gap [expr {double($ux - $lx - $used) / ([llength $in_row($index)] + 1)}]
+    set x [expr {$lx + $gap}]
+    foreach item [lsort -integer -index 1 $in_row($index)] {
+      lassign $item inst - - w
+      set snapped [expr {$origin + int(round(($x - $origin) / $site)) * $site}]
+      $inst setOrient $orient
+      $inst setLocation $snapped $y
+      set x [expr {$x + $w + $gap}]
+    }
+  }
+  return [expr {$area / ($width * $height)}]
+}
+
 proc relocate_header_slices {boxes group} {
+  set ::relocate_feeds [dict create]
   set block [ord::get_db_block]
   set dbu   [expr {double([$block getDbUnitsPerMicron])}]
   set displaced {}
   set total_moved 0
   set total_buffers 0
+  set total_branches 0
   set total_removed 0
 
   foreach {port box_lx box_ly width height} $boxes {
@@ -230,40 +307,28 @@ proc relocate_header_slices {boxes group} {
       }
     }
 
-    # The cells keep their order, squeezed into the box
-    set xs {}
-    set ys {}
-    dict for {inst one} $moved {
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set x0 [tcl::mathfunc::min {*}$xs]
-    set x1 [tcl::mathfunc::max {*}$xs]
-    set y0 [tcl::mathfunc::min {*}$ys]
-    set y1 [tcl::mathfunc::max {*}$ys]
-    set sx [expr {$x1 > $x0 ? min(1.0, ($width - 2.0) * $dbu / ($x1 - $x0)) : 1.0}]
-    set sy [expr {$y1 > $y0 ? min(1.0, ($height - 1.0) * $dbu / ($y1 - $y0)) : 1.0}]
-
     # Cells in the box before the move may be displaced in legalisation
+    set displaced_area 0.0
     foreach inst [$block getInsts] {
-      if {[dict exists $moved $inst] || [[$inst getMaster] isBlock]
+      if {[dict exists $moved $inst] || $inst in $forward || [[$inst getMaster] isBlock]
           || [$inst getPlacementStatus] ne "PLACED"} continue
       lassign [$inst getLocation] x y
       if {$x >= $box_lx * $dbu && $x <= $edge * $dbu && $y >= $box_ly * $dbu
           && $y <= ($box_ly + $height) * $dbu} {
         lappend displaced $inst
+        set displaced_area [expr {$displaced_area + [relocate_area $inst]}]
       }
     }
 
-    set before_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    # The moved cells spread evenly over the box's rows in their order
+    # (relocate_spread); then each passing cell goes to the mean of its
+    # drivers, and all are spread again in the order that this gives
+    set xs {}
     dict for {inst one} $moved {
-      lassign [$inst getLocation] x y
-      set nx [expr {int($box_lx * $dbu + 1.0 * $dbu + ($x - $x0) * $sx)}]
-      set ny [expr {int($box_ly * $dbu + ($y - $y0) * $sy)}]
-      $inst setLocation $nx $ny
+      lappend xs [lindex [$inst getLocation] 0]
     }
-    # Each passing cell at the mean of its drivers
+    set before_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    relocate_spread [dict keys $moved] $box_lx $box_ly $width $height
     foreach inst $forward {
       set fx 0.0
       set fy 0.0
@@ -280,6 +345,10 @@ proc relocate_header_slices {boxes group} {
     foreach inst $forward {
       dict set moved $inst 1
     }
+    set density [relocate_spread [dict keys $moved] $box_lx $box_ly $width $height]
+    puts [format "eco_relocate: header port %d's box holds %.0f um2 of moved cells and %.0f um2 of cells that were there, %.0f%% of its %.0f um2" \
+            $port [expr {$density * $width * $height}] $displaced_area \
+            [expr {100.0 * ($density + $displaced_area / ($width * $height))}] [expr {$width * $height}]]
 
     # Leaf clock buffers of their own
     set clocked {}
@@ -319,7 +388,7 @@ proc relocate_header_slices {boxes group} {
           incr sinks
         }
       }
-      if {$sinks && [relocate_root $net] eq $root} {
+      if {$sinks && ![string match hdr_slice_* [$driver getName]] && [relocate_root $net] eq $root} {
         lappend leaves $driver
       }
     }
@@ -327,13 +396,59 @@ proc relocate_header_slices {boxes group} {
       error "relocate_header_slices: no leaf driver of $root outside the slice"
     }
 
-    # Columns 20 um wide, each cut by height into groups
+    # Branches of the box's own, one for each section of the box at most
+    # 48 um wide: a copy of the branch buffer (the driver of the leaf
+    # drivers' input nets) nearest to the section's centre, at that centre,
+    # fed from that buffer's input net, so that the moved registers keep the
+    # depth and about the arrival of the tree's other registers. A feeding
+    # net counts 20 um further for each branch that it feeds already. Run
+    # X2H's trial hung each new leaf buffer on the input net of its nearest
+    # leaf driver, 15 to 115 um away, and the registers' clock came up to
+    # 100 ps after the mean (placement estimates at SS), where sign-off holds
+    # registers on port paths to within 50 ps of it.
+    set sections [expr {int(ceil($width / 48.0))}]
+    set section_width [expr {$width / $sections}]
+    set parents {}
+    for {set section 0} {$section < $sections} {incr section} {
+      set centre_x [expr {int(($box_lx + ($section + 0.5) * $section_width) * $dbu)}]
+      set centre_y [expr {int(($box_ly + $height / 2.0) * $dbu)}]
+      set best ""
+      set best_cost 0
+      foreach leaf $leaves {
+        set branch [relocate_driver [relocate_input_net $leaf]]
+        if {$branch eq "" || ![relocate_is_tree_cell $branch]} continue
+        set feed [[relocate_input_net $branch] getName]
+        set uses [expr {[dict exists $::relocate_feeds $feed] ? [dict get $::relocate_feeds $feed] : 0}]
+        lassign [$branch getLocation] bx by
+        set cost [expr {abs($bx - $centre_x) + abs($by - $centre_y) + $uses * 20.0 * $dbu}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $branch
+          set best_cost $cost
+        }
+      }
+      if {$best eq ""} {
+        error "relocate_header_slices: no branch buffer above the leaves of $root"
+      }
+      set feed [relocate_input_net $best]
+      dict incr ::relocate_feeds [$feed getName]
+      set branch [eco_clock_buffer [$best getMaster] hdr_slice_branch $feed {} $centre_x $centre_y]
+      foreach iterm [$branch getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend parents [$iterm getNet]
+        }
+      }
+      incr total_branches
+      puts [format "eco_relocate: header port %d, section %d: leaf buffers on %s, a copy of %s at (%.1f, %.1f), fed from %s" \
+              $port $section [$branch getName] [$best getName] [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] [$feed getName]]
+    }
+
+    # Columns 20 um wide, each cut by height into groups, each group on the
+    # branch of its section
     set columns {}
     foreach item $clocked {
       lassign [[lindex $item 0] getLocation] x y
       dict lappend columns [expr {int(($x - $box_lx * $dbu) / (20.0 * $dbu))}] [list $y {*}$item]
     }
-    set used {}
     dict for {column items} $columns {
       set items [lsort -integer -index 0 $items]
       for {set first 0} {$first < [llength $items]} {incr first $group} {
@@ -347,21 +462,8 @@ proc relocate_header_slices {boxes group} {
         }
         set cx [expr {int($cx / [llength $chunk])}]
         set cy [expr {int($cy / [llength $chunk])}]
-        # Nearest leaf driver, counting the parents already used
-        set best ""
-        set best_cost 0
-        foreach leaf $leaves {
-          lassign [$leaf getLocation] lx ly
-          set parent [[relocate_input_net $leaf] getName]
-          set uses [expr {[dict exists $used $parent] ? [dict get $used $parent] : 0}]
-          set cost [expr {abs($lx - $cx) + abs($ly - $cy) + $uses * 20.0 * $dbu}]
-          if {$best eq "" || $cost < $best_cost} {
-            set best $leaf
-            set best_cost $cost
-          }
-        }
-        set parent [relocate_input_net $best]
-        dict incr used [$parent getName]
+        set section [expr {min($sections - 1, max(0, int(($cx / $dbu - $box_lx) / $section_width)))}]
+        set parent [lindex $parents $section]
         set olds {}
         set iterms {}
         foreach item $chunk {
@@ -394,7 +496,7 @@ proc relocate_header_slices {boxes group} {
             [llength $forward] $before_x \
             $width $height $box_lx $box_ly $removed_buffers $root]
   }
-  puts [format "eco_relocate: %d cells moved, %d leaf clock buffers added (%s), %d emptied leaf buffers removed, %d cells in the boxes free to move" \
-          $total_moved $total_buffers $master_name $total_removed [llength $displaced]]
+  puts [format "eco_relocate: %d cells moved, %d branch and %d leaf clock buffers added (%s), %d emptied leaf buffers removed, %d cells in the boxes free to move" \
+          $total_moved $total_branches $total_buffers $master_name $total_removed [llength $displaced]]
   return $displaced
 }
