@@ -58,6 +58,8 @@ X2F2  top     ffc6067      ECO, routed  --         --         --           --   
 X2G   top     ffc6067      ECO, lost    --         --         --           --        --         --      --
 X2H   top     ffc6067      ECO, routing --         --         --           --        --         8,467   --
                            stopped
+X3    top     ffc6067      routed       --         --         --           --        0          0       --
+X3A   top     ffc6067      ECO, routed  --         --         --           --        0          --      --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -111,7 +113,11 @@ there). Run X2G, with the header slices relocated, was lost in its first
 session (section 9 there). Run X2H ran the relocation with the buffers removed;
 its repair sessions met setup in the flow, but its routing session did not
 converge in the crowded relocation boxes and was stopped at 8,467
-violations (section 10 there). From
+violations (section 10 there). Run X3 is the top built again from synthesis with the
+flow of run X2, which did not come out byte for byte as run X2 (section 11
+there); its row gives only the router's final count. Run X3A is the ECO
+stage of commit cb452ef on run X3, with the relocated slices spread over
+their boxes (section 11 there). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -416,3 +416,83 @@ Next: spread the moved cells over the whole free corner (x 440 to 536 um,
 y 232 to 265 um) at a density the router can take, judge the relocation's
 global-route congestion map in a trial before routing, and route only
 then.
+
+11. Run X3 and the spread relocation
+====================================
+
+The machine's build folder was lost again, and ``make -j2 tm_top-drt`` on
+commit 469181d built both levels from synthesis. The partition came out as
+run J once more (its sign-off run, 6 jobs, gave ``SIGNOFF PASS tm_port``
+with setup +9.8 ps and hold +2.7 ps). The top did not come out as run X2:
+its global-routing stage's FF hold session read -59.4 -> -0.9 ps (run X2:
+-53.9 -> -13.9 ps), and detailed routing counted 32,194 violations after
+the first pass and 0 after the eighth (run X2: 24,394 and 0 after the
+ninth). This routed top is run X3. The flow's inputs to those stages were
+unchanged since run X2, so the flow does not rebuild the top byte for byte
+on every machine; the cause was not found.
+
+Commit cb452ef changes the relocation session in two ways.
+
+* The moved cells are spread over the whole box (``relocate_spread``):
+  each of the box's rows takes an equal share of their width in their
+  order by y, and within a row they stand in their order by x with equal
+  gaps. The boxes now fill the free corner: 96 x 16 um at (440, 249) for
+  port 0 and 96 x 17 um at (440, 232) for port 1.
+* The leaf clock buffers of each 48 um section of a box hang on a branch
+  buffer of their own, a copy of the nearest branch buffer of the same
+  root, placed at the section's centre and fed from that buffer's input
+  net.
+
+Trials on a copy of run X3's global-route database (2 threads, placement
+estimates, no SPEF; ``eco_repair.tcl`` without ``read_spef``), read with
+placement estimates at SS::
+
+  relocate      port 0: 319 um2 of moved cells, 21% of the box; port 1:
+                316 um2, 21%; 4,519 cells moved, 1,288 buffers removed
+  setup         functional +10.2 ps at the end (3,100 buffers on 1,026
+                nets for slew, then 693 endpoints repaired)
+  density       20 to 33% in each 5 um bin of both boxes after the setup
+                session (17 to 40% in the logic south of them)
+  global route  a full global routing of the result: no overflow, 23.1%
+                of the resources, 2.12 m of wire (run X3: 20.1%, 1.85 m)
+
+The moved registers' clock arrival (``clk_core_tree``, placement
+estimates, SS) against the tree's other 11,897 clock pins at 473.7 to
+565.3 ps (mean 505.7 ps):
+
+* before the move: 482.5 to 524.2 ps;
+* leaf buffers on the input net of the nearest leaf driver (run X2H's
+  session): 491.5 to 607.8 ps, mean 535.8 ps, since those nets' drivers
+  stood 15 to 115 um from the new buffers;
+* one branch buffer a box: 507.7 to 547.2 ps, mean 532.1 ps;
+* one branch buffer a 48 um section (the stage): 474.3 to 536.8 ps, mean
+  511.9 ps.
+
+Sign-off holds registers on port paths to within 50 ps of the mean
+(``signoff help timing``, clocks), which the first trial would have missed.
+
+Run X3A is the ECO stage of commit cb452ef on run X3 (``make tm_top-gds``,
+14 threads). Its sessions' summary lines, in ps (setup over all paths,
+``scan_en``'s included)::
+
+  relocate SS    port 0: 368 registers, 1,705 input-cone cells and 187
+                 output cells moved, 714 buffers removed, 21% of its box;
+                 port 1: 368, 1,704, 187 and 574, 21%; 4 branch and 42
+                 leaf clock buffers added, 18 removed; 5,469 nets to
+                 route; 2.0 min
+  clock_slew TT  worst 65.9, 25 pins on 5 nets moved to copies of their
+                 drivers; 2.0 min
+  setup SS       repair_design: 3,142 buffers on 1,115 nets, 874 resized;
+                 repair_timing: functional -422.3 -> +11.5 against the
+                 10 ps margin; 7.0 min
+  hold FF        -69.0 -> +5.0 (650 -> 0 endpoints), 1,847 cells; 2.2 min
+  hold SS        +2.4 -> +9.4, 2 cells; 2.3 min
+
+The routing session routed all 123,857 signal nets but the clocks in 63.2
+minutes (peak 35.0 GB) and ended with no violation and no antenna fault.
+The violation counts per pass::
+
+  48,311, 5,208, 2,655, 242, 95, 11, 11, 0
+
+against run X2H's 65,437, 17,250, 12,093, 9,452 and on. The final stage
+and the GDS were written.
