@@ -62,6 +62,7 @@ HOLD_SCRIPTS      = flow/scripts/hold_sessions.tcl flow/scripts/hold_repair.tcl
 # the thread count, which is therefore fixed here, for the ECO's routing too.
 tm_top_drt_THREADS = 14
 tm_top_eco_THREADS = 14
+tm_top_eco2_THREADS = 14
 
 KIT       = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS  = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -183,6 +184,21 @@ ECO_ENV = RELOCATE_BOXES="0 440 249 96 16 1 440 232 96 17" RELOCATE_GROUP=20 \
           INPUT_MARGIN=17 SETUP_MARGIN=10 DIVIDED_HOLD_MARGIN=30 ECO_ROUTE=all
 
 $(eval $(call stage,tm_top,eco,$(BUILD)/tm_top/pnr/5_2_route.odb,$(BUILD)/tm_top/pnr/5_3_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO_ENV)) CLOCK_TREE_BUILT=1))
+
+# A second round (tm_top-eco2) on the routed result of the first, with the
+# extracted wires of every net: setup at SS, then hold at FF and SS, on
+# global routes made afresh, and every signal net but the clocks routed
+# again. Run X3A's sign-off read setup -89.6 ps at SS on the relocated
+# slice of port 1 (122 endpoints), where the first round's setup session,
+# with the new nets estimated, had read +11.5 ps: a select register of the
+# header-out unit reaches some 200 multiplexers across the box through a
+# chain of ten BUFx16f from repair_design. The final stage does not read
+# this round yet (runs/top_eco_stage.rst, section 12). Its session logs
+# take the place of the first round's.
+ECO2_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
+           INPUT_MARGIN=17 SETUP_MARGIN=10 DIVIDED_HOLD_MARGIN=30 ECO_ROUTE=all
+
+$(eval $(call stage,tm_top,eco2,$(BUILD)/tm_top/pnr/5_3_eco.odb,$(BUILD)/tm_top/pnr/5_4_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO2_ENV)) CLOCK_TREE_BUILT=1))
 
 # ----------------------------------------------------------------------------
 # Partition abstract

@@ -496,3 +496,63 @@ The violation counts per pass::
 
 against run X2H's 65,437, 17,250, 12,093, 9,452 and on. The final stage
 and the GDS were written.
+
+12. Sign-off of run X3A and a second round
+==========================================
+
+The full sign-off run on run X3A (build of commit cb452ef, 8 jobs,
+``--record``, 45 minutes) gave::
+
+  SIGNOFF OPEN tm_top (not signed off): 26 passed; open: size, slack,
+  goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check that failed stands on its row in ``signoff/pending``: the
+electrical and clocks checks pass (no pin over the slew limit; clock slew
+54.7 ps at TT; port registers within 29.2 ps of the mean at SS for
+``clk_core``, limit 50 ps), and so do DRC, LVS, IR drop (0.69%), the
+levels, equivalence, gate simulation and crossings. Run X2E's sign-off
+had failed. Slack, in ps::
+
+  setup func  SS -89.6 (122 endpoints, TNS -2.41 ns)  TT +90.3  FF +156.4
+  hold  func  SS  +2.4   TT -4.5 (2)   FF -7.3 (9)
+  setup shift SS +362.5  TT +549.7  FF +642.5
+  hold  shift SS  +4.9   TT +0.8   FF -4.6 (5)
+
+The paths from ``hdr0_ready`` and ``hdr1_ready`` now meet setup (run X2E:
+-31.9 ps). The new worst path runs from a select register of
+``u_hdrout1`` (``_4343_``) to the relocated slice of port 1: its net
+reaches about 200 multiplexers spread over the box through a chain of
+three long-wire buffers and seven ``load_slew`` buffers, all BUFx16f from
+the setup session's ``repair_design``, 650 ps from the register's output
+to the last one. That session had read functional setup +11.5 ps with
+the new nets estimated from placement. The spread put the loads of one
+select net over the whole 96 um box, where the squeezed boxes had kept
+them together; the hold misses are on scan inputs, as in run X2E but
+fewer and smaller.
+
+The project's checks on the same files (``make checks``): the four-state
+simulation, the scan shift of all 40 chains, the SLVT share (top 0.4%,
+427 of 120,871 cells) and the IR drop of both levels together (1.03%)
+pass. The flat clock report at SS gives ``clk_core`` 464.1 to 565.1 ps
+(skew 101.0 ps) and ``clk_half`` 468.8 to 596.0 ps (skew 127.2 ps, the
+latest sink a beat register of the merge unit), against 100 ps; the worst
+related-clock difference is 76.9 ps, and every figure at FF passes. Flat
+timing reads functional setup -89.6 ps at SS, hold -4.6 ps at FF in both
+modes, and +4.9 ps at SS.
+
+A second round of the stage on run X3A's routed database, with every net's
+wires extracted, is the fix in reach. Its setup session stopped in
+``repair_timing`` with::
+
+  [ERROR GRT-0703] No segment was found in the routing that connects to
+  the pin position.
+
+on the global routes stored with the database, after reading -89.643 ps,
+sign-off's figure. In a trial on a copy (4 threads) with the whole design
+routed globally again before the incremental routing starts
+(``ECO_FRESH_ROUTES=1``), the session ran: repair_design put 347 buffers
+on 324 nets, functional setup went from -39.7 ps (the slice's path
+repaired) to -17.2 ps on six endpoints of ``u_qmgr2`` and ``u_qmgr3``, and
+hold went to -33.8 ps, which the hold sessions repair. The Makefile now
+has this round as ``tm_top-eco2``; the final stage still reads the first
+round.

@@ -87,6 +87,12 @@ foreach net [$block getNets] {
     $wire detach
   }
 }
+# ECO_FRESH_ROUTES=1 routes the whole design globally again first. On the
+# routed result of run X3A's ECO, repair_timing stopped with GRT-0703 (no
+# route segment at a pin) on the global routes stored with the database.
+if {[info exists ::env(ECO_FRESH_ROUTES)] && $::env(ECO_FRESH_ROUTES)} {
+  global_route
+}
 global_route -start_incremental
 
 # ECO_DESIGN_ARGS, where given, takes the place of REPAIR_DESIGN_ARGS of the

@@ -41,7 +41,13 @@ sign-off run (`--record`) was made on commit `591a134`, and the project's
 checks on its files on the same commit. Both levels were built again
 from synthesis on commit `384a91b` after the machine's build folder was
 lost, and came out as runs J (signed off again) and X2 (the same routing
-passes). The SRAM macros have a typical view only, so every timing figure
+passes). Built once more on commit `469181d`, the partition came out as
+run J again (signed off again), but the top as run X3, not byte for byte
+run X2. Run X3A, the ECO stage of commit `cb452ef` on run X3, is the
+routed top of the latest figures: its full sign-off run (`--record`) was
+made on the build of commit `cb452ef`, and the project's checks on its
+files on the same build; the table names run X2E where its figure
+differs and is kept for comparison. The SRAM macros have a typical view only, so every timing figure
 through them is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -61,17 +67,17 @@ through them is an estimate.
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X2, run J) | `checks/scan_shift.py` on the sign-off netlists, commit `ad03ff5` |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, full run with `--record`: 24 checks pass (DRC, LVS, routing, equivalence, gate simulation, crossings, IR, power, levels, bench, coverage, mutants among them); clocks and electrical failed only on their stale pending rows (now removed); slack, size and the ingress goal open | top sign-off run on run X2E, commit `591a134` |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -31.9 ps (182 endpoints, `hdr0_ready` to the header-out registers), met at TT, FF and in shift; hold func +9.5 ps SS, -0.1 ps TT, -10.1 ps FF; shift -2.2 ps SS, -8.3 ps TT, -15.7 ps FF (run X2: setup -15.9 ps, hold -45.9 ps) | top sign-off on run X2E |
-| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X2E |
-| Top slew | library limit 320 ps | no pin over (run X2: 17 pins at SS, worst 413.6 ps) | top sign-off on run X2E |
-| Top detailed routing | no violations | 0 after the ECO's routing of every net (run X2: 0 after nine passes), no antenna fault | flow run X2E |
-| Top IR drop (static) | at most 1.0% | 0.70% (run X2: 0.69%, run W: 2.47%) | top sign-off on run X2E |
-| Top clock slew | 60 ps | 54.4 ps at TT (pass; run X2: 67.1 ps on 21 of 18,808 clock pins) | top sign-off on run X2E |
-| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X2E at SS: clk_core 451.3 to 565.5 ps, skew 114.2 ps (fail); clk_half skew 110.7 ps (fail); clk_qtr 68.0 ps; worst crossing 86.7 ps. At FF every figure within its limit (worst crossing 69.1 ps). Run X2: skews 95.1 and 101.6 ps | `checks/clock_report.tcl` on run X2E's sign-off netlist and parasitics |
-| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.5% (551 of 119,276) | `checks/slvt_share.py` on the sign-off netlists of run X2E and run J |
-| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -55.5 ps SS (the ports' budgets of `ing3_sop` and `hdr0_ready`), +94.1 ps FF; hold func +9.5 ps SS, -10.1 ps FF; shift setup met, hold +8.6 ps SS, -10.1 ps FF (fail) | `checks/flat_timing.tcl` on run X2E's sign-off files |
-| IR drop of both levels together | at most 2.0% | 1.04% (partition 0.34%, top 0.70%) | `checks/ir_sum.py` on both sign-off reports of run X2E and run J |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (every failed check on its pending row), full run with `--record`: 26 checks pass (DRC, LVS, routing, electrical, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); slack, size and the ingress goal open (run X2E: `SIGNOFF FAIL`) | top sign-off run on run X3A, build of commit `cb452ef` |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -89.6 ps (122 endpoints, a select register of `u_hdrout1` to the relocated header slice of port 1), met at TT, FF and in shift; hold func +2.4 ps SS, -4.5 ps TT, -7.3 ps FF; shift +4.9 ps SS, +0.8 ps TT, -4.6 ps FF (run X2E: setup -31.9 ps on `hdr0_ready`, hold -15.7 ps) | top sign-off on run X3A |
+| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3A |
+| Top slew | library limit 320 ps | no pin over, worst 283.1 ps (run X2: 17 pins at SS, worst 413.6 ps) | top sign-off on run X3A |
+| Top detailed routing | no violations | 0 after the ECO's routing of every signal net, eight passes (run X3: 0 after eight passes), no antenna fault | flow run X3A |
+| Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3A |
+| Top clock slew | 60 ps | 54.7 ps at TT (pass; run X2: 67.1 ps on 21 of 18,808 clock pins); port registers within 29.2 ps of the mean at SS (limit 50 ps) | top sign-off on run X3A |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3A at SS: clk_core 464.1 to 565.1 ps, skew 101.0 ps (fail); clk_half skew 127.2 ps (fail); clk_qtr 68.9 ps; worst crossing 76.9 ps. At FF every figure within its limit (worst crossing 57.9 ps). Run X2E: skews 114.2 and 110.7 ps | `checks/clock_report.tcl` on run X3A's sign-off netlist and parasitics |
+| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.4% (427 of 120,871) | `checks/slvt_share.py` on the sign-off netlists of run X3A and run J |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -89.6 ps SS (the top's own miss), +138.2 ps FF; hold func +4.9 ps SS, -4.6 ps FF; shift setup met, hold +4.9 ps SS, -4.6 ps FF (fail) | `checks/flat_timing.tcl` on run X3A's sign-off files |
+| IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3A and run J |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
@@ -109,11 +115,19 @@ full sign-off run (commit `591a134`) passes DRC, LVS, the slew and clock
 slew limits, IR drop (0.70%), equivalence, gate simulation, crossings and
 the bench; it leaves setup -31.9 ps on `hdr0_ready`'s paths, hold up to
 -15.7 ps on 22 endpoints in shift at FF, the size bar and the ingress goal
-open (`runs/top_eco_stage.rst`, sections 4 and 5).
+open (`runs/top_eco_stage.rst`, sections 4 and 5). Run X3A (commit
+`cb452ef`) moves the header-out slices of ports 0 and 1 next to their
+pins, spread over two boxes in the free north-east corner with clock
+branches of their own, and was routed again in 63 minutes with no
+violation. Its sign-off run gives `SIGNOFF OPEN`: every failed check is on
+its pending row, the electrical and clocks checks pass, setup misses by
+89.6 ps at SS on a select net of the header-out unit that now reaches the
+slice's multiplexers across the box, and hold by up to 7.3 ps on scan
+inputs (sections 11 and 12).
 
 ![routed tile](doc/tm_top_routed.png)
 
-The routed tile of run X2E (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
+The routed tile of run X3A (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
 M7 teal), with the four partitions along the south edge and the top's M6
 and M7 power straps over most of the die.
 
@@ -122,11 +136,12 @@ and Murphi models, the RTL of both levels, the self-checking testbench with
 90% coverage at both levels, the top's mutant bar, the constraints of both
 levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
-routing without overflow, the top routed to GDS (runs W and X2E) with DRC
+routing without overflow, the top routed to GDS (runs W, X2E and X3A) with DRC
 and LVS passing at sign-off, the top's slew and clock slew limits (run
-X2E), the scan shift of all 40 chains of the tile on the routed netlists
-(runs X2E and J), the top's IR drop (0.70%) and the IR drop of both levels
-together (1.04%), the SLVT share, the RTL freeze,
+X3A), the top's port registers within 50 ps of their clock's mean, the
+scan shift of all 40 chains of the tile on the routed netlists (runs X3A
+and J), the top's IR drop (0.69%) and the IR drop of both levels together
+(1.03%), the SLVT share, the RTL freeze,
 and CI (16
 minutes in a fresh clone of commit `485c53f` with an empty HOME, beside
 the partition's flow).
@@ -134,38 +149,35 @@ the partition's flow).
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* The top's sign-off (run X2E): setup -31.9 ps in func at SS on
-  `hdr0_ready`, at the east edge, to the header-out registers about
-  400 um west, through a long-wire buffer of the ECO (182 endpoints); the
-  flow read those input paths 24.5 ps better than sign-off (16.3 ps of
-  reconvergence pessimism taken back, and another reference register).
-  Hold -0.1 ps (TT) and -10.1 ps (FF) in func, -2.2, -8.3 and -15.7 ps
-  (SS, TT, FF) in shift, on 1 to 22 endpoints.
-* The top's clock tree. Flat on the routed run X2E, the skew at SS is
-  114.2 ps for `clk_core` (its latest sink, in `u_port0`, 19.8 ps later
-  than run X2's latest, after the ECO routed every net again, clocks
-  included) and 110.7 ps for `clk_half` (its latest sink is behind one of
-  the ECO's clock-slew buffers), against 100 ps; insertion delay and every
-  related-clock difference (86.7 ps at most) are within their limits
-  (`runs/top_eco_stage.rst`, section 5).
-* Flat timing on run X2E misses setup by 55.5 ps at SS on the ports'
-  budgets of `ing3_sop` and `hdr0_ready`, and hold by 10.1 ps at FF.
-* The ECO stage after run X2E. Run X2F2 (commit `45992d5`: input
-  budgets 17 ps tighter in setup repair, slow clock pins on copies of
-  their drivers, clock wires kept in routing) was routed to GDS, but its
-  sign-off run ended in part: setup -38.6 ps on the same `hdr0_ready`
-  paths and 23 pins over the slew limit at SS (329.2 ps on merge scan
-  enables), so it is no better than run X2E. The stage of commit
-  `384a91b` moves the header-out slices of ports 0 and 1 next to their
-  pins and keeps a 30% slew margin; its run X2H met setup in the flow's
-  repair sessions (+10.3 ps functional), but its routing session did not
-  converge in the crowded relocation boxes (8,467 violations, 7,609 of
-  them in one 40 x 30 um window) and was stopped
-  (`runs/top_eco_stage.rst`, sections 8 to 10). The relocation is
-  therefore in the stage but not yet routable; `make tm_top-gds` on this
-  commit runs it. The flow's own stages
-  after the tree still time the core clock without its latency from the
-  port, which the ECO stage adds (`flow/scripts/core_latency.tcl`).
+* The top's sign-off (run X3A): setup -89.6 ps in func at SS (122
+  endpoints) from a select register of `u_hdrout1` to the relocated header
+  slice of port 1: the ECO's design repair drove its some 200 multiplexers,
+  spread over the 96 um box, through a chain of ten BUFx16f, which the
+  ECO's setup session had estimated at +11.5 ps before routing. Hold -4.5
+  ps (TT) and -7.3 ps (FF) in func and -4.6 ps (FF) in shift, on 2 to 9
+  endpoints, all on scan inputs. Run X2E, with the slices where the placer
+  left them, had setup -31.9 ps on `hdr0_ready` and hold -15.7 ps.
+* A second round of the ECO stage (`make tm_top-eco2`) on run X3A's
+  routed top, with every net's wires extracted,
+  is not yet in the chain that the final stage reads. On the stored global
+  routes its setup session stopped with GRT-0703; with the design routed
+  globally again first, a trial repaired the slice's path and ended at
+  -17.2 ps functional on six queue-manager endpoints
+  (`runs/top_eco_stage.rst`, section 12).
+* The top's clock tree. Flat on the routed run X3A, the skew at SS is
+  101.0 ps for `clk_core` and 127.2 ps for `clk_half` (its latest sink a
+  beat register of the merge unit), against 100 ps; insertion delay and
+  every related-clock difference (76.9 ps at most) are within their
+  limits.
+* Flat timing on run X3A misses setup by 89.6 ps at SS (the top's own
+  path above) and hold by 4.6 ps at FF in both modes.
+* The flow does not rebuild the top byte for byte on every machine: built
+  again from synthesis with unchanged inputs, it came out as run X3, not
+  as run X2 (a different hold repair after global routing and different
+  routing passes); the cause was not found.
+* The flow's own stages after the tree still time the core clock without
+  its latency from the port, which the ECO stage adds
+  (`flow/scripts/core_latency.tcl`).
 * The flat timing check takes the partitions' flip-flops into the mean
   clock arrival that the port budgets count from, which the level leaves
   out, so its port paths read differently from the level's.
