@@ -33,9 +33,9 @@ tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
-# The top's final stage reads the database of the ECO stage (tm_top-eco,
-# below), which repairs the routed top.
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_3_eco.odb
+# The top's final stage reads the database of the second ECO round
+# (tm_top-eco2, below), which repairs the routed top once more.
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_4_eco.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
@@ -192,9 +192,8 @@ $(eval $(call stage,tm_top,eco,$(BUILD)/tm_top/pnr/5_2_route.odb,$(BUILD)/tm_top
 # slice of port 1 (122 endpoints), where the first round's setup session,
 # with the new nets estimated, had read +11.5 ps: a select register of the
 # header-out unit reaches some 200 multiplexers across the box through a
-# chain of ten BUFx16f from repair_design. The final stage does not read
-# this round yet (runs/top_eco_stage.rst, section 12). Its session logs
-# take the place of the first round's.
+# chain of ten BUFx16f from repair_design (runs/top_eco_stage.rst, sections
+# 12 and 13). Its session logs take the place of the first round's.
 ECO2_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
            INPUT_MARGIN=17 SETUP_MARGIN=10 DIVIDED_HOLD_MARGIN=30 ECO_ROUTE=all
 

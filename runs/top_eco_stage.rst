@@ -556,3 +556,32 @@ repaired) to -17.2 ps on six endpoints of ``u_qmgr2`` and ``u_qmgr3``, and
 hold went to -33.8 ps, which the hold sessions repair. The Makefile now
 has this round as ``tm_top-eco2``; the final stage still reads the first
 round.
+
+13. Run X3B: the second round
+=============================
+
+Run X3B is the second round (``tm_top-eco2``, ``ECO_FRESH_ROUTES=1``) on
+run X3A's routed top, made with the stage's own command line outside
+``make`` (the first round's stamp had changed with ``eco_repair.tcl``),
+then the final stage and the GDS the same way; this commit makes the
+final stage read it. Its sessions::
+
+  setup SS   repair_design 114 buffers; repair_timing functional -39.7 ->
+             -17.2 ps (6 endpoints left); 4.5 min
+  hold FF    -8.3 -> +5.0 ps, 1,444 cells; hold SS +5.5 -> +5.2, 14 cells
+
+Routing every signal net again took 27 minutes: 30,901, 2,952, 1,279, 19,
+0 violations. Its full sign-off run (12 jobs, ``--record``) gave
+``SIGNOFF OPEN tm_top``: 26 passed, open size, slack and goals. Slack:
+setup func SS -53.1 ps (146 endpoints, TNS -3.10 ns, the core reset's
+fan-out into port 1's slice), met at TT (+63.8) and FF and in shift; hold
+func SS +4.7, TT +0.6, FF -3.4 ps (10); shift SS +4.7, TT +4.6, FF -2.7 ps
+(7). No pin over the slew limit, clock slew 58.7 ps at TT, IR drop 0.69%.
+The project's checks: flat clock skew at SS ``clk_core`` 88.1 ps (pass),
+``clk_half`` 123.0 ps (fail), worst related-clock difference 91.8 ps; flat
+timing func setup -56.5 ps at SS, hold -2.7 ps at FF; four-state, scan
+shift, SLVT (0.4%) and IR sum (1.03%) pass.
+
+After this run a ``make`` of the layout picture found the first round's
+stamp changed and ran that round again over run X3A's database, which was
+stopped and lost; run X3B's database and final files were kept.

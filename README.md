@@ -43,11 +43,12 @@ from synthesis on commit `384a91b` after the machine's build folder was
 lost, and came out as runs J (signed off again) and X2 (the same routing
 passes). Built once more on commit `469181d`, the partition came out as
 run J again (signed off again), but the top as run X3, not byte for byte
-run X2. Run X3A, the ECO stage of commit `cb452ef` on run X3, is the
-routed top of the latest figures: its full sign-off run (`--record`) was
-made on the build of commit `cb452ef`, and the project's checks on its
-files on the same build; the table names run X2E where its figure
-differs and is kept for comparison. The SRAM macros have a typical view only, so every timing figure
+run X2. Run X3A is the ECO stage of commit `cb452ef` on run X3, and run X3B the
+second ECO round of commit `4c66ea4` on run X3A, made with the stage's
+own command line: run X3B is the routed top of the latest figures, with
+its full sign-off run (`--record`) and the project's checks on its files
+made on commit `4c66ea4`'s build; the table names runs X3A and X2E where
+they differ. The SRAM macros have a typical view only, so every timing figure
 through them is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -67,17 +68,17 @@ through them is an estimate.
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X2, run J) | `checks/scan_shift.py` on the sign-off netlists, commit `ad03ff5` |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (every failed check on its pending row), full run with `--record`: 26 checks pass (DRC, LVS, routing, electrical, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); slack, size and the ingress goal open (run X2E: `SIGNOFF FAIL`) | top sign-off run on run X3A, build of commit `cb452ef` |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -89.6 ps (122 endpoints, a select register of `u_hdrout1` to the relocated header slice of port 1), met at TT, FF and in shift; hold func +2.4 ps SS, -4.5 ps TT, -7.3 ps FF; shift +4.9 ps SS, +0.8 ps TT, -4.6 ps FF (run X2E: setup -31.9 ps on `hdr0_ready`, hold -15.7 ps) | top sign-off on run X3A |
-| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3A |
-| Top slew | library limit 320 ps | no pin over, worst 283.1 ps (run X2: 17 pins at SS, worst 413.6 ps) | top sign-off on run X3A |
-| Top detailed routing | no violations | 0 after the ECO's routing of every signal net, eight passes (run X3: 0 after eight passes), no antenna fault | flow run X3A |
-| Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3A |
-| Top clock slew | 60 ps | 54.7 ps at TT (pass; run X2: 67.1 ps on 21 of 18,808 clock pins); port registers within 29.2 ps of the mean at SS (limit 50 ps) | top sign-off on run X3A |
-| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3A at SS: clk_core 464.1 to 565.1 ps, skew 101.0 ps (fail); clk_half skew 127.2 ps (fail); clk_qtr 68.9 ps; worst crossing 76.9 ps. At FF every figure within its limit (worst crossing 57.9 ps). Run X2E: skews 114.2 and 110.7 ps | `checks/clock_report.tcl` on run X3A's sign-off netlist and parasitics |
-| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.4% (427 of 120,871) | `checks/slvt_share.py` on the sign-off netlists of run X3A and run J |
-| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -89.6 ps SS (the top's own miss), +138.2 ps FF; hold func +4.9 ps SS, -4.6 ps FF; shift setup met, hold +4.9 ps SS, -4.6 ps FF (fail) | `checks/flat_timing.tcl` on run X3A's sign-off files |
-| IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3A and run J |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (every failed check on its pending row), full run with `--record`: 26 checks pass (DRC, LVS, routing, electrical, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); slack, size and the ingress goal open (run X3A the same; run X2E: `SIGNOFF FAIL`) | top sign-off run on run X3B |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -53.1 ps (146 endpoints, the core reset's fan-out into the relocated header slice of port 1), met at TT, FF and in shift; hold func +4.7 ps SS, +0.6 ps TT, -3.4 ps FF; shift +4.7 ps SS, +4.6 ps TT, -2.7 ps FF (run X3A: setup -89.6 ps, hold -7.3 ps; run X2E: setup -31.9 ps, hold -15.7 ps) | top sign-off on run X3B |
+| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3B |
+| Top slew | library limit 320 ps | no pin over, worst 294.5 ps (run X2: 17 pins at SS, worst 413.6 ps) | top sign-off on run X3B |
+| Top detailed routing | no violations | 0 after the second ECO round's routing of every signal net, five passes (run X3A: eight), no antenna fault | flow run X3B |
+| Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3B |
+| Top clock slew | 60 ps | 58.7 ps at TT (pass; run X2: 67.1 ps on 21 of 18,808 clock pins); port registers within 25.7 ps of the mean at SS (limit 50 ps) | top sign-off on run X3B |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3B at SS: clk_core 465.5 to 553.6 ps, skew 88.1 ps (pass); clk_half skew 123.0 ps (fail); clk_qtr 74.9 ps; worst crossing 91.8 ps. At FF every figure within its limit. Run X3A: skews 101.0 and 127.2 ps | `checks/clock_report.tcl` on run X3B's sign-off netlist and parasitics |
+| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.4% (509 of 122,680) | `checks/slvt_share.py` on the sign-off netlists of run X3B and run J |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -56.5 ps SS (the top's own miss), +107.8 ps FF; hold func +4.7 ps SS, -2.7 ps FF; shift setup met, hold +4.7 ps SS, -2.7 ps FF (fail) | `checks/flat_timing.tcl` on run X3B's sign-off files |
+| IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3B and run J |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
@@ -123,11 +124,13 @@ violation. Its sign-off run gives `SIGNOFF OPEN`: every failed check is on
 its pending row, the electrical and clocks checks pass, setup misses by
 89.6 ps at SS on a select net of the header-out unit that now reaches the
 slice's multiplexers across the box, and hold by up to 7.3 ps on scan
-inputs (sections 11 and 12).
+inputs (sections 11 and 12). Run X3B, a second round of the stage on
+run X3A's routed top with every net's wires extracted, also gives
+`SIGNOFF OPEN`, with setup -53.1 ps and hold at most -3.4 ps (section 13).
 
 ![routed tile](doc/tm_top_routed.png)
 
-The routed tile of run X3A (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
+The routed tile of run X3B (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
 M7 teal), with the four partitions along the south edge and the top's M6
 and M7 power straps over most of the die.
 
@@ -136,10 +139,10 @@ and Murphi models, the RTL of both levels, the self-checking testbench with
 90% coverage at both levels, the top's mutant bar, the constraints of both
 levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
-routing without overflow, the top routed to GDS (runs W, X2E and X3A) with DRC
+routing without overflow, the top routed to GDS (runs W, X2E, X3A and X3B) with DRC
 and LVS passing at sign-off, the top's slew and clock slew limits (run
 X3A), the top's port registers within 50 ps of their clock's mean, the
-scan shift of all 40 chains of the tile on the routed netlists (runs X3A
+scan shift of all 40 chains of the tile on the routed netlists (runs X3B
 and J), the top's IR drop (0.69%) and the IR drop of both levels together
 (1.03%), the SLVT share, the RTL freeze,
 and CI (16
@@ -149,28 +152,22 @@ the partition's flow).
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* The top's sign-off (run X3A): setup -89.6 ps in func at SS (122
-  endpoints) from a select register of `u_hdrout1` to the relocated header
-  slice of port 1: the ECO's design repair drove its some 200 multiplexers,
-  spread over the 96 um box, through a chain of ten BUFx16f, which the
-  ECO's setup session had estimated at +11.5 ps before routing. Hold -4.5
-  ps (TT) and -7.3 ps (FF) in func and -4.6 ps (FF) in shift, on 2 to 9
-  endpoints, all on scan inputs. Run X2E, with the slices where the placer
-  left them, had setup -31.9 ps on `hdr0_ready` and hold -15.7 ps.
-* A second round of the ECO stage (`make tm_top-eco2`) on run X3A's
-  routed top, with every net's wires extracted,
-  is not yet in the chain that the final stage reads. On the stored global
-  routes its setup session stopped with GRT-0703; with the design routed
-  globally again first, a trial repaired the slice's path and ended at
-  -17.2 ps functional on six queue-manager endpoints
-  (`runs/top_eco_stage.rst`, section 12).
-* The top's clock tree. Flat on the routed run X3A, the skew at SS is
-  101.0 ps for `clk_core` and 127.2 ps for `clk_half` (its latest sink a
-  beat register of the merge unit), against 100 ps; insertion delay and
-  every related-clock difference (76.9 ps at most) are within their
-  limits.
-* Flat timing on run X3A misses setup by 89.6 ps at SS (the top's own
-  path above) and hold by 4.6 ps at FF in both modes.
+* The top's sign-off (run X3B): setup -53.1 ps in func at SS (146
+  endpoints, TNS -3.10 ns) on the core reset's fan-out into the relocated
+  header slice of port 1; hold -3.4 ps (FF, func) and -2.7 ps (FF, shift)
+  on 10 and 7 scan inputs. Run X3A (first round only) had setup -89.6 ps on
+  a select net of `u_hdrout1` that the ECO's design repair had chained
+  across the relocation box; run X2E, with the slices where the placer
+  left them, had setup -31.9 ps and hold -15.7 ps.
+* The top's clock tree. Flat on the routed run X3B, the skew at SS is
+  123.0 ps for `clk_half` (its latest sink a line register of the merge
+  unit), against 100 ps; `clk_core` (88.1 ps), insertion delay and every
+  related-clock difference (91.8 ps at most) are within their limits.
+* Flat timing on run X3B misses setup by 56.5 ps at SS (the top's own
+  path) and hold by 2.7 ps at FF in both modes.
+* Run X3B was made with the second round's own command line, not by
+  `make`, since `make` would have run the first round again; a clean
+  `make` runs both rounds, which has not been run end to end.
 * The flow does not rebuild the top byte for byte on every machine: built
   again from synthesis with unchanged inputs, it came out as run X3, not
   as run X2 (a different hold repair after global routing and different
