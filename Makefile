@@ -33,9 +33,9 @@ tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
-# The top's final stage reads the database of the second ECO round
-# (tm_top-eco2, below), which repairs the routed top once more.
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_4_eco.odb
+# The top's final stage reads the database of the third ECO round
+# (tm_top-eco3, below), which repairs the routed top once more.
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_5_eco.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
@@ -198,6 +198,34 @@ ECO2_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
            INPUT_MARGIN=17 SETUP_MARGIN=10 DIVIDED_HOLD_MARGIN=30 ECO_ROUTE=all
 
 $(eval $(call stage,tm_top,eco2,$(BUILD)/tm_top/pnr/5_3_eco.odb,$(BUILD)/tm_top/pnr/5_4_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO2_ENV)) CLOCK_TREE_BUILT=1))
+
+# A third round (tm_top-eco3) on the routed result of the second. Run X3B's
+# sign-off read setup -53.1 ps at SS on the core reset's fan-out into the
+# relocated header slices, -30.7 ps into u_release/ready_half and -27.0 ps
+# from hdr1_ready: the second round's hold session at FF, which sees the
+# fast corner's setup only, had put hold buffers on the reset register's
+# output and on the hdr1_ready input after its setup session had closed
+# those paths. This round removes the hold buffers that lie on paths that
+# miss setup at SS (UNBUFFER_HOLD), and its hold sessions leave alone the
+# nets with less than SETUP_GUARD ps of setup slack at SS after the setup
+# session (flow/scripts/eco_repair.tcl). Sign-off read hold -3.4 ps at FF
+# from scan_in[15] into u_port3, where the repair sessions had read +4.6 ps,
+# and -2.7 ps in shift on u_merge's spare lines, where the second round's
+# hold session had left +5.0 ps before routing: the hold margin is raised.
+# The project's flat clock report read clk_half's skew at 123.0 ps (limit
+# 100 ps): its sinks that arrive more than 85 ps before the latest move
+# behind a BUFx4, two where they need more than 25 ps (CLOCK_SKEW, clock,
+# skew and one buffer's delay in ps; flow/scripts/eco_timing.tcl). Every
+# repair session now reads the extracted wires again after global routing
+# has put its estimates in their place (flow/scripts/eco_repair.tcl).
+ECO3_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
+           INPUT_MARGIN=17 SETUP_MARGIN=15 DIVIDED_HOLD_MARGIN=30 ECO_ROUTE=all \
+           UNBUFFER_HOLD=1 SETUP_GUARD=50 HOLD_MARGIN=$(ECO3_HOLD_MARGIN) \
+           CLOCK_SKEW="clk_half 85 25" CLOCK_SKEW_CELL=BUFx4_ASAP7_75t_R
+ECO3_HOLD_MARGIN = 10
+tm_top_eco3_THREADS = 14
+
+$(eval $(call stage,tm_top,eco3,$(BUILD)/tm_top/pnr/5_4_eco.odb,$(BUILD)/tm_top/pnr/5_5_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO3_ENV)) CLOCK_TREE_BUILT=1))
 
 # ----------------------------------------------------------------------------
 # Partition abstract

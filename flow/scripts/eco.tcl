@@ -45,12 +45,24 @@ if {[info exists ::env(RELOCATE_BOXES)]} {
 if {[info exists ::env(CLOCK_SLEW_CORNER)]} {
   lappend repairs clock_slew $::env(CLOCK_SLEW_CORNER)
 }
+# Skew: early sinks of the clocks of CLOCK_SKEW (clock, skew in ps) moved
+# behind buffers (eco_timing.tcl), before setup and hold are repaired
+if {[info exists ::env(CLOCK_SKEW)]} {
+  lappend repairs clock_skew $::env(CORNER)
+}
 lappend repairs setup $::env(CORNER)
+# The setup guard for the hold sessions, on the repaired and extracted
+# setup (eco_repair.tcl)
+if {[info exists ::env(SETUP_GUARD)]} {
+  lappend repairs guard $::env(CORNER)
+}
 foreach view $::env(HOLD_CORNERS) {
   lappend repairs hold $view
 }
 
 set ::env(SPEF) [file rootname $::env(OUTPUT)].spef
+set guard [file rootname $::env(OUTPUT)]_setup_guard.txt
+file delete $guard
 foreach {repair view} $repairs {
   set ::env(REPAIR)  $repair
   set ::env(CORNERS) $view
@@ -58,7 +70,7 @@ foreach {repair view} $repairs {
   run_session extract_${repair}_$view eco_extract.tcl
   run_session ${repair}_$view eco_repair.tcl
 }
-file delete $::env(SPEF)
+file delete $::env(SPEF) $guard
 
 # ----------------------------------------------------------------------------
 # Routing

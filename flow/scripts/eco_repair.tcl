@@ -37,12 +37,88 @@ read_spef $::env(SPEF)
 # it (eco_timing.tcl)
 source $::env(PROJECT)/flow/scripts/core_latency.tcl
 source $::env(PROJECT)/flow/scripts/eco_timing.tcl
-if {$repair eq "setup" && [info exists ::env(INPUT_MARGIN)]} {
+if {$repair in {setup guard} && [info exists ::env(INPUT_MARGIN)]} {
   tighten_input_budgets $::env(INPUT_MARGIN)
 } elseif {$repair eq "hold" && [info exists ::env(DIVIDED_HOLD_MARGIN)]} {
   tighten_input_budgets 0 $::env(DIVIDED_HOLD_MARGIN) {clk_half clk_qtr}
 }
 set_core_tree_latency
+
+# ----------------------------------------------------------------------------
+# Setup guard for the hold sessions
+# ----------------------------------------------------------------------------
+# Each hold session loads one corner, so repair_timing -hold sees the fast
+# corner's setup slack only, which is large everywhere. Run X3B's hold
+# session at FF put three hold buffers on the core reset's register output
+# and one on the hdr1_ready input, which cost 80 and 36 ps at SS on paths
+# that setup repair had just closed: sign-off read setup -53.1 ps on the
+# reset's fan-out into the relocated header slices and -27.0 ps from
+# hdr1_ready. A session after the setup session (guard) therefore writes
+# the nets whose driver has less than SETUP_GUARD ps of slack at SS, and the
+# hold sessions keep them dont_touch, so that hold buffers go onto paths
+# that have setup slack to spare. With UNBUFFER_HOLD=1 the setup session
+# first removes the hold buffers that lie on paths that miss setup.
+set guard_file [file rootname $::env(OUTPUT)]_setup_guard.txt
+
+# Hold buffers (repair_timing's hold<N>) on paths that miss setup at SS.
+# The hold sessions that follow repair hold again, away from the guarded
+# nets.
+proc failing_hold_buffers {} {
+  set buffers {}
+  foreach inst [get_cells *] {
+    if {![regexp {(^|/)hold[0-9]+$} [get_full_name $inst]]
+        || ![string match BUF* [get_property $inst ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack < 0} {
+        lappend buffers $inst
+      }
+    }
+  }
+  puts "eco_repair: [llength $buffers] hold buffers on paths that miss setup, to be removed"
+  return $buffers
+}
+
+# Nets whose driver has less than guard ps of setup slack, by their
+# database names, one a line
+proc write_setup_guard {guard file} {
+  set names {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $guard} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+        lappend names [[sta::sta_to_db_net $net] getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  set out [open $file w]
+  puts $out [join $names "\n"]
+  close $out
+  puts "eco_repair: [llength $names] nets with less than $guard ps of setup slack guarded"
+}
+
+# The guarded nets that still exist, set dont_touch
+proc read_setup_guard {file} {
+  set nets {}
+  if {![file exists $file]} {
+    return $nets
+  }
+  set in [open $file]
+  foreach name [split [read $in] "\n"] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$name ne "" && $net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend nets $net
+    }
+  }
+  close $in
+  puts "eco_repair: [llength $nets] nets dont_touch for hold repair"
+  return $nets
+}
 
 # ----------------------------------------------------------------------------
 # State before repair
@@ -74,6 +150,28 @@ foreach net [$block getNets] {
 }
 set before [figures]
 
+# Slack is read here, on the extracted wires, before the repair takes the
+# wires off and routes globally again: read later in the setup session, it
+# missed the reset's nets at 17 ps (a trial on run X3B).
+set failing_hold {}
+if {$repair eq "clock_skew"} {
+  set skew_plan {}
+  foreach {clock skew stage} $::env(CLOCK_SKEW) {
+    set skew_plan [dict merge $skew_plan [plan_early_clock_sinks $clock $skew $stage]]
+  }
+}
+if {$repair in {setup guard}} {
+  set test_ports [get_ports {scan_en test_mode}]
+  set_false_path -from $test_ports
+  if {$repair eq "guard"} {
+    write_setup_guard $::env(SETUP_GUARD) $guard_file
+    exit
+  } elseif {[info exists ::env(UNBUFFER_HOLD)] && $::env(UNBUFFER_HOLD)} {
+    set failing_hold [failing_hold_buffers]
+  }
+  unset_path_exceptions -from $test_ports
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -94,6 +192,14 @@ if {[info exists ::env(ECO_FRESH_ROUTES)] && $::env(ECO_FRESH_ROUTES)} {
   global_route
 }
 global_route -start_incremental
+# Global routing puts estimates from the global routes in place of the
+# extracted parasitics of every net: on run X3B's routed top the worst
+# setup slack went from -53.1 ps, sign-off's figure, to -86.5 ps, and the
+# removal check of u_merge's clk_half reset synchroniser from +49 to -17 ps
+# at FF, which the hold session of the second round had mended with hold
+# buffers on the reset's register output. The extracted nets are read again
+# here, and the resizer keeps them on the nets that it does not change.
+read_spef $::env(SPEF)
 
 # ECO_DESIGN_ARGS, where given, takes the place of REPAIR_DESIGN_ARGS of the
 # global routing stage: the wires of the ECO's routing session come out
@@ -114,16 +220,25 @@ if {$repair eq "relocate"} {
   set free_cells [relocate_header_slices $::env(RELOCATE_BOXES) $::env(RELOCATE_GROUP)]
 } elseif {$repair eq "clock_slew"} {
   clone_slow_clock_drivers $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_SLEW_CELL)
+} elseif {$repair eq "clock_skew"} {
+  delay_early_clock_sinks $skew_plan $::env(CLOCK_SKEW_CELL)
 } elseif {$repair eq "setup"} {
-  repair_design {*}$design_args
   # As after global routing: scan_en's and test_mode's paths, which sign-off
   # holds constant, are left out of setup repair (global_route.tcl).
   set test_ports [get_ports {scan_en test_mode}]
   set_false_path -from $test_ports
+  if {[llength $failing_hold]} {
+    rsz::remove_buffers_cmd $failing_hold
+  }
+  repair_design {*}$design_args
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   unset_path_exceptions -from $test_ports
 } else {
+  set guarded [read_setup_guard $guard_file]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+  foreach net $guarded {
+    $net setDoNotTouch 0
+  }
 }
 global_connect
 

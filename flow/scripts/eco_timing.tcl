@@ -125,6 +125,34 @@ proc eco_clock_buffer {master prefix input iterms x y} {
   return $buffer
 }
 
+# Centre of a list of pins, in database units
+proc pin_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]]
+}
+
+# The buffer that drives a clock net, or "" with a note where a clock gate
+# or another cell drives it
+proc clock_net_buffer {net} {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts "eco_timing: clock net [$net getName] has no buffer as its driver, left as it is"
+    return ""
+  }
+  return $driver
+}
+
 # The copy is of the cell given, so that its pins come near their former
 # arrival: a copy of the BUFx12 itself brought them 28 ps early at TT.
 proc clone_slow_clock_drivers {target cell} {
@@ -142,14 +170,8 @@ proc clone_slow_clock_drivers {target cell} {
   set count 0
   dict for {name iterms} $nets {
     set net    [[lindex $iterms 0] getNet]
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      puts "eco_timing: clock net $name has no buffer as its driver, left as it is"
+    set driver [clock_net_buffer $net]
+    if {$driver eq ""} {
       continue
     }
     set input {}
@@ -158,20 +180,11 @@ proc clone_slow_clock_drivers {target cell} {
         set input [$iterm getNet]
       }
     }
-    set x 0.0
-    set y 0.0
-    foreach iterm $iterms {
-      set box [$iterm getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set x [expr {int($x / [llength $iterms])}]
-    set y [expr {int($y / [llength $iterms])}]
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
       error "clone_slow_clock_drivers: no cell $cell"
     }
-    eco_clock_buffer $master clk_slew_clone $input $iterms $x $y
+    eco_clock_buffer $master clk_slew_clone $input $iterms {*}[pin_centre $iterms]
     incr count [llength $iterms]
   }
   puts [format "eco_timing: clock slew, worst %.1f ps, %d pins on %d nets moved to copies of their drivers" \
@@ -184,4 +197,84 @@ proc clone_slow_clock_drivers {target cell} {
     }
   }
   puts [format "eco_timing: clock slew, worst %.1f ps after, on estimated new nets" $after]
+}
+
+# ----------------------------------------------------------------------------
+# Skew of a clock: its earliest sinks moved behind buffers
+# ----------------------------------------------------------------------------
+# The project's flat clock report read clk_half's sinks at SS from 468.7 to
+# 591.8 ps on run X3B (skew 123.0 ps, limit 100 ps): the latest are the
+# merge unit's beat and spare-line registers behind their clock gates, the
+# earliest the registers that hang on the upper levels of the ungated tree.
+# The tree builder ignores set_clock_latency on pins, so the early sinks of
+# each clock net move, a net at a time, behind a buffer of the cell given
+# that the net drives, placed at their centre, and the sinks that need more
+# than one buffer's delay behind a second one. Arrivals are read as the flat
+# report reads them, without the on-chip variation derates, on the
+# extracted wires (plan_early_clock_sinks, before the repair session takes
+# the wires off); a sink moves when it arrives more than skew ps before the
+# clock's latest sink.
+proc plan_early_clock_sinks {clock skew stage} {
+  unset_timing_derate
+  set sinks {}
+  set latest -1e30
+  set earliest 1e30
+  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    lappend sinks [list $pin $early]
+    set latest   [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set earliest [expr {min($earliest, $early)}]
+  }
+  if {![llength $sinks]} {
+    error "plan_early_clock_sinks: clock $clock reaches no register"
+  }
+  set threshold [expr {$latest - $skew}]
+  set plan {}
+  set moved 0
+  foreach sink $sinks {
+    lassign $sink pin early
+    if {$early < $threshold} {
+      set stages [expr {$threshold - $early > $stage ? 2 : 1}]
+      dict lappend plan [get_full_name [get_nets -of_objects $pin]] [list [sta::sta_to_db_pin $pin] $stages]
+      incr moved
+    }
+  }
+  puts [format "eco_timing: clock %s sinks %.1f to %.1f ps at %s, %d sinks on %d nets before %.1f ps" \
+          $clock $earliest $latest $::env(CORNER) $moved [dict size $plan] $threshold]
+  return $plan
+}
+
+proc delay_early_clock_sinks {plan cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "delay_early_clock_sinks: no cell $cell"
+  }
+  set buffers 0
+  dict for {name entries} $plan {
+    set first  {}
+    set second {}
+    foreach entry $entries {
+      lassign $entry iterm stages
+      lappend first $iterm
+      if {$stages > 1} {
+        lappend second $iterm
+      }
+    }
+    set net [[lindex $first 0] getNet]
+    if {[clock_net_buffer $net] eq ""} {
+      continue
+    }
+    set buffer [eco_clock_buffer $master clk_skew_delay $net $first {*}[pin_centre $first]]
+    incr buffers
+    if {[llength $second]} {
+      set inner [[lindex $second 0] getNet]
+      eco_clock_buffer $master clk_skew_delay $inner $second {*}[pin_centre $second]
+      incr buffers
+    }
+  }
+  puts "eco_timing: $buffers clock buffers of $cell placed ahead of early sinks"
 }
