@@ -33,9 +33,9 @@ tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
-# The top's final stage reads the database of the third ECO round
-# (tm_top-eco3, below), which repairs the routed top once more.
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_5_eco.odb
+# The top's final stage reads the database of the fourth ECO round
+# (tm_top-eco4, below), which repairs the routed top once more.
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_6_eco.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
@@ -226,6 +226,22 @@ ECO3_HOLD_MARGIN = 10
 tm_top_eco3_THREADS = 14
 
 $(eval $(call stage,tm_top,eco3,$(BUILD)/tm_top/pnr/5_4_eco.odb,$(BUILD)/tm_top/pnr/5_5_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO3_ENV)) CLOCK_TREE_BUILT=1))
+
+# A fourth round (tm_top-eco4) on the routed result of the third (run X3C).
+# Its routed top read setup -48.6 ps at SS on paths through long-wire
+# buffers that the third round's setup session had put in with their nets
+# estimated (+15.5 ps there), hold down to -10.0 ps at FF on 74 merge-unit
+# registers whose clock came later through the new delay buffers than
+# estimated, and clk_half's flat skew at 114.1 ps: the sinks of two-stage
+# moves came up to 591 ps, and port 1's beat registers were the earliest at
+# 477.4 ps. The setup margin covers the estimates, and a second stage is
+# taken only past 40 ps. Run X3C's sign-off read clock slew 67.9 ps at TT
+# (limit 60 ps) on 79 pins behind its BUFx4 delay buffers: the delay
+# buffers are BUFx8, the tree's leaf cell, the third round's ones too.
+ECO4_ENV = $(subst BUFx4_ASAP7_75t_R,BUFx8_ASAP7_75t_L,$(subst SETUP_MARGIN=15,SETUP_MARGIN=25,$(subst "clk_half 85 25","clk_half 85 40",$(ECO3_ENV))))
+tm_top_eco4_THREADS = 14
+
+$(eval $(call stage,tm_top,eco4,$(BUILD)/tm_top/pnr/5_5_eco.odb,$(BUILD)/tm_top/pnr/5_6_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO4_ENV)) CLOCK_TREE_BUILT=1))
 
 # ----------------------------------------------------------------------------
 # Partition abstract

@@ -61,6 +61,7 @@ X2H   top     ffc6067      ECO, routing --         --         --           --   
 X3    top     ffc6067      routed       --         --         --           --        0          0       --
 X3A   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 X3B   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
+X3C   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -120,7 +121,8 @@ there); its row gives only the router's final count. Run X3A is the ECO
 stage of commit cb452ef on run X3, with the relocated slices spread over
 their boxes (section 11 there). Run X3B is the second ECO round on run
 X3A, made with the stage's command line outside ``make`` (section 13
-there). From
+there). Run X3C is the third round on run X3B, made the same way
+(section 14 there). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -585,3 +585,103 @@ shift, SLVT (0.4%) and IR sum (1.03%) pass.
 After this run a ``make`` of the layout picture found the first round's
 stamp changed and ran that round again over run X3A's database, which was
 stopped and lost; run X3B's database and final files were kept.
+
+14. Why the repair sessions missed, and run X3C: the third round
+================================================================
+
+Run X3B's setup miss (-53.1 ps) runs from the core reset's register,
+through three buffers at its output, ``hold53013``, ``rebuffer50305`` and
+``hold53014``, 80 ps at SS, and the reset's buffer tree to ``u_hdrout1``,
+where an OA211 drives a chain of twelve ``load_slew`` buffers across the
+relocated slice of port 1. The two ``hold`` buffers came from the second
+round's hold session at FF, which sees the fast corner's setup slack only,
+after its setup session had closed the path.
+
+A session on run X3B's routed database with its extracted wires
+(``eco_extract.tcl``) and the repair sessions' constraints read -53.05 ps
+there, sign-off's figure; with placement estimates it read -79.7 ps. A
+second session, reading the worst slack at each step of ``eco_repair.tcl``,
+found where the sessions had lost the extracted wires::
+
+  after read_spef                    -53.05 ps
+  after the wires are taken off      -53.05 ps
+  after global_route                 -86.51 ps
+  after read_spef again              -53.05 ps
+  after repair_design                -53.05 ps
+
+Global routing puts estimates from its routes in place of every net's
+extracted parasitics, so every repair session of runs X2E to X3B repaired
+on estimates, the likely cause of the gaps between the sessions' last
+figures and sign-off's (section 12: +11.5 against -89.6 ps). In the trial
+below, the hold session at FF read the removal check of ``u_merge``'s
+``clk_half`` reset synchroniser at -16.5 ps on these estimates, where a
+session on the same database's extracted wires read +49.2 ps; a miss of
+that kind is the likely reason for the hold buffers at the reset's
+register output.
+
+The stage now (commit ``7686d5b``):
+
+* reads the SPEF again after global routing in every session;
+* with ``UNBUFFER_HOLD=1``, removes in the setup session the hold buffers
+  whose output lies on a path that misses setup at SS (slack read on the
+  extracted wires before the session takes them off);
+* with ``SETUP_GUARD``, runs a session after the setup session that writes
+  the nets whose driver has less than that many ps of setup slack at SS;
+  the hold sessions keep them ``dont_touch``;
+* with ``CLOCK_SKEW`` (clock, skew, stage in ps), moves the sinks of a
+  clock that arrive more than the skew before its latest sink, a leaf net
+  at a time, behind a buffer placed at their centre, and behind a second
+  where they need more than the stage's delay. Arrivals are read as the
+  flat clock report reads them, without derates, on the extracted wires.
+
+A trial of the setup, guard and hold sessions on a copy of run X3B (12
+threads, before the SPEF was read again) took the slice path from
+-53.1 to +17.4 ps on the extracted result; it also showed the guard
+written inside the setup session missing the reset's nets, which is why
+the guard has a session of its own.
+
+Run X3C is the third round (``tm_top-eco3``) on run X3B, made with the
+stage's command line outside ``make`` (the first two rounds' stamps had
+changed with ``eco_repair.tcl``), then the final stage and the GDS the
+same way. Its sessions at 14 threads::
+
+  clock_skew SS  clk_half sinks 468.7 to 591.8 ps, 1,277 sinks on 91 nets
+                 before 506.8 ps: 97 BUFx4 (4.4 min)
+  setup SS       3 hold buffers removed; repair_design 74 buffers on 73
+                 nets; repair_timing -27.2 -> +15.5 ps (43 endpoints)
+  guard SS       1,477 nets under 50 ps
+  hold FF        -28.1 -> +8.3 ps (411 endpoints), 1,921 cells
+  hold SS        none found on its estimates, where the same session's
+                 first reading, before global routing, was -13.7 ps on 16
+                 endpoints
+
+Routing every signal net again took 47.2 minutes: 31,194, 3,037, 1,350,
+60, 5, 2, 2, 0 violations. Its full sign-off run (12 jobs, ``--record``,
+30 minutes) gave::
+
+  SIGNOFF FAIL tm_top (not signed off): 25 passed; failed: clocks;
+  open: size, slack, goals
+
+The clocks check failed on clock slew: 67.9 ps at TT on 79 of 18,808
+pins (limit 60 ps), all behind the new BUFx4 delay buffers, which drive
+up to 20 registers. Slack, in ps::
+
+  setup func  SS -48.5 (30 endpoints, TNS -0.25 ns)  TT +65.8  FF +126.0
+  hold  func  SS -18.9 (15)   TT -9.6 (27)   FF -10.0 (74)
+  setup shift SS +346.5  TT +544.4  FF +636.6
+  hold  shift the same as in func
+
+The reset's path now meets setup, and the setup TNS fell from -3.10 to
+-0.25 ns. The new worst path runs from ``g_hdr_slice[0].skid_free`` in the
+relocated slice of port 0 back to ``u_hdrout0`` through eight BUFx16f on
+long wires, two of them put in by this round's ``repair_design`` with their
+nets estimated (the session had read +15.5 ps). The hold misses are scan
+and data inputs of the merge unit's beat and line registers whose clock,
+behind the new delay buffers, came later than estimated.
+
+A copy of ``checks/clock_report.tcl`` that also lists every sink's
+arrival, run on the final stage's netlist and SPEF of run X3C and the
+partition's sign-off files, read at SS ``clk_core`` 86.2 ps, ``clk_half``
+114.1 ps (477.4 to 591.5 ps; the earliest now the beat registers of port
+1, the latest include sinks behind two BUFx4), ``clk_qtr`` 75.7 ps and a
+worst related-clock difference of 79.5 ps (run X3B: 123.0 and 91.8 ps).

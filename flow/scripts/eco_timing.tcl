@@ -125,6 +125,25 @@ proc eco_clock_buffer {master prefix input iterms x y} {
   return $buffer
 }
 
+# Run X3C's delay buffers, BUFx4 for up to 20 sinks each, broke sign-off's
+# clock slew limit at TT (67.9 ps on 79 pins, limit 60 ps). The delay
+# buffers of an earlier round take the cell given, which the leaves of the
+# tree use too, before the early sinks are read again.
+proc resize_clock_delay_buffers {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "resize_clock_delay_buffers: no cell $cell"
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk_skew_delay_* [$inst getName]] && [[$inst getMaster] getName] ne $cell} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  puts "eco_timing: $count clock delay buffers now $cell"
+}
+
 # Centre of a list of pins, in database units
 proc pin_centre {iterms} {
   set x 0.0
@@ -216,6 +235,7 @@ proc clone_slow_clock_drivers {target cell} {
 # clock's latest sink.
 proc plan_early_clock_sinks {clock skew stage} {
   unset_timing_derate
+  resize_clock_delay_buffers $::env(CLOCK_SKEW_CELL)
   set sinks {}
   set latest -1e30
   set earliest 1e30
