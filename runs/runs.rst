@@ -62,6 +62,7 @@ X3    top     ffc6067      routed       --         --         --           --   
 X3A   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 X3B   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 X3C   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
+X3D   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -122,7 +123,8 @@ stage of commit cb452ef on run X3, with the relocated slices spread over
 their boxes (section 11 there). Run X3B is the second ECO round on run
 X3A, made with the stage's command line outside ``make`` (section 13
 there). Run X3C is the third round on run X3B, made the same way
-(section 14 there). From
+(section 14 there), and run X3D the fourth round on run X3C (section 15
+there). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -685,3 +685,69 @@ partition's sign-off files, read at SS ``clk_core`` 86.2 ps, ``clk_half``
 114.1 ps (477.4 to 591.5 ps; the earliest now the beat registers of port
 1, the latest include sinks behind two BUFx4), ``clk_qtr`` 75.7 ps and a
 worst related-clock difference of 79.5 ps (run X3B: 123.0 and 91.8 ps).
+
+15. Run X3D: the fourth round
+=============================
+
+Run X3D is the fourth round (``tm_top-eco4``, commit ``a0d5a16``) on run
+X3C, made with the stage's command line outside ``make`` like run X3C, then
+the final stage and the GDS the same way. Its sessions at 14 threads::
+
+  clock_skew SS  run X3C's 97 BUFx4 delay buffers now BUFx8; clk_half
+                 sinks 477.6 to 590.4 ps, 250 sinks on 33 nets before
+                 505.4 ps: 33 BUFx8 (4.8 min)
+  setup SS       2 hold buffers removed; repair_design 44 buffers on 45
+                 nets; repair_timing -40.1 -> +25.2 ps (83 endpoints,
+                 margin 25 ps)
+  guard SS       1,266 nets under 50 ps
+  hold FF        -11.2 -> +10.0 ps (22 endpoints), 446 cells
+  hold SS        none found
+
+Routing every signal net again took 40.9 minutes: 31,126, 3,043, 1,253,
+31, 1, 1, 0 violations. Its full sign-off run (12 jobs, ``--record``,
+35 minutes) gave::
+
+  SIGNOFF FAIL tm_top (not signed off): 25 passed; failed: electrical;
+  open: size, slack, goals
+
+The clocks check passes again (clock slew 55.9 ps at TT, port registers
+within 38.4 ps of their mean at SS, limit 50 ps), and so do DRC, LVS,
+routing and IR drop (0.69%). The electrical check fails on one pin,
+``place18991/Y`` (a BUFx2 of the placement repair), at 323.5 ps against
+320 ps at SS; run X3C had none over. Slack, in ps::
+
+  setup func  SS -43.3 (11 endpoints, TNS -0.11 ns)  TT +44.4  FF +105.3
+  hold  func  SS +3.2   TT -5.9 (2)   FF -11.2 (19)
+  setup shift SS +353.4  TT +555.5  FF +649.6
+  hold  shift the same as in func
+
+Every path of run X3C's setup miss now meets. The new worst setup path
+runs from ``scan_in[34]`` to the scan input of ``hdr2_sop`` over three
+BUFx16f on long wires (122, 77 and 127 ps at SS), which are older than the
+ECO and were routed again with every signal net; run X3C's sign-off did
+not list them. The hold misses are scan inputs of the merge unit's beat
+strobe registers (``g_port[1].g_beat[0].strobe[1]`` and its neighbours),
+where the hold session at FF had read at least +10 ps on its estimates of
+the new nets.
+
+A copy of ``checks/clock_report.tcl`` that also lists every sink's arrival,
+on the final stage's netlist and SPEF of run X3D and the partition's
+sign-off files, read at SS ``clk_core`` 89.1 ps, ``clk_half`` 96.3 ps
+(496.9 to 593.2 ps), ``clk_qtr`` 69.5 ps and a worst related-clock
+difference of 87.0 ps: all within their limits. ``make checks`` on run
+X3D's sign-off files (with the partition's of run J) gave the same clock
+figures at SS and, at FF, ``clk_core`` 60.6 ps, ``clk_half`` 78.6 ps and a
+worst related-clock difference of 64.7 ps: the clocks check passes for the
+first time on a routed top. The four-state check, the scan shift of all 40
+chains, the SLVT share (top 0.4%, 560 of 125,301 cells) and the IR sum
+(1.03%) pass. Flat timing fails: func setup -58.8 ps at SS (TNS -9.43 ns)
+on the tile's input ports into the partitions (``ing3_sop`` into port 3's
+ingress, the input budget counted from a clock arrival of 553.5 ps), and
+hold -11.2 ps at FF in both modes, the top's own misses.
+
+Each round moves the worst miss to paths whose nets it changed or routed
+again, since the sessions estimate those nets. Routing only the changed
+nets, rather than every signal net, would leave the others as extracted;
+the stage routes every net because routing only the changed ones stopped
+on pins without access on run X2's top (``flow/scripts/eco_route.tcl``). That was not tried
+again.

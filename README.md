@@ -44,11 +44,12 @@ lost, and came out as runs J (signed off again) and X2 (the same routing
 passes). Built once more on commit `469181d`, the partition came out as
 run J again (signed off again), but the top as run X3, not byte for byte
 run X2. Run X3A is the ECO stage of commit `cb452ef` on run X3, and run X3B the
-second ECO round of commit `4c66ea4` on run X3A, made with the stage's
-own command line: run X3B is the routed top of the latest figures, with
-its full sign-off run (`--record`) and the project's checks on its files
-made on commit `4c66ea4`'s build; the table names runs X3A and X2E where
-they differ. The SRAM macros have a typical view only, so every timing figure
+second ECO round of commit `4c66ea4` on run X3A. Runs X3C and X3D are the
+third and fourth rounds, of commits `7686d5b` and `a0d5a16`, each on the
+round before, all made with the stage's own command line: run X3D is the
+routed top of the latest figures, with its full sign-off run (`--record`)
+and the project's checks on its files made on commit `a0d5a16`'s build;
+the table names earlier runs where they differ. The SRAM macros have a typical view only, so every timing figure
 through them is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -67,18 +68,18 @@ through them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204 ps, 14 ps skew | partition sign-off, run J |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X2, run J) | `checks/scan_shift.py` on the sign-off netlists, commit `ad03ff5` |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (every failed check on its pending row), full run with `--record`: 26 checks pass (DRC, LVS, routing, electrical, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); slack, size and the ingress goal open (run X3A the same; run X2E: `SIGNOFF FAIL`) | top sign-off run on run X3B |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -53.1 ps (146 endpoints, the core reset's fan-out into the relocated header slice of port 1), met at TT, FF and in shift; hold func +4.7 ps SS, +0.6 ps TT, -3.4 ps FF; shift +4.7 ps SS, +4.6 ps TT, -2.7 ps FF (run X3A: setup -89.6 ps, hold -7.3 ps; run X2E: setup -31.9 ps, hold -15.7 ps) | top sign-off on run X3B |
-| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3B |
-| Top slew | library limit 320 ps | no pin over, worst 294.5 ps (run X2: 17 pins at SS, worst 413.6 ps) | top sign-off on run X3B |
-| Top detailed routing | no violations | 0 after the second ECO round's routing of every signal net, five passes (run X3A: eight), no antenna fault | flow run X3B |
-| Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3B |
-| Top clock slew | 60 ps | 58.7 ps at TT (pass; run X2: 67.1 ps on 21 of 18,808 clock pins); port registers within 25.7 ps of the mean at SS (limit 50 ps) | top sign-off on run X3B |
-| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3B at SS: clk_core 465.5 to 553.6 ps, skew 88.1 ps (pass); clk_half skew 123.0 ps (fail); clk_qtr 74.9 ps; worst crossing 91.8 ps. At FF every figure within its limit. Run X3A: skews 101.0 and 127.2 ps | `checks/clock_report.tcl` on run X3B's sign-off netlist and parasitics |
-| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.4% (509 of 122,680) | `checks/slvt_share.py` on the sign-off netlists of run X3B and run J |
-| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -56.5 ps SS (the top's own miss), +107.8 ps FF; hold func +4.7 ps SS, -2.7 ps FF; shift setup met, hold +4.7 ps SS, -2.7 ps FF (fail) | `checks/flat_timing.tcl` on run X3B's sign-off files |
-| IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3B and run J |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3D, run J) | `checks/scan_shift.py` on the sign-off netlists, commit `a0d5a16` |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, full run with `--record`: 25 checks pass (DRC, LVS, routing, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); electrical fails on one pin (slew 323.5 ps, 3.5 ps over); slack, size and the ingress goal open (run X3C: `SIGNOFF FAIL` on clock slew; runs X3B and X3A: `SIGNOFF OPEN`) | top sign-off run on run X3D |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -43.3 ps (11 endpoints, TNS -0.11 ns, `scan_in[34]` over three long-wire buffers), met at TT (+44.4), FF and in shift; hold +3.2 ps SS, -5.9 ps TT (2), -11.2 ps FF (19) in both modes (run X3C: setup -48.5 ps, hold -18.9 ps; run X3B: setup -53.1 ps with TNS -3.10 ns, hold -3.4 ps; run X2E: setup -31.9 ps, hold -15.7 ps) | top sign-off on run X3D |
+| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3D |
+| Top slew | library limit 320 ps | one pin over at SS, 323.5 ps (runs X3C and X3B: none over; run X2: 17 pins, worst 413.6 ps) | top sign-off on run X3D |
+| Top detailed routing | no violations | 0 after the fourth ECO round's routing of every signal net, seven passes in 40.9 minutes, no antenna fault | flow run X3D |
+| Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3D |
+| Top clock slew | 60 ps | 55.9 ps at TT (pass; run X3C: 67.9 ps on 79 pins behind its BUFx4 delay buffers; run X2: 67.1 ps); port registers within 38.4 ps of the mean at SS (limit 50 ps) | top sign-off on run X3D |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3D at SS: clk_core 466.0 to 555.0 ps (skew 89.1 ps), clk_half 496.9 to 593.2 ps (96.3 ps), clk_qtr 69.5 ps, worst crossing 87.0 ps; at FF clk_core 60.6 ps, clk_half 78.6 ps, worst crossing 64.7 ps; all pass (run X3B: clk_half 123.0 ps) | `checks/clock_report.tcl` on run X3D's sign-off netlist and parasitics |
+| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.4% (560 of 125,301) | `checks/slvt_share.py` on the sign-off netlists of run X3D and run J |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -58.8 ps SS (input ports into the partitions, TNS -9.43 ns), +91.9 ps FF; hold +3.2 ps SS, -11.2 ps FF in both modes; shift setup met (fail) | `checks/flat_timing.tcl` on run X3D's sign-off files |
+| IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3D and run J |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
@@ -127,10 +128,21 @@ slice's multiplexers across the box, and hold by up to 7.3 ps on scan
 inputs (sections 11 and 12). Run X3B, a second round of the stage on
 run X3A's routed top with every net's wires extracted, also gives
 `SIGNOFF OPEN`, with setup -53.1 ps and hold at most -3.4 ps (section 13).
+Its repair sessions turned out to repair on global-route estimates, since
+global routing inside a session replaced the extracted wires; its hold
+session had put hold buffers on the core reset's register output. The
+stage now reads the extracted wires again after global routing, removes
+hold buffers from paths that miss setup, keeps nets near a setup miss out
+of hold repair, and moves `clk_half`'s earliest registers behind delay
+buffers. Run X3C, a third round, closed the reset's paths (setup TNS -3.10
+to -0.25 ns) but failed clock slew behind its BUFx4 delay buffers; run
+X3D, a fourth, made them BUFx8: its sign-off gives `SIGNOFF FAIL` on one
+pin 3.5 ps over the slew limit, with setup -43.3 ps on 11 endpoints and
+hold down to -11.2 ps at FF on 19 (sections 14 and 15).
 
 ![routed tile](doc/tm_top_routed.png)
 
-The routed tile of run X3B (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
+The routed tile of run X3D (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
 M7 teal), with the four partitions along the south edge and the top's M6
 and M7 power straps over most of the die.
 
@@ -139,10 +151,12 @@ and Murphi models, the RTL of both levels, the self-checking testbench with
 90% coverage at both levels, the top's mutant bar, the constraints of both
 levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
-routing without overflow, the top routed to GDS (runs W, X2E, X3A and X3B) with DRC
-and LVS passing at sign-off, the top's slew and clock slew limits (run
-X3A), the top's port registers within 50 ps of their clock's mean, the
-scan shift of all 40 chains of the tile on the routed netlists (runs X3B
+routing without overflow, the top routed to GDS (runs W, X2E and X3A to
+X3D) with DRC and LVS passing at sign-off, the top's clock slew limit and
+its port registers within 50 ps of their clock's mean (run X3D), the
+tile's flat clock tree at SS and FF: insertion delay, skew of every clock
+and every related-clock difference within their limits (run X3D), the
+scan shift of all 40 chains of the tile on the routed netlists (runs X3D
 and J), the top's IR drop (0.69%) and the IR drop of both levels together
 (1.03%), the SLVT share, the RTL freeze,
 and CI (16
@@ -152,22 +166,27 @@ the partition's flow).
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* The top's sign-off (run X3B): setup -53.1 ps in func at SS (146
-  endpoints, TNS -3.10 ns) on the core reset's fan-out into the relocated
-  header slice of port 1; hold -3.4 ps (FF, func) and -2.7 ps (FF, shift)
-  on 10 and 7 scan inputs. Run X3A (first round only) had setup -89.6 ps on
-  a select net of `u_hdrout1` that the ECO's design repair had chained
-  across the relocation box; run X2E, with the slices where the placer
-  left them, had setup -31.9 ps and hold -15.7 ps.
-* The top's clock tree. Flat on the routed run X3B, the skew at SS is
-  123.0 ps for `clk_half` (its latest sink a line register of the merge
-  unit), against 100 ps; `clk_core` (88.1 ps), insertion delay and every
-  related-clock difference (91.8 ps at most) are within their limits.
-* Flat timing on run X3B misses setup by 56.5 ps at SS (the top's own
-  path) and hold by 2.7 ps at FF in both modes.
-* Run X3B was made with the second round's own command line, not by
-  `make`, since `make` would have run the first round again; a clean
-  `make` runs both rounds, which has not been run end to end.
+* The top's slew limit: one pin 3.5 ps over at SS on run X3D (runs X3C
+  and X3B had none over).
+* The top's sign-off (run X3D): `SIGNOFF FAIL` on one pin's slew,
+  323.5 ps against 320 ps at SS (`place18991/Y`); setup -43.3 ps in func
+  at SS (11 endpoints, TNS -0.11 ns) from `scan_in[34]` over three
+  long-wire buffers that the ECO's routing of every signal net left
+  slower; hold -11.2 ps at FF (19 endpoints) and -5.9 ps at TT (2) on scan
+  inputs of the merge unit's beat strobe registers, in both modes. Each
+  ECO round moves the worst miss to nets that it changed or routed again,
+  which its sessions can only estimate (run X3C: setup -48.5 ps, hold
+  -18.9 ps, clock slew failed; run X3B: setup -53.1 ps with TNS -3.10 ns).
+* Flat timing on run X3D misses setup by 58.8 ps at SS (TNS -9.43 ns) on
+  the tile's input ports into the partitions, where the check counts the
+  input budget from a clock arrival of 553.5 ps, and hold by 11.2 ps at FF
+  in both modes (the top's own misses).
+* Runs X3B to X3D were made with each round's own command line, not by
+  `make`, since `make` would have run the earlier rounds again after their
+  scripts changed. A clean `make` runs all four rounds with the current
+  scripts, whose sessions now read the extracted wires after global
+  routing, so its first two rounds would not repeat runs X3A and X3B; it
+  has not been run end to end.
 * The flow does not rebuild the top byte for byte on every machine: built
   again from synthesis with unchanged inputs, it came out as run X3, not
   as run X2 (a different hold repair after global routing and different
