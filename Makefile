@@ -35,7 +35,7 @@ tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
 # The top's final stage reads the database of the fourth ECO round
 # (tm_top-eco4, below), which repairs the routed top once more.
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_6_eco.odb
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_7_eco.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
@@ -242,6 +242,27 @@ ECO4_ENV = $(subst BUFx4_ASAP7_75t_R,BUFx8_ASAP7_75t_L,$(subst SETUP_MARGIN=15,S
 tm_top_eco4_THREADS = 14
 
 $(eval $(call stage,tm_top,eco4,$(BUILD)/tm_top/pnr/5_5_eco.odb,$(BUILD)/tm_top/pnr/5_6_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO4_ENV)) CLOCK_TREE_BUILT=1))
+
+# A fifth round (tm_top-eco5) on the routed result of the fourth (run X3D).
+# Sign-off read setup -43.3 and -30.3 ps at SS from scan_in[34] and
+# scan_in[21] over the die to their chains' first registers, which the flow
+# constraints did not time at the core rate (they now carry the func mode's
+# 500 ps), -7.1 ps from hdr1_ready, hold -11.2 ps at FF on merge-unit scan
+# inputs behind the fourth round's clock delay buffers, and one pin 3.5 ps
+# over the slew limit. The project's flat timing read -58.8 ps into the
+# partitions' ingress units, which the partition's view does not show: the
+# input buffers ahead of the partitions' control inputs become BUFx6f
+# (flow/scripts/eco_timing.tcl). The clock is left as it is, and only the
+# nets that the repair changed are routed again, so that the others keep the
+# extracted wires that the sessions read: every wire routed again (the
+# earlier rounds) moved the worst path by 20 ps or more.
+ECO5_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
+           INPUT_MARGIN=17 SETUP_MARGIN=25 DIVIDED_HOLD_MARGIN=30 \
+           UNBUFFER_HOLD=1 SETUP_GUARD=50 HOLD_MARGIN=10 \
+           PARTITION_INPUTS="ing*_sop ing*_eop ing*_valid ing*_error ing*_empty* ing*_queue* BUFx6f_ASAP7_75t_L"
+tm_top_eco5_THREADS = 14
+
+$(eval $(call stage,tm_top,eco5,$(BUILD)/tm_top/pnr/5_6_eco.odb,$(BUILD)/tm_top/pnr/5_7_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO5_ENV)) CLOCK_TREE_BUILT=1))
 
 # ----------------------------------------------------------------------------
 # Partition abstract

@@ -140,8 +140,11 @@ set_output_delay {*}$register -min 0    [get_ports -filter "direction == output"
 # ============================================================================
 
 # scan_en and test_mode stay free here so that shift paths get their hold
-# repair. Setup of the scan ports is judged at 10 ns in the shift mode, so
-# they carry no outside delay at the core rate.
+# repair. The scan ports carry the func mode's budgets of 500 ps at the
+# core rate (tm_top_func.sdc), where sign-off times them too. With no
+# outside delay here, the flow left the wires from scan_in[34] and
+# scan_in[21] across the die to their chains' first registers at 456 ps of
+# slack, and sign-off read -43.3 and -30.3 ps on them (run X3D).
 set_input_delay  {*}$core -max 0 [get_ports {test_mode scan_en}]
 set_input_delay  {*}$core -min 0 [get_ports {test_mode scan_en}]
 
@@ -155,14 +158,14 @@ for {set chain 0} {$chain < 40} {incr chain} {
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay  {*}$core -max 0 $core_scan_in
+set_input_delay  {*}$core -max 500 $core_scan_in
 set_input_delay  {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 500 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
-set_input_delay  {*}$register -max 0 [get_ports {scan_in[20]}]
+set_input_delay  {*}$register -max 500 [get_ports {scan_in[20]}]
 set_input_delay  {*}$register -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$register -max 0 [get_ports {scan_out[20]}]
+set_output_delay {*}$register -max 500 [get_ports {scan_out[20]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[20]}]
 
 # ============================================================================

@@ -230,6 +230,10 @@ if {$repair eq "relocate"} {
   if {[llength $failing_hold]} {
     rsz::remove_buffers_cmd $failing_hold
   }
+  # PARTITION_INPUTS: port patterns and a cell (eco_timing.tcl)
+  if {[info exists ::env(PARTITION_INPUTS)]} {
+    resize_partition_input_buffers [lrange $::env(PARTITION_INPUTS) 0 end-1] [lindex $::env(PARTITION_INPUTS) end]
+  }
   repair_design {*}$design_args
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   unset_path_exceptions -from $test_ports

@@ -298,3 +298,64 @@ proc delay_early_clock_sinks {plan cell} {
   }
   puts "eco_timing: $buffers clock buffers of $cell placed ahead of early sinks"
 }
+
+# ----------------------------------------------------------------------------
+# Input buffers ahead of the partitions
+# ----------------------------------------------------------------------------
+# The project's flat timing read setup -58.8 ps at SS on run X3D from
+# ing3_sop into port 3's ingress registers (395 endpoints below zero in the
+# four ports' ingress units, the worst from sop and valid), where sign-off at the
+# top read +69.9 ps at the partition's pin. The partition's Liberty view
+# gives each input one setup figure, taken with a sharp edge at its pin.
+# On the layout, the top's input buffer (a BUFx2) drives the wire to the
+# partition's pin at 18.7 fF in 71.0 ps with a 125.5 ps edge, which costs
+# the partition's own input buffer another 20 ps or so; neither shows in the
+# view. The input buffers of the ports given that drive a partition's pin
+# directly take the cell given, ahead of the setup repair.
+proc resize_partition_input_buffers {patterns cell} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "resize_partition_input_buffers: no cell $cell"
+  }
+  set ports   0
+  set resized 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [set net [$bterm getNet]] eq "NULL"} {
+      continue
+    }
+    incr ports
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+      }
+      foreach output [$buffer getITerms] {
+        if {![$output isOutputSignal] || [set load_net [$output getNet]] eq "NULL"} {
+          continue
+        }
+        foreach load [$load_net getITerms] {
+          if {[[[$load getInst] getMaster] isBlock] && [$buffer getMaster] ne $master} {
+            $buffer swapMaster $master
+            incr resized
+            break
+          }
+        }
+      }
+    }
+  }
+  if {!$ports} {
+    error "resize_partition_input_buffers: no input port matches $patterns"
+  }
+  puts "eco_timing: $resized input buffers of $ports ports ahead of a partition now $cell"
+}
