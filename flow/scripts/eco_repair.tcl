@@ -60,10 +60,18 @@ set_core_tree_latency
 # first removes the hold buffers that lie on paths that miss setup.
 set guard_file [file rootname $::env(OUTPUT)]_setup_guard.txt
 
-# Hold buffers (repair_timing's hold<N>) on paths that miss setup at SS.
-# The hold sessions that follow repair hold again, away from the guarded
-# nets.
+# Hold buffers (repair_timing's hold<N>) on paths that miss setup at SS, or
+# with SETUP_GUARD, that have less setup slack than the guard. The hold
+# sessions that follow repair hold again, away from the guarded nets. On run
+# X3D the setup session removed the hold buffer at the hdr1_ready port,
+# whose paths missed setup, and the hold session at FF put another there
+# (the guard had left the port's net out), which left those paths at +0.3 ps
+# in the next round's view.
 proc failing_hold_buffers {} {
+  set limit 0.0
+  if {[info exists ::env(SETUP_GUARD)]} {
+    set limit $::env(SETUP_GUARD)
+  }
   set buffers {}
   foreach inst [get_cells *] {
     if {![regexp {(^|/)hold[0-9]+$} [get_full_name $inst]]
@@ -72,17 +80,17 @@ proc failing_hold_buffers {} {
     }
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
       set slack [get_property $pin slack_max]
-      if {$slack ne "INF" && $slack < 0} {
+      if {$slack ne "INF" && $slack < $limit} {
         lappend buffers $inst
       }
     }
   }
-  puts "eco_repair: [llength $buffers] hold buffers on paths that miss setup, to be removed"
+  puts "eco_repair: [llength $buffers] hold buffers on paths under $limit ps of setup slack, to be removed"
   return $buffers
 }
 
-# Nets whose driver has less than guard ps of setup slack, by their
-# database names, one a line
+# Nets whose driver (a cell's output or an input port) has less than guard
+# ps of setup slack, by their database names, one a line
 proc write_setup_guard {guard file} {
   set names {}
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
@@ -94,6 +102,17 @@ proc write_setup_guard {guard file} {
       }
     }
   }
+  set ports 0
+  foreach port [get_ports -filter "direction == input"] {
+    set slack [get_property $port slack_max]
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {$slack ne "INF" && $slack < $guard && $bterm ne "NULL"
+        && [set net [$bterm getNet]] ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      lappend names [$net getName]
+      incr ports
+    }
+  }
+  puts "eco_repair: $ports input ports under $guard ps of setup slack"
   set names [lsort -unique $names]
   set out [open $file w]
   puts $out [join $names "\n"]
