@@ -35,7 +35,7 @@ tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
 # The top's final stage reads the database of the fourth ECO round
 # (tm_top-eco4, below), which repairs the routed top once more.
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_8_eco.odb
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_7_eco.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
@@ -268,10 +268,15 @@ $(eval $(call stage,tm_top,eco5,$(BUILD)/tm_top/pnr/5_6_eco.odb,$(BUILD)/tm_top/
 # with the same settings. In run X3E's repair view the paths from hdr1_ready
 # had +0.3 ps: the fifth round's setup session had removed the hold buffer
 # at that port, and its hold session at FF had put another there, since the
-# setup guard left nets driven by input ports out. The guard now takes in
-# the input ports' nets, and the setup session removes every hold buffer on
-# a path with less setup slack than the guard (flow/scripts/eco_repair.tcl).
-ECO6_ENV = $(ECO5_ENV)
+# setup guard left nets driven by input ports out. With GUARD_PORTS=1 the
+# guard takes in the input ports' nets, and the setup session removes every
+# hold buffer on a path with less setup slack than the guard
+# (flow/scripts/eco_repair.tcl). Its result, run X3F, missed setup by
+# 8.1 ps at SS on the core reset's paths into header slice 1, whose nets
+# its setup session had changed and the router had made longer, where run
+# X3E met setup by 1.0 ps: the final stage reads run X3E's database, and
+# this stage is not part of the chain.
+ECO6_ENV = $(ECO5_ENV) GUARD_PORTS=1
 tm_top_eco6_THREADS = 14
 
 $(eval $(call stage,tm_top,eco6,$(BUILD)/tm_top/pnr/5_7_eco.odb,$(BUILD)/tm_top/pnr/5_8_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO6_ENV)) CLOCK_TREE_BUILT=1))

@@ -63,6 +63,8 @@ X3A   top     ffc6067      ECO, routed  --         --         --           --   
 X3B   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 X3C   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 X3D   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
+X3E   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
+X3F   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -123,8 +125,10 @@ stage of commit cb452ef on run X3, with the relocated slices spread over
 their boxes (section 11 there). Run X3B is the second ECO round on run
 X3A, made with the stage's command line outside ``make`` (section 13
 there). Run X3C is the third round on run X3B, made the same way
-(section 14 there), and run X3D the fourth round on run X3C (section 15
-there). From
+(section 14 there), run X3D the fourth round on run X3C (section 15
+there), run X3E the fifth round on run X3D, which routed only the nets
+that its sessions changed (section 16 there), and run X3F the sixth round
+on run X3E (section 17 there). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

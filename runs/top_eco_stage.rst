@@ -751,3 +751,139 @@ nets, rather than every signal net, would leave the others as extracted;
 the stage routes every net because routing only the changed ones stopped
 on pins without access on run X2's top (``flow/scripts/eco_route.tcl``). That was not tried
 again.
+
+16. Run X3E: the fifth round
+============================
+
+Run X3D's sign-off (section 15) left five setup misses at SS, all from
+input ports, hold misses at FF on merge-unit scan inputs and one pin over
+the slew limit; the project's flat timing read -58.8 ps into the
+partitions' ingress units. Each was traced on run X3D's routed database
+with its wires extracted, in a session that reads the design as the repair
+sessions do (the flow constraints, the core clock's source latency, input
+budgets 17 ps larger):
+
+* ``scan_in[34]`` to ``hdr2_sop`` (-43.3 ps) and ``scan_in[21]`` to
+  ``dl_release_segment[40]`` (-30.3 ps): the ports stand on the west edge
+  and the chains' first registers 490 and 460 um east of them. The
+  session read +456.1 ps on the first path: the flow constraints gave the
+  scan ports no outside delay at the core rate, while sign-off's func mode
+  gives them 500 ps (``constraints/tm_top_func.sdc``). No repair had ever
+  looked at these wires.
+* ``hdr1_ready`` into ``hdr1_data`` (-7.1 ps): the session read -7.8 ps,
+  so the setup session would see it.
+* hold at FF: the session read -11.2 ps on
+  ``u_merge/g_port[1].g_beat[0].strobe[1]``'s scan input, as sign-off
+  did; its capture clock runs through a delay buffer of the fourth round,
+  whose wires the fourth round's hold session had estimated.
+* ``place18991/Y``: 323.5 ps in the session too.
+* Flat timing, 427 endpoints below zero at SS in func: 395 in the four
+  ingress units (port 3 down to -58.8 ps, port 0 -40.4, port 1 -35.8,
+  port 2 -18.9), 29 from ``hdr1_ready`` (down to -22.2 ps) and three from
+  scan inputs. On the worst path the top's input buffer, a BUFx2, drives
+  18.7 fF to the partition's pin in 71.0 ps with a 125.5 ps edge, and the
+  partition's own input buffer then takes 45.3 ps. The partition's Liberty
+  view gives ``ing_sop`` one setup figure (148.5 ps), taken with a sharp
+  edge at its pin, and sign-off at the top read +69.9 ps at that pin.
+
+Changes (commit ``c901125``): the flow constraints give the scan ports the
+func mode's 500 ps; the setup session makes the input buffers that drive a
+partition's pin from the 48 ingress control ports (``sop``, ``eop``,
+``valid``, ``error``, ``empty``, ``queue``) BUFx6f
+(``PARTITION_INPUTS``); no clock step; and only the nets that the sessions
+changed are routed again (no ``ECO_ROUTE=all``), so that every other net
+keeps the wires that the sessions read. Sessions at 14 threads::
+
+  setup SS   1 hold buffer removed; 48 input buffers BUFx6f;
+             repair_design 51 buffers on 54 nets; repair_timing on 71
+             endpoints, -61.4 -> -33.6 ps with its 25 ps margin
+             (151 cells resized, 98 of them to another Vt, 5 buffers
+             added, 3 removed)
+  guard SS   1,106 nets under 50 ps
+  hold FF    -11.0 -> +8.8 ps (20 endpoints), 497 cells
+  hold SS    none found
+
+Routing the 1,383 changed nets took 28.9 minutes, with 4,223, 194, 96,
+10, 4 and 0 violations, and no pin without access (DRT-1231). On the
+routed database the session read +93.9 ps on ``scan_in[34]``'s path
+(the input buffer now a BUFx4f and the three long-wire buffers SLVT) and
++98.1 ps on ``scan_in[21]``'s. Its full sign-off run (12 jobs,
+``--record``, 40 minutes) gave::
+
+  SIGNOFF FAIL tm_top (not signed off): 25 passed; failed: slack,
+  electrical; open: size, goals
+
+with slack and electrical failing only because their pending rows had
+nothing left to hold: ``nothing fails under the pending row tm_top:slack:
+remove the row``, and the same for ``tm_top:electrical``. Slack, in ps::
+
+  setup func  SS +1.0   TT +123.2  FF +179.3
+  hold  func  SS +14.8  TT +8.0    FF +3.6
+  setup shift SS +353.2 TT +555.3  FF +649.6
+  hold  shift SS +14.8  TT +12.6   FF +6.0
+
+The worst setup and the worst hold path both start at ``hdr1_ready``
+(into ``hdr1_data[96]`` and ``hdr1_data[11]``). The worst slew is 247.0 ps
+against 320 ps. Clock slew is 55.9 ps at TT, port registers lie within
+38.3 ps of their mean, and IR drop is 0.69%; DRC, LVS and routing pass.
+
+On run X3E the repair view read +0.3 ps on ``hdr1_ready``'s paths. The
+fifth round's setup session had removed the hold buffer at that port
+(``hold56516``, on a path that missed setup), and its hold session at FF
+put another (``hold56983``, 36 ps at SS) in the same place: the setup
+guard read only the nets driven by cells, not those driven by input ports.
+
+A copy of ``checks/flat_timing.tcl`` that lists every endpoint below zero,
+on run X3E's sign-off files and the partition's of run J, read 82 such
+endpoints in func at SS (427 on run X3D): 61 in port 3's ingress unit
+from ``ing3_sop`` (down to -18.4 ps, from -58.8), two in port 1's
+(-0.2 ps) and 19 from ``hdr1_ready`` (down to -15.6 ps). On the worst
+path the BUFx6f drives the partition's pin in 37.5 ps with a 49.2 ps edge,
+and the partition's input buffer takes 37.9 ps. Port 3's ingress
+registers see the clock 10 to 18 ps before those of ports 1 and 2 (486.4
+ps early, 558.5 ps late at SS), and the flat check counts the budget from
+the mean of every register of the tile, 554.3 ps, against the level's
+538 ps. Sessions of the same kind at FF read hold +0.6 ps at worst, into
+port 2's ingress unit from its input, and +15.9, +4.7, +0.6 and +15.3 ps
+from the inputs of ports 0 to 3 into their ingress units. A clock one
+BUFx8 later at port 3 (about 18 ps at SS and 10 ps at FF, estimated)
+would leave its setup near zero and its hold near +5 ps, so it was not
+tried. The rest of the miss lies in
+the partition's ingress logic and its budget (450 ps from the partition's
+own mean), which the top's ECO does not change.
+
+17. Run X3F: the sixth round, not taken
+=======================================
+
+Run X3F is a sixth round (``tm_top-eco6``) on run X3E, with the fifth
+round's settings and ``GUARD_PORTS=1``: the setup guard also takes in the
+nets of input ports, and the setup session removes every hold buffer on a
+path with less than the guard's 50 ps of setup slack
+(``flow/scripts/eco_repair.tcl``). A trial session on run X3E's routed
+database found two such hold buffers (``hold56983`` at ``hdr1_ready`` and
+``u_rstgen/hold53910``) and 12 input ports under 50 ps; without
+``GUARD_PORTS`` the same session found none and left the ports out.
+Sessions at 14 threads::
+
+  setup SS   2 hold buffers removed, 4 cells resized, 11 nets to route
+  guard SS   12 input ports, 1,016 nets under 50 ps
+  hold FF    +1.0 -> +10.0 ps, 11 cells
+  hold SS    none found
+
+Routing the 33 changed nets took 41.0 minutes (96, 2, 1 and 0
+violations; it was held for 9 minutes while run X3E's sign-off ran). The
+repair view on the routed database read setup -8.1 ps at SS on the core
+reset's paths into ``g_hdr_slice[1].skid``, which had +11.4 ps on run X3E:
+the setup session had made ``place19169`` a BUFx10 (+7.4 ps there), and
+the wires of ``u_hdrout1/wire47328``'s net came out longer (20.7 to
+26.6 fF, +16.0 ps at the next gate). Its sign-off run, stopped once the
+slack check had reported, read::
+
+  setup func  SS -8.1 (4 endpoints)  TT +123.2  FF +179.3
+  hold  func  SS +11.7  TT +4.0  FF +0.5
+
+Run X3F is therefore not taken: the final stage reads run X3E's database
+(``5_7_eco.odb``), and ``tm_top-eco6`` stays outside the chain. Each
+change of a session is estimated until it is routed, and on a design met
+to within a few ps the routing of even 33 nets moves the worst path by
+more than it gains.

@@ -61,15 +61,20 @@ set_core_tree_latency
 set guard_file [file rootname $::env(OUTPUT)]_setup_guard.txt
 
 # Hold buffers (repair_timing's hold<N>) on paths that miss setup at SS, or
-# with SETUP_GUARD, that have less setup slack than the guard. The hold
+# with GUARD_PORTS=1, that have less setup slack than SETUP_GUARD. The hold
 # sessions that follow repair hold again, away from the guarded nets. On run
 # X3D the setup session removed the hold buffer at the hdr1_ready port,
 # whose paths missed setup, and the hold session at FF put another there
 # (the guard had left the port's net out), which left those paths at +0.3 ps
-# in the next round's view.
+# in the next round's view. GUARD_PORTS=1 also guards the nets of input
+# ports (write_setup_guard).
+proc guard_ports {} {
+  return [expr {[info exists ::env(GUARD_PORTS)] && $::env(GUARD_PORTS)}]
+}
+
 proc failing_hold_buffers {} {
   set limit 0.0
-  if {[info exists ::env(SETUP_GUARD)]} {
+  if {[guard_ports] && [info exists ::env(SETUP_GUARD)]} {
     set limit $::env(SETUP_GUARD)
   }
   set buffers {}
@@ -89,8 +94,8 @@ proc failing_hold_buffers {} {
   return $buffers
 }
 
-# Nets whose driver (a cell's output or an input port) has less than guard
-# ps of setup slack, by their database names, one a line
+# Nets whose driver (a cell's output, or with GUARD_PORTS=1 an input port)
+# has less than guard ps of setup slack, by their database names, one a line
 proc write_setup_guard {guard file} {
   set names {}
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
@@ -102,8 +107,12 @@ proc write_setup_guard {guard file} {
       }
     }
   }
-  set ports 0
-  foreach port [get_ports -filter "direction == input"] {
+  set ports  0
+  set inputs {}
+  if {[guard_ports]} {
+    set inputs [get_ports -filter "direction == input"]
+  }
+  foreach port $inputs {
     set slack [get_property $port slack_max]
     set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
     if {$slack ne "INF" && $slack < $guard && $bterm ne "NULL"
@@ -112,7 +121,9 @@ proc write_setup_guard {guard file} {
       incr ports
     }
   }
-  puts "eco_repair: $ports input ports under $guard ps of setup slack"
+  if {[guard_ports]} {
+    puts "eco_repair: $ports input ports under $guard ps of setup slack"
+  }
   set names [lsort -unique $names]
   set out [open $file w]
   puts $out [join $names "\n"]

@@ -45,11 +45,13 @@ passes). Built once more on commit `469181d`, the partition came out as
 run J again (signed off again), but the top as run X3, not byte for byte
 run X2. Run X3A is the ECO stage of commit `cb452ef` on run X3, and run X3B the
 second ECO round of commit `4c66ea4` on run X3A. Runs X3C and X3D are the
-third and fourth rounds, of commits `7686d5b` and `a0d5a16`, each on the
-round before, all made with the stage's own command line: run X3D is the
-routed top of the latest figures, with its full sign-off run (`--record`)
-and the project's checks on its files made on commit `a0d5a16`'s build;
-the table names earlier runs where they differ. The SRAM macros have a typical view only, so every timing figure
+third and fourth rounds, of commits `7686d5b` and `a0d5a16`, and run X3E
+the fifth, of commit `c901125`, each on the round before, all made with
+the stage's own command line: run X3E is the routed top of the latest
+figures, with its full sign-off run (`--record`) on commit `c901125` and
+the project's checks on its files on the commit that records them; the
+table names earlier runs where they differ. Run X3F, a sixth round on run
+X3E, came out worse and is not taken. The SRAM macros have a typical view only, so every timing figure
 through them is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -69,13 +71,13 @@ through them is an estimate.
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3D, run J) | `checks/scan_shift.py` on the sign-off netlists, commit `a0d5a16` |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, full run with `--record`: 25 checks pass (DRC, LVS, routing, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); electrical fails on one pin (slew 323.5 ps, 3.5 ps over); slack, size and the ingress goal open (run X3C: `SIGNOFF FAIL` on clock slew; runs X3B and X3A: `SIGNOFF OPEN`) | top sign-off run on run X3D |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup func SS -43.3 ps (11 endpoints, TNS -0.11 ns, `scan_in[34]` over three long-wire buffers), met at TT (+44.4), FF and in shift; hold +3.2 ps SS, -5.9 ps TT (2), -11.2 ps FF (19) in both modes (run X3C: setup -48.5 ps, hold -18.9 ps; run X3B: setup -53.1 ps with TNS -3.10 ns, hold -3.4 ps; run X2E: setup -31.9 ps, hold -15.7 ps) | top sign-off on run X3D |
-| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3D |
-| Top slew | library limit 320 ps | one pin over at SS, 323.5 ps (runs X3C and X3B: none over; run X2: 17 pins, worst 413.6 ps) | top sign-off on run X3D |
-| Top detailed routing | no violations | 0 after the fourth ECO round's routing of every signal net, seven passes in 40.9 minutes, no antenna fault | flow run X3D |
-| Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3D |
-| Top clock slew | 60 ps | 55.9 ps at TT (pass; run X3C: 67.9 ps on 79 pins behind its BUFx4 delay buffers; run X2: 67.1 ps); port registers within 38.4 ps of the mean at SS (limit 50 ps) | top sign-off on run X3D |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, full run with `--record`: 25 checks pass (DRC, LVS, routing, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); slack and electrical pass every item and fail only on their pending rows, which had nothing left to hold and are removed since; size and the ingress goal open (run X3D: `SIGNOFF FAIL` on one pin's slew; run X3C: on clock slew; runs X3B and X3A: `SIGNOFF OPEN`) | top sign-off run on run X3E |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | met everywhere: setup func SS +1.0 ps (`hdr1_ready` into `hdr1_data`), TT +123.2, FF +179.3, shift SS +353.2; hold func SS +14.8, TT +8.0, FF +3.6, shift FF +6.0 (run X3D: setup -43.3 ps, hold -11.2 ps; run X3C: setup -48.5 ps, hold -18.9 ps; run X3B: setup -53.1 ps with TNS -3.10 ns; run X2E: setup -31.9 ps, hold -15.7 ps) | top sign-off on run X3E |
+| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3E |
+| Top slew | library limit 320 ps | worst 247.0 ps at SS (run X3D: one pin at 323.5 ps; run X2: 17 pins, worst 413.6 ps) | top sign-off on run X3E |
+| Top detailed routing | no violations | 0 after the fifth ECO round's routing of its 1,383 changed nets, six passes in 28.9 minutes, no antenna fault (run X3D: every signal net, 40.9 minutes) | flow run X3E |
+| Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3E |
+| Top clock slew | 60 ps | 55.9 ps at TT (pass; run X3C: 67.9 ps on 79 pins behind its BUFx4 delay buffers; run X2: 67.1 ps); port registers within 38.3 ps of the mean at SS (limit 50 ps) | top sign-off on run X3E |
 | Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3D at SS: clk_core 466.0 to 555.0 ps (skew 89.1 ps), clk_half 496.9 to 593.2 ps (96.3 ps), clk_qtr 69.5 ps, worst crossing 87.0 ps; at FF clk_core 60.6 ps, clk_half 78.6 ps, worst crossing 64.7 ps; all pass (run X3B: clk_half 123.0 ps) | `checks/clock_report.tcl` on run X3D's sign-off netlist and parasitics |
 | SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.4% (560 of 125,301) | `checks/slvt_share.py` on the sign-off netlists of run X3D and run J |
 | Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -58.8 ps SS (input ports into the partitions, TNS -9.43 ns), +91.9 ps FF; hold +3.2 ps SS, -11.2 ps FF in both modes; shift setup met (fail) | `checks/flat_timing.tcl` on run X3D's sign-off files |
@@ -138,11 +140,20 @@ buffers. Run X3C, a third round, closed the reset's paths (setup TNS -3.10
 to -0.25 ns) but failed clock slew behind its BUFx4 delay buffers; run
 X3D, a fourth, made them BUFx8: its sign-off gives `SIGNOFF FAIL` on one
 pin 3.5 ps over the slew limit, with setup -43.3 ps on 11 endpoints and
-hold down to -11.2 ps at FF on 19 (sections 14 and 15).
+hold down to -11.2 ps at FF on 19 (sections 14 and 15). Its setup misses
+came from scan ports that the flow constraints had not timed at the core
+rate, and the project's flat timing read -58.8 ps into the partitions'
+ingress units behind BUFx2 input buffers. Run X3E, a fifth round, times
+the scan ports as sign-off does, makes those input buffers BUFx6f and
+routes only the nets that it changed, so that the others keep the wires
+that its sessions read: setup and hold are met at every corner in both
+modes (setup +1.0 ps, hold +3.6 ps at worst) and no pin is over the slew
+limit (section 16). A sixth round, run X3F, missed setup by 8.1 ps on
+nets that it had changed and is not taken (section 17).
 
 ![routed tile](doc/tm_top_routed.png)
 
-The routed tile of run X3D (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
+The routed tile of run X3E (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
 M7 teal), with the four partitions along the south edge and the top's M6
 and M7 power straps over most of the die.
 
@@ -152,8 +163,10 @@ and Murphi models, the RTL of both levels, the self-checking testbench with
 levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
 routing without overflow, the top routed to GDS (runs W, X2E and X3A to
-X3D) with DRC and LVS passing at sign-off, the top's clock slew limit and
-its port registers within 50 ps of their clock's mean (run X3D), the
+X3E) with DRC and LVS passing at sign-off, the top's setup and hold at
+SS, TT and FF in both modes and its slew limit (run X3E), the top's clock
+slew limit and its port registers within 50 ps of their clock's mean
+(run X3E), the
 tile's flat clock tree at SS and FF: insertion delay, skew of every clock
 and every related-clock difference within their limits (run X3D), the
 scan shift of all 40 chains of the tile on the routed netlists (runs X3D
@@ -166,27 +179,22 @@ the partition's flow).
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* The top's slew limit: one pin 3.5 ps over at SS on run X3D (runs X3C
-  and X3B had none over).
-* The top's sign-off (run X3D): `SIGNOFF FAIL` on one pin's slew,
-  323.5 ps against 320 ps at SS (`place18991/Y`); setup -43.3 ps in func
-  at SS (11 endpoints, TNS -0.11 ns) from `scan_in[34]` over three
-  long-wire buffers that the ECO's routing of every signal net left
-  slower; hold -11.2 ps at FF (19 endpoints) and -5.9 ps at TT (2) on scan
-  inputs of the merge unit's beat strobe registers, in both modes. Each
-  ECO round moves the worst miss to nets that it changed or routed again,
-  which its sessions can only estimate (run X3C: setup -48.5 ps, hold
-  -18.9 ps, clock slew failed; run X3B: setup -53.1 ps with TNS -3.10 ns).
+* The top's sign-off (run X3E) is not `SIGNOFF PASS`: the size bar and
+  the ingress goal stay open. Its setup margin is 1.0 ps at SS and its
+  hold margin 3.6 ps at FF, both on `hdr1_ready`'s paths. Each ECO round
+  moves the worst path on nets that it changed and routed again, which
+  its sessions can only estimate: the sixth round (run X3F) missed setup
+  by 8.1 ps there.
 * Flat timing on run X3D misses setup by 58.8 ps at SS (TNS -9.43 ns) on
   the tile's input ports into the partitions, where the check counts the
   input budget from a clock arrival of 553.5 ps, and hold by 11.2 ps at FF
   in both modes (the top's own misses).
-* Runs X3B to X3D were made with each round's own command line, not by
+* Runs X3B to X3F were made with each round's own command line, not by
   `make`, since `make` would have run the earlier rounds again after their
-  scripts changed. A clean `make` runs all four rounds with the current
-  scripts, whose sessions now read the extracted wires after global
-  routing, so its first two rounds would not repeat runs X3A and X3B; it
-  has not been run end to end.
+  scripts changed. A clean `make` runs all five rounds of the chain with
+  the current scripts, whose sessions now read the extracted wires after
+  global routing, so its first two rounds would not repeat runs X3A and
+  X3B; it has not been run end to end.
 * The flow does not rebuild the top byte for byte on every machine: built
   again from synthesis with unchanged inputs, it came out as run X3, not
   as run X2 (a different hold repair after global routing and different
