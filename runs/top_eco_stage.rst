@@ -827,6 +827,26 @@ The worst setup and the worst hold path both start at ``hdr1_ready``
 against 320 ps. Clock slew is 55.9 ps at TT, port registers lie within
 38.3 ps of their mean, and IR drop is 0.69%; DRC, LVS and routing pass.
 
+With the two rows removed (commit ``b36507b``), a second full sign-off
+run on the same files (10 jobs, ``--record``, 45 minutes) gave the same
+figures and::
+
+  SIGNOFF OPEN tm_top (not signed off): 27 passed; open: size, goals
+
+``make checks`` on run X3E's sign-off files (with the partition's of run
+J) passes the four-state check, the scan shift of all 40 chains, the flat
+clock report at SS (``clk_core`` 465.8 to 555.6 ps, skew 89.8 ps;
+``clk_half`` 496.3 to 592.6 ps, 96.3 ps; ``clk_qtr`` 69.2 ps; worst
+related-clock difference 86.7 ps) and at FF (60.8, 78.2 and 44.1 ps;
+64.5 ps), the SLVT share (top 0.5%, 639 of 125,850 cells) and the IR sum
+(1.03%). Flat timing passes at FF and in the shift mode and fails in
+func at SS::
+
+  func   SS  setup -18.4 ps (TNS -0.78 ns)  hold +14.8 ps
+  func   FF  setup +165.3 ps                hold +0.6 ps
+  shift  SS  setup +353.2 ps                hold +14.8 ps
+  shift  FF  setup +649.6 ps                hold +2.6 ps
+
 On run X3E the repair view read +0.3 ps on ``hdr1_ready``'s paths. The
 fifth round's setup session had removed the hold buffer at that port
 (``hold56516``, on a path that missed setup), and its hold session at FF

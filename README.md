@@ -48,8 +48,10 @@ second ECO round of commit `4c66ea4` on run X3A. Runs X3C and X3D are the
 third and fourth rounds, of commits `7686d5b` and `a0d5a16`, and run X3E
 the fifth, of commit `c901125`, each on the round before, all made with
 the stage's own command line: run X3E is the routed top of the latest
-figures, with its full sign-off run (`--record`) on commit `c901125` and
-the project's checks on its files on the commit that records them; the
+figures, with its full sign-off runs (`--record`) on commits `c901125`
+and `b36507b` (the same figures; the second after the slack and
+electrical rows left `signoff/pending`) and the project's checks on its
+files on commit `b36507b`; the
 table names earlier runs where they differ. Run X3F, a sixth round on run
 X3E, came out worse and is not taken. The SRAM macros have a typical view only, so every timing figure
 through them is an estimate.
@@ -70,18 +72,18 @@ through them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204 ps, 14 ps skew | partition sign-off, run J |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3D, run J) | `checks/scan_shift.py` on the sign-off netlists, commit `a0d5a16` |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, full run with `--record`: 25 checks pass (DRC, LVS, routing, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); slack and electrical pass every item and fail only on their pending rows, which had nothing left to hold and are removed since; size and the ingress goal open (run X3D: `SIGNOFF FAIL` on one pin's slew; run X3C: on clock slew; runs X3B and X3A: `SIGNOFF OPEN`) | top sign-off run on run X3E |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3E, run J) | `checks/scan_shift.py` on the sign-off netlists, commit `b36507b` |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, full run with `--record`: 27 checks pass (slack, electrical, DRC, LVS, routing, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); size and the ingress goal open (the run on commit `c901125`, before the slack and electrical rows left `signoff/pending`, gave `SIGNOFF FAIL` on those rows alone; run X3D: `SIGNOFF FAIL` on one pin's slew; run X3C: on clock slew; runs X3B and X3A: `SIGNOFF OPEN`) | top sign-off run on run X3E, commit `b36507b` |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | met everywhere: setup func SS +1.0 ps (`hdr1_ready` into `hdr1_data`), TT +123.2, FF +179.3, shift SS +353.2; hold func SS +14.8, TT +8.0, FF +3.6, shift FF +6.0 (run X3D: setup -43.3 ps, hold -11.2 ps; run X3C: setup -48.5 ps, hold -18.9 ps; run X3B: setup -53.1 ps with TNS -3.10 ns; run X2E: setup -31.9 ps, hold -15.7 ps) | top sign-off on run X3E |
 | Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3E |
 | Top slew | library limit 320 ps | worst 247.0 ps at SS (run X3D: one pin at 323.5 ps; run X2: 17 pins, worst 413.6 ps) | top sign-off on run X3E |
 | Top detailed routing | no violations | 0 after the fifth ECO round's routing of its 1,383 changed nets, six passes in 28.9 minutes, no antenna fault (run X3D: every signal net, 40.9 minutes) | flow run X3E |
 | Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3E |
 | Top clock slew | 60 ps | 55.9 ps at TT (pass; run X3C: 67.9 ps on 79 pins behind its BUFx4 delay buffers; run X2: 67.1 ps); port registers within 38.3 ps of the mean at SS (limit 50 ps) | top sign-off on run X3E |
-| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3D at SS: clk_core 466.0 to 555.0 ps (skew 89.1 ps), clk_half 496.9 to 593.2 ps (96.3 ps), clk_qtr 69.5 ps, worst crossing 87.0 ps; at FF clk_core 60.6 ps, clk_half 78.6 ps, worst crossing 64.7 ps; all pass (run X3B: clk_half 123.0 ps) | `checks/clock_report.tcl` on run X3D's sign-off netlist and parasitics |
-| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.4% (560 of 125,301) | `checks/slvt_share.py` on the sign-off netlists of run X3D and run J |
-| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -58.8 ps SS (input ports into the partitions, TNS -9.43 ns), +91.9 ps FF; hold +3.2 ps SS, -11.2 ps FF in both modes; shift setup met (fail) | `checks/flat_timing.tcl` on run X3D's sign-off files |
-| IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3D and run J |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3E at SS: clk_core 465.8 to 555.6 ps (skew 89.8 ps), clk_half 496.3 to 592.6 ps (96.3 ps), clk_qtr 69.2 ps, worst crossing 86.7 ps; at FF clk_core 60.8 ps, clk_half 78.2 ps, worst crossing 64.5 ps; all pass (run X3B: clk_half 123.0 ps) | `checks/clock_report.tcl` on run X3E's sign-off netlist and parasitics, commit `b36507b` |
+| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.5% (639 of 125,850) | `checks/slvt_share.py` on the sign-off netlists of run X3E and run J |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -18.4 ps SS (port 3's ingress unit from `ing3_sop`, TNS -0.78 ns; run X3D: -58.8 ps, TNS -9.43 ns), +165.3 ps FF; hold +14.8 ps SS, +0.6 ps FF; shift met (setup +353.2 ps SS, hold +2.6 ps FF); fail | `checks/flat_timing.tcl` on run X3E's sign-off files, commit `b36507b` |
+| IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3E and run J |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
@@ -148,7 +150,8 @@ the scan ports as sign-off does, makes those input buffers BUFx6f and
 routes only the nets that it changed, so that the others keep the wires
 that its sessions read: setup and hold are met at every corner in both
 modes (setup +1.0 ps, hold +3.6 ps at worst) and no pin is over the slew
-limit (section 16). A sixth round, run X3F, missed setup by 8.1 ps on
+limit, and its sign-off gives `SIGNOFF OPEN` with only the size bar and
+the ingress goal open (section 16). A sixth round, run X3F, missed setup by 8.1 ps on
 nets that it had changed and is not taken (section 17).
 
 ![routed tile](doc/tm_top_routed.png)
@@ -168,9 +171,9 @@ SS, TT and FF in both modes and its slew limit (run X3E), the top's clock
 slew limit and its port registers within 50 ps of their clock's mean
 (run X3E), the
 tile's flat clock tree at SS and FF: insertion delay, skew of every clock
-and every related-clock difference within their limits (run X3D), the
-scan shift of all 40 chains of the tile on the routed netlists (runs X3D
-and J), the top's IR drop (0.69%) and the IR drop of both levels together
+and every related-clock difference within their limits (run X3E), the
+scan shift of all 40 chains of the tile on the routed netlists (runs X3E
+and J), flat timing at FF and in the shift mode (run X3E), the top's IR drop (0.69%) and the IR drop of both levels together
 (1.03%), the SLVT share, the RTL freeze,
 and CI (16
 minutes in a fresh clone of commit `485c53f` with an empty HOME, beside
@@ -179,16 +182,25 @@ the partition's flow).
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* The top's sign-off (run X3E) is not `SIGNOFF PASS`: the size bar and
-  the ingress goal stay open. Its setup margin is 1.0 ps at SS and its
+* The top's sign-off (run X3E) gives `SIGNOFF OPEN`, not `SIGNOFF PASS`:
+  the size bar and the ingress goal stay open. Its setup margin is 1.0 ps at SS and its
   hold margin 3.6 ps at FF, both on `hdr1_ready`'s paths. Each ECO round
   moves the worst path on nets that it changed and routed again, which
   its sessions can only estimate: the sixth round (run X3F) missed setup
   by 8.1 ps there.
-* Flat timing on run X3D misses setup by 58.8 ps at SS (TNS -9.43 ns) on
-  the tile's input ports into the partitions, where the check counts the
-  input budget from a clock arrival of 553.5 ps, and hold by 11.2 ps at FF
-  in both modes (the top's own misses).
+* Flat timing on run X3E misses setup in func at SS by 18.4 ps (TNS
+  -0.78 ns) on 82 endpoints: 61 in port 3's ingress unit from `ing3_sop`
+  (down to -18.4 ps), 19 from `hdr1_ready` (down to -15.6 ps) and two in
+  port 1's ingress unit (-0.2 ps); run X3D had -58.8 ps and TNS -9.43 ns.
+  The check counts the port budgets from the tile's mean clock arrival
+  (554.3 ps), the level from its own registers' (538 ps), which accounts
+  for `hdr1_ready`. The partition's view gives each input one setup
+  figure and hides the ingress miss, and the partition's own ingress
+  budget (450 ps from its own mean) is looser than what the tile leaves
+  it. A clock one buffer later at port 3 would
+  leave setup near zero and hold near +5 ps (estimated), so it was not
+  tried; the fix belongs in the partition (`runs/top_eco_stage.rst`,
+  section 16).
 * Runs X3B to X3F were made with each round's own command line, not by
   `make`, since `make` would have run the earlier rounds again after their
   scripts changed. A clean `make` runs all five rounds of the chain with
