@@ -10,51 +10,40 @@ stores the headers in its own SRAMs, writes the chunks to external memory on
 a 1,024-bit port, links a descriptor per packet into one of 64 queues, talks
 to the scheduler, and frees memory segments by reference count.
 
-![routed partition](doc/tm_port_routed.png)
+![routed tile](doc/tm_top_routed.png)
 
-![placed tile](doc/tm_top_placed.png)
-
-The routed partition of flow run J (M2 blue, M3 green, M4 orange, M5 red),
-with its two packing SRAMs at the west and east edges, and the placed tile
-of flow run X2 (commit `b52f076`) with the four partitions of run J on the
-south edge, coloured by unit.
+The routed tile of run X3E (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
+M7 teal), with the four partitions along the south edge and the top's M6
+and M7 power straps over most of the die.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured so far, with the run that gave it. The bench figures come from
-commit `37e2d9c` (RTL `ffc6067`), and so do the top's mutants and the
-coverage. The partition's layout figures come from flow run J (commit
-`7e8d16d`; partition RTL unchanged since commit `2e61f96`) and its sign-off
-run on commit `19f9599`, recorded in `runs/signoff.csv`; run J was rebuilt
-byte for byte from commit `c3463dd`, whose sign-off run passed again with
-the same figures, and built again from synthesis on commit `df9d1d6`, whose
-sign-off run passed with the same figures too. The top's placed figures come from flow run U4 (RTL `ffc6067`,
-flow of commit `0b79d13`); its later stages from run W (tree of commit
-`9b48e95`, global routing of commit `8e23a54`) and run X (tree of commit
-`9486b29`), with the flat clock reports of commit `9486b29`. The top's first sign-off run was
-made on commit `0c31b20` with run W's layout, and the project's checks on
-its files on the commits after it. Run X2 (RTL `ffc6067`, flow of commit
-`d6d4ac3`) is the routed top that the ECO stage of commit `cd14655` repaired
-and routed again as run X2E, the routed top of the latest figures: its full
-sign-off run (`--record`) was made on commit `591a134`, and the project's
-checks on its files on the same commit. Both levels were built again
-from synthesis on commit `384a91b` after the machine's build folder was
-lost, and came out as runs J (signed off again) and X2 (the same routing
-passes). Built once more on commit `469181d`, the partition came out as
-run J again (signed off again), but the top as run X3, not byte for byte
-run X2. Run X3A is the ECO stage of commit `cb452ef` on run X3, and run X3B the
-second ECO round of commit `4c66ea4` on run X3A. Runs X3C and X3D are the
-third and fourth rounds, of commits `7686d5b` and `a0d5a16`, and run X3E
-the fifth, of commit `c901125`, each on the round before, all made with
-the stage's own command line: run X3E is the routed top of the latest
-figures, with its full sign-off runs (`--record`) on commits `c901125`
-and `b36507b` (the same figures; the second after the slack and
-electrical rows left `signoff/pending`) and the project's checks on its
-files on commit `b36507b`; the
-table names earlier runs where they differ. Run X3F, a sixth round on run
-X3E, came out worse and is not taken. The SRAM macros have a typical view only, so every timing figure
-through them is an estimate.
+measured so far, with the run that gave it. The figures come from:
+
+* bench, the top's mutants and coverage: commit `37e2d9c` (RTL `ffc6067`),
+  coverage commit `38731f3`;
+* the partition's layout: flow run J (commit `7e8d16d`; partition RTL
+  unchanged since commit `2e61f96`), signed off on commit `19f9599`;
+  rebuilt byte for byte from commit `c3463dd` and from synthesis on
+  commit `df9d1d6`, each signed off again with the same figures;
+* the top's placement, tree and global routing: flow runs U4 (RTL
+  `ffc6067`, flow of commit `0b79d13`), W and X (commits `9b48e95`,
+  `8e23a54` and `9486b29`);
+* the routed top: run X3 (built from synthesis on commit `469181d`, not
+  byte for byte the earlier run X2) and the ECO rounds on it, runs X3A to
+  X3E (commits `cb452ef`, `4c66ea4`, `7686d5b`, `a0d5a16` and `c901125`),
+  each on the round before, from run X3B on made with the stage's own
+  command line. Run X3E is the routed top of the latest figures: its full
+  sign-off runs (`--record`, `runs/signoff.csv`) on commits `c901125` and
+  `b36507b` gave the same figures (the second after the slack and
+  electrical rows left `signoff/pending`), and the project's checks ran
+  on its files on commit `b36507b`. Run X3F, a sixth round, came out worse
+  and is not taken. Runs W, X2 and X2E are earlier routed tops. Rows name
+  earlier runs where they differ.
+
+The SRAM macros have a typical view only, so every timing figure through
+them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -94,71 +83,32 @@ through them is an estimate.
 
 ## Status
 
-The tile is not signed off. The partition (`tm_port`) is signed off: flow
-run J took it to GDS and its sign-off run gave `SIGNOFF PASS`; rebuilt from
-the current flow, it came out with the same DEF, netlist and views. The top
-(`tm_top`, frozen RTL) was placed within the 5% bar (-29.9 ps functional,
-run U4), and run W took it through its designed clock tree, hold repair at
-FF and SS in sessions of one corner each, global routing without overflow
-and detailed routing without violations to GDS (picture below). Its first
-sign-off run (on commit `0c31b20`, see `runs/top_full_pass.rst`, section 12)
-gave `SIGNOFF FAIL`: DRC, LVS and 20 other checks pass; it misses setup
-on the scan ports' functional budgets (-134.4 ps), hold by up to -59.2 ps,
-the slew limit on 35 pins, the clock slew limit, the clock port's buffer
-and the IR drop limit (2.47%). Run X carried the corrected clock tree
-to GDS with no routing violation, but its database was lost with the
-machine's build folder before its sign-off run ended. Run X2 (flow of
-commit `d6d4ac3`) moves the partitions' scan ports beside them, sizes the
-top's grid for the SRAMs, buffers the clock port, splits slow clock nets,
-balances no clock group past its target and repairs functional setup after
-global routing; it was routed to GDS with no violation in 64 minutes at 14
-threads. The ECO stage (`make tm_top-eco`, commit `cd14655`) then repaired
-run X2's routed top as run X2E: clock slew at TT, setup and slew at SS and
-hold at FF and SS, each on extracted parasitics in a session of one corner,
-with the core clock's latency from the port that the flow constraints had
-left out, and routed every net again in 49 minutes with no violation. Its
-full sign-off run (commit `591a134`) passes DRC, LVS, the slew and clock
-slew limits, IR drop (0.70%), equivalence, gate simulation, crossings and
-the bench; it leaves setup -31.9 ps on `hdr0_ready`'s paths, hold up to
--15.7 ps on 22 endpoints in shift at FF, the size bar and the ingress goal
-open (`runs/top_eco_stage.rst`, sections 4 and 5). Run X3A (commit
-`cb452ef`) moves the header-out slices of ports 0 and 1 next to their
-pins, spread over two boxes in the free north-east corner with clock
-branches of their own, and was routed again in 63 minutes with no
-violation. Its sign-off run gives `SIGNOFF OPEN`: every failed check is on
-its pending row, the electrical and clocks checks pass, setup misses by
-89.6 ps at SS on a select net of the header-out unit that now reaches the
-slice's multiplexers across the box, and hold by up to 7.3 ps on scan
-inputs (sections 11 and 12). Run X3B, a second round of the stage on
-run X3A's routed top with every net's wires extracted, also gives
-`SIGNOFF OPEN`, with setup -53.1 ps and hold at most -3.4 ps (section 13).
-Its repair sessions turned out to repair on global-route estimates, since
-global routing inside a session replaced the extracted wires; its hold
-session had put hold buffers on the core reset's register output. The
-stage now reads the extracted wires again after global routing, removes
-hold buffers from paths that miss setup, keeps nets near a setup miss out
-of hold repair, and moves `clk_half`'s earliest registers behind delay
-buffers. Run X3C, a third round, closed the reset's paths (setup TNS -3.10
-to -0.25 ns) but failed clock slew behind its BUFx4 delay buffers; run
-X3D, a fourth, made them BUFx8: its sign-off gives `SIGNOFF FAIL` on one
-pin 3.5 ps over the slew limit, with setup -43.3 ps on 11 endpoints and
-hold down to -11.2 ps at FF on 19 (sections 14 and 15). Its setup misses
-came from scan ports that the flow constraints had not timed at the core
-rate, and the project's flat timing read -58.8 ps into the partitions'
-ingress units behind BUFx2 input buffers. Run X3E, a fifth round, times
-the scan ports as sign-off does, makes those input buffers BUFx6f and
-routes only the nets that it changed, so that the others keep the wires
-that its sessions read: setup and hold are met at every corner in both
-modes (setup +1.0 ps, hold +3.6 ps at worst) and no pin is over the slew
-limit, and its sign-off gives `SIGNOFF OPEN` with only the size bar and
-the ingress goal open (section 16). A sixth round, run X3F, missed setup by 8.1 ps on
-nets that it had changed and is not taken (section 17).
+The tile is not signed off. The partition (`tm_port`) is: flow run J took
+it to GDS and its sign-off run gave `SIGNOFF PASS`, and rebuilt from the
+current flow it came out with the same DEF, netlist and views. The top
+(`tm_top`, frozen RTL) gives `SIGNOFF OPEN` on run X3E: every check of
+timing, electrical rules, clocks, power, DRC, LVS and routing passes, and
+the size bar and the ingress goal stay open.
 
-![routed tile](doc/tm_top_routed.png)
-
-The routed tile of run X3E (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
-M7 teal), with the four partitions along the south edge and the top's M6
-and M7 power straps over most of the die.
+The top's path there, each step in `runs/` with its reports: run U4
+placed it within the 5% bar; run W took it through its designed clock
+tree, hold repair in sessions of one corner each and routing to GDS, and
+its first sign-off run failed on setup, hold, slew, clock slew and IR drop
+(`runs/top_full_pass.rst`, section 12). Run X2 fixed the grid, the clock
+port, the slow clock nets and the scan ports' places; the ECO stage then
+repairs the routed top on extracted wires, a session a corner, and routes
+it again (`runs/top_eco_stage.rst`). Run X3A moved the header-out slices
+of ports 0 and 1 next to their pins (setup -89.6 ps at its sign-off), and
+rounds X3B to X3D took setup to -43.3 ps, once the sessions read the
+extracted wires again after global routing, hold buffers left paths that
+miss setup, and `clk_half`'s earliest registers moved behind delay
+buffers (sections 11 to 15). Run X3E
+times the scan ports as sign-off does, makes the input buffers ahead of
+the partitions' ingress controls BUFx6f, and routes only the nets that it
+changed, so that the others keep the wires that its sessions read: setup
++1.0 ps and hold +3.6 ps at worst, no pin over the slew limit (section
+16). Run X3F, a sixth round, missed setup by 8.1 ps on nets that it had
+changed (section 17).
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels, the self-checking testbench with
@@ -166,28 +116,26 @@ and Murphi models, the RTL of both levels, the self-checking testbench with
 levels and modes, the partition signed off with its GDS (and rebuilt
 identically), the top placed within 5% of the period, the top's global
 routing without overflow, the top routed to GDS (runs W, X2E and X3A to
-X3E) with DRC and LVS passing at sign-off, the top's setup and hold at
-SS, TT and FF in both modes and its slew limit (run X3E), the top's clock
-slew limit and its port registers within 50 ps of their clock's mean
-(run X3E), the
-tile's flat clock tree at SS and FF: insertion delay, skew of every clock
-and every related-clock difference within their limits (run X3E), the
-scan shift of all 40 chains of the tile on the routed netlists (runs X3E
-and J), flat timing at FF and in the shift mode (run X3E), the top's IR drop (0.69%) and the IR drop of both levels together
-(1.03%), the SLVT share, the RTL freeze,
-and CI (16
-minutes in a fresh clone of commit `485c53f` with an empty HOME, beside
-the partition's flow).
+X3E) with DRC and LVS passing at sign-off, the top's setup and hold at SS,
+TT and FF in both modes, its slew limit, its clock slew limit and its port
+registers within 50 ps of their clock's mean (run X3E), the tile's flat
+clock tree at SS and FF: insertion delay, skew of every clock and every
+related-clock difference within their limits (run X3E), the scan shift of
+all 40 chains of the tile on the routed netlists (runs X3E and J), flat
+timing at FF and in the shift mode (run X3E), the top's IR drop (0.69%)
+and the IR drop of both levels together (1.03%), the SLVT share, the RTL
+freeze, and CI (16 minutes in a fresh clone of commit `485c53f` with an
+empty HOME, beside the partition's flow).
 
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
 * The top's sign-off (run X3E) gives `SIGNOFF OPEN`, not `SIGNOFF PASS`:
-  the size bar and the ingress goal stay open. Its setup margin is 1.0 ps at SS and its
-  hold margin 3.6 ps at FF, both on `hdr1_ready`'s paths. Each ECO round
-  moves the worst path on nets that it changed and routed again, which
-  its sessions can only estimate: the sixth round (run X3F) missed setup
-  by 8.1 ps there.
+  the size bar and the ingress goal stay open. Its setup margin is 1.0 ps
+  at SS and its hold margin 3.6 ps at FF, both on `hdr1_ready`'s paths.
+  Each ECO round moves the worst path on nets that it changed and routed
+  again, which its sessions can only estimate: the sixth round (run X3F)
+  missed setup by 8.1 ps on the core reset's paths.
 * Flat timing on run X3E misses setup in func at SS by 18.4 ps (TNS
   -0.78 ns) on 82 endpoints: 61 in port 3's ingress unit from `ing3_sop`
   (down to -18.4 ps), 19 from `hdr1_ready` (down to -15.6 ps) and two in
@@ -197,10 +145,9 @@ Open, each with its figure in `signoff/pending` or above:
   for `hdr1_ready`. The partition's view gives each input one setup
   figure and hides the ingress miss, and the partition's own ingress
   budget (450 ps from its own mean) is looser than what the tile leaves
-  it. A clock one buffer later at port 3 would
-  leave setup near zero and hold near +5 ps (estimated), so it was not
-  tried; the fix belongs in the partition (`runs/top_eco_stage.rst`,
-  section 16).
+  it. A clock one buffer later at port 3 would leave setup near zero and
+  hold near +5 ps (estimated), so it was not tried; the fix belongs in
+  the partition (`runs/top_eco_stage.rst`, section 16).
 * Runs X3B to X3F were made with each round's own command line, not by
   `make`, since `make` would have run the earlier rounds again after their
   scripts changed. A clean `make` runs all five rounds of the chain with
@@ -214,9 +161,6 @@ Open, each with its figure in `signoff/pending` or above:
 * The flow's own stages after the tree still time the core clock without
   its latency from the port, which the ECO stage adds
   (`flow/scripts/core_latency.tcl`).
-* The flat timing check takes the partitions' flip-flops into the mean
-  clock arrival that the port budgets count from, which the level leaves
-  out, so its port paths read differently from the level's.
 * Weaknesses: the top's hold repair after the tree inserts about 10,000
   buffers, most for real misses at FF on scan paths between branches of
   the gated trees; the `scan_en` tree from global placement is a chain of
