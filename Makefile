@@ -33,8 +33,8 @@ tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
-# The top's final stage reads the database of the fourth ECO round
-# (tm_top-eco4, below), which repairs the routed top once more.
+# The top's final stage reads the database of the fifth ECO round
+# (tm_top-eco5, below), which repairs the routed top once more.
 tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_7_eco.odb
 
 ABSTRACT_CORNERS = SS TT FF
