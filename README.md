@@ -124,7 +124,7 @@ related-clock difference within their limits (run X3E), the scan shift of
 all 40 chains of the tile on the routed netlists (runs X3E and J), flat
 timing at FF and in the shift mode (run X3E), the top's IR drop (0.69%)
 and the IR drop of both levels together (1.03%), the SLVT share, the RTL
-freeze, and CI (16 minutes in a fresh clone of commit `485c53f` with an
+freeze, and CI (19 minutes in a fresh clone of commit `c1af8e9` with an
 empty HOME, beside the partition's flow).
 
 Open, each with its figure in `signoff/pending` or above:
