@@ -870,7 +870,12 @@ BUFx8 later at port 3 (about 18 ps at SS and 10 ps at FF, estimated)
 would leave its setup near zero and its hold near +5 ps, so it was not
 tried. The rest of the miss lies in
 the partition's ingress logic and its budget (450 ps from the partition's
-own mean), which the top's ECO does not change.
+own mean), which the top's ECO does not change. The partition's own
+sign-off (run J) read +59.2 ps on ``ing_valid`` into
+``u_ingress/hl_data[12]`` at that budget, so in the tile the ingress
+inputs reach port 3 about 528 ps after the partition's mean (estimated
+from these two figures): a partition built to an ingress budget of about
+530 ps would meet the tile's flat timing on these paths.
 
 17. Run X3F: the sixth round, not taken
 =======================================
