@@ -281,6 +281,22 @@ tm_top_eco6_THREADS = 14
 
 $(eval $(call stage,tm_top,eco6,$(BUILD)/tm_top/pnr/5_7_eco.odb,$(BUILD)/tm_top/pnr/5_8_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO6_ENV)) CLOCK_TREE_BUILT=1))
 
+# A seventh round (tm_top-eco7) on the routed result of the fifth (run X3E).
+# Flat timing read -15.6 ps from hdr1_ready (against +1.0 ps at the level's
+# sign-off), whose paths all pass the fifth round's hold buffer at the port
+# (36 ps at SS, 15 ps at FF). The setup session takes off only the hold
+# buffers that an input port drives on paths with less than the guard's
+# 50 ps of setup slack and repairs nothing else (run X3F lost 8 ps where
+# its repair had upsized a buffer), and the hold sessions repair hold away
+# from the guarded nets, the input ports' among them.
+ECO7_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
+           INPUT_MARGIN=17 SETUP_MARGIN=25 DIVIDED_HOLD_MARGIN=30 \
+           UNBUFFER_HOLD=1 SETUP_GUARD=50 HOLD_MARGIN=10 \
+           GUARD_PORTS=1 UNBUFFER_PORTS_ONLY=1 ECO_SETUP_REPAIR=0
+tm_top_eco7_THREADS = 14
+
+$(eval $(call stage,tm_top,eco7,$(BUILD)/tm_top/pnr/5_7_eco.odb,$(BUILD)/tm_top/pnr/5_9_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO7_ENV)) CLOCK_TREE_BUILT=1))
+
 # ----------------------------------------------------------------------------
 # Partition abstract
 # ----------------------------------------------------------------------------

@@ -72,15 +72,35 @@ proc guard_ports {} {
   return [expr {[info exists ::env(GUARD_PORTS)] && $::env(GUARD_PORTS)}]
 }
 
+# With UNBUFFER_PORTS_ONLY=1 only the hold buffers that an input port
+# drives are taken: on run X3E the only one on a path under the guard was
+# at hdr1_ready, besides one inside the reset generator.
+proc driven_by_input_port {inst} {
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach bterm [[sta::sta_to_db_net $net] getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc failing_hold_buffers {} {
   set limit 0.0
   if {[guard_ports] && [info exists ::env(SETUP_GUARD)]} {
     set limit $::env(SETUP_GUARD)
   }
+  set ports_only [expr {[info exists ::env(UNBUFFER_PORTS_ONLY)] && $::env(UNBUFFER_PORTS_ONLY)}]
   set buffers {}
   foreach inst [get_cells *] {
     if {![regexp {(^|/)hold[0-9]+$} [get_full_name $inst]]
-        || ![string match BUF* [get_property $inst ref_name]]} {
+        || ![string match BUF* [get_property $inst ref_name]]
+        || ($ports_only && ![driven_by_input_port $inst])} {
       continue
     }
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
@@ -260,12 +280,19 @@ if {$repair eq "relocate"} {
   if {[llength $failing_hold]} {
     rsz::remove_buffers_cmd $failing_hold
   }
-  # PARTITION_INPUTS: port patterns and a cell (eco_timing.tcl)
-  if {[info exists ::env(PARTITION_INPUTS)]} {
-    resize_partition_input_buffers [lrange $::env(PARTITION_INPUTS) 0 end-1] [lindex $::env(PARTITION_INPUTS) end]
+  # ECO_SETUP_REPAIR=0: the session only takes the hold buffers off. On run
+  # X3F its repair had upsized a buffer on a path with 11 ps of slack, and
+  # with the nets that it changed routed again that path missed by 8 ps.
+  if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
+    # PARTITION_INPUTS: port patterns and a cell (eco_timing.tcl)
+    if {[info exists ::env(PARTITION_INPUTS)]} {
+      resize_partition_input_buffers [lrange $::env(PARTITION_INPUTS) 0 end-1] [lindex $::env(PARTITION_INPUTS) end]
+    }
+    repair_design {*}$design_args
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  } else {
+    puts "eco_repair: no setup repair (ECO_SETUP_REPAIR=0)"
   }
-  repair_design {*}$design_args
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   unset_path_exceptions -from $test_ports
 } else {
   set guarded [read_setup_guard $guard_file]
