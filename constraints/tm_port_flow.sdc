@@ -42,8 +42,12 @@ set core [at_mean_arrival clk_core]
 # Ingress, south
 # ============================================================================
 
-set_input_delay  {*}$core -max 450 [get_ports -filter "direction == input" ing_*]
-set_input_delay  {*}$core -min 0   [get_ports -filter "direction == input" ing_*]
+# Inputs take the tile's 550 ps (Tubingen-TM constraints, section 4). The
+# flow repairs 10 ps more on both sides: flat timing reads the inputs with
+# the tile's wires, and its hold at FF from port 2's inputs was +0.6 ps at
+# a minimum of 0 (run X3E).
+set_input_delay  {*}$core -max 560 [get_ports -filter "direction == input" ing_*]
+set_input_delay  {*}$core -min -10 [get_ports -filter "direction == input" ing_*]
 set_output_delay {*}$core -max 450 [get_ports -filter "direction == output" ing_*]
 set_output_delay {*}$core -min 0   [get_ports -filter "direction == output" ing_*]
 

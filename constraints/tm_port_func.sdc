@@ -47,7 +47,7 @@ set core [at_mean_arrival clk_core]
 # Ingress, south
 # ============================================================================
 
-set_input_delay  {*}$core -max 450 [get_ports -filter "direction == input" ing_*]
+set_input_delay  {*}$core -max 550 [get_ports -filter "direction == input" ing_*]
 set_input_delay  {*}$core -min 0   [get_ports -filter "direction == input" ing_*]
 set_output_delay {*}$core -max 450 [get_ports -filter "direction == output" ing_*]
 set_output_delay {*}$core -min 0   [get_ports -filter "direction == output" ing_*]

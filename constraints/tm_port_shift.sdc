@@ -62,7 +62,7 @@ set lanes_in  [get_ports {seg_valid seg_segment* slot_valid slot_index* fl_* hal
 set lanes_out [get_ports {hl_* dl_* seg_ready slot_ready fd_*}]
 set chunk_out [get_ports -filter "direction == output" cl_*]
 
-set_input_delay  {*}$core -max 450 [get_ports -filter "direction == input" ing_*]
+set_input_delay  {*}$core -max 550 [get_ports -filter "direction == input" ing_*]
 set_input_delay  {*}$core -max 500 $lanes_in
 set_input_delay  {*}$core -max 550 [get_ports cl_ready]
 set_input_delay  {*}$core -max 300 [get_ports rst_n]

@@ -122,7 +122,8 @@ modes.
 ============================================ ====== ========== ==================================
 Ports                                        Dir    Outside    Basis
 ============================================ ====== ========== ==================================
-``ing_*``                                    both   450 ps     tile budget plus the top's share
+``ing_*`` inputs                             in     550 ps     tile budget plus the top's share
+``ing_ready``                                out    450 ps     tile budget plus the top's share
 ``hl_*``, ``dl_*``, ``fd_*``                 out    500 ps     half of the cycle
 ``seg_ready``, ``slot_ready``                out    500 ps     half of the cycle
 ``seg_valid``, ``seg_segment``               in     500 ps     half of the cycle
@@ -137,7 +138,14 @@ The figures follow from these shares:
 
 * Ingress. The tile gives 400 ps outside. The top adds its port buffer and
   the route from the tile's south pins to the partition's (about 50 ps), so
-  the partition sees 450 ps.
+  the partition was first given 450 ps each way. Flat timing of the routed
+  tile (run X3E, func at SS) read the inputs 18.4 ps short in port 3's
+  ingress unit: the top's buffer and route took about 88 ps there, and
+  port 3's ingress registers see the clock up to 68 ps before the tile's
+  mean arrival, from which the tile's budgets count. From that path and the
+  partition's own slack on it, the tile leaves the partition's ingress
+  inputs about 530 ps, so they carry 550 ps from run K on, and the flow
+  repairs them to 560 ps. ``ing_ready`` keeps 450 ps.
 * Lanes. The top's share after a partition output is about 270 ps: a buffer
   and 30 um of route (40 ps), the setup time of a scan flip-flop at SS
   (up to 100 ps), the skew limit between the partition's and the top's

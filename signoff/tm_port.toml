@@ -21,7 +21,7 @@ sdc  = ["constraints/tm_port_shift.sdc"]
 [[timing.port]]
 name      = "ing_*"
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.45]
+input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
