@@ -153,3 +153,46 @@ The global routing script then gained the top's functional setup repair
 partition was rebuilt from global routing to its views. The top's stage
 stamps, which hash the views' content, came out unchanged, so the LEF and
 the three Liberty views are byte for byte those of the run above.
+
+9. Run K: the ingress inputs at 550 ps
+======================================
+
+Flat timing of the routed tile (run X3E with run J) missed setup in func
+at SS by 18.4 ps on 61 endpoints of port 3's ingress unit from
+``ing3_sop``. The top's input buffer and route took about 88 ps to the
+partition's pin, and port 3's ingress registers see the clock up to 68 ps
+before the tile's mean arrival, from which the tile's budgets count
+(``top_eco_stage.rst``, section 16). On the worst path the partition's
+own cells were weak ones left by a 450 ps budget with 59 ps to spare:
+an ``AND2x2`` with a 91 ps edge into 13 fF, a ``NOR2x1`` of 66 ps and a
+``BUFx2`` and a ``BUFx3`` of 50 to 56 ps each.
+
+Commit ``b301ac0`` gives the ingress inputs 550 ps in the partition's
+sign-off constraints and ``signoff/tm_port.toml``, and 560 ps with a
+minimum of -10 ps in its flow constraints (Tubingen-TM constraints,
+section 4); ``ing_ready`` keeps 450 ps. Flow run K built the partition
+from synthesis with ``make tm_port-gds tm_port-views`` at 8 threads in
+22.8 minutes to the last view. Its final stage read setup +8.8 ps and
+hold +1.3 ps (run J: +9.8 and +2.9), and the router ended with 0
+violations and no antenna fault. The LEF came out byte for byte run J's,
+so the top's routed layout stands as it is. Its sign-off run (4 jobs,
+12 minutes, without ``--record``) gave::
+
+  SIGNOFF PASS tm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +16.4 ps (from ``rst_n``) and hold +1.7 ps at FF (a scan path
+inside the ingress unit), clock latency 203.7 ps, skew 13.6 ps, clock
+slew 26.4 ps, IR drop 0.34% and cell area 3,907.6 um2 (run J: 3,898).
+Its ``record`` check held its figures within the limits of
+``runs/signoff.csv``, which keeps run J's figures.
+
+The project's flat timing on run X3E's sign-off files with run K's
+(``make checks-flat-timing CHECKS_MODES=func``) read::
+
+  func  SS  setup -15.7 ps (TNS -0.15 ns)  hold +14.8 ps
+  func  FF  setup +165.2 ps                hold +1.7 ps
+
+The ingress endpoints no longer miss (run J: 63 endpoints, down to
+-18.4 ps). All 19 endpoints below zero start at ``hdr1_ready``, a path of
+the top alone, which the seventh ECO round takes on
+(``top_eco_stage.rst``, section 18).
