@@ -10,18 +10,18 @@ tm_port,bench_init_cycles,538
 tm_port,bench_partial_writes_per_kcycle,91
 tm_port,bench_phase_release_edges,3
 tm_port,bench_writes_per_kcycle,418
-tm_port,cell_area_um2,3897.48
+tm_port,cell_area_um2,3907.57
 tm_port,core_area_um2,8107.65
 tm_port,die_area_um2,8242.77
 tm_port,excepted_endpoints,0
 tm_port,exceptions,4
-tm_port,hold_slack_ns,0.002688
+tm_port,hold_slack_ns,0.001735
 tm_port,period_ns,1
-tm_port,power_mw,26.4658
-tm_port,setup_slack_ns,0.009772
+tm_port,power_mw,26.507
+tm_port,setup_slack_ns,0.016415
 tm_port,synth_cells,28600
 tm_port,timed_endpoints,20307
-tm_port,wire_length_um,157963
+tm_port,wire_length_um,158916
 tm_top,bench_close_burst_193_stall_cycles,34
 tm_top,bench_close_burst_80_stall_cycles,0
 tm_top,bench_enq_latency_cycles,12
