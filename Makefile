@@ -33,9 +33,10 @@ tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
-# The top's final stage reads the database of the fifth ECO round
-# (tm_top-eco5, below), which repairs the routed top once more.
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_7_eco.odb
+# The top's final stage reads the database of the seventh ECO round
+# (tm_top-eco7, below), which repairs the fifth round's result once more;
+# the sixth round (tm_top-eco6) is not part of the chain.
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_9_eco.odb
 
 ABSTRACT_CORNERS = SS TT FF
 

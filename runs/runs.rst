@@ -65,6 +65,8 @@ X3C   top     ffc6067      ECO, routed  --         --         --           --   
 X3D   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 X3E   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 X3F   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
+K     port    latest       routed       +8.8       0          +8.8         +1.3      0          0       3,908
+X3G   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -128,7 +130,11 @@ there). Run X3C is the third round on run X3B, made the same way
 (section 14 there), run X3D the fourth round on run X3C (section 15
 there), run X3E the fifth round on run X3D, which routed only the nets
 that its sessions changed (section 16 there), and run X3F the sixth round
-on run X3E (section 17 there). From
+on run X3E (section 17 there). Run K built the partition again from
+synthesis with its ingress inputs at 550 ps (``port_signoff.rst``,
+section 9); its row gives the final stage's figures and the sign-off
+cell area. Run X3G is the seventh round on run X3E, against run K's
+views (``top_eco_stage.rst``, section 18). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

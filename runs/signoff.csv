@@ -45,16 +45,16 @@ tm_top,bench_phase_release_edges_reset2,3
 tm_top,bench_phase_release_edges_reset3,3
 tm_top,bench_runts_per_kcycle,250
 tm_top,bench_writes_per_kcycle,418
-tm_top,cell_area_um2,17330.2
+tm_top,cell_area_um2,17330.9
 tm_top,core_area_um2,137347
 tm_top,die_area_um2,147226
 tm_top,excepted_endpoints,456
 tm_top,exceptions,16
-tm_top,hold_slack_ns,0.003648
+tm_top,hold_slack_ns,0.000527
 tm_top,max_delays_ns,1
 tm_top,period_ns,1
-tm_top,power_mw,270.429
-tm_top,setup_slack_ns,0.000951
+tm_top,power_mw,270.594
+tm_top,setup_slack_ns,0.011407
 tm_top,synth_cells,90944
 tm_top,timed_endpoints,85440
-tm_top,wire_length_um,1.89889e+06
+tm_top,wire_length_um,1.8989e+06
