@@ -12,7 +12,7 @@ to the scheduler, and frees memory segments by reference count.
 
 ![routed tile](doc/tm_top_routed.png)
 
-The routed tile of run X3E (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
+The routed tile of run X3G (M2 blue, M3 green, M4 orange, M5 red, M6 purple,
 M7 teal), with the four partitions along the south edge and the top's M6
 and M7 power straps over most of the die.
 
@@ -23,23 +23,25 @@ measured so far, with the run that gave it. The figures come from:
 
 * bench, the top's mutants and coverage: commit `37e2d9c` (RTL `ffc6067`),
   coverage commit `38731f3`;
-* the partition's layout: flow run J (commit `7e8d16d`; partition RTL
-  unchanged since commit `2e61f96`), signed off on commit `19f9599`;
-  rebuilt byte for byte from commit `c3463dd` and from synthesis on
-  commit `df9d1d6`, each signed off again with the same figures;
+* the partition's layout: flow run K (built from synthesis on commit
+  `b301ac0`, with the ingress inputs at 550 ps; partition RTL unchanged
+  since commit `2e61f96`), signed off on commit `b301ac0` and again with
+  `--record` on commit `67fc600` with the same figures; the earlier run J
+  (commit `7e8d16d`) is named where it differs;
 * the top's placement, tree and global routing: flow runs U4 (RTL
   `ffc6067`, flow of commit `0b79d13`), W and X (commits `9b48e95`,
   `8e23a54` and `9486b29`);
 * the routed top: run X3 (built from synthesis on commit `469181d`, not
   byte for byte the earlier run X2) and the ECO rounds on it, runs X3A to
   X3E (commits `cb452ef`, `4c66ea4`, `7686d5b`, `a0d5a16` and `c901125`),
-  each on the round before, from run X3B on made with the stage's own
-  command line. Run X3E is the routed top of the latest figures: its full
-  sign-off runs (`--record`, `runs/signoff.csv`) on commits `c901125` and
-  `b36507b` gave the same figures (the second after the slack and
-  electrical rows left `signoff/pending`), and the project's checks ran
-  on its files on commit `b36507b`. Run X3F, a sixth round, came out worse
-  and is not taken. Runs W, X2 and X2E are earlier routed tops. Rows name
+  each on the round before, and run X3G, the seventh round on run X3E
+  (commit `6733e02`, against run K's views), from run X3B on made with the
+  stage's own command line. Run X3G is the routed top of the latest
+  figures: its full sign-off run (`--record`, `runs/signoff.csv`) was on
+  commit `aadf008`, with run K's partition, and the project's checks ran
+  on both levels' sign-off files from commit `aadf008` (the checks are the
+  same in `cacc904`). Run X3F, a sixth round, came out worse and is not
+  taken. Runs W, X2, X2E and X3E are earlier routed tops. Rows name
   earlier runs where they differ.
 
 The SRAM macros have a typical view only, so every timing figure through
@@ -53,26 +55,26 @@ them is an estimate.
 | Bench runs | all pass | 10 of 10 (14 of 14 items) | `signoff --only design,bench` |
 | Coverage, lines and branches | 90% | top 99.0% and 96.9%, partition 99.2% and 99.0% | `signoff --only coverage`, commit `38731f3` |
 | Mutants, top | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit `37e2d9c` |
-| Mutants, partition | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | partition sign-off, run J |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks | partition sign-off, run J |
-| Partition setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup +9.8 ps, hold +2.7 ps | partition sign-off, run J |
-| Partition DRC and LVS | clean | DRC and LVS pass; router 0 violations | partition sign-off, run J |
-| Partition slew | library limit 320 ps | worst 287 ps | partition sign-off, run J |
-| Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204 ps, 14 ps skew | partition sign-off, run J |
-| Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run J |
+| Mutants, partition | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | partition sign-off, run K |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (27 in the `--record` run, whose record check has nothing to compare) | partition sign-off, run K |
+| Partition setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup +16.4 ps, hold +1.7 ps, with the ingress inputs at 550 ps (run J: +9.8 and +2.7 ps at 450 ps) | partition sign-off, run K |
+| Partition DRC and LVS | clean | DRC and LVS pass; router 0 violations | partition sign-off, run K |
+| Partition slew | library limit 320 ps | worst 290.8 ps (run J: 287 ps) | partition sign-off, run K |
+| Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 203.7 ps, 13.6 ps skew | partition sign-off, run K |
+| Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run K |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3E, run J) | `checks/scan_shift.py` on the sign-off netlists, commit `b36507b` |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, full run with `--record`: 27 checks pass (slack, electrical, DRC, LVS, routing, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); size and the ingress goal open (the run on commit `c901125`, before the slack and electrical rows left `signoff/pending`, gave `SIGNOFF FAIL` on those rows alone; run X3D: `SIGNOFF FAIL` on one pin's slew; run X3C: on clock slew; runs X3B and X3A: `SIGNOFF OPEN`) | top sign-off run on run X3E, commit `b36507b` |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | met everywhere: setup func SS +1.0 ps (`hdr1_ready` into `hdr1_data`), TT +123.2, FF +179.3, shift SS +353.2; hold func SS +14.8, TT +8.0, FF +3.6, shift FF +6.0 (run X3D: setup -43.3 ps, hold -11.2 ps; run X3C: setup -48.5 ps, hold -18.9 ps; run X3B: setup -53.1 ps with TNS -3.10 ns; run X2E: setup -31.9 ps, hold -15.7 ps) | top sign-off on run X3E |
-| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3E |
-| Top slew | library limit 320 ps | worst 247.0 ps at SS (run X3D: one pin at 323.5 ps; run X2: 17 pins, worst 413.6 ps) | top sign-off on run X3E |
-| Top detailed routing | no violations | 0 after the fifth ECO round's routing of its 1,383 changed nets, six passes in 28.9 minutes, no antenna fault (run X3D: every signal net, 40.9 minutes) | flow run X3E |
-| Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3E |
-| Top clock slew | 60 ps | 55.9 ps at TT (pass; run X3C: 67.9 ps on 79 pins behind its BUFx4 delay buffers; run X2: 67.1 ps); port registers within 38.3 ps of the mean at SS (limit 50 ps) | top sign-off on run X3E |
-| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3E at SS: clk_core 465.8 to 555.6 ps (skew 89.8 ps), clk_half 496.3 to 592.6 ps (96.3 ps), clk_qtr 69.2 ps, worst crossing 86.7 ps; at FF clk_core 60.8 ps, clk_half 78.2 ps, worst crossing 64.5 ps; all pass (run X3B: clk_half 123.0 ps) | `checks/clock_report.tcl` on run X3E's sign-off netlist and parasitics, commit `b36507b` |
-| SLVT share, routed | at most 25% | partition 0.0% (3 of 29,371 cells), top 0.5% (639 of 125,850) | `checks/slvt_share.py` on the sign-off netlists of run X3E and run J |
-| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | func setup -18.4 ps SS (port 3's ingress unit from `ing3_sop`, TNS -0.78 ns; run X3D: -58.8 ps, TNS -9.43 ns), +165.3 ps FF; hold +14.8 ps SS, +0.6 ps FF; shift met (setup +353.2 ps SS, hold +2.6 ps FF); fail | `checks/flat_timing.tcl` on run X3E's sign-off files, commit `b36507b` |
-| IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3E and run J |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3G, run K) | `checks/scan_shift.py` on the sign-off netlists, commit `aadf008` |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, full run with `--record`: 27 checks pass (slack, electrical, DRC, LVS, routing, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); size and the ingress goal open (run X3E: the same; run X3D: `SIGNOFF FAIL` on one pin's slew; run X3C: on clock slew; runs X3B and X3A: `SIGNOFF OPEN`) | top sign-off run on run X3G, commit `aadf008` |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | met everywhere: setup func SS +11.4 ps (the core reset into header slice 1), TT +123.2, FF +179.3, shift SS +353.2; hold func SS +11.6, TT +4.0, FF +0.5 (`hdr1_ready` into `hdr1_data`), shift FF +7.4 (run X3E: setup +1.0 ps, hold +3.6 ps; run X3D: setup -43.3 ps, hold -11.2 ps; run X3C: setup -48.5 ps, hold -18.9 ps; run X2E: setup -31.9 ps, hold -15.7 ps) | top sign-off on run X3G |
+| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3G |
+| Top slew | library limit 320 ps | worst 247.0 ps at SS (run X3D: one pin at 323.5 ps; run X2: 17 pins, worst 413.6 ps) | top sign-off on run X3G |
+| Top detailed routing | no violations | 0 after the seventh ECO round's routing of its 23 changed nets, four passes in 34.7 minutes, no antenna fault (run X3E: 1,383 nets in 28.9 minutes; run X3D: every signal net, 40.9 minutes) | flow run X3G |
+| Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3G |
+| Top clock slew | 60 ps | 55.9 ps at TT (pass; run X3C: 67.9 ps on 79 pins behind its BUFx4 delay buffers; run X2: 67.1 ps); port registers within 38.3 ps of the mean at SS (limit 50 ps) | top sign-off on run X3G |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3G at SS: clk_core 465.8 to 555.4 ps (skew 89.7 ps), clk_half 496.3 to 592.6 ps (96.3 ps), clk_qtr 69.2 ps, worst crossing 86.7 ps; at FF clk_core 61.1 ps, clk_half 78.2 ps, worst crossing 64.5 ps; all pass (run X3B: clk_half 123.0 ps) | `checks/clock_report.tcl` on run X3G's and run K's sign-off netlists and parasitics, commit `aadf008` |
+| SLVT share, routed | at most 25% | partition 0.0% (7 of 29,481 cells), top 0.5% (639 of 125,860) | `checks/slvt_share.py` on the sign-off netlists of run X3G and run K |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | met: func setup +11.4 ps SS, +165.2 ps FF; hold +14.8 ps SS, +1.7 ps FF; shift setup +353.2 ps SS, hold +1.7 ps FF (run X3E with run J: func setup -18.4 ps SS, TNS -0.78 ns, in port 3's ingress unit and from `hdr1_ready`; run X3D: -58.8 ps) | `checks/flat_timing.tcl` on run X3G's and run K's sign-off files, commit `aadf008` |
+| IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3G and run K |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
@@ -83,12 +85,14 @@ them is an estimate.
 
 ## Status
 
-The tile is not signed off. The partition (`tm_port`) is: flow run J took
-it to GDS and its sign-off run gave `SIGNOFF PASS`, and rebuilt from the
-current flow it came out with the same DEF, netlist and views. The top
-(`tm_top`, frozen RTL) gives `SIGNOFF OPEN` on run X3E: every check of
-timing, electrical rules, clocks, power, DRC, LVS and routing passes, and
-the size bar and the ingress goal stay open.
+The tile is not signed off. The partition (`tm_port`) is: flow run K took
+it to GDS with its ingress inputs at the 550 ps that the tile leaves them,
+and its sign-off run gave `SIGNOFF PASS` (run J, at 450 ps, had too, and
+was rebuilt identically from the flow). The top (`tm_top`, frozen RTL)
+gives `SIGNOFF OPEN` on run X3G: every check of timing, electrical rules,
+clocks, power, DRC, LVS and routing passes, and the size bar and the
+ingress goal stay open. The project's own checks all pass on runs X3G and
+K, flat timing across the hierarchy included.
 
 The top's path there, each step in `runs/` with its reports: run U4
 placed it within the 5% bar; run W took it through its designed clock
@@ -102,55 +106,55 @@ of ports 0 and 1 next to their pins (setup -89.6 ps at its sign-off), and
 rounds X3B to X3D took setup to -43.3 ps, once the sessions read the
 extracted wires again after global routing, hold buffers left paths that
 miss setup, and `clk_half`'s earliest registers moved behind delay
-buffers (sections 11 to 15). Run X3E
-times the scan ports as sign-off does, makes the input buffers ahead of
-the partitions' ingress controls BUFx6f, and routes only the nets that it
-changed, so that the others keep the wires that its sessions read: setup
-+1.0 ps and hold +3.6 ps at worst, no pin over the slew limit (section
-16). Run X3F, a sixth round, missed setup by 8.1 ps on nets that it had
-changed (section 17).
+buffers (sections 11 to 15). Run X3E times the scan ports as sign-off
+does, makes the input buffers ahead of the partitions' ingress controls
+BUFx6f, and routes only the nets that it changed: setup +1.0 ps and hold
++3.6 ps at worst (section 16), but flat timing still missed by 18.4 ps.
+Run X3F, a sixth round, missed setup by 8.1 ps on nets that it had
+changed (section 17). Partition run K gave the ingress inputs the budget
+that flat timing showed the tile leaves them (`runs/port_signoff.rst`,
+section 9), and run X3G, a seventh round on run X3E, took the hold buffer
+off `hdr1_ready`'s shared path and repaired hold on its branches without
+any setup repair: setup +11.4 ps, hold +0.5 ps, flat timing met
+(section 18).
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels, the self-checking testbench with
 90% coverage at both levels, the top's mutant bar, the constraints of both
-levels and modes, the partition signed off with its GDS (and rebuilt
-identically), the top placed within 5% of the period, the top's global
-routing without overflow, the top routed to GDS (runs W, X2E and X3A to
-X3E) with DRC and LVS passing at sign-off, the top's setup and hold at SS,
-TT and FF in both modes, its slew limit, its clock slew limit and its port
-registers within 50 ps of their clock's mean (run X3E), the tile's flat
-clock tree at SS and FF: insertion delay, skew of every clock and every
-related-clock difference within their limits (run X3E), the scan shift of
-all 40 chains of the tile on the routed netlists (runs X3E and J), flat
-timing at FF and in the shift mode (run X3E), the top's IR drop (0.69%)
-and the IR drop of both levels together (1.03%), the SLVT share, the RTL
-freeze, and CI (19 minutes in a fresh clone of commit `c1af8e9` with an
-empty HOME, beside the partition's flow).
+levels and modes, the partition signed off with its GDS (runs J and K),
+the top placed within 5% of the period, the top's global routing without
+overflow, the top routed to GDS (runs W, X2E, X3A to X3E and X3G) with DRC
+and LVS passing at sign-off, the top's setup and hold at SS, TT and FF in
+both modes, its slew limit, its clock slew limit and its port registers
+within 50 ps of their clock's mean (run X3G), the tile's flat clock tree
+at SS and FF: insertion delay, skew of every clock and every related-clock
+difference within their limits, the scan shift of all 40 chains of the
+tile on the routed netlists, flat timing in both modes at SS and FF (runs
+X3G and K), the top's IR drop (0.69%) and the IR drop of both levels
+together (1.03%), the SLVT share, the RTL freeze, and CI (19 minutes in a
+fresh clone of commit `c1af8e9` with an empty HOME, beside the partition's
+flow).
 
 Open, each with its figure in `signoff/pending` or above:
 
-* Ingress throughput is 999 against 1,000 beats per 1,000 cycles.
-* The top's sign-off (run X3E) gives `SIGNOFF OPEN`, not `SIGNOFF PASS`:
-  the size bar and the ingress goal stay open. Its setup margin is 1.0 ps
-  at SS and its hold margin 3.6 ps at FF, both on `hdr1_ready`'s paths.
-  Each ECO round moves the worst path on nets that it changed and routed
-  again, which its sessions can only estimate: the sixth round (run X3F)
-  missed setup by 8.1 ps on the core reset's paths.
-* Flat timing on run X3E misses setup in func at SS by 18.4 ps (TNS
-  -0.78 ns) on 82 endpoints: 61 in port 3's ingress unit from `ing3_sop`
-  (down to -18.4 ps), 19 from `hdr1_ready` (down to -15.6 ps) and two in
-  port 1's ingress unit (-0.2 ps); run X3D had -58.8 ps and TNS -9.43 ns.
-  The check counts the port budgets from the tile's mean clock arrival
-  (554.3 ps), the level from its own registers' (538 ps), which accounts
-  for `hdr1_ready`. The partition's view gives each input one setup
-  figure and hides the ingress miss, and the partition's own ingress
-  budget (450 ps from its own mean) is looser than what the tile leaves
-  it. A clock one buffer later at port 3 would leave setup near zero and
-  hold near +5 ps (estimated), so it was not tried; the fix belongs in
-  the partition (`runs/top_eco_stage.rst`, section 16).
-* Runs X3B to X3F were made with each round's own command line, not by
+* Ingress throughput is 999 against 1,000 beats per 1,000 cycles. The
+  bench's 11 stalled cycles fall in the 2,048-byte phase, where each
+  port's drain and the memory write port are about 97% busy; payload FIFO
+  depths of 17 to 32 gave 997 to 999, so a fix lies in the drain and the
+  merge (an architecture change), not in the FIFO's depth.
+* The top's sign-off (run X3G) gives `SIGNOFF OPEN`, not `SIGNOFF PASS`:
+  the size bar (81,827 cells against 54,000) and the ingress goal stay
+  open. Its hold margin is 0.5 ps at FF, on `hdr1_ready` into
+  `hdr1_data[8]`, where the hold session's view had read +10.0 ps before
+  routing; each ECO round's routing moves the worst path by more than its
+  sessions can estimate.
+* The partition's flow constraints (ingress inputs 560 ps, minimum
+  -10 ps) are tighter than its sign-off constraints (550 ps, minimum 0),
+  and its sign-off hold margin is +1.7 ps, on a scan path inside the
+  ingress unit.
+* Runs X3B to X3G were made with each round's own command line, not by
   `make`, since `make` would have run the earlier rounds again after their
-  scripts changed. A clean `make` runs all five rounds of the chain with
+  scripts changed. A clean `make` runs all six rounds of the chain with
   the current scripts, whose sessions now read the extracted wires after
   global routing, so its first two rounds would not repeat runs X3A and
   X3B; it has not been run end to end.
