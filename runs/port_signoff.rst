@@ -167,11 +167,12 @@ own cells were weak ones left by a 450 ps budget with 59 ps to spare:
 an ``AND2x2`` with a 91 ps edge into 13 fF, a ``NOR2x1`` of 66 ps and a
 ``BUFx2`` and a ``BUFx3`` of 50 to 56 ps each.
 
-Commit ``b301ac0`` gives the ingress inputs 550 ps in the partition's
+Commit ``027d9bb`` gives the ingress inputs 550 ps in the partition's
 sign-off constraints and ``signoff/tm_port.toml``, and 560 ps with a
 minimum of -10 ps in its flow constraints (Tubingen-TM constraints,
 section 4); ``ing_ready`` keeps 450 ps. Flow run K built the partition
-from synthesis with ``make tm_port-gds tm_port-views`` at 8 threads in
+from synthesis with ``make tm_port-gds tm_port-views``, in a separate
+checkout whose partition files are those of that commit, at 8 threads in
 22.8 minutes to the last view. Its final stage read setup +8.8 ps and
 hold +1.3 ps (run J: +9.8 and +2.9), and the router ended with 0
 violations and no antenna fault. The LEF came out byte for byte run J's,

@@ -23,10 +23,11 @@ measured so far, with the run that gave it. The figures come from:
 
 * bench, the top's mutants and coverage: commit `37e2d9c` (RTL `ffc6067`),
   coverage commit `38731f3`;
-* the partition's layout: flow run K (built from synthesis on commit
-  `b301ac0`, with the ingress inputs at 550 ps; partition RTL unchanged
-  since commit `2e61f96`), signed off on commit `b301ac0` and again with
-  `--record` on commit `67fc600` with the same figures; the earlier run J
+* the partition's layout: flow run K (built from synthesis with the
+  partition files of commit `027d9bb`, the ingress inputs at 550 ps;
+  partition RTL unchanged since commit `2e61f96`), signed off on those
+  files and again with `--record` on commit `67fc600` with the same
+  figures; the earlier run J
   (commit `7e8d16d`) is named where it differs;
 * the top's placement, tree and global routing: flow runs U4 (RTL
   `ffc6067`, flow of commit `0b79d13`), W and X (commits `9b48e95`,
