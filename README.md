@@ -132,9 +132,8 @@ at SS and FF: insertion delay, skew of every clock and every related-clock
 difference within their limits, the scan shift of all 40 chains of the
 tile on the routed netlists, flat timing in both modes at SS and FF (runs
 X3G and K), the top's IR drop (0.69%) and the IR drop of both levels
-together (1.03%), the SLVT share, the RTL freeze, and CI (19 minutes in a
-fresh clone of commit `c1af8e9` with an empty HOME, beside the partition's
-flow).
+together (1.03%), the SLVT share, the RTL freeze, and CI (18.5 minutes in
+a fresh clone of commit `f620077` with an empty HOME).
 
 Open, each with its figure in `signoff/pending` or above:
 
