@@ -67,6 +67,8 @@ X3E   top     ffc6067      ECO, routed  --         --         --           --   
 X3F   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 K     port    latest       routed       +8.8       0          +8.8         +1.3      0          0       3,908
 X3G   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
+K2    port    latest       routed       +8.8       0          +8.8         +1.3      0          0       3,908
+X4    top     ffc6067      routed       --         --         --           --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -134,7 +136,10 @@ on run X3E (section 17 there). Run K built the partition again from
 synthesis with its ingress inputs at 550 ps (``port_signoff.rst``,
 section 9); its row gives the final stage's figures and the sign-off
 cell area. Run X3G is the seventh round on run X3E, against run K's
-views (``top_eco_stage.rst``, section 18). From
+views (``top_eco_stage.rst``, section 18). Runs K2 and X4 are ``make
+signoff`` in a fresh clone of commit ``2a1e2ed``, stopped after the top's
+detailed routing: run K2 is run K byte for byte, and run X4 is run X3 byte
+for byte up to scan stitching (``clean_rebuild.rst``). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -1,0 +1,67 @@
+.. ---------------------------------------------------------------------------
+.. clean_rebuild.rst : make signoff from a clean checkout
+.. ---------------------------------------------------------------------------
+
+================================
+Rebuild from a clean checkout
+================================
+
+1. Run
+======
+
+``make signoff`` was started in a fresh clone of commit ``2a1e2ed`` with an
+empty build folder, at the thread counts that the Makefile pins. Its
+partition is run K2 and its top run X4. The run was stopped after the top's
+detailed routing, because the six ECO rounds that follow take about ten more
+hours, longer than the session had left.
+
+2. Partition
+============
+
+Run K2 is run K byte for byte: synthesis netlist (apart from the source
+paths in its attributes), every stage database from floorplan to the final
+one, the final netlist, the LEF and the Liberty views of all three corners.
+The GDS differs only in the creation dates of its library and structures,
+and the SPEF only in its date line.
+
+3. Top
+======
+
+The top's synthesis netlist (apart from source paths) and its databases from
+floorplan to scan stitching are run X3's byte for byte. Global placement is
+the first stage that reads the partition's timing views, and from there run
+X4 differs, as expected, because run X3 was built against run J's views and
+run X4 against run K's, whose ingress inputs carry 550 ps instead of 450 ps
+(``port_signoff.rst``, section 9).
+
+The following table compares the stage figures. Setup is read with
+placement estimates at global routing, after the stage's repair sessions.
+
+=============================== ============== ==============
+Figure                          Run X3         Run X4
+=============================== ============== ==============
+functional setup, SS (ps)       -8.3           -26.4
+all paths, SS (ps)              -544.1         -490.0
+hold, SS (ps)                   +5.4           +5.0
+functional setup, FF (ps)       +164.3         +119.4
+hold, FF (ps)                   -0.9           -1.0
+global routing overflow         0              0
+violations after routing pass   32,194         29,188
+1, 2, 3                         4,036          3,236
+                                2,056          1,568
+violations at the end           0, pass 8      0, pass 8
+detailed routing (min)          38.6           43.4
+router peak memory (GB)         34.0           33.4
+=============================== ============== ==============
+
+Run X4's routing shared the machine with another run's global routing, so
+its time is not comparable. The antenna check after routing found no
+violation.
+
+4. Not run
+==========
+
+The ECO rounds, the final stage, sign-off and the project checks were not
+run on run X4. Whether the six ECO rounds, whose settings were found on run
+X3's layout, close a layout built against run K's views is therefore not
+known.
