@@ -29,10 +29,20 @@ and the SPEF only in its date line.
 
 The top's synthesis netlist (apart from source paths) and its databases from
 floorplan to scan stitching are run X3's byte for byte. Global placement is
-the first stage that reads the partition's timing views, and from there run
-X4 differs, as expected, because run X3 was built against run J's views and
-run X4 against run K's, whose ingress inputs carry 550 ps instead of 450 ps
-(``port_signoff.rst``, section 9).
+the first stage that times the design, and from there run X4 differs, as
+expected, for two reasons. Run X3 was built against run J's views and run X4
+against run K's, whose ingress inputs carry 550 ps instead of 450 ps
+(``port_signoff.rst``, section 9). The flow constraints have also given the
+scan ports their functional budgets of 500 ps since run X3E
+(``top_eco_stage.rst``, section 16).
+
+To tell these causes from a flow that does not repeat itself, global
+placement was run once more by its own command line, on run X4's scan
+database with run J's views and the flow constraints of commit ``469181d``
+from which run X3 was built, at 8 threads. Its database is run X3's
+``3_1_gpl.odb`` byte for byte. On this machine the top's flow therefore
+repeats itself through global placement, and run X4 differs from run X3
+through its inputs.
 
 The following table compares the stage figures. Setup is read with
 placement estimates at global routing, after the stage's repair sessions.
