@@ -69,6 +69,8 @@ K     port    latest       routed       +8.8       0          +8.8         +1.3 
 X3G   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 K2    port    latest       routed       +8.8       0          +8.8         +1.3      0          0       3,908
 X4    top     ffc6067      routed       --         --         --           --        0          0       --
+M1    top     bc6a7a5      global,      -628.2     -1,960.0   -11.3        --        0          --      --
+                           stopped
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -139,7 +141,9 @@ cell area. Run X3G is the seventh round on run X3E, against run K's
 views (``top_eco_stage.rst``, section 18). Runs K2 and X4 are ``make
 signoff`` in a fresh clone of commit ``2a1e2ed``, stopped after the top's
 detailed routing: run K2 is run K byte for byte, and run X4 is run X3 byte
-for byte up to scan stitching (``clean_rebuild.rst``). From
+for byte up to scan stitching (``clean_rebuild.rst``). Run M1 is the
+top with a waiting line per port in the write merge, a change outside the
+frozen RTL (``merge_waiting_lines.rst``). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

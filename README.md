@@ -138,10 +138,14 @@ a fresh clone of commit `f620077` with an empty HOME).
 Open, each with its figure in `signoff/pending` or above:
 
 * Ingress throughput is 999 against 1,000 beats per 1,000 cycles. The
-  bench's 11 stalled cycles fall in the 2,048-byte phase, where each
-  port's drain and the memory write port are about 97% busy; payload FIFO
-  depths of 17 to 32 gave 997 to 999, so a fix lies in the drain and the
-  merge (an architecture change), not in the FIFO's depth.
+  bench's 11 stalled cycles fall in the 2,048-byte phase: a port of the
+  write merge that waits for the grant of its beat 3 loses a lane beat per
+  edge, and the lane, about 97% busy, cannot make it up. A waiting line per
+  port in the merge (commit `bc6a7a5`, kept off the main line) gave 1,000
+  with no stalled cycle and passed every bench item, coverage and the
+  mutants, at 4,768 more flip-flops and 46 scan chains instead of 40. Its
+  trial layout (run M1) is not closed, so the frozen RTL keeps the merge of
+  the freeze (`runs/merge_waiting_lines.rst`).
 * The top's sign-off (run X3G) gives `SIGNOFF OPEN`, not `SIGNOFF PASS`:
   the size bar (81,827 cells against 54,000) and the ingress goal stay
   open. Its hold margin is 0.5 ps at FF, on `hdr1_ready` into
@@ -154,14 +158,19 @@ Open, each with its figure in `signoff/pending` or above:
   ingress unit.
 * Runs X3B to X3G were made with each round's own command line, not by
   `make`, since `make` would have run the earlier rounds again after their
-  scripts changed. A clean `make` runs all six rounds of the chain with
-  the current scripts, whose sessions now read the extracted wires after
-  global routing, so its first two rounds would not repeat runs X3A and
-  X3B; it has not been run end to end.
-* The flow does not rebuild the top byte for byte on every machine: built
-  again from synthesis with unchanged inputs, it came out as run X3, not
-  as run X2 (a different hold repair after global routing and different
-  routing passes); the cause was not found.
+  scripts changed. `make signoff` in a fresh clone of commit `2a1e2ed`
+  (runs K2 and X4, `runs/clean_rebuild.rst`) rebuilt the partition as run
+  K byte for byte and the top as run X3 byte for byte up to scan
+  stitching, and routed the top with 0 violations; it was stopped before
+  the six ECO rounds, so the chain has still not been run end to end and
+  whether it closes a top built against run K's views is not known (at
+  global routing run X4 read -26.4 ps functional setup against run X3's
+  -8.3 ps).
+* Built again from synthesis with unchanged inputs after the build folder
+  was lost, the top came out as run X3, not as run X2 (a different hold repair after
+  global routing and different routing passes); the cause was not found.
+  Global placement run again with run X3's inputs came out as run X3's
+  byte for byte (`runs/clean_rebuild.rst`, section 3).
 * The flow's own stages after the tree still time the core clock without
   its latency from the port, which the ECO stage adds
   (`flow/scripts/core_latency.tcl`).
