@@ -44,6 +44,23 @@ from which run X3 was built, at 8 threads. Its database is run X3's
 repeats itself through global placement, and run X4 differs from run X3
 through its inputs.
 
+Detailed placement, run on from there with the same inputs, gave run X3's
+``3_2_place.odb`` byte for byte. The clock tree stage did not: its own log
+matches run X3's line for line, and the first difference lies in the
+mirroring step (``optimize_mirroring``) at the end of its FF hold session,
+whose hold repair printed the same lines::
+
+  run X3   [INFO DPL-0022] HPWL after           1517759.1 u
+  again    [INFO DPL-0022] HPWL after           1517758.8 u
+
+The SS session that follows mirrored 47,831 instances in run X3 and 47,827
+here. This is the first stage that does not repeat itself with unchanged
+inputs, and it is consistent with the earlier rebuild, which first differed
+in a hold session (``top_eco_stage.rst``, section 11). The machine was
+loaded by two other runs at the time, and whether the mirroring step
+depends on thread timing was not checked. The check was stopped after the
+clock tree stage.
+
 The following table compares the stage figures. Setup is read with
 placement estimates at global routing, after the stage's repair sessions.
 

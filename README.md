@@ -169,8 +169,10 @@ Open, each with its figure in `signoff/pending` or above:
 * Built again from synthesis with unchanged inputs after the build folder
   was lost, the top came out as run X3, not as run X2 (a different hold repair after
   global routing and different routing passes); the cause was not found.
-  Global placement run again with run X3's inputs came out as run X3's
-  byte for byte (`runs/clean_rebuild.rst`, section 3).
+  Run again with run X3's inputs, global and detailed placement came out
+  as run X3's byte for byte, and the clock tree stage did not: the first
+  difference is the mirroring step of detailed placement at the end of its
+  FF hold session (`runs/clean_rebuild.rst`, section 3).
 * The flow's own stages after the tree still time the core clock without
   its latency from the port, which the ECO stage adds
   (`flow/scripts/core_latency.tcl`).
