@@ -118,7 +118,15 @@ stage reports at SS unless marked::
 The figures at global routing are the main session's, before its hold
 sessions. The FF hold session at global routing started on 8,885 endpoints
 (run X3: 3,848), the worst at -95.1 ps on the scan input of a beat
-register, and ran for over an hour on one thread; GRT_PLACEHOLDER
+register, and ran for 85 minutes on one thread. It inserted 11,067 hold
+buffers (run X3: 4,376) and left hold at -9.4 ps (run X3: -0.9 ps); the SS
+session took hold from -3.7 to +6.3 ps (run X3: -18.4 to +5.4 ps), with
+functional setup unchanged at -11.3 ps.
+
+Detailed routing (``make tm_top-drt``, 14 threads) then routed run M1 with
+31,082 violations after the first pass and 0 after the seventh, in 47.1
+minutes with a peak of 35.4 GB, and the antenna check found no violation.
+The ECO rounds, the final stage and sign-off were not run on it.
 
 Most of the hold misses lie on scan paths from the top's ``clk_core``
 registers into the merge's beat registers, which the location-ordered

@@ -69,8 +69,7 @@ K     port    latest       routed       +8.8       0          +8.8         +1.3 
 X3G   top     ffc6067      ECO, routed  --         --         --           --        0          0       --
 K2    port    latest       routed       +8.8       0          +8.8         +1.3      0          0       3,908
 X4    top     ffc6067      routed       --         --         --           --        0          0       --
-M1    top     bc6a7a5      global,      -628.2     -1,960.0   -11.3        --        0          --      --
-                           stopped
+M1    top     bc6a7a5      routed       -658.3     -2,111.4   -11.3        +6.3      0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -143,7 +142,8 @@ signoff`` in a fresh clone of commit ``2a1e2ed``, stopped after the top's
 detailed routing: run K2 is run K byte for byte, and run X4 is run X3 byte
 for byte up to scan stitching (``clean_rebuild.rst``). Run M1 is the
 top with a waiting line per port in the write merge, a change outside the
-frozen RTL (``merge_waiting_lines.rst``). From
+frozen RTL (``merge_waiting_lines.rst``); its row gives the figures of its
+global routing stage at SS, and it was routed without violations. From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

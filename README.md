@@ -144,8 +144,9 @@ Open, each with its figure in `signoff/pending` or above:
   port in the merge (commit `bc6a7a5`, kept off the main line) gave 1,000
   with no stalled cycle and passed every bench item, coverage and the
   mutants, at 4,768 more flip-flops and 46 scan chains instead of 40. Its
-  trial layout (run M1) is not closed, so the frozen RTL keeps the merge of
-  the freeze (`runs/merge_waiting_lines.rst`).
+  trial layout (run M1) was routed without violations but has had no ECO
+  round or sign-off, so the frozen RTL keeps the merge of the freeze
+  (`runs/merge_waiting_lines.rst`).
 * The top's sign-off (run X3G) gives `SIGNOFF OPEN`, not `SIGNOFF PASS`:
   the size bar (81,827 cells against 54,000) and the ingress goal stay
   open. Its hold margin is 0.5 ps at FF, on `hdr1_ready` into
