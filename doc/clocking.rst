@@ -123,10 +123,10 @@ gates an output of another clock. The following table lists them.
 Instance                    Clock            Drives
 =========================== ================ ==============================================
 ``g_port_reset[p].u_reset`` clk_core_tree    ``rst_n`` of partition ``p``
-``g_hdr_slice[p]``        clk_core_tree    gate of ``hdr<p>_valid``
+``g_hdr_slice[p]``          clk_core_tree    gate of ``hdr<p>_valid``
 ``u_merge`` copy            clk_half         gate of ``mw_valid``
 ``u_release`` copy          clk_half         gate of ``rel_ready``
-``u_schedif<p>`` copy       clk_qtr          gates of ``sch_enq<p>_valid`` and ``sch_deq<p>_ready``
+``u_schedif<p>`` copy       clk_qtr          gates of ``sch_enq<p>_valid``, ``sch_deq<p>_ready``
 =========================== ================ ==============================================
 
 ``init_active`` is set by the core reset and stays high for ``INIT_CYCLES``
@@ -160,16 +160,11 @@ The address, write data and read data buses cross without synchronisers.
 Each is stable before the request or acknowledge that announces it enters its
 synchroniser, and stays stable until the handshake has completed. These paths
 are therefore bounded by the maximum delay of the crossing constraints and
-have no hold check. The timing of one access
-is given in the following table.
+have no hold check.
 
-=========================================== ==========================
-Step                                        Time
-=========================================== ==========================
-``reg_req`` high to ``reg_ack`` high        4 ``clk_reg`` cycles
-``reg_req`` low to ``reg_ack`` low          1 ``clk_reg`` cycle
-start of one access to start of the next    6 ``clk_reg`` cycles
-=========================================== ==========================
+``reg_ack`` rises at the third ``clk_reg`` edge after the edge that first
+samples ``reg_req`` high, and no earlier than six cycles after the previous
+``reg_ack`` rose. It falls at the first edge that samples ``reg_req`` low.
 
 ``reg_ack`` comes from a register and is gated by ``reg_rst_n``, so it is low
 from the moment the register reset is asserted. ``reg_rdata`` comes from a
@@ -179,9 +174,11 @@ register on ``clk_reg``.
 ---------------------
 
 The core acknowledge is reset by ``core_rst_n``, and the core side performs an
-access only while ``init_done`` is high. A request that is pending during a
-core reset or the initialisation is therefore carried out after the
-initialisation, on registers that have just been reset.
+access only while ``init_done`` is high. A register request that the core
+side has not performed when the core reset is asserted is therefore carried
+out after the initialisation, on registers that have just been reset. One
+that it has just performed may be acknowledged without being repeated, so
+the reset can clear a value just written.
 
 A register reset clears the request level and ``reg_ack`` but not the
 captured address and data. If the core side has already seen the request, it

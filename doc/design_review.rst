@@ -56,7 +56,7 @@ which nothing was run.
        about 28 cycles whatever the FIFO depth short of about 38 entries.
        The memory write port has no more bandwidth to give, so this stall
        is accepted and specified.
-     - reference model bursts, bench run ``burst``
+     - reference model bursts, bench run ``closes``
    * - R4
      - A closed chunk that still waited to drain held no header back, so a
        header could leave about 3 cycles before its payload. A flush after a
@@ -65,15 +65,15 @@ which nothing was run.
      - The top keeps the accepted position of every queue and releases a
        held header only when it has passed the packet's last byte. An empty
        flush is answered at once, and drain and merge keep per-queue order.
-     - bench run ``flush``, segment model
+     - bench runs ``closes`` and ``backpressure``, segment model
    * - R5
      - The 254-packet rule counted only packets that start in the segment.
        A crossing packet and 254 more give a count of 256, which wraps to
        zero and frees a live segment.
      - serious
      - A crossing packet counts as the first packet of its new segment.
-     - bench run ``collide`` (crossing packet and 254 packets of 65 bytes),
-       segment model
+     - bench runs ``closes`` (crossing packet and 254 packets of 65 bytes)
+       and ``refcount``, segment model
    * - R6
      - A dequeue of an empty queue and a stale release after a core reset had
        no outcome. A stale header would leave, its descriptor would be freed
@@ -82,7 +82,7 @@ which nothing was run.
      - Both are dropped and counted, ``sch_deq<p>_ready`` is held low through
        reset and initialisation, and the integration notes require the
        scheduler and read engine to be reset with ``rst_core_n``.
-     - bench run ``reset``
+     - bench runs ``refcount``, ``exhaust`` and ``core_reset``
    * - R7
      - Four scan chains of at most 1,000 flip-flops cannot hold the top's
        8,000 ``clk_core`` flip-flops.
@@ -108,7 +108,7 @@ which nothing was run.
        the master holds ``reg_req`` until ``reg_ack``.
      - minor
      - A pending request is carried out after the initialisation.
-     - bench run ``reset``
+     - bench run ``core_reset``
    * - R11
      - No release rule for a packet without payload.
      - minor
@@ -119,7 +119,7 @@ which nothing was run.
      - minor
      - Ingress discards beats up to the next start of packet, and output
        valids are low from the reset on.
-     - bench run ``reset``
+     - bench run ``core_reset``
    * - R13
      - The platform bars ``SDF*`` and ``ICG*`` cells.
      - minor
@@ -147,7 +147,7 @@ which nothing was run.
      - The release interface is on ``clk_half`` without a phase output.
      - minor
      - ``rel_phase`` toggles on ``clk_half``.
-     - bench run ``clocks``
+     - phase checks of every bench run, bench run ``core_reset``
    * - R18
      - A registered ``ready`` or ``ack`` with a synchronous reset stays high
        into the first edge after a reset that is asserted between edges.
@@ -156,7 +156,8 @@ which nothing was run.
        asynchronously asserted reset of the logic behind it. On ``clk_half``
        and ``clk_qtr`` outputs the gate is a copy of that reset in the
        output's own clock, so no ``clk_core`` register reaches the output.
-     - bench run ``reset``, sign-off timing of the divided-clock outputs
+     - bench runs ``registers`` and ``core_reset``, sign-off timing of the
+       divided-clock outputs
    * - S1
      - The header hold compared a packet's end with the accepted position as
        segment and offset. Segments come from the pool in any order, so a
@@ -167,7 +168,7 @@ which nothing was run.
      - Each queue numbers its segments with a 9-bit wrapping sequence number,
        carried in the descriptor's spare bits and on the chunk lane, and
        positions are compared modulo the wrap.
-     - segment model, bench runs ``workload`` and ``flush``
+     - segment model, bench runs ``workload`` and ``closes``
    * - S2
      - The phase outputs were timed only as divided-clock data. Sampled on
        ``clk_core`` a toggle is seen one cycle later at FF than at SS, so a
@@ -176,4 +177,5 @@ which nothing was run.
      - The phase outputs are also timed against ``clk_core`` with 450 ps
        outside the tile, and the specification states which edge a toggle
        marks.
-     - sign-off timing of both clock references, bench run ``clocks``
+     - sign-off timing of both clock references, phase checks of every bench
+       run

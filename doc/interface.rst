@@ -65,9 +65,14 @@ toggle exactly one ``clk_core`` edge after it was launched, at every corner.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous. Each is
 synchronised inside the tile: assertion acts at once, release after two edges
-of the domain's clock. ``rst_core_n`` resets the four port partitions and all
-logic on ``clk_core``, ``clk_half`` and ``clk_qtr``. ``rst_reg_n`` resets only
-the register port and its handshake.
+of the domain's clock. A pulse of any width that the reset pins accept acts
+as a long reset, because the synchroniser holds the domain in reset until two
+edges after the release. ``rst_core_n`` resets the four port partitions and
+all logic on ``clk_core``, ``clk_half`` and ``clk_qtr``. ``rst_reg_n`` resets
+only the register port and its handshake.
+
+``clk_reg`` may stop at any time. Traffic is not affected, and a pending
+access completes when the clock runs again.
 
 3. Ports
 ========
@@ -265,19 +270,19 @@ registers and to unused addresses are ignored and acknowledged, and unused
 addresses read as zero. All registers but the handshake itself lie in the core
 domain and are reset by ``rst_core_n``.
 
-======= ================= ===== ======= ============================================
-Address Name              Type  Reset   Content
-======= ================= ===== ======= ============================================
+======= ================= ===== ========== =================================================================================
+Address Name              Type  Reset      Content
+======= ================= ===== ========== =================================================================================
 0x000   ID                RO    0x544D0100 design identifier
-0x004   STATUS            RO    0       bit 0: initialisation after core reset done
-0x008   FLUSH_DELAY       RW    256     bits 11:0, flush delay in cycles (see below)
-0x00C   FREE_SEGMENTS     RO    4096    bits 12:0, segments free in the pool
-0x010   STALE_RELEASES    RO    0       bits 15:0, releases of a segment whose count was zero
-0x014   SCRATCH           RW    0       bits 31:0, no function
-0x020   EMPTY_DEQUEUES0   RO    0       bits 15:0, dropped dequeues of port 0; ports 1 to 3 follow at 0x024, 0x028, 0x02C
-0x030   PACKET_ERRORS0    RO    0       bits 15:0, packets marked with an error on port 0; 0x034 to 0x03C follow
-0x040   ENQUEUES0         RO    0       bits 31:0, enqueue reports of port 0; 0x044 to 0x04C follow
-======= ================= ===== ======= ============================================
+0x004   STATUS            RO    0          bit 0: initialisation after core reset done
+0x008   FLUSH_DELAY       RW    256        bits 11:0, flush delay in cycles (see below)
+0x00C   FREE_SEGMENTS     RO    4096       bits 12:0, segments free in the pool
+0x010   STALE_RELEASES    RO    0          bits 15:0, releases of a segment whose count was zero
+0x014   SCRATCH           RW    0          bits 31:0, no function
+0x020   EMPTY_DEQUEUES0   RO    0          bits 15:0, dropped dequeues of port 0; ports 1 to 3 follow at 0x024, 0x028, 0x02C
+0x030   PACKET_ERRORS0    RO    0          bits 15:0, packets marked with an error on port 0; 0x034 to 0x03C follow
+0x040   ENQUEUES0         RO    0          bits 31:0, enqueue reports of port 0; 0x044 to 0x04C follow
+======= ================= ===== ========== =================================================================================
 
 Counters wrap. A queue whose oldest held header waits for its payload is
 flushed between three quarters of ``FLUSH_DELAY`` and ``FLUSH_DELAY`` cycles
@@ -288,8 +293,9 @@ in the top (slots waiting in the partition's supply FIFO do not count). A
 header held back only by output back-pressure causes no flush. The flush
 write itself waits
 until the port's payload path is idle, so under sustained ingress a held
-header can wait thousands of cycles. A new ``FLUSH_DELAY`` applies to
-headers held after the write has been acknowledged. ``FREE_SEGMENTS`` counts the bitmap's free segments,
+header can wait thousands of cycles. A new ``FLUSH_DELAY`` takes effect when
+the write is performed. A header already held keeps the quarters of its wait
+that have passed and counts the rest in quarters of the new value. ``FREE_SEGMENTS`` counts the bitmap's free segments,
 so segments in the partitions' supply FIFOs and in queues count as used.
 
 5. Meetings on one resource
@@ -335,7 +341,10 @@ A core reset (``rst_core_n`` low) while traffic runs:
   that the allocator has handed out since the reset has a count of one, and a
   stale release of it would free a segment in use. A dequeue that still
   arrives finds an empty queue and is dropped and counted.
-* A register request that is pending is carried out after the initialisation.
+* A register request that the core side has not performed when the core
+  reset is asserted is carried out after the initialisation. One that it has
+  just performed may be acknowledged without being repeated, so the reset can
+  clear a value just written.
 
 A register reset (``rst_reg_n`` low) alone:
 

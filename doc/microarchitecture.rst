@@ -106,18 +106,18 @@ included. The top always takes them.
 last payload beat has been accepted at ingress. At most one descriptor is sent
 every four cycles. The top always takes it.
 
-=============== ====== ====================================================
-Field           Bits   Meaning
-=============== ====== ====================================================
-segment         12     segment of the first payload byte
-next_segment    12     segment of the rest of the payload, if crossing
-offset          11     first payload byte within ``segment``
-length_minus_one 11    packet length minus one
-link            7      zero from the partition, set by the top
-error           1      cut, runt, or marked at ingress
-crossing        1      payload continues in ``next_segment``
-sequence_number 9      number of ``segment`` within its queue, modulo 512
-=============== ====== ====================================================
+================ ====== ====================================================
+Field            Bits   Meaning
+================ ====== ====================================================
+segment          12     segment of the first payload byte
+next_segment     12     segment of the rest of the payload, if crossing
+offset           11     first payload byte within ``segment``
+length_minus_one 11     packet length minus one
+link             7      zero from the partition, set by the top
+error            1      cut, runt, or marked at ingress
+crossing         1      payload continues in ``next_segment``
+sequence_number  9      number of ``segment`` within its queue, modulo 512
+================ ====== ====================================================
 
 ``dl_release_valid`` with ``dl_release_segment`` is the owner release of a
 segment that its queue has left. It is sent with or after the descriptor of

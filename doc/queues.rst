@@ -481,8 +481,8 @@ margin of 2 cycles.
 ---------------------
 
 Without contention the first header beat is on ``hdr<p>_data`` 15 cycles
-after the ``clk_qtr`` edge that takes the dequeue, when the payload has
-already been accepted.
+(14 for queue 0) after the ``clk_qtr`` edge that takes the dequeue, when the
+payload has already been accepted.
 
 =========================================== ====== ==========
 Stage                                       Cycles Unit

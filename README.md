@@ -82,7 +82,7 @@ them is an estimate.
 | Partition utilisation | 54% | 54.2% | flow run I |
 | SLVT share | at most 25% | 0.1% partition, 0.2% top (placed) | partition sign-off run J, flow run U4 |
 | Partition cells | 21,000 planned (42,000 in the limits) | 27,818 placed, 25,671 logic at synthesis | first synthesis record |
-| Top's own cells | 18,000 planned, synthesis at most 54,000 | about 64,000 logic cells at synthesis (over) | first synthesis record |
+| Top's own cells | 18,000 planned, synthesis at most 54,000 | 90,944 synthesised cells (over) | sign-off size check (`synth_cells`) of run X3G, commit `aadf008` |
 
 ## Status
 
@@ -148,7 +148,7 @@ Open, each with its figure in `signoff/pending` or above:
   round or sign-off, so the frozen RTL keeps the merge of the freeze
   (`runs/merge_waiting_lines.rst`).
 * The top's sign-off (run X3G) gives `SIGNOFF OPEN`, not `SIGNOFF PASS`:
-  the size bar (81,827 cells against 54,000) and the ingress goal stay
+  the size bar (90,944 synthesised cells against 54,000) and the ingress goal stay
   open. Its hold margin is 0.5 ps at FF, on `hdr1_ready` into
   `hdr1_data[8]`, where the hold session's view had read +10.0 ps before
   routing; each ECO round's routing moves the worst path by more than its
@@ -183,8 +183,8 @@ Open, each with its figure in `signoff/pending` or above:
   up to 58 buffers, and the flow constraints time `scan_en` at 1 GHz, so
   the flow's setup figures over all paths are `scan_en`'s (sign-off holds
   it constant in both modes).
-* The top's own logic is over the size bar: 81,827 cells at sign-off
-  (buffers and ties aside) against 54,000.
+* The top's own logic is over the size bar: the sign-off size check of
+  run X3G (commit `aadf008`) reads 90,944 synthesised cells against 54,000.
 
 ## RTL freeze
 
