@@ -32,7 +32,7 @@ tm_top_VIEWS   = $(BUILD)/tm_port/views/tm_port.lef $(foreach corner,$(ABSTRACT_
 tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
-tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-39
+tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-45
 # The top's final stage reads the database of the seventh ECO round
 # (tm_top-eco7, below), which repairs the fifth round's result once more;
 # the sixth round (tm_top-eco6) is not part of the chain.

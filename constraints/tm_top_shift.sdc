@@ -56,7 +56,7 @@ set register [at_mean_arrival clk_reg]
 # shift on clk_core.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 40} {incr chain} {
+for {set chain 0} {$chain < 46} {incr chain} {
   if {$chain == 20} continue
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]

@@ -228,20 +228,22 @@ section 3.4). Every path from a lane into the merge is therefore a path from
 -----------------
 
 Beats 0 to 2 of each port are written into that port's beat registers, 256
-data bits and 32 strobe bits each. Beat 3 is never stored in the port. It goes
-straight from the lane through the line multiplexer into the output stage at
-the edge that takes it, together with ``cl_address``, ``cl_queue`` and
-``cl_position``, which are constant over the four beats. Beat ``k`` fills
-bytes ``32k`` to ``32k + 31`` of the line.
+data bits and 32 strobe bits each. At the edge that takes beat 3, the three
+stored beats and beat 3 are written into the port's waiting line, together
+with ``cl_address``, ``cl_queue`` and ``cl_position``, which are constant
+over the four beats. Beat ``k`` fills bytes ``32k`` to ``32k + 31`` of the
+line. The beat registers are then free for the next chunk of the port.
 
 A port is pending once its beat 2 has been taken and until its beat 3 is.
-While a port is not pending, its beat registers hold no unfinished line, so
-``cl_ready`` is high for it. A pending port gets ``cl_ready`` only when it is
-granted. At every edge the merge grants one pending port for the next edge,
-in round-robin order starting after the port whose line was taken last, and
-only if the spare line will be free after the present edge. With four ports
-streaming, their beat 3 edges spread out after the first collisions, and the
-merge takes one line per ``clk_half`` cycle.
+While a port is not pending, ``cl_ready`` is high for it. A pending port
+gets ``cl_ready`` when its waiting line is empty after the present edge or
+is granted for the next one. At every edge the merge grants one full
+waiting line for the next edge, in round-robin order starting after the
+port whose line was taken last, and only if the spare line will be free
+after the present edge. While ``mw_ready`` stays high, a waiting line is
+granted within four edges and a port fills at most one waiting line in four
+edges, so no lane waits for the merge. A line reaches the output register
+one ``clk_half`` cycle after its beat 3 was taken.
 
 5.3 Output stage
 ----------------
@@ -252,9 +254,9 @@ the edge at which it acts, while a grant is made one edge ahead. The spare
 line takes a line that arrives while the output line is held by ``mw_ready``
 low, so grants can continue at every edge without a look at ``mw_ready``. A
 line moves from the spare to the output register when the output is free, and
-no port is granted while the spare is full. Lines leave in the order in which
-they were taken, and every port's lines are in its lane order, so the order of
-every queue is kept.
+no waiting line is granted while the spare is full. Lines leave in the order
+in which they were taken, and every port's lines are in its lane order, so the
+order of every queue is kept.
 
 ``mw_valid`` is the output valid register gated by ``core_rst_n``, and it is
 low from the moment the core reset is asserted.
@@ -262,26 +264,27 @@ low from the moment the core reset is asserted.
 5.4 Clock gates
 ---------------
 
-The beat registers and both line registers have no load enable. Each group is
-clocked through its own ``tm_clock_gate`` on ``clk_half`` instead, because an
-enable would cost a multiplexer on every one of about 5,850 flip-flops. The
-test enable of every gate is ``test_mode``, so the registers shift in scan
-mode like all others. The gates are listed below.
+The beat registers, the waiting lines and both output stage lines have no load
+enable. Each group is clocked through its own ``tm_clock_gate`` on
+``clk_half`` instead, because an enable would cost a multiplexer on every one
+of about 10,600 flip-flops. The test enable of every gate is ``test_mode``, so
+the registers shift in scan mode like all others. The gates are listed below.
 
 =========================== ======= ======================================== ===========
 Instance                    Count   Enable                                   Flip-flops
 =========================== ======= ======================================== ===========
 g_port[p].g_beat[k].u_gate  12      beat ``k`` of port ``p`` taken           288 each
+g_port[p].u_gate_waiting    4       beat 3 of port ``p`` taken               1,192 each
 u_gate_output               1       output free and a line on its way        1,194
 u_gate_spare                1       output held and a line on its way        1,194
 =========================== ======= ======================================== ===========
 
-The line gates open on a registered grant, whether or not the granted port
-shows its beat 3, and only the valid flags depend on ``cl_valid``. The lane
-valid therefore reaches only the twelve beat gates. The merge adds these 14
-gated branches to ``clk_half``. The beat gates stand by the north edge of
-their partition and the line gates by the ``mw_`` pins, and the clock tree
-must balance their sinks with the ungated ``clk_half`` registers.
+The output and spare gates open on a registered grant, which is only given
+to a full waiting line. The lane valid therefore reaches only the twelve beat
+gates and the four waiting gates. The merge adds these 18 gated branches to
+``clk_half``. The beat and waiting gates stand by the north edge of their
+partition and the output and spare gates by the ``mw_`` pins, and the clock
+tree must balance their sinks with the ungated ``clk_half`` registers.
 
 5.5 Accepted chunks
 -------------------
@@ -301,33 +304,39 @@ accepted_position[p]        20    its ``cl_position``, the highest strobed byte
 5.6 Size
 --------
 
-The merge holds about 5,960 flip-flops, derived in the following table.
+The merge holds about 10,730 flip-flops, derived in the following table.
 
 =============================== ========================= ==============
 Register                        Bits                      Flip-flops
 =============================== ========================= ==============
 beat registers                  4 ports x 3 x (256 + 32)  3,456
+waiting lines                   4 ports x 1,192           4,768
 output line                     1,024 + 128 + 16 + 26 + 1 1,195
 spare line                      1,194 + 1                 1,195
 accepted reports                4 x (1 + 4 + 20)          100
-grant, pending, ready, pointer  4 + 4 + 4 + 2             14
+grant, pending, waiting, ready  4 + 4 + 4 + 4             16
+round-robin pointer             2                         2
 =============================== ========================= ==============
 
 The 26 bits beside address, strobes and data are the port, the queue and the
-position of the line. The spare line is the cost of sustaining one line per
-cycle with a same-edge ``mw_ready``.
+position of the line. The two port bits of a waiting line are constant, so
+synthesis keeps 1,192 flip-flops of each. The spare line is the cost of
+sustaining one line per cycle with a same-edge ``mw_ready``, and the waiting
+lines are the cost of taking every port's beat 3 at the edge at which it is
+offered.
 
 5.7 Timing
 ----------
 
-The beat 3 path runs from a partition output through the line multiplexer to
-the output and spare registers, which stand by the ``mw_`` pins on the north
-edge. It crosses most of the top's height in one ``clk_core`` period and is
-the critical path of the merge. The select of that multiplexer is the
-registered grant. The enables of the beat gates come from the lane in the
-same ``clk_core`` period and must meet the gate setup before the ``clk_half``
-edge. ``mw_ready`` arrives with the memory write port budget and drives the
-enables of the two line gates and the grant for the next edge.
+Every lane path ends at the beat registers and the waiting line of its port
+within one ``clk_core`` period. The line multiplexer runs from the waiting
+lines to the output and spare registers, which stand by the ``mw_`` pins on
+the north edge, and crosses most of the top's height in one ``clk_half``
+period. The select of that multiplexer is the registered grant. The enables of
+the beat and waiting gates come from the lane in the same ``clk_core`` period
+and must meet the gate setup before the ``clk_half`` edge. ``mw_ready``
+arrives with the memory write port budget and drives the enables of the two
+line gates and the grant for the next edge.
 
 6. Top integration
 ==================
@@ -345,7 +354,7 @@ push, so pushes into one partition must be at least three cycles apart.
 segment at most every three.
 
 The partitions own scan chains 0 to 19, partition ``p`` chains ``5p`` to
-``5p + 4``. Chains 20 to 39 are stitched into the top by the flow, so their
+``5p + 4``. Chains 20 to 45 are stitched into the top by the flow, so their
 ``scan_in`` bits are unread in the RTL and their ``scan_out`` bits are tied
 low.
 

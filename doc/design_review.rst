@@ -88,8 +88,8 @@ which nothing was run.
        8,000 ``clk_core`` flip-flops.
      - serious
      - Chain counts follow the synthesised flip-flop count: five chains per
-       partition (4,638 flip-flops) and 19 for the top's ``clk_core``
-       flip-flops (about 15,000 at the first synthesis).
+       partition (4,638 flip-flops) and 25 for the top's ``clk_core``
+       flip-flops (about 23,500 with the write merge's waiting lines).
      - scan shift simulation, CI scan check
    * - R8
      - Port budgets counted from the ideal clock make outputs late and call

@@ -209,7 +209,7 @@ East       1 to 7 um north of the partitions  ``scan_*[19:15]``
 West       1 to 7 um north of the partitions  ``scan_*[4:0]``
 West       north of those to the core's top   ``reg_*``, ``clk_reg``, resets,
                                               ``test_mode``, ``scan_en``,
-                                              ``scan_*[39:20]``
+                                              ``scan_*[45:20]``
 ========== ================================== =================================
 
 8. Top power grid

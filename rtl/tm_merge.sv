@@ -47,8 +47,12 @@ module tm_merge
   logic [255:0]           beat_data   [PORTS][3];
   logic [31:0]            beat_strobe [PORTS][3];
   logic [PORTS-1:0]       take;
+  logic [PORTS-1:0]       complete;
   logic [PORTS-1:0]       pending;
   logic [PORTS-1:0]       pending_next;
+  logic [PORTS-1:0]       waiting;
+  logic [PORTS-1:0]       waiting_next;
+  line_t                  waiting_line [PORTS];
 
   // Arbitration
   logic [PORTS-1:0]       grant;
@@ -75,12 +79,19 @@ module tm_merge
   // Line assembly
   // ==========================================================================
 
-  // Only beats 0 to 2 are stored. Beat 3 goes from the lane straight into the
-  // output stage at the edge that takes it. The wide registers are clock
-  // gated, because a load enable costs a multiplexer on every flip-flop.
+  // Beats 0 to 2 are stored in the beat registers. At the edge that takes
+  // beat 3, the whole line moves into the port's waiting line, so the beat
+  // registers are free for the next chunk while the line waits for its grant.
+  // The wide registers are clock gated, because a load enable costs a
+  // multiplexer on every flip-flop.
   for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic  waiting_clock;
+    line_t line;
+
     assign take[port]         = cl_valid[port] && cl_ready[port];
+    assign complete[port]     = take[port] && cl_beat[port] == 2'd3;
     assign pending_next[port] = take[port] ? (cl_beat[port] == 2'd2) : pending[port];
+    assign waiting_next[port] = complete[port] || (waiting[port] && !grant[port]);
 
     for (genvar beat = 0; beat < 3; beat++) begin : g_beat
       logic         beat_clock;
@@ -102,13 +113,36 @@ module tm_merge
       assign beat_data[port][beat]   = data;
       assign beat_strobe[port][beat] = strobe;
     end
+
+    // Waiting line
+    tm_clock_gate u_gate_waiting (
+      .clk         (clk_half),
+      .enable      (complete[port]),
+      .test_enable (test_mode),
+      .gated_clk   (waiting_clock)
+    );
+
+    always_ff @(posedge waiting_clock) begin
+      line <= line_t'({
+        PORT_BITS'(port),
+        cl_queue[port],
+        cl_position[port],
+        cl_address[port],
+        cl_strobe[port], beat_strobe[port][2], beat_strobe[port][1], beat_strobe[port][0],
+        cl_data[port],   beat_data[port][2],   beat_data[port][1],   beat_data[port][0]
+      });
+    end
+
+    assign waiting_line[port] = line;
   end
 
   always_ff @(posedge clk_half) begin
     if (!core_rst_n) begin
       pending <= '0;
+      waiting <= '0;
     end else begin
       pending <= pending_next;
+      waiting <= waiting_next;
     end
   end
 
@@ -116,8 +150,8 @@ module tm_merge
   // Round-robin grant
   // ==========================================================================
 
-  // mw_ready is known only at the edge that uses it, so a port is granted its
-  // beat 3 one edge ahead whenever the spare line is free after this edge.
+  // mw_ready is known only at the edge that uses it, so a waiting line is
+  // granted one edge ahead whenever the spare line is free after this edge.
   assign spare_valid_next = !output_free && (spare_valid || arrive);
 
   for (genvar port = 0; port < PORTS; port++) begin : g_rank
@@ -126,15 +160,17 @@ module tm_merge
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      grant_next[port] = pending_next[port] && !spare_valid_next;
+      grant_next[port] = waiting_next[port] && !spare_valid_next;
       for (int other = 0; other < PORTS; other++) begin
-        if (pending_next[other] && rank[other] < rank[port]) begin
+        if (waiting_next[other] && rank[other] < rank[port]) begin
           grant_next[port] = 1'b0;
         end
       end
     end
   end
 
+  // A pending port may send its beat 3 when its waiting line is empty after
+  // this edge or leaves at the next one.
   always_ff @(posedge clk_half) begin
     if (!core_rst_n) begin
       grant      <= '0;
@@ -142,7 +178,7 @@ module tm_merge
       first_port <= '0;
     end else begin
       grant    <= grant_next;
-      cl_ready <= ~pending_next | grant_next;
+      cl_ready <= ~pending_next | ~waiting_next | grant_next;
       if (arrive) begin
         first_port <= granted_port + 1'b1;
       end
@@ -153,7 +189,7 @@ module tm_merge
   // Line multiplexer
   // ==========================================================================
 
-  assign arrive = |(grant & cl_valid);
+  assign arrive = |grant;
 
   always_comb begin
     new_line     = '0;
@@ -161,14 +197,7 @@ module tm_merge
     for (int port = 0; port < PORTS; port++) begin
       if (grant[port]) begin
         granted_port = PORT_BITS'(port);
-        new_line     = new_line | line_t'({
-          PORT_BITS'(port),
-          cl_queue[port],
-          cl_position[port],
-          cl_address[port],
-          cl_strobe[port], beat_strobe[port][2], beat_strobe[port][1], beat_strobe[port][0],
-          cl_data[port],   beat_data[port][2],   beat_data[port][1],   beat_data[port][0]
-        });
+        new_line     = new_line | waiting_line[port];
       end
     end
   end
@@ -192,8 +221,6 @@ module tm_merge
     end
   end
 
-  // The line registers are clocked on a grant alone, so cl_valid reaches only
-  // the valid flags and not the gates of 1,200 flip-flops.
   tm_clock_gate u_gate_output (
     .clk         (clk_half),
     .enable      (output_free && (spare_valid || grant != '0)),

@@ -23,7 +23,7 @@ package tm_pkg;
 
   // Scan chains at the block ports
   localparam int PORT_SCAN_CHAINS   = 5;
-  localparam int SCAN_CHAINS        = 40;
+  localparam int SCAN_CHAINS        = 46;
   localparam int REG_SCAN_CHAIN     = 20;
 
   // Descriptor layout, 64 bits

@@ -222,7 +222,7 @@ set west {}
 foreach pattern {reg_* clk_reg rst_reg_n rst_core_n test_mode scan_en} {
   lappend west {*}[port_names $pattern]
 }
-for {set chain 20} {$chain < 40} {incr chain} {
+for {set chain 20} {$chain < 46} {incr chain} {
   lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 spread_pins $west west [expr {$scan_hi + 2.0}] [expr {$core_uy - 2.0}]
