@@ -142,13 +142,49 @@ The tree itself is about 40 ps later than run X3's. At run X3G the flat
 clk_core insertion delay reached 555.4 ps against its limit of 590 ps, so
 the limit may become the binding one for this layout.
 
-6. Status
+6. Random packet lengths
+========================
+
+The change was made again in commit ``9b0eae5``, with the same bench
+figures as in section 3 and 10,732 flip-flops in the merge at synthesis
+(23,743 cells). It was then measured with packet lengths drawn uniformly
+from 65 to 2,048 bytes, all four ports offering one beat per cycle, the
+scheduler dequeuing every report at once, releases 4 to 20 cycles after
+their headers and ``mw_`` and header outputs always ready. The stimulus was
+a local copy of the bench that counted the beats taken per port in 12,000
+cycles after a start of 3,000 cycles, and was not committed. Every stalled
+cycle before the change was a full payload FIFO (``credit_used`` over 16 in
+``port_ingress``), never the descriptor supply.
+
+The following table gives the lowest and highest count over the four ports
+for each seed.
+
+====== ========== ================== =============== ==================
+Seed   Queues     Freeze             Waiting lines   2,048 bytes,
+       per port                                      freeze
+====== ========== ================== =============== ==================
+1      16         11,937 to 11,985   12,000          11,993 to 11,999
+2      16         11,915 to 11,974   12,000          12,000
+3      16         11,936 to 11,990   12,000          11,997 to 12,000
+4      16         11,967 to 11,995   12,000          11,979 to 12,000
+1      1          11,916 to 11,968   12,000          12,000
+2      1          11,945 to 11,980   12,000          12,000
+3      1          11,910 to 11,973   12,000          12,000
+4      1          11,951 to 11,986   12,000          12,000
+====== ========== ================== =============== ==================
+
+With the waiting lines, 2,048-byte packets also gave 12,000 on every port,
+and seeds 5 to 8 gave 12,000 with random lengths, with no stalled cycle in
+any run.
+
+7. Status
 =========
 
-The change is not in the frozen RTL of this repository. It needs a closed
-top layout first, and run M1 shows what that takes beyond the stock flow:
-a clock tree that keeps ``clk_core`` within its limit with about 4,800 more
-``clk_half`` sinks, hold repair that does not treat the scan paths into the
-merge as misses where a propagated view meets them, and the ECO rounds of
-run X3G's chain on a new layout. The size bar moves from 81,827 cells
-further out, by about 6,400 cells at synthesis.
+The change is in the RTL since commit ``9b0eae5``, with 46 scan chains.
+Runs X3G and K were made before it. A closed top layout of the new RTL
+needs what run M1 shows beyond the stock flow: a clock tree that keeps
+``clk_core`` within its limit with about 4,800 more ``clk_half`` sinks,
+hold repair that does not treat the scan paths into the merge as misses
+where a propagated view meets them, and the ECO rounds of run X3G's chain
+on a new layout. The size bar moves further out, by 6,495 cells at
+synthesis.

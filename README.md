@@ -22,7 +22,8 @@ The table gives each target of the specification against the figure
 measured so far, with the run that gave it. The figures come from:
 
 * bench, the top's mutants and coverage: commit `37e2d9c` (RTL `ffc6067`),
-  coverage commit `38731f3`;
+  coverage commit `38731f3`; the ingress row and the top's mutants and
+  coverage again on commit `9b0eae5` (the write merge's waiting lines);
 * the partition's layout: flow run K (built from synthesis with the
   partition files of commit `027d9bb`, the ingress inputs at 550 ps;
   partition RTL unchanged since commit `2e61f96`), signed off on those
@@ -50,7 +51,7 @@ them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Ingress, one beat per cycle | at least 1,000 beats per 1,000 cycles | 999 (missed) | bench `workload` |
+| Ingress, one beat per cycle | at least 1,000 beats per 1,000 cycles | 1,000 (999 with the merge of the freeze) | bench `workload`, commit `9b0eae5` |
 | 64-byte packets | at least 250 per 1,000 cycles | 250 | bench `minpkt` |
 | Enqueue report latency | at most 16 cycles | 12 | bench `latency` |
 | Bench runs | all pass | 10 of 10 (14 of 14 items) | `signoff --only design,bench` |
@@ -64,7 +65,7 @@ them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 203.7 ps, 13.6 ps skew | partition sign-off, run K |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run K |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3G, run K) | `checks/scan_shift.py` on the sign-off netlists, commit `aadf008` |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3G, run K). The RTL of commit `9b0eae5` has 46 chains (top 26), not yet stitched in a layout | `checks/scan_shift.py` on the sign-off netlists, commit `aadf008` |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, full run with `--record`: 27 checks pass (slack, electrical, DRC, LVS, routing, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); size and the ingress goal open (run X3E: the same; run X3D: `SIGNOFF FAIL` on one pin's slew; run X3C: on clock slew; runs X3B and X3A: `SIGNOFF OPEN`) | top sign-off run on run X3G, commit `aadf008` |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | met everywhere: setup func SS +11.4 ps (the core reset into header slice 1), TT +123.2, FF +179.3, shift SS +353.2; hold func SS +11.6, TT +4.0, FF +0.5 (`hdr1_ready` into `hdr1_data`), shift FF +7.4 (run X3E: setup +1.0 ps, hold +3.6 ps; run X3D: setup -43.3 ps, hold -11.2 ps; run X3C: setup -48.5 ps, hold -18.9 ps; run X2E: setup -31.9 ps, hold -15.7 ps) | top sign-off on run X3G |
 | Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3G |
@@ -86,13 +87,15 @@ them is an estimate.
 
 ## Status
 
-The tile is not signed off. The partition (`tm_port`) is: flow run K took
+The tile is not signed off, and the top's layout is of the RTL before the
+write merge's waiting lines (commit `9b0eae5`), which need a new one. The
+partition (`tm_port`) is signed off: flow run K took
 it to GDS with its ingress inputs at the 550 ps that the tile leaves them,
 and its sign-off run gave `SIGNOFF PASS` (run J, at 450 ps, had too, and
-was rebuilt identically from the flow). The top (`tm_top`, frozen RTL)
-gives `SIGNOFF OPEN` on run X3G: every check of timing, electrical rules,
-clocks, power, DRC, LVS and routing passes, and the size bar and the
-ingress goal stay open. The project's own checks all pass on runs X3G and
+was rebuilt identically from the flow). The top (`tm_top`, RTL of the
+freeze) gives `SIGNOFF OPEN` on run X3G: every check of timing, electrical
+rules, clocks, power, DRC, LVS and routing passes, and the size bar and the
+ingress goal were open. The project's own checks all pass on runs X3G and
 K, flat timing across the hierarchy included.
 
 The top's path there, each step in `runs/` with its reports: run U4
@@ -137,19 +140,17 @@ a fresh clone of commit `f620077` with an empty HOME).
 
 Open, each with its figure in `signoff/pending` or above:
 
-* Ingress throughput is 999 against 1,000 beats per 1,000 cycles. The
-  bench's 11 stalled cycles fall in the 2,048-byte phase: a port of the
-  write merge that waits for the grant of its beat 3 loses a lane beat per
-  edge, and the lane, about 97% busy, cannot make it up. A waiting line per
-  port in the merge (commit `bc6a7a5`, kept off the main line) gave 1,000
-  with no stalled cycle and passed every bench item, coverage and the
-  mutants, at 4,768 more flip-flops and 46 scan chains instead of 40. Its
-  trial layout (run M1) was routed without violations but has had no ECO
-  round or sign-off, so the frozen RTL keeps the merge of the freeze
+* The write merge's waiting lines (commit `9b0eae5`) give the ingress
+  1,000 beats per 1,000 cycles in the bench, and no stalled cycle with
+  random packet lengths, at 4,768 more flip-flops and 46 scan chains
+  instead of 40. Runs X3G and K and every layout figure above are of the
+  merge of the freeze. A top layout of the new RTL has not been closed:
+  its trial (run M1) was routed without violations but had no ECO round or
+  sign-off, and it showed more hold repair and a later clock tree
   (`runs/merge_waiting_lines.rst`).
 * The top's sign-off (run X3G) gives `SIGNOFF OPEN`, not `SIGNOFF PASS`:
-  the size bar (81,827 cells against 54,000) and the ingress goal stay
-  open. Its hold margin is 0.5 ps at FF, on `hdr1_ready` into
+  the size bar (81,827 cells against 54,000) and, with the merge of the
+  freeze, the ingress goal were open. Its hold margin is 0.5 ps at FF, on `hdr1_ready` into
   `hdr1_data[8]`, where the hold session's view had read +10.0 ps before
   routing; each ECO round's routing moves the worst path by more than its
   sessions can estimate.
@@ -189,7 +190,9 @@ Open, each with its figure in `signoff/pending` or above:
 ## RTL freeze
 
 The RTL is frozen at commit `ffc6067` (`rtl/` and `designs/`). Its last
-changes were those that the placed top of run T7 asked for. A later RTL change
+changes were those that the placed top of run T7 asked for. Commit
+`9b0eae5` changed the write merge and the scan chain count after the
+freeze, for the ingress goal that the bench missed. A later RTL change
 needs a reason from a report, a review or a failing test, given in its
 commit.
 
