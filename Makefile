@@ -56,7 +56,7 @@ ROUTE_ENV    = CORNERS="SS FF" CLOCK_LAYERS=M4-M5 HOLD_MARGIN=5
 tm_port_ROUTE_ENV =
 tm_top_ROUTE_ENV  = HOLD_CORNERS="FF SS" GRT_SETUP_REPAIR=functional GRT_ADJUSTMENTS="M2 0.5 M3 0.35" \
                     REPAIR_DESIGN_ARGS="-slew_margin 20 -cap_margin 10"
-HOLD_SCRIPTS      = flow/scripts/hold_sessions.tcl flow/scripts/hold_repair.tcl
+HOLD_SCRIPTS      = flow/scripts/hold_sessions.tcl flow/scripts/hold_repair.tcl flow/scripts/core_latency.tcl
 
 # The top's detailed routing took 2.5 hours at 8 threads (runs W and X) and
 # runs alone on the machine, so it gets 14. The router's result depends on
@@ -299,7 +299,7 @@ tm_top_eco7_THREADS = 14
 $(eval $(call stage,tm_top,eco7,$(BUILD)/tm_top/pnr/5_7_eco.odb,$(BUILD)/tm_top/pnr/5_9_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO7_ENV)) CLOCK_TREE_BUILT=1))
 
 # ----------------------------------------------------------------------------
-# Partition abstract
+# Abstract views
 # ----------------------------------------------------------------------------
 # Each corner is written in its own session, because with several corners
 # loaded every view gets the slow clock-to-output. The views are written from
@@ -308,32 +308,34 @@ $(eval $(call stage,tm_top,eco7,$(BUILD)/tm_top/pnr/5_7_eco.odb,$(BUILD)/tm_top/
 # The top reads the views of the routed partition with extracted parasitics,
 # in its flow and at sign-off. Views of the partition after its clock tree
 # gave a clock latency above the routed partition's, and a top balanced to
-# them would miss hold on the final views.
-# $(1) folder, $(2) database, $(3) settings
-define partition_views
-$(BUILD)/tm_port/stamps/$(1).hash: FORCE
-	@$(PYTHON) flow/scripts/stamp.py $$@ flow/scripts/abstract.tcl flow/scripts/open.tcl $(tm_port_SDC) \
-	  -- "$(ABSTRACT_CORNERS)" "$(3)"
+# them would miss hold on the final views. The tile's own views, written the
+# same way from the top's final database, are its hand-off LEF and Liberty.
+# $(1) level, $(2) folder, $(3) database, $(4) settings
+define level_views
+$(BUILD)/$(1)/stamps/$(2).hash: FORCE $($(1)_VIEWS)
+	@$(PYTHON) flow/scripts/stamp.py $$@ flow/scripts/abstract.tcl flow/scripts/open.tcl $($(1)_SDC) \
+	  $($(1)_VIEWS) -- "$(ABSTRACT_CORNERS)" "$(4)" "$($(1)_MACROS)" "$($(1)_LAYERS)"
 
-$(BUILD)/tm_port/$(1)/tm_port.lef: $(2) $(BUILD)/tm_port/stamps/$(1).hash
-	mkdir -p $$(@D) $(BUILD)/tm_port/logs
-	grep -v set_driving_cell $(tm_port_SDC) > $$(@D)/tm_port_abstract.sdc
+$(BUILD)/$(1)/$(2)/$(1).lef: $(3) $(BUILD)/$(1)/stamps/$(2).hash
+	mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	grep -v set_driving_cell $($(1)_SDC) > $$(@D)/$(1)_abstract.sdc
 	for corner in $(ABSTRACT_CORNERS); do \
-	  $(3) LEVEL=tm_port INPUT=$(2) OUTPUT=$$(@D) SDC=$$(@D)/tm_port_abstract.sdc MACROS="$(tm_port_MACROS)" \
-	    BLOCKS= LAYERS=$(tm_port_LAYERS) DONT_USE="$(SYNTH_DONT_USE)" CORNER=$$$$corner \
+	  $(4) LEVEL=$(1) INPUT=$(3) OUTPUT=$$(@D) SDC=$$(@D)/$(1)_abstract.sdc MACROS="$($(1)_MACROS)" \
+	    BLOCKS="$($(1)_BLOCKS)" LAYERS=$($(1)_LAYERS) DONT_USE="$(SYNTH_DONT_USE)" CORNER=$$$$corner \
 	    FLOW_HOME=$(FLOW_HOME) PROJECT=$(PROJECT) \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/abstract.tcl \
-	    > $(BUILD)/tm_port/logs/$(1)_$$$$corner.log 2>&1 || exit 1; \
+	    > $(BUILD)/$(1)/logs/$(2)_$$$$corner.log 2>&1 || exit 1; \
 	done
 
-$(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/tm_port/$(1)/tm_port_$(corner).lib): \
-  $(BUILD)/tm_port/$(1)/tm_port.lef
+$(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(2)/$(1)_$(corner).lib): \
+  $(BUILD)/$(1)/$(2)/$(1).lef
 	test -e $$@
+
+$(1)-views: $(BUILD)/$(1)/$(2)/$(1).lef
 endef
 
-$(eval $(call partition_views,views,$(BUILD)/tm_port/final/6_final.odb,CLOCK_TREE_BUILT=1 ROUTED=1))
-
-tm_port-views: $(BUILD)/tm_port/views/tm_port.lef
+$(eval $(call level_views,tm_port,views,$(BUILD)/tm_port/final/6_final.odb,CLOCK_TREE_BUILT=1 ROUTED=1))
+$(eval $(call level_views,tm_top,views,$(BUILD)/tm_top/final/6_final.odb,CLOCK_TREE_BUILT=1 ROUTED=1))
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -376,7 +378,7 @@ ci:
 # its verdict, then the project's own checks on what signoff wrote.
 SIGNOFF_CORES = 8
 
-signoff: tm_port-gds tm_port-views tm_top-gds
+signoff: tm_port-gds tm_port-views tm_top-gds tm_top-views
 	@status=0; \
 	signoff run signoff/tm_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tm_port || status=1; \
 	signoff run signoff/tm_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tm_top || status=1; \

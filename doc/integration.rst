@@ -63,3 +63,26 @@ on the west edge and 15 to 19 on the east edge just north of the
 partitions, chains 5 to 14 on the south edge in the channels east of the
 second and third partitions. The top's own chains 20 to 45, and
 ``scan_en`` and ``test_mode``, are on the west edge.
+
+5. Hand-off views
+=================
+
+``make signoff`` writes the tile's views from its final database. The LEF
+and the Liberty views are written like the partition's, one corner in a
+session of its own, from the top's flow constraints without a driving cell,
+with parasitics extracted from the routed wires. The views are listed below.
+
+=============== ============================================ ===================
+View            File under ``build/tm_top/``                 Target
+=============== ============================================ ===================
+GDS             ``final/6_final.gds``                        ``make tm_top-gds``
+netlist         ``final/6_final.v``                          ``make tm_top-gds``
+SPEF            ``final/6_final.spef``                       ``make tm_top-gds``
+LEF             ``views/tm_top.lef``                         ``make tm_top-views``
+Liberty         ``views/tm_top_SS.lib``, ``_TT``, ``_FF``    ``make tm_top-views``
+SDC             ``constraints/tm_top_func.sdc`` (repository) none
+=============== ============================================ ===================
+
+The Liberty views time the tile's ports against its clock ports with the
+clock tree as built, so a chip-level timer reads the tile's own insertion
+delay from them.

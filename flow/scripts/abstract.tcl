@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl : partition LEF and Liberty view of one corner
+# abstract.tcl : LEF and Liberty view of one corner
 # ----------------------------------------------------------------------------
 
 source $::env(PROJECT)/flow/scripts/open.tcl
@@ -17,10 +17,11 @@ if {[info exists ::env(ROUTED)]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name tm_port_$corner -cell_name tm_port \
-  $::env(OUTPUT)/tm_port_$corner.lib
+set level $::env(LEVEL)
+write_timing_model -library_name ${level}_$corner -cell_name $level \
+  $::env(OUTPUT)/${level}_$corner.lib
 
 # The outline, pins and obstructions are the same at every corner
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)/tm_port.lef
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)/$level.lef
 }

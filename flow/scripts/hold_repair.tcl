@@ -21,6 +21,7 @@
 
 source $::env(PROJECT)/flow/scripts/open.tcl
 source $::env(PROJECT)/flow/scripts/reporting.tcl
+source $::env(PROJECT)/flow/scripts/core_latency.tcl
 
 set reports $::env(REPORTS)
 set kind    $::env(STAGE_KIND)
@@ -37,6 +38,13 @@ if {$kind eq "global"} {
 } else {
   estimate_parasitics -placement
 }
+
+# clk_core_tree starts at the core gate in the flow constraints. Without the
+# trunk's latency in front of it, hold from clk_core_tree into the divided
+# clocks read about 100 ps worse than sign-off reads it (the other way
+# round, 100 ps better), and the session buffered scan paths into the merge
+# that pass at sign-off. With one corner loaded the latency is that corner's.
+set_core_tree_latency
 
 puts [format "hold_repair: corner %s, hold before %.1f ps, setup %.1f ps" \
   $corner [worst_slack -min] [worst_slack -max]]

@@ -226,7 +226,8 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 |---|---|
 | `make ci` | the test command: design, bench and coverage at both levels, the four-state check, the partition through placement, early sign-off of both levels, the floorplan and scan checks, the top's mutants |
 | `make tm_port-gds`, `make tm_top-gds` | a level through routing to GDS |
+| `make tm_port-views`, `make tm_top-views` | a level's LEF and its Liberty views at SS, TT and FF from its final database; the top's are the tile's hand-off views with its GDS, netlist and SPEF (integration notes, section 5) |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | every level from a clean checkout, then `signoff` and the own checks |
+| `make signoff` | every level from a clean checkout with its views, then `signoff` and the own checks |
 
 `.ci/run` installs what CI uses and calls `make ci`.
