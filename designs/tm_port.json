@@ -52,7 +52,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=flush"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"

@@ -74,7 +74,8 @@
       "+test=errors",
       "+test=backpressure",
       "+test=registers",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=flush"
     ],
     "timescale": "1ns/1ps"
   },

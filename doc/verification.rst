@@ -67,7 +67,9 @@ leaves, every payload byte it points to must have been written at an earlier
 edge, hold the packet's data and belong to no other packet. A segment that is
 used again, and every segment at the end of a run, must hold no written byte
 that no header has claimed. This also catches a segment freed early, because
-its next owner then overwrites live bytes.
+its next owner then overwrites live bytes. These rules are applied in every
+run, so a flush that overtakes a packet of its own queue fails wherever it
+happens.
 
 3. Runs
 =======
@@ -78,13 +80,15 @@ The workload comes first and gives the power activity.
 ============ ================================================================ ================================================================= ==================
 Run          Drives                                                           Checks in addition to the model                                   Review findings
 ============ ================================================================ ================================================================= ==================
-workload     one beat per cycle on every port, 80-byte, 2,048-byte and mixed  sustained acceptance on every port, header latency, a full job    R2, R11
-             packets over all queues, a dequeue for every report, a release   list and a full close list, no flush while no header waits, one
-             for every segment of every header. Then three queues per port    write per flush
-             to the 254-packet limit with header-only packets and runts in
-             between, their partial closes while the memory port is
-             stopped, every queue flushed alone, four flushes at once, and
-             a closed chunk in every queue while the memory port is stopped
+workload     one beat per cycle on every port, 80-byte, 2,048-byte and mixed  sustained acceptance on every port in each phase, header latency,  R2, R11
+             packets over all queues, then lengths uniform from 65 to 2,048   a full job list and a full close list, no flush while no header
+             bytes to all queues and to one queue per port, a dequeue for     waits, one write per flush
+             every report, a release for every segment of every header.
+             Then three queues per port to the 254-packet limit with
+             header-only packets and runts in between, their partial closes
+             while the memory port is stopped, every queue flushed alone,
+             four flushes at once, and a closed chunk in every queue while
+             the memory port is stopped
 minpkt       back-to-back 64-byte packets, then 100 packets in one queue per  one 64-byte packet per 4 cycles, header drain rate                R1, R11
              port, dequeued alone
 latency      single packets of 16 sizes on an idle tile, held headers with    report within 16 cycles, held header timing                       R16
@@ -113,12 +117,22 @@ core_reset   three core resets in traffic on every interface, asserted and    re
              released at different phases of ``clk_core``, with a register    first cycle after initialisation, phase outputs after the         R18
              request raised during the reset, and a fourth reset on an idle   release, a 16-byte flush right after a reset that followed a
              tile right after a 100-byte flush into queue 0 of every port     100-byte flush of the same queue
+flush        on each port in turn a held header with FLUSH_DELAY 64 while     a held header leaves while its port takes one beat per cycle, a   R4
+             2,048-byte packets reach the port's other queues at one beat     flush that meets the close of its chunk
+             per cycle. Then with FLUSH_DELAY 0 a 167-byte packet that
+             leaves bytes 0 to 102 of chunk 0 of a new segment open,
+             dequeued at once, and a 765-byte packet of the same queue with
+             ``valid`` low in about half of the cycles between its beats,
+             sent 0 to 7 cycles after the dequeue. The same at every chunk
+             boundary on every port with FLUSH_DELAY 0 and 4, then random
+             lengths with idle cycles between beats and FLUSH_DELAY 0 and 8
 ============ ================================================================ ================================================================= ==================
 
 Every run also checks the phase outputs, the launch edges of all outputs and
 ``scan_out``, as section 5 describes. The exhaust run takes about 147,000
-cycles, and the other runs 7,000 to 38,000 cycles each. All ten take about
-13 s summed over the runs on the RTL.
+cycles, and the other runs 7,000 to 38,000 cycles each. All eleven take about
+14 s summed over the runs on the RTL. The port partition runs only the
+workload and the flush run.
 
 4. Figures
 ==========
@@ -129,36 +143,45 @@ bounds of ``ingress_beats_per_kcycle``, ``minpkt_per_kcycle`` and
 ``enq_latency_cycles`` are goals of the tile's limits, and the bench checks the
 other bounds itself.
 
-============================= ========= ========================================================================= ==============
-Figure                        Run       Meaning                                                                   Bound
-============================= ========= ========================================================================= ==============
-ingress_beats_per_kcycle      workload  lowest over the ports of beats accepted per 1,000 cycles with a beat      at least 1,000
-                                        offered in every cycle, from 200 cycles after the traffic starts
-header_latency_mean_80        workload  mean cycles from the dequeue to the first header beat, 80-byte phase
-header_latency_max_80         workload  largest of the same
-header_latency_mean_2048      workload  as above, 2,048-byte phase
-header_latency_max_2048       workload  as above, 2,048-byte phase
-header_latency_mean_mixed     workload  as above, mixed phase
-header_latency_max_mixed      workload  as above, mixed phase
-partial_writes_per_kcycle     workload  ``mw_`` writes with a partial strobe per 1,000 cycles, that is flushes
-writes_per_kcycle             workload  all ``mw_`` writes per 1,000 cycles
-minpkt_per_kcycle             minpkt    lowest over the ports of 64-byte packets accepted per 1,000 cycles with   at least 250
-                                        one offered every 4 cycles
-header_drain_beats_per_kcycle minpkt    lowest over the ports of header beats per 1,000 cycles while one
-                                        backlogged queue is dequeued alone
-enq_latency_cycles            latency   largest number of ``clk_core`` cycles from the edge that takes a packet's at most 16
-                                        last beat to the ``clk_qtr`` edge that launches its report
-held_header_latency_cycles    latency   cycles from the dequeue to the header of a held packet, FLUSH_DELAY 256
-close_burst_80_stall_cycles   closes    largest number of cycles a port holds a beat during the burst of closes   0
-close_burst_193_stall_cycles  closes    as above, with 193-byte packets                                           at most 42
-packets_held_without_dequeue  exhaust   lowest over the ports of packets taken before ingress stops without
-                                        dequeues
-exhaustion_cycles             exhaust   cycles until ingress stops with no release
-runts_per_kcycle              errors    lowest over the ports of 16-byte runts accepted per 1,000 cycles          at most 250
-phase_release_edges           every run ``clk_core`` edges from the reset release to the first divided clock      2 or 3
-                                        edge, counting both
-init_cycles                   every run cycles from the reset release to the first ``ing0_ready``                 at least 128
-============================= ========= ========================================================================= ==============
+=============================== ========= ========================================================================= ==============
+Figure                          Run       Meaning                                                                   Bound
+=============================== ========= ========================================================================= ==============
+ingress_beats_per_kcycle        workload  lowest of the four figures below                                          at least 1,000
+ingress_beats_per_kcycle_80     workload  lowest over the ports of beats accepted per 1,000 cycles with a beat
+                                          offered in every cycle, 80-byte phase, 2,600 cycles from 200 cycles
+                                          after the phase starts
+ingress_beats_per_kcycle_2048   workload  as above, 2,048-byte phase, 3,800 cycles
+ingress_beats_per_kcycle_mixed  workload  as above, mixed phase, 2,800 cycles
+ingress_beats_per_kcycle_random workload  as above, lengths uniform from 65 to 2,048 bytes, the lower of 8,000
+                                          cycles to all queues and 4,000 cycles to one queue per port, each from
+                                          1,000 cycles after its traffic starts
+header_latency_mean_80          workload  mean cycles from the dequeue to the first header beat, 80-byte phase
+header_latency_max_80           workload  largest of the same
+header_latency_mean_2048        workload  as above, 2,048-byte phase
+header_latency_max_2048         workload  as above, 2,048-byte phase
+header_latency_mean_mixed       workload  as above, mixed phase
+header_latency_max_mixed        workload  as above, mixed phase
+partial_writes_per_kcycle       workload  ``mw_`` writes with a partial strobe per 1,000 cycles, that is flushes
+writes_per_kcycle               workload  all ``mw_`` writes per 1,000 cycles
+minpkt_per_kcycle               minpkt    lowest over the ports of 64-byte packets accepted per 1,000 cycles with   at least 250
+                                          one offered every 4 cycles
+header_drain_beats_per_kcycle   minpkt    lowest over the ports of header beats per 1,000 cycles while one
+                                          backlogged queue is dequeued alone
+enq_latency_cycles              latency   largest number of ``clk_core`` cycles from the edge that takes a packet's at most 16
+                                          last beat to the ``clk_qtr`` edge that launches its report
+held_header_latency_cycles      latency   cycles from the dequeue to the header of a held packet, FLUSH_DELAY 256
+busy_held_header_latency_cycles flush     largest over the ports of the same, FLUSH_DELAY 64, while the port takes
+                                          one beat per cycle
+close_burst_80_stall_cycles     closes    largest number of cycles a port holds a beat during the burst of closes   0
+close_burst_193_stall_cycles    closes    as above, with 193-byte packets                                           at most 42
+packets_held_without_dequeue    exhaust   lowest over the ports of packets taken before ingress stops without
+                                          dequeues
+exhaustion_cycles               exhaust   cycles until ingress stops with no release
+runts_per_kcycle                errors    lowest over the ports of 16-byte runts accepted per 1,000 cycles          at most 250
+phase_release_edges             every run ``clk_core`` edges from the reset release to the first divided clock      2 or 3
+                                          edge, counting both
+init_cycles                     every run cycles from the reset release to the first ``ing0_ready``                 at least 128
+=============================== ========= ========================================================================= ==============
 
 The core reset run also prints ``phase_release_edges_reset1`` to
 ``_reset3`` for its three release timings. The workload prints a ``NOTE`` line
@@ -216,6 +239,12 @@ The bench handles them as follows.
   chunk. With no header dequeued on an idle tile, no write may end earlier.
   A flush of a queue with open bytes on an otherwise idle port must give
   exactly one such write.
+* A held header whose port takes one beat per cycle must leave within
+  FLUSH_DELAY plus 1,000 cycles of its dequeue (``BUSY_FLUSH_MARGIN`` in the
+  testbench). The interface specification lets the flush wait for an idle
+  payload path and gives no bound yet (Tubingen-TM tile interface, section
+  4), so this margin is provisional and will follow the bound once that
+  section states one.
 * Three held headers of one queue are flushed without waiting for
   FLUSH_DELAY (Tubingen-TM tile interface, section 4). With FLUSH_DELAY at
   3,000 they must leave within 600 cycles.

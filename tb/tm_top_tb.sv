@@ -16,7 +16,12 @@ module tm_top_tb;
   localparam int MEMORY_BYTES   = SEGMENTS * SEGMENT_BYTES;
   localparam int FAILURE_LIMIT  = 20;
   localparam int INIT_MINIMUM   = 128;
-  localparam int PHASES         = 4;
+  localparam int PHASES         = 5;
+
+  // Held header on a port at full ingress: cycles after FLUSH_DELAY that
+  // the header may take from its dequeue. Provisional until the interface
+  // specification states the bound.
+  localparam int BUSY_FLUSH_MARGIN = 1000;
 
   localparam int READY_ALWAYS  = 0;
   localparam int READY_RANDOM  = 1;
@@ -744,7 +749,7 @@ module tm_top_tb;
   function automatic int choose_queue(int port);
     case (queue_mode[port])
       QUEUE_FIXED: return queue_low[port];
-      QUEUE_RANGE: return random_range(queue_low[port], queue_high[port]);
+      QUEUE_RANGE: return random_range(queue_low[port], queue_high[port]) % QUEUES_PER_PORT;
       QUEUE_CYCLE: begin
         queue_next[port] = (queue_next[port] + 1) % QUEUES_PER_PORT;
         return queue_next[port];
@@ -2552,10 +2557,26 @@ module tm_top_tb;
     drain(8000);
   endtask
 
+  // Ingress window of one phase, after its packets have settled
+  task automatic ingress_window(int settle, int length, output int rate);
+    wait_cycles(settle);
+    open_window();
+    wait_cycles(length);
+    window_open = 0;
+    rate = lowest_rate(0);
+  endtask
+
   task automatic test_workload();
     int writes_start;
     int partial_start;
     int cycle_start;
+    int rate_short;
+    int rate_full;
+    int rate_mixed;
+    int rate_spread;
+    int rate_single;
+    int rate_random;
+    int lowest;
     start_run(0.37);
     clear_latency_statistics();
     scheduler_mode  = SCHEDULE_PROMPT;
@@ -2566,28 +2587,45 @@ module tm_top_tb;
     current_phase = 1;
     set_traffic(SIZE_FIXED, 80, 80, QUEUE_RANDOM, 0, 15);
     generators(1);
-    wait_cycles(200);
-    open_window();
     writes_start  = writes_total;
     partial_start = writes_partial;
     cycle_start   = cycle;
-    wait_cycles(2800);
+    ingress_window(200, 2600, rate_short);
     register_read(REG_ENQUEUES);
     register_read(12'(REG_PACKET_ERRORS + 4));
 
     current_phase = 2;
     set_traffic(SIZE_FIXED, 2048, 2048, QUEUE_RANDOM, 0, 15);
-    wait_cycles(4000);
+    ingress_window(200, 3800, rate_full);
     register_read(12'(REG_ENQUEUES + 8));
 
     current_phase = 3;
     set_traffic(SIZE_MIX, 64, 2048, QUEUE_RANDOM, 0, 15);
-    wait_cycles(3000);
-    window_open = 0;
-    figure("ingress_beats_per_kcycle", lowest_rate(0));
+    ingress_window(200, 2800, rate_mixed);
     figure("partial_writes_per_kcycle", (longint'(writes_partial - partial_start) * 1000) / (cycle - cycle_start));
     writes_start = writes_total - writes_start;
     figure("writes_per_kcycle", (longint'(writes_start) * 1000) / (cycle - cycle_start));
+
+    // Uniform lengths, to every queue and then to one queue per port
+    current_phase   = 4;
+    release_latency = 4;
+    release_spread  = 16;
+    set_traffic(SIZE_RANGE, 65, 2048, QUEUE_RANDOM, 0, 15);
+    ingress_window(1000, 8000, rate_spread);
+    set_traffic(SIZE_RANGE, 65, 2048, QUEUE_FIXED, 9, 9);
+    ingress_window(1000, 4000, rate_single);
+    release_latency = 24;
+    release_spread  = 16;
+
+    rate_random = (rate_spread < rate_single) ? rate_spread : rate_single;
+    lowest = (rate_full < rate_random) ? rate_full : rate_random;
+    lowest = (rate_short < lowest) ? rate_short : lowest;
+    lowest = (rate_mixed < lowest) ? rate_mixed : lowest;
+    figure("ingress_beats_per_kcycle_80", rate_short);
+    figure("ingress_beats_per_kcycle_2048", rate_full);
+    figure("ingress_beats_per_kcycle_mixed", rate_mixed);
+    figure("ingress_beats_per_kcycle_random", rate_random);
+    figure("ingress_beats_per_kcycle", lowest);
 
     workload_tail();
     workload_flushes();
@@ -2709,6 +2747,40 @@ module tm_top_tb;
     end
   endtask
 
+  // The held header's port takes 2,048-byte packets to its other queues at
+  // one beat per cycle, so its payload path is never idle.
+  task automatic busy_port_held_header(int port, int queue, int flush_delay, output int latency);
+    int id;
+    int need;
+    int limit;
+    register_write(REG_FLUSH_DELAY, flush_delay);
+    scheduler_mode = SCHEDULE_HOLD;
+    need = (100 - chunk_fill(port, queue) + CHUNK_BYTES) % CHUNK_BYTES;
+    if (need == 0) need = 100;
+    id = send_packet(port, queue, 64 + need, 0);
+    wait_reported(id, 200);
+    dequeue_todo[port].delete();
+
+    size_mode[port]    = SIZE_FIXED;
+    size_low[port]     = 2048;
+    queue_mode[port]   = QUEUE_RANGE;
+    queue_low[port]    = queue + 1;
+    queue_high[port]   = queue + QUEUES_PER_PORT - 1;
+    generate_on[port]     = 1;
+    generate_budget[port] = -1;
+    scheduler_mode = SCHEDULE_PROMPT;
+    wait_cycles(1000);
+
+    dequeue_explicit[port].push_back(queue);
+    wait_dequeued(id, 100);
+    limit = flush_delay + BUSY_FLUSH_MARGIN;
+    wait_delivered(id, limit);
+    generators(0);
+    drain(8000);
+    latency = packets[id].header_edge - packets[id].dequeue_edge;
+    scheduler_mode = SCHEDULE_HOLD;
+  endtask
+
   task automatic test_latency();
     int sizes [16] = '{64, 65, 80, 127, 128, 143, 144, 191, 192, 193, 500, 1000, 1983, 2047, 2048, 1500};
     int id;
@@ -2746,6 +2818,7 @@ module tm_top_tb;
       dequeue_explicit[0].push_back(12);
     end
     wait_delivered(ids[2], 600);
+
     register_write(REG_FLUSH_DELAY, 256);
     final_audit();
   endtask
@@ -3367,6 +3440,122 @@ module tm_top_tb;
     final_audit();
   endtask
 
+  task automatic wait_dequeued(int id, int timeout);
+    int waited;
+    waited = 0;
+    while (packets[id].dequeue_edge == 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("packet %0d on port %0d queue %0d is not dequeued within %0d cycles", id,
+                       packets[id].port, packets[id].queue, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Packet A leaves bytes 0 to 102 of a chunk open and its header held, so
+  // a flush is requested at once. Packet B of the same queue then closes
+  // that chunk with idle cycles between its beats. Which of the flush and
+  // the close writes first is free, and the shadow memory judges both.
+  task automatic flush_meeting(int delay, int stall);
+    int first [PORTS];
+    int second [PORTS];
+    int queue [PORTS];
+    int need;
+    for (int p = 0; p < PORTS; p++) begin
+      queue[p] = (delay + 3 * p) % QUEUES_PER_PORT;
+      need     = (CHUNK_BYTES - chunk_fill(p, queue[p])) % CHUNK_BYTES;
+      if (need > 0) begin
+        void'(send_packet(p, queue[p], 64 + need, 0));
+      end
+    end
+    drain(4000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = send_packet(p, queue[p], 167, 0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_dequeued(first[p], 400);
+    end
+    wait_cycles(delay);
+    for (int p = 0; p < PORTS; p++) begin
+      stall_percent[p] = stall;
+      second[p] = send_packet(p, queue[p], 765, 0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_delivered(second[p], 3000);
+    end
+    set_faults(0, 0, 0, 0, 0, 0, 1);
+  endtask
+
+  task automatic test_flush();
+    int need;
+    int first;
+    int second;
+    int latency;
+    int longest;
+    start_run(0.47);
+    release_mode    = RELEASE_PROMPT;
+    release_latency = 8;
+    release_spread  = 12;
+
+    // Held headers on a port at full rate
+    longest = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      busy_port_held_header(p, 5 * p % QUEUES_PER_PORT, 64, latency);
+      if (latency > longest) longest = latency;
+    end
+    figure("busy_held_header_latency_cycles", longest);
+
+    scheduler_mode = SCHEDULE_PROMPT;
+    register_write(REG_FLUSH_DELAY, 0);
+
+    // Chunk 0 of a new segment, flush meeting a stalled close
+    for (int delay = 0; delay < 8; delay++) begin
+      need = SEGMENT_BYTES - queue_offset[3][4];
+      if (need > SEGMENT_BYTES - 64) begin
+        void'(send_packet(3, 4, 64 + 1000, 0));
+        need = need - 1000;
+      end
+      void'(send_packet(3, 4, 64 + need, 0));
+      drain(4000);
+      first = send_packet(3, 4, 167, 0);
+      wait_dequeued(first, 400);
+      wait_cycles(delay);
+      stall_percent[3] = 50;
+      second = send_packet(3, 4, 765, 0);
+      wait_delivered(second, 3000);
+      stall_percent[3] = 0;
+      drain(4000);
+    end
+
+    // Every offset of the close against the flush
+    for (int delay = 0; delay < 16; delay++) begin
+      flush_meeting(delay, (delay % 2 == 0) ? 50 : 25);
+    end
+    register_write(REG_FLUSH_DELAY, 4);
+    for (int delay = 0; delay < 8; delay++) begin
+      flush_meeting(delay, 50);
+    end
+
+    // Random traffic with idle cycles between beats
+    for (int round = 0; round < 2; round++) begin
+      register_write(REG_FLUSH_DELAY, (round == 0) ? 0 : 8);
+      set_traffic(SIZE_RANGE, 65, 900, QUEUE_RANGE, 0, 3);
+      set_faults(0, 0, 0, 0, 50, 10, 6);
+      generators(1);
+      wait_cycles(3000);
+      set_traffic(SIZE_MIX, 64, 2048, QUEUE_RANDOM, 0, 15);
+      wait_cycles(2000);
+      generators(0);
+      drain(8000);
+      set_faults(0, 0, 0, 0, 0, 0, 1);
+    end
+    register_write(REG_FLUSH_DELAY, 256);
+    final_audit();
+  endtask
+
   // ==========================================================================
   // Start of run
   // ==========================================================================
@@ -3580,7 +3769,7 @@ module tm_top_tb;
   function automatic bit known_test(string name);
     return name == "workload" || name == "minpkt" || name == "latency" || name == "closes" ||
            name == "refcount" || name == "exhaust" || name == "errors" || name == "backpressure" ||
-           name == "registers" || name == "core_reset";
+           name == "registers" || name == "core_reset" || name == "flush";
   endfunction
 
   initial begin wait (program_started); if (test_name == "workload")     begin test_workload();     finish_run(); end end
@@ -3593,5 +3782,6 @@ module tm_top_tb;
   initial begin wait (program_started); if (test_name == "backpressure") begin test_backpressure(); finish_run(); end end
   initial begin wait (program_started); if (test_name == "registers")    begin test_registers();    finish_run(); end end
   initial begin wait (program_started); if (test_name == "core_reset")   begin test_core_reset();   finish_run(); end end
+  initial begin wait (program_started); if (test_name == "flush")        begin test_flush();        finish_run(); end end
 
 endmodule
