@@ -126,101 +126,195 @@ foreach clock [concat $related_clocks clk_reg] {
 # Paths between related clocks
 # ============================================================================
 
-# Each endpoint of a crossing is taken with the startpoint of its worst
-# setup path and of its worst hold path, and every pair of registers once.
-set rows {}
+# Endpoints of setup and hold paths, each with the clock pin of its check
 foreach launch $related_clocks {
   foreach capture $related_clocks {
     if {$launch eq $capture} {
       continue
     }
-    set count 0
-    foreach delay {max min} {
-      set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-        -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
-      foreach path $paths {
-        # A register path starts at the output of its flip-flop or macro, so
-        # the launch arrival is read at that cell's own clock pin.
-        set start ""
-        set origin [get_property $path startpoint]
-        if {![get_property $origin is_port]} {
-          foreach pin [get_pins -of_objects [get_cells -of_objects $origin]] {
-            if {[info exists late([get_full_name $pin])]} {
-              set start [get_full_name $pin]
-              break
-            }
-          }
-        }
-        set target [$path target_clk_path]
-        if {$start eq "" || $target eq "NULL"} {
-          continue
-        }
-        set end [get_full_name [$target pin]]
-        if {![info exists late($end)]} {
-          continue
-        }
-        if {[info exists seen($start,$end)]} {
-          continue
-        }
-        set seen($start,$end) 1
-        set difference [expr {$late($start) - $late($end)}]
-        lappend rows [list $launch $capture $delay $start $end $late($start) $late($end) $difference \
-          [expr {abs($difference)}]]
-        incr count
+    set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+      -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set key [list [get_full_name $pin] $capture]
+      set endpoint($key) $pin
+      lappend launched($key) $launch
+      set target [$path target_clk_path]
+      if {$target ne "NULL"} {
+        set capture_pin($key) [$target pin]
       }
     }
-    set crossings($launch,$capture) $count
   }
 }
 
+# The clocks of an input port's delays, read from the arrival tags at the
+# port, because OpenSTA gives a port no clock property and a search from the
+# port keeps only the worst clock at each endpoint. A tag that can't be read
+# stops the check.
+proc input_clocks {pin} {
+  if {![info exists ::input_clocks([get_full_name $pin])]} {
+    set clocks {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+          set tag [[$paths next] tag]
+          if {![regexp {^\d+ \S+ [v^](?:min|max) (\S+) [v^] clk_src } $tag -> clock]} {
+            error "input_clocks: can't read tag '$tag' at [get_full_name $pin]"
+          }
+          lappend clocks $clock
+        }
+        $paths finish
+      }
+    }
+    set ::input_clocks([get_full_name $pin]) [lsort -unique $clocks]
+  }
+  return $::input_clocks([get_full_name $pin])
+}
+
+# Launching clock pins in the fan-in of each endpoint
+set rows {}
+foreach key [lsort [array names endpoint]] {
+  lassign $key end capture
+  if {![info exists capture_pin($key)]} {
+    lappend failures "$end ($capture) not compared: its check has no capture clock pin"
+    continue
+  }
+  set target [get_full_name $capture_pin($key)]
+  if {[llength [get_property $capture_pin($key) clocks]] != 1} {
+    lappend failures "$end ($capture) not compared: capture clock pin $target has no clock or more than one"
+    continue
+  }
+  set at_capture [get_property $capture_pin($key) arrival_max_rise]
+  set traced {}
+
+  foreach pin [get_fanin -to $endpoint($key) -flat -startpoints_only] {
+    set start [get_full_name $pin]
+    set clocks {}
+    foreach clock [get_property $pin clocks] {
+      lappend clocks [get_full_name $clock]
+    }
+    set port [get_property $pin is_port]
+    if {$port && ![llength $clocks]} {
+      set clocks [input_clocks $pin]
+    }
+    set crossing {}
+    foreach clock $clocks {
+      if {$clock in $related_clocks && $clock ne $capture} {
+        lappend crossing $clock
+      }
+    }
+
+    # Constants start no path
+    if {![llength $clocks]} {
+      if {!$port && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+        lappend failures "$end ($capture) not compared: startpoint $start has no clock"
+      }
+      continue
+    }
+    if {![llength $crossing]} {
+      continue
+    }
+    if {$port} {
+      lappend traced {*}$crossing
+      lappend failures "$start ([join $crossing ", "]) to $end ($capture) not compared: a port has no clock pin"
+      continue
+    }
+    if {[llength $clocks] != 1} {
+      lappend failures "$start to $end not compared: the startpoint has more than one clock"
+      continue
+    }
+
+    set launch [lindex $clocks 0]
+    lappend traced $launch
+    if {[info exists compared($start,$target)]} {
+      continue
+    }
+    set compared($start,$target) 1
+    set at_launch [get_property $pin arrival_max_rise]
+    set difference [expr {$at_launch - $at_capture}]
+    lappend rows [list $launch $capture $start $target $at_launch $at_capture $difference [expr {abs($difference)}]]
+  }
+
+  # The fan-in must hold every clock that timing found on this endpoint
+  foreach launch [lsort -unique $launched($key)] {
+    if {$launch ni $traced} {
+      lappend failures "$end ($capture) not compared: no $launch clock pin found in its fan-in"
+    }
+  }
+}
+set rows [lsort -real -decreasing -index 7 $rows]
+
 set table [open $::env(REPORT_DIR)/related_paths_$corner.txt w]
-puts $table [format "%-9s %-9s %-5s %9s %9s %9s  %s -> %s" \
-  launch capture check at_launch at_capture difference startpoint endpoint]
-foreach row [lsort -real -decreasing -index 8 $rows] {
-  lassign $row launch capture delay start end at_launch at_capture difference
-  puts $table [format "%-9s %-9s %-5s %9.1f %9.1f %9.1f  %s -> %s" \
-    $launch $capture $delay $at_launch $at_capture $difference $start $end]
+puts $table [format "%-9s %-9s %9s %9s %9s  %s -> %s" \
+  launch capture at_launch at_capture difference startpoint endpoint]
+foreach row $rows {
+  lassign $row launch capture start end at_launch at_capture difference
+  puts $table [format "%-9s %-9s %9.1f %9.1f %9.1f  %s -> %s" \
+    $launch $capture $at_launch $at_capture $difference $start $end]
 }
 close $table
 
-lappend summary ""
-lappend summary "Clock arrival at both ends of paths between related clocks at $corner (ps)"
-lappend summary [format "  %-9s %-9s %7s %11s %8s  %s" launch capture paths "worst diff" limit result]
-foreach launch $related_clocks {
-  foreach capture $related_clocks {
-    if {$launch eq $capture || $crossings($launch,$capture) == 0} {
-      continue
-    }
-    set worst 0.0
-    foreach row $rows {
-      if {[lindex $row 0] eq $launch && [lindex $row 1] eq $capture && abs([lindex $row 7]) > abs($worst)} {
-        set worst [lindex $row 7]
-      }
-    }
-    set result [expr {abs($worst) > $crossing_limit ? "fail" : "pass"}]
-    if {$result eq "fail"} {
-      lappend failures [format "%s to %s: arrivals differ by %.1f ps, over %d ps" $launch $capture $worst $crossing_limit]
-    }
-    lappend summary [format "  %-9s %-9s %7d %11.1f %8d  %s" \
-      $launch $capture $crossings($launch,$capture) $worst $crossing_limit $result]
+# Worst pair and pairs over the limit per clock pair
+foreach row $rows {
+  lassign $row launch capture start end at_launch at_capture difference size
+  set pair $launch,$capture
+  if {![info exists pairs($pair)]} {
+    set pairs($pair) 0
+    set over($pair)  0
+    set worst($pair) $row
+  }
+  incr pairs($pair)
+  if {$size > $crossing_limit} {
+    incr over($pair)
   }
 }
-foreach pair {clk_core,clk_half clk_half,clk_core clk_core,clk_qtr clk_qtr,clk_core} {
-  if {$crossings($pair) == 0} {
-    lappend failures "no register path from [string map {, " to "} $pair]"
+foreach key [array names endpoint] {
+  lassign $key end capture
+  foreach launch [lsort -unique $launched($key)] {
+    incr endpoints($launch,$capture)
   }
 }
 
 lappend summary ""
-lappend summary "Worst entries"
-set shown 0
-foreach row [lsort -real -decreasing -index 8 $rows] {
-  lassign $row launch capture delay start end at_launch at_capture difference
+lappend summary "Clock arrival at both ends of paths between related clocks at $corner (ps)"
+lappend summary [format "  %-9s %-9s %9s %7s %7s %11s %8s  %s" \
+  launch capture endpoints pairs over "worst pair" limit result]
+foreach launch $related_clocks {
+  foreach capture $related_clocks {
+    set pair $launch,$capture
+    if {$launch eq $capture || ![info exists endpoints($pair)]} {
+      continue
+    }
+    if {![info exists pairs($pair)]} {
+      lappend summary [format "  %-9s %-9s %9d %7d %7s %11s %8d  %s" \
+        $launch $capture $endpoints($pair) 0 - - $crossing_limit fail]
+      continue
+    }
+    lassign $worst($pair) - - start end - - difference
+    set result pass
+    if {$over($pair)} {
+      set result fail
+      lappend failures [format "%s to %s: %d of %d register pairs over %d ps, worst %.1f ps from %s to %s" \
+        $launch $capture $over($pair) $pairs($pair) $crossing_limit $difference $start $end]
+    }
+    lappend summary [format "  %-9s %-9s %9d %7d %7d %11.1f %8d  %s" \
+      $launch $capture $endpoints($pair) $pairs($pair) $over($pair) $difference $crossing_limit $result]
+  }
+}
+foreach pair {clk_core,clk_half clk_half,clk_core clk_core,clk_qtr clk_qtr,clk_core} {
+  if {![info exists pairs($pair)]} {
+    lappend failures "no register pair from [string map {, " to "} $pair]"
+  }
+}
+
+lappend summary ""
+lappend summary "Worst pairs"
+foreach row [lrange $rows 0 9] {
+  lassign $row launch capture start end at_launch at_capture difference
   lappend summary [format "  %-9s %-9s %8.1f %8.1f %8.1f  %s -> %s" \
     $launch $capture $at_launch $at_capture $difference $start $end]
-  if {[incr shown] == 10} {
-    break
-  }
 }
 
 # ============================================================================

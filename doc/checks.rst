@@ -135,22 +135,49 @@ skew within each clock (latest less earliest)    100
 arrival at launch less arrival at capture        100
 ================================================ ==========
 
-A path between related clocks is a register path from ``clk_core`` into
-``clk_half`` or ``clk_qtr``, from a divided clock into ``clk_core``, or
-between the two divided clocks. Every endpoint of such a path is taken with
-the startpoint of its worst setup path and of its worst hold path, and each
-pair of registers is listed once. The launch arrival is read at the clock pin
-of the launching flip-flop or macro, and the capture arrival at the clock pin
-that the path's check uses. ``build/checks/reports/related_paths_<corner>.txt``
-lists every such pair with both arrivals and their difference, sorted by the
-size of the difference. This file is the report of clock arrivals between
-related clocks that the tile hands over. ``clock_report_<corner>.txt`` holds
-the summary tables and the ten worst pairs.
+A path between related clocks is a path from ``clk_core`` into ``clk_half``
+or ``clk_qtr``, from a divided clock into ``clk_core``, or between the two
+divided clocks. Its endpoints are found by the setup and hold searches of
+OpenSTA between each such pair of clocks. The fan-in of every endpoint is then
+traced through the timing graph (``get_fanin -startpoints_only``) to the clock
+pins of the flip-flops and macros that launch into it, and the endpoint is
+compared with each of them, whether or not it lies on the worst path. Arcs
+held by a constant are not traced. A register on the capture clock or on
+``clk_reg`` is not part of a crossing and is left out. The launch arrival is
+the latest rising arrival at the launching clock pin, and the capture arrival
+the same at the clock pin that the endpoint's check uses. For an output delay
+with a reference pin, that pin is the capture clock pin. Each pair of clock
+pins is counted once.
+
+The check fails if the arrivals of any pair differ by more than the limit. It also fails on
+every endpoint that cannot be compared, and names it in the log. These cases
+are listed below.
+
+======================================= ============================================================
+Case                                    Cause
+======================================= ============================================================
+no capture clock pin                    an output delay without a reference pin
+clock pin with more than one clock      a capture or launching clock pin that several clocks reach
+input port in the fan-in                an input delay on a related clock other than the capture
+                                        clock, since a port has no clock pin on the tile
+startpoint without a clock              an unclocked pin that is not a constant
+launching clock missing from the fan-in the search found a path from a clock whose registers the
+                                        trace did not reach
+======================================= ============================================================
+
+Note that the trace does not apply timing exceptions, so a register pair cut
+by a false path is still compared. The summary gives, for each pair of
+clocks, the endpoints, the register pairs compared, the pairs over the limit
+and the worst pair. ``build/checks/reports/related_paths_<corner>.txt`` lists
+every pair with both arrivals and their difference, sorted by the size of the
+difference. This file is the report of clock arrivals between related clocks
+that the tile hands over. ``clock_report_<corner>.txt`` holds the summary
+tables, the ten worst pairs and every failure.
 
 The check fails without a clock tree. A net that drives more than 100 clock
 pins is taken as a sign that no tree has been built below it. It also fails
 if a clock pin has no clock or more than one, if a clock reaches no register,
-or if no register path is found between ``clk_core`` and either divided clock
+or if no register pair is found between ``clk_core`` and either divided clock
 in either direction.
 
 Note that OpenSTA passes no rising edge through an ICG cell whose ENA or SE
@@ -197,9 +224,11 @@ its figure is missing.
 9. Bad inputs
 =============
 
-``tests/cases/checks/`` holds one small input on which each check must fail.
+``tests/cases/checks/`` holds small inputs on which each check must fail.
 ``make checks-cases`` runs them with pytest, which also checks the message of
-each failure. The cases are listed below.
+each failure. The cases are listed below. The balanced netlist of the last
+case also runs with the phase output timed at a reference pin, and there the
+clock report must pass at SS and at FF.
 
 ================= =========================================================== ==============================
 Check             Input                                                       Expected failure
@@ -208,6 +237,11 @@ Four-state        a valid output from a register that no reset reaches        ``
 Scan shift        two chains of three flip-flops, the second one cut          no shift through chain 1
 Clock report      a core branch of 60 buffers beside two divider gates        insertion and arrival limits
 Flat timing       the same netlist, with an 80-buffer path into ``clk_core``  negative setup and hold slack
+Clock report      a core register 137 ps ahead of its ``clk_half`` register   1 of 3 pairs over 100 ps
+                  and on neither of that register's worst paths
+Clock report      the same crossings on balanced branches, with an output     two ports not compared
+                  delay without a reference pin and an input delay on
+                  ``clk_half`` into a ``clk_core`` clock gate
 SLVT share        two SLVT cells among five, with a tap and a decap aside     40.0% over 25%
 IR drop sum       reports of 0.95% and 1.12%                                  2.07% over 2.0%
 ================= =========================================================== ==============================

@@ -53,8 +53,8 @@ def test_clock_report(tmp_path):
     result = flat_session("clock_report.tcl", tmp_path)
     assert result.returncode == 1
     assert "clk_core insertion 1386" in result.stdout
-    assert "clk_core to clk_half: arrivals differ by 1371" in result.stdout
-    assert "clk_qtr to clk_core: arrivals differ by -1371" in result.stdout
+    assert "clk_core to clk_half: 1 of 1 register pairs over 100 ps, worst 1371" in result.stdout
+    assert "clk_qtr to clk_core: 1 of 1 register pairs over 100 ps, worst -1371" in result.stdout
 
 
 def test_flat_timing(tmp_path):
