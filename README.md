@@ -72,7 +72,7 @@ them is an estimate.
 | Top detailed routing | no violations | 0 after the seventh ECO round's routing of its 23 changed nets, four passes in 34.7 minutes, no antenna fault (run X3E: 1,383 nets in 28.9 minutes; run X3D: every signal net, 40.9 minutes) | flow run X3G |
 | Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3G |
 | Top clock slew | 60 ps | 55.9 ps at TT (pass; run X3C: 67.9 ps on 79 pins behind its BUFx4 delay buffers; run X2: 67.1 ps); port registers within 38.3 ps of the mean at SS (limit 50 ps) | top sign-off on run X3G |
-| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3G at SS: clk_core 465.8 to 555.4 ps (skew 89.7 ps), clk_half 496.3 to 592.6 ps (96.3 ps), clk_qtr 69.2 ps, worst crossing 86.7 ps; at FF clk_core 61.1 ps, clk_half 78.2 ps, worst crossing 64.5 ps; all pass (run X3B: clk_half 123.0 ps) | `checks/clock_report.tcl` on run X3G's and run K's sign-off netlists and parasitics, commit `aadf008` |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3G at SS: clk_core 465.8 to 555.4 ps (skew 89.7 ps), clk_half 496.3 to 592.6 ps (96.3 ps), clk_qtr 69.2 ps, worst crossing 86.7 ps; at FF clk_core 61.1 ps, clk_half 78.2 ps, worst crossing 64.5 ps; all pass (run X3B: clk_half 123.0 ps); the crossings compare each endpoint with the startpoints of its worst setup and hold paths only, and the comparison of every register pair has not run on a layout | `checks/clock_report.tcl` on run X3G's and run K's sign-off netlists and parasitics, commit `aadf008` |
 | SLVT share, routed | at most 25% | partition 0.0% (7 of 29,481 cells), top 0.5% (639 of 125,860) | `checks/slvt_share.py` on the sign-off netlists of run X3G and run K |
 | Flat timing across the hierarchy, both modes, SS and FF | 0 ps | met: func setup +11.4 ps SS, +165.2 ps FF; hold +14.8 ps SS, +1.7 ps FF; shift setup +353.2 ps SS, hold +1.7 ps FF (run X3E with run J: func setup -18.4 ps SS, TNS -0.78 ns, in port 3's ingress unit and from `hdr1_ready`; run X3D: -58.8 ps) | `checks/flat_timing.tcl` on run X3G's and run K's sign-off files, commit `aadf008` |
 | IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3G and run K |
@@ -128,12 +128,12 @@ overflow, the top routed to GDS (runs W, X2E, X3A to X3E and X3G) with DRC
 and LVS passing at sign-off, the top's setup and hold at SS, TT and FF in
 both modes, its slew limit, its clock slew limit and its port registers
 within 50 ps of their clock's mean (run X3G), the tile's flat clock tree
-at SS and FF: insertion delay, skew of every clock and every related-clock
-difference within their limits, the scan shift of all 40 chains of the
-tile on the routed netlists, flat timing in both modes at SS and FF (runs
-X3G and K), the top's IR drop (0.69%) and the IR drop of both levels
-together (1.03%), the SLVT share, the RTL freeze, and CI (18.5 minutes in
-a fresh clone of commit `f620077` with an empty HOME).
+at SS and FF: insertion delay and skew of every clock within their limits,
+the scan shift of all 40 chains of the tile on the routed netlists, flat
+timing in both modes at SS and FF (runs X3G and K), the top's IR drop
+(0.69%) and the IR drop of both levels together (1.03%), the SLVT share,
+the RTL freeze, and CI (18.5 minutes in a fresh clone of commit `f620077`
+with an empty HOME).
 
 Open, each with its figure in `signoff/pending` or above:
 
@@ -174,6 +174,12 @@ Open, each with its figure in `signoff/pending` or above:
   as run X3's byte for byte, and the clock tree stage did not: the first
   difference is the mirroring step of detailed placement at the end of its
   FF hold session (`runs/clean_rebuild.rst`, section 3).
+* The clock report compares every register pair of a crossing, traced
+  through each endpoint's fan-in, and fails on an endpoint that it cannot
+  compare. It has not run on a layout yet. Run X3G's worst crossings
+  (86.7 ps at SS, 64.5 ps at FF) compared each endpoint only with the
+  startpoints of its worst setup and hold paths, while its `clk_core` and
+  `clk_half` sinks span 465.8 to 592.6 ps at SS.
 * The flow's own stages after the tree still time the core clock without
   its latency from the port, which the ECO stage adds
   (`flow/scripts/core_latency.tcl`).
