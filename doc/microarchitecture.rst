@@ -178,12 +178,15 @@ already has count one.
 ``fl_valid`` with ``fl_queue`` asks the partition to write every payload byte
 of the queue's packets whose descriptors were sent before the request. The
 request goes through the payload path behind those packets' beats. It enters
-the payload FIFO only while the FIFO is empty and the packing stage is idle,
-and therefore costs no cycle of the packing stage. A packet of the queue that
-arrives after the request does not delay it. The flush write takes the read
-port only while no closed chunk waits and the payload FIFO is empty. Flushes
-thus never cost ingress throughput, but under load they can wait for many
-packets, which adds header latency.
+the payload FIFO in a cycle in which no beat is written there, which every
+packet leaves in its beats 0 to 2, and takes the queue's position from the
+queue table. The table takes a packet only at its end, so a request that
+meets a packet of its own queue past beat 3 carries that packet's start. The
+writer then sends it with no open bytes if the packet has already closed the
+chunk, because the close writes the flushed bytes. The flush write takes the
+read port when no closed chunk waits and the payload FIFO has no backlog, or
+after 1,024 cycles ahead of the closes, so its wait is bounded under
+sustained ingress as well.
 
 The partition writes the open part of the queue's current chunk (if any) as
 one chunk transfer and answers with ``fd_valid`` and ``fd_queue`` once that

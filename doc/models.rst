@@ -224,8 +224,8 @@ No. Decision
     a flush waits for every close.
 3   The count bank forwards from the write stage and from the count written at
     the previous edge, and allocation passes through the same pipeline.
-4   A flush request rides with the payload beats and takes no cycle of the
-    packing stage. A flush serves every header held when it was requested, and
+4   A flush request rides with the payload beats and enters in a cycle that
+    no beat uses. A flush serves every header held when it was requested, and
     the queue becomes eligible again only through headers dequeued after that
     request.
 5   The owner release of a segment follows the descriptor of its last packet on

@@ -106,8 +106,8 @@ when all of the following hold:
 The last rule counts the beat that may be taken at this edge and the beat
 that the new value admits. A runt's ``eop`` clears the register at the edge
 that takes it, so runts are taken at most one per four cycles. A flush token
-enters only an empty FIFO and is counted once it is there, which keeps the
-credit exact.
+is counted like a beat. It is written only when the credit with the token
+still admits a beat, so it never lowers the register at its own edge.
 
 At most one payload packet ends every five cycles and a move pops one
 segment, so two segments in hand cover the pop of a packet already taken and
@@ -172,27 +172,36 @@ Entry           Written                Content
 payload beat    beats 4 and later      data, last flag, byte count
 start token     beat 3 of a packet     queue, segment, next_segment, sequence, offset,
                 with payload           and a flag for a count of 253
-flush token     an empty FIFO          queue, segment, sequence, offset
+flush token     a free write cycle     queue, segment, sequence, offset
 =============== ====================== ==================================================
 
 Both tokens read the queue table. At beat 3 of a packet every earlier packet
 of the same queue has updated the table, because packet ends are at least four
-cycles apart and the update follows two edges after the end. A flush token
-may read the table of its queue at any time after the request. Every packet
-that the request covers updated the table before its descriptor was sent,
-and a packet of the queue that is still arriving is not covered. The choice
-of the queue is registered, and the token is written in a later cycle.
+cycles apart and the update follows two edges after the end. The table
+takes a packet's bytes only at its end, so it lags the FIFO while a packet
+is arriving. A flush token reads the table in the cycle in which it is
+written, which gives the following cases for a packet of its own queue.
 
-A flush token is written only when all of the following hold, so that it
-passes the write stage in a cycle that no payload entry could use and costs
-ingress nothing:
+* The packet ended two or more cycles before: the table holds its end, and
+  the token follows all its beats.
+* The packet ended in the cycle before: the table does not hold its end yet,
+  so the token waits one cycle.
+* The packet is past beat 3 and has not ended: the token carries the
+  packet's start and lies between its start token and its last beat. The
+  writer corrects it as section 8 describes.
 
-* the FIFO is empty and the input register writes nothing into it;
-* the writer holds no residue and its write stage is empty;
-* the flush job list holds no flush job and has a free entry.
+The choice of the queue is registered, and the token is written in a later
+cycle. A flush token is written only when all of the following hold:
 
-Nothing can be pushed to the job list between these conditions and the
-token, so the flush never waits for room in the write stage.
+* the input register writes nothing into the FIFO in this cycle, which
+  holds at least in beats 0 to 2 of every packet;
+* the credit of section 3.2 with the token still admits a beat;
+* no other flush token is in the FIFO or in the write stage;
+* the flush job list holds no flush job and has a free entry;
+* no packet of the token's queue ended in the cycle before.
+
+A partial close may still fill the job list after the token is written, and
+the token then waits in the write stage until a job leaves.
 
 A write goes to the head only while the head and the circular buffer are
 both empty. Every other write goes to the circular buffer, so its write
@@ -274,14 +283,23 @@ chosen in this order:
 #. the oldest closed chunk in the close list;
 #. the oldest flush job or partial close.
 
-A flush job in entry 0 starts only while the payload FIFO is empty, or when
-the list is full so that a partial close can enter. Flushes therefore take the
-read port only when no closed chunk waits and the writer has no backlog. A
-close that arrives during a flush job then waits about 8 cycles, which the
-empty FIFO absorbs. A partial close also jumps ahead when it blocks the
-writer. The chunk lane carries transfers in job order. A close waits for the
-previous job of its slot, and a flush job of a queue runs only when no close
-waits, so the transfers of a queue reach the lane in position order.
+A flush job in entry 0 starts only while the payload FIFO holds no entry
+behind its head, or when the list is full so that a partial close can enter.
+Flushes therefore take the read port only when no closed chunk waits and the
+writer has no backlog. A close that arrives during a flush job then waits
+about 8 cycles, which the FIFO absorbs. A partial close also jumps ahead when
+it blocks the writer.
+
+A job that has waited 1,024 cycles (``JOB_WAIT``) in entry 0 goes ahead of
+every close. In a cycle with a close or partial push it starts nothing, and
+the closing chunk enters the close list. Pushes stop when the close list or
+the job list is full, so the job starts at the latest at the fifth start
+cycle after it became due.
+
+The chunk lane carries transfers in job order. A close waits for the previous
+job of its slot. A flush job is pushed only for a chunk whose earlier chunks
+have been read, and the close of its own chunk cancels it while it waits, so
+the transfers of a queue reach the lane in position order.
 
 A job leaves the close list or the flush job list in the cycle after its
 start. No job can start in that cycle, so the lists are updated without
@@ -321,8 +339,14 @@ and the token then carries the table position of the queue. When the token
 reaches the writer, every byte of every packet of that queue whose descriptor
 was sent before the request has been written into the packing buffer. A
 packet of the same queue that arrives in the meantime does not delay the
-token. Under sustained load a request can wait for many packets, which costs
-header latency and never ingress throughput.
+token.
+
+The writer keeps a flag that is set by a start token and cleared by the last
+beat of the packet. A flush token that finds the flag set for its own queue
+carries the start of that packet. If the packet has since moved on to a
+later chunk, that chunk's close has already been pushed and writes the
+flushed bytes, so the writer sends the flush with offset ``chunk * 128``,
+which has no open bytes.
 
 Each queue has a flushed mark, the number of bytes of its open chunk that a
 flush has already written. The token is handled as follows.

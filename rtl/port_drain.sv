@@ -29,7 +29,7 @@ module port_drain
   output logic                       flush_room,
   output logic                       flush_space,
   output logic                       close_room,
-  input  logic                       payload_valid,
+  input  logic                       payload_backlog,
 
   // Drain state for write permission
   output logic [QUEUES_PER_PORT-1:0] pending_next,
@@ -61,6 +61,8 @@ module port_drain
   localparam int CLOSE_BITS  = $clog2(CLOSE_DEPTH + 1);
   localparam int ENTRY_BITS  = $clog2(CLOSE_DEPTH);
   localparam int FLUSH_JOBS  = 2;
+  localparam int JOB_WAIT    = 1024;
+  localparam int WAIT_BITS   = $clog2(JOB_WAIT + 1);
 
   // ==========================================================================
   // Closed chunks
@@ -197,8 +199,11 @@ module port_drain
     end
   end
 
-  // A chunk closing now goes first, then the blocked slot, then closes in
+  // A job in entry 0 that has waited JOB_WAIT cycles goes first. Otherwise a
+  // chunk closing now goes first, then the blocked slot, then closes in
   // close order, then flushes. The writer only blocks while it closes nothing.
+  logic                       job_overdue;
+
   always_comb begin
     pick_now   = 1'b0;
     pick_close = 1'b0;
@@ -211,7 +216,10 @@ module port_drain
         pick_entry = ENTRY_BITS'(j);
       end
     end
-    if (close_push) begin
+    if (job_overdue) begin
+      pick_job   = 1'b1;
+      pick_queue = job_queue[0];
+    end else if (close_push) begin
       pick_now   = 1'b1;
       pick_queue = write_slot;
     end else if (blocked_close != '0) begin
@@ -232,17 +240,30 @@ module port_drain
 
   logic                       start_ready;
   logic                       job_ready;
+  logic [WAIT_BITS-1:0]       job_wait;
 
-  // A flush job waits until the payload FIFO is empty, because the closes
-  // that it holds up would otherwise stall a writer that has a backlog. A
-  // full list lets it go, so that a partial close can still enter.
-  assign job_ready   = blocked_job != '0 || job_partial[0] || !payload_valid || job_valid[1];
+  // A flush job waits until the payload FIFO holds at most its head entry,
+  // because the closes that it holds up would otherwise stall a writer that
+  // has a backlog. A full list lets it go, so that a partial close can still
+  // enter. Closes that keep the read port busy could hold it back without
+  // end, so the wait is cut off after JOB_WAIT cycles.
+  assign job_overdue = job_valid[0] && job_wait == WAIT_BITS'(JOB_WAIT);
+  assign job_ready   = blocked_job != '0 || job_partial[0] || !payload_backlog || job_valid[1];
 
   assign start_ready = !phase && job_done && free_pair;
   // The list holds a job in entry 1 only with one in entry 0. A blocked job
-  // never meets a partial push, since the blocked slot is still pending.
-  assign start       = start_ready && (close_push || close_count != '0 || (job_valid[0] && !partial_push && job_ready));
-  assign start_now   = start_ready && close_push;
+  // never meets a partial push, since the blocked slot is still pending. An
+  // overdue job lets a closing chunk enter the close list and starts at the
+  // next cycle without a push, which comes at the latest when the list is full.
+  always_comb begin
+    if (job_overdue) begin
+      start = start_ready && !close_push && !partial_push;
+    end else begin
+      start = start_ready && (close_push || close_count != '0 || (job_valid[0] && !partial_push && job_ready));
+    end
+  end
+
+  assign start_now   = start && pick_now;
   assign start_close = start && pick_close;
   assign start_job   = start && pick_job;
 
@@ -356,10 +377,10 @@ module port_drain
   assign flush_open = flush_offset[6:0] != 7'd0 && flush_offset[6:0] > flush_mark;
   assign push_job   = partial_push || (flush_push && flush_open);
 
-  // The list holds at most one flush job. A flush token is let in only
-  // while the write stage is empty, so nothing else is pushed before it and
-  // the flush never waits for room. The other entry stays free for a
-  // partial close.
+  // The list holds at most one flush job, because a token enters the payload
+  // FIFO only while no other token is on its way and this is high. Partial
+  // closes pushed after that can still fill the list, and the token then
+  // waits in the write stage until a job leaves.
   assign flush_space = !job_valid[1] && !(job_valid[0] && !job_partial[0]);
 
   // A started job leaves the list in the next cycle. No job starts in a
@@ -410,6 +431,17 @@ module port_drain
       job_valid <= '0;
     end else begin
       job_valid <= job_valid_next;
+    end
+  end
+
+  // Cycles that the job in entry 0 has waited
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_wait <= '0;
+    end else if (!job_valid[0] || remove[0] || start_job) begin
+      job_wait <= '0;
+    end else if (!job_overdue) begin
+      job_wait <= job_wait + 1'b1;
     end
   end
 

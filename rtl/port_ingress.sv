@@ -44,11 +44,12 @@ module port_ingress
   // Flush requests
   input  logic                     fl_valid,
   input  logic [QUEUE_BITS-1:0]    fl_queue,
-  input  logic                     writer_idle,
+  input  logic                     flush_staged,
   input  logic                     flush_space,
 
   // Payload FIFO head
   output logic                     payload_valid,
+  output logic                     payload_backlog,
   output logic                     payload_token,
   output logic                     payload_flush,
   output logic                     payload_last,
@@ -229,9 +230,6 @@ module port_ingress
   logic [QUEUE_BITS-1:0]      flush_pick_queue;
   logic                       write_flush;
 
-  // A request may take the table position of its queue at any time. Every
-  // packet that it covers updated the table before the request was sent,
-  // and a packet of the queue still arriving is not covered.
   always_comb begin
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
       flush_ready[q] = flush_wait[q] && !(write_flush && flush_pick_queue == QUEUE_BITS'(q));
@@ -289,6 +287,10 @@ module port_ingress
   logic [127:0]            write_data;
   logic [127:0]            token_data;
   logic                    array_empty;
+  logic                    token_queued;
+  logic                    ended_valid;
+  logic [QUEUE_BITS-1:0]   ended_queue;
+  logic                    token_fits;
   logic                    write_head;
   logic                    write_array;
   logic                    refill;
@@ -299,12 +301,35 @@ module port_ingress
   assign write_beat  = in_valid && !in_header;
   assign write_start = in_start;
 
-  // A flush token enters only an empty FIFO in front of an idle writer, and
-  // only when the drain can take its job. It then passes the write stage in
-  // a cycle that no payload entry could use and costs ingress nothing.
-  assign write_flush = flush_pick_valid && !write_beat && !write_start
-                       && array_empty && !head_valid && writer_idle && flush_space;
+  // A token reads the table of its queue when it is written. The table takes
+  // a packet only at its end, so a token written while a packet of its queue
+  // is past beat 3 carries that packet's start, which the writer corrects.
+  //
+  // A flush token takes a FIFO write cycle that the input register leaves
+  // free, which at least beats 0 to 2 of every packet do, and only when its
+  // entry leaves ready as it would be. One token at a time is on its way to
+  // the drain, so the drain list holds at most one flush job.
+  assign token_fits  = CREDIT_BITS'(fifo_count) + CREDIT_BITS'(ready_q) + CREDIT_BITS'(2)
+                       <= CREDIT_BITS'(PAYLOAD_DEPTH);
+  assign write_flush = flush_pick_valid && !write_beat && !write_start && token_fits
+                       && !token_queued && !flush_staged && flush_space
+                       && !(ended_valid && ended_queue == flush_pick_queue);
   assign write_any   = write_beat || write_start || write_flush;
+
+  // The queue table takes a packet end two edges after the end leaves the
+  // input register. A token reading the table in the cycle between would
+  // miss the packet although it follows all its beats, so it waits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ended_valid <= 1'b0;
+    end else begin
+      ended_valid <= end_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ended_queue <= end_queue;
+  end
 
   assign lookup_queue = write_start ? in_queue : flush_pick_queue;
 
@@ -323,11 +348,10 @@ module port_ingress
   // Steering between head and array. The array takes every write that the
   // empty head does not take, so its write enables do not wait for the pop.
   // A write that also passes straight to a head being popped is skipped in
-  // the array by moving the read pointer past it. A flush token always goes
-  // to the empty head.
+  // the array by moving the read pointer past it.
   assign array_empty = array_count == '0;
   assign write_head  = write_any && array_empty && (!head_valid || payload_pop);
-  assign write_array = (write_beat || write_start) && !(array_empty && !head_valid);
+  assign write_array = write_any && !(array_empty && !head_valid);
   assign refill      = !array_empty && (payload_pop || !head_valid);
 
   // The pop arrives late, so both counts are formed ahead of it
@@ -379,6 +403,7 @@ module port_ingress
       array_count   <= '0;
       head_valid    <= 1'b0;
       flush_wait    <= '0;
+      token_queued  <= 1'b0;
     end else begin
       if (write_array) begin
         write_pointer <= write_pointer == POINTER_BITS'(ARRAY_DEPTH - 1) ? '0 : write_pointer + 1'b1;
@@ -392,6 +417,12 @@ module port_ingress
         head_valid <= 1'b0;
       end
 
+      if (write_flush) begin
+        token_queued <= 1'b1;
+      end else if (payload_pop && head_token && head_data[49]) begin
+        token_queued <= 1'b0;
+      end
+
       for (int q = 0; q < QUEUES_PER_PORT; q++) begin
         if (fl_valid && fl_queue == QUEUE_BITS'(q)) begin
           flush_wait[q] <= 1'b1;
@@ -403,6 +434,7 @@ module port_ingress
   end
 
   assign payload_valid           = head_valid;
+  assign payload_backlog         = !array_empty;
   assign payload_token           = head_token;
   assign payload_flush           = head_data[49];
   assign payload_last            = head_last;
@@ -421,9 +453,8 @@ module port_ingress
   // ==========================================================================
 
   // Credit counts the FIFO, the write at this edge, a beat that this edge
-  // may accept and the beat that the new ready would admit. A flush token
-  // is left out, because it only enters an empty FIFO.
-  assign credit_used = CREDIT_BITS'(fifo_count) + CREDIT_BITS'(write_beat || write_start)
+  // may accept and the beat that the new ready would admit
+  assign credit_used = CREDIT_BITS'(fifo_count) + CREDIT_BITS'(write_any)
                        + CREDIT_BITS'(ready_q) + 1'b1;
 
   assign ready_next = supply_ok

@@ -23,7 +23,7 @@ module port_realign
   input  logic                     token_limit,
   output logic                     payload_pop,
   input  logic                     stall,
-  output logic                     writer_idle,
+  output logic                     flush_staged,
 
   // Row write
   output logic [QUEUE_BITS-1:0]    next_slot,
@@ -64,6 +64,7 @@ module port_realign
   logic                     residue_pending;
   logic                     residue_partial;
   logic [6:0]               residue_last_byte;
+  logic                     live;
 
   logic                     do_start;
   logic                     do_beat;
@@ -90,8 +91,7 @@ module port_realign
                                                             : !payload_token || payload_flush);
   assign payload_pop    = pop_always || (pop_on_advance && advance);
 
-  // Nothing is written and nothing waits to be written
-  assign writer_idle = !residue_pending && !write_valid && !flush_valid;
+  assign flush_staged = flush_valid;
 
   // ==========================================================================
   // Rotation
@@ -139,6 +139,16 @@ module port_realign
   // Write stage
   // ==========================================================================
 
+  // A flush token that meets a packet of its own queue between the
+  // packet's start token and its last beat carries the packet's start as
+  // its offset. Once the packet has moved on to a later chunk, the close of
+  // that chunk is already on its way and carries the flushed bytes, so the
+  // flush is sent with no open bytes.
+  logic flush_passed;
+
+  assign flush_passed = live && queue == token_queue
+                        && position[11:7] != {1'b0, token_offset[10:7]};
+
   // Rows and flushes are registered ahead of the packing buffer, so the
   // write permission and the drain start begin at flip-flops. A flush
   // keeps its offset in the chunk and last byte fields.
@@ -169,7 +179,7 @@ module port_realign
       write_segment   <= token_segment;
       write_sequence  <= token_sequence;
       write_chunk     <= token_offset[10:7];
-      write_last_byte <= token_offset[6:0];
+      write_last_byte <= flush_passed ? 7'd0 : token_offset[6:0];
     end
   end
 
@@ -182,6 +192,17 @@ module port_realign
   // ==========================================================================
   // State update
   // ==========================================================================
+
+  // Packet between its start token and its last beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live <= 1'b0;
+    end else if (do_start) begin
+      live <= 1'b1;
+    end else if (do_beat && advance && payload_last) begin
+      live <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -81,10 +81,11 @@ module tm_port
   logic                       lookup_limit;
 
   logic                       supply_ok;
-  logic                       writer_idle;
+  logic                       flush_staged;
   logic                       flush_space;
 
   logic                       payload_valid;
+  logic                       payload_backlog;
   logic                       payload_token;
   logic                       payload_flush;
   logic                       payload_last;
@@ -168,9 +169,10 @@ module tm_port
     .supply_ok               (supply_ok),
     .fl_valid                (fl_valid),
     .fl_queue                (fl_queue),
-    .writer_idle             (writer_idle),
+    .flush_staged            (flush_staged),
     .flush_space             (flush_space),
     .payload_valid           (payload_valid),
+    .payload_backlog         (payload_backlog),
     .payload_token           (payload_token),
     .payload_flush           (payload_flush),
     .payload_last            (payload_last),
@@ -232,7 +234,7 @@ module tm_port
     .token_limit             (token_limit),
     .payload_pop             (payload_pop),
     .stall                   (stall),
-    .writer_idle             (writer_idle),
+    .flush_staged            (flush_staged),
     .next_slot               (next_slot),
     .write_valid             (write_valid),
     .write_slot              (write_slot),
@@ -302,7 +304,7 @@ module tm_port
     .flush_room      (flush_room),
     .flush_space     (flush_space),
     .close_room      (close_room),
-    .payload_valid   (payload_valid),
+    .payload_backlog (payload_backlog),
     .pending_next    (pending_next),
     .read_reading    (read_reading),
     .read_queue      (read_queue),
