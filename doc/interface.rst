@@ -285,18 +285,29 @@ Address Name              Type  Reset      Content
 ======= ================= ===== ========== =================================================================================
 
 Counters wrap. A queue whose oldest held header waits for its payload is
-flushed between three quarters of ``FLUSH_DELAY`` and ``FLUSH_DELAY`` cycles
-(rounded up to a multiple of four) after that header became the oldest held
-one. It is flushed earlier when three headers have been held in it since its
-last flush request, or when fewer than 16 header slots of its port are free
-in the top (slots waiting in the partition's supply FIFO do not count). A
-header held back only by output back-pressure causes no flush. The flush
-write itself waits
-until the port's payload path is idle, so under sustained ingress a held
-header can wait thousands of cycles. A new ``FLUSH_DELAY`` takes effect when
-the write is performed. A header already held keeps the quarters of its wait
-that have passed and counts the rest in quarters of the new value. ``FREE_SEGMENTS`` counts the bitmap's free segments,
-so segments in the partitions' supply FIFOs and in queues count as used.
+flushed. With ``FLUSH_DELAY`` rounded up to a multiple of four, the flush
+write of a lone held header is offered on the memory write port between
+three quarters of ``FLUSH_DELAY`` and ``FLUSH_DELAY`` plus 48 cycles after the
+``clk_qtr`` edge that took its dequeue, when the port's payload path is
+otherwise idle. A queue is flushed earlier when three headers have been held
+in it since its last flush request, or when fewer than 16 header slots of
+its port are free in the top (slots waiting in the partition's supply FIFO
+do not count). A header held back only by output back-pressure causes no
+flush.
+
+Under ingress a flush takes a cycle of the payload path that no beat uses
+and waits behind the port's pending closes for at most 1,024 cycles. The
+queues of a port that ask for a flush take turns, and each flush takes at
+most 1,300 cycles from its turn to its write, also at one ingress beat per
+cycle. While the memory write port is ready, the flush write of a held
+header is therefore offered at most ``FLUSH_DELAY`` plus 20,800 cycles
+(16 turns) after the ``clk_qtr`` edge that took its dequeue.
+
+A new ``FLUSH_DELAY`` takes effect when the write is performed. A header
+already held keeps the quarters of its wait that have passed and counts the
+rest in quarters of the new value. ``FREE_SEGMENTS`` counts the bitmap's
+free segments, so segments in the partitions' supply FIFOs and in queues
+count as used.
 
 5. Meetings on one resource
 ===========================

@@ -190,8 +190,10 @@ written, which gives the following cases for a packet of its own queue.
   packet's start and lies between its start token and its last beat. The
   writer corrects it as section 8 describes.
 
-The choice of the queue is registered, and the token is written in a later
-cycle. A flush token is written only when all of the following hold:
+The queue is chosen by round robin among the waiting bits, starting after
+the queue of the last token, because under full-rate ingress every packet
+can leave a request behind and a fixed order starves the last queues. The
+choice is registered, and the token is written in a later cycle. A flush token is written only when all of the following hold:
 
 * the input register writes nothing into the FIFO in this cycle, which
   holds at least in beats 0 to 2 of every packet;

@@ -240,11 +240,10 @@ The bench handles them as follows.
   A flush of a queue with open bytes on an otherwise idle port must give
   exactly one such write.
 * A held header whose port takes one beat per cycle must leave within
-  FLUSH_DELAY plus 1,000 cycles of its dequeue (``BUSY_FLUSH_MARGIN`` in the
-  testbench). The interface specification lets the flush wait for an idle
-  payload path and gives no bound yet (Tubingen-TM tile interface, section
-  4), so this margin is provisional and will follow the bound once that
-  section states one.
+  FLUSH_DELAY plus 20,800 cycles of its dequeue (``BUSY_FLUSH_MARGIN`` in the
+  testbench), while the port's other queues ask for flushes too. This is the bound of its flush write (Tubingen-TM tile
+  interface, section 4), so the header gets no time of its own after the
+  write and the check is stricter than the interface.
 * Three held headers of one queue are flushed without waiting for
   FLUSH_DELAY (Tubingen-TM tile interface, section 4). With FLUSH_DELAY at
   3,000 they must leave within 600 cycles.

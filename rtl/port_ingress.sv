@@ -228,6 +228,7 @@ module port_ingress
   logic [QUEUE_BITS-1:0]      flush_choice;
   logic                       flush_pick_valid;
   logic [QUEUE_BITS-1:0]      flush_pick_queue;
+  logic [QUEUE_BITS-1:0]      flush_last;
   logic                       write_flush;
 
   always_comb begin
@@ -236,14 +237,25 @@ module port_ingress
     end
   end
 
+  // Round robin from the queue after the last token. Under full-rate ingress
+  // every packet can leave a request behind, and a fixed order then starved
+  // the last queues.
   always_comb begin
     flush_found  = 1'b0;
     flush_choice = '0;
-    for (int q = QUEUES_PER_PORT - 1; q >= 0; q--) begin
-      if (flush_ready[q]) begin
+    for (int step = QUEUES_PER_PORT; step >= 1; step--) begin
+      if (flush_ready[QUEUE_BITS'(flush_last + QUEUE_BITS'(step))]) begin
         flush_found  = 1'b1;
-        flush_choice = QUEUE_BITS'(q);
+        flush_choice = QUEUE_BITS'(flush_last + QUEUE_BITS'(step));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_last <= QUEUE_BITS'(QUEUES_PER_PORT - 1);
+    end else if (write_flush) begin
+      flush_last <= flush_pick_queue;
     end
   end
 

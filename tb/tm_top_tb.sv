@@ -19,9 +19,9 @@ module tm_top_tb;
   localparam int PHASES         = 5;
 
   // Held header on a port at full ingress: cycles after FLUSH_DELAY that
-  // the header may take from its dequeue. Provisional until the interface
-  // specification states the bound.
-  localparam int BUSY_FLUSH_MARGIN = 1000;
+  // the header may take from its dequeue. This is the bound of the flush
+  // write itself, so the check is stricter than the interface.
+  localparam int BUSY_FLUSH_MARGIN = 16 * 1300;
 
   localparam int READY_ALWAYS  = 0;
   localparam int READY_RANDOM  = 1;
