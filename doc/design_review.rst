@@ -65,7 +65,7 @@ which nothing was run.
      - The top keeps the accepted position of every queue and releases a
        held header only when it has passed the packet's last byte. An empty
        flush is answered at once, and drain and merge keep per-queue order.
-     - bench runs ``closes`` and ``backpressure``, segment model
+     - bench runs ``closes``, ``backpressure`` and ``flush``, segment model
    * - R5
      - The 254-packet rule counted only packets that start in the segment.
        A crossing packet and 254 more give a count of 256, which wraps to
