@@ -70,6 +70,7 @@ X3G   top     ffc6067      ECO, routed  --         --         --           --   
 K2    port    latest       routed       +8.8       0          +8.8         +1.3      0          0       3,908
 X4    top     ffc6067      routed       --         --         --           --        0          0       --
 M1    top     bc6a7a5      routed       -658.3     -2,111.4   -11.3        +6.3      0          0       --
+L     port    1901a73      routed       +10.4      0          +10.4        +2.3      0          0       3,976
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -143,7 +144,10 @@ detailed routing: run K2 is run K byte for byte, and run X4 is run X3 byte
 for byte up to scan stitching (``clean_rebuild.rst``). Run M1 is the
 top with a waiting line per port in the write merge, a change outside the
 frozen RTL (``merge_waiting_lines.rst``); its row gives the figures of its
-global routing stage at SS, and it was routed without violations. From
+global routing stage at SS, and it was routed without violations. Run L
+built the partition with the mended flush path from synthesis; its row
+gives the final stage's figures and the sign-off cell area
+(``mended_rtl.rst``). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -1,27 +1,32 @@
 name,figure,value
-tm_port,bench_header_latency_max_2048,4806
-tm_port,bench_header_latency_max_80,7228
-tm_port,bench_header_latency_max_mixed,2912
-tm_port,bench_header_latency_mean_2048,1138
-tm_port,bench_header_latency_mean_80,184
-tm_port,bench_header_latency_mean_mixed,650
-tm_port,bench_ingress_beats_per_kcycle,999
+tm_port,bench_busy_held_header_latency_cycles,2996
+tm_port,bench_header_latency_max_2048,3270
+tm_port,bench_header_latency_max_80,3756
+tm_port,bench_header_latency_max_mixed,2090
+tm_port,bench_header_latency_mean_2048,838
+tm_port,bench_header_latency_mean_80,159
+tm_port,bench_header_latency_mean_mixed,520
+tm_port,bench_ingress_beats_per_kcycle,1000
+tm_port,bench_ingress_beats_per_kcycle_2048,1000
+tm_port,bench_ingress_beats_per_kcycle_80,1000
+tm_port,bench_ingress_beats_per_kcycle_mixed,1000
+tm_port,bench_ingress_beats_per_kcycle_random,1000
 tm_port,bench_init_cycles,538
-tm_port,bench_partial_writes_per_kcycle,91
+tm_port,bench_partial_writes_per_kcycle,107
 tm_port,bench_phase_release_edges,3
-tm_port,bench_writes_per_kcycle,418
-tm_port,cell_area_um2,3907.57
-tm_port,core_area_um2,8107.65
-tm_port,die_area_um2,8242.77
+tm_port,bench_writes_per_kcycle,425
+tm_port,cell_area_um2,3975.46
+tm_port,core_area_um2,8183.59
+tm_port,die_area_um2,8319.42
 tm_port,excepted_endpoints,0
 tm_port,exceptions,4
-tm_port,hold_slack_ns,0.001735
+tm_port,hold_slack_ns,0.002721
 tm_port,period_ns,1
-tm_port,power_mw,26.507
-tm_port,setup_slack_ns,0.016415
-tm_port,synth_cells,28600
-tm_port,timed_endpoints,20307
-tm_port,wire_length_um,158916
+tm_port,power_mw,27.4253
+tm_port,setup_slack_ns,0.01038
+tm_port,synth_cells,29191
+tm_port,timed_endpoints,20395
+tm_port,wire_length_um,158159
 tm_top,bench_close_burst_193_stall_cycles,34
 tm_top,bench_close_burst_80_stall_cycles,0
 tm_top,bench_enq_latency_cycles,12
