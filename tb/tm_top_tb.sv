@@ -3065,6 +3065,9 @@ module tm_top_tb;
     for (int bank = 0; bank < 4; bank++) begin
       lanes_meeting(bank);
     end
+    for (int bank = 0; bank < 4; bank++) begin
+      release_queue_fill(bank);
+    end
     register_write(REG_FLUSH_DELAY, 256);
     final_audit();
   endtask
@@ -3101,6 +3104,58 @@ module tm_top_tb;
     release_mode    = RELEASE_PAIRS;
     release_latency = 0;
     release_spread  = 0;
+    drain(6000);
+  endtask
+
+  // The ports send 65-byte packets into a segment of one bank while the held
+  // releases of the same segments arrive in pairs. The increments keep the
+  // release token away from the bank, so its release queue fills to the
+  // admission limit of eight entries. A port with no known open segment in
+  // the bank sits the case out.
+  task automatic release_queue_fill(int bank);
+    int queue [PORTS];
+    int segment;
+    int need;
+    for (int p = 0; p < PORTS; p++) begin
+      queue[p] = -1;
+      for (int q = 0; q < QUEUES_PER_PORT && queue[p] < 0; q++) begin
+        segment = position_segment[position_key(p, q, queue_sequence[p][q])];
+        if (segment >= 0 && segment % 4 == bank && queue_offset[p][q] > 0 && queue_offset[p][q] <= 1900
+            && queue_packets[p][q] < 160) begin
+          queue[p] = q;
+        end
+      end
+    end
+
+    release_mode = RELEASE_HOLD;
+    for (int i = 0; i < 30; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (queue[p] >= 0) void'(send_packet(p, queue[p], 65, 0));
+      end
+    end
+    wait_cycles(250);
+
+    for (int i = 0; i < 60; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (queue[p] >= 0) void'(send_packet(p, queue[p], 65, 0));
+      end
+    end
+    release_mode    = RELEASE_PAIRS;
+    release_latency = 0;
+    release_spread  = 0;
+    drain(6000);
+
+    // Leave the segments, so that a lost release keeps one from the pool
+    // and FREE_SEGMENTS at the end of the run shows it.
+    for (int p = 0; p < PORTS; p++) begin
+      if (queue[p] >= 0) begin
+        need = SEGMENT_BYTES + 128 - queue_offset[p][queue[p]];
+        while (need > 0) begin
+          void'(send_packet(p, queue[p], 64 + ((need > SEGMENT_BYTES - 64) ? SEGMENT_BYTES - 64 : need), 0));
+          need = need - (SEGMENT_BYTES - 64);
+        end
+      end
+    end
     drain(6000);
   endtask
 
