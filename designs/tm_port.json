@@ -53,6 +53,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=backpressure",
+      "+test=core_reset",
       "+test=flush"
     ],
     "timescale": "1ns/1ps",
