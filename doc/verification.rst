@@ -99,9 +99,13 @@ closes       16 queues at 127 bytes closed by 80-byte and by 193-byte         no
              with 0 or 12 bytes left over
 refcount     one queue per port with releases 2 to 8 cycles after the         increment and release in one cycle, two releases of one           R5, R6
              header, both lanes on one segment, in each count bank 600        segment in one transfer, no report lost while a release stream
-             cycles of 65-byte packets into one queue whose releases are      holds one bank, ``STALE_RELEASES``
-             then sent at once while every port sends 65-byte packets, a
-             release that meets a stale release in one transfer
+             cycles of 65-byte packets into one queue whose releases are      holds one bank, ``STALE_RELEASES``, a release queue at eight
+             then sent at once while every port sends 65-byte packets, a      entries, no release lost in a full release queue
+             release that meets a stale release in one transfer. Then in
+             each count bank 65-byte packets from every port into an open
+             segment of that bank while the held releases of those
+             segments arrive in pairs, after which the queues leave the
+             segments
 exhaust      no dequeue until ingress stops, then no release until all        header slots and the segment pool run out and recover,            R6
              4,096 segments are in use                                        ``FREE_SEGMENTS`` reads 0
 errors       runts, cut packets, marked packets, beats without ``sop``,       padding, cut at 2,048, ``PACKET_ERRORS``, runts one per 4 cycles  R14
@@ -131,8 +135,8 @@ flush        on each port in turn a held header with FLUSH_DELAY 64 while     a 
 Every run also checks the phase outputs, the launch edges of all outputs and
 ``scan_out``, as section 5 describes. The exhaust run takes about 147,000
 cycles, and the other runs 7,000 to 38,000 cycles each. All eleven take about
-14 s summed over the runs on the RTL. The port partition runs only the
-workload and the flush run.
+14 s summed over the runs on the RTL. The port partition runs the workload,
+backpressure, core_reset and flush runs, about 5 s together.
 
 4. Figures
 ==========
@@ -253,6 +257,10 @@ The bench handles them as follows.
   out again, because a release of a segment with count one is not stale.
 * The bench cannot see a reference count. Counts are judged through the
   memory writes, ``STALE_RELEASES`` and ``FREE_SEGMENTS``.
+* A release queue reaches its eight entries only in a count bank in which
+  every port holds an open segment, because the increments of fewer ports
+  leave the release token a free cycle too often. In the refcount run this
+  is bank 2, and the other banks reach seven entries.
 * No run takes a queue through the 512-segment wrap of its sequence number,
   which needs about a million bytes in one queue. The ordering across the wrap
   is checked only by the segment-lifecycle model.
@@ -261,10 +269,19 @@ The bench handles them as follows.
 ==========
 
 The mutant checks of the tile and of the port partition each draw 30
-mutants over all modules and 20 in control logic. The survivors listed below
-were judged equivalent in operation, with the reason. Survivors that a port
-can observe but that no run reaches yet stand on the pending list of the
-sign-off configuration.
+mutants over all modules and 20 in control logic. A mutant that a proof shows to
+change no output is replaced in the draw. The results of the current draws
+are listed below.
+
+========== ======================= ===================== ======================
+Level      Runs                    All modules caught    Control logic caught
+========== ======================= ===================== ======================
+tm_top     all eleven              28 of 30              19 of 20
+tm_port    workload, backpressure, 28 of 30              18 of 20
+           core_reset, flush
+========== ======================= ===================== ======================
+
+The survivors below were judged equivalent in operation, with the reason.
 
 ==================================================== ========================================================================
 Survivor                                             Reason
@@ -276,14 +293,28 @@ list                                                 out, whose packet is then t
                                                      rewritten before any read uses it
 ``tm_schedif`` ``dequeue_queue`` loads on the other  ``deq_queue_qtr`` is stable for a whole ``clk_qtr`` period, so the value
 ``qtr_phase``                                        held in the cycle of ``dequeue_valid`` is the same
+``port_ingress`` writes a flush token while another  the queue manager asks for a queue again only after the answer to its
+is on its way (``token_queued`` ignored)             last flush, so every extra token is of another queue. It reaches the
+                                                     drain as a second flush job, or waits in the write stage while the job
+                                                     list is full, and partial closes already lead to both states. Flush
+                                                     writes can come earlier and no byte, order or answer changes
 ``port_realign`` pops a start token behind a         the token is taken again in the next cycle with the same packet state.
 residue one cycle late                               This needs a payload backlog, where the writer still needs at most
                                                      k + 2 cycles for a payload of k beats against k + 4 at ingress, so
                                                      only the cycle of a later chunk write moves
-``port_realign`` ``writer_idle`` ignores a flush in  a second flush token, always of another queue, enters one cycle early
-the write stage                                      and waits in the second job entry, which a full job list already
-                                                     allows. Only the timing of the flush writes changes
 ``port_pack`` ``blocked_valid`` follows every row    the drain then prefers a closed chunk or partial close of the slot
 write                                                written last. This changes only the order of writes between queues,
                                                      which the interface leaves free
+==================================================== ========================================================================
+
+The survivor below can be seen at the ports, but no run reaches it yet.
+
+==================================================== ========================================================================
+Survivor                                             Case that shows it
+==================================================== ========================================================================
+``port_drain`` starts a job in the cycle of a        a flush job of a queue waits in entry 0 of the job list when the
+partial push (``!partial_push`` ignored in           partial close of the same queue (its 254th packet) is pushed in a cycle
+``start``)                                           in which the read port is idle and a job may start. The flush starts
+                                                     while the push cancels it, and the removal one cycle later takes the
+                                                     partial close, whose bytes are never written
 ==================================================== ========================================================================

@@ -24,6 +24,8 @@ measured so far, with the run that gave it. The figures come from:
 * bench, the top's mutants and coverage: commit `37e2d9c` (RTL `ffc6067`),
   coverage commit `38731f3`; the ingress row and the top's mutants and
   coverage again on commit `9b0eae5` (the write merge's waiting lines);
+  the bench, coverage and mutants of both levels again on commit `d193a6f`
+  (RTL `07435e8`, flush tokens taking turns);
 * the partition's layout: flow run K (built from synthesis with the
   partition files of commit `027d9bb`, the ingress inputs at 550 ps;
   partition RTL unchanged since commit `2e61f96`), signed off on those
@@ -54,10 +56,10 @@ them is an estimate.
 | Ingress, one beat per cycle | at least 1,000 beats per 1,000 cycles | 1,000 (999 with the merge of the freeze) | bench `workload`, commit `9b0eae5` |
 | 64-byte packets | at least 250 per 1,000 cycles | 250 | bench `minpkt` |
 | Enqueue report latency | at most 16 cycles | 12 | bench `latency` |
-| Bench runs | all pass | 10 of 10 (14 of 14 items) | `signoff --only design,bench` |
-| Coverage, lines and branches | 90% | top 99.0% and 96.9%, partition 99.2% and 99.0% | `signoff --only coverage`, commit `38731f3` |
-| Mutants, top | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit `37e2d9c` |
-| Mutants, partition | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | partition sign-off, run K |
+| Bench runs | all pass | top 11 of 11 (15 of 15 items), partition 4 of 4 (7 of 7 items) | `signoff --only design,bench`, commit `d193a6f` |
+| Coverage, lines and branches | 90% | top 99.0% and 97.0%, partition 99.3% and 99.1% | `signoff --only coverage`, commit `d193a6f` |
+| Mutants, top | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit `d193a6f` |
+| Mutants, partition | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | `signoff --only mutants`, commit `d193a6f` |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (27 in the `--record` run, whose record check has nothing to compare) | partition sign-off, run K |
 | Partition setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup +16.4 ps, hold +1.7 ps, with the ingress inputs at 550 ps (run J: +9.8 and +2.7 ps at 450 ps) | partition sign-off, run K |
 | Partition DRC and LVS | clean | DRC and LVS pass; router 0 violations | partition sign-off, run K |
