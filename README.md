@@ -21,21 +21,19 @@ and M7 power straps over most of the die.
 The table gives each target of the specification against the figure
 measured so far, with the run that gave it. The figures come from:
 
-* bench, the top's mutants and coverage: commit `37e2d9c` (RTL `ffc6067`),
-  coverage commit `38731f3`; the ingress row and the top's mutants and
-  coverage again on commit `9b0eae5` (the write merge's waiting lines);
-  the bench, coverage and mutants of both levels again on commit `d193a6f`
-  (RTL `07435e8`, flush tokens taking turns);
-* the partition's layout: flow run K (built from synthesis with the
-  partition files of commit `027d9bb`, the ingress inputs at 550 ps;
-  partition RTL unchanged since commit `2e61f96`), signed off on those
-  files and again with `--record` on commit `67fc600` with the same
-  figures; the earlier run J
-  (commit `7e8d16d`) is named where it differs;
+* bench, mutants and coverage: commit `d193a6f` (RTL `07435e8`, with the
+  write merge's waiting lines and the mended flush path,
+  `runs/mended_rtl.rst`);
+* the partition's layout: flow run L, built from synthesis on commit
+  `1901a73` (partition RTL as in `07435e8`) and signed off with
+  `--record` on commit `07435e8`; the earlier runs K (commit `027d9bb`,
+  the ingress inputs at 550 ps) and J (commit `7e8d16d`), of the
+  partition RTL of the freeze, are named where they differ;
 * the top's placement, tree and global routing: flow runs U4 (RTL
   `ffc6067`, flow of commit `0b79d13`), W and X (commits `9b48e95`,
   `8e23a54` and `9486b29`);
-* the routed top: run X3 (built from synthesis on commit `469181d`, not
+* the routed top, of the RTL of the freeze (`ffc6067`), which has neither
+  the waiting lines nor the mended flush path: run X3 (built from synthesis on commit `469181d`, not
   byte for byte the earlier run X2) and the ECO rounds on it, runs X3A to
   X3E (commits `cb452ef`, `4c66ea4`, `7686d5b`, `a0d5a16` and `c901125`),
   each on the round before, and run X3G, the seventh round on run X3E
@@ -53,19 +51,20 @@ them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Ingress, one beat per cycle | at least 1,000 beats per 1,000 cycles | 1,000 (999 with the merge of the freeze) | bench `workload`, commit `9b0eae5` |
+| Ingress, one beat per cycle | at least 1,000 beats per 1,000 cycles | 1,000 in each window: 80-byte, 2,048-byte, mixed, and lengths uniform from 65 to 2,048 bytes (RTL of the freeze: 1,000, 998, 996 and 996) | bench `workload` |
 | 64-byte packets | at least 250 per 1,000 cycles | 250 | bench `minpkt` |
 | Enqueue report latency | at most 16 cycles | 12 | bench `latency` |
-| Bench runs | all pass | top 11 of 11 (15 of 15 items), partition 4 of 4 (7 of 7 items) | `signoff --only design,bench`, commit `d193a6f` |
-| Coverage, lines and branches | 90% | top 99.0% and 97.0%, partition 99.3% and 99.1% | `signoff --only coverage`, commit `d193a6f` |
-| Mutants, top | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit `d193a6f` |
-| Mutants, partition | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | `signoff --only mutants`, commit `d193a6f` |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (27 in the `--record` run, whose record check has nothing to compare) | partition sign-off, run K |
-| Partition setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup +16.4 ps, hold +1.7 ps, with the ingress inputs at 550 ps (run J: +9.8 and +2.7 ps at 450 ps) | partition sign-off, run K |
-| Partition DRC and LVS | clean | DRC and LVS pass; router 0 violations | partition sign-off, run K |
-| Partition slew | library limit 320 ps | worst 290.8 ps (run J: 287 ps) | partition sign-off, run K |
-| Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 203.7 ps, 13.6 ps skew | partition sign-off, run K |
-| Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% | partition sign-off, run K |
+| Held header under full-rate ingress | flush write within FLUSH_DELAY plus 20,800 cycles (interface, section 4) | header out 2,996 cycles after its dequeue at most, FLUSH_DELAY 64 (RTL of the freeze: never) | bench `flush` |
+| Bench runs | all pass | top 11 of 11 (15 of 15 items), partition 4 of 4 (7 of 7 items) | `signoff --only design,bench` |
+| Coverage, lines and branches | 90% | top 99.0% and 97.0%, partition 99.3% and 99.1% | `signoff --only coverage` |
+| Mutants, top | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| Mutants, partition | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 (27 and 17 at run L's sign-off, with the partition bench of commit `07435e8`) | `signoff --only mutants` |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks in the `--record` run, whose record check writes the figures (the run before it failed only that check, against run K's figures) | partition sign-off, run L |
+| Partition setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup +10.4 ps, hold +2.7 ps (run K: +16.4 and +1.7 ps) | partition sign-off, run L |
+| Partition DRC and LVS | clean | DRC and LVS pass; router 0 violations | partition sign-off, run L |
+| Partition slew | library limit 320 ps | worst 275.1 ps (run K: 290.8 ps) | partition sign-off, run L |
+| Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204.3 ps, 14.6 ps skew | partition sign-off, run L |
+| Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.40% (run K: 0.34%) | partition sign-off, run L |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3G, run K). The RTL of commit `9b0eae5` has 46 chains (top 26), not yet stitched in a layout | `checks/scan_shift.py` on the sign-off netlists, commit `aadf008` |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, full run with `--record`: 27 checks pass (slack, electrical, DRC, LVS, routing, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); size and the ingress goal open (run X3E: the same; run X3D: `SIGNOFF FAIL` on one pin's slew; run X3C: on clock slew; runs X3B and X3A: `SIGNOFF OPEN`) | top sign-off run on run X3G, commit `aadf008` |
@@ -89,16 +88,16 @@ them is an estimate.
 
 ## Status
 
-The tile is not signed off, and the top's layout is of the RTL before the
-write merge's waiting lines (commit `9b0eae5`), which need a new one. The
-partition (`tm_port`) is signed off: flow run K took
-it to GDS with its ingress inputs at the 550 ps that the tile leaves them,
-and its sign-off run gave `SIGNOFF PASS` (run J, at 450 ps, had too, and
-was rebuilt identically from the flow). The top (`tm_top`, RTL of the
-freeze) gives `SIGNOFF OPEN` on run X3G: every check of timing, electrical
-rules, clocks, power, DRC, LVS and routing passes, and the size bar and the
-ingress goal were open. The project's own checks all pass on runs X3G and
-K, flat timing across the hierarchy included.
+The tile is not signed off. The RTL now has the write merge's waiting
+lines and the mended flush path (`runs/mended_rtl.rst`), and the top's
+routed layout (run X3G) is of the RTL before them, so the top needs a new
+layout. The partition (`tm_port`) is signed off on the mended RTL: flow run
+L took it to GDS from synthesis, and its sign-off run gave `SIGNOFF PASS`
+(runs J and K, of the partition RTL of the freeze, had too). The top
+(`tm_top`, RTL of the freeze) gave `SIGNOFF OPEN` on run X3G: every check of
+timing, electrical rules, clocks, power, DRC, LVS and routing passed, and
+the size bar and the ingress goal were open. The project's own checks all
+passed on runs X3G and K, flat timing across the hierarchy included.
 
 The top's path there, each step in `runs/` with its reports: run U4
 placed it within the 5% bar; run W took it through its designed clock
