@@ -33,10 +33,11 @@ tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-45
-# The top's final stage reads the database of the seventh ECO round
-# (tm_top-eco7, below), which repairs the fifth round's result once more;
-# the sixth round (tm_top-eco6) is not part of the chain.
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_9_eco.odb
+# The top's final stage reads its routed database. The ECO rounds below
+# (tm_top-eco to tm_top-eco7) repaired the routed top of the RTL of the
+# freeze (run X3, commit aadf008) and are not part of the chain of the
+# present RTL's layout.
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_2_route.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
