@@ -87,3 +87,83 @@ power (mW)                      26.5         27.4
 
 The LEF and the three Liberty views were written by the rule that now
 serves both levels (``make tm_port-views``).
+
+3. Top run Y
+============
+
+``make tm_top-drt`` took the top of commit ``acb8d17`` (RTL ``07435e8``)
+from synthesis against run L's views, in the same build folder, at the
+Makefile's thread counts. Synthesis counted 97,460 cells, and the scan
+stitch put 931 to 939 flip-flops on each of the top's 25 ``clk_core``
+chains (79 on the ``clk_reg`` chain). Global placement filled 23.2% of the
+free area (run M1: 23.5%).
+
+The one-corner hold sessions now give ``clk_core_tree`` its latency from
+the port, as the ECO stage does (``flow/scripts/core_latency.tcl``). The
+tree's FF session read that latency as 55.2 to 64.1 ps and its SS session
+as 103.8 to 121.9 ps. The stage figures after the tree beside run M1's,
+which had no such latency in its sessions::
+
+  Figure                              Run M1      Run Y
+  balancing target of the tree        --          599.4 ps
+  clk_half latest sink                651.8 ps    644.9 ps
+  functional setup after the tree     -164.8 ps   -175.7 ps
+  FF hold endpoints at its session    14,165      14,423
+  FF hold at its session              -162.5 to   -82.4 to
+                                      -143.6 ps   -63.0 ps
+  hold buffers of the FF session      --          4,419
+  SS hold at its session              --          -71.6 to +4.6 ps
+
+The whole stage, tree and both sessions, took 24 minutes.
+
+The balancing target is the latest mean of the partitions, the top's
+``clk_core`` flip-flops and the divided clocks' groups (run X: 546.2 ps).
+The groups came to 601.8 ps (partitions), 600.2 ps (core), 614.2 ps
+(``clk_half``) and 597.2 ps (``clk_qtr``). With about 4,800 more
+``clk_half`` sinks in the merge than in run X, the divided tree is the
+likely one that sets the target, and every ``clk_core`` group is then
+delayed to it, against the specification's insertion limit of 590 ps for
+``clk_core``. The flat clock report of the routed layout will tell; a tree
+that balances ``clk_core`` to its own groups and keeps ``clk_half`` within
+the 100 ps crossing limit of it was not tried.
+
+4. Clock report on run Y's tree
+===============================
+
+The clock report that compares every register pair of a crossing ran on
+the tree's databases of run L and run Y (``make checks-clocks
+CHECKS_SOURCE=4_cts``: the netlists written from ``4_cts.odb``, wires
+estimated from placement, no derates), in 4.3 minutes with the views of
+both levels written first.
+It failed::
+
+  SS     clock        sinks      min      max     skew    limit  result
+         clk_core     31371    538.2    634.4     96.3      590  fail
+         clk_half     10765    543.6    644.4    100.8      700  fail
+         clk_qtr        101    513.7    625.8    112.1      700  fail
+  FF     clk_core     31371    321.2    375.6     54.4      590  pass
+         clk_half     10765    326.6    409.7     83.1      700  pass
+         clk_qtr        101    303.4    384.7     81.3      700  pass
+
+  SS     launch    capture   endpoints   pairs    over  worst pair
+         clk_core  clk_half       5228    5390      48       362.8
+         clk_core  clk_qtr         119     126       0        87.4
+         clk_half  clk_core       2103   11136       0        72.8
+         clk_qtr   clk_core         55      54       0       -75.7
+  FF     clk_core  clk_half       5228    5390      48       223.3
+
+The latest ``clk_core`` sink (a header-out entry of port 2) lies 44.4 ps
+over the limit, as the balancing target of section 3 foretold. All 48
+pairs over 100 ps end at the enable of a merge clock gate (``g_beat`` and
+``u_gate_waiting`` of each port), whose clock pin sits at the root of its
+gated subtree (233.6 ps at SS) while the chunk-lane registers of the
+partitions that drive the enable see the clock at about 596 ps. The
+earlier method compared only flip-flop and macro clock pins and passed
+over these gates without a note. Seven paths from ``scan_in`` ports into
+``clk_half`` scan inputs of the merge could not be compared, because an
+input port has no clock pin of its own, and the check counts each as a
+failure.
+
+These three findings, the ``clk_core`` insertion, the merge's clock gates
+and the scan ports, are the tree work that the layout of the present RTL
+still needs. None of them was repaired in run Y.

@@ -200,7 +200,9 @@ Open, each with its figure in `signoff/pending` or above:
 The RTL is frozen at commit `ffc6067` (`rtl/` and `designs/`). Its last
 changes were those that the placed top of run T7 asked for. Commit
 `9b0eae5` changed the write merge and the scan chain count after the
-freeze, for the ingress goal that the bench missed. A later RTL change
+freeze, for the ingress goal that the bench missed, and commits `1bfdf7d`
+and `1901a73` mended the flush path for two faults that simulation at the
+tile's ports found (`runs/mended_rtl.rst`). A later RTL change
 needs a reason from a report, a review or a failing test, given in its
 commit.
 
