@@ -66,7 +66,7 @@ them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204.3 ps, 14.6 ps skew | partition sign-off, run L |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.40% (run K: 0.34%) | partition sign-off, run L |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3G, run K). The RTL of commit `9b0eae5` has 46 chains (top 26), not yet stitched in a layout | `checks/scan_shift.py` on the sign-off netlists, commit `aadf008` |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3G, run K). The present RTL has 46 chains (top 26); run Y's stitch put 931 to 939 flip-flops on each of the top's 25 `clk_core` chains, and no shift has run on it | `checks/scan_shift.py` on the sign-off netlists, commit `aadf008` |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, full run with `--record`: 27 checks pass (slack, electrical, DRC, LVS, routing, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); size and the ingress goal open (run X3E: the same; run X3D: `SIGNOFF FAIL` on one pin's slew; run X3C: on clock slew; runs X3B and X3A: `SIGNOFF OPEN`) | top sign-off run on run X3G, commit `aadf008` |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | met everywhere: setup func SS +11.4 ps (the core reset into header slice 1), TT +123.2, FF +179.3, shift SS +353.2; hold func SS +11.6, TT +4.0, FF +0.5 (`hdr1_ready` into `hdr1_data`), shift FF +7.4 (run X3E: setup +1.0 ps, hold +3.6 ps; run X3D: setup -43.3 ps, hold -11.2 ps; run X3C: setup -48.5 ps, hold -18.9 ps; run X2E: setup -31.9 ps, hold -15.7 ps) | top sign-off on run X3G |
 | Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3G |
@@ -124,76 +124,63 @@ any setup repair: setup +11.4 ps, hold +0.5 ps, flat timing met
 (section 18).
 
 Closed: the specification and interface, the review table, the reference
-and Murphi models, the RTL of both levels, the self-checking testbench with
-90% coverage at both levels, the top's mutant bar, the constraints of both
-levels and modes, the partition signed off with its GDS (runs J and K),
-the top placed within 5% of the period, the top's global routing without
-overflow, the top routed to GDS (runs W, X2E, X3A to X3E and X3G) with DRC
-and LVS passing at sign-off, the top's setup and hold at SS, TT and FF in
-both modes, its slew limit, its clock slew limit and its port registers
-within 50 ps of their clock's mean (run X3G), the tile's flat clock tree
-at SS and FF: insertion delay and skew of every clock within their limits,
-the scan shift of all 40 chains of the tile on the routed netlists, flat
-timing in both modes at SS and FF (runs X3G and K), the top's IR drop
-(0.69%) and the IR drop of both levels together (1.03%), the SLVT share,
-the RTL freeze, and CI (18.5 minutes in a fresh clone of commit `f620077`
-with an empty HOME).
+and Murphi models, the RTL of both levels with the faults found at the
+tile's ports mended, the self-checking testbench with 90% coverage at both
+levels, the mutant bars of both levels, the ingress goal in the bench
+(1,000 in every window), the constraints of both levels and modes, the
+partition signed off with its GDS on the present RTL (run L), the
+partition's LEF and Liberty views and the make targets of the tile's
+hand-off views, and CI (20.5 minutes in a fresh clone of commit `acb8d17`
+with an empty HOME, run on this machine). On the RTL of the freeze the top
+was routed to GDS and met at sign-off every check of timing, electrical
+rules, clocks, power, DRC, LVS and routing (run X3G), together with the
+project's own checks on runs X3G and K.
 
 Open, each with its figure in `signoff/pending` or above:
 
-* The write merge's waiting lines (commit `9b0eae5`) give the ingress
-  1,000 beats per 1,000 cycles in the bench, and no stalled cycle with
-  random packet lengths, at 4,768 more flip-flops and 46 scan chains
-  instead of 40. Runs X3G and K and every layout figure above are of the
-  merge of the freeze. A top layout of the new RTL has not been closed:
-  its trial (run M1) was routed without violations but had no ECO round or
-  sign-off, and it showed more hold repair and a later clock tree
-  (`runs/merge_waiting_lines.rst`).
-* The top's sign-off (run X3G) gives `SIGNOFF OPEN`, not `SIGNOFF PASS`:
-  the size bar (90,944 synthesised cells against 54,000) and, with the
-  merge of the freeze, the ingress goal were open. Its hold margin is 0.5 ps
-  at FF, on `hdr1_ready` into
-  `hdr1_data[8]`, where the hold session's view had read +10.0 ps before
-  routing; each ECO round's routing moves the worst path by more than its
-  sessions can estimate.
+* The top has no closed layout of the present RTL. Run Y took it from
+  synthesis through its clock tree and on into global routing
+  (`runs/mended_rtl.rst`, section 3); the state it reached is given there.
+  Its tree balances every group to 599.4 ps, and the clock report read the
+  latest `clk_core` sink at 634.4 ps at SS against the limit of 590 ps
+  (section 4 there).
+* The clock report now compares every register pair of a crossing and
+  fails on an endpoint that it cannot compare. On run Y's tree it found 48
+  pairs over 100 ps, all into the enables of the merge's clock gates (up to
+  362.8 ps at SS), and seven paths from `scan_in` ports into `clk_half`
+  scan inputs that it cannot compare. Run X3G's crossing figures (86.7 ps
+  at SS, 64.5 ps at FF) came from the earlier method, which passed over
+  clock gates and compared each endpoint only with the startpoints of its
+  worst setup and hold paths.
+* The size bar: the sign-off size check of run X3G (commit `aadf008`)
+  reads 90,944 synthesised cells against 54,000, and the present RTL
+  synthesises to 97,460.
+* The ECO rounds of the RTL of the freeze (`tm_top-eco` to `tm_top-eco7`,
+  `flow/scripts/eco*.tcl`) ran on commit `aadf008` and its predecessors, on
+  run X3. They stay in the tree as targets outside the chain, which now
+  takes the top's final stage from its routed database.
+* The flow's stages after the tree, with both corners loaded, still time
+  the core clock without its latency from the port; the one-corner hold
+  sessions and the ECO stage add it (`flow/scripts/core_latency.tcl`).
+* The bound of a held header's flush under full-rate ingress (interface,
+  section 4) is derived from the design, not proven, and the bench's
+  longest wait (2,996 cycles) is far below it.
+* One partition mutant survivor can be seen at the ports but no run
+  reaches it: `port_drain` starting a flush job in the cycle of a partial
+  push of the same queue (verification plan, section 7).
 * The partition's flow constraints (ingress inputs 560 ps, minimum
-  -10 ps) are tighter than its sign-off constraints (550 ps, minimum 0),
-  and its sign-off hold margin is +1.7 ps, on a scan path inside the
-  ingress unit.
-* Runs X3B to X3G were made with each round's own command line, not by
-  `make`, since `make` would have run the earlier rounds again after their
-  scripts changed. `make signoff` in a fresh clone of commit `2a1e2ed`
-  (runs K2 and X4, `runs/clean_rebuild.rst`) rebuilt the partition as run
-  K byte for byte and the top as run X3 byte for byte up to scan
-  stitching, and routed the top with 0 violations; it was stopped before
-  the six ECO rounds, so the chain has still not been run end to end and
-  whether it closes a top built against run K's views is not known (at
-  global routing run X4 read -26.4 ps functional setup against run X3's
-  -8.3 ps).
-* Built again from synthesis with unchanged inputs after the build folder
-  was lost, the top came out as run X3, not as run X2 (a different hold repair after
-  global routing and different routing passes); the cause was not found.
-  Run again with run X3's inputs, global and detailed placement came out
-  as run X3's byte for byte, and the clock tree stage did not: the first
-  difference is the mirroring step of detailed placement at the end of its
-  FF hold session (`runs/clean_rebuild.rst`, section 3).
-* The clock report compares every register pair of a crossing, traced
-  through each endpoint's fan-in, and fails on an endpoint that it cannot
-  compare. It has not run on a layout yet. Run X3G's worst crossings
-  (86.7 ps at SS, 64.5 ps at FF) compared each endpoint only with the
-  startpoints of its worst setup and hold paths, while its `clk_core` and
-  `clk_half` sinks span 465.8 to 592.6 ps at SS.
-* The flow's own stages after the tree still time the core clock without
-  its latency from the port, which the ECO stage adds
-  (`flow/scripts/core_latency.tcl`).
-* Weaknesses: the top's hold repair after the tree inserts about 10,000
-  buffers, most for real misses at FF on scan paths between branches of
-  the gated trees; the `scan_en` tree from global placement is a chain of
-  up to 58 buffers, and the flow constraints time `scan_en` at 1 GHz, so
-  the flow's setup figures over all paths are `scan_en`'s (sign-off holds
-  it constant in both modes).
-* The top's own logic is over the size bar: the sign-off size check of
-  run X3G (commit `aadf008`) reads 90,944 synthesised cells against 54,000.
+  -10 ps) are tighter than its sign-off constraints (550 ps, minimum 0).
+* `make signoff` has never run end to end. A fresh clone of commit
+  `2a1e2ed` (runs K2 and X4, `runs/clean_rebuild.rst`) rebuilt the
+  partition as run K byte for byte and the top as run X3 byte for byte up
+  to scan stitching; the clock tree stage does not repeat itself byte for
+  byte (the mirroring step at the end of its FF hold session).
+* Weaknesses: the top's hold repair after the tree still inserts thousands
+  of buffers, most at FF on scan paths between branches of the gated
+  trees; the `scan_en` tree from global placement is a chain of up to 58
+  buffers, and the flow constraints time `scan_en` at 1 GHz, so the flow's
+  setup figures over all paths are `scan_en`'s (sign-off holds it constant
+  in both modes).
 
 ## RTL freeze
 
