@@ -127,6 +127,13 @@ delayed to it, against the specification's insertion limit of 590 ps for
 that balances ``clk_core`` to its own groups and keeps ``clk_half`` within
 the 100 ps crossing limit of it was not tried.
 
+Global routing found no overflow (20.2% of the resources used). Its
+repair read functional setup at SS -13.8 ps (run M1: -11.3 ps). The FF
+hold session started on 9,358 endpoints at -70.9 ps (run M1: 8,885 at
+-95.1 ps), inserted 7,072 buffers (run M1: 11,067) and left -0.6 ps, in
+20 minutes (run M1: 85). The SS session inserted 9 and left +5.2 ps. The
+antenna check found no violation.
+
 4. Clock report on run Y's tree
 ===============================
 
