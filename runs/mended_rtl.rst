@@ -134,6 +134,16 @@ hold session started on 9,358 endpoints at -70.9 ps (run M1: 8,885 at
 20 minutes (run M1: 85). The SS session inserted 9 and left +5.2 ps. The
 antenna check found no violation.
 
+Detailed routing (14 threads) went from 27,356 violations after the first
+pass (run M1: 31,082) to 0 after the fifth, in 39.6 minutes with a peak of
+34.8 GB, and found no antenna violation. The final stage, the GDS and the
+tile's views were then run by the command lines that ``make -n
+tm_top-gds tm_top-views`` prints. The final stage, with SS and FF loaded
+and extracted wires, read functional setup +2.7 ps at SS; its hold figure
+(-129.2 ps) mixes the corners of the divided clocks and is not sign-off's.
+The views are the tile's LEF (545.16 x 272.7 um) and its Liberty views of
+2,771 pins at SS, TT and FF, one corner a session, written in 5 minutes.
+
 4. Clock report on run Y's tree
 ===============================
 

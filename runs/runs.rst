@@ -71,6 +71,7 @@ K2    port    latest       routed       +8.8       0          +8.8         +1.3 
 X4    top     ffc6067      routed       --         --         --           --        0          0       --
 M1    top     bc6a7a5      routed       -658.3     -2,111.4   -11.3        +6.3      0          0       --
 L     port    1901a73      routed       +10.4      0          +10.4        +2.3      0          0       3,976
+Y     top     acb8d17      routed       -782.1     -1,904.3   +2.7         --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -147,7 +148,9 @@ frozen RTL (``merge_waiting_lines.rst``); its row gives the figures of its
 global routing stage at SS, and it was routed without violations. Run L
 built the partition with the mended flush path from synthesis; its row
 gives the final stage's figures and the sign-off cell area
-(``mended_rtl.rst``). From
+(``mended_rtl.rst``). Run Y built the top of the same RTL from
+synthesis against run L's views and routed it; its row gives the final
+stage's figures like run W's (the same record). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.
