@@ -184,3 +184,62 @@ failure.
 These three findings, the ``clk_core`` insertion, the merge's clock gates
 and the scan ports, are the tree work that the layout of the present RTL
 still needs. None of them was repaired in run Y.
+
+5. Sign-off of run Y
+====================
+
+``signoff run signoff/tm_top.toml -j 8`` on run Y's files with run L's
+partition (commit ``b62c147``, 51 minutes) gave::
+
+  SIGNOFF FAIL tm_top (not signed off): 25 passed; failed: slack, clocks, electrical, record; open: size; not applicable: frozen, antenna, rebuilt, faults
+
+Design, bench (15 of 15 items), goals (ingress 1,000), coverage, mutants,
+equivalence, gate simulation, crossings, DRC, LVS, routing, IR drop
+(0.62%) and the rest passed. The misses are those of a routed top that has
+had no ECO round:
+
+=========== ======================================================================
+Check       Miss
+=========== ======================================================================
+slack       hold -33.1 ps func SS, -35.2 ps func FF (1,277 of 50,190 endpoints at
+            FF), worst from ``sch_deq1_queue`` into ``u_schedif1/deq_queue_qtr``;
+            output setup -0.5 ps at ``hdr0_segment[7]``
+electrical  10 pins over the 320 ps slew limit at SS, worst 368.8 ps at the D pins
+            of the merge's port 0 beat and waiting-line registers
+clocks      clock slew 65.2 ps at TT on 9 of 23,580 clock pins of the merge's port
+            3 beat registers (limit 60 ps)
+record      figures of the RTL of the freeze (run X3G) recorded, not run Y's
+size        89,489 cells without buffers and ties, 97,439 synthesised
+=========== ======================================================================
+
+Functional setup is met elsewhere: +105.4 ps at TT and +170.6 ps at FF, and
+shift setup +372.2 ps at SS. Run X3G needed seven ECO rounds to close the
+same checks on the RTL of the freeze.
+
+6. Project checks on run Y
+==========================
+
+``make checks`` on the sign-off files of run Y and run L: the four-state
+run passed, and the scan shift passed for all 46 chains of the tile
+(42,242 scan flip-flops, 79 to 939 a chain) and for the partition's five.
+The clock report failed::
+
+  SS     clock        sinks      min      max     skew    limit  result
+         clk_core     31371    492.5    585.8     93.3      590  pass
+         clk_half     10765    523.9    659.9    136.0      700  fail
+         clk_qtr        101    492.1    610.9    118.9      700  fail
+  FF     clk_core     31371    293.1    357.8     64.7      590  pass
+         clk_half     10765    316.6    432.5    115.9      700  fail
+         clk_qtr        101    292.5    378.1     85.7      700  pass
+
+  SS     launch    capture   endpoints   pairs    over  worst pair
+         clk_core  clk_half       5228    5390      58       356.9
+         clk_half  clk_core       2103   11136      16       111.9
+  FF     clk_core  clk_half       5228    5390      49       220.1
+         clk_half  clk_core       2103   11136       1       100.8
+
+``clk_core`` meets its limit on the routed layout, 48.6 ps below the
+estimate of section 4. The pairs over 100 ps from ``clk_core`` end at the
+merge's clock gates as before, and the seven ``scan_in`` paths could not be
+compared. The flat timing, SLVT and IR checks ran after the top's sign-off
+had written its report; their results follow.

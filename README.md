@@ -66,15 +66,15 @@ them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204.3 ps, 14.6 ps skew | partition sign-off, run L |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.40% (run K: 0.34%) | partition sign-off, run L |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 40 chains (top 20, partitions 5 each), 79 to 984 flip-flops, 37,382 in all; shift passes on the routed netlists of both levels (run X3G, run K). The present RTL has 46 chains (top 26); run Y's stitch put 931 to 939 flip-flops on each of the top's 25 `clk_core` chains, and no shift has run on it | `checks/scan_shift.py` on the sign-off netlists, commit `aadf008` |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, full run with `--record`: 27 checks pass (slack, electrical, DRC, LVS, routing, clocks, IR, equivalence, gate simulation, crossings, levels, bench, coverage, mutants among them); size and the ingress goal open (run X3E: the same; run X3D: `SIGNOFF FAIL` on one pin's slew; run X3C: on clock slew; runs X3B and X3A: `SIGNOFF OPEN`) | top sign-off run on run X3G, commit `aadf008` |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | met everywhere: setup func SS +11.4 ps (the core reset into header slice 1), TT +123.2, FF +179.3, shift SS +353.2; hold func SS +11.6, TT +4.0, FF +0.5 (`hdr1_ready` into `hdr1_data`), shift FF +7.4 (run X3E: setup +1.0 ps, hold +3.6 ps; run X3D: setup -43.3 ps, hold -11.2 ps; run X3C: setup -48.5 ps, hold -18.9 ps; run X2E: setup -31.9 ps, hold -15.7 ps) | top sign-off on run X3G |
-| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on run X3G |
-| Top slew | library limit 320 ps | worst 247.0 ps at SS (run X3D: one pin at 323.5 ps; run X2: 17 pins, worst 413.6 ps) | top sign-off on run X3G |
-| Top detailed routing | no violations | 0 after the seventh ECO round's routing of its 23 changed nets, four passes in 34.7 minutes, no antenna fault (run X3E: 1,383 nets in 28.9 minutes; run X3D: every signal net, 40.9 minutes) | flow run X3G |
-| Top IR drop (static) | at most 1.0% | 0.69% (run X2E: 0.70%, run W: 2.47%) | top sign-off on run X3G |
-| Top clock slew | 60 ps | 55.9 ps at TT (pass; run X3C: 67.9 ps on 79 pins behind its BUFx4 delay buffers; run X2: 67.1 ps); port registers within 38.3 ps of the mean at SS (limit 50 ps) | top sign-off on run X3G |
-| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run X3G at SS: clk_core 465.8 to 555.4 ps (skew 89.7 ps), clk_half 496.3 to 592.6 ps (96.3 ps), clk_qtr 69.2 ps, worst crossing 86.7 ps; at FF clk_core 61.1 ps, clk_half 78.2 ps, worst crossing 64.5 ps; all pass (run X3B: clk_half 123.0 ps); the crossings compare each endpoint with the startpoints of its worst setup and hold paths only, and the comparison of every register pair has not run on a layout | `checks/clock_report.tcl` on run X3G's and run K's sign-off netlists and parasitics, commit `aadf008` |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all; shift passes on the routed netlists of both levels (run Y, run L; run X3G with run K: 40 chains, 37,382 flip-flops) | `checks/scan_shift.py` on the sign-off netlists |
+| Top sign-off | `SIGNOFF PASS` | run Y: `SIGNOFF FAIL`, 25 checks pass (bench, goals, coverage, mutants, equivalence, gate simulation, crossings, DRC, LVS, routing, IR among them); slack, electrical, clocks and record fail and size is open, with no ECO round run (run X3G, RTL of the freeze, after seven ECO rounds: `SIGNOFF OPEN` on size and the ingress goal, 27 checks passing) | top sign-off on run Y, commit `b62c147`; on run X3G, commit `aadf008` |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Y: setup func SS -0.5 ps (one output, `hdr0_segment[7]`), TT +105.4, FF +170.6, shift SS +372.2; hold func SS -33.1, TT -31.2, FF -35.2 ps (1,277 endpoints at FF, from the `sch_deq` inputs), shift SS -40.2 ps (run X3G: met, setup +11.4 ps, hold +0.5 ps) | top sign-off on run Y |
+| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck), runs Y and X3G | top sign-off on run Y |
+| Top slew | library limit 320 ps | run Y: 10 pins over at SS, worst 368.8 ps in the merge's port 0 registers (run X3G: worst 247.0 ps) | top sign-off on run Y |
+| Top detailed routing | no violations | 0 after five passes in 39.6 minutes, no antenna fault (run Y); run X3G: 0 after its seventh ECO round | flow run Y |
+| Top IR drop (static) | at most 1.0% | 0.62% (run X3G: 0.69%) | top sign-off on run Y |
+| Top clock slew | 60 ps | run Y: 65.2 ps at TT on 9 clock pins of the merge's port 3 (fail; run X3G: 55.9 ps) | top sign-off on run Y |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run Y at SS: clk_core 492.5 to 585.8 ps (pass), clk_half skew 136.0 ps and clk_qtr 118.9 ps (fail); 58 clk_core to clk_half pairs over 100 ps, all into the merge's clock gates (worst 356.9 ps), 16 clk_half to clk_core register pairs (worst 111.9 ps), seven scan_in paths not comparable; at FF clk_half skew 115.9 ps, 49 and 1 pairs over (run X3G, earlier method: all pass) | `checks/clock_report.tcl` on run Y's and run L's sign-off files |
 | SLVT share, routed | at most 25% | partition 0.0% (7 of 29,481 cells), top 0.5% (639 of 125,860) | `checks/slvt_share.py` on the sign-off netlists of run X3G and run K |
 | Flat timing across the hierarchy, both modes, SS and FF | 0 ps | met: func setup +11.4 ps SS, +165.2 ps FF; hold +14.8 ps SS, +1.7 ps FF; shift setup +353.2 ps SS, hold +1.7 ps FF (run X3E with run J: func setup -18.4 ps SS, TNS -0.78 ns, in port 3's ingress unit and from `hdr1_ready`; run X3D: -58.8 ps) | `checks/flat_timing.tcl` on run X3G's and run K's sign-off files, commit `aadf008` |
 | IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3G and run K |
@@ -139,17 +139,22 @@ project's own checks on runs X3G and K.
 Open, each with its figure in `signoff/pending` or above:
 
 * The top has no closed layout of the present RTL. Run Y took it from
-  synthesis to GDS against run L's partition (`runs/mended_rtl.rst`,
-  section 3): no overflow, 0 routing violations, functional setup +2.7 ps
-  at SS in the final stage, and the tile's LEF and Liberty views written.
-  Its tree balances every group to 599.4 ps, and the clock report read the
-  latest `clk_core` sink at 634.4 ps at SS against the limit of 590 ps
-  (section 4 there).
+  synthesis to GDS against run L's partition, with no overflow, 0 routing
+  violations and the tile's LEF and Liberty views written, and its
+  sign-off gave `SIGNOFF FAIL` on hold (-35.2 ps at FF, 1,277 endpoints),
+  one output's setup (-0.5 ps), 10 pins of slew, clock slew (65.2 ps at
+  TT) and the record of run X3G's figures (`runs/mended_rtl.rst`,
+  sections 3 to 6). No ECO round has run on it; run X3G needed seven.
+  Its tree balances every group to 599.4 ps; on the routed layout the
+  latest `clk_core` sink arrives at 585.8 ps at SS, within the limit of
+  590 ps by 4.2 ps.
 * The clock report now compares every register pair of a crossing and
-  fails on an endpoint that it cannot compare. On run Y's tree it found 48
-  pairs over 100 ps, all into the enables of the merge's clock gates (up to
-  362.8 ps at SS), and seven paths from `scan_in` ports into `clk_half`
-  scan inputs that it cannot compare. Run X3G's crossing figures (86.7 ps
+  fails on an endpoint that it cannot compare. On run Y's sign-off files
+  it found 58 pairs over 100 ps at SS into the enables of the merge's
+  clock gates (up to 356.9 ps), 16 register pairs from `clk_half` into
+  `clk_core` (up to 111.9 ps), `clk_half` and `clk_qtr` skews of 136.0
+  and 118.9 ps, and seven paths from `scan_in` ports into `clk_half` scan
+  inputs that it cannot compare. Run X3G's crossing figures (86.7 ps
   at SS, 64.5 ps at FF) came from the earlier method, which passed over
   clock gates and compared each endpoint only with the startpoints of its
   worst setup and hold paths.
