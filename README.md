@@ -89,9 +89,10 @@ them is an estimate.
 ## Status
 
 The tile is not signed off. The RTL now has the write merge's waiting
-lines and the mended flush path (`runs/mended_rtl.rst`), and the top's
-routed layout (run X3G) is of the RTL before them, so the top needs a new
-layout. The partition (`tm_port`) is signed off on the mended RTL: flow run
+lines and the mended flush path (`runs/mended_rtl.rst`). Its top was
+routed to GDS once (run Y) and fails sign-off on hold, slew and clock slew
+before any ECO round; the top's closed layout (run X3G) is of the RTL
+before the mends. The partition (`tm_port`) is signed off on the mended RTL: flow run
 L took it to GDS from synthesis, and its sign-off run gave `SIGNOFF PASS`
 (runs J and K, of the partition RTL of the freeze, had too). The top
 (`tm_top`, RTL of the freeze) gave `SIGNOFF OPEN` on run X3G: every check of
