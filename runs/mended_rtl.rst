@@ -242,4 +242,14 @@ The clock report failed::
 estimate of section 4. The pairs over 100 ps from ``clk_core`` end at the
 merge's clock gates as before, and the seven ``scan_in`` paths could not be
 compared. The flat timing, SLVT and IR checks ran after the top's sign-off
-had written its report; their results follow.
+had written its report (``make checks-flat-timing checks-slvt
+checks-ir``). Flat timing failed on the top's own hold misses::
+
+  mode   corner  setup_ps   setup_tns   hold_ps    hold_tns
+  func   SS       -2.3        -6.8     -33.1      -269.9
+  func   FF      152.3         0.0     -35.2     -5282.5
+  shift  SS      372.2         0.0     -35.8      -301.4
+  shift  FF      660.8         0.0     -34.7     -5236.0
+
+The SLVT share is 0.1% in the partition and 0.4% in the top (limit 25%),
+and the IR drop of both levels together 1.02% (limit 2.0%), both passing.

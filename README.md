@@ -75,9 +75,9 @@ them is an estimate.
 | Top IR drop (static) | at most 1.0% | 0.62% (run X3G: 0.69%) | top sign-off on run Y |
 | Top clock slew | 60 ps | run Y: 65.2 ps at TT on 9 clock pins of the merge's port 3 (fail; run X3G: 55.9 ps) | top sign-off on run Y |
 | Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run Y at SS: clk_core 492.5 to 585.8 ps (pass), clk_half skew 136.0 ps and clk_qtr 118.9 ps (fail); 58 clk_core to clk_half pairs over 100 ps, all into the merge's clock gates (worst 356.9 ps), 16 clk_half to clk_core register pairs (worst 111.9 ps), seven scan_in paths not comparable; at FF clk_half skew 115.9 ps, 49 and 1 pairs over (run X3G, earlier method: all pass) | `checks/clock_report.tcl` on run Y's and run L's sign-off files |
-| SLVT share, routed | at most 25% | partition 0.0% (7 of 29,481 cells), top 0.5% (639 of 125,860) | `checks/slvt_share.py` on the sign-off netlists of run X3G and run K |
-| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | met: func setup +11.4 ps SS, +165.2 ps FF; hold +14.8 ps SS, +1.7 ps FF; shift setup +353.2 ps SS, hold +1.7 ps FF (run X3E with run J: func setup -18.4 ps SS, TNS -0.78 ns, in port 3's ingress unit and from `hdr1_ready`; run X3D: -58.8 ps) | `checks/flat_timing.tcl` on run X3G's and run K's sign-off files, commit `aadf008` |
-| IR drop of both levels together | at most 2.0% | 1.03% (partition 0.34%, top 0.69%) | `checks/ir_sum.py` on both sign-off reports of run X3G and run K |
+| SLVT share, routed | at most 25% | partition 0.1% (19 of 30,305 cells), top 0.4% (599 of 139,522) | `checks/slvt_share.py` on the sign-off netlists of run Y and run L |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | run Y with run L: func setup -2.3 ps SS, +152.3 ps FF; hold -33.1 ps SS, -35.2 ps FF; shift setup +372.2 ps SS, hold -35.8 ps SS (fail; run X3G with run K: met) | `checks/flat_timing.tcl` on run Y's and run L's sign-off files |
+| IR drop of both levels together | at most 2.0% | 1.02% (partition 0.40%, top 0.62%) | `checks/ir_sum.py` on both sign-off reports of run Y and run L |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
@@ -131,8 +131,12 @@ levels, the mutant bars of both levels, the ingress goal in the bench
 (1,000 in every window), the constraints of both levels and modes, the
 partition signed off with its GDS on the present RTL (run L), the
 partition's LEF and Liberty views and the make targets of the tile's
-hand-off views, and CI (20.5 minutes in a fresh clone of commit `acb8d17`
-with an empty HOME, run on this machine). On the RTL of the freeze the top
+hand-off views, the top of the present RTL routed to GDS (run Y) with its
+DRC, LVS, routing, IR drop (0.62%, 1.02% with the partition), SLVT share,
+bench, goals, equivalence and gate simulation passing at sign-off and the
+scan shift of all 46 chains of the tile passing on its netlists, and CI
+(20.5 minutes in a fresh clone of commit `acb8d17` with an empty HOME, run
+on this machine). On the RTL of the freeze the top
 was routed to GDS and met at sign-off every check of timing, electrical
 rules, clocks, power, DRC, LVS and routing (run X3G), together with the
 project's own checks on runs X3G and K.
