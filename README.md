@@ -29,7 +29,13 @@ measured so far, with the run that gave it. The figures come from:
   `--record` on commit `07435e8`; the earlier runs K (commit `027d9bb`,
   the ingress inputs at 550 ps) and J (commit `7e8d16d`), of the
   partition RTL of the freeze, are named where they differ;
-* the top's placement, tree and global routing: flow runs U4 (RTL
+* the top of the present RTL: flow run Y, built from synthesis on commit
+  `acb8d17` (RTL `07435e8`) against run L's views by `make tm_top-drt`,
+  its final stage, GDS and views by the command lines of `make`, signed
+  off on commit `b62c147`; the project's checks on run Y's and run L's
+  sign-off files on commit `43e9a09`; rows of the top name run Y first;
+* the top's placement, tree and global routing of the RTL of the freeze:
+  flow runs U4 (RTL
   `ffc6067`, flow of commit `0b79d13`), W and X (commits `9b48e95`,
   `8e23a54` and `9486b29`);
 * the routed top, of the RTL of the freeze (`ffc6067`), which has neither
