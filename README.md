@@ -104,7 +104,8 @@ L took it to GDS from synthesis, and its sign-off run gave `SIGNOFF PASS`
 (`tm_top`, RTL of the freeze) gave `SIGNOFF OPEN` on run X3G: every check of
 timing, electrical rules, clocks, power, DRC, LVS and routing passed, and
 the size bar and the ingress goal were open. The project's own checks all
-passed on runs X3G and K, flat timing across the hierarchy included.
+passed on runs X3G and K, flat timing across the hierarchy included, the
+clock report by its earlier method.
 
 The top's path there, each step in `runs/` with its reports: run U4
 placed it within the 5% bar; run W took it through its designed clock
