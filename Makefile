@@ -33,11 +33,11 @@ tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-45
-# The top's final stage reads its routed database. The ECO rounds below
-# (tm_top-eco to tm_top-eco7) repaired the routed top of the RTL of the
-# freeze (run X3, commit aadf008) and are not part of the chain of the
-# present RTL's layout.
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_2_route.odb
+# The top's final stage reads the result of the repair round on its routed
+# database (tm_top-repair, below). The ECO rounds tm_top-eco to tm_top-eco7
+# repaired the routed top of the RTL of the freeze (run X3, commit aadf008)
+# and are not part of the chain of the present RTL's layout.
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_3_repair.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
@@ -298,6 +298,24 @@ ECO7_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
 tm_top_eco7_THREADS = 14
 
 $(eval $(call stage,tm_top,eco7,$(BUILD)/tm_top/pnr/5_7_eco.odb,$(BUILD)/tm_top/pnr/5_9_eco.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(ECO7_ENV)) CLOCK_TREE_BUILT=1))
+
+# The repair round of the present RTL's layout (tm_top-repair), on the
+# routed top. Run Y's sign-off read hold -35.2 ps at FF on 1,277 endpoints
+# (worst from the sch_deq inputs into the scheduler interfaces' clk_qtr
+# registers, which the hold sessions count 30 ps earlier, as above), clock
+# slew 65.2 ps at TT on nine of the merge unit's clock pins, slew up to
+# 368.8 ps on ten data pins of the merge unit (limit 320 ps) and output
+# setup -0.5 ps at hdr0_segment[7]. The round repairs clock slew at TT,
+# slew, capacitance and setup at SS, then hold at FF and SS, with the
+# settings of the rounds above that kept the extracted wires of the nets it
+# did not change: only those that it changed are routed again.
+REPAIR_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
+             CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 CLOCK_SLEW_CELL=BUFx12_ASAP7_75t_L \
+             INPUT_MARGIN=17 SETUP_MARGIN=25 DIVIDED_HOLD_MARGIN=30 \
+             UNBUFFER_HOLD=1 SETUP_GUARD=50 HOLD_MARGIN=10 GUARD_PORTS=1
+tm_top_repair_THREADS = 10
+
+$(eval $(call stage,tm_top,repair,$(BUILD)/tm_top/pnr/5_2_route.odb,$(BUILD)/tm_top/pnr/5_3_repair.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(REPAIR_ENV)) CLOCK_TREE_BUILT=1))
 
 # ----------------------------------------------------------------------------
 # Abstract views
