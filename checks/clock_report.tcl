@@ -173,6 +173,35 @@ proc input_clocks {pin} {
   return $::input_clocks([get_full_name $pin])
 }
 
+# The register pin that an input port's delay for a clock counts from. The
+# SDC gives the delays of the tile's inputs with at_mean_arrival (sign-off's
+# SDC helpers), which names the register nearest the clock's mean arrival as
+# the reference pin and notes it in ::clock_arrival::chosen; the helpers'
+# wrapper of set_input_delay notes each port and clock that got a reference
+# pin in ::clock_arrival::referenced. A port whose delay for the clock has
+# no reference pin, or a clock with no chosen register or more than one,
+# gives no pin, and the port is then not compared.
+proc reference_pin {port clock} {
+  if {![info exists ::clock_arrival::referenced]
+      || ![dict exists $::clock_arrival::referenced $port]} {
+    return ""
+  }
+  set found 0
+  foreach key [dict keys [dict get $::clock_arrival::referenced $port]] {
+    if {[get_name [lindex [split $key ,] 0]] eq $clock} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    return ""
+  }
+  set pins [array names ::clock_arrival::chosen "$clock,*"]
+  if {[llength $pins] != 1} {
+    return ""
+  }
+  return $::clock_arrival::chosen([lindex $pins 0])
+}
+
 # Launching clock pins in the fan-in of each endpoint
 set rows {}
 foreach key [lsort [array names endpoint]] {
@@ -217,8 +246,28 @@ foreach key [lsort [array names endpoint]] {
       continue
     }
     if {$port} {
+      # A port is compared at the reference pin of its delay
       lappend traced {*}$crossing
-      lappend failures "$start ([join $crossing ", "]) to $end ($capture) not compared: a port has no clock pin"
+      set unreferenced {}
+      foreach launch $crossing {
+        set reference [reference_pin $pin $launch]
+        if {$reference eq ""} {
+          lappend unreferenced $launch
+          continue
+        }
+        set through "$start@[get_full_name $reference]"
+        if {[info exists compared($through,$target)]} {
+          continue
+        }
+        set compared($through,$target) 1
+        set at_launch [get_property $reference arrival_max_rise]
+        set difference [expr {$at_launch - $at_capture}]
+        lappend rows [list $launch $capture $through $target $at_launch $at_capture $difference [expr {abs($difference)}]]
+      }
+      if {[llength $unreferenced]} {
+        lappend failures "$start ([join $unreferenced ", "]) to $end ($capture) not compared:\
+ a port has no clock pin, and its delay no reference pin"
+      }
       continue
     }
     if {[llength $clocks] != 1} {

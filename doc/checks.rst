@@ -146,8 +146,13 @@ held by a constant are not traced. A register on the capture clock or on
 ``clk_reg`` is not part of a crossing and is left out. The launch arrival is
 the latest rising arrival at the launching clock pin, and the capture arrival
 the same at the clock pin that the endpoint's check uses. For an output delay
-with a reference pin, that pin is the capture clock pin. Each pair of clock
-pins is counted once.
+with a reference pin, that pin is the capture clock pin. An input port in the
+fan-in is compared at the reference pin of its input delay: the tile's SDC
+gives its inputs' delays with ``at_mean_arrival`` of sign-off's SDC helpers,
+which takes the register nearest the clock's mean arrival as the reference
+pin and notes it, and the check reads that note. Such a pair is listed with
+the port and the register, as ``port@register/CLK``. Each pair of clock pins
+is counted once.
 
 The check fails if the arrivals of any pair differ by more than the limit. It also fails on
 every endpoint that cannot be compared, and names it in the log. These cases
@@ -159,7 +164,8 @@ Case                                    Cause
 no capture clock pin                    an output delay without a reference pin
 clock pin with more than one clock      a capture or launching clock pin that several clocks reach
 input port in the fan-in                an input delay on a related clock other than the capture
-                                        clock, since a port has no clock pin on the tile
+                                        clock without a reference pin, or a clock for which the
+                                        SDC helpers noted no register or more than one
 startpoint without a clock              an unclocked pin that is not a constant
 launching clock missing from the fan-in the search found a path from a clock whose registers the
                                         trace did not reach
@@ -242,6 +248,8 @@ Clock report      a core register 137 ps ahead of its ``clk_half`` register   1 
 Clock report      the same crossings on balanced branches, with an output     two ports not compared
                   delay without a reference pin and an input delay on
                   ``clk_half`` into a ``clk_core`` clock gate
+Clock report      the same, with the input delay at the register nearest      1 of 4 pairs over 100 ps:
+                  ``clk_half``'s mean, into a divider gate at the root        179.1 ps from that register
 SLVT share        two SLVT cells among five, with a tap and a decap aside     40.0% over 25%
 IR drop sum       reports of 0.95% and 1.12%                                  2.07% over 2.0%
 ================= =========================================================== ==============================

@@ -58,3 +58,19 @@ def test_ports_not_compared(tmp_path):
     assert result.returncode == 1
     assert "phase (clk_core) not compared: its check has no capture clock pin" in result.stdout
     assert "enable (clk_half) to u_gate_half/ENA (clk_core) not compared: a port has no clock pin" in result.stdout
+
+
+# An input delay given at a register's clock pin, as the tile's SDC gives its
+# inputs' delays with sign-off's SDC helpers, is compared at that pin, and a
+# port whose delay has no reference pin is not compared.
+def test_port_at_its_reference_pin(tmp_path):
+    constraints = ("source /opt/signoff/sdc.tcl\n"
+                   "set_input_delay 0 {*}[at_mean_arrival clk_half] -add_delay [get_ports enable]\n")
+    result = clock_report(tmp_path, "clock_pairs_good.v", constraints=constraints + PHASE_AT_CORE)
+    pairs = (tmp_path / "related_paths_SS.txt").read_text()
+    assert "not compared" not in result.stdout
+    # The divider gate's clock pin is at the root of the tree, 179 ps ahead
+    # of the reference register
+    assert result.returncode == 1
+    assert "worst 179.1 ps from enable@half_flop/CLK to u_gate_half/CLK" in result.stdout
+    assert "enable@half_flop/CLK -> u_gate_half/CLK" in pairs
