@@ -279,9 +279,18 @@ u_gate_spare                1       output held and a line on its way        1,1
 The output and spare gates open on a registered grant, which is only given
 to a full waiting line. The lane valid therefore reaches only the twelve beat
 gates and the four waiting gates. The merge adds these 18 gated branches to
-``clk_half``. The beat and waiting gates stand by the north edge of their
-partition and the output and spare gates by the ``mw_`` pins, and the clock
-tree must balance their sinks with the ungated ``clk_half`` registers.
+``clk_half``. The clock tree must balance their sinks with the ungated
+``clk_half`` registers.
+
+In the layout each gate is copied to the leaves of the tree
+(``flow/tm_top/clock_tree.tcl``): its flip-flops are split into groups of
+at most 16 within 30 um, and each group is clocked by a gate of its own at
+its centre, an ICGx4 with the gate's enable and test enable. The copies'
+clock pins hang on one ``clk_half`` tree. The enables come from ``clk_core``
+registers, and a gate at the root of its own tree would be clocked about
+100 ps ahead of its flip-flops and of those registers, over the 100 ps limit
+between related clocks. A copy is clocked one ICGx4 ahead of its group,
+within a few tens of um of it.
 
 5.5 Accepted chunks
 -------------------

@@ -65,14 +65,19 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Clock pins below a net, through buffers but not through clock gates. The
-# builder's dummy loads drive nothing and are left out.
-proc tree_sinks {net} {
+proc is_gate {cell} {
+  return [string match ICG* [get_property $cell ref_name]]
+}
+
+# Clock pins below a net, through buffers, and through clock gates too when
+# through_gates is set. The builder's dummy loads drive nothing and are left
+# out.
+proc tree_sinks {net {through_gates 0}} {
   set sinks {}
   foreach pin [loads_of $net] {
     set cell [get_cells -of_objects $pin]
-    if {[is_buffer $cell]} {
-      lappend sinks {*}[tree_sinks [output_net $cell]]
+    if {[is_buffer $cell] || ($through_gates && [is_gate $cell])} {
+      lappend sinks {*}[tree_sinks [output_net $cell] $through_gates]
     } elseif {[llength [output_net $cell]]} {
       lappend sinks $pin
     }
@@ -98,6 +103,40 @@ proc tree_leaves {net} {
     lappend leaves {*}[tree_leaves $below]
   }
   return $leaves
+}
+
+# Groups of at most group_span um and group_size pins, by halving the pins
+# along the longer side of their box until each part fits. The slow clock
+# nets and the copies of the merge unit's clock gates are split this way.
+set group_span 30.0
+set group_size 16
+
+proc pin_groups {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    lappend xs [list $x $pin]
+    lappend ys [list $y $pin]
+  }
+  set xs [lsort -real -index 0 $xs]
+  set ys [lsort -real -index 0 $ys]
+  set width  [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
+  set height [expr {[lindex $ys end 0] - [lindex $ys 0 0]}]
+  if {max($width, $height) <= $::group_span && [llength $pins] <= $::group_size} {
+    return [list $pins]
+  }
+  set order [expr {$width >= $height ? $xs : $ys}]
+  set half [expr {[llength $order] / 2}]
+  set first {}
+  set second {}
+  foreach entry [lrange $order 0 [expr {$half - 1}]] {
+    lappend first [lindex $entry 1]
+  }
+  foreach entry [lrange $order $half end] {
+    lappend second [lindex $entry 1]
+  }
+  return [concat [pin_groups $first] [pin_groups $second]]
 }
 
 # ============================================================================
@@ -273,6 +312,81 @@ foreach side {west east} pins [list [lrange $ordered 0 1] [lrange $ordered 2 3]]
 }
 
 # ============================================================================
+# Copies of the merge unit's clock gates
+# ============================================================================
+
+# The merge unit's clock gates take their enables from clk_core registers
+# in the partitions and in the top. A gate at the root of its own tree is
+# clocked about 100 ps ahead of its flip-flops, so those enables crossed
+# into clk_half far over the 100 ps limit between related clocks (run Y: 58
+# register pairs into the gates' enables, up to 356.9 ps at SS). Each gate
+# is copied to the leaves instead: its flip-flops are split into groups of
+# at most group_span um and group_size pins, and each group gets a gate of
+# its own at its centre, an ICGx4 with the gate's enable and test enable.
+# The gate itself keeps the first group. The clock pins of all the gates
+# then hang on one clk_half tree, which the builder makes like the others,
+# and the gated groups are balanced as one group behind it.
+set gate_cell ICGx4_ASAP7_75t_L
+set gate_master [[ord::get_db] findMaster $gate_cell]
+if {$gate_master eq "NULL"} {
+  error "clock_tree: no master $gate_cell"
+}
+set merge_gates {}
+foreach pin [loads_of [output_net $half_gate]] {
+  set cell [get_cells -of_objects $pin]
+  if {[is_gate $cell]} {
+    lappend merge_gates $cell
+  }
+}
+
+proc place_at_centre {inst pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [llength $pins]
+  set master [$inst getMaster]
+  $inst setLocation \
+    [expr {round($x / $count * $::dbu - [$master getWidth] / 2.0)}] \
+    [expr {round($y / $count * $::dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+set copied 0
+foreach gate $merge_gates {
+  set inst   [sta::sta_to_db_inst $gate]
+  set parts  [pin_groups [loads_of [output_net $gate]]]
+  set clock  [[$inst findITerm CLK] getNet]
+  set enable [[$inst findITerm ENA] getNet]
+  set test   [[$inst findITerm SE] getNet]
+  set gated  [[$inst findITerm GCLK] getNet]
+  $inst swapMaster $gate_master
+  place_at_centre $inst [lindex $parts 0]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block $gate_master "[$inst getName]_copy$index"]
+    set net  [odb::dbNet_create $block "[$gated getName]_copy$index"]
+    $net setSigType CLOCK
+    [$copy findITerm CLK] connect $clock
+    [$copy findITerm ENA] connect $enable
+    [$copy findITerm SE] connect $test
+    [$copy findITerm GCLK] connect $net
+    foreach pin $part {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centre $copy $part
+    incr copied
+  }
+}
+puts "clock_tree: $copied copies of the merge unit's clock gates"
+
+# ============================================================================
 # Roots of the gated trees
 # ============================================================================
 
@@ -307,8 +421,8 @@ set gates_root [insert_buffer -buffer_cell $tap_cell -net $half_net -load_pins $
 # Trees
 # ============================================================================
 
-# The qtr gate and the merge unit's gates get a tap buffer beside them too,
-# because an ICGx1 cannot drive the wire to the middle of its tree.
+# The qtr gate gets a tap buffer beside it too, because an ICGx1 cannot
+# drive the wire to the middle of its tree.
 set taps [list $core_root $half_root $gates_root]
 proc tap_behind {gate} {
   set tap [insert_buffer -buffer_cell $::tap_cell -net [output_net $gate] \
@@ -323,16 +437,13 @@ lappend groups [list partitions clk_core $partition_net $partition_delay]
 lappend groups [list core clk_core [output_net $core_root] 0.0]
 lappend groups [list half clk_half [output_net $half_root] 0.0]
 lappend groups [list qtr clk_qtr [output_net [tap_behind $qtr_gate]] 0.0]
-foreach pin $gate_pins {
-  set gate [get_cells -of_objects $pin]
-  lappend groups [list [get_full_name $gate] clk_half [output_net [tap_behind $gate]] 0.0]
-}
+lappend groups [list gates clk_half [output_net $gates_root] 0.0]
 
 # The builder takes database names
 proc db_name {net} {
   return [[sta::sta_to_db_net $net] getName]
 }
-set tree_nets [list [db_name [output_net $gates_root]] [db_name [get_nets clk_reg]]]
+set tree_nets [list [db_name [get_nets clk_reg]]]
 foreach group $groups {
   if {[lindex $group 0] ne "partitions"} {
     lappend tree_nets [db_name [lindex $group 2]]
@@ -482,36 +593,6 @@ foreach sram [lsort [array names by_sram]] {
 # delay. The step follows the SRAM section: ahead of it, in run X2, the
 # first estimate after that section stopped with EST-0104.
 set slew_limit 70.0
-set group_span 30.0
-set group_size 16
-
-proc pin_groups {pins} {
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    lassign [pin_location $pin] x y
-    lappend xs [list $x $pin]
-    lappend ys [list $y $pin]
-  }
-  set xs [lsort -real -index 0 $xs]
-  set ys [lsort -real -index 0 $ys]
-  set width  [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
-  set height [expr {[lindex $ys end 0] - [lindex $ys 0 0]}]
-  if {max($width, $height) <= $::group_span && [llength $pins] <= $::group_size} {
-    return [list $pins]
-  }
-  set order [expr {$width >= $height ? $xs : $ys}]
-  set half [expr {[llength $order] / 2}]
-  set first {}
-  set second {}
-  foreach entry [lrange $order 0 [expr {$half - 1}]] {
-    lappend first [lindex $entry 1]
-  }
-  foreach entry [lrange $order $half end] {
-    lappend second [lindex $entry 1]
-  }
-  return [concat [pin_groups $first] [pin_groups $second]]
-}
 
 proc slow_nets {net} {
   set slow {}
@@ -585,7 +666,7 @@ proc group_mean {group} {
   lassign $group name clock root offset
   set total 0.0
   set count 0
-  foreach pin [tree_sinks $root] {
+  foreach pin [tree_sinks $root 1] {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
   }
@@ -612,11 +693,14 @@ proc measure_groups {} {
   }
 }
 
-# The SRAM groups follow the others and do not set the target
+# The SRAM groups follow the others and do not set the target. Nor do the
+# merge unit's gated groups, which come an ICGx4 later than the gates' tree:
+# set by them, the target would take the partitions' flip-flops close to
+# clk_core's 590 ps latency limit.
 measure_groups
 set target 0.0
 foreach group $groups {
-  if {[lindex $group 0] ni $followers} {
+  if {[lindex $group 0] ni $followers && [lindex $group 0] ne "gates"} {
     set target [expr {max($target, $mean([lindex $group 0]))}]
   }
 }
@@ -668,42 +752,52 @@ foreach group $groups {
 }
 
 # ============================================================================
-# Early leaves of clk_half
+# Early leaves
 # ============================================================================
 
-# Some leaves of the merge unit's trees hang one level higher than their
-# neighbours and clock their flip-flops 40 to 80 ps ahead of the clock's
-# mean. Each leaf more than 20 ps early gets delay buffers between its
-# driver and its sinks, since delay at a tree's root would move the whole
-# tree.
+# Some leaves hang one level higher than their neighbours and clock their
+# flip-flops 40 to 80 ps ahead of the clock's mean. Each leaf more than 20
+# ps early gets delay buffers between its driver and its sinks, since delay
+# at a tree's root would move the whole tree. A leaf is a buffer or a clock
+# gate that drives flip-flops, so each copy of a merge unit gate is a leaf
+# of clk_half. This is done for the groups of clk_half, for clk_qtr, and for
+# the top's own clk_core flip-flops and SRAMs (the group core), since each
+# clock's skew counts against the same 100 ps limit as its crossings.
 proc leaf_sinks {leaf} {
   set sinks {}
   foreach pin [loads_of [output_net $leaf]] {
     set cell [get_cells -of_objects $pin]
-    if {![is_buffer $cell] && [llength [output_net $cell]]} {
+    if {![is_buffer $cell] && ![is_gate $cell] && [llength [output_net $cell]]} {
       lappend sinks $pin
     }
   }
   return $sinks
 }
 
-proc half_leaves {} {
+proc clock_leaves {net} {
   set leaves {}
-  foreach group $::groups {
-    if {[lindex $group 1] eq "clk_half"} {
-      lappend leaves {*}[tree_leaves [lindex $group 2]]
+  foreach pin [loads_of $net] {
+    set cell [get_cells -of_objects $pin]
+    if {![is_buffer $cell] && ![is_gate $cell]} {
+      continue
     }
+    if {[llength [leaf_sinks $cell]]} {
+      lappend leaves $cell
+    }
+    lappend leaves {*}[clock_leaves [output_net $cell]]
   }
   return $leaves
 }
 
-proc lift_early_leaves {limit} {
+proc lift_early_leaves {clock names limit} {
   estimate_parasitics -placement
   sta::find_timing_cmd 1
   set sinks {}
+  set leaves {}
   foreach group $::groups {
-    if {[lindex $group 1] eq "clk_half"} {
-      lappend sinks {*}[tree_sinks [lindex $group 2]]
+    if {[lindex $group 0] in $names} {
+      lappend sinks {*}[tree_sinks [lindex $group 2] 1]
+      lappend leaves {*}[clock_leaves [lindex $group 2]]
     }
   }
   set clock_mean [mean_arrival $sinks]
@@ -712,11 +806,9 @@ proc lift_early_leaves {limit} {
   # the clock's mean, and the clock's skew was 117 ps. Leaves more than
   # late_window before the latest leaf are lifted towards it as well.
   set means {}
-  foreach leaf [half_leaves] {
+  foreach leaf $leaves {
     set sinks [leaf_sinks $leaf]
-    if {[llength $sinks]} {
-      lappend means $leaf [mean_arrival $sinks]
-    }
+    lappend means $leaf [mean_arrival $sinks]
   }
   set late_end 0.0
   foreach {leaf arrival} $means {
@@ -737,14 +829,16 @@ proc lift_early_leaves {limit} {
       incr lifted
     }
   }
-  puts [format "clock_tree: clk_half mean %.1f ps, latest leaf %.1f ps, %d early leaves delayed" \
-    $clock_mean $late_end $lifted]
+  puts [format "clock_tree: %s mean %.1f ps, latest leaf %.1f ps, %d early leaves delayed" \
+    $clock $clock_mean $late_end $lifted]
   return $lifted
 }
 
 set late_window 70.0
-if {[lift_early_leaves 20.0]} {
-  lift_early_leaves 20.0
+foreach {clock names} {clk_half {half gates} clk_qtr {qtr} clk_core {core}} {
+  if {[lift_early_leaves $clock $names 20.0]} {
+    lift_early_leaves $clock $names 20.0
+  }
 }
 
 set_propagated_clock [all_clocks]
