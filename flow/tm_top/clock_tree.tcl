@@ -758,27 +758,46 @@ foreach group $groups {
 # Some leaves hang one level higher than their neighbours and clock their
 # flip-flops 40 to 80 ps ahead of the clock's mean. Each leaf more than 20
 # ps early gets delay buffers between its driver and its sinks, since delay
-# at a tree's root would move the whole tree. A leaf is a buffer or a clock
-# gate that drives flip-flops, so each copy of a merge unit gate is a leaf
-# of clk_half. This is done for the groups of clk_half, for clk_qtr, and for
-# the top's own clk_core flip-flops and SRAMs (the group core), since each
-# clock's skew counts against the same 100 ps limit as its crossings.
+# at a tree's root would move the whole tree. A leaf is a buffer that drives
+# clock pins; on the gates' tree those pins are the copies' clock pins, and
+# the leaf's arrival is then that of the flip-flops behind the copies, so
+# that a delay goes ahead of a copy and not between it and its flip-flops:
+# the copy's clock pin is the capture pin of its enable from clk_core, and
+# put behind it, the delay left that pin early (placement estimates at SS:
+# 51 pairs into the copies' enables over 100 ps, worst 115.3 ps). This is
+# done for the groups of clk_half, for clk_qtr, and for the top's own
+# clk_core flip-flops and SRAMs (the group core), since each clock's skew
+# counts against the same 100 ps limit as its crossings.
 proc leaf_sinks {leaf} {
   set sinks {}
   foreach pin [loads_of [output_net $leaf]] {
     set cell [get_cells -of_objects $pin]
-    if {![is_buffer $cell] && ![is_gate $cell] && [llength [output_net $cell]]} {
+    if {![is_buffer $cell] && [llength [output_net $cell]]} {
       lappend sinks $pin
     }
   }
   return $sinks
 }
 
+# The flip-flop and macro clock pins of a leaf, through its clock gates
+proc leaf_registers {leaf} {
+  set pins {}
+  foreach pin [leaf_sinks $leaf] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_gate $cell]} {
+      lappend pins {*}[tree_sinks [output_net $cell] 1]
+    } else {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc clock_leaves {net} {
   set leaves {}
   foreach pin [loads_of $net] {
     set cell [get_cells -of_objects $pin]
-    if {![is_buffer $cell] && ![is_gate $cell]} {
+    if {![is_buffer $cell]} {
       continue
     }
     if {[llength [leaf_sinks $cell]]} {
@@ -807,8 +826,10 @@ proc lift_early_leaves {clock names limit} {
   # late_window before the latest leaf are lifted towards it as well.
   set means {}
   foreach leaf $leaves {
-    set sinks [leaf_sinks $leaf]
-    lappend means $leaf [mean_arrival $sinks]
+    set registers [leaf_registers $leaf]
+    if {[llength $registers]} {
+      lappend means $leaf [mean_arrival $registers]
+    }
   }
   set late_end 0.0
   foreach {leaf arrival} $means {
