@@ -39,6 +39,12 @@ proc run_session {name script} {
 # DIVIDED_HOLD_MARGIN off the minimum input delays of the divided clocks,
 # which the shift mode counts from clk_core (eco_timing.tcl).
 set repairs {}
+# HOLD_PINS (pin, count, ...) asks for the last hold repair alone: count
+# delay buffers ahead of each pin given, where sign-off found hold misses
+# that the hold sessions had left (eco_repair.tcl). No other repair runs.
+if {[info exists ::env(HOLD_PINS)]} {
+  lappend repairs hold_pins $::env(CORNER)
+} else {
 if {[info exists ::env(RELOCATE_BOXES)]} {
   lappend repairs relocate $::env(CORNER)
 }
@@ -58,6 +64,7 @@ if {[info exists ::env(SETUP_GUARD)]} {
 }
 foreach view $::env(HOLD_CORNERS) {
   lappend repairs hold $view
+}
 }
 
 set ::env(SPEF) [file rootname $::env(OUTPUT)].spef

@@ -294,6 +294,23 @@ if {$repair eq "relocate"} {
     puts "eco_repair: no setup repair (ECO_SETUP_REPAIR=0)"
   }
   unset_path_exceptions -from $test_ports
+} elseif {$repair eq "hold_pins"} {
+  # Delay buffers of HOLD_PIN_CELL ahead of each pin of HOLD_PINS, as many as
+  # given, in a chain on the pin's own branch, so that no other load of the
+  # net moves
+  set inserted 0
+  foreach {name count} $::env(HOLD_PINS) {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "eco_repair: hold pin $name matches [llength $pin] pins"
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $::env(HOLD_PIN_CELL) -net [get_nets -of_objects $pin] \
+        -load_pins $pin -buffer_name hold_pin_buf -net_name hold_pin
+      incr inserted
+    }
+  }
+  puts "eco_repair: $inserted delay buffers ahead of [expr {[llength $::env(HOLD_PINS)] / 2}] pins"
 } else {
   set guarded [read_setup_guard $guard_file]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
