@@ -202,6 +202,16 @@ proc reference_pin {port clock} {
   return $::clock_arrival::chosen([lindex $pins 0])
 }
 
+# One row a pair of clock pins, counted once
+proc add_pair {launch capture start target at_launch at_capture} {
+  if {[info exists ::compared($start,$target)]} {
+    return
+  }
+  set ::compared($start,$target) 1
+  set difference [expr {$at_launch - $at_capture}]
+  lappend ::rows [list $launch $capture $start $target $at_launch $at_capture $difference [expr {abs($difference)}]]
+}
+
 # Launching clock pins in the fan-in of each endpoint
 set rows {}
 foreach key [lsort [array names endpoint]] {
@@ -255,14 +265,8 @@ foreach key [lsort [array names endpoint]] {
           lappend unreferenced $launch
           continue
         }
-        set through "$start@[get_full_name $reference]"
-        if {[info exists compared($through,$target)]} {
-          continue
-        }
-        set compared($through,$target) 1
-        set at_launch [get_property $reference arrival_max_rise]
-        set difference [expr {$at_launch - $at_capture}]
-        lappend rows [list $launch $capture $through $target $at_launch $at_capture $difference [expr {abs($difference)}]]
+        add_pair $launch $capture "$start@[get_full_name $reference]" $target \
+          [get_property $reference arrival_max_rise] $at_capture
       }
       if {[llength $unreferenced]} {
         lappend failures "$start ([join $unreferenced ", "]) to $end ($capture) not compared:\
@@ -277,13 +281,7 @@ foreach key [lsort [array names endpoint]] {
 
     set launch [lindex $clocks 0]
     lappend traced $launch
-    if {[info exists compared($start,$target)]} {
-      continue
-    }
-    set compared($start,$target) 1
-    set at_launch [get_property $pin arrival_max_rise]
-    set difference [expr {$at_launch - $at_capture}]
-    lappend rows [list $launch $capture $start $target $at_launch $at_capture $difference [expr {abs($difference)}]]
+    add_pair $launch $capture $start $target [get_property $pin arrival_max_rise] $at_capture
   }
 
   # The fan-in must hold every clock that timing found on this endpoint

@@ -55,6 +55,19 @@ proc pin_location {pin} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+# Centre of a list of pins in microns, the mean of their centres
+proc pins_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [llength $pins]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
 proc cell_location {cell} {
   set box [[sta::sta_to_db_inst $cell] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
@@ -340,18 +353,11 @@ foreach pin [loads_of [output_net $half_gate]] {
 }
 
 proc place_at_centre {inst pins} {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [pin_location $pin] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  set count [llength $pins]
+  lassign [pins_centre $pins] x y
   set master [$inst getMaster]
   $inst setLocation \
-    [expr {round($x / $count * $::dbu - [$master getWidth] / 2.0)}] \
-    [expr {round($y / $count * $::dbu - [$master getHeight] / 2.0)}]
+    [expr {round($x * $::dbu - [$master getWidth] / 2.0)}] \
+    [expr {round($y * $::dbu - [$master getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED
 }
 
@@ -505,17 +511,8 @@ proc level_sinks {net tree_mean} {
   }
   set added 0
   if {[llength $below] && [llength $sinks] && $tree_mean - [mean_arrival $sinks] > 30.0} {
-    set x 0.0
-    set y 0.0
-    foreach pin $sinks {
-      lassign [pin_location $pin] px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-    }
-    set count [llength $sinks]
     insert_buffer -buffer_cell $::delay_cell -net $net -load_pins $sinks \
-      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-      -buffer_name clk_level_buf -net_name clk_level
+      -location [pins_centre $sinks] -buffer_name clk_level_buf -net_name clk_level
     incr added
   }
   foreach child $below {
@@ -630,17 +627,8 @@ proc split_slow_nets {} {
     puts [format "clock_tree: %s %.1f ps over %d sinks, %d groups" \
       [get_full_name $net] $worst [llength $sinks] [llength $parts]]
     foreach part $parts {
-      set x 0.0
-      set y 0.0
-      foreach pin $part {
-        lassign [pin_location $pin] px py
-        set x [expr {$x + $px}]
-        set y [expr {$y + $py}]
-      }
-      set count [llength $part]
       insert_buffer -buffer_cell $::delay_cell -net $net -load_pins $part \
-        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-        -buffer_name clk_slew_buf -net_name clk_slew
+        -location [pins_centre $part] -buffer_name clk_slew_buf -net_name clk_slew
       incr added
     }
     incr pins [llength $sinks]
