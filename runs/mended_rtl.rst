@@ -253,3 +253,76 @@ checks-ir``). Flat timing failed on the top's own hold misses::
 
 The SLVT share is 0.1% in the partition and 0.4% in the top (limit 25%),
 and the IR drop of both levels together 1.02% (limit 2.0%), both passing.
+
+7. Top run Z2: the merge unit's clock gates at the leaves
+=========================================================
+
+Run Z2 is run Y's placement (``3_2_place.odb``, the same file) taken
+through a new tree, global and detailed routing and the repair round, by
+the command lines that ``make -n`` prints for each stage, at the
+Makefile's thread counts. Its tree is that of commit ``3ddc63f``
+(``flow/tm_top/clock_tree.tcl``), which answers the three findings of
+sections 4 and 6:
+
+* each of the merge unit's 18 clock gates is copied to the leaves: its
+  flip-flops are split into groups of at most 16 within 30 um, and each
+  group is clocked by an ICGx4 at its centre with the gate's enable and
+  test enable (1,338 copies). The copies hang on one ``clk_half`` tree,
+  balanced as one group through the gates;
+* early leaves are lifted with delay buffers on ``clk_half``, ``clk_qtr``
+  and the top's ``clk_core`` flip-flops, a leaf of the gates' tree being
+  measured at the flip-flops behind its copies and delayed ahead of them;
+* the clock report compares an input port at the reference pin of its
+  delay (commit ``759d514``).
+
+A first form of the tree (commit ``144cd36``) put the delay of an early
+gated group between its copy and the flip-flops. The copy's clock pin,
+where the enable from ``clk_core`` is captured, then stayed early, and
+the clock report at the tree found 51 pairs into the copies' enables over
+100 ps (worst 115.3 ps at SS, placement estimates). That run was stopped in
+global routing, and the tree was built again with the lifting ahead of the
+copies.
+
+An earlier form of the same idea, run Z, was routed and repaired on this
+placement from a tree script that is not in the repository; it is named
+here only where its outcome set a choice for run Z2. Its repair round's
+routing of the changed nets stopped three times with DRT-1231 (no access
+point) on pins of flip-flops, after 40.9, 39.8 and 36.9 minutes, before the
+fourth attempt routed it; the repair round now routes every signal net
+from its global route in one attempt (``ECO_ROUTE=all``).
+
+The tree stage took 24 minutes. The balancing target was 572.9 ps, and the
+groups came to 578.3 ps (partitions), 573.0 ps (core), 566.4 ps
+(``clk_half``), 573.3 ps (``clk_qtr``) and 581.8 ps (the gated groups,
+which set no target: set by them, the partitions would come close to
+``clk_core``'s 590 ps limit). The lifting delayed 23 and then 4 leaves of
+``clk_half``, 2 and 5 of ``clk_qtr`` and 45 of ``clk_core``. The FF hold
+session went from -63.2 to +4.7 ps with 8,651 buffers, the SS session from
++0.5 to +5.3 ps with 7.
+
+The clock report at the tree (``make checks-clocks CHECKS_SOURCE=4_cts``,
+placement estimates, no derates) passed every crossing::
+
+  SS     clock        sinks      min      max     skew    limit  result
+         clk_core     31371    516.2    608.0     91.9      590  fail
+         clk_half     10765    499.4    598.0     98.7      700  pass
+         clk_qtr        101    535.6    606.9     71.3      700  pass
+  FF     clk_core     31371    307.5    360.5     53.0      590  pass
+         clk_half     10765    290.4    366.2     75.8      700  pass
+         clk_qtr        101    319.3    374.1     54.8      700  pass
+
+  SS     launch    capture   endpoints   pairs    over  worst pair
+         clk_core  clk_half       6304    8625       0        82.5
+         clk_core  clk_qtr         119     126       0       -56.0
+         clk_half  clk_core       2103   11136       0        55.2
+         clk_qtr   clk_core         55      54       0        59.3
+  FF     clk_core  clk_half       6304    8625       0        59.3
+
+The ``clk_core`` insertion figure is an estimate from placement, which
+read run Y's tree 48.6 ps later than its routed layout did (sections 4
+and 6).
+
+Global routing found no overflow (20.23% of the resources used); its
+repair read functional setup -10.6 ps at SS (run Y: -13.8 ps). The FF hold
+session went from -21.3 to +4.7 ps with 899 buffers (run Y: 7,072), and
+the SS session left +5.1 ps. The stage took 23 minutes.
