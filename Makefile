@@ -308,14 +308,21 @@ $(eval $(call stage,tm_top,eco7,$(BUILD)/tm_top/pnr/5_7_eco.odb,$(BUILD)/tm_top/
 # setup -0.5 ps at hdr0_segment[7]. The round repairs clock slew at TT,
 # slew, capacitance and setup at SS, then hold at FF and SS, with the
 # settings of the rounds above that kept the extracted wires of the nets it
-# did not change. Every signal net is then routed again from its global
+# did not change. Before setup, clk_half's earliest sinks move behind a
+# BUFx8 (CLOCK_SKEW, eco_timing.tcl): on run Z2's routed top, extracted as
+# the sessions extract it, with run L's sign-off files for the partition,
+# the clock report read clk_half from 464.3 to 566.9 ps at SS (skew 102.7
+# ps), the earliest sinks behind copies of the merge unit's gates whose
+# leaves the tree's estimates had not found early. 348 sinks behind 107
+# drivers lie more than 90 ps before the latest. Every signal net is then routed again from its global
 # route (ECO_ROUTE=all): on run Y, routing only the changed nets stopped
 # with DRT-1231 (no access point) on a flip-flop's scan pin after 42.3
 # minutes, and each such stop costs a whole routing pass.
 REPAIR_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
              CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 CLOCK_SLEW_CELL=BUFx12_ASAP7_75t_L \
              INPUT_MARGIN=17 SETUP_MARGIN=25 DIVIDED_HOLD_MARGIN=30 \
-             UNBUFFER_HOLD=1 SETUP_GUARD=50 HOLD_MARGIN=10 GUARD_PORTS=1 ECO_ROUTE=all
+             UNBUFFER_HOLD=1 SETUP_GUARD=50 HOLD_MARGIN=10 GUARD_PORTS=1 ECO_ROUTE=all \
+             CLOCK_SKEW="clk_half 90 25" CLOCK_SKEW_CELL=BUFx8_ASAP7_75t_L
 tm_top_repair_THREADS = 10
 
 $(eval $(call stage,tm_top,repair,$(BUILD)/tm_top/pnr/5_2_route.odb,$(BUILD)/tm_top/pnr/5_3_repair.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(REPAIR_ENV)) CLOCK_TREE_BUILT=1))

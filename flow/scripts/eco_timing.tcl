@@ -158,6 +158,16 @@ proc pin_centre {iterms} {
 
 # The buffer that drives a clock net, or "" with a note where a clock gate
 # or another cell drives it
+# The clock gate that drives a clock net, or ""
+proc clock_net_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc clock_net_buffer {net} {
   set driver {}
   foreach iterm [$net getITerms] {
@@ -285,6 +295,24 @@ proc delay_early_clock_sinks {plan cell} {
       }
     }
     set net [[lindex $first 0] getNet]
+    # A net that a clock gate drives (a copy of the merge unit's gates) is
+    # delayed as a whole: the buffers go ahead of the gate's clock pin, so
+    # that the gate's enable is captured as late as its flip-flops
+    set gate [clock_net_gate $net]
+    if {$gate ne ""} {
+      if {![info exists gated([$gate getName])]} {
+        set gated([$gate getName]) 1
+        set clock_pin [$gate findITerm CLK]
+        lassign [$gate getLocation] x y
+        eco_clock_buffer $master clk_skew_delay [$clock_pin getNet] [list $clock_pin] $x $y
+        incr buffers
+        if {[llength $second]} {
+          eco_clock_buffer $master clk_skew_delay [$clock_pin getNet] [list $clock_pin] $x $y
+          incr buffers
+        }
+      }
+      continue
+    }
     if {[clock_net_buffer $net] eq ""} {
       continue
     }
