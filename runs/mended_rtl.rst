@@ -326,3 +326,36 @@ Global routing found no overflow (20.23% of the resources used); its
 repair read functional setup -10.6 ps at SS (run Y: -13.8 ps). The FF hold
 session went from -21.3 to +4.7 ps with 899 buffers (run Y: 7,072), and
 the SS session left +5.1 ps. The stage took 23 minutes.
+
+Detailed routing (14 threads) went from 25,395 violations after the first
+pass (run Y: 27,356) to 0 after the sixth, in 44.1 minutes with a peak of
+33.9 GB, and found no antenna violation.
+
+The routed database's clock arrivals were read before the repair round:
+its wires extracted as the ECO sessions extract them
+(``flow/scripts/eco_extract.tcl``, one SS model), its netlist written from
+it, and run L's sign-off netlist and SS parasitics for the partitions, with
+``checks/clock_report.tcl`` at SS (not a ``make`` target)::
+
+  SS     clock        sinks      min      max     skew    limit  result
+         clk_core     31371    458.6    551.6     93.0      590  pass
+         clk_half     10765    464.3    566.9    102.7      700  fail
+         clk_qtr        101    502.9    580.4     77.5      700  pass
+
+  SS     launch    capture   endpoints   pairs    over  worst pair
+         clk_core  clk_half       6304    8625       0        84.7
+         clk_core  clk_qtr         119     126       0       -84.3
+         clk_half  clk_core       2103   11136       0        74.8
+         clk_qtr   clk_core         55      54       0        78.3
+
+Every crossing and ``clk_core``'s skew meet the limits; run Z's repaired
+layout, without ``clk_core``'s leaves lifted, read ``clk_core`` from 461.3
+to 564.0 ps (102.7 ps) by the same report on its sign-off files.
+``clk_half``'s earliest sinks are gated groups behind copies whose leaves
+the tree's placement estimates had not found early (the group of
+``g_port[2].g_beat[2]``'s copy 37 at 464.3 ps behind a slow-net buffer of
+the gates' tree); the latest are the strobe registers behind port 2's
+second beat gate, 566.9 ps. 348 sinks behind 107 drivers lie more than 90
+ps before the latest. The repair round therefore starts with the ECO's
+skew step on ``clk_half`` (``CLOCK_SKEW="clk_half 90 25"``), which now
+delays a copied gate as a whole, ahead of its clock pin.
