@@ -359,3 +359,42 @@ second beat gate, 566.9 ps. 348 sinks behind 107 drivers lie more than 90
 ps before the latest. The repair round therefore starts with the ECO's
 skew step on ``clk_half`` (``CLOCK_SKEW="clk_half 90 25"``), which now
 delays a copied gate as a whole, ahead of its clock pin.
+
+The repair round (``tm_top-repair``, commit ``335511b``, 10 threads) took
+105 minutes. Its sessions, each on the database's extracted wires:
+
+=============== ====================================================================
+Session         Outcome
+=============== ====================================================================
+clock slew, TT  5 clock pins on 2 nets moved to copies of their drivers, worst pin
+                58.8 ps before (limit 60 ps)
+clock skew, SS  ``clk_half`` sinks 464.3 to 566.9 ps; 348 sinks on 107 nets before
+                476.9 ps, each net's copied gate behind a BUFx8 (107 buffers)
+setup, SS       206 cells added, 280 resized, 1 removed; slew violations 6 to 0
+guard, SS       2,335 nets under 50 ps of setup slack, 9 of them from input ports
+hold, FF        -33.4 to +6.0 ps (974 endpoints), 5,207 cells added
+hold, SS        -2.4 to -0.8 ps (1 endpoint), 3 cells added
+routing         every signal net from its global route (124,664 nets) in one
+                attempt of 65.2 minutes, 0 violations, no antenna violation
+=============== ====================================================================
+
+The final stage, with SS and FF loaded and extracted wires, read
+functional setup -18.1 ps at SS; the GDS followed, by the command lines of
+``make -n tm_top-gds``. A run of sign-off's timing checks alone (``signoff
+run --only parasitics,slack,clocks,electrical``, its own ``--out``) read,
+before it was stopped to make way for the full run:
+
+* setup -0.8 ps func SS, one endpoint (the core reset's synchroniser to
+  ``g_hdr_slice[3].skid_free``), and output setup -12.9 ps at
+  ``hdr0_data[20]``;
+* hold -8.3 ps func SS (``hdr0_segment[6]`` to the scan input of
+  ``u_merge/mw_addr[1]``), -9.9 ps func FF (``scan_in[15]`` to
+  ``u_port3/scan_in[0]``), -11.6 ps shift FF (``sch_deq1_valid`` to
+  ``u_schedif1/deq_valid_qtr``), 4 to 8 endpoints in each view;
+* slew, capacitance and the other electrical items passing.
+
+These are the paths that the flow's view reads differently from
+sign-off's: the flow's hold sessions met hold at them (FF +6.0 ps with a
+10 ps margin), and input ports under 50 ps of the flow's setup slack are
+guarded from hold buffers, while sign-off read setup +306.9 ps on the
+``scan_in`` path of the same kind in run Z.

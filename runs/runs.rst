@@ -72,6 +72,7 @@ X4    top     ffc6067      routed       --         --         --           --   
 M1    top     bc6a7a5      routed       -658.3     -2,111.4   -11.3        +6.3      0          0       --
 L     port    1901a73      routed       +10.4      0          +10.4        +2.3      0          0       3,976
 Y     top     acb8d17      routed       -782.1     -1,904.3   +2.7         --        0          0       --
+Z2    top     335511b      ECO, routed  -753.8     -2,022.0   -18.1        --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -150,7 +151,12 @@ built the partition with the mended flush path from synthesis; its row
 gives the final stage's figures and the sign-off cell area
 (``mended_rtl.rst``). Run Y built the top of the same RTL from
 synthesis against run L's views and routed it; its row gives the final
-stage's figures like run W's (the same record). From
+stage's figures like run W's (the same record). Run Z2 took run Y's
+placement through the tree of commit ``3ddc63f`` (the merge unit's clock
+gates copied to the leaves), global and detailed routing and the repair
+round of commit ``335511b``, each stage by the command line that ``make
+-n`` prints; its row gives the final stage's figures (section 7 of
+``mended_rtl.rst``). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.
