@@ -398,3 +398,49 @@ sign-off's: the flow's hold sessions met hold at them (FF +6.0 ps with a
 10 ps margin), and input ports under 50 ps of the flow's setup slack are
 guarded from hold buffers, while sign-off read setup +306.9 ps on the
 ``scan_in`` path of the same kind in run Z.
+
+8. Sign-off and project checks of run Z2
+========================================
+
+``signoff run signoff/tm_top.toml -j 10`` on run Z2's files with run L's
+partition (commit ``335511b``, 51 minutes) gave::
+
+  SIGNOFF FAIL tm_top (not signed off): 25 passed; failed: electrical; open: size, slack, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every electrical item passed; the group failed because its pending row,
+written for run Y, had nothing left to cover, and the row is taken out.
+Slack is open on the misses of section 7 (setup -0.8 ps and output setup
+-12.9 ps at SS, hold down to -11.6 ps at 4 to 8 endpoints a view), clocks
+on clock slew 60.4 ps at TT on 3 pins of the merge's
+``accepted_position`` registers (limit 60 ps), size on 89,489 cells, and
+the record on run X3G's figures. IR drop read 0.61%.
+
+The project's checks on the sign-off files of run Z2 and run L: the
+four-state run passed, and the scan shift passed for all 46 chains of the
+tile (42,242 scan flip-flops). The clock report failed at SS and passed
+at FF::
+
+  SS     clock        sinks      min      max     skew    limit  result
+         clk_core     31371    460.8    565.7    104.9      590  fail
+         clk_half     10765    466.4    570.0    103.6      700  fail
+         clk_qtr        101    506.0    584.5     78.6      700  pass
+  FF     clk_core     31371    267.8    344.1     76.3      590  pass
+         clk_half     10765    271.8    353.1     81.3      700  pass
+         clk_qtr        101    305.1    362.8     57.7      700  pass
+
+  SS     launch    capture   endpoints   pairs    over  worst pair
+         clk_core  clk_half       6304    8625      12       107.8
+         clk_core  clk_qtr         119     126       0       -88.4
+         clk_half  clk_core       2103   11136       0        79.6
+         clk_qtr   clk_core         55      54       0        76.4
+  FF     clk_core  clk_half       6304    8625       0        75.1
+
+No input port was left uncompared. Against section 7's reading of the
+routed database before the repair round (the sessions' extraction),
+sign-off's parasitics put the partitions' latest register 15 ps later
+(565.7 against 550.3 ps) and the earliest gated group of ``clk_half``
+(``g_port[2].g_beat[0]``'s copy 30) before the skew step's 476.9 ps
+threshold, which that step had not seen there. The skew step and the
+repair round's hold sessions read the sessions' extraction; a next round
+needs their limits set about 10 ps tighter than sign-off's, or sign-off's
+parasitics read in.

@@ -12,7 +12,7 @@ to the scheduler, and frees memory segments by reference count.
 
 ![routed tile](doc/tm_top_routed.png)
 
-The routed tile of run Y, the present RTL (M2 blue, M3 green, M4 orange,
+The routed tile of run Z2, the present RTL (M2 blue, M3 green, M4 orange,
 M5 red, M6 purple, M7 teal), with the four partitions along the south edge
 and the top's M6 and M7 power straps over most of the die.
 
@@ -29,11 +29,14 @@ measured so far, with the run that gave it. The figures come from:
   `--record` on commit `07435e8`; the earlier runs K (commit `027d9bb`,
   the ingress inputs at 550 ps) and J (commit `7e8d16d`), of the
   partition RTL of the freeze, are named where they differ;
-* the top of the present RTL: flow run Y, built from synthesis on commit
-  `acb8d17` (RTL `07435e8`) against run L's views by `make tm_top-drt`,
-  its final stage, GDS and views by the command lines of `make`, signed
-  off on commit `b62c147`; the project's checks on run Y's and run L's
-  sign-off files on commit `43e9a09`; rows of the top name run Y first;
+* the top of the present RTL: flow run Z2, run Y's synthesis and
+  placement (commit `acb8d17`, RTL `07435e8`, against run L's views)
+  taken through the clock tree of commit `3ddc63f`, routing, and the
+  repair round of commit `335511b`, each stage by the command line that
+  `make -n` prints; signed off, and the project's checks run on its and
+  run L's sign-off files, on commit `335511b` with the records of the
+  commits after it; rows of the top name run Z2 first, and run Y (signed
+  off on commit `b62c147`) where it differs;
 * the top's placement, tree and global routing of the RTL of the freeze:
   flow runs U4 (RTL
   `ffc6067`, flow of commit `0b79d13`), W and X (commits `9b48e95`,
@@ -72,15 +75,15 @@ them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204.3 ps, 14.6 ps skew | partition sign-off, run L |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.40% (run K: 0.34%) | partition sign-off, run L |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all; shift passes on the routed netlists of both levels (run Y, run L; run X3G with run K: 40 chains, 37,382 flip-flops) | `checks/scan_shift.py` on the sign-off netlists |
-| Top sign-off | `SIGNOFF PASS` | run Y: `SIGNOFF FAIL`, 25 checks pass (bench, goals, coverage, mutants, equivalence, gate simulation, crossings, DRC, LVS, routing, IR among them); slack, electrical, clocks and record fail and size is open, with no ECO round run (run X3G, RTL of the freeze, after seven ECO rounds: `SIGNOFF OPEN` on size and the ingress goal, 27 checks passing) | top sign-off on run Y, commit `b62c147`; on run X3G, commit `aadf008` |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Y: setup func SS -0.5 ps (one output, `hdr0_segment[7]`), TT +105.4, FF +170.6, shift SS +372.2; hold func SS -33.1, TT -31.2, FF -35.2 ps (1,277 endpoints at FF, from the `sch_deq` inputs), shift SS -40.2 ps (run X3G: met, setup +11.4 ps, hold +0.5 ps) | top sign-off on run Y |
-| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck), runs Y and X3G | top sign-off on run Y |
-| Top slew | library limit 320 ps | run Y: 10 pins over at SS, worst 368.8 ps in the merge's port 0 registers (run X3G: worst 247.0 ps) | top sign-off on run Y |
-| Top detailed routing | no violations | 0 after five passes in 39.6 minutes, no antenna fault (run Y); run X3G: 0 after its seventh ECO round | flow run Y |
-| Top IR drop (static) | at most 1.0% | 0.62% (run X3G: 0.69%) | top sign-off on run Y |
-| Top clock slew | 60 ps | run Y: 65.2 ps at TT on 9 clock pins of the merge's port 3 (fail; run X3G: 55.9 ps) | top sign-off on run Y |
-| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run Y at SS: clk_core 492.5 to 585.8 ps (pass), clk_half skew 136.0 ps and clk_qtr 118.9 ps (fail); 58 clk_core to clk_half pairs over 100 ps, all into the merge's clock gates (worst 356.9 ps), 16 clk_half to clk_core register pairs (worst 111.9 ps), seven scan_in paths not comparable; at FF clk_half skew 115.9 ps, 49 and 1 pairs over (run X3G, earlier method: all pass) | `checks/clock_report.tcl` on run Y's and run L's sign-off files |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all; shift passes on the routed netlists of both levels (run Z2, run L; run X3G with run K: 40 chains, 37,382 flip-flops) | `checks/scan_shift.py` on the sign-off netlists |
+| Top sign-off | `SIGNOFF PASS` | run Z2: `SIGNOFF FAIL`: 25 checks pass (bench, goals, coverage, mutants, equivalence, gate simulation, crossings, DRC, LVS, routing, IR, power among them), size, slack, clocks and record are open, and electrical failed only because its pending row, written for run Y, had nothing left to cover (every electrical item passed); the row is taken out (run Y, before any ECO round: `SIGNOFF FAIL` on slack, electrical, clocks and record; run X3G, RTL of the freeze, after seven ECO rounds: `SIGNOFF OPEN` on size and the ingress goal, 27 checks passing) | top sign-off on run Z2, commit `335511b`; on run X3G, commit `aadf008` |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Z2: setup func SS -0.8 ps (one endpoint) and output setup -12.9 ps (`hdr0_data[20]`), func TT +94.4, FF +139.2, shift SS +357.7; hold func SS -8.3, TT -9.6, FF -9.9 ps, shift FF -11.6 ps, 4 to 8 endpoints a view (run Y: hold -35.2 ps at FF on 1,277 endpoints; run X3G: met, setup +11.4 ps, hold +0.5 ps) | top sign-off on run Z2 |
+| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck), runs Z2, Y and X3G | top sign-off on run Z2 |
+| Top slew | library limit 320 ps | run Z2: no pin over (run Y: 10 pins over, worst 368.8 ps; run X3G: worst 247.0 ps) | top sign-off on run Z2 |
+| Top detailed routing | no violations | run Z2: 0 after six passes in 44.1 minutes, and 0 after the repair round routed every signal net again in 65.2 minutes, no antenna fault; run X3G: 0 after its seventh ECO round | flow run Z2 |
+| Top IR drop (static) | at most 1.0% | 0.61% (run Y: 0.62%, run X3G: 0.69%) | top sign-off on run Z2 |
+| Top clock slew | 60 ps | run Z2: 60.4 ps at TT on 3 clock pins of the merge's `accepted_position` registers (fail; run Y: 65.2 ps on 9; run X3G: 55.9 ps) | top sign-off on run Z2 |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run Z2 at SS: clk_core 460.8 to 565.7 ps (insertion met, skew 104.9 ps, fail), clk_half 466.4 to 570.0 ps (skew 103.6 ps, fail), clk_qtr 78.6 ps; 12 of 8,625 clk_core to clk_half pairs over 100 ps, worst 107.8 ps, into the enables of copies of the merge's clock gates, every other crossing within 100 ps (worst 79.6 ps), every input port compared at its reference pin; at FF every figure within its limit (skews 76.3, 81.3 and 57.7 ps, worst pair 75.1 ps). Run Y at SS: clk_core 492.5 to 585.8 ps (pass), clk_half skew 136.0 ps and clk_qtr 118.9 ps (fail); 58 clk_core to clk_half pairs over 100 ps, all into the merge's clock gates (worst 356.9 ps), 16 clk_half to clk_core register pairs (worst 111.9 ps), seven scan_in paths not comparable; at FF clk_half skew 115.9 ps, 49 and 1 pairs over (run X3G, earlier method: all pass) | `checks/clock_report.tcl` on the sign-off files of run Z2 (run Y) and run L |
 | SLVT share, routed | at most 25% | partition 0.1% (19 of 30,305 cells), top 0.4% (599 of 139,522) | `checks/slvt_share.py` on the sign-off netlists of run Y and run L |
 | Flat timing across the hierarchy, both modes, SS and FF | 0 ps | run Y with run L: func setup -2.3 ps SS, +152.3 ps FF; hold -33.1 ps SS, -35.2 ps FF; shift setup +372.2 ps SS, hold -35.8 ps SS (fail; run X3G with run K: met) | `checks/flat_timing.tcl` on run Y's and run L's sign-off files |
 | IR drop of both levels together | at most 2.0% | 1.02% (partition 0.40%, top 0.62%) | `checks/ir_sum.py` on both sign-off reports of run Y and run L |
@@ -90,46 +93,23 @@ them is an estimate.
 | Partition utilisation | 54% | 54.2% | flow run I |
 | SLVT share | at most 25% | 0.1% partition, 0.2% top (placed) | partition sign-off run J, flow run U4 |
 | Partition cells | 21,000 planned (42,000 in the limits) | 27,818 placed, 25,671 logic at synthesis | first synthesis record |
-| Top's own cells | 18,000 planned, synthesis at most 54,000 | 90,944 synthesised cells (over) | sign-off size check (`synth_cells`) of run X3G, commit `aadf008` |
+| Top's own cells | 18,000 planned, synthesis at most 54,000 | 97,439 synthesised cells, 89,489 placed without buffers and ties (over; RTL of the freeze, run X3G: 90,944 and 81,827) | sign-off size check of run Z2, commit `335511b` |
 
 ## Status
 
-The tile is not signed off. The RTL now has the write merge's waiting
-lines and the mended flush path (`runs/mended_rtl.rst`). Its top was
-routed to GDS once (run Y) and fails sign-off on hold, slew and clock slew
-before any ECO round; the top's closed layout (run X3G) is of the RTL
-before the mends. The partition (`tm_port`) is signed off on the mended RTL: flow run
-L took it to GDS from synthesis, and its sign-off run gave `SIGNOFF PASS`
-(runs J and K, of the partition RTL of the freeze, had too). The top
-(`tm_top`, RTL of the freeze) gave `SIGNOFF OPEN` on run X3G: every check of
-timing, electrical rules, clocks, power, DRC, LVS and routing passed, and
-the size bar and the ingress goal were open. The project's own checks all
-passed on runs X3G and K, flat timing across the hierarchy included, the
-clock report by its earlier method.
-
-The top's path there, each step in `runs/` with its reports: run U4
-placed it within the 5% bar; run W took it through its designed clock
-tree, hold repair in sessions of one corner each and routing to GDS, and
-its first sign-off run failed on setup, hold, slew, clock slew and IR drop
-(`runs/top_full_pass.rst`, section 12). Run X2 fixed the grid, the clock
-port, the slow clock nets and the scan ports' places; the ECO stage then
-repairs the routed top on extracted wires, a session a corner, and routes
-it again (`runs/top_eco_stage.rst`). Run X3A moved the header-out slices
-of ports 0 and 1 next to their pins (setup -89.6 ps at its sign-off), and
-rounds X3B to X3D took setup to -43.3 ps, once the sessions read the
-extracted wires again after global routing, hold buffers left paths that
-miss setup, and `clk_half`'s earliest registers moved behind delay
-buffers (sections 11 to 15). Run X3E times the scan ports as sign-off
-does, makes the input buffers ahead of the partitions' ingress controls
-BUFx6f, and routes only the nets that it changed: setup +1.0 ps and hold
-+3.6 ps at worst (section 16), but flat timing still missed by 18.4 ps.
-Run X3F, a sixth round, missed setup by 8.1 ps on nets that it had
-changed (section 17). Partition run K gave the ingress inputs the budget
-that flat timing showed the tile leaves them (`runs/port_signoff.rst`,
-section 9), and run X3G, a seventh round on run X3E, took the hold buffer
-off `hdr1_ready`'s shared path and repaired hold on its branches without
-any setup repair: setup +11.4 ps, hold +0.5 ps, flat timing met
-(section 18).
+The tile is not signed off. The RTL has the write merge's waiting lines
+and the mended flush path (`runs/mended_rtl.rst`). The partition
+(`tm_port`) is signed off on that RTL: flow run L took it to GDS from
+synthesis, and its sign-off run gave `SIGNOFF PASS` (runs J and K, of the
+partition RTL of the freeze, had too). The top of that RTL is laid out as
+run Z2 (`runs/mended_rtl.rst`, section 7): run Y's placement, a clock tree
+in which each of the merge unit's 18 clock gates is copied to the leaves
+of one `clk_half` tree (1,338 copies), global and detailed routing, and
+one repair round on the routed database, which moved `clk_half`'s earliest
+gated groups behind a buffer, repaired clock slew, setup, slew and hold,
+and routed every signal net again. Its sign-off gave `SIGNOFF FAIL`: size, slack, clocks and record open, and electrical failed only because its pending row, written for run Y, had nothing left to cover; every electrical item, DRC, LVS, routing, IR drop, bench, goals, coverage, mutants, equivalence, gate simulation and crossings passed. The top's
+only closed layout (run X3G: `SIGNOFF OPEN` on size and the ingress goal,
+every other check passing) is of the RTL before the mends.
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels with the faults found at the
@@ -138,48 +118,52 @@ levels, the mutant bars of both levels, the ingress goal in the bench
 (1,000 in every window), the constraints of both levels and modes, the
 partition signed off with its GDS on the present RTL (run L), the
 partition's LEF and Liberty views and the make targets of the tile's
-hand-off views, the top of the present RTL routed to GDS (run Y) with its
-DRC, LVS, routing, IR drop (0.62%, 1.02% with the partition), SLVT share,
-bench, goals, equivalence and gate simulation passing at sign-off and the
-scan shift of all 46 chains of the tile passing on its netlists, and CI
-(20.5 minutes in a fresh clone of commit `acb8d17` with an empty HOME, run
-on this machine). On the RTL of the freeze the top
+hand-off views, the top of the present RTL routed to GDS without a
+routing violation (run Z2) with its DRC, LVS, routing, IR drop, slew,
+capacitance, bench, goals, coverage, mutants, equivalence, gate
+simulation and crossings passing at sign-off and the scan shift of all 46
+chains of the tile passing on its netlists, the clock report's comparison
+of every register pair of a crossing (input ports at the reference pin of
+their delay), and CI (20.5 minutes in a fresh clone of commit `acb8d17`
+with an empty HOME, run on this machine). On the RTL of the freeze the top
 was routed to GDS and met at sign-off every check of timing, electrical
 rules, clocks, power, DRC, LVS and routing (run X3G), together with the
 project's own checks on runs X3G and K.
 
 Open, each with its figure in `signoff/pending` or above:
 
-* The top has no closed layout of the present RTL. Run Y took it from
-  synthesis to GDS against run L's partition, with no overflow, 0 routing
-  violations and the tile's LEF and Liberty views written, and its
-  sign-off gave `SIGNOFF FAIL` on hold (-35.2 ps at FF, 1,277 endpoints),
-  one output's setup (-0.5 ps), 10 pins of slew, clock slew (65.2 ps at
-  TT) and the record of run X3G's figures (`runs/mended_rtl.rst`,
-  sections 3 to 6). No ECO round has run on it; run X3G needed seven.
-  Its tree balances every group to 599.4 ps; on the routed layout the
-  latest `clk_core` sink arrives at 585.8 ps at SS, within the limit of
-  590 ps by 4.2 ps.
-* The clock report now compares every register pair of a crossing and
-  fails on an endpoint that it cannot compare. On run Y's sign-off files
-  it found 58 pairs over 100 ps at SS into the enables of the merge's
-  clock gates (up to 356.9 ps), 16 register pairs from `clk_half` into
-  `clk_core` (up to 111.9 ps), `clk_half` and `clk_qtr` skews of 136.0
-  and 118.9 ps, and seven paths from `scan_in` ports into `clk_half` scan
-  inputs that it cannot compare. Run X3G's crossing figures (86.7 ps
-  at SS, 64.5 ps at FF) came from the earlier method, which passed over
-  clock gates and compared each endpoint only with the startpoints of its
-  worst setup and hold paths.
-* The size bar: the sign-off size check of run X3G (commit `aadf008`)
-  reads 90,944 synthesised cells against 54,000, and the present RTL
-  synthesises to 97,460.
+* The top's timing on run Z2 after one repair round: setup -0.8 ps at
+  one endpoint (func SS) and -12.9 ps at the output `hdr0_data[20]`, hold
+  -8.3 to -11.6 ps at 4 to 8 endpoints in each view (from `scan_in` ports
+  into the partitions' scan inputs, from `sch_deq1_valid`, and into one
+  scan input of the merge), and clock slew 60.4 ps at TT on 3 pins (limit
+  60 ps). These are paths that the flow's sessions read as met. The ECO
+  stage can now put delay buffers ahead of named pins (`HOLD_PINS` in
+  `flow/scripts/eco.tcl`); no stage with these pins has been written or
+  run.
+* The clock report on run Z2 with run L at SS: `clk_core` skew 104.9 ps
+  (a top register at 460.8 ps, a partition register at 565.7 ps),
+  `clk_half` skew 103.6 ps, and 12 of 8,625 `clk_core` to `clk_half`
+  pairs over 100 ps (worst 107.8 ps), all into the enables of copies of
+  the merge's clock gates. On the routed database before the repair
+  round, extracted as the ECO sessions extract it, the same report read
+  `clk_core` skew 93.0 ps and every crossing within 84.7 ps: the sessions'
+  extraction reads these arrivals about 10 ps closer together than
+  sign-off's parasitics, so the repair round's skew step (90 ps on that
+  view) left `clk_half` over the limit. Every figure at FF is within its
+  limit.
+* The size bar: the sign-off size check of run Z2 reads 89,489 cells
+  (buffers and ties aside) and 97,439 synthesised cells against 54,000.
 * The ECO rounds of the RTL of the freeze (`tm_top-eco` to `tm_top-eco7`,
   `flow/scripts/eco*.tcl`) ran on commit `aadf008` and its predecessors, on
-  run X3. They stay in the tree as targets outside the chain, which now
-  takes the top's final stage from its routed database.
+  run X3. They stay in the tree as targets outside the chain, which takes
+  the top's final stage from the repair round's database.
 * The flow's stages after the tree, with both corners loaded, still time
   the core clock without its latency from the port; the one-corner hold
   sessions and the ECO stage add it (`flow/scripts/core_latency.tcl`).
+* The clock report takes an input port's reference pin from the note that
+  sign-off's SDC helpers keep of the register they chose for each clock;
+  it does not read the reference pin from the input delay itself.
 * The bound of a held header's flush under full-rate ingress (interface,
   section 4) is derived from the design, not proven, and the bench's
   longest wait (2,996 cycles) is far below it.
@@ -192,7 +176,10 @@ Open, each with its figure in `signoff/pending` or above:
   `2a1e2ed` (runs K2 and X4, `runs/clean_rebuild.rst`) rebuilt the
   partition as run K byte for byte and the top as run X3 byte for byte up
   to scan stitching; the clock tree stage does not repeat itself byte for
-  byte (the mirroring step at the end of its FF hold session).
+  byte (the mirroring step at the end of its FF hold session). Run Z2's
+  tree was made by commit `3ddc63f`; commit `00eb7c5` moved its repeated
+  centre computation into one procedure, and the tree stage was not run
+  again on it.
 * Weaknesses: the top's hold repair after the tree still inserts thousands
   of buffers, most at FF on scan paths between branches of the gated
   trees; the `scan_en` tree from global placement is a chain of up to 58
