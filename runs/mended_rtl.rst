@@ -444,3 +444,24 @@ threshold, which that step had not seen there. The skew step and the
 repair round's hold sessions read the sessions' extraction; a next round
 needs their limits set about 10 ps tighter than sign-off's, or sign-off's
 parasitics read in.
+
+The flat timing, SLVT and IR checks ran once the top's sign-off had
+written its report (``make checks-flat-timing``, then ``make checks-slvt
+checks-ir``). Flat timing failed::
+
+  mode   corner  setup_ps   setup_tns   hold_ps    hold_tns
+  func   SS      -36.6     -1762.3     -11.5       -33.0
+  func   FF      126.7         0.0     -14.7       -58.1
+  shift  SS      357.7         0.0     -14.0       -43.0
+  shift  FF      651.5         0.0     -18.2       -81.8
+
+The setup misses run from the partitions' ``cl_beat`` registers into the
+enables of the copies of the merge's waiting-line gates (worst ``u_port0``
+into ``g_port[0].u_gate_waiting``'s copy 137). Each gate's enable now
+reaches all of its copies, up to about 140 across the die, behind the
+buffer tree that repair gave it; the top's sign-off times the partition
+by its Liberty view and read these checks as met. The hold misses are the
+top's own, 3 to 7 ps deeper flat, as the sign-off notes lead one to
+expect. The SLVT share is 0.1% in the partition and 0.6% in the top (768
+of 122,872 cells), and the IR drop of both levels together 1.01%, both
+passing.

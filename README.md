@@ -84,9 +84,9 @@ them is an estimate.
 | Top IR drop (static) | at most 1.0% | 0.61% (run Y: 0.62%, run X3G: 0.69%) | top sign-off on run Z2 |
 | Top clock slew | 60 ps | run Z2: 60.4 ps at TT on 3 clock pins of the merge's `accepted_position` registers (fail; run Y: 65.2 ps on 9; run X3G: 55.9 ps) | top sign-off on run Z2 |
 | Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run Z2 at SS: clk_core 460.8 to 565.7 ps (insertion met, skew 104.9 ps, fail), clk_half 466.4 to 570.0 ps (skew 103.6 ps, fail), clk_qtr 78.6 ps; 12 of 8,625 clk_core to clk_half pairs over 100 ps, worst 107.8 ps, into the enables of copies of the merge's clock gates, every other crossing within 100 ps (worst 79.6 ps), every input port compared at its reference pin; at FF every figure within its limit (skews 76.3, 81.3 and 57.7 ps, worst pair 75.1 ps). Run Y at SS: clk_core 492.5 to 585.8 ps (pass), clk_half skew 136.0 ps and clk_qtr 118.9 ps (fail); 58 clk_core to clk_half pairs over 100 ps, all into the merge's clock gates (worst 356.9 ps), 16 clk_half to clk_core register pairs (worst 111.9 ps), seven scan_in paths not comparable; at FF clk_half skew 115.9 ps, 49 and 1 pairs over (run X3G, earlier method: all pass) | `checks/clock_report.tcl` on the sign-off files of run Z2 (run Y) and run L |
-| SLVT share, routed | at most 25% | partition 0.1% (19 of 30,305 cells), top 0.4% (599 of 139,522) | `checks/slvt_share.py` on the sign-off netlists of run Y and run L |
-| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | run Y with run L: func setup -2.3 ps SS, +152.3 ps FF; hold -33.1 ps SS, -35.2 ps FF; shift setup +372.2 ps SS, hold -35.8 ps SS (fail; run X3G with run K: met) | `checks/flat_timing.tcl` on run Y's and run L's sign-off files |
-| IR drop of both levels together | at most 2.0% | 1.02% (partition 0.40%, top 0.62%) | `checks/ir_sum.py` on both sign-off reports of run Y and run L |
+| SLVT share, routed | at most 25% | partition 0.1% (19 of 30,305 cells), top 0.6% (768 of 122,872; run Y 0.4%) | `checks/slvt_share.py` on the sign-off netlists of run Z2 and run L |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | run Z2 with run L: func setup -36.6 ps SS (partition `cl_beat` registers into the enables of copied merge gates), +126.7 ps FF; hold -11.5 ps SS, -14.7 ps FF; shift setup +357.7 ps SS, hold -14.0 ps SS, -18.2 ps FF (fail; run Y: setup -2.3 ps, hold -35.2 ps; run X3G with run K: met) | `checks/flat_timing.tcl` on run Z2's and run L's sign-off files |
+| IR drop of both levels together | at most 2.0% | 1.01% (partition 0.40%, top 0.61%) | `checks/ir_sum.py` on both sign-off reports of run Z2 and run L |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
@@ -152,6 +152,12 @@ Open, each with its figure in `signoff/pending` or above:
   sign-off's parasitics, so the repair round's skew step (90 ps on that
   view) left `clk_half` over the limit. Every figure at FF is within its
   limit.
+* Flat timing across the hierarchy on run Z2 with run L: func setup
+  -36.6 ps at SS from the partitions' `cl_beat` registers into the
+  enables of copies of the merge's waiting-line gates (the enable nets now
+  reach every copy across the die; the top's sign-off, timed with the
+  partition's Liberty view, read them as met), and hold down to -18.2 ps,
+  the top's own hold misses with 3 to 7 ps more.
 * The size bar: the sign-off size check of run Z2 reads 89,489 cells
   (buffers and ties aside) and 97,439 synthesised cells against 54,000.
 * The ECO rounds of the RTL of the freeze (`tm_top-eco` to `tm_top-eco7`,
