@@ -37,7 +37,7 @@ tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-45
 # database (tm_top-repair, below). The ECO rounds tm_top-eco to tm_top-eco7
 # repaired the routed top of the RTL of the freeze (run X3, commit aadf008)
 # and are not part of the chain of the present RTL's layout.
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_3_repair.odb
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_4_close.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
@@ -326,6 +326,50 @@ REPAIR_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1
 tm_top_repair_THREADS = 10
 
 $(eval $(call stage,tm_top,repair,$(BUILD)/tm_top/pnr/5_2_route.odb,$(BUILD)/tm_top/pnr/5_3_repair.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(REPAIR_ENV)) CLOCK_TREE_BUILT=1))
+
+# The closing round (tm_top-close), on the repaired top, from what run Z2's
+# sign-off and the project's flat checks read on it (run records, run Z2):
+# - Skew. The flat clock report read clk_core from 460.8 to 565.7 ps at SS:
+#   the tree brings u_port1's clock pin at 297.7 ps, 40 to 50 ps before the
+#   other partitions' pins (337.7 to 348.3 ps), and the top's earliest
+#   clk_core register comes at 462.0 ps. u_port1's pin goes behind a BUFx12
+#   (CLOCK_PIN_DELAYS), and the top's clk_core sinks that the session reads
+#   before 463 ps behind a BUFx8 (CLOCK_EARLY): the session names the clock
+#   clk_core_tree and, with its source latency from core_latency.tcl, read
+#   the top's clk_core sinks about 6 ps earlier than the flat report (456
+#   against 462 ps for the earliest), so 448 sinks on about 25 nets. clk_half
+#   read 466.4 to 570.0 ps: its sinks more than 95 ps before the latest
+#   move (CLOCK_SKEW). The partitions' latest launching registers of
+#   clk_core to clk_half paths came at 560.4 ps, and 57 clock pins of the
+#   merge unit's gate copies before 463 ps: those copies are delayed as a
+#   whole (CLOCK_GATE_EARLY).
+# - Clock slew: 60.4 ps at TT on three clock pins that the round's session
+#   read at 58.8 ps; the target goes from 56 to 54 ps.
+# - Setup: -12.9 ps at hdr0_data[20] and -0.8 ps into
+#   g_hdr_slice[3].skid_free, which the setup session read above its margin:
+#   their paths get that much more margin (SETUP_ENDPOINTS).
+# - Hold: the misses that sign-off and flat timing read at the tile's inputs
+#   into the partitions' scan inputs and elsewhere (flat timing up to -18.2
+#   ps at FF, sign-off -11.6 ps), which the hold sessions read as met, get
+#   delay buffers at the pin (HOLD_PINS): three for a miss beyond 14 ps,
+#   two beyond 7 ps, one below.
+# The hold buffers of the repair round stay (no UNBUFFER_HOLD), and only the
+# nets that change are routed again.
+CLOSE_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
+            CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=54 CLOCK_SLEW_CELL=BUFx12_ASAP7_75t_L \
+            INPUT_MARGIN=17 SETUP_MARGIN=25 DIVIDED_HOLD_MARGIN=30 \
+            SETUP_GUARD=50 HOLD_MARGIN=10 GUARD_PORTS=1 \
+            CLOCK_SKEW="clk_half 95 25" CLOCK_EARLY="clk_core_tree 463 25" CLOCK_GATE_EARLY="clk_half 463" \
+            CLOCK_SKEW_CELL=BUFx8_ASAP7_75t_L CLOCK_PIN_DELAYS="u_port1/clk_core 1" CLOCK_PIN_CELL=BUFx12_ASAP7_75t_L \
+            SETUP_ENDPOINTS="hdr0_data[20] 20 g_hdr_slice[3].skid_free\$$$$_SDFFE_PP1P_/D 10" \
+            HOLD_PIN_CELL=BUFx2_ASAP7_75t_R \
+            HOLD_PINS="u_port3/scan_in[0] 3 u_port3/scan_in[1] 2 u_port3/scan_in[2] 3 u_port3/scan_in[3] 2 \
+                       u_port3/scan_in[4] 3 u_port0/scan_in[0] 1 u_port2/scan_in[0] 1 u_port2/half_phase 1 \
+                       u_merge/mw_addr[1]\$$$$_DFF_P_/SI 2 u_schedif1/deq_valid_qtr\$$$$_SDFF_PN0_/D 2 \
+                       g_hdr_slice[0].skid[143]\$$$$_DFFE_PP_/SI 1"
+tm_top_close_THREADS = 10
+
+$(eval $(call stage,tm_top,close,$(BUILD)/tm_top/pnr/5_3_repair.odb,$(BUILD)/tm_top/pnr/5_4_close.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(CLOSE_ENV)) CLOCK_TREE_BUILT=1))
 
 # ----------------------------------------------------------------------------
 # Abstract views

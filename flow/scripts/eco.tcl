@@ -39,21 +39,16 @@ proc run_session {name script} {
 # DIVIDED_HOLD_MARGIN off the minimum input delays of the divided clocks,
 # which the shift mode counts from clk_core (eco_timing.tcl).
 set repairs {}
-# HOLD_PINS (pin, count, ...) asks for the last hold repair alone: count
-# delay buffers ahead of each pin given, where sign-off found hold misses
-# that the hold sessions had left (eco_repair.tcl). No other repair runs.
-if {[info exists ::env(HOLD_PINS)]} {
-  lappend repairs hold_pins $::env(CORNER)
-} else {
 if {[info exists ::env(RELOCATE_BOXES)]} {
   lappend repairs relocate $::env(CORNER)
 }
 if {[info exists ::env(CLOCK_SLEW_CORNER)]} {
   lappend repairs clock_slew $::env(CLOCK_SLEW_CORNER)
 }
-# Skew: early sinks of the clocks of CLOCK_SKEW (clock, skew in ps) moved
-# behind buffers (eco_timing.tcl), before setup and hold are repaired
-if {[info exists ::env(CLOCK_SKEW)]} {
+# Skew: early sinks of the clocks of CLOCK_SKEW (clock, skew in ps) and the
+# clock pins of CLOCK_PIN_DELAYS moved behind buffers (eco_timing.tcl),
+# before setup and hold are repaired
+if {[info exists ::env(CLOCK_SKEW)] || [info exists ::env(CLOCK_PIN_DELAYS)]} {
   lappend repairs clock_skew $::env(CORNER)
 }
 lappend repairs setup $::env(CORNER)
@@ -65,6 +60,11 @@ if {[info exists ::env(SETUP_GUARD)]} {
 foreach view $::env(HOLD_CORNERS) {
   lappend repairs hold $view
 }
+# HOLD_PINS (pin, count, ...) is the last repair: count delay buffers ahead
+# of each pin given, where sign-off found hold misses that the hold sessions
+# had read as met (eco_repair.tcl)
+if {[info exists ::env(HOLD_PINS)]} {
+  lappend repairs hold_pins $::env(CORNER)
 }
 
 set ::env(SPEF) [file rootname $::env(OUTPUT)].spef

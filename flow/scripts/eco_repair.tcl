@@ -206,8 +206,24 @@ set before [figures]
 set failing_hold {}
 if {$repair eq "clock_skew"} {
   set skew_plan {}
-  foreach {clock skew stage} $::env(CLOCK_SKEW) {
-    set skew_plan [dict merge $skew_plan [plan_early_clock_sinks $clock $skew $stage]]
+  set skew_clocks {}
+  if {[info exists ::env(CLOCK_SKEW)]} {
+    set skew_clocks $::env(CLOCK_SKEW)
+  }
+  foreach {clock skew stage} $skew_clocks {
+    set skew_plan [plan_merge $skew_plan [plan_early_clock_sinks $clock $skew $stage]]
+  }
+  # CLOCK_EARLY (clock, time in ps, stage): sinks before a time given;
+  # CLOCK_GATE_EARLY (clock, time in ps): clock gates before a time given
+  if {[info exists ::env(CLOCK_EARLY)]} {
+    foreach {clock before stage} $::env(CLOCK_EARLY) {
+      set skew_plan [plan_merge $skew_plan [plan_early_clock_sinks $clock 0 $stage $before]]
+    }
+  }
+  if {[info exists ::env(CLOCK_GATE_EARLY)]} {
+    foreach {clock before} $::env(CLOCK_GATE_EARLY) {
+      set skew_plan [plan_merge $skew_plan [plan_early_clock_gates $clock $before]]
+    }
   }
 }
 if {$repair in {setup guard}} {
@@ -272,6 +288,9 @@ if {$repair eq "relocate"} {
   clone_slow_clock_drivers $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_SLEW_CELL)
 } elseif {$repair eq "clock_skew"} {
   delay_early_clock_sinks $skew_plan $::env(CLOCK_SKEW_CELL)
+  if {[info exists ::env(CLOCK_PIN_DELAYS)]} {
+    delay_clock_pins $::env(CLOCK_PIN_DELAYS) $::env(CLOCK_PIN_CELL)
+  }
 } elseif {$repair eq "setup"} {
   # As after global routing: scan_en's and test_mode's paths, which sign-off
   # holds constant, are left out of setup repair (global_route.tcl).
@@ -289,6 +308,10 @@ if {$repair eq "relocate"} {
       resize_partition_input_buffers [lrange $::env(PARTITION_INPUTS) 0 end-1] [lindex $::env(PARTITION_INPUTS) end]
     }
     repair_design {*}$design_args
+    # SETUP_ENDPOINTS: endpoints and margins (eco_timing.tcl)
+    if {[info exists ::env(SETUP_ENDPOINTS)]} {
+      tighten_setup_endpoints $::env(SETUP_ENDPOINTS)
+    }
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   } else {
     puts "eco_repair: no setup repair (ECO_SETUP_REPAIR=0)"

@@ -242,8 +242,10 @@ proc clone_slow_clock_drivers {target cell} {
 # report reads them, without the on-chip variation derates, on the
 # extracted wires (plan_early_clock_sinks, before the repair session takes
 # the wires off); a sink moves when it arrives more than skew ps before the
-# clock's latest sink.
-proc plan_early_clock_sinks {clock skew stage} {
+# clock's latest sink, or, where before is given, when it arrives before
+# that time (ps). A hardened partition's clock pin is no sink here: its
+# registers lie behind the pin (delay_clock_pins).
+proc plan_early_clock_sinks {clock skew stage {before ""}} {
   unset_timing_derate
   resize_clock_delay_buffers $::env(CLOCK_SKEW_CELL)
   set sinks {}
@@ -254,6 +256,9 @@ proc plan_early_clock_sinks {clock skew stage} {
     if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock} {
       continue
     }
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
     set early [get_property $pin arrival_min_rise]
     lappend sinks [list $pin $early]
     set latest   [expr {max($latest, [get_property $pin arrival_max_rise])}]
@@ -262,7 +267,7 @@ proc plan_early_clock_sinks {clock skew stage} {
   if {![llength $sinks]} {
     error "plan_early_clock_sinks: clock $clock reaches no register"
   }
-  set threshold [expr {$latest - $skew}]
+  set threshold [expr {$before eq "" ? $latest - $skew : $before}]
   set plan {}
   set moved 0
   foreach sink $sinks {
@@ -275,6 +280,48 @@ proc plan_early_clock_sinks {clock skew stage} {
   }
   puts [format "eco_timing: clock %s sinks %.1f to %.1f ps at %s, %d sinks on %d nets before %.1f ps" \
           $clock $earliest $latest $::env(CORNER) $moved [dict size $plan] $threshold]
+  return $plan
+}
+
+# The project's flat clock report compares clk_core's launching registers
+# with the clock pins of the merge unit's gate copies, whose enables they
+# drive. On run Z2 at SS the partitions' latest launching registers came at
+# 560.4 ps and 57 copies' clock pins before 463 ps, the earliest at 448.5
+# ps (limit 100 ps), both read late, as that report reads a pair. Each
+# clock gate on the clock given whose clock pin arrives (late) before the
+# time given (ps) is delayed as a whole, ahead of its clock pin, by one
+# buffer (delay_early_clock_sinks).
+proc plan_early_clock_gates {clock before} {
+  unset_timing_derate
+  set plan  {}
+  set gates 0
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set clock_pin [get_pins [get_full_name $gate]/CLK]
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock
+        || [get_property $clock_pin arrival_max_rise] >= $before} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+    set load [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
+    if {$load eq ""} {
+      continue
+    }
+    dict lappend plan [get_full_name $net] [list [sta::sta_to_db_pin $load] 1]
+    incr gates
+  }
+  puts [format "eco_timing: clock %s, %d clock gates before %.1f ps at %s" \
+          $clock $gates $before $::env(CORNER)]
+  return $plan
+}
+
+# Two plans in one: the entries of a net that both name are joined
+proc plan_merge {plan more} {
+  dict for {net entries} $more {
+    foreach entry $entries {
+      dict lappend plan $net $entry
+    }
+  }
   return $plan
 }
 
@@ -386,4 +433,132 @@ proc resize_partition_input_buffers {patterns cell} {
     error "resize_partition_input_buffers: no input port matches $patterns"
   }
   puts "eco_timing: $resized input buffers of $ports ports ahead of a partition now $cell"
+}
+
+# ----------------------------------------------------------------------------
+# A partition's clock pin behind buffers
+# ----------------------------------------------------------------------------
+# The project's flat clock report read clk_core at SS on run Z2 from 460.8
+# to 565.7 ps (skew 104.9 ps, limit 100 ps): the tree brings u_port1's
+# clock pin about 55 ps before the other three partitions' pins, so that
+# every register of u_port1 lies between 460.8 and about 495 ps, while
+# u_port2's and u_port3's lie between 547 and 566 ps. The tree builder
+# balanced the partitions on their views' latency; the flat report reads
+# their registers. Each pin of CLOCK_PIN_DELAYS (pin, count, ...) gets count
+# buffers of the cell given in a chain ahead of it, at the pin.
+proc delay_clock_pins {pairs cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "delay_clock_pins: no cell $cell"
+  }
+  set block [ord::get_db_block]
+  set buffers 0
+  foreach {name count} $pairs {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "delay_clock_pins: $name matches [llength $pin] pins"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [pin_centre [list $iterm]] x y
+    for {set step 0} {$step < $count} {incr step} {
+      eco_clock_buffer $master clk_pin_delay [$iterm getNet] [list $iterm] $x $y
+      incr buffers
+    }
+    puts [format "eco_timing: %s behind %d buffers of %s" $name $count $cell]
+  }
+  return $buffers
+}
+
+# ----------------------------------------------------------------------------
+# Setup margins on named endpoints
+# ----------------------------------------------------------------------------
+# Sign-off read setup -12.9 ps at the output hdr0_data[20] and -0.8 ps into
+# g_hdr_slice[3].skid_free on run Z2, on paths that the setup session had
+# read with more than its margin. For each endpoint of SETUP_ENDPOINTS
+# (pin or port, margin in ps, ...) the cells and nets of its worst paths
+# get a late derate that adds the margin to the worst path's data delay, so
+# that the session's repair_timing works on those paths.
+proc tighten_setup_endpoints {pairs} {
+  foreach {name margin} $pairs {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+      set pins [get_ports -quiet $name]
+    }
+    if {[llength $pins] != 1} {
+      error "tighten_setup_endpoints: $name matches [llength $pins] pins or ports"
+    }
+    # The worst paths of the endpoint, each startpoint's, within the margin
+    # of the worst: the session's worst path need not be sign-off's. Their
+    # pins' names and slacks are copied out at once, because a later query
+    # of the timer can leave the paths found here invalid.
+    set found {}
+    foreach end [find_timing_paths -to $pins -path_delay max -group_path_count 20 \
+                   -endpoint_path_count 20 -unique_paths_to_endpoint] {
+      set names {}
+      foreach pin [[$end path] pins] {
+        lappend names [get_full_name $pin]
+      }
+      lappend found [list [expr {[$end slack] * 1e12}] [expr {[$end data_arrival_time] * 1e12}] $names]
+    }
+    if {![llength $found]} {
+      error "tighten_setup_endpoints: no setup path to $name"
+    }
+    set before [lindex $found 0 0]
+    set insts  {}
+    set nets   {}
+    set delay  0.0
+    foreach entry $found {
+      lassign $entry slack arrival names
+      if {$slack > $before + $margin} {
+        continue
+      }
+      # The startpoint is the pin that the data leaves first, whichever
+      # end of the list it stands at. The launching register's
+      # clock-to-output counts; the endpoint's own cell does not.
+      set start_arrival 1e30
+      foreach pin_name $names {
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} {
+          continue
+        }
+        set start_arrival [expr {min($start_arrival, [get_property $pin arrival_max_rise])}]
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        if {$pin_name ne [get_full_name [lindex $pins 0]]} {
+          lappend insts $inst
+        }
+        foreach net [get_nets -quiet -of_objects $pin] {
+          lappend nets [get_full_name $net]
+        }
+      }
+      if {$start_arrival < 1e30} {
+        set delay [expr {max($delay, $arrival - $start_arrival)}]
+      }
+    }
+    if {[llength $pins] == 1 && [llength [get_pins -quiet $name]]} {
+      set own [get_full_name [get_cells -of_objects $pins]]
+      set insts [lsearch -all -inline -not -exact $insts $own]
+    }
+    set insts [lsort -unique $insts]
+    if {$delay <= 0.0 || ![llength $insts]} {
+      error "tighten_setup_endpoints: no data delay on the paths to $name"
+    }
+    # The derate counts on cells and nets alike; the factor is scaled until
+    # the worst slack has fallen by the margin, within 1 ps (four tries)
+    set extra [expr {double($margin) / $delay}]
+    set cells [get_cells $insts]
+    set wires [get_nets [lsort -unique $nets]]
+    for {set try 0} {$try < 4} {incr try} {
+      set factor [expr {1.05 + $extra}]
+      set_timing_derate -late -data -cell_delay $factor $cells
+      set_timing_derate -late -data -net_delay $factor $wires
+      set after [expr {[[lindex [find_timing_paths -to $pins -path_delay max] 0] slack] * 1e12}]
+      set fallen [expr {$before - $after}]
+      if {abs($fallen - $margin) < 1.0 || $fallen <= 0.0} {
+        break
+      }
+      set extra [expr {$extra * $margin / $fallen}]
+    }
+    puts [format "eco_timing: %s, %d cells derated by %.3f on %.1f ps of data delay, slack %.1f -> %.1f ps" \
+            $name [llength $insts] $factor $delay $before $after]
+  }
 }
