@@ -216,13 +216,13 @@ if {$repair eq "clock_skew"} {
   # CLOCK_EARLY (clock, time in ps, stage): sinks before a time given;
   # CLOCK_GATE_EARLY (clock, time in ps): clock gates before a time given
   if {[info exists ::env(CLOCK_EARLY)]} {
-    foreach {clock before stage} $::env(CLOCK_EARLY) {
-      set skew_plan [plan_merge $skew_plan [plan_early_clock_sinks $clock 0 $stage $before]]
+    foreach {clock time stage} $::env(CLOCK_EARLY) {
+      set skew_plan [plan_merge $skew_plan [plan_early_clock_sinks $clock 0 $stage $time]]
     }
   }
   if {[info exists ::env(CLOCK_GATE_EARLY)]} {
-    foreach {clock before} $::env(CLOCK_GATE_EARLY) {
-      set skew_plan [plan_merge $skew_plan [plan_early_clock_gates $clock $before]]
+    foreach {clock time} $::env(CLOCK_GATE_EARLY) {
+      set skew_plan [plan_merge $skew_plan [plan_early_clock_gates $clock $time]]
     }
   }
 }
