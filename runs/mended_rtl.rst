@@ -465,3 +465,53 @@ top's own, 3 to 7 ps deeper flat, as the sign-off notes lead one to
 expect. The SLVT share is 0.1% in the partition and 0.6% in the top (768
 of 122,872 cells), and the IR drop of both levels together 1.01%, both
 passing.
+
+9. The closing round: run Z3
+============================
+
+Run Z3 is run Z2's repaired database (``5_3_repair.odb``) taken through the
+closing round ``tm_top-close`` (commit ``3c44486``, 10 threads) and the
+final stage, each by the command line that ``make -n`` prints. The round's
+settings come from what run Z2's sign-off and the project's flat checks
+read (section 8), and from two sessions that read run Z2's routed database
+with its sign-off parasitics at SS (not ``make`` targets):
+
+* the flat clock report's ``clk_core`` skew of 104.9 ps lies between two
+  partitions' registers: the tree brings ``u_port1``'s clock pin at 297.7
+  ps and the other partitions' pins at 337.7 to 348.3 ps, so that
+  ``u_port1``'s registers arrive from 460.8 ps and ``u_port3``'s up to
+  565.7 ps; the top's own earliest ``clk_core`` register came at 462.0 ps;
+* the ``clk_core`` to ``clk_half`` pairs over 100 ps all end at clock pins
+  of the merge unit's gate copies; the partitions' latest launching
+  registers came at 560.4 ps, and 57 copies' clock pins before 463 ps.
+
+The round's sessions, each on the database's extracted wires:
+
+=============== ====================================================================
+Session         Outcome
+=============== ====================================================================
+clock slew, TT  9 clock pins on 4 nets moved to copies of their drivers, worst pin
+                62.3 ps before (target 54 ps)
+clock skew, SS  ``clk_half`` sinks 466.4 to 570.0 ps, 299 sinks on 53 nets before
+                475.0 ps; ``clk_core`` (``clk_core_tree`` in the session) sinks
+                457.3 to 554.9 ps, 508 sinks on 30 nets before 463.0 ps; 65 gate
+                copies before 463.0 ps; 119 BUFx8 ahead of them, and ``u_port1``'s
+                clock pin behind a BUFx12
+setup, SS       ``hdr0_data[20]`` read at -30.6 ps and derated to -50.6 ps, the
+                skid register at +0.1 and derated to -9.9 ps; 102 cells added,
+                106 resized, 3 removed
+guard, SS       1,745 nets under 50 ps of setup slack, 7 of them from input ports
+hold, FF        -9.0 to +0.2 ps (112 endpoints), 878 cells added
+hold, SS        no change
+hold pins, SS   21 BUFx2 (RVT) ahead of 11 pins; the session's estimate of the
+                changed nets read hold -15.3 ps at 2 endpoints after them
+routing         2,317 changed nets routed in one attempt of 46.0 minutes, 0
+                violations, no antenna violation
+=============== ====================================================================
+
+The setup session's line for each derated endpoint gives as data delay the
+path's delay from the clock's source, because the path's pins include the
+clock network's; the derate is therefore first too small, and its loop
+scales it until the slack has fallen by the margin (by 20.0 and 10.0 ps).
+The final stage, with SS and FF loaded and extracted wires, read functional
+setup +11.5 ps at SS (run Z2: -18.1 ps); the GDS followed.

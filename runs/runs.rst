@@ -73,6 +73,7 @@ M1    top     bc6a7a5      routed       -658.3     -2,111.4   -11.3        +6.3 
 L     port    1901a73      routed       +10.4      0          +10.4        +2.3      0          0       3,976
 Y     top     acb8d17      routed       -782.1     -1,904.3   +2.7         --        0          0       --
 Z2    top     335511b      ECO, routed  -753.8     -2,022.0   -18.1        --        0          0       --
+Z3    top     3c44486      ECO, routed  -781.7     -2,332.2   +11.5        --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -156,7 +157,10 @@ placement through the tree of commit ``3ddc63f`` (the merge unit's clock
 gates copied to the leaves), global and detailed routing and the repair
 round of commit ``335511b``, each stage by the command line that ``make
 -n`` prints; its row gives the final stage's figures (section 7 of
-``mended_rtl.rst``). From
+``mended_rtl.rst``). Run Z3 is run Z2's repaired database taken through
+the closing round (``tm_top-close``) of commit ``3c44486`` and the final
+stage, by the command lines that ``make -n`` prints; its row gives the
+final stage's figures (section 9 of ``mended_rtl.rst``). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.
