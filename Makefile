@@ -371,6 +371,28 @@ tm_top_close_THREADS = 10
 
 $(eval $(call stage,tm_top,close,$(BUILD)/tm_top/pnr/5_3_repair.odb,$(BUILD)/tm_top/pnr/5_4_close.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(CLOSE_ENV)) CLOCK_TREE_BUILT=1))
 
+# A second closing round (tm_top-close2), on run Z3's database, for the flat
+# clock report alone: sign-off passed every timing and clock check on run
+# Z3, but the report read clk_core from 459.1 ps (a top register) to 572.9
+# ps (a register of u_port2, whose clock pin the first round's clock slew
+# session had moved with u_port3's to a copy of their driver, about 10 ps
+# later), skew 113.8 ps, and 72 clk_core to clk_half pairs over 100 ps,
+# worst 107.4 ps from u_port2's cl_beat registers (566.5 ps) into gate
+# copies' clock pins from 459.1 ps. The top's clk_core sinks that the
+# session reads before 471 ps (about 476 ps in the flat report) and the
+# gate copies whose clock pins arrive late before 469 ps move behind a
+# BUFx8; clk_half's sinks more than 95 ps before its latest, as before.
+# There is no clock slew session, so that no partition's clock pin moves.
+# This stage is not in the chain of the final stage.
+CLOSE2_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
+             INPUT_MARGIN=17 SETUP_MARGIN=25 DIVIDED_HOLD_MARGIN=30 \
+             SETUP_GUARD=50 HOLD_MARGIN=10 GUARD_PORTS=1 \
+             CLOCK_SKEW="clk_half 95 25" CLOCK_EARLY="clk_core_tree 471 25" CLOCK_GATE_EARLY="clk_half 469" \
+             CLOCK_SKEW_CELL=BUFx8_ASAP7_75t_L
+tm_top_close2_THREADS = 8
+
+$(eval $(call stage,tm_top,close2,$(BUILD)/tm_top/pnr/5_4_close.odb,$(BUILD)/tm_top/pnr/5_5_close.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(CLOSE2_ENV)) CLOCK_TREE_BUILT=1))
+
 # ----------------------------------------------------------------------------
 # Abstract views
 # ----------------------------------------------------------------------------
