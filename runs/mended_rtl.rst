@@ -515,3 +515,61 @@ clock network's; the derate is therefore first too small, and its loop
 scales it until the slack has fallen by the margin (by 20.0 and 10.0 ps).
 The final stage, with SS and FF loaded and extracted wires, read functional
 setup +11.5 ps at SS (run Z2: -18.1 ps); the GDS followed.
+
+A full sign-off run on run Z3's files with run L's partition (``signoff
+run signoff/tm_top.toml -j 10``, on commit ``3c44486`` with the records of
+this section not yet committed, 47 minutes) gave::
+
+  SIGNOFF FAIL tm_top (not signed off): 26 passed; failed: slack, clocks; open: size, record; not applicable: frozen, antenna, rebuilt, faults
+
+Slack and clocks failed only because their pending rows, written for run
+Z2, had nothing left to cover: setup +9.4 ps (func SS), hold +3.4 ps (func
+FF), every mode and corner met; clock slew 49.6 ps at TT; slew at most
+251.3 ps; DRC, LVS, routing, IR drop (0.61%) and every other check passed.
+The rows for slack, clocks and record were taken out for a run with
+``--record`` (commit ``8c87564``, its own ``--out``).
+
+The project's checks on that run's sign-off files and run L's: the scan
+shift passed for all 46 chains (42,242 scan flip-flops), the SLVT share is
+0.1% in the partition and 0.7% in the top (867 of 123,994 cells), and the
+IR drop of both levels together 1.01%, all passing. The clock report
+passed at FF and failed at SS::
+
+  SS     clock        sinks      min      max     skew    limit  result
+         clk_core     31371    459.1    572.9    113.8      590  fail
+         clk_half     10765    472.4    566.2     93.9      700  pass
+         clk_qtr        101    506.0    584.8     78.9      700  pass
+  FF     clk_core     31371    273.4    352.6     79.2      590  pass
+         clk_half     10765    277.2    351.5     74.3      700  pass
+         clk_qtr        101    305.1    363.0     57.9      700  pass
+
+  SS     launch    capture   endpoints   pairs    over  worst pair
+         clk_core  clk_half       6304    8625      72       107.4
+         clk_core  clk_qtr         119     126       0       -88.6
+         clk_half  clk_core       2103   11136       0        73.1
+         clk_qtr   clk_core         55      54       0        76.6
+  FF     clk_core  clk_half       6304    8625       0        78.6
+
+``clk_half`` now meets its limit. ``clk_core``'s latest register is
+``u_port2``'s, 10 ps later than on run Z2 (562.7 ps there): the round's
+clock slew session, reading the partitions' clock pins as register clock
+pins, moved ``u_port2``'s and ``u_port3``'s onto a copy of their driver
+(``clk_slew_clone_net_3``). Its earliest is a top register at 459.1 ps
+(``u_hdrstore0``), which the skew step, reading about 5 ps earlier than
+the flat report, did not reach. The pairs over 100 ps all run from
+``u_port2``'s ``cl_beat`` registers (566.5 ps) into gate copies' clock
+pins before 466.5 ps. Flat timing failed::
+
+  mode   corner  setup_ps   setup_tns   hold_ps    hold_tns
+  func   SS      -40.3      -806.1      15.8         0.0
+  func   FF      131.3         0.0     -11.3      -220.3
+  shift  SS      357.8         0.0      15.8         0.0
+  shift  FF      651.6         0.0     -11.3      -232.0
+
+The setup misses run from ``u_port3``'s ``cl_beat`` registers into the
+enables of the waiting-line gate copies of port 3 (35 endpoints), the hold
+misses from port 2's queue manager into ``u_port2``'s descriptor
+registers: all 20 paths that each fast view's report lists, none of them
+at the tile's scan inputs, where run Z2's flat misses had been. The top's sign-off read both groups as met.
+The tile's LEF and Liberty views were written from run Z3's final
+database (``tm_top-views``).
