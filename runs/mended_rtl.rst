@@ -573,3 +573,35 @@ registers: all 20 paths that each fast view's report lists, none of them
 at the tile's scan inputs, where run Z2's flat misses had been. The top's sign-off read both groups as met.
 The tile's LEF and Liberty views were written from run Z3's final
 database (``tm_top-views``).
+
+The run with ``--record`` (commit ``8c87564``, ``--out
+build/signoff_record``, 60 minutes, alongside the sessions of the second
+closing round below) gave::
+
+  SIGNOFF OPEN tm_top (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+and wrote the top's figures to ``runs/signoff.csv`` (setup +9.4 ps, hold
++3.4 ps, 97,439 synthesised cells, 277.3 mW).
+
+10. A second closing round on run Z3
+====================================
+
+``tm_top-close2`` (commit ``873d2a5``, 8 threads) takes run Z3's database
+for the flat clock report alone, without a clock slew session, so that no
+partition's clock pin moves again. Its sessions:
+
+=============== ====================================================================
+Session         Outcome
+=============== ====================================================================
+clock skew, SS  ``clk_half`` sinks 472.4 to 566.2 ps, none before 471.2 ps;
+                ``clk_core_tree`` sinks 454.5 to 555.0 ps, 2,215 sinks on 130 nets
+                before 471.0 ps; 209 gate copies before 469.0 ps; 339 BUFx8
+setup, SS       1 cell added, 42 resized
+guard, SS       1,792 nets under 50 ps of setup slack, 7 of them from input ports
+hold, FF        -5.5 to +7.1 ps (106 endpoints), 695 cells added
+hold, SS        +3.8 to +14.9 ps, 1 cell added
+=============== ====================================================================
+
+Its routing session was held while the record run's DRC ran, for memory,
+and had not finished when these records were written: no figure of its
+layout is given here, and the final stage still reads run Z3's database.

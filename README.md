@@ -12,7 +12,7 @@ to the scheduler, and frees memory segments by reference count.
 
 ![routed tile](doc/tm_top_routed.png)
 
-The routed tile of run Z2, the present RTL (M2 blue, M3 green, M4 orange,
+The routed tile of run Z3, the present RTL (M2 blue, M3 green, M4 orange,
 M5 red, M6 purple, M7 teal), with the four partitions along the south edge
 and the top's M6 and M7 power straps over most of the die.
 
@@ -29,14 +29,16 @@ measured so far, with the run that gave it. The figures come from:
   `--record` on commit `07435e8`; the earlier runs K (commit `027d9bb`,
   the ingress inputs at 550 ps) and J (commit `7e8d16d`), of the
   partition RTL of the freeze, are named where they differ;
-* the top of the present RTL: flow run Z2, run Y's synthesis and
-  placement (commit `acb8d17`, RTL `07435e8`, against run L's views)
-  taken through the clock tree of commit `3ddc63f`, routing, and the
-  repair round of commit `335511b`, each stage by the command line that
-  `make -n` prints; signed off, and the project's checks run on its and
-  run L's sign-off files, on commit `335511b` with the records of the
-  commits after it; rows of the top name run Z2 first, and run Y (signed
-  off on commit `b62c147`) where it differs;
+* the top of the present RTL: flow run Z3, which is run Z2 (run Y's
+  synthesis and placement, commit `acb8d17`, RTL `07435e8`, against run
+  L's views, taken through the clock tree of commit `3ddc63f`, routing,
+  and the repair round of commit `335511b`) with the closing round of
+  commit `3c44486` and the final stage, each stage by the command line
+  that `make -n` prints; signed off with `--record` on commit `8c87564`,
+  and the project's checks run on the sign-off files of the full run
+  before it (the same layout, on commit `3c44486` with the run records
+  not yet committed) and run L's; rows of the top name run Z3 first, and
+  runs Z2 and Y where they differ;
 * the top's placement, tree and global routing of the RTL of the freeze:
   flow runs U4 (RTL
   `ffc6067`, flow of commit `0b79d13`), W and X (commits `9b48e95`,
@@ -75,41 +77,46 @@ them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204.3 ps, 14.6 ps skew | partition sign-off, run L |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.40% (run K: 0.34%) | partition sign-off, run L |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all; shift passes on the routed netlists of both levels (run Z2, run L; run X3G with run K: 40 chains, 37,382 flip-flops) | `checks/scan_shift.py` on the sign-off netlists |
-| Top sign-off | `SIGNOFF PASS` | run Z2: `SIGNOFF FAIL`: 25 checks pass (bench, goals, coverage, mutants, equivalence, gate simulation, crossings, DRC, LVS, routing, IR, power among them), size, slack, clocks and record are open, and electrical failed only because its pending row, written for run Y, had nothing left to cover (every electrical item passed); the row is taken out (run Y, before any ECO round: `SIGNOFF FAIL` on slack, electrical, clocks and record; run X3G, RTL of the freeze, after seven ECO rounds: `SIGNOFF OPEN` on size and the ingress goal, 27 checks passing) | top sign-off on run Z2, commit `335511b`; on run X3G, commit `aadf008` |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Z2: setup func SS -0.8 ps (one endpoint) and output setup -12.9 ps (`hdr0_data[20]`), func TT +94.4, FF +139.2, shift SS +357.7; hold func SS -8.3, TT -9.6, FF -9.9 ps, shift FF -11.6 ps, 4 to 8 endpoints a view (run Y: hold -35.2 ps at FF on 1,277 endpoints; run X3G: met, setup +11.4 ps, hold +0.5 ps) | top sign-off on run Z2 |
-| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck), runs Z2, Y and X3G | top sign-off on run Z2 |
-| Top slew | library limit 320 ps | run Z2: no pin over (run Y: 10 pins over, worst 368.8 ps; run X3G: worst 247.0 ps) | top sign-off on run Z2 |
-| Top detailed routing | no violations | run Z2: 0 after six passes in 44.1 minutes, and 0 after the repair round routed every signal net again in 65.2 minutes, no antenna fault; run X3G: 0 after its seventh ECO round | flow run Z2 |
-| Top IR drop (static) | at most 1.0% | 0.61% (run Y: 0.62%, run X3G: 0.69%) | top sign-off on run Z2 |
-| Top clock slew | 60 ps | run Z2: 60.4 ps at TT on 3 clock pins of the merge's `accepted_position` registers (fail; run Y: 65.2 ps on 9; run X3G: 55.9 ps) | top sign-off on run Z2 |
-| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run Z2 at SS: clk_core 460.8 to 565.7 ps (insertion met, skew 104.9 ps, fail), clk_half 466.4 to 570.0 ps (skew 103.6 ps, fail), clk_qtr 78.6 ps; 12 of 8,625 clk_core to clk_half pairs over 100 ps, worst 107.8 ps, into the enables of copies of the merge's clock gates, every other crossing within 100 ps (worst 79.6 ps), every input port compared at its reference pin; at FF every figure within its limit (skews 76.3, 81.3 and 57.7 ps, worst pair 75.1 ps). Run Y at SS: clk_core 492.5 to 585.8 ps (pass), clk_half skew 136.0 ps and clk_qtr 118.9 ps (fail); 58 clk_core to clk_half pairs over 100 ps, all into the merge's clock gates (worst 356.9 ps), 16 clk_half to clk_core register pairs (worst 111.9 ps), seven scan_in paths not comparable; at FF clk_half skew 115.9 ps, 49 and 1 pairs over (run X3G, earlier method: all pass) | `checks/clock_report.tcl` on the sign-off files of run Z2 (run Y) and run L |
-| SLVT share, routed | at most 25% | partition 0.1% (19 of 30,305 cells), top 0.6% (768 of 122,872; run Y 0.4%) | `checks/slvt_share.py` on the sign-off netlists of run Z2 and run L |
-| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | run Z2 with run L: func setup -36.6 ps SS (partition `cl_beat` registers into the enables of copied merge gates), +126.7 ps FF; hold -11.5 ps SS, -14.7 ps FF; shift setup +357.7 ps SS, hold -14.0 ps SS, -18.2 ps FF (fail; run Y: setup -2.3 ps, hold -35.2 ps; run X3G with run K: met) | `checks/flat_timing.tcl` on run Z2's and run L's sign-off files |
-| IR drop of both levels together | at most 2.0% | 1.01% (partition 0.40%, top 0.61%) | `checks/ir_sum.py` on both sign-off reports of run Z2 and run L |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all; shift passes on the routed netlists of both levels (run Z3, run L; run X3G with run K: 40 chains, 37,382 flip-flops) | `checks/scan_shift.py` on the sign-off netlists |
+| Top sign-off | `SIGNOFF PASS` | run Z3: `SIGNOFF OPEN`, open on size alone (in `signoff/pending`): 28 checks pass, among them slack, clocks, electrical, DRC, LVS, routing, IR, power, bench, goals, coverage, mutants, equivalence, gate simulation and crossings, and the record run wrote its figures to `runs/signoff.csv` (run Z2, before the closing round: `SIGNOFF FAIL` on slack and clocks, size and record open; run X3G, RTL of the freeze, after seven ECO rounds: `SIGNOFF OPEN` on size and the ingress goal) | top sign-off on run Z3, `--record`, commit `8c87564` |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Z3: met in every view: setup func SS +9.4 ps, TT +104.9, FF +148.7, shift SS +357.8 ps; hold func SS +5.6, TT +5.6, FF +3.4 ps, shift SS +8.8, TT +6.3, FF +3.8 ps (run Z2: setup -0.8 ps and output setup -12.9 ps at SS, hold down to -11.6 ps at 4 to 8 endpoints a view; run X3G: met) | top sign-off on run Z3 |
+| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck), runs Z3, Z2, Y and X3G | top sign-off on run Z3 |
+| Top slew | library limit 320 ps | run Z3: no pin over, worst 251.3 ps (run Y: 10 pins over, worst 368.8 ps; run X3G: worst 247.0 ps) | top sign-off on run Z3 |
+| Top detailed routing | no violations | run Z3: 0 after the closing round routed its 2,317 changed nets in 46.0 minutes; run Z2: 0 after six passes in 44.1 minutes, and 0 after its repair round routed every signal net again in 65.2 minutes; no antenna fault | flow runs Z3 and Z2 |
+| Top IR drop (static) | at most 1.0% | 0.61% (runs Z3 and Z2; run Y: 0.62%, run X3G: 0.69%) | top sign-off on run Z3 |
+| Top clock slew | 60 ps | run Z3: 49.6 ps at TT (run Z2: 60.4 ps on 3 pins, fail; run X3G: 55.9 ps) | top sign-off on run Z3 |
+| Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run Z3 at SS: clk_core 459.1 to 572.9 ps (insertion met, skew 113.8 ps, fail: a top register against a register of `u_port2`), clk_half 472.4 to 566.2 ps (skew 93.9 ps, pass), clk_qtr 78.9 ps; 72 of 8,625 clk_core to clk_half pairs over 100 ps, worst 107.4 ps, from `u_port2`'s `cl_beat` registers into clock pins of the merge's gate copies, every other crossing within 100 ps (worst 73.1 ps), every input port compared at its reference pin; at FF every figure within its limit (skews 79.2, 74.3 and 57.9 ps, worst pair 78.6 ps). Run Z2 at SS: clk_core skew 104.9 ps, clk_half 103.6 ps, 12 pairs over, worst 107.8 ps (run X3G, earlier method: all pass) | `checks/clock_report.tcl` on the sign-off files of run Z3 and run L |
+| SLVT share, routed | at most 25% | partition 0.1% (19 of 30,305 cells), top 0.7% (867 of 123,994; run Z2 0.6%) | `checks/slvt_share.py` on the sign-off netlists of run Z3 and run L |
+| Flat timing across the hierarchy, both modes, SS and FF | 0 ps | run Z3 with run L: func setup -40.3 ps SS (`u_port3`'s `cl_beat` registers into the enables of copied waiting-line gates, 35 endpoints), +131.3 ps FF; hold +15.8 ps SS, -11.3 ps FF (port 2's queue manager into `u_port2`'s descriptor registers); shift setup +357.8 ps SS, hold +15.8 ps SS, -11.3 ps FF (fail; run Z2: setup -36.6 ps, hold -18.2 ps; run X3G with run K: met) | `checks/flat_timing.tcl` on run Z3's and run L's sign-off files |
+| IR drop of both levels together | at most 2.0% | 1.01% (partition 0.40%, top 0.61%) | `checks/ir_sum.py` on both sign-off reports of run Z3 and run L |
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
 | Partition utilisation | 54% | 54.2% | flow run I |
 | SLVT share | at most 25% | 0.1% partition, 0.2% top (placed) | partition sign-off run J, flow run U4 |
 | Partition cells | 21,000 planned (42,000 in the limits) | 27,818 placed, 25,671 logic at synthesis | first synthesis record |
-| Top's own cells | 18,000 planned, synthesis at most 54,000 | 97,439 synthesised cells, 89,489 placed without buffers and ties (over; RTL of the freeze, run X3G: 90,944 and 81,827) | sign-off size check of run Z2, commit `335511b` |
+| Top's own cells | 18,000 planned, synthesis at most 54,000 | 97,439 synthesised cells, 89,489 placed without buffers and ties (over; RTL of the freeze, run X3G: 90,944 and 81,827) | sign-off size check of runs Z3 and Z2 |
 
 ## Status
 
-The tile is not signed off. The RTL has the write merge's waiting lines
-and the mended flush path (`runs/mended_rtl.rst`). The partition
-(`tm_port`) is signed off on that RTL: flow run L took it to GDS from
-synthesis, and its sign-off run gave `SIGNOFF PASS` (runs J and K, of the
-partition RTL of the freeze, had too). The top of that RTL is laid out as
-run Z2 (`runs/mended_rtl.rst`, section 7): run Y's placement, a clock tree
-in which each of the merge unit's 18 clock gates is copied to the leaves
-of one `clk_half` tree (1,338 copies), global and detailed routing, and
-one repair round on the routed database, which moved `clk_half`'s earliest
-gated groups behind a buffer, repaired clock slew, setup, slew and hold,
-and routed every signal net again. Its sign-off gave `SIGNOFF FAIL`: size, slack, clocks and record open, and electrical failed only because its pending row, written for run Y, had nothing left to cover; every electrical item, DRC, LVS, routing, IR drop, bench, goals, coverage, mutants, equivalence, gate simulation and crossings passed. The top's
-only closed layout (run X3G: `SIGNOFF OPEN` on size and the ingress goal,
-every other check passing) is of the RTL before the mends.
+The tile is not signed off: the size bar is open at sign-off, and two of
+the project's own checks fail on the layout. The RTL has the write
+merge's waiting lines and the mended flush path (`runs/mended_rtl.rst`).
+The partition (`tm_port`) is signed off on that RTL: flow run L took it to
+GDS from synthesis, and its sign-off run gave `SIGNOFF PASS`. The top of
+that RTL is laid out as run Z3 (`runs/mended_rtl.rst`, sections 7 to 9):
+run Y's placement, a clock tree in which each of the merge unit's 18 clock
+gates is copied to the leaves of one `clk_half` tree (1,338 copies),
+global and detailed routing, one repair round on the routed database, and
+a closing round that moved `u_port1`'s clock pin, the earliest `clk_core`
+and `clk_half` sinks and the earliest gate copies behind buffers, gave the
+two endpoints that sign-off had read short of setup more margin, put
+delay buffers ahead of the eleven pins of sign-off's and flat timing's
+hold misses, and routed the changed nets again. Its sign-off with
+`--record` gave `SIGNOFF OPEN`, open on the size bar alone; every check of
+timing, clocks, electrical rules, DRC, LVS, routing, IR drop, power,
+function and logic passed. The project's clock report and flat timing
+fail on it (below).
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels with the faults found at the
@@ -118,55 +125,55 @@ levels, the mutant bars of both levels, the ingress goal in the bench
 (1,000 in every window), the constraints of both levels and modes, the
 partition signed off with its GDS on the present RTL (run L), the
 partition's LEF and Liberty views and the make targets of the tile's
-hand-off views, the top of the present RTL routed to GDS without a
-routing violation (run Z2) with its DRC, LVS, routing, IR drop, slew,
-capacitance, bench, goals, coverage, mutants, equivalence, gate
-simulation and crossings passing at sign-off and the scan shift of all 46
-chains of the tile passing on its netlists, the clock report's comparison
-of every register pair of a crossing (input ports at the reference pin of
-their delay), and CI (20.5 minutes in a fresh clone of commit `acb8d17`
-with an empty HOME, run on this machine). On the RTL of the freeze the top
-was routed to GDS and met at sign-off every check of timing, electrical
-rules, clocks, power, DRC, LVS and routing (run X3G), together with the
-project's own checks on runs X3G and K.
+hand-off views, written for run Z3 (`make tm_top-views`), the top of the
+present RTL routed to GDS without a routing violation (run Z3) with every
+sign-off check but size passing on it (setup, hold, clocks, electrical,
+DRC, LVS, routing, IR drop, power, bench, goals, coverage, mutants,
+equivalence, gate simulation, crossings), the scan shift of all 46 chains
+of the tile on its netlists, the SLVT share and the IR drop of both levels
+together, the clock report's comparison of every register pair of a
+crossing (input ports at the reference pin of their delay), and CI (20.5
+minutes in a fresh clone of commit `acb8d17` with an empty HOME, run on
+this machine).
 
 Open, each with its figure in `signoff/pending` or above:
 
-* The top's timing on run Z2 after one repair round: setup -0.8 ps at
-  one endpoint (func SS) and -12.9 ps at the output `hdr0_data[20]`, hold
-  -8.3 to -11.6 ps at 4 to 8 endpoints in each view (from `scan_in` ports
-  into the partitions' scan inputs, from `sch_deq1_valid`, and into one
-  scan input of the merge), and clock slew 60.4 ps at TT on 3 pins (limit
-  60 ps). These are paths that the flow's sessions read as met. The ECO
-  stage can now put delay buffers ahead of named pins (`HOLD_PINS` in
-  `flow/scripts/eco.tcl`); no stage with these pins has been written or
-  run.
-* The clock report on run Z2 with run L at SS: `clk_core` skew 104.9 ps
-  (a top register at 460.8 ps, a partition register at 565.7 ps),
-  `clk_half` skew 103.6 ps, and 12 of 8,625 `clk_core` to `clk_half`
-  pairs over 100 ps (worst 107.8 ps), all into the enables of copies of
-  the merge's clock gates. On the routed database before the repair
-  round, extracted as the ECO sessions extract it, the same report read
-  `clk_core` skew 93.0 ps and every crossing within 84.7 ps: the sessions'
-  extraction reads these arrivals about 10 ps closer together than
-  sign-off's parasitics, so the repair round's skew step (90 ps on that
-  view) left `clk_half` over the limit. Every figure at FF is within its
-  limit.
-* Flat timing across the hierarchy on run Z2 with run L: func setup
-  -36.6 ps at SS from the partitions' `cl_beat` registers into the
-  enables of copies of the merge's waiting-line gates (the enable nets now
-  reach every copy across the die; the top's sign-off, timed with the
-  partition's Liberty view, read them as met), and hold down to -18.2 ps,
-  the top's own hold misses with 3 to 7 ps more.
-* The size bar: the sign-off size check of run Z2 reads 89,489 cells
-  (buffers and ties aside) and 97,439 synthesised cells against 54,000.
+* The size bar: the sign-off size check of runs Z2 and Z3 reads 89,489
+  cells (buffers and ties aside) and 97,439 synthesised cells against
+  54,000.
+* The clock report on run Z3 with run L at SS (limit 100 ps):
+  `clk_core` skew 113.8 ps, from a top register at 459.1 ps to a register
+  of `u_port2` at 572.9 ps, and 72 of 8,625 `clk_core` to `clk_half`
+  pairs over 100 ps (worst 107.4 ps), from `u_port2`'s `cl_beat`
+  registers into clock pins of the merge's gate copies. The closing
+  round's clock slew session moved the clock pins of `u_port2` and
+  `u_port3` to a copy of their driver, which made `u_port2`'s registers
+  about 10 ps later; the flow's sessions see a partition only at its
+  clock pin, through its Liberty view. `clk_half` (93.9 ps) and every
+  figure at FF pass. A second closing round (`tm_top-close2`, outside the
+  final stage's chain) lifts the top's early `clk_core` sinks and the
+  early gate copies further; it has no routed result here (run records,
+  mended RTL, section 10).
+* Flat timing across the hierarchy on run Z3 with run L: func setup
+  -40.3 ps at SS from `u_port3`'s `cl_beat` registers into the enables of
+  copies of the merge's waiting-line gates (the enable nets reach every
+  copy across the die), and hold -11.3 ps at FF from port 2's queue
+  manager into `u_port2`'s descriptor registers. The top's sign-off, timed
+  with the partition's Liberty view, read both as met. The difference was
+  not traced; one candidate, not tested, is that the view's arcs were
+  written for a sharp clock edge at the partition's pin, while flat timing
+  sees the partition's tree behind the slower edge of the top's.
 * The ECO rounds of the RTL of the freeze (`tm_top-eco` to `tm_top-eco7`,
   `flow/scripts/eco*.tcl`) ran on commit `aadf008` and its predecessors, on
   run X3. They stay in the tree as targets outside the chain, which takes
-  the top's final stage from the repair round's database.
+  the top's final stage from the closing round's database.
 * The flow's stages after the tree, with both corners loaded, still time
   the core clock without its latency from the port; the one-corner hold
-  sessions and the ECO stage add it (`flow/scripts/core_latency.tcl`).
+  sessions and the ECO stages add it (`flow/scripts/core_latency.tcl`).
+  The ECO sessions read `clk_core`'s arrivals about 5 ps earlier than the
+  flat report, through that latency's early derate.
+* The closing round's hold pins and setup margins name the endpoints of
+  one sign-off run; they are fixed counts and margins, not a search.
 * The clock report takes an input port's reference pin from the note that
   sign-off's SDC helpers keep of the register they chose for each clock;
   it does not read the reference pin from the input delay itself.
@@ -185,7 +192,9 @@ Open, each with its figure in `signoff/pending` or above:
   byte (the mirroring step at the end of its FF hold session). Run Z2's
   tree was made by commit `3ddc63f`; commit `00eb7c5` moved its repeated
   centre computation into one procedure, and the tree stage was not run
-  again on it.
+  again on it. The repair round's scripts changed after run Z2 (commits
+  `b591f4e` and `3c44486`) only in options that its stage does not set,
+  and it was not run again on them.
 * Weaknesses: the top's hold repair after the tree still inserts thousands
   of buffers, most at FF on scan paths between branches of the gated
   trees; the `scan_en` tree from global placement is a chain of up to 58
