@@ -603,5 +603,29 @@ hold, SS        +3.8 to +14.9 ps, 1 cell added
 =============== ====================================================================
 
 Its routing session was held while the record run's DRC ran, for memory,
-and had not finished when these records were written: no figure of its
-layout is given here, and the final stage still reads run Z3's database.
+and then routed 1,984 changed nets with 0 violations (78.0 minutes). The
+final stage's command line, given the round's database in place of run
+Z3's (not a ``make`` target), read functional setup +21.4 ps at SS, and a
+run of sign-off's timing checks on it (``--only
+parasitics,slack,clocks,electrical``, its own ``--out``) passed
+parasitics, slack and electrical. The flat clock report on those files
+with run L's read, at SS::
+
+  SS     clock        sinks      min      max     skew    limit  result
+         clk_core     31371    466.7    572.9    106.1      590  fail
+         clk_half     10765    471.5    566.2     94.7      700  pass
+         clk_qtr        101    506.0    584.9     78.9      700  pass
+
+  SS     launch    capture   endpoints   pairs    over  worst pair
+         clk_core  clk_half       6304    8625       4       103.1
+
+The pairs over 100 ps run from ``u_port2``'s ``cl_beat`` registers (566.5
+ps) into the clock pins of copies 24 and 26 of port 2's waiting-line gate
+(463.3 ps), which the session had read at or after its 469 ps threshold;
+``clk_core``'s earliest register is now at 466.7 ps against ``u_port2``'s
+572.9 ps. The round narrows the misses but does not meet the limit, so
+the final stage's chain stays on run Z3, whose layout is the one signed
+off; the round's database stays in the build, outside the chain. Meeting
+the limit needs ``u_port2``'s and ``u_port3``'s clock pins earlier again
+(their move onto a copy of their driver, section 9), or the skew step's
+thresholds read on sign-off's parasitics.

@@ -152,8 +152,10 @@ Open, each with its figure in `signoff/pending` or above:
   clock pin, through its Liberty view. `clk_half` (93.9 ps) and every
   figure at FF pass. A second closing round (`tm_top-close2`, outside the
   final stage's chain) lifts the top's early `clk_core` sinks and the
-  early gate copies further; it has no routed result here (run records,
-  mended RTL, section 10).
+  early gate copies further: on its routed result sign-off's timing
+  checks passed, and the clock report read `clk_core` skew 106.1 ps and
+  4 pairs over, worst 103.1 ps, still over the limit, so the final stage
+  stays on run Z3 (run records, mended RTL, section 10).
 * Flat timing across the hierarchy on run Z3 with run L: func setup
   -40.3 ps at SS from `u_port3`'s `cl_beat` registers into the enables of
   copies of the merge's waiting-line gates (the enable nets reach every
