@@ -119,8 +119,11 @@ registers    every register and unused address, writes to read-only           re
              a write waits
 core_reset   three core resets in traffic on every interface, asserted and    readies and valids low from the assertion, every access in the    R6, R10, R12, R17,
              released at different phases of ``clk_core``, with a register    first cycle after initialisation, phase outputs after the         R18
-             request raised during the reset, and a fourth reset on an idle   release, a 16-byte flush right after a reset that followed a
-             tile right after a 100-byte flush into queue 0 of every port     100-byte flush of the same queue
+             request raised during the reset, a fourth reset on an idle       release, a 16-byte flush right after a reset that followed a
+             tile right after a 100-byte flush into queue 0 of every port,    100-byte flush of the same queue, the first packet after a reset
+             and a fifth while every ingress drops the tail of a 4,096-byte   taken when the reset met a dropped tail
+             packet past its cut, from sources that abandon the packet at
+             the reset and start the next one with ``sop``
 flush        on each port in turn a held header with FLUSH_DELAY 64 while     a held header leaves while its port takes one beat per cycle, a   R4
              2,048-byte packets reach the port's other queues at one beat     flush that meets the close of its chunk
              per cycle. Then with FLUSH_DELAY 0 a 167-byte packet that
@@ -134,7 +137,7 @@ flush        on each port in turn a held header with FLUSH_DELAY 64 while     a 
 
 Every run also checks the phase outputs, the launch edges of all outputs and
 ``scan_out``, as section 5 describes. The exhaust run takes about 147,000
-cycles, and the other runs 7,000 to 38,000 cycles each. All eleven take about
+cycles, and the other runs 7,000 to 39,000 cycles each. All eleven take about
 14 s summed over the runs on the RTL. The port partition runs the workload,
 backpressure, core_reset and flush runs, about 5 s together.
 

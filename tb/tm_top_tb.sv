@@ -499,6 +499,7 @@ module tm_top_tb;
   bit                post_reset_release_valid;
   bit                reset_offers_pending;
   bit                reset_offers_enabled;
+  bit                reset_abandons_offers;
   int                stale_after_reset;
 
   // Expected register contents
@@ -990,6 +991,13 @@ module tm_top_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (offer_packet[p] != 0 && offer_beat[p] > 0) begin
         packets[offer_packet[p]].lost = 1;
+      end
+      // A source that starts over at the reset leaves its packet unfinished
+      // and offers the next one from its first beat.
+      if (reset_abandons_offers && offer_packet[p] != 0 && offer_beat[p] > 0) begin
+        offer_packet[p] = 0;
+        offer_beat[p]   = 0;
+        ing_valid[p]    = 0;
       end
       if (header_packet[p] != 0) begin
         packets[header_packet[p]].lost = 1;
@@ -3464,10 +3472,23 @@ module tm_top_tb;
     figure($sformatf("phase_release_edges_reset%0d", life - 1), phase_release_edges);
   endtask
 
+  // Every ingress holds a packet past the cut (SEGMENT_BYTES), some beats
+  // into the tail that it drops, and short of the last beat.
+  function automatic bit tails_dropping();
+    for (int p = 0; p < PORTS; p++) begin
+      if (offer_packet[p] == 0 || offer_beat[p] < SEGMENT_BYTES / 16 + 16 ||
+          offer_beat[p] > packets[offer_packet[p]].beats - 8) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   task automatic test_core_reset();
     real assert_at  [3] = '{0.29, 0.61, 0.83};
     int  hold       [3] = '{40, 40, 2};
     real release_at [3] = '{0.87, 0.50, 0.13};
+    int  waited;
     start_run(0.13);
     reset_offers_enabled = 1;
     for (int i = 0; i < 3; i++) begin
@@ -3487,6 +3508,32 @@ module tm_top_tb;
     core_reset_assert(0.37);
     wait_cycles(10);
     core_reset_release(0.62);
+    wait_init();
+    prime_queues();
+
+    // Reset while every ingress drops the tail of a cut packet, from sources
+    // that start over at the reset: the first packet after the reset, the
+    // priming's, must be taken. The scheduler holds its dequeues, so that
+    // none is offered through the reset.
+    scheduler_mode = SCHEDULE_HOLD;
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send_packet(p, p + 1, 2 * SEGMENT_BYTES, 0));
+    end
+    waited = 0;
+    while (!tails_dropping()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 2000) begin
+        fail("the ingresses are not all in the dropped tail of a cut packet within 2000 cycles");
+        break;
+      end
+    end
+    reset_abandons_offers = 1;
+    core_reset_assert(0.52);
+    wait_cycles(10);
+    reset_abandons_offers = 0;
+    scheduler_mode        = SCHEDULE_PROMPT;
+    core_reset_release(0.31);
     wait_init();
     prime_queues();
     generators(1);
@@ -3787,6 +3834,7 @@ module tm_top_tb;
     writes_partial    = 0;
     header_rate_on    = 0;
     reset_offers_enabled = 0;
+    reset_abandons_offers = 0;
     first_ready_edge  = 0;
     clear_latency_statistics();
   endtask
