@@ -33,11 +33,12 @@ tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-45
-# The top's final stage reads the result of the repair round on its routed
-# database (tm_top-repair, below). The ECO rounds tm_top-eco to tm_top-eco7
+# The top's final stage reads the result of the rounds on its routed
+# database: repair, close and slew (tm_top-repair, tm_top-close and
+# tm_top-slew, below). The ECO rounds tm_top-eco to tm_top-eco7
 # repaired the routed top of the RTL of the freeze (run X3, commit aadf008)
 # and are not part of the chain of the present RTL's layout.
-tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_4_close.odb
+tm_top_ROUTED  = $(BUILD)/tm_top/pnr/5_5_slew.odb
 
 ABSTRACT_CORNERS = SS TT FF
 
@@ -392,6 +393,18 @@ CLOSE2_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1
 tm_top_close2_THREADS = 8
 
 $(eval $(call stage,tm_top,close2,$(BUILD)/tm_top/pnr/5_4_close.odb,$(BUILD)/tm_top/pnr/5_5_close.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(CLOSE2_ENV)) CLOCK_TREE_BUILT=1))
+
+# The slew round (tm_top-slew), the last stage of the chain, on the closing
+# round's result: repair_design alone, on the extracted wires at SS, for the
+# pins within 10% of the slew and capacitance limits (288 ps of 320 ps), and
+# only the nets that it changes routed again. The closing round's own
+# repair_design (margin 30%) runs before its hold sessions and its routing,
+# and a clean rebuild of the chain without this stage ended with
+# place20368/A at 340.4 ps at SS at sign-off.
+SLEW_ENV = ECO_REPAIRS="design SS" ECO_DESIGN_ARGS="-slew_margin 10 -cap_margin 10" ECO_FRESH_ROUTES=1
+tm_top_slew_THREADS = 8
+
+$(eval $(call stage,tm_top,slew,$(BUILD)/tm_top/pnr/5_4_close.odb,$(BUILD)/tm_top/pnr/5_5_slew.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(SLEW_ENV)) CLOCK_TREE_BUILT=1))
 
 # ----------------------------------------------------------------------------
 # Abstract views

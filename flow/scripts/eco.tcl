@@ -67,6 +67,13 @@ if {[info exists ::env(HOLD_PINS)]} {
   lappend repairs hold_pins $::env(CORNER)
 }
 
+# ECO_REPAIRS (repair, corner, ...) takes the place of the list above: a
+# round of the sessions named alone, such as the slew round's repair_design
+# (design) in eco_repair.tcl
+if {[info exists ::env(ECO_REPAIRS)]} {
+  set repairs $::env(ECO_REPAIRS)
+}
+
 set ::env(SPEF) [file rootname $::env(OUTPUT)].spef
 set guard [file rootname $::env(OUTPUT)]_setup_guard.txt
 file delete $guard

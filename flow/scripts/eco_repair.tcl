@@ -317,6 +317,12 @@ if {$repair eq "relocate"} {
     puts "eco_repair: no setup repair (ECO_SETUP_REPAIR=0)"
   }
   unset_path_exceptions -from $test_ports
+} elseif {$repair eq "design"} {
+  # Slew, capacitance and fanout alone, with ECO_DESIGN_ARGS: the worst pin
+  # of each check is reported before and after
+  report_check_types -max_slew -max_capacitance -max_fanout
+  repair_design {*}$design_args
+  report_check_types -max_slew -max_capacitance -max_fanout
 } elseif {$repair eq "hold_pins"} {
   # Delay buffers of HOLD_PIN_CELL ahead of each pin of HOLD_PINS, as many as
   # given, in a chain on the pin's own branch, so that no other load of the

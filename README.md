@@ -21,9 +21,10 @@ and the top's M6 and M7 power straps over most of the die.
 The table gives each target of the specification against the figure
 measured so far, with the run that gave it. The figures come from:
 
-* bench, mutants and coverage: commit `d193a6f` (RTL `07435e8`, with the
-  write merge's waiting lines and the mended flush path,
-  `runs/mended_rtl.rst`);
+* bench, mutants and coverage: commit `48f2f7f` (the bench with the core
+  reset during a dropped tail; RTL `07435e8`, with the write merge's
+  waiting lines and the mended flush path, `runs/mended_rtl.rst`); the
+  partition's mutants: commit `d193a6f`;
 * the partition's layout: flow run L, built from synthesis on commit
   `1901a73` (partition RTL as in `07435e8`) and signed off with
   `--record` on commit `07435e8`; the earlier runs K (commit `027d9bb`,
@@ -81,7 +82,7 @@ them is an estimate.
 | Top sign-off | `SIGNOFF PASS` | run Z3: `SIGNOFF OPEN`, open on size alone (in `signoff/pending`): 28 checks pass, among them slack, clocks, electrical, DRC, LVS, routing, IR, power, bench, goals, coverage, mutants, equivalence, gate simulation and crossings, and the record run wrote its figures to `runs/signoff.csv` (run Z2, before the closing round: `SIGNOFF FAIL` on slack and clocks, size and record open; run X3G, RTL of the freeze, after seven ECO rounds: `SIGNOFF OPEN` on size and the ingress goal) | top sign-off on run Z3, `--record`, commit `8c87564` |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Z3: met in every view: setup func SS +9.4 ps, TT +104.9, FF +148.7, shift SS +357.8 ps; hold func SS +5.6, TT +5.6, FF +3.4 ps, shift SS +8.8, TT +6.3, FF +3.8 ps (run Z2: setup -0.8 ps and output setup -12.9 ps at SS, hold down to -11.6 ps at 4 to 8 endpoints a view; run X3G: met) | top sign-off on run Z3 |
 | Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck), runs Z3, Z2, Y and X3G | top sign-off on run Z3 |
-| Top slew | library limit 320 ps | run Z3: no pin over, worst 251.3 ps (run Y: 10 pins over, worst 368.8 ps; run X3G: worst 247.0 ps) | top sign-off on run Z3 |
+| Top slew | library limit 320 ps | run Z3: no pin over, worst 251.3 ps; a clean rebuild of commit `b1dc40f` by `make signoff`, without the slew round: one pin over, `place20368/A` 340.4 ps at SS and 323.7 ps at TT (fail); run Y: 10 pins over, worst 368.8 ps; run X3G: worst 247.0 ps | top sign-off on run Z3 and on the clean rebuild of `b1dc40f` |
 | Top detailed routing | no violations | run Z3: 0 after the closing round routed its 2,317 changed nets in 46.0 minutes; run Z2: 0 after six passes in 44.1 minutes, and 0 after its repair round routed every signal net again in 65.2 minutes; no antenna fault | flow runs Z3 and Z2 |
 | Top IR drop (static) | at most 1.0% | 0.61% (runs Z3 and Z2; run Y: 0.62%, run X3G: 0.69%) | top sign-off on run Z3 |
 | Top clock slew | 60 ps | run Z3: 49.6 ps at TT (run Z2: 60.4 ps on 3 pins, fail; run X3G: 55.9 ps) | top sign-off on run Z3 |
@@ -168,7 +169,7 @@ Open, each with its figure in `signoff/pending` or above:
 * The ECO rounds of the RTL of the freeze (`tm_top-eco` to `tm_top-eco7`,
   `flow/scripts/eco*.tcl`) ran on commit `aadf008` and its predecessors, on
   run X3. They stay in the tree as targets outside the chain, which takes
-  the top's final stage from the closing round's database.
+  the top's final stage from the slew round's database.
 * The flow's stages after the tree, with both corners loaded, still time
   the core clock without its latency from the port; the one-corner hold
   sessions and the ECO stages add it (`flow/scripts/core_latency.tcl`).
@@ -187,7 +188,21 @@ Open, each with its figure in `signoff/pending` or above:
   push of the same queue (verification plan, section 7).
 * The partition's flow constraints (ingress inputs 560 ps, minimum
   -10 ps) are tighter than its sign-off constraints (550 ps, minimum 0).
-* `make signoff` has never run end to end. A fresh clone of commit
+* The layout that `make signoff` builds from a clean checkout is not run
+  Z3. Run Z3 was built stage by stage, and the scripts of its earlier
+  stages changed after they had run; a clean rebuild of commit `b1dc40f`
+  by `make signoff` (on two machines, outside this one) ended with the
+  top's sign-off failing on one pin over the slew limit, `place20368/A` at
+  340.4 ps at SS and 323.7 ps at TT (limit 320 ps), on items that
+  `signoff/pending` does not cover. The chain now ends with a slew round
+  (`tm_top-slew`): repair_design alone on the extracted wires, for pins
+  within 10% of the slew and capacitance limits, and the changed nets
+  routed again. It ran once, as a trial with a 40% margin, on the routed
+  partition of a clean rebuild (415 nets routed again, 0 violations; the
+  session read the partition's worst slew at 275.1 ps, as sign-off did);
+  it has not yet run on the top, and a clean rebuild with it has not yet
+  reached sign-off. The top's rows above are run Z3's.
+* Before that, `make signoff` had never run end to end. A fresh clone of commit
   `2a1e2ed` (runs K2 and X4, `runs/clean_rebuild.rst`) rebuilt the
   partition as run K byte for byte and the top as run X3 byte for byte up
   to scan stitching; the clock tree stage does not repeat itself byte for
