@@ -397,10 +397,13 @@ $(eval $(call stage,tm_top,close2,$(BUILD)/tm_top/pnr/5_4_close.odb,$(BUILD)/tm_
 # The slew round (tm_top-slew), the last stage of the chain, on the closing
 # round's result: repair_design alone, on the extracted wires at SS, for the
 # pins within 10% of the slew and capacitance limits (288 ps of 320 ps), and
-# only the nets that it changes routed again. The closing round's own
-# repair_design (margin 30%) runs before its hold sessions and its routing,
-# and a clean rebuild of the chain without this stage ended with
-# place20368/A at 340.4 ps at SS at sign-off.
+# only the nets that it changes routed again. In the setup session of each
+# round, repair_timing runs after repair_design and removes buffers
+# (UnbufferMove), which can leave a long two-pin net over the slew limit:
+# in run Z4's repair round the session ended with 3 pins over (slew
+# violations 8 -> 3), place21032/A at 394.9 ps, place20374/A at 383.6 ps and
+# place20407/A at 340.4 ps (placement estimates for the changed nets), each
+# behind a removed BUFx3 about 110 um from either end of its net.
 SLEW_ENV = ECO_REPAIRS="design SS" ECO_DESIGN_ARGS="-slew_margin 10 -cap_margin 10" ECO_FRESH_ROUTES=1
 tm_top_slew_THREADS = 8
 

@@ -23,8 +23,7 @@ measured so far, with the run that gave it. The figures come from:
 
 * bench, mutants and coverage: commit `48f2f7f` (the bench with the core
   reset during a dropped tail; RTL `07435e8`, with the write merge's
-  waiting lines and the mended flush path, `runs/mended_rtl.rst`); the
-  partition's mutants: commit `d193a6f`;
+  waiting lines and the mended flush path, `runs/mended_rtl.rst`);
 * the partition's layout: flow run L, built from synthesis on commit
   `1901a73` (partition RTL as in `07435e8`) and signed off with
   `--record` on commit `07435e8`; the earlier runs K (commit `027d9bb`,
@@ -70,7 +69,7 @@ them is an estimate.
 | Bench runs | all pass | top 11 of 11 (15 of 15 items), partition 4 of 4 (7 of 7 items) | `signoff --only design,bench` |
 | Coverage, lines and branches | 90% | top 99.0% and 97.0%, partition 99.3% and 99.1% | `signoff --only coverage` |
 | Mutants, top | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| Mutants, partition | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 (27 and 17 at run L's sign-off, with the partition bench of commit `07435e8`) | `signoff --only mutants` |
+| Mutants, partition | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20, the four survivors of the verification plan, section 7 (27 and 17 at run L's sign-off, with the partition bench of commit `07435e8`) | `signoff --only mutants` |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks in the `--record` run, whose record check writes the figures (the run before it failed only that check, against run K's figures) | partition sign-off, run L |
 | Partition setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup +10.4 ps, hold +2.7 ps (run K: +16.4 and +1.7 ps) | partition sign-off, run L |
 | Partition DRC and LVS | clean | DRC and LVS pass; router 0 violations | partition sign-off, run L |
@@ -194,7 +193,12 @@ Open, each with its figure in `signoff/pending` or above:
   by `make signoff` (on two machines, outside this one) ended with the
   top's sign-off failing on one pin over the slew limit, `place20368/A` at
   340.4 ps at SS and 323.7 ps at TT (limit 320 ps), on items that
-  `signoff/pending` does not cover. The chain now ends with a slew round
+  `signoff/pending` does not cover. The cause, found in run Z4 (a clean
+  rebuild on this machine, commit `0bccba5`): the setup session of each
+  ECO round runs repair_timing after repair_design, and its buffer removal
+  leaves long two-pin nets over the limit (run Z4's repair round: 3 pins,
+  394.9, 383.6 and 340.4 ps, each behind a removed BUFx3), which no later
+  session repairs. The chain now ends with a slew round
   (`tm_top-slew`): repair_design alone on the extracted wires, for pins
   within 10% of the slew and capacitance limits, and the changed nets
   routed again. It ran once, as a trial with a 40% margin, on the routed
