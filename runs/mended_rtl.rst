@@ -629,3 +629,88 @@ off; the round's database stays in the build, outside the chain. Meeting
 the limit needs ``u_port2``'s and ``u_port3``'s clock pins earlier again
 (their move onto a copy of their driver, section 9), or the skew step's
 thresholds read on sign-off's parasitics.
+
+11. A rebuild from a clean checkout (runs L2 and Z4)
+====================================================
+
+A rebuild of commit ``b1dc40f`` from a clean checkout by ``make signoff``
+ended with the top's sign-off failing on one pin over the slew limit,
+``place20368/A`` at 340.4 ps at SS (func and shift) and 323.7 ps at TT
+(limit 320 ps), an item that ``signoff/pending`` does not cover. That
+rebuild ran on two machines outside this one; its files are not here.
+
+On this machine ``make`` rebuilt both levels from an empty build folder
+(runs L2 and Z4), at the Makefile's thread counts, on the content of commit
+``0bccba5`` for every stage that ran (that commit adds only the slew round
+and the ``design`` repair to the ECO scripts, which the earlier rounds do
+not use). Run L2, the partition, took 42 minutes from synthesis to its
+views; its run files were not compared with run L's, which are not on this
+machine. Run Z4, the top:
+
+=============== ====================================================================
+Stage           Outcome
+=============== ====================================================================
+global place    about 45 minutes
+clock tree      FF hold session -63.2 to +4.7 ps with 8,692 buffers (run Z2:
+                8,651), SS session +0.5 to +5.3 ps with 7
+global route    no overflow, 20.23% of the resources; FF hold -21.3 to +4.7 ps with
+                899 buffers, SS +5.1 ps, as in run Z2
+detailed route  25,274 violations after the first pass (run Z2: 25,395), 0 after
+                the seventh, 47 minutes at 14 threads
+=============== ====================================================================
+
+The tree stage therefore does not repeat run Z2's tree byte for byte, as
+``clean_rebuild.rst`` found for run X4, and run Z4's routed top is not run
+Z2's.
+
+The repair round's sessions on run Z4's routed top:
+
+=============== ====================================================================
+Session         Outcome
+=============== ====================================================================
+clock slew, TT  2 cells added, 6 nets to route
+clock skew, SS  100 cells added, 128 nets to route
+setup, SS       197 cells added, 344 resized, 4 removed; slew violations 8 before,
+                3 after
+guard, SS       2,000 nets under 50 ps of setup slack, 9 input ports
+=============== ====================================================================
+
+The setup session ran repair_design (``-slew_margin 30``), which reported
+159 slew violations at its margin and inserted 186 buffers, and then
+repair_timing, which removed 4 buffers. A probe on the session's database
+(its extracted wires, placement estimates for the changed nets, SS) read
+three pins over the limit, each the far end of a net whose middle buffer
+repair_timing had removed:
+
+=============== ========= ============================================ =======================
+Pin             Slew (ps) Net now                                      Removed buffer
+=============== ========= ============================================ =======================
+place21032/A    394.9     place21034 (BUFx6f, x 204.7 um) to x 432.0    place21033, BUFx3, x 319.9
+place20374/A    383.6     place20376 (BUFx6f, x 188.0 um) to x 419.2    place20375, BUFx3, x 300.8
+place20407/A    340.4     place20409 (BUFx6f, x 191.6 um) to x 409.6    place20408, BUFx3, x 309.4
+=============== ========= ============================================ =======================
+
+The first lies on the path from ``hdr0_sop``'s register to its output
+port. No later session of a round repairs slew: the hold sessions and the
+routing follow. The closing round's setup session works the same way. In
+run Z4, ``place20368``, the pin of the clean rebuild, is the far end of a
+chain of the same form: ``place20369``, a BUFx3 at x 322.4 um, drives it
+from about 105 um away, and the repair round kept that buffer.
+
+The chain now ends with the slew round (``tm_top-slew``): repair_design
+alone at SS on the closing round's extracted wires, with ``-slew_margin
+10 -cap_margin 10``, and only the changed nets routed again. Its design
+session, tried by hand on the database and parasitics of run Z4's repair
+round after the setup session (not a ``make`` target, no routing), read
+the three pins over the limit (the worst at 627.0 ps on the fresh global
+routes' estimates), inserted 4 buffers on 4 nets and left no slew
+violation (3 to 0), with 8 nets to route. The same round on the routed
+partition of run L2, with a 40% margin so that it would act, routed its
+415 changed nets with 0 violations in 22 minutes at 4 threads, and its
+session read the partition's worst slew at 275.1 ps, run L's sign-off
+figure.
+
+The repair round's first attempt was stopped after its guard session, and
+the round was started again from its input. The rest of run Z4 (the
+round's routing, the closing round, the slew round, the final stage and
+sign-off) had not run when this section was written.

@@ -74,6 +74,8 @@ L     port    1901a73      routed       +10.4      0          +10.4        +2.3 
 Y     top     acb8d17      routed       -782.1     -1,904.3   +2.7         --        0          0       --
 Z2    top     335511b      ECO, routed  -753.8     -2,022.0   -18.1        --        0          0       --
 Z3    top     3c44486      ECO, routed  -781.7     -2,332.2   +11.5        --        0          0       --
+L2    port    0bccba5      routed       +10.4      0          +10.4        +2.3      0          0       --
+Z4    top     0bccba5      routed       --         --         --           --        0          0       --
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -160,7 +162,11 @@ round of commit ``335511b``, each stage by the command line that ``make
 ``mended_rtl.rst``). Run Z3 is run Z2's repaired database taken through
 the closing round (``tm_top-close``) of commit ``3c44486`` and the final
 stage, by the command lines that ``make -n`` prints; its row gives the
-final stage's figures (section 9 of ``mended_rtl.rst``). From
+final stage's figures (section 9 of ``mended_rtl.rst``). Runs L2 and Z4
+are ``make`` from an empty build folder on the content of commit
+``0bccba5`` (section 11 of ``mended_rtl.rst``): run L2's row gives its
+final stage's figures, which are run L's; run Z4's row gives its detailed
+routing, whose ECO rounds had not ended when the row was written. From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -201,11 +201,13 @@ Open, each with its figure in `signoff/pending` or above:
   session repairs. The chain now ends with a slew round
   (`tm_top-slew`): repair_design alone on the extracted wires, for pins
   within 10% of the slew and capacitance limits, and the changed nets
-  routed again. It ran once, as a trial with a 40% margin, on the routed
-  partition of a clean rebuild (415 nets routed again, 0 violations; the
-  session read the partition's worst slew at 275.1 ps, as sign-off did);
-  it has not yet run on the top, and a clean rebuild with it has not yet
-  reached sign-off. The top's rows above are run Z3's.
+  routed again. Its design session, tried by hand on run Z4's repair
+  round after the setup session, read those 3 pins over and left none
+  (4 buffers, 8 nets to route); the whole round, tried with a 40% margin
+  on run L2 (the partition of the same rebuild), routed its 415 changed
+  nets with 0 violations. The slew round has not yet run as a stage on
+  the top, and run Z4 has not yet reached sign-off (run records, mended
+  RTL, section 11). The top's rows above are run Z3's.
 * Before that, `make signoff` had never run end to end. A fresh clone of commit
   `2a1e2ed` (runs K2 and X4, `runs/clean_rebuild.rst`) rebuilt the
   partition as run K byte for byte and the top as run X3 byte for byte up
