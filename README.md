@@ -78,7 +78,7 @@ them is an estimate.
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.40% (run K: 0.34%) | partition sign-off, run L |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all; shift passes on the routed netlists of both levels (run Z3, run L; run X3G with run K: 40 chains, 37,382 flip-flops) | `checks/scan_shift.py` on the sign-off netlists |
-| Top sign-off | `SIGNOFF PASS` | run Z3: `SIGNOFF OPEN`, open on size alone (in `signoff/pending`): 28 checks pass, among them slack, clocks, electrical, DRC, LVS, routing, IR, power, bench, goals, coverage, mutants, equivalence, gate simulation and crossings, and the record run wrote its figures to `runs/signoff.csv` (run Z2, before the closing round: `SIGNOFF FAIL` on slack and clocks, size and record open; run X3G, RTL of the freeze, after seven ECO rounds: `SIGNOFF OPEN` on size and the ingress goal) | top sign-off on run Z3, `--record`, commit `8c87564` |
+| Top sign-off | `SIGNOFF PASS` | run Z3: `SIGNOFF OPEN`, open on size alone (in `signoff/pending`): 28 checks pass, among them slack, clocks, electrical, DRC, LVS, routing, IR, power, bench, goals, coverage, mutants, equivalence, gate simulation and crossings, and the record run wrote its figures to `runs/signoff.csv`; a clean rebuild of commit `b1dc40f` by `make signoff`: `SIGNOFF FAIL` on one pin over the slew limit, below (run Z2, before the closing round: `SIGNOFF FAIL` on slack and clocks, size and record open; run X3G, RTL of the freeze, after seven ECO rounds: `SIGNOFF OPEN` on size and the ingress goal) | top sign-off on run Z3, `--record`, commit `8c87564` |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Z3: met in every view: setup func SS +9.4 ps, TT +104.9, FF +148.7, shift SS +357.8 ps; hold func SS +5.6, TT +5.6, FF +3.4 ps, shift SS +8.8, TT +6.3, FF +3.8 ps (run Z2: setup -0.8 ps and output setup -12.9 ps at SS, hold down to -11.6 ps at 4 to 8 endpoints a view; run X3G: met) | top sign-off on run Z3 |
 | Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck), runs Z3, Z2, Y and X3G | top sign-off on run Z3 |
 | Top slew | library limit 320 ps | run Z3: no pin over, worst 251.3 ps; a clean rebuild of commit `b1dc40f` by `make signoff`, without the slew round: one pin over, `place20368/A` 340.4 ps at SS and 323.7 ps at TT (fail); run Y: 10 pins over, worst 368.8 ps; run X3G: worst 247.0 ps | top sign-off on run Z3 and on the clean rebuild of `b1dc40f` |
@@ -99,8 +99,11 @@ them is an estimate.
 
 ## Status
 
-The tile is not signed off: the size bar is open at sign-off, and two of
-the project's own checks fail on the layout. The RTL has the write
+The tile is not signed off: the size bar is open at sign-off, two of
+the project's own checks fail on the layout, and `make signoff` from a
+clean checkout builds a layout other than run Z3's, on which sign-off
+failed on one pin over the slew limit; the slew round added for it has
+not yet run on the top (Open, below). The RTL has the write
 merge's waiting lines and the mended flush path (`runs/mended_rtl.rst`).
 The partition (`tm_port`) is signed off on that RTL: flow run L took it to
 GDS from synthesis, and its sign-off run gave `SIGNOFF PASS`. The top of
