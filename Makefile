@@ -403,7 +403,9 @@ $(eval $(call stage,tm_top,close2,$(BUILD)/tm_top/pnr/5_4_close.odb,$(BUILD)/tm_
 # in run Z4's repair round the session ended with 3 pins over (slew
 # violations 8 -> 3), place21032/A at 394.9 ps, place20374/A at 383.6 ps and
 # place20407/A at 340.4 ps (placement estimates for the changed nets), each
-# behind a removed BUFx3 about 110 um from either end of its net.
+# behind a removed BUFx3 about 110 um from either end of its net; after
+# its hold sessions the count was 4. No session of a round repairs slew
+# after those.
 SLEW_ENV = ECO_REPAIRS="design SS" ECO_DESIGN_ARGS="-slew_margin 10 -cap_margin 10" ECO_FRESH_ROUTES=1
 tm_top_slew_THREADS = 8
 

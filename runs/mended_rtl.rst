@@ -673,9 +673,15 @@ clock skew, SS  100 cells added, 128 nets to route
 setup, SS       197 cells added, 344 resized, 4 removed; slew violations 8 before,
                 3 after
 guard, SS       2,000 nets under 50 ps of setup slack, 9 input ports
+hold, FF        -33.5 to +6.6 ps (974 endpoints), 5,416 cells added; slew
+                violations 3 before, 4 after
+hold, SS        +11.0 ps, 3 cells added; slew violations 4
 =============== ====================================================================
 
-The setup session ran repair_design (``-slew_margin 30``), which reported
+The slew violations are the sessions' own count at the limit, with the
+changed nets estimated. The round was started a second time (below), and
+its sessions repeated the first attempt's figures line for line up to the
+guard session. The setup session ran repair_design (``-slew_margin 30``), which reported
 159 slew violations at its margin and inserted 186 buffers, and then
 repair_timing, which removed 4 buffers. A probe on the session's database
 (its extracted wires, placement estimates for the changed nets, SS) read
@@ -713,4 +719,4 @@ figure.
 The repair round's first attempt was stopped after its guard session, and
 the round was started again from its input. The rest of run Z4 (the
 round's routing, the closing round, the slew round, the final stage and
-sign-off) had not run when this section was written.
+sign-off) had not ended when this section was written.
