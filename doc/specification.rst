@@ -46,7 +46,9 @@ A packet is 64 to 2,048 bytes long, so its payload is 0 to 1,984 bytes. A
 runt is padded to 64 bytes and a longer packet is cut at 2,048 bytes, and
 both are marked with an error. Every packet owns one descriptor and one
 header slot, and the tile holds 128 of each per port. A port holds at most
-127 packets at a time, since ingress ``ready`` needs two free slots in hand.
+128 packets. Ingress ``ready`` falls when fewer than two free slots are in
+hand, so a port normally stops at 127, and a runt taken in the cycle after
+that uses the last slot.
 
 External memory is split into 4,096 segments of 2,048 bytes (8 MB). Each of
 the 64 queues (16 per port) fills its current segment from byte 0 upwards
