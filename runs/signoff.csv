@@ -14,6 +14,9 @@ tm_port,bench_ingress_beats_per_kcycle_random,1000
 tm_port,bench_init_cycles,538
 tm_port,bench_partial_writes_per_kcycle,107
 tm_port,bench_phase_release_edges,3
+tm_port,bench_phase_release_edges_reset1,3
+tm_port,bench_phase_release_edges_reset2,3
+tm_port,bench_phase_release_edges_reset3,3
 tm_port,bench_writes_per_kcycle,425
 tm_port,cell_area_um2,3975.46
 tm_port,core_area_um2,8183.59
