@@ -22,25 +22,30 @@ supply of four segments per port, so its ``FREE_SEGMENTS`` figure is exact
 only where the RTL uses the same policy.
 
 The cycle-level part (``PayloadPath``) is the payload path of one partition
-on ``clk_core``: input register, payload FIFO with registered ``ready``,
-realign (one 16-byte row per cycle, the residue of a packet written in an
-extra cycle), packing buffer slots, drain through the single read port, and
-the chunk lane at one 256-bit beat per ``clk_half`` cycle. A row of a closed
-chunk may be written again only in a cycle after the drain has read it. A
-drain starts in the cycle of its close when the read port is free. Closes
-drain in close order, except that the queue whose write is blocked at the
-head of the FIFO drains next, and a flush takes the read port only when no
-close waits. Every transfer holds the read port for 8 cycles and the lane
-for 4 beats. ``sustained_load`` adds four partitions, the merge (four beats
-to a line, round robin, one line per ``clk_half`` cycle) and the queue
-manager side of each port (dequeue 20 cycles after the last beat, hold,
-flush eligibility, header output at 4 cycles per header, 128 slots). The
-cycle model leaves out the 254-packet rule, which no packet of 65 bytes or
-more reaches before its segment is full, and back-pressure on ``mw_ready``.
+on ``clk_core`` as the RTL runs it: input register, payload FIFO with the
+``ready`` credit of the Tubingen-TM port partition (section 3.2), start tokens
+and flush tokens, the write stage, packing buffer slots, drain through the
+single read port, and the chunk lane at one 256-bit beat per ``clk_half``
+cycle. The writer takes one entry per cycle, and a residue shares its cycle
+with the next start token. A row of a closed chunk may be written again only
+in a cycle after the drain has read it, and a close waits while its slot
+still holds an unread chunk or the close list is full. Drain jobs start in
+cycles with ``half_phase`` low, a closing chunk first, then the blocked slot,
+then closes in close order, then the flush job. Every transfer holds the
+read port for 8 cycles and the lane for 4 beats. Flush requests wait in a bit
+per queue, and one token at a time enters the FIFO in a cycle that no beat or
+start token uses, under the credit rule, as in the RTL. The flush job start
+rule is a parameter (section 4). ``sustained_load`` and ``flush_window`` add
+four partitions, the merge (four beats to a line, round robin, one line per
+``clk_half`` cycle) and the queue manager side of each port (dequeue 20
+cycles after the last beat, hold, flush eligibility, header output at 4
+cycles per header, 128 slots). The cycle model leaves out the 254-packet
+rule, which no packet of 65 bytes or more reaches before its segment is
+full, partial closes, and back-pressure on ``mw_ready``.
 
-``python3 model/tm_model.py`` prints the figures of sections 2 and 3 in about
-45 s (``--sweep`` adds the search of section 2, about four minutes).
-``tests/test_model.py`` checks both parts in about one second.
+``python3 model/tm_model.py`` prints the figures of sections 2 and 3
+(``--sweep`` adds the search of section 2, ``--flush-seeds 50`` the flush
+study of section 4). ``tests/test_model.py`` checks both parts.
 
 2. Payload FIFO depth
 =====================
@@ -54,27 +59,31 @@ packet of 193 bytes closes one chunk and then fills the next, so it brings
 chunk follow the drain of the first row by row. The FIFO absorbs the
 difference while the read port catches up.
 
-The peak FIFO occupancy and the ingress stall for each burst and depth are
-listed below. A depth of "none" means an unbounded FIFO.
+The peak FIFO occupancy (entries after the write of a cycle, start tokens
+included) and the ingress stall for each burst and depth are listed below,
+from ``python3 model/tm_model.py``. A depth of "none" means an unbounded
+FIFO.
 
-======== ====== ========== ============ ==========
-Packet   Depth  Peak beats Stall cycles Cycles
-======== ====== ========== ============ ==========
-80 B     none   5          0            134
-80 B     16     5          0            134
-193 B    none   26         0            262
-193 B    16     16         25           262
-193 B    24     24         10           262
-193 B    27     26         0            262
-======== ====== ========== ============ ==========
+======== ====== ============ ============ ==========
+Packet   Depth  Peak entries Stall cycles Cycles
+======== ====== ============ ============ ==========
+80 B     none   11           0            139
+80 B     16     11           0            139
+193 B    none   29           0            267
+193 B    16     16           28           267
+193 B    24     24           14           267
+193 B    32     29           0            267
+======== ====== ============ ============ ==========
 
-The worst case of the review bursts is 26 beats, and the ``ready`` credit
-needs one more entry for the beat in the input register, so a depth of 27
-is the smallest that never stalls. At the planned depth of 16 the 193-byte
-burst stalls ingress for 25 cycles and the 80-byte burst does not stall.
+The worst case of the review bursts is 29 entries, and the ``ready`` credit
+needs three more (the write of the cycle, the beat that the edge may take and
+the beat that ``ready`` admits), so a depth of 32 is the smallest that never
+stalls. At the planned depth of 16 the 193-byte burst stalls ingress for 28
+cycles and the 80-byte burst does not stall.
 
 A search over every fill from 0 to 127 bytes and payloads up to 640 bytes
-(and multiples of 16 bytes beyond) finds larger peaks where long packets
+(and multiples of 16 bytes beyond) found larger peaks with the model before
+it counted start tokens and the write stage where long packets
 close several chunks each: 33 beats at 127 bytes held with 258 to 272 bytes
 of payload, and 46 beats at 112 bytes held with 784 bytes of payload. These
 bursts drain up to 16 x 127 bytes that earlier packets left open, and no
@@ -94,37 +103,103 @@ flushes are flush transfers per packet, and the wait runs from the dequeue
 to the header leaving, in ``clk_core`` cycles.
 
 The figures from 4,000 packets of 80 bytes and 400 packets of 2,048 bytes per
-port are listed below.
+port (``python3 model/tm_model.py``) are listed below.
 
-======== ======== ============ ====== ===== ===== ======= ========= ========= ============
-Packet   Queues   Beats/kcycle Stall  Lane  Mw    Flushes Peak FIFO Mean wait Longest wait
-======== ======== ============ ====== ===== ===== ======= ========= ========= ============
-80 B     random   1000         0      0.60  0.60  0.25    1         85        400
-80 B     rotate   1000         0      0.60  0.60  0.25    1         142       403
-2048 B   random   1000         0      0.99  0.99  0.38    5         225       1287
-2048 B   rotate   1000         0      0.99  0.99  0.42    5         339       1931
-======== ======== ============ ====== ===== ===== ======= ========= ========= ============
+======== ======== ============ ====== ===== ===== ======= ============ ========= ============
+Packet   Queues   Beats/kcycle Stall  Lane  Mw    Flushes Peak entries Mean wait Longest wait
+======== ======== ============ ====== ===== ===== ======= ============ ========= ============
+80 B     random   1000         0      0.60  0.60  0.25    2            88        413
+80 B     rotate   1000         0      0.60  0.60  0.25    5            146       407
+2048 B   random   1000         0      0.99  0.99  0.32    7            369       3717
+2048 B   rotate   999          22     0.99  0.99  0.42    15           421       1943
+======== ======== ============ ====== ===== ===== ======= ============ ========= ============
 
-The 2,048-byte load leaves the packing stage idle for at most 4 cycles per
-packet, so a flush request must not take one of them. If each request takes a cycle
-of the packing stage the load falls below one beat per cycle, as listed
-below. The rule that a flush serves every header already held (section 6)
-cuts the requests by about half but does not restore the rate alone.
+The 2,048-byte load keeps the read port busy for 124 of every 128 cycles, so
+a flush job of 8 cycles always delays the closes behind it, and the writer
+waits for them. The stall of the rotating 2,048-byte load comes from such
+flushes (section 4).
 
-======== =========== ============== ============ ======
-Queues   Serves held Request cycle  Beats/kcycle Stall
-======== =========== ============== ============ ======
-random   yes         no             1000         0
-random   no          no             1000         0
-random   yes         yes            993          335
-random   no          yes            990          479
-rotate   yes         no             1000         0
-rotate   no          no             1000         0
-rotate   yes         yes            986          660
-rotate   no          yes            982          901
-======== =========== ============== ============ ======
+4. Flushes under full-rate ingress
+==================================
 
-4. Segment lifecycle model
+A flush job holds the read port for 8 cycles. Under full-rate ingress the
+closes behind it are delayed, the writer waits on them, and the payload FIFO
+takes the delay. It recovers by about three entries per packet (the four
+header beats write one start token). When the next packet's first close meets
+the previous packet's last close job while that backlog remains, the two
+delays add up, and ``ready`` falls once the FIFO reaches 14 entries.
+
+``flush_window`` runs the workload of this case: four ports at one beat per
+cycle, random queues, every queue starting at a random row of its chunk, a
+dequeue 20 cycles after the last beat, and ingress beats counted per port
+over 12,000 cycles after 3,000. Three start rules for the flush job are
+compared below.
+
+=========== ==================================================== ==========================================
+Rule        Normal start                                         After ``JOB_WAIT`` (1,024 cycles)
+=========== ==================================================== ==========================================
+backlog     no close waits, no FIFO entry behind the head        ahead of every close, at once (the RTL)
+idle        as backlog, and the writer's next row is one of      as backlog
+            rows 0 to 3 (or nothing is on its way to it)
+distant     as idle                                              only while no close waits and the writer's
+                                                                 next row is one of rows 0 to 3
+=========== ==================================================== ==========================================
+
+The results of 50 seeds for each length and ``FLUSH_DELAY`` are listed below
+(``python3 model/tm_model.py --flush-seeds 50``). Failing is the number of
+seeds in which a port takes fewer than 12,000 beats, lost beats and overdue
+starts are summed over the seeds, the entries are the peak over all seeds,
+and the job wait is the longest wait of a flush job for the read port.
+
+======= =========== =========== ============= ========== ============ ============== ================
+Rule    Lengths (B) FLUSH_DELAY Failing seeds Lost beats Peak entries Overdue starts Longest job wait
+======= =========== =========== ============= ========== ============ ============== ================
+backlog 2,048       0           1             1          14           14             1,033
+backlog 2,048       4           1             1          14           14             1,033
+backlog 2,048       16          2             2          14           16             1,034
+backlog 2,048       64          2             2          14           16             1,034
+backlog 2,048       256         1             1          14           17             1,034
+backlog 65 to 2,048 0           2             3          15           0              689
+backlog 65 to 2,048 4           2             3          15           0              689
+backlog 65 to 2,048 16          2             3          15           0              727
+backlog 65 to 2,048 64          2             3          15           0              703
+backlog 65 to 2,048 256         2             3          15           0              766
+idle    2,048       0           4             4          14           374            1,034
+idle    2,048       4           4             4          14           374            1,034
+idle    2,048       16          4             4          14           377            1,034
+idle    2,048       64          4             4          14           377            1,034
+idle    2,048       256         3             3          14           371            1,034
+idle    65 to 2,048 0           0             0          13           16             1,034
+idle    65 to 2,048 4           0             0          13           16             1,034
+idle    65 to 2,048 16          0             0          13           19             1,034
+idle    65 to 2,048 64          0             0          13           21             1,034
+idle    65 to 2,048 256         0             0          13           12             1,034
+distant 2,048       0           0             0          6            316            3,075
+distant 2,048       4           0             0          6            317            3,075
+distant 2,048       16          0             0          6            318            3,075
+distant 2,048       64          0             0          6            318            3,075
+distant 2,048       256         0             0          6            322            3,075
+distant 65 to 2,048 0           0             0          9            13             1,336
+distant 65 to 2,048 4           0             0          9            13             1,336
+distant 65 to 2,048 16          0             0          9            16             1,336
+distant 65 to 2,048 64          0             0          9            19             1,548
+distant 65 to 2,048 256         0             0          9            11             1,548
+======= =========== =========== ============= ========== ============ ============== ================
+
+The RTL rule loses 1 or 2 beats in up to 2 of 50 seeds in both workloads.
+
+A flush job that starts while the FIFO holds at most its head entry and the
+writer's next row is one of rows 0 to 3 makes the writer wait at most 3
+cycles, because the next close is then at least five cycles away. Few such
+starts occur in the 2,048-byte workload, since its read port is idle only
+between packets. Most jobs there reach the cut-off. With the cut-off left as
+in the RTL (rule idle) they start in front of a close on a backlog, and the
+loss grows to 4 of 50 seeds. Held to the same conditions (rule distant), the
+cut-off removes the loss, but a flush job then waits up to 3,075 cycles,
+beyond the 1,024 cycles that the Tubingen-TM tile interface (section 4)
+allows. None of the three rules gives a bound that holds for every traffic.
+
+5. Segment lifecycle model
 ==========================
 
 ``model/murphi/lifecycle.m`` holds the messages of one port: segment
@@ -176,7 +251,7 @@ held, which includes every trigger of the plan.
 The model explores 2,331,043 states (10,931,395 rules fired) in 110 s on two
 threads, liveness included, and finds no error.
 
-5. Count bank model
+6. Count bank model
 ===================
 
 ``model/murphi/refcnt.m`` is one count bank, cycle by cycle, with three
@@ -207,7 +282,7 @@ which the allocation writes, gets the old zero, and finds a different
 segment in the write stage. A second bypass from the count written at the
 previous edge closes the gap.
 
-6. Decisions for the specification
+7. Decisions for the specification
 ==================================
 
 The models needed the decisions below. The first four are new to the
@@ -232,11 +307,11 @@ No. Decision
     the descriptor lane, and the top applies them in lane order.
 6   A crossing packet counts as the first packet of its new segment.
 7   Positions compare modulo the sequence wrap.
-8   The payload FIFO is 27 beats deep for no stall in the review bursts. At the
-    planned 16 beats the 193-byte burst stalls ingress for 25 cycles.
+8   The payload FIFO would need 32 entries for no stall in the review bursts. At
+    the planned 16 entries the 193-byte burst stalls ingress for 28 cycles.
 === ===============================================================================
 
-7. Counterexamples and tests
+8. Counterexamples and tests
 ============================
 
 Every counterexample is kept as a variant of its model under

@@ -420,6 +420,10 @@ class Tile:
 # Cycle-level payload path of one partition
 # ============================================================================
 
+CLOSE_DEPTH = 4
+JOB_WAIT = 1024
+
+
 @dataclass
 class PayloadBeat:
     queue: int
@@ -434,11 +438,18 @@ class HeaderBeat:
     queue: int
     packet: int
     index: int
+    start: bool = False
+
+
+@dataclass
+class StartToken:
+    queue: int
 
 
 @dataclass
 class FlushToken:
     queue: int
+    offset: int
 
 
 @dataclass
@@ -449,190 +460,337 @@ class Drain:
     close: bool
     answers_flush: bool = False
     row: int = 0
+    waited: int = 0
+
+
+@dataclass
+class Row:
+    queue: int
+    row: int
+    close: bool = False
+    chunk_end: int = 0
 
 
 @dataclass
 class PathQueue:
     position: int = 0
+    table: int = 0
     covered: int = 0
     pending_rows: set = field(default_factory=set)
 
 
 class PayloadPath:
-    """Payload FIFO, realign, packing buffer, drain and chunk lane on clk_core.
+    """Payload FIFO, write stage, packing buffer, drain and chunk lane of one
+    partition on clk_core, cycle by cycle as the RTL runs them.
 
     Positions are byte counts per queue since reset. The 254-packet rule is
     left out, because no packet of 65 bytes or more can reach it before its
-    segment is full.
+    segment is full. Cycles with an even number have half_phase low, so
+    drain jobs start in them.
+
+    flush_rule selects when a flush job may take the read port:
+
+    backlog   the RTL: the FIFO holds no entry behind its head, and after
+              JOB_WAIT cycles ahead of every close
+    idle      as backlog, and also no close can follow within four cycles
+    distant   as idle, and after JOB_WAIT cycles also without the backlog
+              test, but only while no close waits and none can follow
+              within four cycles
     """
 
-    def __init__(self, fifo_depth: int | None = None, token_takes_cycle: bool = False):
+    def __init__(self, fifo_depth: int | None = None, flush_rule: str = "backlog"):
         self.fifo_depth = fifo_depth
-        self.token_takes_cycle = token_takes_cycle
+        self.flush_rule = flush_rule
         self.queues = [PathQueue() for _ in range(QUEUES_PER_PORT)]
-        self.fifo: deque = deque()
-        self.fifo_beats = 0
-        self.input_register: PayloadBeat | None = None
+        self.cycle = 0
+
+        # Ingress
         self.ready = True
-        self.carry = 0
-        self.carry_queue = -1
-        self.residue_pending = False
+        self.input_register: PayloadBeat | HeaderBeat | None = None
+        self.fifo: deque = deque()
+        self.ended_queue: int | None = None
+        self.arriving = 0
+        self.flush_wait = [False] * QUEUES_PER_PORT
+        self.flush_pick: int | None = None
+        self.flush_last = QUEUES_PER_PORT - 1
+
+        # Writer
+        self.stage: Row | FlushToken | None = None
+        self.live = False
+        self.live_queue = -1
+        self.live_start = 0
+        self.live_beats = 0
+        self.residue: Row | None = None
         self.blocked_queue: int | None = None
+        self.blocked_previous: int | None = None
+
+        # Drain
         self.closes: deque[Drain] = deque()
+        self.close_now: Drain | None = None
         self.flushes: deque[Drain] = deque()
+        self.job_leaving = 0
         self.reading: Drain | None = None
-        self.lane_buffer: deque[tuple[Drain, int]] = deque()
+        self.pair: tuple[Drain, int] | None = None
+        self.lane: tuple[Drain, int] | None = None
+        self.taken = False
         self.lane_out: list[tuple[int, Drain, int]] = []
         self.flush_done: list[int] = []
-        self.cycle = 0
+
+        # Figures
         self.peak_fifo = 0
         self.flush_transfers = 0
+        self.overdue_starts = 0
+        self.longest_job_wait = 0
+        self.writer_stalls = 0
+
+    @property
+    def residue_pending(self) -> bool:
+        return self.residue is not None
+
+    @property
+    def busy(self) -> bool:
+        return bool(self.fifo or self.input_register or self.stage or self.residue or self.closes
+                    or self.flushes or self.reading or self.pair or self.lane)
 
     def preload(self, queue: int, position: int) -> None:
         """Start a queue at a byte position with everything before it drained."""
-        self.queues[queue].position = position
-        self.queues[queue].covered = position
+        state = self.queues[queue]
+        state.position = state.table = state.covered = position
 
     def request_flush(self, queue: int) -> None:
-        # Behind every beat accepted so far, the one in the input register too
-        self._push_input()
-        self.fifo.append(FlushToken(queue))
+        self.flush_wait[queue] = True
 
-    def _push_input(self) -> None:
-        if self.input_register is not None:
-            self.fifo.append(self.input_register)
-            self.fifo_beats += 1
-            self.input_register = None
+    # Write stage -----------------------------------------------------------
 
-    # Packing stage ---------------------------------------------------------
-
-    def _row_free(self, queue: int, position: int) -> bool:
-        row = (position % CHUNK_BYTES) // ROW_BYTES
-        return row not in self.queues[queue].pending_rows
-
-    def _close(self, queue: int, end: int) -> None:
-        state = self.queues[queue]
-        answers = False
-        for drain in list(self.flushes):
-            if drain.queue == queue:
-                self.flushes.remove(drain)
-                answers = True
-        self.closes.append(Drain(queue, state.covered, end - 1, True, answers))
-        state.covered = end
-        state.pending_rows = set(range(ROWS_PER_CHUNK))
-
-    def _write_row(self, queue: int, size: int) -> None:
-        state = self.queues[queue]
-        state.position += size
-        if state.position % CHUNK_BYTES == 0:
-            self._close(queue, state.position)
-
-    def _pack(self) -> None:
-        self.blocked_queue = None
-
-        # Last row of a packet whose bytes spilled past its last beat
-        if self.residue_pending:
-            queue = self.carry_queue
-            if not self._row_free(queue, self.queues[queue].position):
-                self.blocked_queue = queue
-                return
-            self._write_row(queue, self.carry)
-            self.carry = 0
-            self.residue_pending = False
-            return
-
-        # A flush token rides with the beats unless it is given a cycle here
-        while self.fifo and isinstance(self.fifo[0], FlushToken):
-            token = self.fifo.popleft()
-            state = self.queues[token.queue]
-            if state.covered < state.position:
-                self.flushes.append(Drain(token.queue, state.covered, state.position - 1, False, True))
+    def _perform(self) -> bool:
+        """Write the stage's row or hand its flush to the drain; False on a stall."""
+        entry = self.stage
+        if entry is None:
+            return True
+        if isinstance(entry, FlushToken):
+            state = self.queues[entry.queue]
+            if state.covered < entry.offset:
+                self.flushes.append(Drain(entry.queue, state.covered, entry.offset - 1, False, True))
             else:
-                self.flush_done.append(token.queue)
-            if self.token_takes_cycle:
-                return
+                self.flush_done.append(entry.queue)
+            return True
+        state = self.queues[entry.queue]
+        if entry.row in state.pending_rows or (entry.close and len(self.closes) >= CLOSE_DEPTH):
+            self.blocked_queue = entry.queue
+            return False
+        if entry.close:
+            answers = False
+            for drain in list(self.flushes):
+                if drain.queue == entry.queue:
+                    self.flushes.remove(drain)
+                    self.flush_done.append(entry.queue)
+                    answers = True
+            self.closes.append(Drain(entry.queue, state.covered, entry.chunk_end - 1, True, answers))
+            self.close_now = self.closes[-1]
+            state.covered = entry.chunk_end
+            state.pending_rows = set(range(ROWS_PER_CHUNK))
+        return True
 
-        if not self.fifo:
+    def _advance(self, stalled: bool) -> None:
+        """Load the stage from the FIFO head, or take a start token alone."""
+        head = self.fifo[0] if self.fifo else None
+        if stalled:
+            if self.residue is None and isinstance(head, StartToken):
+                self._start(self.fifo.popleft())
             return
-        head = self.fifo[0]
-        queue = head.queue
-        state = self.queues[queue]
-        if not self._row_free(queue, state.position):
-            self.blocked_queue = queue
+        self.stage = None
+        if self.residue is not None:
+            self.stage = self.residue
+            self.residue = None
+            if isinstance(head, StartToken):
+                self._start(self.fifo.popleft())
+            return
+        if head is None:
             return
         self.fifo.popleft()
-        self.fifo_beats -= 1
-        column = state.position % ROW_BYTES
-        total = self.carry + head.size
-        size = min(total, ROW_BYTES - column)
-        self.carry = total - size
-        self.carry_queue = queue
-        self._write_row(queue, size)
-        if head.last and self.carry > 0:
-            self.residue_pending = True
-        elif head.last:
-            self.carry = 0
+        if isinstance(head, StartToken):
+            self._start(head)
+        elif isinstance(head, FlushToken):
+            self.stage = head
+        else:
+            self.stage = self._beat(head)
+
+    def _start(self, token: StartToken) -> None:
+        self.live = True
+        self.live_queue = token.queue
+        self.live_start = self.queues[token.queue].position
+        self.live_beats = 0
+
+    def _beat(self, beat: PayloadBeat) -> Row:
+        state = self.queues[self.live_queue]
+        position = self.live_start + BEAT_BYTES * self.live_beats
+        rotation = position % ROW_BYTES
+        reach = rotation + beat.size - 1
+        row = (position // ROW_BYTES) % ROWS_PER_CHUNK
+        chunk_end = (position // CHUNK_BYTES + 1) * CHUNK_BYTES
+        self.live_beats += 1
+        self.live = not beat.last
+        state.position += beat.size
+        if beat.last and reach >= ROW_BYTES:
+            self.residue = Row(self.live_queue, (row + 1) % ROWS_PER_CHUNK)
+        return Row(self.live_queue, row, row == ROWS_PER_CHUNK - 1 and reach >= ROW_BYTES - 1, chunk_end)
+
+    def _close_distant(self) -> bool:
+        """No close can need the read port within the next four cycles: a packet
+        is being written and its next row is one of rows 0 to 3, or nothing is
+        on its way to the writer."""
+        if self.live:
+            position = self.live_start + BEAT_BYTES * self.live_beats
+            return (position // ROW_BYTES) % ROWS_PER_CHUNK < ROWS_PER_CHUNK // 2
+        return (self.residue is None and self.stage is None and not self.fifo
+                and self.input_register is None)
 
     # Read port and chunk lane ----------------------------------------------
 
-    def _select(self) -> Drain | None:
-        if self.closes:
-            if self.blocked_queue is not None:
+    def _drain(self, backlog: bool, lane_ready: bool) -> None:
+        low = self.cycle % 2 == 0
+        close_push = self.close_now is not None
+
+        can_load = self.lane is None or self.taken
+        load = low and self.pair is not None and can_load
+        if load:
+            drain, beat = self.pair
+            self.lane = self.pair
+            self.pair = None
+            if beat == LANE_BEATS_PER_CHUNK - 1:
+                if not drain.close:
+                    self.flush_done.append(drain.queue)
+                if self.reading is drain:
+                    self.reading = None
+        elif low and can_load:
+            self.lane = None
+        free_pair = self.pair is None
+        job_done = self.reading is None
+
+        # Start decision
+        job = self.flushes[0] if self.flushes else None
+        overdue = job is not None and job.waited >= JOB_WAIT
+        distant = self.flush_rule == "backlog" or self._close_distant()
+        safe = not backlog and distant
+        start_ready = low and job_done and free_pair
+        chosen = None
+        if overdue and self.flush_rule == "distant" and not self.closes:
+            if start_ready and not close_push and distant:
+                chosen = job
+                self.overdue_starts += 1
+        elif overdue and self.flush_rule != "distant":
+            if start_ready and not close_push:
+                chosen = job
+                self.overdue_starts += 1
+        elif start_ready:
+            if close_push:
+                chosen = self.close_now
+            elif self.closes:
+                chosen = self.closes[0]
                 for drain in self.closes:
-                    if drain.queue == self.blocked_queue:
-                        self.closes.remove(drain)
-                        return drain
-            return self.closes.popleft()
-        if self.flushes:
-            return self.flushes.popleft()
-        return None
-
-    def _read(self) -> None:
-        if self.reading is None:
-            self.reading = self._select()
-            if self.reading is not None and not self.reading.close:
-                self.queues[self.reading.queue].covered = self.reading.high + 1
+                    if drain.queue == self.blocked_previous:
+                        chosen = drain
+                        break
+            elif job is not None and safe:
+                chosen = job
+        for drain in self.flushes:
+            drain.waited += 1
+        if chosen is not None:
+            if chosen.close:
+                self.closes.remove(chosen)
+            else:
+                self.flushes.remove(chosen)
+                self.job_leaving = 2
+                self.queues[chosen.queue].covered = chosen.high + 1
                 self.flush_transfers += 1
-        if self.reading is None:
-            return
-        if len(self.lane_buffer) >= 2 and self.reading.row % 2 == 0:
-            return
-        drain = self.reading
-        if drain.close:
-            self.queues[drain.queue].pending_rows.discard(drain.row)
-        if drain.row % 2 == 1:
-            self.lane_buffer.append((drain, drain.row // 2))
-        drain.row += 1
-        if drain.row == ROWS_PER_CHUNK:
-            if drain.answers_flush:
-                self.flush_done.append(drain.queue)
-            self.reading = None
+            self.reading = chosen
+            chosen.row = 0
+            if not chosen.close:
+                self.longest_job_wait = max(self.longest_job_wait, chosen.waited)
 
-    def _lane(self, lane_ready: bool) -> None:
-        # One beat at every clk_half edge, which ends the odd cycles here
-        if self.cycle % 2 == 1 and lane_ready and self.lane_buffer:
-            drain, beat = self.lane_buffer.popleft()
-            self.lane_out.append((self.cycle, drain, beat))
+        # Row reads, even rows in low cycles
+        drain = self.reading
+        if drain is not None and drain.row < ROWS_PER_CHUNK:
+            even = drain.row % 2 == 0
+            if (even and low and (free_pair or chosen is drain)) or (not even and not low):
+                if drain.close:
+                    self.queues[drain.queue].pending_rows.discard(drain.row)
+                if not even:
+                    self.pair = (drain, drain.row // 2)
+                drain.row += 1
+
+        # The top takes a beat at the clk_half edge that ends a high cycle
+        if not low:
+            self.taken = self.lane is not None and lane_ready
+            if self.taken:
+                self.lane_out.append((self.cycle, *self.lane))
+
+    # Ingress ---------------------------------------------------------------
+
+    def _ingress(self, count: int) -> bool:
+        """FIFO write from the input register, or a flush token; True on a write."""
+        entry = self.input_register
+        ended = self.ended_queue
+        self.ended_queue = None
+        write = None
+        if isinstance(entry, PayloadBeat):
+            write = entry
+            self.arriving += entry.size
+            if entry.last:
+                self.queues[entry.queue].table += self.arriving
+                self.arriving = 0
+                self.ended_queue = entry.queue
+        elif isinstance(entry, HeaderBeat) and entry.start:
+            write = StartToken(entry.queue)
+
+        pick = self.flush_pick
+        token_queued = any(isinstance(item, FlushToken) for item in self.fifo)
+        space = not self.flushes and not self.job_leaving and not isinstance(self.stage, FlushToken)
+        fits = self.fifo_depth is None or count + int(self.ready) + 2 <= self.fifo_depth
+        if (write is None and pick is not None and fits and space and not token_queued
+                and pick != ended):
+            write = FlushToken(pick, self.queues[pick].table)
+            self.flush_wait[pick] = False
+            self.flush_last = pick
+
+        # Round robin from the queue after the last token
+        self.flush_pick = None
+        for step in range(1, QUEUES_PER_PORT + 1):
+            queue = (self.flush_last + step) % QUEUES_PER_PORT
+            if self.flush_wait[queue]:
+                self.flush_pick = queue
+                break
+
+        if write is not None:
+            self.fifo.append(write)
+        return write is not None
 
     # One clk_core cycle ----------------------------------------------------
 
     def step(self, offered: PayloadBeat | HeaderBeat | None, lane_ready: bool = True) -> bool:
         """Advance one cycle; True when the offered beat was accepted."""
-        self._pack()
-        self._read()
-        self._lane(lane_ready)
-        self._push_input()
+        count = len(self.fifo)
+        backlog = count >= 2
+        self.close_now = None
+        self.blocked_previous = self.blocked_queue
+        self.blocked_queue = None
+        if self.job_leaving:
+            self.job_leaving -= 1
+
+        performed = self._perform()
+        if not performed:
+            self.writer_stalls += 1
+        self._drain(backlog, lane_ready)
+        self._advance(not performed)
+        written = self._ingress(count)
 
         accepted = offered is not None and self.ready
-        if accepted and isinstance(offered, PayloadBeat):
-            self.input_register = offered
-
+        self.input_register = offered if accepted else None
         if self.fifo_depth is None:
             self.ready = True
         else:
-            in_flight = 1 if self.input_register is not None else 0
-            self.ready = self.fifo_depth - self.fifo_beats - in_flight >= 1
-        self.peak_fifo = max(self.peak_fifo, self.fifo_beats)
+            self.ready = count + int(written) + int(self.ready) + 1 <= self.fifo_depth
+        self.peak_fifo = max(self.peak_fifo, len(self.fifo))
         self.cycle += 1
         return accepted
 
@@ -640,8 +798,9 @@ class PayloadPath:
 def packet_beats(queue: int, length: int, ident: int, position: int) -> list:
     """Beats of one packet; the last payload beat carries the queue position
     of the packet's last byte."""
-    beats: list = [HeaderBeat(queue, ident, index) for index in range(HEADER_BEATS)]
     payload = length - HEADER_BYTES
+    beats: list = [HeaderBeat(queue, ident, index, index == HEADER_BEATS - 1 and payload > 0)
+                   for index in range(HEADER_BEATS)]
     while payload > 0:
         size = min(BEAT_BYTES, payload)
         payload -= size
@@ -680,8 +839,7 @@ def close_burst(length: int, fifo_depth: int | None, held: int = 127) -> BurstRe
         else:
             stall += 1
     last_beat = path.cycle
-    while (path.fifo or path.input_register or path.residue_pending or path.closes
-           or path.reading or path.lane_buffer):
+    while path.busy:
         path.step(None)
         check(path.cycle < last_beat + 10_000, "burst does not drain")
     transfers = len({id(drain) for _, drain, _ in path.lane_out})
@@ -773,90 +931,112 @@ class PortTop:
                 path.request_flush(queue)
 
 
-def sustained_load(length: int, pattern: str = "random", packets: int = 400, seed: int = 1,
-                   fifo_depth: int = 16,
-                   dequeue_delay: int = 20, flush_delay: int = FLUSH_DELAY_RESET,
-                   flush_serves_held: bool = True, token_takes_cycle: bool = False,
-                   warm_up: int = 2000) -> LoadResult:
-    """Four ports at one beat per cycle, every packet dequeued on its report."""
-    generator = random.Random(seed)
-    paths = [PayloadPath(fifo_depth, token_takes_cycle) for _ in range(PORTS)]
-    tops = [PortTop(dequeue_delay, flush_delay, flush_serves_held) for _ in range(PORTS)]
-    offered = []
-    for port in range(PORTS):
-        beats: deque = deque()
-        filled = [0] * QUEUES_PER_PORT
-        for index in range(packets):
-            queue = generator.randrange(QUEUES_PER_PORT) if pattern == "random" else index % QUEUES_PER_PORT
-            filled[queue] += length - HEADER_BYTES
-            beats.extend(packet_beats(queue, length, index, filled[queue] - 1))
-        offered.append(beats)
+class Ports:
+    """Four partitions, the merge onto the memory write port and the queue
+    manager side of every port."""
 
-    # Merge: four lane beats make a line, one line per clk_half cycle
-    assembling = [0] * PORTS
-    lines: list[deque] = [deque() for _ in range(PORTS)]
-    reports: deque = deque()
-    next_port = 0
-    lines_written = 0
-    lane_beats = 0
-    window_beats = [0] * PORTS
-    last_beat = [warm_up] * PORTS
-    stall = [0] * PORTS
-    flushes_absorbed = 0
-    peak_held = 0
-    lowest_free = SLOTS_PER_PORT
-    now = 0
+    def __init__(self, sources: list, fifo_depth: int | None, flush_rule: str, dequeue_delay: int,
+                 flush_delay: int, flush_serves_held: bool = True):
+        self.sources = sources
+        self.paths = [PayloadPath(fifo_depth, flush_rule) for _ in range(PORTS)]
+        self.tops = [PortTop(dequeue_delay, flush_delay, flush_serves_held) for _ in range(PORTS)]
+        self.heads: list = [next(source, None) for source in sources]
+        self.assembling = [0] * PORTS
+        self.lines: list[deque] = [deque() for _ in range(PORTS)]
+        self.reports: deque = deque()
+        self.next_port = 0
+        self.lines_written = 0
+        self.lane_beats = 0
+        self.flushes_absorbed = 0
+        self.peak_held = 0
+        self.lowest_free = SLOTS_PER_PORT
+        self.now = 0
 
-    while any(offered):
+    def step(self, counting: bool) -> list[tuple[bool, bool]]:
+        """One cycle; for each port whether a beat was offered and accepted."""
+        outcome = []
         for port in range(PORTS):
-            path, top = paths[port], tops[port]
-            beat = offered[port][0] if offered[port] else None
+            path, top = self.paths[port], self.tops[port]
+            beat = self.heads[port]
+            lane_ready = len(self.lines[port]) < 2
             if isinstance(beat, HeaderBeat) and beat.index == 0 and top.free_slots == 0:
-                accepted = path.step(None, lane_ready=len(lines[port]) < 2)
+                accepted = path.step(None, lane_ready)
             else:
-                accepted = path.step(beat, lane_ready=len(lines[port]) < 2)
-            if beat is not None and not accepted and now >= warm_up:
-                stall[port] += 1
+                accepted = path.step(beat, lane_ready)
+            outcome.append((beat is not None, accepted))
             if accepted:
-                offered[port].popleft()
-                if now >= warm_up:
-                    window_beats[port] += 1
-                    last_beat[port] = now
+                self.heads[port] = next(self.sources[port], None)
                 if isinstance(beat, HeaderBeat) and beat.index == 0:
                     top.free_slots -= 1
                 if isinstance(beat, PayloadBeat) and beat.last:
-                    top.packet_done(now, beat.queue, beat.end)
-            top.step(now, path)
-            peak_held = max(peak_held, sum(len(held) for held in top.held))
-            lowest_free = min(lowest_free, top.free_slots)
+                    top.packet_done(self.now, beat.queue, beat.end)
+            top.step(self.now, path)
+            if counting:
+                self.peak_held = max(self.peak_held, sum(len(held) for held in top.held))
+                self.lowest_free = min(self.lowest_free, top.free_slots)
 
             for _, drain, _ in path.lane_out:
-                lane_beats += 1
-                assembling[port] += 1
-                if assembling[port] == LANE_BEATS_PER_CHUNK:
-                    assembling[port] = 0
-                    lines[port].append(drain)
+                self.lane_beats += 1
+                self.assembling[port] += 1
+                if self.assembling[port] == LANE_BEATS_PER_CHUNK:
+                    self.assembling[port] = 0
+                    self.lines[port].append(drain)
                     if drain.close and drain.answers_flush:
-                        flushes_absorbed += 1
+                        self.flushes_absorbed += 1
             path.lane_out.clear()
 
         # Memory write port, round robin on clk_half
-        if now % 2 == 1:
+        if self.now % 2 == 1:
             for step in range(PORTS):
-                port = (next_port + step) % PORTS
-                if lines[port]:
-                    drain = lines[port].popleft()
-                    lines_written += 1
-                    reports.append((now + 2, port, drain.queue, drain.high))
-                    next_port = (port + 1) % PORTS
+                port = (self.next_port + step) % PORTS
+                if self.lines[port]:
+                    drain = self.lines[port].popleft()
+                    self.lines_written += 1
+                    self.reports.append((self.now + 2, port, drain.queue, drain.high))
+                    self.next_port = (port + 1) % PORTS
                     break
-        while reports and reports[0][0] <= now:
-            _, port, queue, high = reports.popleft()
-            tops[port].accepted[queue] = max(tops[port].accepted[queue], high)
+        while self.reports and self.reports[0][0] <= self.now:
+            _, port, queue, high = self.reports.popleft()
+            self.tops[port].accepted[queue] = max(self.tops[port].accepted[queue], high)
+        self.now += 1
+        return outcome
 
-        now += 1
-        check(now < 200_000 + packets * length, "load run does not finish")
 
+def traffic(generator: random.Random, lengths: tuple[int, int], pattern: str, packets: int | None = None,
+            filled: list[int] | None = None):
+    """Beats of one port: lengths uniform over the range, queues at random or in rotation."""
+    filled = list(filled or [0] * QUEUES_PER_PORT)
+    index = 0
+    while packets is None or index < packets:
+        length = generator.randint(*lengths)
+        queue = generator.randrange(QUEUES_PER_PORT) if pattern == "random" else index % QUEUES_PER_PORT
+        filled[queue] += length - HEADER_BYTES
+        yield from packet_beats(queue, length, index, filled[queue] - 1)
+        index += 1
+
+
+def sustained_load(length: int, pattern: str = "random", packets: int = 400, seed: int = 1,
+                   fifo_depth: int = 16, flush_rule: str = "backlog",
+                   dequeue_delay: int = 20, flush_delay: int = FLUSH_DELAY_RESET,
+                   flush_serves_held: bool = True, warm_up: int = 2000) -> LoadResult:
+    """Four ports at one beat per cycle, every packet dequeued on its report."""
+    generator = random.Random(seed)
+    sources = [traffic(generator, (length, length), pattern, packets) for _ in range(PORTS)]
+    ports = Ports(sources, fifo_depth, flush_rule, dequeue_delay, flush_delay, flush_serves_held)
+    window_beats = [0] * PORTS
+    last_beat = [warm_up] * PORTS
+    stall = [0] * PORTS
+    while any(head is not None for head in ports.heads):
+        now = ports.now
+        for port, (offered, accepted) in enumerate(ports.step(True)):
+            if offered and not accepted and now >= warm_up:
+                stall[port] += 1
+            if accepted and now >= warm_up:
+                window_beats[port] += 1
+                last_beat[port] = now
+        check(ports.now < 200_000 + packets * length, "load run does not finish")
+
+    paths, tops, now = ports.paths, ports.tops, ports.now
     rates = [1000 * beats // (last - warm_up + 1) for beats, last in zip(window_beats, last_beat)]
     waits = [wait for top in tops for wait in top.waits]
     return LoadResult(
@@ -865,15 +1045,72 @@ def sustained_load(length: int, pattern: str = "random", packets: int = 400, see
         cycles=now,
         ingress_beats_per_kcycle=min(rates),
         stall_cycles=max(stall),
-        lane_load=lane_beats / (PORTS * now / 2),
-        memory_port_load=lines_written / (now / 2),
+        lane_load=ports.lane_beats / (PORTS * now / 2),
+        memory_port_load=ports.lines_written / (now / 2),
         flush_requests_per_packet=sum(top.flushes for top in tops) / (packets * PORTS),
         flush_transfers_per_packet=sum(path.flush_transfers for path in paths) / (packets * PORTS),
-        flushes_absorbed=flushes_absorbed,
+        flushes_absorbed=ports.flushes_absorbed,
         peak_fifo=max(path.peak_fifo for path in paths),
-        peak_held=peak_held,
-        lowest_free_slots=lowest_free,
+        peak_held=ports.peak_held,
+        lowest_free_slots=ports.lowest_free,
         header_wait_mean=sum(waits) / max(1, len(waits)),
+        header_wait_max=max(waits, default=0),
+    )
+
+
+# ============================================================================
+# Flushes under full-rate ingress
+# ============================================================================
+
+@dataclass
+class FlushResult:
+    lengths: tuple[int, int]
+    flush_delay: int
+    seed: int
+    lowest_beats: int
+    lost_beats: int
+    peak_fifo: int
+    flush_transfers: int
+    overdue_starts: int
+    job_wait_max: int
+    header_wait_max: int
+
+
+def flush_window(lengths: tuple[int, int], flush_delay: int, seed: int, fifo_depth: int = 16,
+                 flush_rule: str = "backlog", warm_up: int = 3000, window: int = 12000,
+                 dequeue_delay: int = 20) -> FlushResult:
+    """Four ports at one beat per cycle to random queues, every queue starting
+    at a random row of its chunk; beats taken in the window after the
+    warm-up, counted per port."""
+    generator = random.Random(seed)
+    fills = [[ROW_BYTES * generator.randrange(ROWS_PER_CHUNK) for _ in range(QUEUES_PER_PORT)]
+             for _ in range(PORTS)]
+    sources = [traffic(generator, lengths, "random", filled=fill) for fill in fills]
+    ports = Ports(sources, fifo_depth, flush_rule, dequeue_delay, flush_delay)
+    for port, fill in enumerate(fills):
+        for queue, position in enumerate(fill):
+            ports.paths[port].preload(queue, position)
+            ports.tops[port].accepted[queue] = position - 1
+    beats = [0] * PORTS
+    for _ in range(warm_up + window):
+        counting = ports.now >= warm_up
+        if ports.now == warm_up:
+            for path in ports.paths:
+                path.peak_fifo = path.flush_transfers = path.overdue_starts = path.longest_job_wait = 0
+        for port, (_, accepted) in enumerate(ports.step(counting)):
+            if accepted and counting:
+                beats[port] += 1
+    waits = [wait for top in ports.tops for wait in top.waits]
+    return FlushResult(
+        lengths=lengths,
+        flush_delay=flush_delay,
+        seed=seed,
+        lowest_beats=min(beats),
+        lost_beats=PORTS * window - sum(beats),
+        peak_fifo=max(path.peak_fifo for path in ports.paths),
+        flush_transfers=sum(path.flush_transfers for path in ports.paths),
+        overdue_starts=sum(path.overdue_starts for path in ports.paths),
+        job_wait_max=max(path.longest_job_wait for path in ports.paths),
         header_wait_max=max(waits, default=0),
     )
 
@@ -886,12 +1123,13 @@ def main() -> None:
     parser = argparse.ArgumentParser(description="Tubingen-TM payload path figures")
     parser.add_argument("--packets", type=int, default=4000, help="80-byte packets per port in the load runs")
     parser.add_argument("--sweep", action="store_true", help="also search bursts over fill and length")
+    parser.add_argument("--flush-seeds", type=int, default=0, help="seeds per case of the flush study")
     arguments = parser.parse_args()
 
     print("Burst of closes: 16 queues holding 127 bytes, one packet to each, one beat per cycle")
     print(f"{'length':>6} {'depth':>6} {'peak FIFO':>9} {'stall':>6} {'cycles':>7}")
     for length in (80, 193):
-        for depth in (None, 16, 27, 32):
+        for depth in (None, 16, 24, 32):
             result = close_burst(length, depth)
             shown = "none" if depth is None else str(depth)
             print(f"{length:>6} {shown:>6} {result.peak_fifo:>9} {result.stall_cycles:>6} {result.cycles:>7}")
@@ -915,16 +1153,24 @@ def main() -> None:
                   f"{result.flush_transfers_per_packet:>7.2f} {result.peak_fifo:>4} {result.peak_held:>4} "
                   f"{result.lowest_free_slots:>5} {result.header_wait_mean:>5.0f} {result.header_wait_max:>5}")
 
-    print()
-    print("2048-byte load with the flush request rules taken away")
-    print(f"{'queues':>7} {'serves held':>11} {'token cycle':>11} {'beats/kc':>8} {'stall':>5} {'flushes':>7}")
-    for pattern in ("random", "rotate"):
-        for serves, token in ((True, True), (False, False), (False, True)):
-            result = sustained_load(2048, pattern, arguments.packets // 10,
-                                    flush_serves_held=serves, token_takes_cycle=token)
-            print(f"{pattern:>7} {str(serves):>11} {str(token):>11} {result.ingress_beats_per_kcycle:>8} "
-                  f"{result.stall_cycles:>5} {result.flush_transfers_per_packet:>7.2f}")
-
+    if arguments.flush_seeds:
+        print()
+        print(f"Flushes under full-rate ingress, four ports, {arguments.flush_seeds} seeds, "
+              "12,000 cycles after 3,000")
+        print(f"{'rule':>8} {'lengths':>9} {'delay':>5} {'failing':>7} {'lost':>4} {'FIFO':>4} "
+              f"{'overdue':>7} {'job wait':>8}")
+        for rule in ("backlog", "idle", "distant"):
+            for lengths in ((2048, 2048), (65, 2048)):
+                for delay in (0, 4, 16, 64, 256):
+                    results = [flush_window(lengths, delay, seed, flush_rule=rule)
+                               for seed in range(1, arguments.flush_seeds + 1)]
+                    shown = f"{lengths[0]}-{lengths[1]}" if lengths[0] != lengths[1] else str(lengths[0])
+                    print(f"{rule:>8} {shown:>9} {delay:>5} "
+                          f"{sum(1 for result in results if result.lost_beats):>7} "
+                          f"{max(result.lost_beats for result in results):>4} "
+                          f"{max(result.peak_fifo for result in results):>4} "
+                          f"{sum(result.overdue_starts for result in results):>7} "
+                          f"{max(result.job_wait_max for result in results):>8}")
 
 if __name__ == "__main__":
     main()

@@ -248,7 +248,7 @@ def test_single_close_drains_in_eight_cycles_without_stall():
     beats = model.packet_beats(0, 80, 0, 0)
     for beat in beats:
         assert path.step(beat)
-    for _ in range(12):
+    for _ in range(14):
         path.step(None)
     assert [beat for _, _, beat in path.lane_out] == [0, 1, 2, 3]
     assert path.queues[0].position == 143
@@ -256,11 +256,11 @@ def test_single_close_drains_in_eight_cycles_without_stall():
 
 
 @pytest.mark.parametrize("length, depth, peak, stall", [
-    (80, None, 5, 0),
-    (80, 16, 5, 0),
-    (193, None, 26, 0),
-    (193, 16, 16, 25),
-    (193, 27, 26, 0),
+    (80, None, 11, 0),
+    (80, 16, 11, 0),
+    (193, None, 29, 0),
+    (193, 16, 16, 28),
+    (193, 32, 29, 0),
 ])
 def test_burst_of_closes(length, depth, peak, stall):
     result = model.close_burst(length, depth)
@@ -279,3 +279,35 @@ def test_sustained_long_packets_keep_one_beat_per_cycle():
     result = model.sustained_load(2048, "rotate", packets=40)
     assert result.ingress_beats_per_kcycle == 1000
     assert result.memory_port_load <= 1.0
+
+
+# ============================================================================
+# Flush jobs under full-rate ingress
+# ============================================================================
+
+def test_flush_token_takes_a_free_cycle_and_its_job_writes_the_open_bytes():
+    path = model.PayloadPath(fifo_depth=16)
+    for beat in model.packet_beats(3, 64 + 40, 0, 39):
+        assert path.step(beat)
+    for _ in range(8):
+        path.step(None)
+    path.request_flush(3)
+    for _ in range(40):
+        path.step(None)
+    assert path.flush_transfers == 1
+    assert path.flush_done == [3]
+    assert path.queues[3].covered == 40
+    assert [beat for _, _, beat in path.lane_out] == [0, 1, 2, 3]
+
+
+def test_flush_with_the_rtl_rule_costs_a_beat_at_full_rate():
+    result = model.flush_window((2048, 2048), 0, 29)
+    assert result.lost_beats == 1
+    assert result.peak_fifo == 14
+
+
+@pytest.mark.parametrize("rule", ["idle", "distant"])
+def test_flush_started_away_from_a_close_keeps_the_rate(rule):
+    result = model.flush_window((2048, 2048), 0, 29, flush_rule=rule)
+    assert result.lost_beats == 0
+    assert result.peak_fifo <= 13
