@@ -55,7 +55,8 @@
       "+test=workload",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=flush"
+      "+test=flush",
+      "+test=flush_rate +seed=63"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"

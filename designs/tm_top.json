@@ -75,7 +75,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=core_reset",
-      "+test=flush"
+      "+test=flush",
+      "+test=flush_rate +seed=63"
     ],
     "timescale": "1ns/1ps"
   },

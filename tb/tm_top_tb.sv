@@ -540,6 +540,10 @@ module tm_top_tb;
   int     window_offered  [PORTS];
   int     window_accepted [PORTS];
   int     window_packets  [PORTS];
+  bit     window_strict;
+  int     window_start;
+  int     window_first_held [PORTS];
+  string  window_case;
   longint header_latency_sum   [PHASES];
   int     header_latency_count [PHASES];
   int     header_latency_max   [PHASES];
@@ -1138,9 +1142,19 @@ module tm_top_tb;
             window_accepted[p]++;
           end
           accept_beat(p);
+        end else if (window_open && window_strict) begin
+          held_beat(p);
         end
       end
     end
+  endfunction
+
+  function automatic void held_beat(int port);
+    if (window_first_held[port] < 0) begin
+      window_first_held[port] = cycle;
+    end
+    fail($sformatf("ing%0d_ready low with a beat offered, cycle %0d of the window, %s",
+                   port, cycle - window_start, window_case));
   endfunction
 
   function automatic void accept_beat(int port);
@@ -2109,11 +2123,13 @@ module tm_top_tb;
 
   function automatic void open_window();
     for (int p = 0; p < PORTS; p++) begin
-      window_offered[p]  = 0;
-      window_accepted[p] = 0;
-      window_packets[p]  = 0;
+      window_offered[p]    = 0;
+      window_accepted[p]   = 0;
+      window_packets[p]    = 0;
+      window_first_held[p] = -1;
     end
-    window_open = 1;
+    window_start = cycle;
+    window_open  = 1;
   endfunction
 
   function automatic int send_packet(int port, int queue, int length, bit marked);
@@ -3658,6 +3674,78 @@ module tm_top_tb;
     final_audit();
   endtask
 
+  // Every port at one beat per cycle to random queues while held headers
+  // are flushed, a window for each length distribution and FLUSH_DELAY in
+  // unbroken traffic, each after its own settling time. A held beat fails.
+  task automatic test_flush_rate();
+    int delays [4] = '{0, 4, 16, 64};
+    string names [2] = '{"2048", "uniform"};
+    int only_delay;
+    string only_lengths;
+    int settle;
+    int length;
+    int rate;
+    int lowest;
+    int flushes;
+    if (!$value$plusargs("flush_delay=%d", only_delay)) only_delay = -1;
+    if (!$value$plusargs("lengths=%s", only_lengths)) only_lengths = "";
+    if (!$value$plusargs("settle=%d", settle)) settle = 1000;
+    if (!$value$plusargs("window=%d", length)) length = 2500;
+    cycle_limit = 20000 + 8 * (settle + length);
+
+    start_run(0.29);
+    scheduler_mode  = SCHEDULE_PROMPT;
+    release_mode    = RELEASE_PROMPT;
+    release_latency = 4;
+    release_spread  = 16;
+
+    // Every open chunk at 112 bytes. A 2,048-byte packet then leaves 48 or
+    // 112 bytes open, and the first payload beat of every second packet of
+    // a queue closes a chunk right behind the close of the packet before.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+        void'(send_packet(p, q, 64 + (112 - chunk_fill(p, q) + CHUNK_BYTES) % CHUNK_BYTES, 0));
+      end
+    end
+    drain(4000);
+
+    lowest = 1000;
+    foreach (names[k]) begin
+      foreach (delays[i]) begin
+        if ((only_delay >= 0 && delays[i] != only_delay) || (only_lengths != "" && names[k] != only_lengths)) begin
+          continue;
+        end
+        register_write(REG_FLUSH_DELAY, delays[i]);
+        if (k == 0) begin
+          set_traffic(SIZE_FIXED, 2048, 2048, QUEUE_RANDOM, 0, 15);
+          window_case = $sformatf("FLUSH_DELAY %0d, 2,048-byte packets", delays[i]);
+        end else begin
+          set_traffic(SIZE_RANGE, 65, 2048, QUEUE_RANDOM, 0, 15);
+          window_case = $sformatf("FLUSH_DELAY %0d, lengths 65 to 2,048 bytes", delays[i]);
+        end
+        generators(1);
+        wait_cycles(settle);
+
+        flushes       = writes_short;
+        window_strict = 1;
+        ingress_window(0, length, rate);
+        window_strict = 0;
+        flushes = writes_short - flushes;
+        if (rate < lowest) lowest = rate;
+        if (flushes == 0) begin
+          fail($sformatf("no flush write in the window, %s", window_case));
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          $display("NOTE flush_rate flush_delay=%0d lengths=%s port=%0d offered=%0d accepted=%0d first_held_edge=%0d flushes=%0d",
+                   delays[i], names[k], p, window_offered[p], window_accepted[p], window_first_held[p], flushes);
+        end
+      end
+    end
+    figure("flush_ingress_beats_per_kcycle", lowest);
+    register_write(REG_FLUSH_DELAY, 256);
+    final_audit();
+  endtask
+
   // ==========================================================================
   // Start of run
   // ==========================================================================
@@ -3755,6 +3843,7 @@ module tm_top_tb;
       window_offered[p]   = 0;
       window_accepted[p]  = 0;
       window_packets[p]   = 0;
+      window_first_held[p] = -1;
       headers_beats_taken[p] = 0;
       for (int q = 0; q < QUEUES_PER_PORT; q++) begin
         queue_sequence[p][q] = 0;
@@ -3830,6 +3919,9 @@ module tm_top_tb;
     service_timeout   = 1000;
     service_value     = 0;
     window_open       = 0;
+    window_strict     = 0;
+    window_start      = 0;
+    window_case       = "";
     writes_total      = 0;
     writes_partial    = 0;
     header_rate_on    = 0;
@@ -3840,6 +3932,7 @@ module tm_top_tb;
   endtask
 
   initial begin : main
+    int unsigned seed;
     rst_core_n = 1;
     rst_reg_n  = 1;
     clear_bench();
@@ -3855,6 +3948,9 @@ module tm_top_tb;
     random_state   = 32'h1234_5678;
     for (int i = 0; i < test_name.len(); i++) begin
       random_state = random_state * 31 + int'(test_name[i]);
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = random_state ^ (seed * 32'h9E37_79B9);
     end
     if (random_state == 0) begin
       random_state = 1;
@@ -3872,7 +3968,7 @@ module tm_top_tb;
   function automatic bit known_test(string name);
     return name == "workload" || name == "minpkt" || name == "latency" || name == "closes" ||
            name == "refcount" || name == "exhaust" || name == "errors" || name == "backpressure" ||
-           name == "registers" || name == "core_reset" || name == "flush";
+           name == "registers" || name == "core_reset" || name == "flush" || name == "flush_rate";
   endfunction
 
   initial begin wait (program_started); if (test_name == "workload")     begin test_workload();     finish_run(); end end
@@ -3886,5 +3982,6 @@ module tm_top_tb;
   initial begin wait (program_started); if (test_name == "registers")    begin test_registers();    finish_run(); end end
   initial begin wait (program_started); if (test_name == "core_reset")   begin test_core_reset();   finish_run(); end end
   initial begin wait (program_started); if (test_name == "flush")        begin test_flush();        finish_run(); end end
+  initial begin wait (program_started); if (test_name == "flush_rate")   begin test_flush_rate();   finish_run(); end end
 
 endmodule
