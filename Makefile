@@ -468,6 +468,12 @@ pictures: doc/tm_port_placed.png doc/tm_top_placed.png
 -include model/model.mk
 include checks/checks.mk
 
+# The bench's flush_rate run at 50 seeds for each FLUSH_DELAY and length
+# distribution, outside CI: about 5 minutes on three cores with the build.
+.PHONY: flush-sweep
+flush-sweep:
+	$(PYTHON) tb/flush_sweep.py --build $(BUILD)/flush_sweep --seeds 50 --jobs 3
+
 # The test command: function at both levels, the partition through
 # detailed placement with its floorplan and early sign-off checks, and the
 # top's synthesis with its early sign-off checks. The mutants are drawn over
