@@ -19,6 +19,8 @@ serves the port partition, whose four copies sit inside the top.
 
 The bench generates all stimulus and reads no file. A run is chosen with
 ``+test=NAME``, and ``+period_ns`` sets the ``clk_core`` period (1.0 ns).
+Each run's random stream (packet queues, lengths and data, and the bench's
+other random choices) is fixed by the run's name, and ``+seed=N`` changes it.
 ``clk_reg`` runs at 10.03 ns and starts 3.37 ns after ``clk_core``, so the
 register handshake meets every phase relation between the two clocks in one
 run. Every run starts with both resets asserted between clock edges, releases
@@ -133,13 +135,39 @@ flush        on each port in turn a held header with FLUSH_DELAY 64 while     a 
              sent 0 to 7 cycles after the dequeue. The same at every chunk
              boundary on every port with FLUSH_DELAY 0 and 4, then random
              lengths with idle cycles between beats and FLUSH_DELAY 0 and 8
+flush_rate   every open chunk filled to 112 bytes, then one beat per cycle on no cycle with ``ing<p>_ready`` low while a beat is offered in a   R2, R3
+             every port to random queues, 2,048-byte packets and then lengths 2,500-cycle window after 1,000 cycles of each of the eight
+             uniform from 65 to 2,048 bytes, each at FLUSH_DELAY 0, 4, 16 and settings, a flush write in every window
+             64, a dequeue for every report, releases 4 to 20 cycles after
+             the header
 ============ ================================================================ ================================================================= ==================
 
 Every run also checks the phase outputs, the launch edges of all outputs and
 ``scan_out``, as section 5 describes. The exhaust run takes about 147,000
-cycles, and the other runs 7,000 to 39,000 cycles each. All eleven take about
-14 s summed over the runs on the RTL. The port partition runs the workload,
-backpressure, core_reset and flush runs, about 5 s together.
+cycles, and the other runs 7,000 to 39,000 cycles each. All twelve take about
+15 s summed over the runs on the RTL, of which the flush_rate run
+takes about 1.3 s. The port partition runs the workload, backpressure,
+core_reset, flush and flush_rate runs, about 6 s together.
+
+The flush_rate run is listed with ``+seed=63``, a seed at which it loses a
+beat on an RTL whose flush jobs cost ingress beats. Its windows are kept
+short for run time, so a loss that shows in a few of 50 windows of 12,000
+cycles falls inside them only at some seeds. Which seeds those are also
+depends on the simulator. Verilator 5.032 gives other traces than 5.046, the
+version that sign-off uses, for the same seed (the workload's header
+latencies differ too), and the run passes there at seed 63. Its own plusargs
+choose one setting and the lengths of the windows: ``+flush_delay=N`` (0, 4,
+16 or 64), ``+lengths=2048`` or ``+lengths=uniform``, ``+settle=N`` and
+``+window=N`` in cycles.
+
+``make flush-sweep`` (``tb/flush_sweep.py``) is the check of the rate. It
+builds the bench once with Verilator, with the command line and the clock
+gate model that sign-off uses, and runs each of the eight settings alone at
+seeds 1 to 50 with a 12,000-cycle window after 3,000 cycles of traffic,
+three runs at a time. It lists the lost beats of every port and seed, and
+it fails on a lost beat, on a bench that cannot be built and on a run that
+ends without its window lines. It is not part of sign-off or CI, and it
+takes about 5 minutes, the build included.
 
 4. Figures
 ==========
@@ -150,45 +178,54 @@ bounds of ``ingress_beats_per_kcycle``, ``minpkt_per_kcycle`` and
 ``enq_latency_cycles`` are goals of the tile's limits, and the bench checks the
 other bounds itself.
 
-=============================== ========= ========================================================================= ==============
-Figure                          Run       Meaning                                                                   Bound
-=============================== ========= ========================================================================= ==============
-ingress_beats_per_kcycle        workload  lowest of the four figures below                                          at least 1,000
-ingress_beats_per_kcycle_80     workload  lowest over the ports of beats accepted per 1,000 cycles with a beat
-                                          offered in every cycle, 80-byte phase, 2,600 cycles from 200 cycles
-                                          after the phase starts
-ingress_beats_per_kcycle_2048   workload  as above, 2,048-byte phase, 3,800 cycles
-ingress_beats_per_kcycle_mixed  workload  as above, mixed phase, 2,800 cycles
-ingress_beats_per_kcycle_random workload  as above, lengths uniform from 65 to 2,048 bytes, the lower of 8,000
-                                          cycles to all queues and 4,000 cycles to one queue per port, each from
-                                          1,000 cycles after its traffic starts
-header_latency_mean_80          workload  mean cycles from the dequeue to the first header beat, 80-byte phase
-header_latency_max_80           workload  largest of the same
-header_latency_mean_2048        workload  as above, 2,048-byte phase
-header_latency_max_2048         workload  as above, 2,048-byte phase
-header_latency_mean_mixed       workload  as above, mixed phase
-header_latency_max_mixed        workload  as above, mixed phase
-partial_writes_per_kcycle       workload  ``mw_`` writes with a partial strobe per 1,000 cycles, that is flushes
-writes_per_kcycle               workload  all ``mw_`` writes per 1,000 cycles
-minpkt_per_kcycle               minpkt    lowest over the ports of 64-byte packets accepted per 1,000 cycles with   at least 250
-                                          one offered every 4 cycles
-header_drain_beats_per_kcycle   minpkt    lowest over the ports of header beats per 1,000 cycles while one
-                                          backlogged queue is dequeued alone
-enq_latency_cycles              latency   largest number of ``clk_core`` cycles from the edge that takes a packet's at most 16
-                                          last beat to the ``clk_qtr`` edge that launches its report
-held_header_latency_cycles      latency   cycles from the dequeue to the header of a held packet, FLUSH_DELAY 256
-busy_held_header_latency_cycles flush     largest over the ports of the same, FLUSH_DELAY 64, while the port takes
-                                          one beat per cycle
-close_burst_80_stall_cycles     closes    largest number of cycles a port holds a beat during the burst of closes   0
-close_burst_193_stall_cycles    closes    as above, with 193-byte packets                                           at most 42
-packets_held_without_dequeue    exhaust   lowest over the ports of packets taken before ingress stops without
-                                          dequeues
-exhaustion_cycles               exhaust   cycles until ingress stops with no release
-runts_per_kcycle                errors    lowest over the ports of 16-byte runts accepted per 1,000 cycles          at most 250
-phase_release_edges             every run ``clk_core`` edges from the reset release to the first divided clock      2 or 3
-                                          edge, counting both
-init_cycles                     every run cycles from the reset release to the first ``ing0_ready``                 at least 128
-=============================== ========= ========================================================================= ==============
+=============================== ========== ========================================================================= ==============
+Figure                          Run        Meaning                                                                   Bound
+=============================== ========== ========================================================================= ==============
+ingress_beats_per_kcycle        workload   lowest of the four figures below                                          at least 1,000
+ingress_beats_per_kcycle_80     workload   lowest over the ports of beats accepted per 1,000 cycles with a beat
+                                           offered in every cycle, 80-byte phase, 2,600 cycles from 200 cycles
+                                           after the phase starts
+ingress_beats_per_kcycle_2048   workload   as above, 2,048-byte phase, 3,800 cycles
+ingress_beats_per_kcycle_mixed  workload   as above, mixed phase, 2,800 cycles
+ingress_beats_per_kcycle_random workload   as above, lengths uniform from 65 to 2,048 bytes, the lower of 8,000
+                                           cycles to all queues and 4,000 cycles to one queue per port, each from
+                                           1,000 cycles after its traffic starts
+header_latency_mean_80          workload   mean cycles from the dequeue to the first header beat, 80-byte phase
+header_latency_max_80           workload   largest of the same
+header_latency_mean_2048        workload   as above, 2,048-byte phase
+header_latency_max_2048         workload   as above, 2,048-byte phase
+header_latency_mean_mixed       workload   as above, mixed phase
+header_latency_max_mixed        workload   as above, mixed phase
+partial_writes_per_kcycle       workload   ``mw_`` writes with a partial strobe per 1,000 cycles, that is flushes
+writes_per_kcycle               workload   all ``mw_`` writes per 1,000 cycles
+minpkt_per_kcycle               minpkt     lowest over the ports of 64-byte packets accepted per 1,000 cycles with   at least 250
+                                           one offered every 4 cycles
+header_drain_beats_per_kcycle   minpkt     lowest over the ports of header beats per 1,000 cycles while one
+                                           backlogged queue is dequeued alone
+enq_latency_cycles              latency    largest number of ``clk_core`` cycles from the edge that takes a packet's at most 16
+                                           last beat to the ``clk_qtr`` edge that launches its report
+held_header_latency_cycles      latency    cycles from the dequeue to the header of a held packet, FLUSH_DELAY 256
+busy_held_header_latency_cycles flush      largest over the ports of the same, FLUSH_DELAY 64, while the port takes
+                                           one beat per cycle
+close_burst_80_stall_cycles     closes     largest number of cycles a port holds a beat during the burst of closes   0
+close_burst_193_stall_cycles    closes     as above, with 193-byte packets                                           at most 42
+packets_held_without_dequeue    exhaust    lowest over the ports of packets taken before ingress stops without
+                                           dequeues
+exhaustion_cycles               exhaust    cycles until ingress stops with no release
+flush_ingress_beats_per_kcycle  flush_rate lowest over the eight windows and the ports of beats accepted per 1,000   1,000
+                                           cycles with a beat offered in every cycle
+runts_per_kcycle                errors     lowest over the ports of 16-byte runts accepted per 1,000 cycles          at most 250
+phase_release_edges             every run  ``clk_core`` edges from the reset release to the first divided clock      2 or 3
+                                           edge, counting both
+init_cycles                     every run  cycles from the reset release to the first ``ing0_ready``                 at least 128
+=============================== ========== ========================================================================= ==============
+
+``flush_ingress_beats_per_kcycle`` does not join
+``ingress_beats_per_kcycle``. Sign-off takes that goal figure from the
+workload run alone, and the windows of the flush_rate run are set up to
+provoke a loss (chunk fills and seed) rather than to measure typical
+traffic. The flush_rate run fails by itself on every held beat, so the bench
+check fails wherever its figure is below 1,000.
 
 The core reset run also prints ``phase_release_edges_reset1`` to
 ``_reset3`` for its three release timings. The workload prints a ``NOTE`` line
@@ -264,6 +301,12 @@ The bench handles them as follows.
   every port holds an open segment, because the increments of fewer ports
   leave the release token a free cycle too often. In the refcount run this
   is bank 2, and the other banks reach seven entries.
+* The flush_rate run judges ``ready`` only inside its windows. The settling
+  times, the register writes between windows and the final drain are judged
+  by the model alone. Flush writes are counted over all ports together, so a
+  window with flushes on one port only passes that check. The run does not
+  check the flush bound of a held header, which the flush run checks, and it
+  leaves FLUSH_DELAY 256 and above to the workload.
 * No run takes a queue through the 512-segment wrap of its sequence number,
   which needs about a million bytes in one queue. The ordering across the wrap
   is checked only by the segment-lifecycle model.
