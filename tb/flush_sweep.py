@@ -35,10 +35,10 @@ def fail(message):
 # ============================================================================
 
 # The command line is the one that signoff uses for its bench, with the
-# clock gate model that it writes taken from tests/fixtures.
+# project's own model of the clock gate cell.
 def build_bench(build, jobs):
     design = json.loads((ROOT / "designs/tm_top.json").read_text())
-    sources = [ROOT / "tests/fixtures/asap7_icg.sv"]
+    sources = [ROOT / "tb/tm_icg_model.sv"]
     sources += [ROOT / macro["model"] for macro in design["macros"] if macro["model"] not in design["files"]]
     sources += [ROOT / name for name in design["files"] + design["bench"]["files"]]
     command = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
