@@ -50,10 +50,10 @@ which nothing was run.
      - serious
      - Drains start in their closing cycle, the blocked queue drains next,
        flushes yield to closes, ``ready`` counts the FIFO's free entries,
-       and the FIFO depth (16) comes from the worst case of the 80-byte
-       burst. The 193-byte burst closes two chunks per packet and needs 256
-       chunk-lane cycles for 208 ingress cycles, so it lowers ``ready`` for
-       about 28 cycles whatever the FIFO depth short of about 38 entries.
+       and the FIFO depth (24) holds the worst case of the 80-byte burst
+       with a flush job of 8 cycles on top. The 193-byte burst closes two
+       chunks per packet and needs 256 chunk-lane cycles for 208 ingress
+       cycles, so it lowers ``ready`` for about 14 cycles at that depth.
        The memory write port has no more bandwidth to give, so this stall
        is accepted and specified.
      - reference model bursts, bench run ``closes``

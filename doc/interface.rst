@@ -116,7 +116,7 @@ header slot or no free segment at hand, or when its payload buffer is full.
 The payload buffer fills only when chunks close faster than the chunk lane
 writes them (one chunk per eight cycles per port). Packets that each close
 two chunks in a row do so, for example 193-byte packets to 16 queues that
-each hold 127 bytes, which lower ``ready`` for about 28 cycles.
+each hold 127 bytes, which lower ``ready`` for about 14 cycles.
 
 3.2 Header output
 -----------------

@@ -69,6 +69,7 @@ Packet   Depth  Peak entries Stall cycles Cycles
 ======== ====== ============ ============ ==========
 80 B     none   11           0            139
 80 B     16     11           0            139
+80 B     24     11           0            139
 193 B    none   29           0            267
 193 B    16     16           28           267
 193 B    24     24           14           267
@@ -78,7 +79,7 @@ Packet   Depth  Peak entries Stall cycles Cycles
 The worst case of the review bursts is 29 entries, and the ``ready`` credit
 needs three more (the write of the cycle, the beat that the edge may take and
 the beat that ``ready`` admits), so a depth of 32 is the smallest that never
-stalls. At the planned depth of 16 the 193-byte burst stalls ingress for 28
+stalls. At the design's depth of 24 the 193-byte burst stalls ingress for 14
 cycles and the 80-byte burst does not stall.
 
 A search over every fill from 0 to 127 bytes and payloads up to 640 bytes
@@ -95,7 +96,7 @@ chunk closes only once.
 
 The sustained workload of the review case runs four ports at one beat per
 cycle with a scheduler that dequeues every packet 20 cycles after its last
-beat, a FIFO of 16 beats, a flush delay of 256 cycles and the other flush
+beat, a FIFO of 24 entries, a flush delay of 256 cycles and the other flush
 triggers of the plan (three held headers, fewer than 16 free slots). Queues
 are drawn at random (seed 1) or in rotation. Lane load is lane beats per
 ``clk_half`` cycle and port, memory load is lines per ``clk_half`` cycle,
@@ -111,13 +112,12 @@ Packet   Queues   Beats/kcycle Stall  Lane  Mw    Flushes Peak entries Mean wait
 80 B     random   1000         0      0.60  0.60  0.25    2            88        413
 80 B     rotate   1000         0      0.60  0.60  0.25    5            146       407
 2048 B   random   1000         0      0.99  0.99  0.32    7            369       3717
-2048 B   rotate   999          22     0.99  0.99  0.42    15           421       1943
+2048 B   rotate   1000         0      0.99  0.99  0.39    15           500       1943
 ======== ======== ============ ====== ===== ===== ======= ============ ========= ============
 
 The 2,048-byte load keeps the read port busy for 124 of every 128 cycles, so
 a flush job of 8 cycles always delays the closes behind it, and the writer
-waits for them. The stall of the rotating 2,048-byte load comes from such
-flushes (section 4).
+waits for them. The FIFO takes that delay (section 4).
 
 4. Flushes under full-rate ingress
 ==================================
@@ -127,7 +127,7 @@ closes behind it are delayed, the writer waits on them, and the payload FIFO
 takes the delay. It recovers by about three entries per packet (the four
 header beats write one start token). When the next packet's first close meets
 the previous packet's last close job while that backlog remains, the two
-delays add up, and ``ready`` falls once the FIFO reaches 14 entries.
+delays add up. With 16 entries ``ready`` falls once the FIFO reaches 14.
 
 ``flush_window`` runs the workload of this case: four ports at one beat per
 cycle, random queues, every queue starting at a random row of its chunk, a
@@ -145,59 +145,72 @@ distant     as idle                                              only while no c
                                                                  next row is one of rows 0 to 3
 =========== ==================================================== ==========================================
 
-The results of 50 seeds for each length and ``FLUSH_DELAY`` are listed below
-(``python3 model/tm_model.py --flush-seeds 50``). Failing is the number of
-seeds in which a port takes fewer than 12,000 beats, lost beats and overdue
-starts are summed over the seeds, the entries are the peak over all seeds,
-and the job wait is the longest wait of a flush job for the read port.
+The results of 50 seeds for each rule, depth, length and ``FLUSH_DELAY`` are
+listed below (``python3 model/tm_model.py --flush-seeds 50 --jobs 3``, about
+10 minutes). Failing is the number of seeds in which a port takes fewer than
+12,000 beats, lost beats and overdue starts are summed over the seeds, the
+entries are the peak over all seeds, and the job wait is the longest wait of
+a flush job for the read port.
 
-======= =========== =========== ============= ========== ============ ============== ================
-Rule    Lengths (B) FLUSH_DELAY Failing seeds Lost beats Peak entries Overdue starts Longest job wait
-======= =========== =========== ============= ========== ============ ============== ================
-backlog 2,048       0           1             1          14           14             1,033
-backlog 2,048       4           1             1          14           14             1,033
-backlog 2,048       16          2             2          14           16             1,034
-backlog 2,048       64          2             2          14           16             1,034
-backlog 2,048       256         1             1          14           17             1,034
-backlog 65 to 2,048 0           2             3          15           0              689
-backlog 65 to 2,048 4           2             3          15           0              689
-backlog 65 to 2,048 16          2             3          15           0              727
-backlog 65 to 2,048 64          2             3          15           0              703
-backlog 65 to 2,048 256         2             3          15           0              766
-idle    2,048       0           4             4          14           374            1,034
-idle    2,048       4           4             4          14           374            1,034
-idle    2,048       16          4             4          14           377            1,034
-idle    2,048       64          4             4          14           377            1,034
-idle    2,048       256         3             3          14           371            1,034
-idle    65 to 2,048 0           0             0          13           16             1,034
-idle    65 to 2,048 4           0             0          13           16             1,034
-idle    65 to 2,048 16          0             0          13           19             1,034
-idle    65 to 2,048 64          0             0          13           21             1,034
-idle    65 to 2,048 256         0             0          13           12             1,034
-distant 2,048       0           0             0          6            316            3,075
-distant 2,048       4           0             0          6            317            3,075
-distant 2,048       16          0             0          6            318            3,075
-distant 2,048       64          0             0          6            318            3,075
-distant 2,048       256         0             0          6            322            3,075
-distant 65 to 2,048 0           0             0          9            13             1,336
-distant 65 to 2,048 4           0             0          9            13             1,336
-distant 65 to 2,048 16          0             0          9            16             1,336
-distant 65 to 2,048 64          0             0          9            19             1,548
-distant 65 to 2,048 256         0             0          9            11             1,548
-======= =========== =========== ============= ========== ============ ============== ================
+======= ===== =========== =========== ============= ========== ============ ============== ================
+Rule    Depth Lengths (B) FLUSH_DELAY Failing seeds Lost beats Peak entries Overdue starts Longest job wait
+======= ===== =========== =========== ============= ========== ============ ============== ================
+backlog 24    2,048       0           0             0          14           15             1,033
+backlog 24    2,048       4           0             0          14           15             1,033
+backlog 24    2,048       16          0             0          14           17             1,034
+backlog 24    2,048       64          0             0          14           17             1,034
+backlog 24    2,048       256         0             0          14           18             1,034
+backlog 24    65 to 2,048 0           0             0          15           0              689
+backlog 24    65 to 2,048 4           0             0          15           0              689
+backlog 24    65 to 2,048 16          0             0          15           0              727
+backlog 24    65 to 2,048 64          0             0          15           0              703
+backlog 24    65 to 2,048 256         0             0          15           0              766
+backlog 16    2,048       0           1             1          14           14             1,033
+backlog 16    2,048       4           1             1          14           14             1,033
+backlog 16    2,048       16          2             2          14           16             1,034
+backlog 16    2,048       64          2             2          14           16             1,034
+backlog 16    2,048       256         1             1          14           17             1,034
+backlog 16    65 to 2,048 0           2             3          15           0              689
+backlog 16    65 to 2,048 4           2             3          15           0              689
+backlog 16    65 to 2,048 16          2             3          15           0              727
+backlog 16    65 to 2,048 64          2             3          15           0              703
+backlog 16    65 to 2,048 256         2             3          15           0              766
+idle    16    2,048       0           4             4          14           374            1,034
+idle    16    2,048       4           4             4          14           374            1,034
+idle    16    2,048       16          4             4          14           377            1,034
+idle    16    2,048       64          4             4          14           377            1,034
+idle    16    2,048       256         3             3          14           371            1,034
+idle    16    65 to 2,048 0           0             0          13           16             1,034
+idle    16    65 to 2,048 4           0             0          13           16             1,034
+idle    16    65 to 2,048 16          0             0          13           19             1,034
+idle    16    65 to 2,048 64          0             0          13           21             1,034
+idle    16    65 to 2,048 256         0             0          13           12             1,034
+distant 16    2,048       0           0             0          6            316            3,075
+distant 16    2,048       4           0             0          6            317            3,075
+distant 16    2,048       16          0             0          6            318            3,075
+distant 16    2,048       64          0             0          6            318            3,075
+distant 16    2,048       256         0             0          6            322            3,075
+distant 16    65 to 2,048 0           0             0          9            13             1,336
+distant 16    65 to 2,048 4           0             0          9            13             1,336
+distant 16    65 to 2,048 16          0             0          9            16             1,336
+distant 16    65 to 2,048 64          0             0          9            19             1,548
+distant 16    65 to 2,048 256         0             0          9            11             1,548
+======= ===== =========== =========== ============= ========== ============ ============== ================
 
-The RTL rule loses 1 or 2 beats in up to 2 of 50 seeds in both workloads.
+The RTL's rule at 24 entries loses no beat, with peaks of 14 and 15 entries
+against the 21 that ``ready`` allows. At 16 entries the same rule loses 1 to
+3 beats in up to 2 of 50 seeds in both workloads.
 
-A flush job that starts while the FIFO holds at most its head entry and the
-writer's next row is one of rows 0 to 3 makes the writer wait at most 3
-cycles, because the next close is then at least five cycles away. Few such
-starts occur in the 2,048-byte workload, since its read port is idle only
-between packets. Most jobs there reach the cut-off. With the cut-off left as
-in the RTL (rule idle) they start in front of a close on a backlog, and the
-loss grows to 4 of 50 seeds. Held to the same conditions (rule distant), the
-cut-off removes the loss, but a flush job then waits up to 3,075 cycles,
-beyond the 1,024 cycles that the Tubingen-TM tile interface (section 4)
-allows. None of the three rules gives a bound that holds for every traffic.
+The two other rules keep 16 entries. A flush job that starts while the FIFO
+holds at most its head entry and the writer's next row is one of rows 0 to 3
+makes the writer wait at most 3 cycles, because the next close is then at
+least five cycles away. Few such starts occur in the 2,048-byte workload,
+since its read port is idle only between packets, and most jobs there reach
+the cut-off. With the cut-off left as in the RTL (rule idle) they start in
+front of a close on a backlog, and 4 of 50 seeds lose beats. Held to the
+same conditions (rule distant), the cut-off loses no beat, but a flush job
+then waits up to 3,075 cycles, beyond the 1,024 cycles that the Tubingen-TM
+tile interface (section 4) allows.
 
 5. Segment lifecycle model
 ==========================
@@ -307,8 +320,9 @@ No. Decision
     the descriptor lane, and the top applies them in lane order.
 6   A crossing packet counts as the first packet of its new segment.
 7   Positions compare modulo the sequence wrap.
-8   The payload FIFO would need 32 entries for no stall in the review bursts. At
-    the planned 16 entries the 193-byte burst stalls ingress for 28 cycles.
+8   The payload FIFO has 24 entries, which hold a flush job on top of the
+    80-byte burst. The 193-byte burst stalls ingress for 14 cycles, and 32
+    entries would be needed for no stall.
 === ===============================================================================
 
 8. Counterexamples and tests

@@ -161,8 +161,8 @@ is current when the end arrives.
 5. Payload FIFO
 ===============
 
-The payload FIFO holds 16 entries (``PAYLOAD_DEPTH``): a head register and a
-circular buffer of 15. Each entry has 128 data bits, a token flag, a last
+The payload FIFO holds 24 entries (``PAYLOAD_DEPTH``): a head register and a
+circular buffer of 23. Each entry has 128 data bits, a token flag, a last
 flag and the byte count of a last beat. A token keeps its fields and the
 flush flag in data bits 0 to 49. There are three kinds of entry.
 
@@ -376,7 +376,7 @@ one per cycle.
 9.1 Payload FIFO
 ----------------
 
-The payload FIFO has 16 entries, the minimum that the plan allows. The writer
+The payload FIFO has 24 entries. The writer
 blocks only when a row that it needs has not been read. The read port then
 needs at most 8 cycles to finish the current job, after which the blocking
 chunk is read one row per cycle ahead of the writer.
@@ -389,14 +389,27 @@ lane drains one chunk per 8 cycles. When the last packet arrives,
 
 ``2 (N - 5 (N - 1) / 8) = 2 (3N + 5) / 8`` entries,
 
-which is 13.25 for ``N = 16``, within the 16 entries without a drop of
-``ing_ready``.
+which is 13.25 for ``N = 16``. The cycle model reads a peak of 11 entries.
+``ing_ready`` stays high while the FIFO holds at most ``PAYLOAD_DEPTH - 3``
+entries, because the credit of section 3.2 counts a write in the same cycle,
+the beat that the edge may accept and the beat that the new ``ready`` admits.
+
+A flush job holds the read port for 8 cycles, so it delays the closes behind
+it, and with them the writer's pops, by at most 8 cycles. A flush therefore
+adds at most 8 entries to the backlog that the closes leave. A job that starts
+in the normal way finds at most the head entry in the FIFO, and a job that
+goes ahead after ``JOB_WAIT`` may meet the peak of a burst. The 80-byte burst
+with such a job on top needs 11 + 8 = 19 entries, within the 21 that 24
+entries allow. At 16 entries, the plan's minimum, flushes under full-rate
+ingress lose one to three beats in about one window in 25 (12,000 cycles,
+four ports) in the RTL and in the cycle model. At 24 entries neither loses a
+beat in the same workloads (Tubingen-TM models, section 4).
 
 With 193-byte packets each packet closes two chunks (16 lane cycles) for 13
 ingress cycles. The chunk lane, not the FIFO, limits this burst. It needs 256
 lane cycles for 208 ingress cycles, and holding its backlog of about 48 cycles
-would take about 38 entries, so ``ing_ready`` falls for about 28 cycles
-during the burst. In sustained traffic the lane needs one chunk per 128
+would take about 38 entries (32 in the cycle model), so ``ing_ready``
+falls for about 14 cycles during the burst. In sustained traffic the lane needs one chunk per 128
 payload bytes and keeps up.
 
 9.2 Other buffers
@@ -469,7 +482,7 @@ The flip-flops are distributed as below.
 =========================== ==========
 Group                       Flip-flops
 =========================== ==========
-Payload FIFO                2,144
+Payload FIFO                3,216
 Queue table                 832
 Realignment and write stage 390
 Chunk lane registers        331
@@ -482,8 +495,7 @@ Supply FIFOs                98
 Other control               about 140
 =========================== ==========
 
-A Yosys synthesis mapped to the ASAP7 RVT cells at SS gives about 21,300 cells
-and 4,660 flip-flops, without the buffers and sizing of the flow. These
-figures are estimates. The flip-flop count exceeds the plan's first estimate
-of 3,400, mainly because the payload FIFO and the queue table alone need
-about 3,000.
+The flow's synthesis (``make tm_port-synth``) gives 35,068 cells and 5,749
+flip-flops, without the buffers and sizing of the later stages. The
+flip-flop count exceeds the plan's first estimate of 3,400, mainly because
+the payload FIFO and the queue table alone need about 4,000.

@@ -161,8 +161,8 @@ choose one setting and the lengths of the windows: ``+flush_delay=N`` (0, 4,
 ``+window=N`` in cycles.
 
 ``make flush-sweep`` (``tb/flush_sweep.py``) is the check of the rate. It
-builds the bench once with Verilator, with the command line and the clock
-gate model that sign-off uses, and runs each of the eight settings alone at
+builds the bench once with Verilator, with the command line that sign-off
+uses and the project's own model of the clock gate cell, and runs each of the eight settings alone at
 seeds 1 to 50 with a 12,000-cycle window after 3,000 cycles of traffic,
 three runs at a time. It lists the lost beats of every port and seed, and
 it fails on a lost beat, on a bench that cannot be built and on a run that
@@ -273,10 +273,10 @@ The bench handles them as follows.
 * A lone held header on an idle tile must leave between three quarters of
   FLUSH_DELAY and FLUSH_DELAY rounded up to a multiple of four, plus 160
   cycles for the flush write and the header path, after its dequeue.
-* The interface specification gives about 28 cycles of low ``ready`` for the
-  burst of 193-byte packets. The bench allows 42, half as much again, because
-  that figure is approximate and the bench counts every cycle in which a beat
-  is held, whatever the cause. Packets that close one chunk each must cause
+* The interface specification gives about 14 cycles of low ``ready`` for the
+  burst of 193-byte packets. The bench allows 42, because that figure is
+  approximate and the bench counts every cycle in which a beat is held,
+  whatever the cause. Packets that close one chunk each must cause
   no stall.
 * A queue is flushed only for a header that waits for its payload, and
   every write other than a flush or a partial close ends on byte 127 of its

@@ -8,6 +8,7 @@ from __future__ import annotations
 import argparse
 import random
 from collections import deque
+from concurrent.futures import ProcessPoolExecutor
 from dataclasses import dataclass, field
 
 # ============================================================================
@@ -420,6 +421,7 @@ class Tile:
 # Cycle-level payload path of one partition
 # ============================================================================
 
+PAYLOAD_DEPTH = 24
 CLOSE_DEPTH = 4
 JOB_WAIT = 1024
 
@@ -1016,7 +1018,7 @@ def traffic(generator: random.Random, lengths: tuple[int, int], pattern: str, pa
 
 
 def sustained_load(length: int, pattern: str = "random", packets: int = 400, seed: int = 1,
-                   fifo_depth: int = 16, flush_rule: str = "backlog",
+                   fifo_depth: int = PAYLOAD_DEPTH, flush_rule: str = "backlog",
                    dequeue_delay: int = 20, flush_delay: int = FLUSH_DELAY_RESET,
                    flush_serves_held: bool = True, warm_up: int = 2000) -> LoadResult:
     """Four ports at one beat per cycle, every packet dequeued on its report."""
@@ -1076,7 +1078,7 @@ class FlushResult:
     header_wait_max: int
 
 
-def flush_window(lengths: tuple[int, int], flush_delay: int, seed: int, fifo_depth: int = 16,
+def flush_window(lengths: tuple[int, int], flush_delay: int, seed: int, fifo_depth: int = PAYLOAD_DEPTH,
                  flush_rule: str = "backlog", warm_up: int = 3000, window: int = 12000,
                  dequeue_delay: int = 20) -> FlushResult:
     """Four ports at one beat per cycle to random queues, every queue starting
@@ -1119,11 +1121,17 @@ def flush_window(lengths: tuple[int, int], flush_delay: int, seed: int, fifo_dep
 # Figures
 # ============================================================================
 
+def flush_case(case: tuple) -> FlushResult:
+    lengths, delay, seed, depth, rule = case
+    return flush_window(lengths, delay, seed, fifo_depth=depth, flush_rule=rule)
+
+
 def main() -> None:
     parser = argparse.ArgumentParser(description="Tubingen-TM payload path figures")
     parser.add_argument("--packets", type=int, default=4000, help="80-byte packets per port in the load runs")
     parser.add_argument("--sweep", action="store_true", help="also search bursts over fill and length")
     parser.add_argument("--flush-seeds", type=int, default=0, help="seeds per case of the flush study")
+    parser.add_argument("--jobs", type=int, default=1, help="processes for the flush study")
     arguments = parser.parse_args()
 
     print("Burst of closes: 16 queues holding 127 bytes, one packet to each, one beat per cycle")
@@ -1142,7 +1150,7 @@ def main() -> None:
         print(f"worst burst: {worst[1]} bytes held, {worst[2]} bytes of payload, peak FIFO {worst[0]}")
 
     print()
-    print("Sustained load, four ports, FIFO depth 16, every packet dequeued 20 cycles after its last beat")
+    print(f"Sustained load, four ports, FIFO depth {PAYLOAD_DEPTH}, every packet dequeued 20 cycles after its last beat")
     print(f"{'length':>6} {'queues':>7} {'beats/kc':>8} {'stall':>5} {'lane':>5} {'mw':>5} "
           f"{'flushes':>7} {'FIFO':>4} {'held':>4} {'slots':>5} {'wait':>5} {'max':>5}")
     for length, packets in ((80, arguments.packets), (2048, arguments.packets // 10)):
@@ -1157,17 +1165,18 @@ def main() -> None:
         print()
         print(f"Flushes under full-rate ingress, four ports, {arguments.flush_seeds} seeds, "
               "12,000 cycles after 3,000")
-        print(f"{'rule':>8} {'lengths':>9} {'delay':>5} {'failing':>7} {'lost':>4} {'FIFO':>4} "
+        print(f"{'rule':>8} {'depth':>5} {'lengths':>9} {'delay':>5} {'failing':>7} {'lost':>4} {'FIFO':>4} "
               f"{'overdue':>7} {'job wait':>8}")
-        for rule in ("backlog", "idle", "distant"):
+        for rule, depth in (("backlog", PAYLOAD_DEPTH), ("backlog", 16), ("idle", 16), ("distant", 16)):
             for lengths in ((2048, 2048), (65, 2048)):
                 for delay in (0, 4, 16, 64, 256):
-                    results = [flush_window(lengths, delay, seed, flush_rule=rule)
-                               for seed in range(1, arguments.flush_seeds + 1)]
+                    cases = [(lengths, delay, seed, depth, rule) for seed in range(1, arguments.flush_seeds + 1)]
+                    with ProcessPoolExecutor(arguments.jobs) as pool:
+                        results = list(pool.map(flush_case, cases))
                     shown = f"{lengths[0]}-{lengths[1]}" if lengths[0] != lengths[1] else str(lengths[0])
-                    print(f"{rule:>8} {shown:>9} {delay:>5} "
+                    print(f"{rule:>8} {depth:>5} {shown:>9} {delay:>5} "
                           f"{sum(1 for result in results if result.lost_beats):>7} "
-                          f"{max(result.lost_beats for result in results):>4} "
+                          f"{sum(result.lost_beats for result in results):>4} "
                           f"{max(result.peak_fifo for result in results):>4} "
                           f"{sum(result.overdue_starts for result in results):>7} "
                           f"{max(result.job_wait_max for result in results):>8}")

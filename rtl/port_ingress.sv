@@ -64,7 +64,7 @@ module port_ingress
   input  logic                     payload_pop
 );
 
-  localparam int PAYLOAD_DEPTH = 16;
+  localparam int PAYLOAD_DEPTH = 24;
   localparam int ARRAY_DEPTH   = PAYLOAD_DEPTH - 1;
   localparam int POINTER_BITS  = $clog2(ARRAY_DEPTH);
   localparam int COUNT_BITS    = $clog2(PAYLOAD_DEPTH + 1);

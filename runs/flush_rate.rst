@@ -80,3 +80,16 @@ of the 200 uniform windows with a loss. Seed 63 passes the short run there.
 
 Mutants, coverage and the gate-level runs were not run with the new run.
 FLUSH_DELAY 256 and above are not part of the sweep.
+
+5. With 24 entries
+==================
+
+With the payload FIFO at 24 entries, and no other change to the RTL, the
+same sweep (``make flush-sweep``, 2 runs at a time, 343 s) lost no beat in
+any of its 400 windows. ``signoff run --only design,bench,coverage`` passed
+at both levels: the flush_rate run prints
+``flush_ingress_beats_per_kcycle 1000``, every other run gives the figures
+that it gave before, and the 193-byte burst of the closes run stalls
+ingress for 14 cycles. Mutants and the gate-level runs were not run on this
+RTL.
+

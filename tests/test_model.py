@@ -300,14 +300,20 @@ def test_flush_token_takes_a_free_cycle_and_its_job_writes_the_open_bytes():
     assert [beat for _, _, beat in path.lane_out] == [0, 1, 2, 3]
 
 
-def test_flush_with_the_rtl_rule_costs_a_beat_at_full_rate():
-    result = model.flush_window((2048, 2048), 0, 29)
+def test_flush_costs_a_beat_at_full_rate_with_sixteen_entries():
+    result = model.flush_window((2048, 2048), 0, 29, fifo_depth=16)
     assert result.lost_beats == 1
     assert result.peak_fifo == 14
 
 
+def test_flush_keeps_the_rate_at_the_payload_depth():
+    result = model.flush_window((2048, 2048), 0, 29)
+    assert result.lost_beats == 0
+    assert result.peak_fifo <= model.PAYLOAD_DEPTH - 3
+
+
 @pytest.mark.parametrize("rule", ["idle", "distant"])
 def test_flush_started_away_from_a_close_keeps_the_rate(rule):
-    result = model.flush_window((2048, 2048), 0, 29, flush_rule=rule)
+    result = model.flush_window((2048, 2048), 0, 29, fifo_depth=16, flush_rule=rule)
     assert result.lost_beats == 0
     assert result.peak_fifo <= 13
