@@ -1,5 +1,6 @@
 name,figure,value
 tm_port,bench_busy_held_header_latency_cycles,2996
+tm_port,bench_flush_ingress_beats_per_kcycle,1000
 tm_port,bench_header_latency_max_2048,3270
 tm_port,bench_header_latency_max_80,3756
 tm_port,bench_header_latency_max_mixed,2090
@@ -18,18 +19,18 @@ tm_port,bench_phase_release_edges_reset1,3
 tm_port,bench_phase_release_edges_reset2,3
 tm_port,bench_phase_release_edges_reset3,3
 tm_port,bench_writes_per_kcycle,425
-tm_port,cell_area_um2,3975.46
-tm_port,core_area_um2,8183.59
-tm_port,die_area_um2,8319.42
+tm_port,cell_area_um2,4778.97
+tm_port,core_area_um2,9675.96
+tm_port,die_area_um2,9823.68
 tm_port,excepted_endpoints,0
 tm_port,exceptions,4
-tm_port,hold_slack_ns,0.002721
+tm_port,hold_slack_ns,0.002058
 tm_port,period_ns,1
-tm_port,power_mw,27.4253
-tm_port,setup_slack_ns,0.01038
-tm_port,synth_cells,29191
-tm_port,timed_endpoints,20395
-tm_port,wire_length_um,158159
+tm_port,power_mw,29.8656
+tm_port,setup_slack_ns,0.021744
+tm_port,synth_cells,35066
+tm_port,timed_endpoints,24695
+tm_port,wire_length_um,188339
 tm_top,bench_busy_held_header_latency_cycles,2996
 tm_top,bench_close_burst_193_stall_cycles,28
 tm_top,bench_close_burst_80_stall_cycles,0
