@@ -21,7 +21,7 @@ tm_port_MACROS = fakeregfile_128x64
 tm_port_BLOCKS =
 tm_port_LAYERS = M2-M5
 tm_port_SCAN_EXCLUDE =
-tm_port_SCAN_CHAINS  = clk_core:0-4
+tm_port_SCAN_CHAINS  = clk_core:0-5
 tm_port_ROUTED = $(BUILD)/tm_port/pnr/5_2_route.odb
 
 tm_top_RTL     = $(shell $(PYTHON) flow/scripts/rtl_files.py designs/tm_top.json tm_top)
@@ -32,7 +32,7 @@ tm_top_VIEWS   = $(BUILD)/tm_port/views/tm_port.lef $(foreach corner,$(ABSTRACT_
 tm_top_LAYERS  = M2-M7
 tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
-tm_top_SCAN_CHAINS   = clk_reg:20-20 clk_core:21-45
+tm_top_SCAN_CHAINS   = clk_reg:24-24 clk_core:25-49
 # The top's final stage reads the result of the rounds on its routed
 # database: repair, close and slew (tm_top-repair, tm_top-close and
 # tm_top-slew, below). The ECO rounds tm_top-eco to tm_top-eco7

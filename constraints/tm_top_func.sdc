@@ -140,12 +140,12 @@ set_output_delay {*}$register -min 0    [get_ports -filter "direction == output"
 # Scan ports
 # ============================================================================
 
-# Chain 20 holds the clk_reg flip-flops and shifts on clk_reg, the others
+# Chain 24 holds the clk_reg flip-flops and shifts on clk_reg, the others
 # shift on clk_core.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 46} {incr chain} {
-  if {$chain == 20} continue
+for {set chain 0} {$chain < 50} {incr chain} {
+  if {$chain == 24} continue
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -157,10 +157,10 @@ set_input_delay  {*}$core -min 0   $core_scan_in
 set_output_delay {*}$core -max 500 $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out
 
-set_input_delay  {*}$register -max 500 [get_ports {scan_in[20]}]
-set_input_delay  {*}$register -min 0   [get_ports {scan_in[20]}]
-set_output_delay {*}$register -max 500 [get_ports {scan_out[20]}]
-set_output_delay {*}$register -min 0   [get_ports {scan_out[20]}]
+set_input_delay  {*}$register -max 500 [get_ports {scan_in[24]}]
+set_input_delay  {*}$register -min 0   [get_ports {scan_in[24]}]
+set_output_delay {*}$register -max 500 [get_ports {scan_out[24]}]
+set_output_delay {*}$register -min 0   [get_ports {scan_out[24]}]
 
 # ============================================================================
 # Asynchronous crossings

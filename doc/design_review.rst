@@ -87,8 +87,8 @@ which nothing was run.
      - Four scan chains of at most 1,000 flip-flops cannot hold the top's
        8,000 ``clk_core`` flip-flops.
      - serious
-     - Chain counts follow the synthesised flip-flop count: five chains per
-       partition (4,638 flip-flops) and 25 for the top's ``clk_core``
+     - Chain counts follow the synthesised flip-flop count: six chains per
+       partition (5,749 flip-flops) and 25 for the top's ``clk_core``
        flip-flops (about 23,500 with the write merge's waiting lines).
      - scan shift simulation, CI scan check
    * - R8

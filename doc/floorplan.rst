@@ -181,7 +181,7 @@ on the north and south edges and on M4 on the east and west edges. No pin
 stands beside a partition on the east edge, so that no route to it runs down
 the partition's side.
 
-The scan ports of each partition's five chains stand close to the
+The scan ports of each partition's six chains stand close to the
 partition, because its chains start and end in the middle of its north edge
 and the functional mode gives these ports 0.5 ns outside. From the west edge
 the wires to the eastern partitions took the rest of the cycle (run W:

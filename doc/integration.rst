@@ -53,15 +53,15 @@ no release. Releases may be sent in any order and on either lane.
 4. Scan
 =======
 
-The tile has 46 scan chains on ``scan_in[45:0]`` and ``scan_out[45:0]``,
+The tile has 50 scan chains on ``scan_in[49:0]`` and ``scan_out[49:0]``,
 shifted at 100 MHz with ``test_mode`` and ``scan_en`` high. The scan outputs
 are held low while ``test_mode`` is low.
 
-Chains 0 to 19 run through the partitions, five each from the west
-partition on, and their ports stand beside those partitions: chains 0 to 4
-on the west edge and 15 to 19 on the east edge just north of the
-partitions, chains 5 to 14 on the south edge in the channels east of the
-second and third partitions. The top's own chains 20 to 45, and
+Chains 0 to 23 run through the partitions, six each from the west
+partition on, and their ports stand beside those partitions: chains 0 to 5
+on the west edge and 18 to 23 on the east edge just north of the
+partitions, chains 6 to 17 on the south edge in the channels east of the
+second and third partitions. The top's own chains 24 to 49, and
 ``scan_en`` and ``test_mode``, are on the west edge.
 
 5. Hand-off views

@@ -256,10 +256,10 @@ reg_ack                 1     out    access done
 
 ``test_mode`` forces both divider gates open, so that ``clk_half`` and
 ``clk_qtr`` are ``clk_core``. ``scan_en`` selects the scan path of every
-scan flip-flop. ``scan_in[45:0]`` and ``scan_out[45:0]`` carry 46 chains:
-chains 0 to 19 lie in the port partitions (five each, partition ``p`` owns
-chains ``5p`` to ``5p + 4``), chain 20 holds the ``clk_reg`` flip-flops, and
-chains 21 to 45 the top's ``clk_core`` flip-flops. Scan outputs are held low
+scan flip-flop. ``scan_in[49:0]`` and ``scan_out[49:0]`` carry 50 chains:
+chains 0 to 23 lie in the port partitions (six each, partition ``p`` owns
+chains ``6p`` to ``6p + 5``), chain 24 holds the ``clk_reg`` flip-flops, and
+chains 25 to 49 the top's ``clk_core`` flip-flops. Scan outputs are held low
 while ``test_mode`` is low.
 
 4. Registers

@@ -190,6 +190,6 @@ SLVT cells are at most 25% of the cells of each level.
 
 Every flip-flop but the reset synchronisers and the divider counter is a scan flip-flop. Chains hold
 at most 1,000 flip-flops, never mix ``clk_core`` and ``clk_reg``, and never
-end on a synchroniser's first stage. The tile has 46 chains, as the
+end on a synchroniser's first stage. The tile has 50 chains, as the
 interface specification lists, and a scan shift simulation flushes every
 chain.

@@ -22,9 +22,9 @@ package tm_pkg;
   localparam int MAX_PACKETS_IN_SEGMENT = 254;
 
   // Scan chains at the block ports
-  localparam int PORT_SCAN_CHAINS   = 5;
-  localparam int SCAN_CHAINS        = 46;
-  localparam int REG_SCAN_CHAIN     = 20;
+  localparam int PORT_SCAN_CHAINS   = 6;
+  localparam int SCAN_CHAINS        = 50;
+  localparam int REG_SCAN_CHAIN     = 24;
 
   // Descriptor layout, 64 bits
   localparam int DESC_SEGMENT_LSB   = 0;

@@ -194,9 +194,10 @@ spread_pins $headers_out east $headers_lo $east_hi
 # the ports of the outer partitions stand on the west and east edges just
 # north of them, and those of the middle two on the south edge at the west
 # side of the channel east of each, reached down the channel.
+set ::port_chains 6
 proc partition_scan_ports {port} {
   set names {}
-  for {set chain [expr {5 * $port}]} {$chain < 5 * $port + 5} {incr chain} {
+  for {set chain [expr {$::port_chains * $port}]} {$chain < $::port_chains * ($port + 1)} {incr chain} {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
   return $names
@@ -222,7 +223,7 @@ set west {}
 foreach pattern {reg_* clk_reg rst_reg_n rst_core_n test_mode scan_en} {
   lappend west {*}[port_names $pattern]
 }
-for {set chain 20} {$chain < 46} {incr chain} {
+for {set chain [expr {4 * $::port_chains}]} {$chain < [expr {4 * $::port_chains + 26}]} {incr chain} {
   lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 spread_pins $west west [expr {$scan_hi + 2.0}] [expr {$core_uy - 2.0}]
