@@ -19,18 +19,18 @@ tm_port,bench_phase_release_edges_reset1,3
 tm_port,bench_phase_release_edges_reset2,3
 tm_port,bench_phase_release_edges_reset3,3
 tm_port,bench_writes_per_kcycle,425
-tm_port,cell_area_um2,4778.97
+tm_port,cell_area_um2,4780.49
 tm_port,core_area_um2,9675.96
 tm_port,die_area_um2,9823.68
 tm_port,excepted_endpoints,0
 tm_port,exceptions,4
-tm_port,hold_slack_ns,0.002058
+tm_port,hold_slack_ns,0.003172
 tm_port,period_ns,1
-tm_port,power_mw,29.8656
-tm_port,setup_slack_ns,0.021744
-tm_port,synth_cells,35066
-tm_port,timed_endpoints,24695
-tm_port,wire_length_um,188339
+tm_port,power_mw,29.8752
+tm_port,setup_slack_ns,0.00019
+tm_port,synth_cells,35067
+tm_port,timed_endpoints,24696
+tm_port,wire_length_um,189717
 tm_top,bench_busy_held_header_latency_cycles,2996
 tm_top,bench_close_burst_193_stall_cycles,28
 tm_top,bench_close_burst_80_stall_cycles,0
