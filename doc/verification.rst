@@ -322,9 +322,10 @@ are listed below.
 ========== ======================= ===================== ======================
 Level      Runs                    All modules caught    Control logic caught
 ========== ======================= ===================== ======================
-tm_top     all eleven              28 of 30              19 of 20
-tm_port    workload, backpressure, 28 of 30              18 of 20
-           core_reset, flush
+tm_top     all twelve              28 of 30              19 of 20
+tm_port    workload, backpressure, 29 of 30              18 of 20
+           core_reset, flush,
+           flush_rate
 ========== ======================= ===================== ======================
 
 The survivors below were judged equivalent in operation, with the reason.
@@ -339,11 +340,6 @@ list                                                 out, whose packet is then t
                                                      rewritten before any read uses it
 ``tm_schedif`` ``dequeue_queue`` loads on the other  ``deq_queue_qtr`` is stable for a whole ``clk_qtr`` period, so the value
 ``qtr_phase``                                        held in the cycle of ``dequeue_valid`` is the same
-``port_ingress`` writes a flush token while another  the queue manager asks for a queue again only after the answer to its
-is on its way (``token_queued`` ignored)             last flush, so every extra token is of another queue. It reaches the
-                                                     drain as a second flush job, or waits in the write stage while the job
-                                                     list is full, and partial closes already lead to both states. Flush
-                                                     writes can come earlier and no byte, order or answer changes
 ``port_realign`` pops a start token behind a         the token is taken again in the next cycle with the same packet state.
 residue one cycle late                               This needs a payload backlog, where the writer still needs at most
                                                      k + 2 cycles for a payload of k beats against k + 4 at ingress, so

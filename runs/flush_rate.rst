@@ -78,8 +78,8 @@ seeds 1 to 90 only seed 63 lost a beat in them. The same sweep built with
 Verilator 5.032 gave other traces: no loss with 2,048-byte packets, and 10
 of the 200 uniform windows with a loss. Seed 63 passes the short run there.
 
-Mutants, coverage and the gate-level runs were not run with the new run.
-FLUSH_DELAY 256 and above are not part of the sweep.
+Mutants, coverage and the gate-level runs were not run with the new run on
+this RTL. FLUSH_DELAY 256 and above are not part of the sweep.
 
 5. With 24 entries
 ==================
@@ -90,6 +90,11 @@ any of its 400 windows. ``signoff run --only design,bench,coverage`` passed
 at both levels: the flush_rate run prints
 ``flush_ingress_beats_per_kcycle 1000``, every other run gives the figures
 that it gave before, and the 193-byte burst of the closes run stalls
-ingress for 14 cycles. Mutants and the gate-level runs were not run on this
-RTL.
+ingress for 14 cycles. With the six scan chains of commit ``caa8368`` the
+same passes again, and the mutants catch 28 of 30 and 19 of 20 at the top
+and 29 of 30 and 18 of 20 at the partition, where the flush token written
+while another is on its way (``token_queued`` ignored) no longer survives.
+The partition's gate-level runs passed in the sign-off of run L4
+(``payload_depth.rst``). The sweep was not run again on commit
+``caa8368``, which changes only the scan ports.
 

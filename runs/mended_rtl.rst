@@ -717,6 +717,36 @@ session read the partition's worst slew at 275.1 ps, run L's sign-off
 figure.
 
 The repair round's first attempt was stopped after its guard session, and
-the round was started again from its input. The rest of run Z4 (the
-round's routing, the closing round, the slew round, the final stage and
-sign-off) had not ended when this section was written.
+the round was started again from its input. Its routing (every net)
+ended with 0 violations.
+
+The closing round's routing stopped once with DRT-1231 on a pin of an
+untouched net (``u_merge/g_port[1].line[376]``), 60 minutes in, and its
+second attempt routed 13,766 nets with 0 violations in 65.5 minutes. The
+slew round's design session then read no pin within 10% of the slew or
+capacitance limits and changed nothing (``slew 0 -> 0, 0 cells added``).
+Its routing of no changed net still ran the router over the whole top: the
+first attempt stopped with DRT-1231 after 24.6 minutes, and the second was
+killed by the kernel for lack of memory while another level's detailed
+routing ran beside it. Run Z4's final stage therefore took the closing
+round's database by ``make tm_top-gds tm_top-views
+tm_top_ROUTED=.../5_4_close.odb``. The slew round has still not run to its
+end on the top.
+
+Sign-off of run Z4 (commit ``f1791a5``, ``--record``) passed the electrical
+check, so the slew fault of the clean rebuild does not recur, but failed
+on slack:
+
+=============== ========== ============================================================
+View            Worst (ps) Endpoints
+=============== ========== ============================================================
+setup func SS   -30.4      7, ``u_port0/cl_beat[1]`` into the enable of a merge gate copy
+hold func SS    -10.0      4, ``scan_in[40]`` into ``u_qmgr1``
+hold func TT    -13.7      4, ``scan_in[2]`` into ``u_port0/scan_in[2]``
+hold func FF    -15.9      6, as at TT
+=============== ========== ============================================================
+
+The closing round names the endpoints of run Z3's sign-off (hold pins and
+setup margins), and run Z4's misses lie elsewhere, so the round does not
+reach them. A closing round that reads its endpoints from the layout's own
+timing is the next step; it was not written in this run.

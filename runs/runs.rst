@@ -75,7 +75,9 @@ Y     top     acb8d17      routed       -782.1     -1,904.3   +2.7         --   
 Z2    top     335511b      ECO, routed  -753.8     -2,022.0   -18.1        --        0          0       --
 Z3    top     3c44486      ECO, routed  -781.7     -2,332.2   +11.5        --        0          0       --
 L2    port    0bccba5      routed       +10.4      0          +10.4        +2.3      0          0       --
-Z4    top     0bccba5      routed       --         --         --           --        0          0       --
+Z4    top     0bccba5      ECO, routed  -790.8     -2,295.8   +9.4         --        0          0       --
+L3    port    9e9243e      routed       +9.7       0          +9.7         +1.1      0          0       4,779
+L4    port    caa8368      routed       +0.2       0          +0.2         +2.4      0          0       4,780
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -165,8 +167,11 @@ stage, by the command lines that ``make -n`` prints; its row gives the
 final stage's figures (section 9 of ``mended_rtl.rst``). Runs L2 and Z4
 are ``make`` from an empty build folder on the content of commit
 ``0bccba5`` (section 11 of ``mended_rtl.rst``): run L2's row gives its
-final stage's figures, which are run L's; run Z4's row gives its detailed
-routing, whose ECO rounds had not ended when the row was written. From
+final stage's figures, which are run L's, and run Z4's its final stage's,
+taken from the closing round's database. Runs L3 and L4 are the partition
+with the 24-entry payload FIFO, with five and with six scan chains
+(``payload_depth.rst``); their rows give the final stage's figures and the
+sign-off cell area. From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -12,72 +12,56 @@ to the scheduler, and frees memory segments by reference count.
 
 ![routed tile](doc/tm_top_routed.png)
 
-The routed tile of run Z3, the present RTL (M2 blue, M3 green, M4 orange,
-M5 red, M6 purple, M7 teal), with the four partitions along the south edge
-and the top's M6 and M7 power straps over most of the die.
+The routed tile of run Z4, of the RTL before the 24-entry payload FIFO
+(M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 teal), with the four
+partitions along the south edge and the top's M6 and M7 power straps over
+most of the die.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured so far, with the run that gave it. The figures come from:
+measured so far, with the run that gave it. The present RTL is that of
+commit `caa8368`: the payload FIFO holds 24 entries, so that flushes cost
+no ingress beat (`runs/flush_rate.rst`), and each partition has six scan
+chains, 50 in the tile (`runs/payload_depth.rst`). The figures come from:
 
-* bench, mutants and coverage: commit `48f2f7f` (the bench with the core
-  reset during a dropped tail; RTL `07435e8`, with the write merge's
-  waiting lines and the mended flush path, `runs/mended_rtl.rst`);
-* the partition's layout: flow run L, built from synthesis on commit
-  `1901a73` (partition RTL as in `07435e8`) and signed off with
-  `--record` on commit `07435e8`; the earlier runs K (commit `027d9bb`,
-  the ingress inputs at 550 ps) and J (commit `7e8d16d`), of the
-  partition RTL of the freeze, are named where they differ;
-* the top of the present RTL: flow run Z3, which is run Z2 (run Y's
-  synthesis and placement, commit `acb8d17`, RTL `07435e8`, against run
-  L's views, taken through the clock tree of commit `3ddc63f`, routing,
-  and the repair round of commit `335511b`) with the closing round of
-  commit `3c44486` and the final stage, each stage by the command line
-  that `make -n` prints; signed off with `--record` on commit `8c87564`,
-  and the project's checks run on the sign-off files of the full run
-  before it (the same layout, on commit `3c44486` with the run records
-  not yet committed) and run L's; rows of the top name run Z3 first, and
-  runs Z2 and Y where they differ;
-* the top's placement, tree and global routing of the RTL of the freeze:
-  flow runs U4 (RTL
-  `ffc6067`, flow of commit `0b79d13`), W and X (commits `9b48e95`,
-  `8e23a54` and `9486b29`);
-* the routed top, of the RTL of the freeze (`ffc6067`), which has neither
-  the waiting lines nor the mended flush path: run X3 (built from synthesis on commit `469181d`, not
-  byte for byte the earlier run X2) and the ECO rounds on it, runs X3A to
-  X3E (commits `cb452ef`, `4c66ea4`, `7686d5b`, `a0d5a16` and `c901125`),
-  each on the round before, and run X3G, the seventh round on run X3E
-  (commit `6733e02`, against run K's views), from run X3B on made with the
-  stage's own command line. Run X3G is the routed top of the latest
-  figures: its full sign-off run (`--record`, `runs/signoff.csv`) was on
-  commit `aadf008`, with run K's partition, and the project's checks ran
-  on both levels' sign-off files from commit `aadf008` (the checks are the
-  same in `cacc904`). Run X3F, a sixth round, came out worse and is not
-  taken. Runs W, X2, X2E and X3E are earlier routed tops. Rows name
-  earlier runs where they differ.
+* bench, coverage, mutants and the flush sweep: the present RTL
+  (`signoff --only design,bench,coverage` and `--only mutants` on commit
+  `caa8368`, `make flush-sweep` on commit `9e9243e`);
+* the partition's layout: flow run L4, the present RTL, built by `make`
+  from an empty build folder and signed off with `--record` on commit
+  `caa8368`;
+* the top's layout: flow run Z4, built by `make` from an empty build
+  folder on the content of commit `0bccba5` (the RTL before the 24-entry
+  FIFO, with 46 chains and the partition of run L2), its final stage taken
+  from the closing round's database (below), and signed off on commit
+  `f1791a5`. The top of the present RTL has not been laid out: its die
+  grows with the partition from 545.2 x 272.7 um to 589.2 x 294.6 um;
+* earlier runs, named in a row where they differ: Z3 (the top of the same
+  RTL as run Z4, built stage by stage), L and L2 (the partition of that
+  RTL), X3G (the RTL of the freeze); `runs/runs.rst` lists every run.
 
 The SRAM macros have a typical view only, so every timing figure through
 them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Ingress, one beat per cycle | at least 1,000 beats per 1,000 cycles | 1,000 in each window: 80-byte, 2,048-byte, mixed, and lengths uniform from 65 to 2,048 bytes (RTL of the freeze: 1,000, 998, 996 and 996) | bench `workload` |
+| Ingress, one beat per cycle | at least 1,000 beats per 1,000 cycles | 1,000 in each workload window (80-byte, 2,048-byte, mixed, lengths uniform from 65 to 2,048 bytes) and in the flush_rate run's eight windows with flushes at FLUSH_DELAY 0, 4, 16 and 64; no beat lost in 400 windows of 12,000 cycles at seeds 1 to 50 (16 entries, commit `6d2007b`: 17 of 400 windows lost 1 to 3 beats, flush_rate 999) | bench `workload` and `flush_rate`, `make flush-sweep` |
 | 64-byte packets | at least 250 per 1,000 cycles | 250 | bench `minpkt` |
 | Enqueue report latency | at most 16 cycles | 12 | bench `latency` |
 | Held header under full-rate ingress | flush write within FLUSH_DELAY plus 20,800 cycles (interface, section 4) | header out 2,996 cycles after its dequeue at most, FLUSH_DELAY 64 (RTL of the freeze: never) | bench `flush` |
-| Bench runs | all pass | top 11 of 11 (15 of 15 items), partition 4 of 4 (7 of 7 items) | `signoff --only design,bench` |
+| Bench runs | all pass | top 12 of 12 (16 of 16 items), partition 5 of 5 (8 of 8 items) | `signoff --only design,bench` |
 | Coverage, lines and branches | 90% | top 99.0% and 97.0%, partition 99.3% and 99.1% | `signoff --only coverage` |
-| Mutants, top | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| Mutants, partition | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20, the four survivors of the verification plan, section 7 (27 and 17 at run L's sign-off, with the partition bench of commit `07435e8`) | `signoff --only mutants` |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks in the `--record` run, whose record check writes the figures (the run before it failed only that check, against run K's figures) | partition sign-off, run L |
-| Partition setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup +10.4 ps, hold +2.7 ps (run K: +16.4 and +1.7 ps) | partition sign-off, run L |
-| Partition DRC and LVS | clean | DRC and LVS pass; router 0 violations | partition sign-off, run L |
-| Partition slew | library limit 320 ps | worst 275.1 ps (run K: 290.8 ps) | partition sign-off, run L |
-| Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | 204.3 ps, 14.6 ps skew | partition sign-off, run L |
-| Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.40% (run K: 0.34%) | partition sign-off, run L |
-| Partition scan chains | at most 1,000 flip-flops, every chain shifts | 5 chains of 928 to 931, shift passes | scan shift on run I |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all; shift passes on the routed netlists of both levels (run Z3, run L; run X3G with run K: 40 chains, 37,382 flip-flops) | `checks/scan_shift.py` on the sign-off netlists |
+| Mutants, top | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20, the three top survivors of the verification plan, section 7 | `signoff --only mutants` |
+| Mutants, partition | 26 of 30 all, 14 of 20 control | 29 of 30, 18 of 20 | partition sign-off, run L4 |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (run L2, the RTL before: `SIGNOFF PASS`) | partition sign-off, run L4 |
+| Partition setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup +13.9 ps, output setup +0.2 ps (`rst_n` to `ing_ready`), hold +3.2 ps (run L2: +10.4 and +2.7 ps) | partition sign-off, run L4 |
+| Partition DRC and LVS | clean | DRC and LVS pass; router 0 violations | partition sign-off, run L4 |
+| Partition slew | library limit 320 ps | worst 286.6 ps (run L2: 275.1 ps) | partition sign-off, run L4 |
+| Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | port registers' clock at 209.0 ps on average at SS, 7.6 ps skew among them; clock slew 25.8 ps | partition sign-off, run L4 |
+| Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% (run L2: 0.40%) | partition sign-off, run L4 |
+| Partition scan chains | at most 1,000 flip-flops, every chain shifts | 6 chains of 954 to 959 (run L3 with five chains: 1,150, over); shift not run on run L4 | scan stitch of run L4 |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 50 chains in the present RTL (top 26, partitions 6 each), not yet laid out at the top; 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all, shift passes on the routed netlists of runs Z3 and L | `checks/scan_shift.py` on the sign-off netlists of runs Z3 and L |
 | Top sign-off | `SIGNOFF PASS` | run Z3: `SIGNOFF OPEN`, open on size alone (in `signoff/pending`): 28 checks pass, among them slack, clocks, electrical, DRC, LVS, routing, IR, power, bench, goals, coverage, mutants, equivalence, gate simulation and crossings, and the record run wrote its figures to `runs/signoff.csv`; a clean rebuild of commit `b1dc40f` by `make signoff`: `SIGNOFF FAIL` on one pin over the slew limit, below (run Z2, before the closing round: `SIGNOFF FAIL` on slack and clocks, size and record open; run X3G, RTL of the freeze, after seven ECO rounds: `SIGNOFF OPEN` on size and the ingress goal) | top sign-off on run Z3, `--record`, commit `8c87564` |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Z3: met in every view: setup func SS +9.4 ps, TT +104.9, FF +148.7, shift SS +357.8 ps; hold func SS +5.6, TT +5.6, FF +3.4 ps, shift SS +8.8, TT +6.3, FF +3.8 ps (run Z2: setup -0.8 ps and output setup -12.9 ps at SS, hold down to -11.6 ps at 4 to 8 endpoints a view; run X3G: met) | top sign-off on run Z3 |
 | Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck), runs Z3, Z2, Y and X3G | top sign-off on run Z3 |
@@ -92,52 +76,39 @@ them is an estimate.
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
-| Partition utilisation | 54% | 54.2% | flow run I |
+| Partition utilisation | 54% | 54.0%, core 136.8 x 70.7 um | floorplan of run L4 |
 | SLVT share | at most 25% | 0.1% partition, 0.2% top (placed) | partition sign-off run J, flow run U4 |
-| Partition cells | 21,000 planned (42,000 in the limits) | 27,818 placed, 25,671 logic at synthesis | first synthesis record |
+| Partition cells | 21,000 planned (42,000 in the limits) | 35,068 at synthesis, 5,749 flip-flops | synthesis of run L4 |
 | Top's own cells | 18,000 planned, synthesis at most 54,000 | 97,439 synthesised cells, 89,489 placed without buffers and ties (over; RTL of the freeze, run X3G: 90,944 and 81,827) | sign-off size check of runs Z3 and Z2 |
 
 ## Status
 
-The tile is not signed off: the size bar is open at sign-off, two of
-the project's own checks fail on the layout, and `make signoff` from a
-clean checkout builds a layout other than run Z3's, on which sign-off
-failed on one pin over the slew limit; the slew round added for it has
-not yet run on the top (Open, below). The RTL has the write
-merge's waiting lines and the mended flush path (`runs/mended_rtl.rst`).
-The partition (`tm_port`) is signed off on that RTL: flow run L took it to
-GDS from synthesis, and its sign-off run gave `SIGNOFF PASS`. The top of
-that RTL is laid out as run Z3 (`runs/mended_rtl.rst`, sections 7 to 9):
-run Y's placement, a clock tree in which each of the merge unit's 18 clock
-gates is copied to the leaves of one `clk_half` tree (1,338 copies),
-global and detailed routing, one repair round on the routed database, and
-a closing round that moved `u_port1`'s clock pin, the earliest `clk_core`
-and `clk_half` sinks and the earliest gate copies behind buffers, gave the
-two endpoints that sign-off had read short of setup more margin, put
-delay buffers ahead of the eleven pins of sign-off's and flat timing's
-hold misses, and routed the changed nets again. Its sign-off with
-`--record` gave `SIGNOFF OPEN`, open on the size bar alone; every check of
-timing, clocks, electrical rules, DRC, LVS, routing, IR drop, power,
-function and logic passed. The project's clock report and flat timing
-fail on it (below).
+The tile is not signed off. The present RTL (commit `caa8368`) gives the
+payload FIFO 24 entries, so that flush jobs under full-rate ingress cost
+no ingress beat, and each partition six scan chains. Its partition is
+signed off (run L4, `SIGNOFF PASS`); its top has not been laid out, and
+the top's figures above are those of the RTL before. On that RTL, run Z4
+(`make` from an empty build folder) no longer breaks the slew limit, but
+its sign-off failed on slack at 7 setup and 4 to 6 hold endpoints a view,
+because the closing round names run Z3's endpoints. Run Z3, the same RTL
+built stage by stage, gave `SIGNOFF OPEN` on the size bar alone, and the
+project's clock report and flat timing fail on it (Open, below).
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels with the faults found at the
 tile's ports mended, the self-checking testbench with 90% coverage at both
 levels, the mutant bars of both levels, the ingress goal in the bench
-(1,000 in every window), the constraints of both levels and modes, the
-partition signed off with its GDS on the present RTL (run L), the
-partition's LEF and Liberty views and the make targets of the tile's
-hand-off views, written for run Z3 (`make tm_top-views`), the top of the
-present RTL routed to GDS without a routing violation (run Z3) with every
-sign-off check but size passing on it (setup, hold, clocks, electrical,
-DRC, LVS, routing, IR drop, power, bench, goals, coverage, mutants,
-equivalence, gate simulation, crossings), the scan shift of all 46 chains
-of the tile on its netlists, the SLVT share and the IR drop of both levels
-together, the clock report's comparison of every register pair of a
-crossing (input ports at the reference pin of their delay), and CI (20.5
-minutes in a fresh clone of commit `acb8d17` with an empty HOME, run on
-this machine).
+(1,000 in every window, flushes under full-rate ingress included), the
+constraints of both levels and modes, the partition signed off with its
+GDS on the present RTL (run L4), the partition's LEF and Liberty views and
+the make targets of the tile's hand-off views, the top of the RTL before
+routed to GDS without a routing violation (runs Z3 and Z4) with every
+sign-off check but size passing on run Z3, the scan shift of all 46 chains
+of that tile on its netlists, the SLVT share and the IR drop of both
+levels together on runs Z3 and L, the clock report's comparison of every
+register pair of a crossing, and CI (`make ci` passed on the content of
+commit `caa8368` on this machine, not in a fresh clone; 20.5 minutes in a
+fresh clone of commit `acb8d17` with an empty HOME).
 
 Open, each with its figure in `signoff/pending` or above:
 
@@ -190,27 +161,36 @@ Open, each with its figure in `signoff/pending` or above:
   push of the same queue (verification plan, section 7).
 * The partition's flow constraints (ingress inputs 560 ps, minimum
   -10 ps) are tighter than its sign-off constraints (550 ps, minimum 0).
-* The layout that `make signoff` builds from a clean checkout is not run
-  Z3. Run Z3 was built stage by stage, and the scripts of its earlier
-  stages changed after they had run; a clean rebuild of commit `b1dc40f`
-  by `make signoff` (on two machines, outside this one) ended with the
-  top's sign-off failing on one pin over the slew limit, `place20368/A` at
-  340.4 ps at SS and 323.7 ps at TT (limit 320 ps), on items that
-  `signoff/pending` does not cover. The cause, found in run Z4 (a clean
-  rebuild on this machine, commit `0bccba5`): the setup session of each
-  ECO round runs repair_timing after repair_design, and its buffer removal
-  leaves long two-pin nets over the limit (run Z4's repair round: 3 pins,
-  394.9, 383.6 and 340.4 ps, each behind a removed BUFx3), which no later
-  session repairs. The chain now ends with a slew round
-  (`tm_top-slew`): repair_design alone on the extracted wires, for pins
-  within 10% of the slew and capacitance limits, and the changed nets
-  routed again. Its design session, tried by hand on run Z4's repair
-  round after the setup session, read those 3 pins over and left none
-  (4 buffers, 8 nets to route); the whole round, tried with a 40% margin
-  on run L2 (the partition of the same rebuild), routed its 415 changed
-  nets with 0 violations. The slew round has not yet run as a stage on
-  the top, and run Z4 has not yet reached sign-off (run records, mended
-  RTL, section 11). The top's rows above are run Z3's.
+* The top of the present RTL is not laid out. Its partition is wider
+  (run L4), so its die grows to 589.2 x 294.6 um and every stage of the
+  top must run again. A run of it was started on this machine from run
+  L4's views; it had not reached detailed routing when these figures were
+  written.
+* Run Z4's sign-off fails on slack (run records, mended RTL, section 11):
+  setup -30.4 ps at SS at 7 endpoints, from `u_port0`'s `cl_beat`
+  registers into the enables of the merge's gate copies, and hold -10.0 ps
+  at SS, -13.7 ps at TT and -15.9 ps at FF at 4 to 6 endpoints a view
+  (`scan_in[40]` into `u_qmgr1`, `scan_in[2]` into `u_port0`). The closing
+  round names the endpoints and margins of run Z3's sign-off, so on
+  another layout it misses. A round that takes its endpoints from the
+  layout's own timing has not been written.
+* The slew fault of the clean rebuild of commit `b1dc40f` (one pin over
+  the limit, `place20368/A` at 340.4 ps at SS) does not recur in run Z4,
+  whose sign-off passed the electrical check. Its cause, found in run
+  Z4's repair round, is that each ECO round's setup session runs
+  repair_timing after repair_design, and its buffer removal leaves long
+  two-pin nets over the limit that no later session repairs. The chain
+  now ends with a slew round (`tm_top-slew`: repair_design alone on the
+  extracted wires, for pins within 10% of the limits). In run Z4 its
+  repair found no pin to change, but its routing of no changed net still
+  ran the router over the whole top, stopped once with DRT-1231 and was
+  then killed for lack of memory; run Z4's final stage took the closing
+  round's database by a `tm_top_ROUTED` override on make's command line.
+  The slew round has not yet run to its end on the top, and it should
+  skip routing when it changes nothing.
+* The project's own checks (clock report, flat timing, scan shift, SLVT
+  share, IR sum) were not run on run Z4; their figures above are run
+  Z3's with run L.
 * Before that, `make signoff` had never run end to end. A fresh clone of commit
   `2a1e2ed` (runs K2 and X4, `runs/clean_rebuild.rst`) rebuilt the
   partition as run K byte for byte and the top as run X3 byte for byte up
