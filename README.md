@@ -62,13 +62,13 @@ them is an estimate.
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% (run L2: 0.40%) | partition sign-off, run L4 |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 6 chains of 954 to 959 (run L3 with five chains: 1,150, over); shift not run on run L4 | scan stitch of run L4 |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 50 chains in the present RTL (top 26, partitions 6 each), not yet laid out at the top; 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all, shift passes on the routed netlists of runs Z3 and L | `checks/scan_shift.py` on the sign-off netlists of runs Z3 and L |
-| Top sign-off | `SIGNOFF PASS` | run Z3: `SIGNOFF OPEN`, open on size alone (in `signoff/pending`): 28 checks pass, among them slack, clocks, electrical, DRC, LVS, routing, IR, power, bench, goals, coverage, mutants, equivalence, gate simulation and crossings, and the record run wrote its figures to `runs/signoff.csv`; a clean rebuild of commit `b1dc40f` by `make signoff`: `SIGNOFF FAIL` on one pin over the slew limit, below (run Z2, before the closing round: `SIGNOFF FAIL` on slack and clocks, size and record open; run X3G, RTL of the freeze, after seven ECO rounds: `SIGNOFF OPEN` on size and the ingress goal) | top sign-off on run Z3, `--record`, commit `8c87564` |
-| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Z3: met in every view: setup func SS +9.4 ps, TT +104.9, FF +148.7, shift SS +357.8 ps; hold func SS +5.6, TT +5.6, FF +3.4 ps, shift SS +8.8, TT +6.3, FF +3.8 ps (run Z2: setup -0.8 ps and output setup -12.9 ps at SS, hold down to -11.6 ps at 4 to 8 endpoints a view; run X3G: met) | top sign-off on run Z3 |
-| Top DRC and LVS | clean | DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck), runs Z3, Z2, Y and X3G | top sign-off on run Z3 |
-| Top slew | library limit 320 ps | run Z3: no pin over, worst 251.3 ps; a clean rebuild of commit `b1dc40f` by `make signoff`, without the slew round: one pin over, `place20368/A` 340.4 ps at SS and 323.7 ps at TT (fail); run Y: 10 pins over, worst 368.8 ps; run X3G: worst 247.0 ps | top sign-off on run Z3 and on the clean rebuild of `b1dc40f` |
-| Top detailed routing | no violations | run Z3: 0 after the closing round routed its 2,317 changed nets in 46.0 minutes; run Z2: 0 after six passes in 44.1 minutes, and 0 after its repair round routed every signal net again in 65.2 minutes; no antenna fault | flow runs Z3 and Z2 |
-| Top IR drop (static) | at most 1.0% | 0.61% (runs Z3 and Z2; run Y: 0.62%, run X3G: 0.69%) | top sign-off on run Z3 |
-| Top clock slew | 60 ps | run Z3: 49.6 ps at TT (run Z2: 60.4 ps on 3 pins, fail; run X3G: 55.9 ps) | top sign-off on run Z3 |
+| Top sign-off | `SIGNOFF PASS` | run Z4 (RTL before the 24-entry FIFO, `make` from an empty build folder): fails on slack, size open; lock, design, bench, coverage, structure, crossings, equivalence, grid, parasitics, electrical, corners, LVS, power, macros, gate simulation, IR, RTL, exceptions, constraints, clocks, SDC, mutants and routing pass, DRC still running at landing. Run Z3 (same RTL, built stage by stage): `SIGNOFF OPEN`, open on size alone, 28 checks pass. The clean rebuild of commit `b1dc40f`: `SIGNOFF FAIL` on one pin over the slew limit | top sign-off on run Z4 (`--record`, commit `f1791a5`) and run Z3 (`--record`, commit `8c87564`) |
+| Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Z4: setup func SS -30.4 ps (7 endpoints, `u_port0`'s `cl_beat` into merge gate copies), hold func SS -10.0, TT -13.7, FF -15.9 ps, shift SS -6.5, TT -12.2, FF -14.7 ps (4 to 6 endpoints a view); run Z3: met in every view (setup func SS +9.4 ps, hold func FF +3.4 ps) | top sign-off on runs Z4 and Z3 |
+| Top DRC and LVS | clean | run Z4: LVS passes, DRC running at landing; runs Z3, Z2, Y and X3G: DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on runs Z4 and Z3 |
+| Top slew | library limit 320 ps | run Z4: electrical check passes, no pin over; run Z3: worst 251.3 ps; the clean rebuild of commit `b1dc40f`: `place20368/A` 340.4 ps at SS (fail) | top sign-off on runs Z4 and Z3 |
+| Top detailed routing | no violations | run Z4: 0 after seven passes (47 minutes), 0 after the repair round routed every net again, 0 after the closing round's second attempt routed 13,766 nets in 65.5 minutes; run Z3: 0 | flow runs Z4 and Z3 |
+| Top IR drop (static) | at most 1.0% | 0.61% (runs Z4, Z3 and Z2; run X3G: 0.69%) | top sign-off on run Z4 |
+| Top clock slew | 60 ps | run Z4: clocks check passes; run Z3: 49.6 ps at TT | top sign-off on runs Z4 and Z3 |
 | Top clock tree, flat on the routed layout | 590 ps, 100 ps skew, crossings 100 ps | run Z3 at SS: clk_core 459.1 to 572.9 ps (insertion met, skew 113.8 ps, fail: a top register against a register of `u_port2`), clk_half 472.4 to 566.2 ps (skew 93.9 ps, pass), clk_qtr 78.9 ps; 72 of 8,625 clk_core to clk_half pairs over 100 ps, worst 107.4 ps, from `u_port2`'s `cl_beat` registers into clock pins of the merge's gate copies, every other crossing within 100 ps (worst 73.1 ps), every input port compared at its reference pin; at FF every figure within its limit (skews 79.2, 74.3 and 57.9 ps, worst pair 78.6 ps). Run Z2 at SS: clk_core skew 104.9 ps, clk_half 103.6 ps, 12 pairs over, worst 107.8 ps (run X3G, earlier method: all pass) | `checks/clock_report.tcl` on the sign-off files of run Z3 and run L |
 | SLVT share, routed | at most 25% | partition 0.1% (19 of 30,305 cells), top 0.7% (867 of 123,994; run Z2 0.6%) | `checks/slvt_share.py` on the sign-off netlists of run Z3 and run L |
 | Flat timing across the hierarchy, both modes, SS and FF | 0 ps | run Z3 with run L: func setup -40.3 ps SS (`u_port3`'s `cl_beat` registers into the enables of copied waiting-line gates, 35 endpoints), +131.3 ps FF; hold +15.8 ps SS, -11.3 ps FF (port 2's queue manager into `u_port2`'s descriptor registers); shift setup +357.8 ps SS, hold +15.8 ps SS, -11.3 ps FF (fail; run Z2: setup -36.6 ps, hold -18.2 ps; run X3G with run K: met) | `checks/flat_timing.tcl` on run Z3's and run L's sign-off files |
