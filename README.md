@@ -215,7 +215,10 @@ changes were those that the placed top of run T7 asked for. Commit
 `9b0eae5` changed the write merge and the scan chain count after the
 freeze, for the ingress goal that the bench missed, and commits `1bfdf7d`
 and `1901a73` mended the flush path for two faults that simulation at the
-tile's ports found (`runs/mended_rtl.rst`). A later RTL change
+tile's ports found (`runs/mended_rtl.rst`). Commit `9e9243e` deepened the
+payload FIFO to 24 entries for the beats that the bench's flush_rate run
+saw lost, and commit `caa8368` gave each partition a sixth scan chain for
+the flip-flops that it added (`runs/payload_depth.rst`). A later RTL change
 needs a reason from a report, a review or a failing test, given in its
 commit.
 
@@ -250,6 +253,7 @@ from `signoff` counts as signed off. `make model` also needs Debian's
 | `make tm_port-gds`, `make tm_top-gds` | a level through routing to GDS |
 | `make tm_port-views`, `make tm_top-views` | a level's LEF and its Liberty views at SS, TT and FF from its final database; the top's are the tile's hand-off views with its GDS, netlist and SPEF (integration notes, section 5) |
 | `make model` | the Murphi models (outside CI) |
+| `make flush-sweep` | the bench's flush_rate run at seeds 1 to 50 for each FLUSH_DELAY and length setting, 400 windows, about 6 minutes (outside CI) |
 | `make signoff` | every level from a clean checkout with its views, then `signoff` and the own checks |
 
 `.ci/run` installs what CI uses and calls `make ci`.
