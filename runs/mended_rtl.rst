@@ -733,9 +733,10 @@ round's database by ``make tm_top-gds tm_top-views
 tm_top_ROUTED=.../5_4_close.odb``. The slew round has still not run to its
 end on the top.
 
-Sign-off of run Z4 (commit ``f1791a5``, ``--record``) passed the electrical
-check, so the slew fault of the clean rebuild does not recur, but failed
-on slack:
+Sign-off of run Z4 (commit ``f1791a5``, ``--record``) gave ``SIGNOFF
+FAIL``: 27 checks passed, among them electrical, clocks, DRC, LVS and
+routing, so the slew fault of the clean rebuild does not recur; size is
+open as before, and slack failed:
 
 =============== ========== ============================================================
 View            Worst (ps) Endpoints

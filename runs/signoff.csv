@@ -59,16 +59,16 @@ tm_top,bench_phase_release_edges_reset2,3
 tm_top,bench_phase_release_edges_reset3,3
 tm_top,bench_runts_per_kcycle,250
 tm_top,bench_writes_per_kcycle,425
-tm_top,cell_area_um2,18410.3
+tm_top,cell_area_um2,18397
 tm_top,core_area_um2,138738
 tm_top,die_area_um2,148665
 tm_top,excepted_endpoints,456
 tm_top,exceptions,16
-tm_top,hold_slack_ns,0.003375
+tm_top,hold_slack_ns,-0.015914
 tm_top,max_delays_ns,1
 tm_top,period_ns,1
-tm_top,power_mw,277.343
-tm_top,setup_slack_ns,0.009382
+tm_top,power_mw,277.437
+tm_top,setup_slack_ns,-0.03043
 tm_top,synth_cells,97439
 tm_top,timed_endpoints,107218
-tm_top,wire_length_um,1.69397e+06
+tm_top,wire_length_um,1.69694e+06

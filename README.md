@@ -62,9 +62,9 @@ them is an estimate.
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% (run L2: 0.40%) | partition sign-off, run L4 |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 6 chains of 954 to 959 (run L3 with five chains: 1,150, over); shift not run on run L4 | scan stitch of run L4 |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 50 chains in the present RTL (top 26, partitions 6 each), not yet laid out at the top; 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all, shift passes on the routed netlists of runs Z3 and L | `checks/scan_shift.py` on the sign-off netlists of runs Z3 and L |
-| Top sign-off | `SIGNOFF PASS` | run Z4 (RTL before the 24-entry FIFO, `make` from an empty build folder): fails on slack, size open; lock, design, bench, coverage, structure, crossings, equivalence, grid, parasitics, electrical, corners, LVS, power, macros, gate simulation, IR, RTL, exceptions, constraints, clocks, SDC, mutants and routing pass, DRC still running at landing. Run Z3 (same RTL, built stage by stage): `SIGNOFF OPEN`, open on size alone, 28 checks pass. The clean rebuild of commit `b1dc40f`: `SIGNOFF FAIL` on one pin over the slew limit | top sign-off on run Z4 (`--record`, commit `f1791a5`) and run Z3 (`--record`, commit `8c87564`) |
+| Top sign-off | `SIGNOFF PASS` | run Z4 (RTL before the 24-entry FIFO, `make` from an empty build folder): `SIGNOFF FAIL`, failed on slack alone, size open, 27 checks pass (among them electrical, clocks, DRC, LVS, routing, IR, power, bench, goals, coverage, mutants, equivalence, gate simulation and crossings); the record run wrote its figures to `runs/signoff.csv`. Run Z3 (same RTL, built stage by stage): `SIGNOFF OPEN`, open on size alone, 28 checks pass. The clean rebuild of commit `b1dc40f`: `SIGNOFF FAIL` on one pin over the slew limit | top sign-off on run Z4 (`--record`, commit `f1791a5`) and run Z3 (`--record`, commit `8c87564`) |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Z4: setup func SS -30.4 ps (7 endpoints, `u_port0`'s `cl_beat` into merge gate copies), hold func SS -10.0, TT -13.7, FF -15.9 ps, shift SS -6.5, TT -12.2, FF -14.7 ps (4 to 6 endpoints a view); run Z3: met in every view (setup func SS +9.4 ps, hold func FF +3.4 ps) | top sign-off on runs Z4 and Z3 |
-| Top DRC and LVS | clean | run Z4: LVS passes, DRC running at landing; runs Z3, Z2, Y and X3G: DRC and LVS pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on runs Z4 and Z3 |
+| Top DRC and LVS | clean | DRC and LVS pass, runs Z4, Z3, Z2, Y and X3G (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on runs Z4 and Z3 |
 | Top slew | library limit 320 ps | run Z4: electrical check passes, no pin over; run Z3: worst 251.3 ps; the clean rebuild of commit `b1dc40f`: `place20368/A` 340.4 ps at SS (fail) | top sign-off on runs Z4 and Z3 |
 | Top detailed routing | no violations | run Z4: 0 after seven passes (47 minutes), 0 after the repair round routed every net again, 0 after the closing round's second attempt routed 13,766 nets in 65.5 minutes; run Z3: 0 | flow runs Z4 and Z3 |
 | Top IR drop (static) | at most 1.0% | 0.61% (runs Z4, Z3 and Z2; run X3G: 0.69%) | top sign-off on run Z4 |
