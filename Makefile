@@ -34,7 +34,7 @@ tm_top_SCAN_EXCLUDE  = u_clkgen/counter*
 
 tm_top_SCAN_CHAINS   = clk_reg:24-24 clk_core:25-49
 # The top's final stage reads the result of the rounds on its routed
-# database: repair, close and slew (tm_top-repair, tm_top-close and
+# database: repair, settle and slew (tm_top-repair, tm_top-settle and
 # tm_top-slew, below). The ECO rounds tm_top-eco to tm_top-eco7
 # repaired the routed top of the RTL of the freeze (run X3, commit aadf008)
 # and are not part of the chain of the present RTL's layout.
@@ -160,7 +160,8 @@ $(eval $(call level,tm_top))
 # nets that changed (flow/scripts/eco.tcl). The partition is signed off as
 # routed, so its final stage keeps reading 5_2_route.odb.
 ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
-              flow/scripts/core_latency.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_relocate.tcl
+              flow/scripts/core_latency.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_relocate.tcl \
+              flow/scripts/eco_plan.tcl constraints/tm_top_func.sdc constraints/tm_top_shift.sdc
 
 # Clock slew is judged at TT by sign-off (at most 60 ps); the flow read run
 # X2's worst clock pin there as sign-off did (67.1 ps), and repairs to 56
@@ -319,17 +320,59 @@ $(eval $(call stage,tm_top,eco7,$(BUILD)/tm_top/pnr/5_7_eco.odb,$(BUILD)/tm_top/
 # route (ECO_ROUTE=all): on run Y, routing only the changed nets stopped
 # with DRT-1231 (no access point) on a flip-flop's scan pin after 42.3
 # minutes, and each such stop costs a whole routing pass.
+#
+# The round also times the top as sign-off does (SIGNOFF_PLAN: each mode's
+# sign-off constraints at SS, TT and FF, flow/scripts/eco_plan.tcl) and
+# takes the endpoints under 5 ps of setup or hold slack there, wherever
+# they lie on this layout. On its input, each setup endpoint gets the
+# margin that brings sign-off's view to its target when the setup session
+# repairs its own view to its margin, so only where the two views part.
+# Then, after the hold sessions, timed again with the changed nets
+# estimated: each hold endpoint gets delay buffers at its pin until the
+# session's hold slack there has risen by the miss, at most six, unless its
+# setup slack at SS would not bear them. Run Z4's sign-off read setup -30.4
+# ps and hold to -15.9 ps at endpoints that every repair session had read
+# as met; its closing round had named run Z2's endpoints instead (run
+# records, run Z4).
+PLAN_ENV   = SIGNOFF_PLAN="func constraints/tm_top_func.sdc shift constraints/tm_top_shift.sdc" \
+             PLAN_CORNERS="SS TT FF" PLAN_JOBS=3 PLAN_SETUP_TARGET=5 PLAN_HOLD_TARGET=5 \
+             PLAN_GATE_STAGE=25 PLAN_SETUP_KEEP=10 PLAN_NEAR=160 PLAN_HOLD_BUFFERS=6 \
+             HOLD_PIN_CELL=BUFx2_ASAP7_75t_R
 REPAIR_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
              CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 CLOCK_SLEW_CELL=BUFx12_ASAP7_75t_L \
              INPUT_MARGIN=17 SETUP_MARGIN=25 DIVIDED_HOLD_MARGIN=30 \
              UNBUFFER_HOLD=1 SETUP_GUARD=50 HOLD_MARGIN=10 GUARD_PORTS=1 ECO_ROUTE=all \
-             CLOCK_SKEW="clk_half 90 25" CLOCK_SKEW_CELL=BUFx8_ASAP7_75t_L
-tm_top_repair_THREADS = 10
+             CLOCK_SKEW="clk_half 90 25" CLOCK_SKEW_CELL=BUFx8_ASAP7_75t_L $(PLAN_ENV)
+tm_top_repair_THREADS = 14
 
 $(eval $(call stage,tm_top,repair,$(BUILD)/tm_top/pnr/5_2_route.odb,$(BUILD)/tm_top/pnr/5_3_repair.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(REPAIR_ENV)) CLOCK_TREE_BUILT=1))
 
-# The closing round (tm_top-close), on the repaired top, from what run Z2's
-# sign-off and the project's flat checks read on it (run records, run Z2):
+# The settling round (tm_top-settle), on the repair round's result: the
+# same sign-off view and the plan's repairs alone (PLAN_ONLY), each only
+# where the plan has endpoints for it, and only the nets that change routed
+# again. The repair round's routing moves every net that its sessions had
+# read on their estimates or earlier wires; this round takes what that
+# left. Here a clock gate whose enable misses setup is delayed as a whole
+# instead (PLAN_GATES), by two BUFx8 where it misses by more than one
+# buffer's 25 ps: run Z4's setup misses were from a partition's cl_beat
+# registers into the enables of the merge unit's gate copies, whose clock
+# pins the tree brings about 100 ps before those registers' (flat clock
+# report, run Z3). The plan is read again after the gates move, for the
+# hold pins. With no endpoint under its targets the round changes nothing
+# and routes nothing.
+SETTLE_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
+             INPUT_MARGIN=17 SETUP_MARGIN=25 CLOCK_SKEW_CELL=BUFx8_ASAP7_75t_L \
+             PLAN_ONLY=1 PLAN_GATES=1 $(PLAN_ENV)
+tm_top_settle_THREADS = 14
+
+$(eval $(call stage,tm_top,settle,$(BUILD)/tm_top/pnr/5_3_repair.odb,$(BUILD)/tm_top/pnr/5_4_settle.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(SETTLE_ENV)) CLOCK_TREE_BUILT=1))
+
+# The closing round of run Z3 (tm_top-close_z2), on run Z2's repaired top,
+# from what run Z2's sign-off and the project's flat checks read on it (run
+# records, run Z2). Its endpoints, pins and times are those of run Z2's
+# layout, so it is not part of the chain; the repair and settling rounds
+# above read theirs from the layout at hand (SIGNOFF_PLAN). It ran in the
+# chain up to commit f917de6:
 # - Skew. The flat clock report read clk_core from 460.8 to 565.7 ps at SS:
 #   the tree brings u_port1's clock pin at 297.7 ps, 40 to 50 ps before the
 #   other partitions' pins (337.7 to 348.3 ps), and the top's earliest
@@ -356,7 +399,7 @@ $(eval $(call stage,tm_top,repair,$(BUILD)/tm_top/pnr/5_2_route.odb,$(BUILD)/tm_
 #   two beyond 7 ps, one below.
 # The hold buffers of the repair round stay (no UNBUFFER_HOLD), and only the
 # nets that change are routed again.
-CLOSE_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
+CLOSE_Z2_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
             CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=54 CLOCK_SLEW_CELL=BUFx12_ASAP7_75t_L \
             INPUT_MARGIN=17 SETUP_MARGIN=25 DIVIDED_HOLD_MARGIN=30 \
             SETUP_GUARD=50 HOLD_MARGIN=10 GUARD_PORTS=1 \
@@ -368,9 +411,9 @@ CLOSE_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 
                        u_port3/scan_in[4] 3 u_port0/scan_in[0] 1 u_port2/scan_in[0] 1 u_port2/half_phase 1 \
                        u_merge/mw_addr[1]\$$$$_DFF_P_/SI 2 u_schedif1/deq_valid_qtr\$$$$_SDFF_PN0_/D 2 \
                        g_hdr_slice[0].skid[143]\$$$$_DFFE_PP_/SI 1"
-tm_top_close_THREADS = 10
+tm_top_close_z2_THREADS = 10
 
-$(eval $(call stage,tm_top,close,$(BUILD)/tm_top/pnr/5_3_repair.odb,$(BUILD)/tm_top/pnr/5_4_close.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(CLOSE_ENV)) CLOCK_TREE_BUILT=1))
+$(eval $(call stage,tm_top,close_z2,$(BUILD)/tm_top/pnr/5_3_repair.odb,$(BUILD)/tm_top/pnr/5_4_close_z2.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(CLOSE_Z2_ENV)) CLOCK_TREE_BUILT=1))
 
 # A second closing round (tm_top-close2), on run Z3's database, for the flat
 # clock report alone: sign-off passed every timing and clock check on run
@@ -392,9 +435,9 @@ CLOSE2_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1
              CLOCK_SKEW_CELL=BUFx8_ASAP7_75t_L
 tm_top_close2_THREADS = 8
 
-$(eval $(call stage,tm_top,close2,$(BUILD)/tm_top/pnr/5_4_close.odb,$(BUILD)/tm_top/pnr/5_5_close.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(CLOSE2_ENV)) CLOCK_TREE_BUILT=1))
+$(eval $(call stage,tm_top,close2,$(BUILD)/tm_top/pnr/5_4_close_z2.odb,$(BUILD)/tm_top/pnr/5_5_close.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(CLOSE2_ENV)) CLOCK_TREE_BUILT=1))
 
-# The slew round (tm_top-slew), the last stage of the chain, on the closing
+# The slew round (tm_top-slew), the last stage of the chain, on the settling
 # round's result: repair_design alone, on the extracted wires at SS, for the
 # pins within 10% of the slew and capacitance limits (288 ps of 320 ps), and
 # only the nets that it changes routed again. In the setup session of each
@@ -405,11 +448,12 @@ $(eval $(call stage,tm_top,close2,$(BUILD)/tm_top/pnr/5_4_close.odb,$(BUILD)/tm_
 # place20407/A at 340.4 ps (placement estimates for the changed nets), each
 # behind a removed BUFx3 about 110 um from either end of its net; after
 # its hold sessions the count was 4. No session of a round repairs slew
-# after those.
+# after those. A round that changes no net keeps its input and routes
+# nothing (flow/scripts/eco.tcl).
 SLEW_ENV = ECO_REPAIRS="design SS" ECO_DESIGN_ARGS="-slew_margin 10 -cap_margin 10" ECO_FRESH_ROUTES=1
-tm_top_slew_THREADS = 8
+tm_top_slew_THREADS = 14
 
-$(eval $(call stage,tm_top,slew,$(BUILD)/tm_top/pnr/5_4_close.odb,$(BUILD)/tm_top/pnr/5_5_slew.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(SLEW_ENV)) CLOCK_TREE_BUILT=1))
+$(eval $(call stage,tm_top,slew,$(BUILD)/tm_top/pnr/5_4_settle.odb,$(BUILD)/tm_top/pnr/5_5_slew.odb,flow/scripts/eco.tcl,$(ECO_SCRIPTS),,$(strip $(ROUTE_ENV) $(tm_top_ROUTE_ENV) $(SLEW_ENV)) CLOCK_TREE_BUILT=1))
 
 # ----------------------------------------------------------------------------
 # Abstract views

@@ -171,6 +171,117 @@ proc read_setup_guard {file} {
 }
 
 # ----------------------------------------------------------------------------
+# Plan of the round's sign-off view
+# ----------------------------------------------------------------------------
+# The endpoints of one kind (setup or hold) in the plan of PLAN_FILE
+# (eco_plan.tcl), each with its worst slack over the modes and corners and
+# its least setup slack at SS from the plan's near lines (INF where it has
+# none, so at least PLAN_NEAR): a dict of endpoint to {slack setup}
+proc plan_entries {kind} {
+  set entries {}
+  set near {}
+  if {![info exists ::env(PLAN_FILE)]} {
+    return $entries
+  }
+  set file [open $::env(PLAN_FILE)]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line what mode view slack endpoint
+    if {$what eq "near"} {
+      if {![dict exists $near $endpoint] || $slack < [dict get $near $endpoint]} {
+        dict set near $endpoint $slack
+      }
+    } elseif {$what eq $kind} {
+      if {![dict exists $entries $endpoint] || $slack < [dict get $entries $endpoint]} {
+        dict set entries $endpoint $slack
+      }
+    }
+  }
+  close $file
+  set result {}
+  dict for {endpoint slack} $entries {
+    dict set result $endpoint [list $slack [expr {[dict exists $near $endpoint] ? [dict get $near $endpoint] : "INF"}]]
+  }
+  return $result
+}
+
+# The pin or port of a plan's endpoint, or "" where the name matches none or
+# more than one
+proc plan_object {name} {
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
+  }
+  return [expr {[llength $object] == 1 ? $object : ""}]
+}
+
+# Setup endpoints of the plan on a clock gate's enable: each gate is delayed
+# as a whole (delay_early_clock_sinks), by two buffers where its miss is
+# more than a buffer's delay (stage, ps) below the target
+proc plan_setup_gates {stage} {
+  set plan {}
+  set target $::env(PLAN_SETUP_TARGET)
+  dict for {name entry} [plan_entries setup] {
+    if {![string match */ENA $name] || [set pin [plan_object $name]] eq ""} {
+      continue
+    }
+    set gate [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $gate ref_name]]} {
+      continue
+    }
+    set stages [expr {$target - [lindex $entry 0] > $stage ? 2 : 1}]
+    set net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+    set load [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
+    if {$load eq ""} {
+      continue
+    }
+    dict lappend plan [get_full_name $net] [list [sta::sta_to_db_pin $load] $stages]
+    puts [format "eco_repair: plan, clock gate %s delayed by %d buffers (setup %.1f ps)" \
+            [get_full_name $gate] $stages [lindex $entry 0]]
+  }
+  return $plan
+}
+
+# Setup endpoints of the plan as SETUP_ENDPOINTS pairs (tighten_setup_endpoints):
+# each margin is what brings the sign-off view's slack to its target when
+# this session repairs its own view to SETUP_MARGIN, that is the target less
+# the sign-off slack, less the setup margin, plus this session's own slack.
+# The enables of clock gates that the clock skew session delayed are left
+# out.
+proc plan_setup_endpoints {} {
+  set pairs {}
+  set target $::env(PLAN_SETUP_TARGET)
+  dict for {name entry} [plan_entries setup] {
+    if {[set object [plan_object $name]] eq ""} {
+      puts "eco_repair: plan, setup endpoint $name not found, left"
+      continue
+    }
+    if {[string match */ENA $name]} {
+      set clock_pin [get_pins [get_full_name [get_cells -of_objects $object]]/CLK]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+      if {[llength $driver] && [string match clk_skew_delay_* [get_full_name [get_cells -of_objects $driver]]]} {
+        puts "eco_repair: plan, setup endpoint $name behind a delayed clock, left"
+        continue
+      }
+    }
+    set own [get_property $object slack_max]
+    if {$own eq "INF"} {
+      puts "eco_repair: plan, setup endpoint $name untimed here, left"
+      continue
+    }
+    set margin [expr {$target - [lindex $entry 0] - $::env(SETUP_MARGIN) + $own}]
+    puts [format "eco_repair: plan, setup endpoint %s, sign-off view %.1f ps, here %.1f ps, margin %.1f ps" \
+            $name [lindex $entry 0] $own $margin]
+    if {$margin > 0.5} {
+      lappend pairs $name [format %.1f $margin]
+    }
+  }
+  return $pairs
+}
+
+# ----------------------------------------------------------------------------
 # State before repair
 # ----------------------------------------------------------------------------
 # Pins of a net, by identifier
@@ -204,6 +315,7 @@ set before [figures]
 # wires off and routes globally again: read later in the setup session, it
 # missed the reset's nets at 17 ps (a trial on run X3B).
 set failing_hold {}
+set plan_setup {}
 if {$repair eq "clock_skew"} {
   set skew_plan {}
   set skew_clocks {}
@@ -225,6 +337,9 @@ if {$repair eq "clock_skew"} {
       set skew_plan [plan_merge $skew_plan [plan_early_clock_gates $clock $time]]
     }
   }
+  if {[info exists ::env(PLAN_FILE)] && [info exists ::env(PLAN_GATES)] && $::env(PLAN_GATES)} {
+    set skew_plan [plan_merge $skew_plan [plan_setup_gates $::env(PLAN_GATE_STAGE)]]
+  }
 }
 if {$repair in {setup guard}} {
   set test_ports [get_ports {scan_en test_mode}]
@@ -234,6 +349,9 @@ if {$repair in {setup guard}} {
     exit
   } elseif {[info exists ::env(UNBUFFER_HOLD)] && $::env(UNBUFFER_HOLD)} {
     set failing_hold [failing_hold_buffers]
+  }
+  if {$repair eq "setup" && [info exists ::env(PLAN_FILE)]} {
+    set plan_setup [plan_setup_endpoints]
   }
   unset_path_exceptions -from $test_ports
 }
@@ -308,9 +426,16 @@ if {$repair eq "relocate"} {
       resize_partition_input_buffers [lrange $::env(PARTITION_INPUTS) 0 end-1] [lindex $::env(PARTITION_INPUTS) end]
     }
     repair_design {*}$design_args
-    # SETUP_ENDPOINTS: endpoints and margins (eco_timing.tcl)
+    # SETUP_ENDPOINTS: endpoints and margins (eco_timing.tcl), and those
+    # of the plan. An endpoint of the plan whose paths cannot be derated
+    # stays as it is and is named in the log.
     if {[info exists ::env(SETUP_ENDPOINTS)]} {
       tighten_setup_endpoints $::env(SETUP_ENDPOINTS)
+    }
+    foreach {name margin} $plan_setup {
+      if {[catch {tighten_setup_endpoints [list $name $margin]} message]} {
+        puts "eco_repair: plan, setup endpoint $name left: $message"
+      }
     }
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   } else {
@@ -323,6 +448,52 @@ if {$repair eq "relocate"} {
   report_check_types -max_slew -max_capacitance -max_fanout
   repair_design {*}$design_args
   report_check_types -max_slew -max_capacitance -max_fanout
+} elseif {$repair eq "hold_pins" && ![info exists ::env(HOLD_PINS)]} {
+  # The plan's hold endpoints: delay buffers of HOLD_PIN_CELL in a chain on
+  # the pin's own branch, so that no other load of the net moves, until this
+  # session's hold slack at the pin has risen by the sign-off view's miss of
+  # its target, at most PLAN_HOLD_BUFFERS. A pin whose setup slack at SS in
+  # the sign-off view is under PLAN_SETUP_KEEP ps plus three times the delay
+  # to add (a buffer is about three times slower at SS than at FF) is left,
+  # and so are a miss too large for the plan's near lines to vouch for its
+  # setup slack, and an output port.
+  set target $::env(PLAN_HOLD_TARGET)
+  set largest [expr {($::env(PLAN_NEAR) - $::env(PLAN_SETUP_KEEP)) / 3.0}]
+  set inserted 0
+  set pin_count 0
+  dict for {name entry} [plan_entries hold] {
+    lassign $entry slack setup
+    set need [expr {$target - $slack}]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "eco_repair: plan, hold endpoint $name is no pin, left"
+      continue
+    }
+    if {$need > $largest} {
+      puts [format "eco_repair: plan, hold endpoint %s misses by %.1f ps, more than %.1f ps, left" \
+              $name $need $largest]
+      continue
+    }
+    if {$setup ne "INF" && $setup < $::env(PLAN_SETUP_KEEP) + 3 * $need} {
+      puts [format "eco_repair: plan, hold endpoint %s (%.1f ps) has %.1f ps of setup slack at SS, left" \
+              $name $slack $setup]
+      continue
+    }
+    set hold_before [get_property $pin slack_min]
+    set gain 0.0
+    set count 0
+    while {$gain < $need && $count < $::env(PLAN_HOLD_BUFFERS)} {
+      insert_buffer -buffer_cell $::env(HOLD_PIN_CELL) -net [get_nets -of_objects $pin] \
+        -load_pins $pin -buffer_name hold_pin_buf -net_name hold_pin
+      incr count
+      set gain [expr {[get_property $pin slack_min] - $hold_before}]
+    }
+    incr inserted $count
+    incr pin_count
+    puts [format "eco_repair: plan, hold endpoint %s, sign-off view %.1f ps, %d buffers, %.1f ps gained here" \
+            $name $slack $count $gain]
+  }
+  puts "eco_repair: $inserted delay buffers ahead of $pin_count pins of the plan"
 } elseif {$repair eq "hold_pins"} {
   # Delay buffers of HOLD_PIN_CELL ahead of each pin of HOLD_PINS, as many as
   # given, in a chain on the pin's own branch, so that no other load of the
