@@ -78,6 +78,7 @@ L2    port    0bccba5      routed       +10.4      0          +10.4        +2.3 
 Z4    top     0bccba5      ECO, routed  -790.8     -2,295.8   +9.4         --        0          0       --
 L3    port    9e9243e      routed       +9.7       0          +9.7         +1.1      0          0       4,779
 L4    port    caa8368      routed       +0.2       0          +0.2         +2.4      0          0       4,780
+L5    port    caa8368      routed       +0.2       0          +0.2         +2.4      0          0       4,780
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -171,7 +172,10 @@ final stage's figures, which are run L's, and run Z4's its final stage's,
 taken from the closing round's database. Runs L3 and L4 are the partition
 with the 24-entry payload FIFO, with five and with six scan chains
 (``payload_depth.rst``); their rows give the final stage's figures and the
-sign-off cell area. From
+sign-off cell area. Run L5 is ``make`` from an empty build folder on the
+RTL of commit ``caa8368``, the partition of run Z6 (``present_top.rst``);
+its row gives the final stage's figures and the sign-off cell area, the
+same as run L4's. From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -1,0 +1,70 @@
+.. ---------------------------------------------------------------------------
+.. present_top.rst : the tile of the present RTL from an empty build folder
+.. ---------------------------------------------------------------------------
+
+======================================================
+The tile of the present RTL from an empty build folder
+======================================================
+
+1. Runs L5 and Z6
+=================
+
+Runs L5 (the partition) and Z6 (the top) are ``make`` from an empty build
+folder on this machine, on the RTL of commit ``caa8368`` (24-entry payload
+FIFO, six scan chains a partition, 50 in the tile), at the Makefile's
+thread counts. Every stage up to the top's detailed routing ran on the
+content of commit ``f917de6``; the top's ECO rounds read the scripts of
+commit ``6c702d2`` (section 3), whose stamps were taken when make reached
+them.
+
+Run L5 took about 65 minutes from synthesis to its views, beside the top's
+synthesis. Its sign-off
+(``--record``, commit ``6c702d2``, 4 jobs, about 30 minutes) gave
+``SIGNOFF PASS``, 27 checks, and wrote the same 32 figures to
+``runs/signoff.csv`` as run L4's sign-off, to the last digit: setup
++0.19 ps (output ``ing_ready``), hold +3.17 ps, 24,696 timed endpoints,
+mutants 29 of 30 and 18 of 20. The partition's flow therefore repeats
+itself from synthesis to sign-off.
+
+2. The sign-off view of an ECO round
+====================================
+
+Run Z4's sign-off failed on setup (-30.4 ps) and hold (to -15.9 ps) at
+endpoints that every repair session had read as met, because the
+sessions time the top with its flow constraints and the closing round
+named run Z2's endpoints (``mended_rtl.rst``, section 11). Commit
+``6c702d2`` adds a session that times a round's database as sign-off
+does (``flow/scripts/eco_plan.tcl``): each mode's sign-off constraints at
+SS, TT and FF in a session of its own, the clock gates' enables set to
+don't care as the project's flat checks set them, the extracted wires over
+placement estimates, and the constraints read again once the wires are in.
+The round's setup, hold pin and (in the settling round) clock gate
+sessions then work on the endpoints it finds (Makefile, the repair and
+settling rounds).
+
+A trial on run L5's routed partition, outside the chain, with targets of
+20 ps for setup and 8 ps for hold so that the round would act (the
+chain's are 5 ps):
+
+=================== ===================================================================
+Step                Outcome
+=================== ===================================================================
+plan on the input   setup +0.2 ps at ``ing_ready`` and +13.9 ps inside, 15 endpoints under
+                    20 ps; hold at FF +3.2 ps, 137 endpoints under 8 ps, both modes; the
+                    sign-off figures of runs L4 and L5; 2.1 minutes for six sessions,
+                    three at a time at 2 threads
+setup session       the 15 endpoints derated by 5.0 to 15.0 ps (the flow constraints read
+                    the ingress paths 10 ps tighter than sign-off); 60 cells added, 6
+                    resized, 104 nets to route
+plan again          setup +23.2 ps, 0 under 20 ps; hold at FF 141 under 8 ps
+hold pin session    stopped on a name clash in the script, mended
+=================== ===================================================================
+
+A second trial took the plan on the input and the hold pin session alone:
+135 BUFx2 ahead of 137 pins (one each; each added 13.7 to 15.5 ps of hold
+slack in the session at FF, and two pins at 8.0 ps needed none), 270 nets
+routed in 23.6 minutes at 6 threads with 0 violations. The plan on its
+routed result read hold +7.8 ps at FF, +12.6 ps at TT and +14.6 ps at SS
+(from +3.2, +10.0 and +14.7 ps), and setup unchanged at +0.2 ps. A third
+trial with both targets at -100 ps found no endpoint, changed nothing and
+left its output equal to its input byte for byte, without routing.
