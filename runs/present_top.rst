@@ -24,7 +24,9 @@ synthesis. Its sign-off
 ``runs/signoff.csv`` as run L4's sign-off, to the last digit: setup
 +0.19 ps (output ``ing_ready``), hold +3.17 ps, 24,696 timed endpoints,
 mutants 29 of 30 and 18 of 20. The partition's flow therefore repeats
-itself from synthesis to sign-off.
+itself from synthesis to sign-off. The project's scan shift check on its
+sign-off netlist passed: six chains of 954 to 959 flip-flops hold all
+5,749 scan flip-flops, and each shifts (5,877 shift cycles).
 
 2. The sign-off view of an ECO round
 ====================================
@@ -59,6 +61,11 @@ setup session       the 15 endpoints derated by 5.0 to 15.0 ps (the flow constra
 plan again          setup +23.2 ps, 0 under 20 ps; hold at FF 141 under 8 ps
 hold pin session    stopped on a name clash in the script, mended
 =================== ===================================================================
+
+The plan's twelve figures on the input (setup and hold, both modes, SS, TT
+and FF) are run L5's sign-off figures to the tenth of a picosecond: setup
++0.2, +48.9 and +75.7 ps in func at SS, TT and FF, hold +14.7, +10.0 and
++3.2 ps in both modes.
 
 A second trial took the plan on the input and the hold pin session alone:
 135 BUFx2 ahead of 137 pins (one each; each added 13.7 to 15.5 ps of hold

@@ -28,9 +28,10 @@ chains, 50 in the tile (`runs/payload_depth.rst`). The figures come from:
 * bench, coverage, mutants and the flush sweep: the present RTL
   (`signoff --only design,bench,coverage` and `--only mutants` on commit
   `caa8368`, `make flush-sweep` on commit `9e9243e`);
-* the partition's layout: flow run L4, the present RTL, built by `make`
+* the partition's layout: flow run L5, the present RTL, built by `make`
   from an empty build folder and signed off with `--record` on commit
-  `caa8368`;
+  `6c702d2`, with the same 32 recorded figures as run L4 (commit
+  `caa8368`);
 * the top's layout: flow run Z4, built by `make` from an empty build
   folder on the content of commit `0bccba5` (the RTL before the 24-entry
   FIFO, with 46 chains and the partition of run L2), its final stage taken
@@ -53,14 +54,14 @@ them is an estimate.
 | Bench runs | all pass | top 12 of 12 (16 of 16 items), partition 5 of 5 (8 of 8 items) | `signoff --only design,bench` |
 | Coverage, lines and branches | 90% | top 99.0% and 97.0%, partition 99.3% and 99.1% | `signoff --only coverage` |
 | Mutants, top | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20, the three top survivors of the verification plan, section 7 | `signoff --only mutants` |
-| Mutants, partition | 26 of 30 all, 14 of 20 control | 29 of 30, 18 of 20 | partition sign-off, run L4 |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (run L2, the RTL before: `SIGNOFF PASS`) | partition sign-off, run L4 |
-| Partition setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup +13.9 ps, output setup +0.2 ps (`rst_n` to `ing_ready`), hold +3.2 ps (run L2: +10.4 and +2.7 ps) | partition sign-off, run L4 |
-| Partition DRC and LVS | clean | DRC and LVS pass; router 0 violations | partition sign-off, run L4 |
-| Partition slew | library limit 320 ps | worst 286.6 ps (run L2: 275.1 ps) | partition sign-off, run L4 |
-| Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | port registers' clock at 209.0 ps on average at SS, 7.6 ps skew among them; clock slew 25.8 ps | partition sign-off, run L4 |
-| Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% (run L2: 0.40%) | partition sign-off, run L4 |
-| Partition scan chains | at most 1,000 flip-flops, every chain shifts | 6 chains of 954 to 959 (run L3 with five chains: 1,150, over); shift not run on run L4 | scan stitch of run L4 |
+| Mutants, partition | 26 of 30 all, 14 of 20 control | 29 of 30, 18 of 20 | partition sign-off, run L5 |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (run L4, the same RTL: the same figures; run L2, the RTL before: `SIGNOFF PASS`) | partition sign-off, run L5 |
+| Partition setup and hold, signed off, both modes, SS, TT and FF | 0 ps | setup +13.9 ps, output setup +0.2 ps (`rst_n` to `ing_ready`), hold +3.2 ps (run L2: +10.4 and +2.7 ps) | partition sign-off, run L5 |
+| Partition DRC and LVS | clean | DRC and LVS pass; router 0 violations | partition sign-off, run L5 |
+| Partition slew | library limit 320 ps | worst 286.6 ps at SS, as run L4 (run L2: 275.1 ps) | partition sign-off, run L5 |
+| Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | port registers' clock at 209.0 ps on average at SS, 7.6 ps skew among them; clock slew 25.8 ps | partition sign-off, run L5 |
+| Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% (run L2: 0.40%) | partition sign-off, run L5 |
+| Partition scan chains | at most 1,000 flip-flops, every chain shifts | 6 chains of 954 to 959 holding all 5,749 scan flip-flops, each shifts (run L3 with five chains: 1,150, over) | `checks/scan_shift.py` on run L5's sign-off netlist |
 | Tile scan chains | at most 1,000 flip-flops, every chain shifts | 50 chains in the present RTL (top 26, partitions 6 each), not yet laid out at the top; 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all, shift passes on the routed netlists of runs Z3 and L | `checks/scan_shift.py` on the sign-off netlists of runs Z3 and L |
 | Top sign-off | `SIGNOFF PASS` | run Z4 (RTL before the 24-entry FIFO, `make` from an empty build folder): `SIGNOFF FAIL`, failed on slack alone, size open, 27 checks pass (among them electrical, clocks, DRC, LVS, routing, IR, power, bench, goals, coverage, mutants, equivalence, gate simulation and crossings); the record run wrote its figures to `runs/signoff.csv`. Run Z3 (same RTL, built stage by stage): `SIGNOFF OPEN`, open on size alone, 28 checks pass. The clean rebuild of commit `b1dc40f`: `SIGNOFF FAIL` on one pin over the slew limit | top sign-off on run Z4 (`--record`, commit `f1791a5`) and run Z3 (`--record`, commit `8c87564`) |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Z4: setup func SS -30.4 ps (7 endpoints, `u_port0`'s `cl_beat` into merge gate copies), hold func SS -10.0, TT -13.7, FF -15.9 ps, shift SS -6.5, TT -12.2, FF -14.7 ps (4 to 6 endpoints a view); run Z3: met in every view (setup func SS +9.4 ps, hold func FF +3.4 ps) | top sign-off on runs Z4 and Z3 |
@@ -76,9 +77,9 @@ them is an estimate.
 | Top setup at SS, placed, within 5% of the period | at least -50 ps | -29.9 ps functional (count bank 3 to the allocator; header slice of port 1 to its pins -22.4 ps); -83.7 ps after the clock tree with propagated clocks (runs U4, W, X), -78.3 ps after global routing (runs U4, W) | flow runs U4, W, X |
 | Partition setup at SS, placed | at least -50 ps | +6.7 ps functional | flow run I |
 | Top clock tree, flat across the hierarchy (both levels estimated after their trees) | 590 ps (`clk_core`), 700 ps (divided), 100 ps skew, crossings 100 ps | run X2 at SS: clk_core 498.9 to 593.2 ps (3.2 ps over), skew 94.3 ps; clk_half skew 97.0 ps; worst crossing 67.8 ps; at FF every figure within its limit | `checks/clock_report.tcl` on run X2's tree |
-| Partition utilisation | 54% | 54.0%, core 136.8 x 70.7 um | floorplan of run L4 |
+| Partition utilisation | 54% | 54.0%, core 136.8 x 70.7 um | floorplan of runs L4 and L5 |
 | SLVT share | at most 25% | 0.1% partition, 0.2% top (placed) | partition sign-off run J, flow run U4 |
-| Partition cells | 21,000 planned (42,000 in the limits) | 35,068 at synthesis, 5,749 flip-flops | synthesis of run L4 |
+| Partition cells | 21,000 planned (42,000 in the limits) | 35,067 synthesised cells (sign-off's count), 5,749 flip-flops | sign-off of run L5 |
 | Top's own cells | 18,000 planned, synthesis at most 54,000 | 97,439 synthesised cells, 89,489 placed without buffers and ties (over; RTL of the freeze, run X3G: 90,944 and 81,827) | sign-off size check of runs Z3 and Z2 |
 
 ## Status
