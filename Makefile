@@ -326,7 +326,8 @@ $(eval $(call stage,tm_top,eco7,$(BUILD)/tm_top/pnr/5_7_eco.odb,$(BUILD)/tm_top/
 # takes the endpoints under 5 ps of setup or hold slack there, wherever
 # they lie on this layout. On its input, each setup endpoint gets the
 # margin that brings sign-off's view to its target when the setup session
-# repairs its own view to its margin, so only where the two views part.
+# repairs its own view to its margin, so only where the two views part
+# (the 100 with the largest margins, each a timing search of its own).
 # Then, after the hold sessions, timed again with the changed nets
 # estimated: each hold endpoint gets delay buffers at its pin until the
 # session's hold slack there has risen by the miss, at most six, unless its
@@ -336,7 +337,7 @@ $(eval $(call stage,tm_top,eco7,$(BUILD)/tm_top/pnr/5_7_eco.odb,$(BUILD)/tm_top/
 # records, run Z4).
 PLAN_ENV   = SIGNOFF_PLAN="func constraints/tm_top_func.sdc shift constraints/tm_top_shift.sdc" \
              PLAN_CORNERS="SS TT FF" PLAN_JOBS=3 PLAN_SETUP_TARGET=5 PLAN_HOLD_TARGET=5 \
-             PLAN_GATE_STAGE=25 PLAN_SETUP_KEEP=10 PLAN_NEAR=160 PLAN_HOLD_BUFFERS=6 \
+             PLAN_GATE_STAGE=25 PLAN_SETUP_KEEP=10 PLAN_NEAR=160 PLAN_HOLD_BUFFERS=6 PLAN_SETUP_LIMIT=100 \
              HOLD_PIN_CELL=BUFx2_ASAP7_75t_R
 REPAIR_ENV = ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_FRESH_ROUTES=1 \
              CLOCK_SLEW_CORNER=TT CLOCK_SLEW_TARGET=56 CLOCK_SLEW_CELL=BUFx12_ASAP7_75t_L \

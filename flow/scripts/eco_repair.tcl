@@ -275,10 +275,16 @@ proc plan_setup_endpoints {} {
     puts [format "eco_repair: plan, setup endpoint %s, sign-off view %.1f ps, here %.1f ps, margin %.1f ps" \
             $name [lindex $entry 0] $own $margin]
     if {$margin > 0.5} {
-      lappend pairs $name [format %.1f $margin]
+      lappend pairs [list $name [format %.1f $margin]]
     }
   }
-  return $pairs
+  # The PLAN_SETUP_LIMIT endpoints with the largest margins are derated, each
+  # by a timing search of its own; the others are named in the log
+  set pairs [lsort -real -decreasing -index 1 $pairs]
+  foreach pair [lrange $pairs $::env(PLAN_SETUP_LIMIT) end] {
+    puts "eco_repair: plan, setup endpoint [lindex $pair 0] beyond the first $::env(PLAN_SETUP_LIMIT), left"
+  }
+  return [concat {*}[lrange $pairs 0 [expr {$::env(PLAN_SETUP_LIMIT) - 1}]]]
 }
 
 # ----------------------------------------------------------------------------
