@@ -13,9 +13,9 @@ Runs L5 (the partition) and Z6 (the top) are ``make`` from an empty build
 folder on this machine, on the RTL of commit ``caa8368`` (24-entry payload
 FIFO, six scan chains a partition, 50 in the tile), at the Makefile's
 thread counts. Every stage up to the top's detailed routing ran on the
-content of commit ``f917de6``; the top's ECO rounds read the scripts of
-commit ``6c702d2`` (section 3), whose stamps were taken when make reached
-them.
+content of commit ``f917de6``, which commit ``c763458`` keeps for them;
+the top's ECO rounds read the scripts of commit ``c763458``, whose stamps
+make takes when it reaches them.
 
 Run L5 took about 65 minutes from synthesis to its views, beside the top's
 synthesis. Its sign-off

@@ -36,8 +36,10 @@ chains, 50 in the tile (`runs/payload_depth.rst`). The figures come from:
   folder on the content of commit `0bccba5` (the RTL before the 24-entry
   FIFO, with 46 chains and the partition of run L2), its final stage taken
   from the closing round's database (below), and signed off on commit
-  `f1791a5`. The top of the present RTL has not been laid out: its die
-  grows with the partition from 545.2 x 272.7 um to 589.2 x 294.6 um;
+  `f1791a5`. The top of the present RTL (run Z6, started by `make` from
+  the empty build folder of run L5 on commit `c763458`'s content) had
+  reached the hold sessions of global routing when these figures were written; its die grows with the
+  partition from 545.2 x 272.7 um to 589.2 x 294.6 um;
 * earlier runs, named in a row where they differ: Z3 (the top of the same
   RTL as run Z4, built stage by stage), L and L2 (the partition of that
   RTL), X3G (the RTL of the freeze); `runs/runs.rst` lists every run.
@@ -87,13 +89,27 @@ them is an estimate.
 The tile is not signed off. The present RTL (commit `caa8368`) gives the
 payload FIFO 24 entries, so that flush jobs under full-rate ingress cost
 no ingress beat, and each partition six scan chains. Its partition is
-signed off (run L4, `SIGNOFF PASS`); its top has not been laid out, and
-the top's figures above are those of the RTL before. On that RTL, run Z4
-(`make` from an empty build folder) no longer breaks the slew limit, but
-its sign-off failed on slack at 7 setup and 4 to 6 hold endpoints a view,
-because the closing round names run Z3's endpoints. Run Z3, the same RTL
-built stage by stage, gave `SIGNOFF OPEN` on the size bar alone, and the
-project's clock report and flat timing fail on it (Open, below).
+signed off (run L5, `make` from an empty build folder, `SIGNOFF PASS`,
+the same figures as run L4). Its top (run Z6, `make` from the same build
+folder through the chain that `make signoff` runs, with no override) had
+reached the hold sessions of global routing when these figures were written, so the top's figures above
+are those of the last finished top layout: run Z4, of the RTL before
+(commit `0bccba5`'s content), signed off on commit `f1791a5` with
+`SIGNOFF FAIL` on slack at 7 setup and 4 to 6 hold endpoints a view,
+size open. Run Z3, the same RTL built stage by stage, gave `SIGNOFF OPEN`
+on the size bar alone, and the project's clock report and flat timing
+fail on it (Open, below).
+
+Run Z4's slack failures came from a closing round that named the
+endpoints of run Z2's sign-off. From commit `6c702d2` the top's ECO
+rounds time their own database as sign-off does, each mode's sign-off
+constraints at SS, TT and FF (`flow/scripts/eco_plan.tcl`), and repair
+the endpoints that this finds under 5 ps of setup or hold slack: the
+repair round after detailed routing, and a settling round
+(`tm_top-settle`) on its routed result. On run L5's routed partition that
+view read each of the sign-off's twelve slack figures to the tenth of a
+picosecond; it has not yet run on a top (`runs/present_top.rst`). A round
+that changes no net now keeps its input and routes nothing.
 
 Closed: the specification and interface, the review table, the reference
 and Murphi models, the RTL of both levels with the faults found at the
@@ -101,7 +117,8 @@ tile's ports mended, the self-checking testbench with 90% coverage at both
 levels, the mutant bars of both levels, the ingress goal in the bench
 (1,000 in every window, flushes under full-rate ingress included), the
 constraints of both levels and modes, the partition signed off with its
-GDS on the present RTL (run L4), the partition's LEF and Liberty views and
+GDS on the present RTL (runs L4 and L5) with its six chains shifting on
+its routed netlist, the partition's LEF and Liberty views and
 the make targets of the tile's hand-off views, the top of the RTL before
 routed to GDS without a routing violation (runs Z3 and Z4) with every
 sign-off check but size passing on run Z3, the scan shift of all 46 chains
@@ -142,15 +159,24 @@ Open, each with its figure in `signoff/pending` or above:
   sees the partition's tree behind the slower edge of the top's.
 * The ECO rounds of the RTL of the freeze (`tm_top-eco` to `tm_top-eco7`,
   `flow/scripts/eco*.tcl`) ran on commit `aadf008` and its predecessors, on
-  run X3. They stay in the tree as targets outside the chain, which takes
-  the top's final stage from the slew round's database.
+  run X3. The closing round of runs Z3 and Z4, which names run Z2's
+  endpoints, pins and clock times, ran in the chain up to commit `f917de6`
+  (there `tm_top-close`, now `tm_top-close_z2`), and the second closing
+  round (`tm_top-close2`) on run Z3's database at commit `873d2a5` (run
+  records, mended RTL, section 10). They stay in the
+  tree as targets outside the chain, which is detailed routing, the repair
+  round, the settling round and the slew round.
 * The flow's stages after the tree, with both corners loaded, still time
   the core clock without its latency from the port; the one-corner hold
   sessions and the ECO stages add it (`flow/scripts/core_latency.tcl`).
   The ECO sessions read `clk_core`'s arrivals about 5 ps earlier than the
   flat report, through that latency's early derate.
-* The closing round's hold pins and setup margins name the endpoints of
-  one sign-off run; they are fixed counts and margins, not a search.
+* The ECO rounds' sign-off view (`flow/scripts/eco_plan.tcl`) takes over
+  sign-off's method as the project's flat checks read it (clock gates'
+  enables as don't care, constraints read again after the parasitics);
+  it has matched sign-off on one partition, not yet on a top. Its hold
+  pin buffers are weighed against setup at SS only up to a 50 ps miss,
+  and only the 100 setup endpoints with the largest margins are derated.
 * The clock report takes an input port's reference pin from the note that
   sign-off's SDC helpers keep of the register they chose for each clock;
   it does not read the reference pin from the input delay itself.
@@ -162,19 +188,18 @@ Open, each with its figure in `signoff/pending` or above:
   push of the same queue (verification plan, section 7).
 * The partition's flow constraints (ingress inputs 560 ps, minimum
   -10 ps) are tighter than its sign-off constraints (550 ps, minimum 0).
-* The top of the present RTL is not laid out. Its partition is wider
-  (run L4), so its die grows to 589.2 x 294.6 um and every stage of the
-  top must run again. A run of it was started on this machine from run
-  L4's views; it had not reached detailed routing when these figures were
-  written.
+* The top of the present RTL is not finished (run Z6, in global routing at these figures).
+  Its partition is wider, so its die is 589.2 x 294.6 um. Its global
+  routing stage's setup repair ended at -37.5 ps with 167 endpoints
+  violating (run Y: -13.8 ps), worst into `hdr0_data[63]`'s register.
 * Run Z4's sign-off fails on slack (run records, mended RTL, section 11):
   setup -30.4 ps at SS at 7 endpoints, from `u_port0`'s `cl_beat`
   registers into the enables of the merge's gate copies, and hold -10.0 ps
   at SS, -13.7 ps at TT and -15.9 ps at FF at 4 to 6 endpoints a view
-  (`scan_in[40]` into `u_qmgr1`, `scan_in[2]` into `u_port0`). The closing
-  round names the endpoints and margins of run Z3's sign-off, so on
-  another layout it misses. A round that takes its endpoints from the
-  layout's own timing has not been written.
+  (`scan_in[40]` into `u_qmgr1`, `scan_in[2]` into `u_port0`);
+  `signoff/pending` carries it until a top of the present RTL is signed
+  off. Its cause, a closing round that names run Z2's endpoints, is
+  mended in commit `6c702d2` (Status, above), which no top has run yet.
 * The slew fault of the clean rebuild of commit `b1dc40f` (one pin over
   the limit, `place20368/A` at 340.4 ps at SS) does not recur in run Z4,
   whose sign-off passed the electrical check. Its cause, found in run
@@ -187,8 +212,9 @@ Open, each with its figure in `signoff/pending` or above:
   ran the router over the whole top, stopped once with DRT-1231 and was
   then killed for lack of memory; run Z4's final stage took the closing
   round's database by a `tm_top_ROUTED` override on make's command line.
-  The slew round has not yet run to its end on the top, and it should
-  skip routing when it changes nothing.
+  From commit `6c702d2` a round that changes no net keeps its input and
+  does not route (seen on run L5's partition); the slew round has not yet
+  run to its end on a top.
 * The project's own checks (clock report, flat timing, scan shift, SLVT
   share, IR sum) were not run on run Z4; their figures above are run
   Z3's with run L.
