@@ -75,3 +75,30 @@ routed result read hold +7.8 ps at FF, +12.6 ps at TT and +14.6 ps at SS
 (from +3.2, +10.0 and +14.7 ps), and setup unchanged at +0.2 ps. A third
 trial with both targets at -100 ps found no endpoint, changed nothing and
 left its output equal to its input byte for byte, without routing.
+
+3. Run Z6 up to detailed routing
+================================
+
+Run Z6's stages on this machine, at 8 threads up to global routing and 14
+for detailed routing, started when run L5's views were written:
+
+=============== ====================================================================
+Stage           Outcome
+=============== ====================================================================
+synthesis       beside run L5, done before it
+floorplan to    6 minutes to the macros, 16 to scan stitching; die 589.2 x 294.6 um
+scan stitching
+global place    42 minutes
+clock tree      30 minutes; FF hold session on 6,844 endpoints from -68.2 to +4.3 ps
+                with 10,910 buffers (run Z4: 8,692), SS session +3.6 to +5.0 ps
+global route    no overflow; setup repair (functional paths) from -136.5 ps on 1,023
+                endpoints to -37.5 ps on 167 (run Y: -13.8 ps), worst into
+                ``hdr0_data[63]``'s register; FF hold session on 1,909 endpoints from
+                -54.9 to -2.2 ps with 1,634 buffers (run Z4: -21.3 to +4.7 ps with
+                899), SS session +12.3 ps
+=============== ====================================================================
+
+The larger die (the partition is 11 um wider and 5.6 um taller) gives
+longer wires between the partitions and the top's units, which the
+setup figures after global routing show; the ECO rounds repair setup on
+the routed top.
