@@ -64,6 +64,12 @@ HOLD_SCRIPTS      = flow/scripts/hold_sessions.tcl flow/scripts/hold_repair.tcl 
 # runs alone on the machine, so it gets 14. The router's result depends on
 # the thread count, which is therefore fixed here, for the ECO's routing too.
 tm_top_drt_THREADS = 14
+# The top's placement, clock tree and global routing also run alone, once
+# the partition's views are written, and take 14 threads for the same reason.
+tm_top_gpl_THREADS = 14
+tm_top_dpl_THREADS = 14
+tm_top_cts_THREADS = 14
+tm_top_grt_THREADS = 14
 tm_top_eco_THREADS = 14
 tm_top_eco2_THREADS = 14
 
