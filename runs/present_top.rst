@@ -102,3 +102,20 @@ The larger die (the partition is 11 um wider and 5.6 um taller) gives
 longer wires between the partitions and the top's units, which the
 setup figures after global routing show; the ECO rounds repair setup on
 the routed top.
+
+Run Z6 was lost with its machine during detailed routing, with its
+build folder; none of its later stages ran.
+
+4. Runs L6 and Z7
+=================
+
+Runs L6 (the partition) and Z7 (the top) are ``make`` from an empty build
+folder on a new machine of the same kind, on commit ``5e2109f``: the
+content of commit ``c763458`` with the top's global placement, detailed
+placement, clock tree and global routing at 14 threads in place of 8,
+since they run alone once the partition's views are written. Run Z6 had
+taken 2 hours 40 minutes from the top's floorplan to the start of its
+detailed routing at 8 threads, and its repair round after detailed
+routing was expected to take over two hours, so that the chain from an
+empty build folder to both sign-offs does not fit in one working day of
+this machine. The partition runs at the Makefile's 8 threads, as run L5.

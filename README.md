@@ -36,10 +36,12 @@ chains, 50 in the tile (`runs/payload_depth.rst`). The figures come from:
   folder on the content of commit `0bccba5` (the RTL before the 24-entry
   FIFO, with 46 chains and the partition of run L2), its final stage taken
   from the closing round's database (below), and signed off on commit
-  `f1791a5`. The top of the present RTL (run Z6, started by `make` from
-  the empty build folder of run L5 on commit `c763458`'s content) had
-  reached the hold sessions of global routing when these figures were written; its die grows with the
-  partition from 545.2 x 272.7 um to 589.2 x 294.6 um;
+  `f1791a5`. The top of the present RTL has not finished: run Z6
+  (commit `c763458`'s content) was lost with its machine in detailed
+  routing, and run Z7 (`make` from an empty build folder on commit
+  `5e2109f`, after the partition's run L6) was running when these
+  figures were written; its die grows with the partition from 545.2 x
+  272.7 um to 589.2 x 294.6 um;
 * earlier runs, named in a row where they differ: Z3 (the top of the same
   RTL as run Z4, built stage by stage), L and L2 (the partition of that
   RTL), X3G (the RTL of the freeze); `runs/runs.rst` lists every run.
@@ -90,9 +92,11 @@ The tile is not signed off. The present RTL (commit `caa8368`) gives the
 payload FIFO 24 entries, so that flush jobs under full-rate ingress cost
 no ingress beat, and each partition six scan chains. Its partition is
 signed off (run L5, `make` from an empty build folder, `SIGNOFF PASS`,
-the same figures as run L4). Its top (run Z6, `make` from the same build
-folder through the chain that `make signoff` runs, with no override) had
-reached the hold sessions of global routing when these figures were written, so the top's figures above
+the same figures as run L4). Its top has not yet been laid out to the end
+through the chain that `make signoff` runs: run Z6 was lost with its
+machine in detailed routing, and run Z7, `make` from an empty build
+folder on commit `5e2109f`, was running when these figures were
+written, so the top's figures above
 are those of the last finished top layout: run Z4, of the RTL before
 (commit `0bccba5`'s content), signed off on commit `f1791a5` with
 `SIGNOFF FAIL` on slack at 7 setup and 4 to 6 hold endpoints a view,
@@ -188,8 +192,9 @@ Open, each with its figure in `signoff/pending` or above:
   push of the same queue (verification plan, section 7).
 * The partition's flow constraints (ingress inputs 560 ps, minimum
   -10 ps) are tighter than its sign-off constraints (550 ps, minimum 0).
-* The top of the present RTL is not finished (run Z6, in global routing at these figures).
-  Its partition is wider, so its die is 589.2 x 294.6 um. Its global
+* The top of the present RTL is not finished (run Z7 running at these
+  figures; run Z6 lost with its machine in detailed routing). Its
+  partition is wider, so its die is 589.2 x 294.6 um. Run Z6's global
   routing stage's setup repair ended at -37.5 ps with 167 endpoints
   violating (run Y: -13.8 ps), worst into `hdr0_data[63]`'s register.
 * Run Z4's sign-off fails on slack (run records, mended RTL, section 11):
