@@ -119,3 +119,23 @@ detailed routing at 8 threads, and its repair round after detailed
 routing was expected to take over two hours, so that the chain from an
 empty build folder to both sign-offs does not fit in one working day of
 this machine. The partition runs at the Makefile's 8 threads, as run L5.
+
+Run L6 took 80 minutes from synthesis to its views, beside the top's
+synthesis (3 minutes). Its detailed routing took 55 minutes at 8
+threads: 12,698 violations after the first pass, 10 after the seventh
+(M5 spacing between ten north-edge pins and the ends of the VSS straps
+that stop 0.133 um short of them, each pin 0.024 um beside a strap), the
+same 10 through four more passes, and 0 after the last (the eleventh
+iteration, a stubborn-tiles pass). Its final stage read setup +0.2 ps and
+hold +2.4 ps, as run L5's. Its sign-off (``--record``, commit
+``7cda53a``, 6 jobs, 27 minutes, beside the top's floorplan and global
+placement) gave ``SIGNOFF PASS``, 27 checks, and its 32 figures left
+``runs/signoff.csv`` unchanged: they equal run L5's to the last digit
+(setup +0.19 ps, hold +3.17 ps, wire length 189,720 um, cell area
+4,780.5 um2).
+
+The ten pins beside the straps are a weakness of the partition's pin
+placement (``flow/tm_port/macros.tcl`` spreads the pins over the 0.048 um
+grid without regard to the M5 straps): 66 of its 750 M5 pins lie within
+0.072 um of a strap pair. The router cleared them here only in its last
+pass.
