@@ -131,7 +131,7 @@ hold +2.4 ps, as run L5's. Its sign-off (``--record``, commit
 ``7cda53a``, 6 jobs, 27 minutes, beside the top's floorplan and global
 placement) gave ``SIGNOFF PASS``, 27 checks, and its 32 figures left
 ``runs/signoff.csv`` unchanged: they equal run L5's to the last digit
-(setup +0.19 ps, hold +3.17 ps, wire length 189,720 um, cell area
+(setup +0.19 ps, hold +3.17 ps, wire length 189,717 um, cell area
 4,780.5 um2).
 
 The ten pins beside the straps are a weakness of the partition's pin
