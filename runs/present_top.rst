@@ -139,3 +139,46 @@ placement (``flow/tm_port/macros.tcl`` spreads the pins over the 0.048 um
 grid without regard to the M5 straps): 66 of its 750 M5 pins lie within
 0.072 um of a strap pair. The router cleared them here only in its last
 pass.
+
+Run Z7's stages on this machine, started when run L6's views were
+written (21:48):
+
+=============== ====================================================================
+Stage           Outcome
+=============== ====================================================================
+synthesis       3 minutes, beside run L6
+floorplan to    16 minutes; die 589.2 x 294.6 um, 50 chains stitched (chain 49 of
+scan stitching  931 flip-flops)
+global place    60 minutes at 14 threads (run Z6: 42 at 8, on another machine)
+detailed place  15 minutes
+clock tree      37 minutes; FF hold session on 6,844 endpoints from -68.2 to +4.3 ps
+                with 10,910 buffers, SS session +3.6 to +5.0 ps with 4: run Z6's
+                figures
+global route    50 minutes; no overflow, usage 17.9%; setup repair (functional
+                paths) from -134.2 ps on 1,001 endpoints to -37.1 ps on 166, worst
+                into ``hdr0_next_segment[6]``'s register; FF hold session on 1,526
+                endpoints from -51.5 to -3.7 ps with 1,298 buffers, SS session +9.7
+                ps; its report reads functional setup -35.7 ps at SS
+detailed route  started at 00:46 at 14 threads; 14,143 violations at 80% of the
+                first pass at 01:29, peak memory 31 GB
+=============== ====================================================================
+
+Run Z7 repeats run Z6 up to the clock tree in every figure that both
+records give, although its global placement, detailed placement and
+clock tree ran at 14 threads and run Z6's at 8. Its global routing does
+not: 1,001 setup endpoints against 1,023, and 1,526 FF hold endpoints
+with 1,298 buffers against 1,909 with 1,634; the setup repair ended at
+-37.1 ps against -37.5 ps. This machine ran slower than run Z6's (global placement 60
+minutes at 14 threads against 42 at 8, the partition's detailed routing
+55 minutes), so the chain from an empty build folder to both sign-offs
+still does not fit in one working day. The ECO rounds, the final stage,
+the views and the top's sign-off had not run when this was written.
+
+The project's scan shift check (``make checks-scan-shift
+CHECKS_SOURCE=3_2_place``, netlists written from both levels' placed
+databases, since no sign-off netlist of the top exists yet) passed: the
+partition's six chains of 954 to 959 flip-flops hold all 5,749 scan
+flip-flops in 5,877 shift cycles, and the tile's 50 chains of 79 to 959
+flip-flops hold all 46,542 in 46,670 shift cycles, each chain shifting.
+The ECO rounds add buffers but move no scan flip-flop between chains;
+the check has not run on a routed netlist of the present RTL's top.
