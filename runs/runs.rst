@@ -79,6 +79,7 @@ Z4    top     0bccba5      ECO, routed  -790.8     -2,295.8   +9.4         --   
 L3    port    9e9243e      routed       +9.7       0          +9.7         +1.1      0          0       4,779
 L4    port    caa8368      routed       +0.2       0          +0.2         +2.4      0          0       4,780
 L5    port    caa8368      routed       +0.2       0          +0.2         +2.4      0          0       4,780
+L6    port    5e2109f      routed       +0.2       0          +0.2         +2.4      0          0       4,780
 ===== ======= ============ ============ ========== ========== ============ ========= ========== ======= ===========
 
 From run G on, hold is the fast corner's: the stages after placement load SS
@@ -175,7 +176,10 @@ with the 24-entry payload FIFO, with five and with six scan chains
 sign-off cell area. Run L5 is ``make`` from an empty build folder on the
 RTL of commit ``caa8368``, the partition of run Z6 (``present_top.rst``);
 its row gives the final stage's figures and the sign-off cell area, the
-same as run L4's. From
+same as run L4's. Run L6 is the same on a new machine, on commit
+``5e2109f``, the partition of run Z7, with the same figures; run Z6 was
+lost with its machine in detailed routing and run Z7 had not finished
+its detailed routing when the table was written (``present_top.rst``). From
 run U on, the all-paths column is set by ``scan_en``, timed at 1 GHz in the
 flow constraints only, whose buffer tree from global placement is a chain
 of up to 58 buffers.

@@ -31,7 +31,9 @@ chains, 50 in the tile (`runs/payload_depth.rst`). The figures come from:
 * the partition's layout: flow run L5, the present RTL, built by `make`
   from an empty build folder and signed off with `--record` on commit
   `6c702d2`, with the same 32 recorded figures as run L4 (commit
-  `caa8368`);
+  `caa8368`) and as run L6 (`make` from an empty build folder on a new
+  machine, commit `5e2109f`, signed off with `--record` on commit
+  `7cda53a`);
 * the top's layout: flow run Z4, built by `make` from an empty build
   folder on the content of commit `0bccba5` (the RTL before the 24-entry
   FIFO, with 46 chains and the partition of run L2), its final stage taken
@@ -39,8 +41,9 @@ chains, 50 in the tile (`runs/payload_depth.rst`). The figures come from:
   `f1791a5`. The top of the present RTL has not finished: run Z6
   (commit `c763458`'s content) was lost with its machine in detailed
   routing, and run Z7 (`make` from an empty build folder on commit
-  `5e2109f`, after the partition's run L6) was running when these
-  figures were written; its die grows with the partition from 545.2 x
+  `5e2109f`, after the partition's run L6) was in the first pass of its
+  detailed routing when these figures were written (run records, the
+  tile of the present RTL, section 4); its die grows with the partition from 545.2 x
   272.7 um to 589.2 x 294.6 um;
 * earlier runs, named in a row where they differ: Z3 (the top of the same
   RTL as run Z4, built stage by stage), L and L2 (the partition of that
@@ -66,7 +69,7 @@ them is an estimate.
 | Partition clock latency, skew | at most 590 ps in the tile, 100 ps skew | port registers' clock at 209.0 ps on average at SS, 7.6 ps skew among them; clock slew 25.8 ps | partition sign-off, run L5 |
 | Partition IR drop (static, SRAMs at 2 mW) | at most 1.0% | 0.34% (run L2: 0.40%) | partition sign-off, run L5 |
 | Partition scan chains | at most 1,000 flip-flops, every chain shifts | 6 chains of 954 to 959 holding all 5,749 scan flip-flops, each shifts (run L3 with five chains: 1,150, over) | `checks/scan_shift.py` on run L5's sign-off netlist |
-| Tile scan chains | at most 1,000 flip-flops, every chain shifts | 50 chains in the present RTL (top 26, partitions 6 each), not yet laid out at the top; 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all, shift passes on the routed netlists of runs Z3 and L | `checks/scan_shift.py` on the sign-off netlists of runs Z3 and L |
+| Tile scan chains | at most 1,000 flip-flops, every chain shifts | present RTL, run Z7 with run L6, placed netlists: 50 chains (top 26, partitions 6 each) of 79 to 959 flip-flops hold all 46,542 scan flip-flops and each shifts (46,670 shift cycles); not yet run on a routed netlist of the present RTL. RTL before: 46 chains (top 26, partitions 5 each), 79 to 939 flip-flops, 42,242 in all, shift passes on the routed netlists of runs Z3 and L | `checks/scan_shift.py` on the placed netlists of runs Z7 and L6 (`CHECKS_SOURCE=3_2_place`) and on the sign-off netlists of runs Z3 and L |
 | Top sign-off | `SIGNOFF PASS` | run Z4 (RTL before the 24-entry FIFO, `make` from an empty build folder): `SIGNOFF FAIL`, failed on slack alone, size open, 27 checks pass (among them electrical, clocks, DRC, LVS, routing, IR, power, bench, goals, coverage, mutants, equivalence, gate simulation and crossings); the record run wrote its figures to `runs/signoff.csv`. Run Z3 (same RTL, built stage by stage): `SIGNOFF OPEN`, open on size alone, 28 checks pass. The clean rebuild of commit `b1dc40f`: `SIGNOFF FAIL` on one pin over the slew limit | top sign-off on run Z4 (`--record`, commit `f1791a5`) and run Z3 (`--record`, commit `8c87564`) |
 | Top setup and hold, signed off, both modes, SS, TT and FF | 0 ps | run Z4: setup func SS -30.4 ps (7 endpoints, `u_port0`'s `cl_beat` into merge gate copies), hold func SS -10.0, TT -13.7, FF -15.9 ps, shift SS -6.5, TT -12.2, FF -14.7 ps (4 to 6 endpoints a view); run Z3: met in every view (setup func SS +9.4 ps, hold func FF +3.4 ps) | top sign-off on runs Z4 and Z3 |
 | Top DRC and LVS | clean | DRC and LVS pass, runs Z4, Z3, Z2, Y and X3G (LVS traces metal to the cells' pins; the kit has no LVS deck) | top sign-off on runs Z4 and Z3 |
@@ -95,8 +98,9 @@ signed off (run L5, `make` from an empty build folder, `SIGNOFF PASS`,
 the same figures as run L4). Its top has not yet been laid out to the end
 through the chain that `make signoff` runs: run Z6 was lost with its
 machine in detailed routing, and run Z7, `make` from an empty build
-folder on commit `5e2109f`, was running when these figures were
-written, so the top's figures above
+folder on commit `5e2109f` (its partition, run L6, signed off again
+with run L5's figures), was in the first pass of its detailed routing
+when these figures were written, so the top's figures above
 are those of the last finished top layout: run Z4, of the RTL before
 (commit `0bccba5`'s content), signed off on commit `f1791a5` with
 `SIGNOFF FAIL` on slack at 7 setup and 4 to 6 hold endpoints a view,
@@ -192,11 +196,25 @@ Open, each with its figure in `signoff/pending` or above:
   push of the same queue (verification plan, section 7).
 * The partition's flow constraints (ingress inputs 560 ps, minimum
   -10 ps) are tighter than its sign-off constraints (550 ps, minimum 0).
-* The top of the present RTL is not finished (run Z7 running at these
-  figures; run Z6 lost with its machine in detailed routing). Its
-  partition is wider, so its die is 589.2 x 294.6 um. Run Z6's global
-  routing stage's setup repair ended at -37.5 ps with 167 endpoints
-  violating (run Y: -13.8 ps), worst into `hdr0_data[63]`'s register.
+* The top of the present RTL is not finished: run Z7 was in the first
+  pass of its detailed routing at these figures, and run Z6 was lost with
+  its machine there. Its partition is wider, so its die is 589.2 x 294.6
+  um. Run Z7's global routing stage's setup repair ended at -37.1 ps with
+  166 endpoints violating (run Y: -13.8 ps), worst into
+  `hdr0_next_segment[6]`'s register; its FF hold session ended at -3.7
+  ps. The chain from an empty build folder to both sign-offs takes longer
+  than one working day of this machine (global placement 60 minutes,
+  global routing 50, detailed routing over an hour, the repair round
+  expected to take two), so it finishes only where the build folder is
+  kept between days. The ECO rounds that time the top as sign-off does
+  (commit `6c702d2`) have not yet run on a top.
+* The partition's pin placement (`flow/tm_port/macros.tcl`) spreads the
+  M5 pins over the 0.048 um grid without regard to the M5 supply straps,
+  which stop 0.133 um short of the north pins: 66 of its 750 M5 pins lie
+  within 0.072 um of a strap pair. In run L6 ten of them, each 0.024 um
+  beside a VSS strap, kept M5 spacing faults through five routing
+  passes, cleared only in the last; runs L4 and L5 ended with none
+  (their pass counts were not recorded).
 * Run Z4's sign-off fails on slack (run records, mended RTL, section 11):
   setup -30.4 ps at SS at 7 endpoints, from `u_port0`'s `cl_beat`
   registers into the enables of the merge's gate copies, and hold -10.0 ps
