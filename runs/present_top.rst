@@ -182,3 +182,25 @@ flip-flops in 5,877 shift cycles, and the tile's 50 chains of 79 to 959
 flip-flops hold all 46,542 in 46,670 shift cycles, each chain shifting.
 The ECO rounds add buffers but move no scan flip-flop between chains;
 the check has not run on a routed netlist of the present RTL's top.
+
+Run Z7's detailed routing ended with 0 violations after its seventh pass
+(25,406 after the first, 2,527, 834, 8, 4, 4, 0), in 97 minutes at 14
+threads, peak memory 35.3 GB. The repair round then started. Its first
+plan on the routed top (``eco_plan.tcl``, each mode's sign-off
+constraints, extracted wires, 8.2 minutes) is the first time that the
+sign-off view of the ECO rounds has timed a top:
+
+====== ====== ===================================== =====================================
+Mode   Corner Setup: worst, endpoints under 5 ps    Hold: worst, endpoints under 5 ps
+====== ====== ===================================== =====================================
+func   SS     -48.0 ps, 190                         -18.3 ps, 9
+func   TT     +52.2 ps, 0                           -18.4 ps, 46
+func   FF     +100.4 ps, 0                          -21.0 ps, 624
+shift  SS     +300.6 ps, 0                          -68.9 ps, 20
+shift  TT     +516.2 ps, 0                          -56.8 ps, 75
+shift  FF     +625.1 ps, 0                          -52.3 ps, 641
+====== ====== ===================================== =====================================
+
+The round's clock slew session at TT then added 5 cells (15 nets to
+route). Its later sessions had not ended when this was written, and the
+round ends when this working day's session stops.

@@ -41,9 +41,9 @@ chains, 50 in the tile (`runs/payload_depth.rst`). The figures come from:
   `f1791a5`. The top of the present RTL has not finished: run Z6
   (commit `c763458`'s content) was lost with its machine in detailed
   routing, and run Z7 (`make` from an empty build folder on commit
-  `5e2109f`, after the partition's run L6) was in the first pass of its
-  detailed routing when these figures were written (run records, the
-  tile of the present RTL, section 4); its die grows with the partition from 545.2 x
+  `5e2109f`, after the partition's run L6) had routed with 0 violations
+  and was in its repair round when these figures were written (run
+  records, the tile of the present RTL, section 4); its die grows with the partition from 545.2 x
   272.7 um to 589.2 x 294.6 um;
 * earlier runs, named in a row where they differ: Z3 (the top of the same
   RTL as run Z4, built stage by stage), L and L2 (the partition of that
@@ -99,8 +99,8 @@ the same figures as run L4). Its top has not yet been laid out to the end
 through the chain that `make signoff` runs: run Z6 was lost with its
 machine in detailed routing, and run Z7, `make` from an empty build
 folder on commit `5e2109f` (its partition, run L6, signed off again
-with run L5's figures), was in the first pass of its detailed routing
-when these figures were written, so the top's figures above
+with run L5's figures), had routed with 0 violations and was in its
+repair round when these figures were written, so the top's figures above
 are those of the last finished top layout: run Z4, of the RTL before
 (commit `0bccba5`'s content), signed off on commit `f1791a5` with
 `SIGNOFF FAIL` on slack at 7 setup and 4 to 6 hold endpoints a view,
@@ -196,9 +196,12 @@ Open, each with its figure in `signoff/pending` or above:
   push of the same queue (verification plan, section 7).
 * The partition's flow constraints (ingress inputs 560 ps, minimum
   -10 ps) are tighter than its sign-off constraints (550 ps, minimum 0).
-* The top of the present RTL is not finished: run Z7 was in the first
-  pass of its detailed routing at these figures, and run Z6 was lost with
-  its machine there. Its partition is wider, so its die is 589.2 x 294.6
+* The top of the present RTL is not finished: run Z7 had routed with 0
+  violations and was in its repair round at these figures, and run Z6 was
+  lost with its machine in detailed routing. The round's sign-off view of
+  the routed top, before any repair, read setup -48.0 ps at SS (190
+  endpoints under 5 ps) and hold down to -21.0 ps (func, FF) and -68.9 ps
+  (shift, SS). Its partition is wider, so its die is 589.2 x 294.6
   um. Run Z7's global routing stage's setup repair ended at -37.1 ps with
   166 endpoints violating (run Y: -13.8 ps), worst into
   `hdr0_next_segment[6]`'s register; its FF hold session ended at -3.7
@@ -207,7 +210,8 @@ Open, each with its figure in `signoff/pending` or above:
   global routing 50, detailed routing over an hour, the repair round
   expected to take two), so it finishes only where the build folder is
   kept between days. The ECO rounds that time the top as sign-off does
-  (commit `6c702d2`) have not yet run on a top.
+  (commit `6c702d2`) have timed run Z7's routed top, but none has yet
+  finished on a top.
 * The partition's pin placement (`flow/tm_port/macros.tcl`) spreads the
   M5 pins over the 0.048 um grid without regard to the M5 supply straps,
   which stop 0.133 um short of the north pins: 66 of its 750 M5 pins lie
